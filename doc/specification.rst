@@ -1,0 +1,633 @@
+Sylhet-DOF specification
+========================
+
+Sylhet-DOF is the defocus engine of a 1080p60 effects processor. It takes
+40-bit pixels (10-bit RGB and 10-bit depth) on an AXI4-Stream at 135 MHz,
+blurs each pixel by gathering weighted neighbours from a radius-4 disk, and
+returns 30-bit RGB at one pixel per clock with a fixed latency of 18 clocks.
+It is built as one hard macro in IHP SG13G2, with six hardened copies of one
+arithmetic tile (``dof_tile``) and nine 256x48 single-port SRAMs under the top
+level ``sylhet_dof``.
+
+What is seen at the ports and the registers is given in the interface
+document (*Sylhet-DOF interface*). This document explains how the engine
+computes its output, how the pipeline and the line store are built, and how
+the two levels are placed and clocked.
+
+Function
+--------
+
+Radius
+~~~~~~
+
+Each pixel's circle of confusion is computed once, at ingest, from its depth
+and the active settings (focus, aperture and bypass):
+
+.. code-block:: text
+
+   r = bypass ? 0 : min(63, (aperture * |depth - focus|) >> 8)
+
+``r`` is in eighths of a pixel (6 bits, 0 to 7.875 px). ``depth`` and
+``focus`` are 10 bits and ``aperture`` is 8 bits, so the product has 18 bits
+and the shift ``S = 8`` maps an aperture of 32 and a depth difference of 100
+to a radius of 1.5 px. Depth grows with distance, so a larger depth is
+further behind.
+
+Taps and coverage
+~~~~~~~~~~~~~~~~~
+
+A tap is a neighbour at offset ``(dx, dy)`` from the center pixel, with
+``dx`` growing to the east (larger x) and ``dy`` growing downward (later
+lines). Its distance code is ``D = round(8 * sqrt(dx^2 + dy^2))``, a
+constant of the tap:
+
+=========  ====  ==================
+dx^2+dy^2  D     Taps
+=========  ====  ==================
+1          8     4
+2          11    4
+4          16    4
+5          18    8
+8          23    4
+9          24    4
+10         25    8
+13         29    8
+16         32    4
+=========  ====  ==================
+
+For each tap the effective radius ``re`` is the tap's own ``r``, or
+``min(r, r_center)`` when the tap's depth is larger than the center's depth
+(the tap lies behind the center). Equal depths take the tap's own ``r``. The
+coverage in quarter-pixel steps is
+
+.. code-block:: text
+
+   cov = clamp(floor((re - D + 4) / 2), 0, 4)
+
+which is ``clamp(re/8 - d + 0.5, 0, 1)`` in units of 1/4. Note that
+``re - D + 4`` can be negative, and the floor rounds toward minus infinity
+before the clamp, so ``cov`` is 0 whenever ``re < D - 2``.
+
+Weights
+~~~~~~~
+
+The weight of a tap is ``w = cov * A(re)``. ``A`` is a fixed 64-entry table
+of inverse blur areas, ``A(re) = round(262144 / (pi * max(re, 8)^2))``, so
+radii below one pixel count as one pixel. Every entry is at least 21:
+
+.. code-block:: text
+
+   re  0- 8: 1304 (each)
+   re  9-15: 1030  834  690  579  494  426  371
+   re 16-23:  326  289  258  231  209  189  172  158
+   re 24-31:  145  134  123  114  106   99   93   87
+   re 32-39:   81   77   72   68   64   61   58   55
+   re 40-47:   52   50   47   45   43   41   39   38
+   re 48-55:   36   35   33   32   31   30   29   28
+   re 56-63:   27   26   25   24   23   22   22   21
+
+The center pixel adds its own term with ``cov = 4`` and ``re = r_center``,
+so its weight ``w_center = 4 * A(r_center)`` is never zero.
+
+Output
+~~~~~~
+
+Each output channel is the weighted mean of that channel over the center and
+the taps, rounded half up to 10 bits:
+
+.. code-block:: text
+
+   S_c = w_center * c_center + sum over taps of (w * c)
+   W   = w_center + sum over taps of w
+   out = floor((2 * S_c + W) / (2 * W))
+
+The hardware computes ``q = floor(2 * S_c / W)`` (11 bits) and then
+``out = (q + 1) >> 1``, which gives the same value. The weighted mean of
+10-bit values cannot exceed 1023, so ``out`` fits 10 bits.
+
+Widths
+~~~~~~
+
+===============================  =====  ====================================
+Quantity                         Bits   Largest value
+===============================  =====  ====================================
+r, re                            6      63
+D                                6      32
+cov                              3      4
+A                                11     1304
+w, w_center                      13     5216
+w * c                            23     5,335,968
+tile channel sum (8 taps)        26     42,687,744
+tile weight sum (8 taps)         16     41,728
+channel total S_c                29     261,462,432 with 48 taps
+weight total W                   19     255,584 with 48 taps
+q                                11     2047
+===============================  =====  ====================================
+
+The 26-bit tile sums and 29-bit totals also hold ten taps per tile.
+
+Example
+~~~~~~~
+
+A center pixel at depth 300 with ``r_center = 0``, and one tap at
+``(1, 0)`` with depth 100, ``r = 12`` and red 1000, all other taps with
+``r = 0``. The tap is in front, so ``re = 12``, ``D = 8``,
+``cov = clamp(floor(8 / 2), 0, 4) = 4`` and ``w = 4 * 579 = 2316``. With a
+center red of 0, ``S = 2,316,000`` and ``W = 2316 + 5216 = 7532``, so
+``q = floor(4,632,000 / 7532) = 614`` and the output red is
+``(614 + 1) >> 1 = 307``. If the tap had depth 400 it would lie behind the
+center, ``re = min(12, 0) = 0``, ``cov = 0`` and the red output would be 0.
+
+Tap pattern
+-----------
+
+With eight taps per tile the 48 taps are exactly the points with
+``0 < dx^2 + dy^2 <= 16``. Each window row ``dy`` holds the columns
+``|dx| <= w(dy)``:
+
+====  ===  =============  ==========
+dy    w    Positions      Taps
+====  ===  =============  ==========
+-4    0    1              1
+-3    2    5              5
+-2    3    7              7
+-1    3    7              7
+0     4    9              8 + center
++1    3    7              7
++2    3    7              7
++3    2    5              5
++4    0    1              1
+====  ===  =============  ==========
+
+That is 49 positions of 46 bits, 2,254 window flops. The pattern keeps the
+three rules that the line store and the latency depend on. Rows +4 and -4
+hold only ``(0, +4)`` and ``(0, -4)``, so the window of pixel ``(x, y)`` is
+complete at input beat ``(x, y + 4)``. Rows +3 and -3 stay within
+``|dx| <= 2``, because row +3 is the line being written while the next line is
+read ahead. The pattern is symmetric under horizontal and vertical mirroring.
+``scripts/gen_dof_pkg.py`` draws the pattern, checks these rules and writes
+the tables of ``rtl/dof_pkg.sv``.
+
+Other tap counts
+~~~~~~~~~~~~~~~~
+
+The parameter ``TAPS_PER_TILE`` can be set from 6 to 10. Each value has its
+own pattern, and ``scripts/gen_dof_pkg.py --taps-per-tile N`` checks it:
+
+=====  ====  ================================================================
+Taps   All   Pattern
+=====  ====  ================================================================
+6      36    d^2 <= 9, plus (0, +-4), (+-4, 0) and (+-3, +-1)
+7      42    d^2 <= 10, plus (0, +-4) and (+-2, +-3)
+8      48    d^2 <= 16
+9      54    d^2 <= 16 without (+-4, 0), plus (+-4, +-1) and (+-4, +-2)
+10     60    d^2 <= 16, plus (+-4, +-1), (+-4, +-2) and (+-3, +-3)
+=====  ====  ================================================================
+
+Ten taps per tile break the row +3 rule, so that value also needs row +3's
+first three columns held in registers as they are written. This is not built.
+
+Tiles and taps
+~~~~~~~~~~~~~~
+
+Tiles 0 to 2 form the north row from west to east and tiles 3 to 5 the south
+row. The taps are sorted from west to east (``dx`` from +4 to -4) and from
+north to south, and each north and south pair takes the next 16. Inside a
+pair the taps are sorted by ``dy`` and then from west to east, and the north
+tile takes the first eight. Each tile receives its taps as slots 0 to 7 and
+selects its distance codes with its ``tile_index``:
+
+====  ============================================================================
+Tile  Slots 0 to 7 as (dx, dy) and D
+====  ============================================================================
+0     (2,-3) 29, (1,-3) 25, (3,-2) 29, (2,-2) 23, (1,-2) 18, (3,-1) 25, (2,-1) 18, (1,-1) 11
+1     (0,-4) 32, (0,-3) 24, (-1,-3) 25, (0,-2) 16, (-1,-2) 18, (0,-1) 8, (-1,-1) 11, (1,0) 8
+2     (-2,-3) 29, (-2,-2) 23, (-3,-2) 29, (-2,-1) 18, (-3,-1) 25, (-2,0) 16, (-3,0) 24, (-4,0) 32
+3     (4,0) 32, (3,0) 24, (2,0) 16, (3,1) 25, (2,1) 18, (3,2) 29, (2,2) 23, (2,3) 29
+4     (-1,0) 8, (1,1) 11, (0,1) 8, (1,2) 18, (0,2) 16, (1,3) 25, (0,3) 24, (0,4) 32
+5     (-1,1) 11, (-2,1) 18, (-3,1) 25, (-1,2) 18, (-2,2) 23, (-3,2) 29, (-1,3) 25, (-2,3) 29
+====  ============================================================================
+
+Pixel word
+~~~~~~~~~~
+
+Every stored and window pixel is a 46-bit word. The SRAM word adds two bits
+that are written as zero:
+
+=======  ========
+Bits     Field
+=======  ========
+9:0      R
+19:10    G
+29:20    B
+39:30    depth
+45:40    r
+47:46    zero (SRAM only)
+=======  ========
+
+Stream and lines
+----------------
+
+A frame arrives as 8 vertical stripes of 248-pixel lines. The frame-store
+reader supplies 4 apron pixels on each side and 4 apron lines above and below,
+so a stripe of N lines yields 240 x (N - 8) outputs. The engine does not need
+N. It counts input lines from the start of the stripe, from 0, and produces
+output line ``y = L - 4`` while input line ``L >= 8`` arrives. In that line,
+input beat ``x`` completes the window of output pixel ``x`` for
+``4 <= x <= 243``, so beats 0 to 3 and 244 to 247 produce no output.
+
+At 1080p60, N = 1088 and a frame is 8 x 1088 x 248 = 2,158,592 beats of the
+2,250,000 clocks available. The rules for malformed lines, starts in
+mid-line and gaps are in the interface document.
+
+Pipeline
+--------
+
+A beat accepted at clock edge E0 moves one register rank per clock. The
+stages are:
+
+=====  ============  ==========================================================
+Edge   Unit          Register rank
+=====  ============  ==========================================================
+E0     ingest        input capture at the west edge
+E1     ingest        radius, position, SRAM address, write data and enables
+E2     line store    nine SRAM accesses (eight reads and one write-through)
+E3     line store    read data registered beside the SRAM pins
+E4     window        rotation mux into the row entry registers; window complete
+E5     tile          tap input registers, with the prepass decision
+E6     tile          effective radius and coverage
+E7     tile          area table and weight
+E8     tile          Booth partial products and first carry-save levels
+E9     tile          remaining carry-save levels, two rows per sum
+E10    tile          final adders into the sum registers
+E11    reduction     carry-save sum of six tile sums and the center term
+E12    reduction     carry-propagate add
+E13    divide        quotient bits 10 to 8
+E14    divide        quotient bits 7 to 5
+E15    divide        quotient bits 4 to 2
+E16    divide        quotient bits 1 and 0
+E17    output        pass-through mux and output register at the east edge
+=====  ============  ==========================================================
+
+The output register changes at E17 and is taken downstream at E18, so the
+latency is L = 18 clocks from the beat that completes a window to its output
+beat. The limit is 19, and one stage is held in reserve for a transport stage
+on the longest of three paths: read-data flops to the dy = +-4 entry
+registers, the west and east tile pairs to the reduction, and the input
+capture to the ingest. If two of them ever need one, a stage is merged first
+(the carry-propagate add into the first divide stage).
+
+Every beat moves through the pipeline in consecutive clocks. Gaps in
+``s_axis_tvalid`` travel as cleared valid bits, so every output beat leaves
+exactly 18 clocks after its input beat whatever the gaps.
+
+Line store
+----------
+
+Nine SRAMs form a ring of nine lines. Input line ``L`` of a stripe is written
+to SRAM ``ring = L mod 9``, and the ring restarts at SRAM 0 at every stripe
+start. The age of SRAM ``j`` is ``k = (ring - j) mod 9``, and it serves window
+row ``dy = 4 - k``. The newest line's SRAM (``k = 0``, row +4) is written at
+address ``x`` with read enable set, so its read data is the incoming pixel
+(write-through). Every other SRAM is read at ``x + w(dy)``, the newest column
+of its row. Addresses above 247 read unused words, which no output uses.
+
+The first outputs of a line need columns that their rows would have read
+before beat 0 (row 0 needs columns 0 to 3 for ``x = 4``, but reads column
+``x + 4`` at beat ``x``). So at the end of every line, an SRAM whose row in
+the next line, ``dy' = 3 - k``, has ``w(dy') >= 3`` reads column
+``x + w(dy') - 248`` for the next line instead, whenever that is 0 or more.
+These are beats 244 to 247 for row 0 and beats 245 to 247 for rows with
+``w = 3``. Its read data then goes to row ``dy'``. The SRAM being written is
+never among them, because its next row is +3, with ``w = 2``. Each SRAM
+therefore makes exactly one access per beat.
+
+Example at ``x = 245`` of line 20 (``ring = 2``): SRAM 8 (``k = 3``) serves row
++1 and would read column 248. Its next row is 0 (``w = 4``), so it reads
+column ``245 + 4 - 248 = 1`` and its data enters row 0.
+
+Window
+------
+
+The window holds nine rows of shift registers. Row ``dy`` has ``2 w(dy) + 1``
+positions, and position ``i`` holds column ``x + w - i``, so position 0 is the
+entry register (``dx = +w``) and position ``2w`` holds ``dx = -w``. The
+rotation mux gives each row's entry register the read data of the SRAM that
+serves it in this beat, and every row shifts by one position on each accepted
+beat. At E4 of beat ``x`` the window therefore holds columns ``x - w`` to
+``x + w`` of every row. The rows shift only on accepted beats, so gaps keep
+the window unchanged.
+
+Within a line, rows with ``w <= 2`` take eight and rows with ``w >= 3`` take
+at least seven fresh columns across the line end (the read-ahead beats and
+beats 0 to 4), so every position that an output uses is refreshed by
+``x = 4``. Lines 0 to 7 of a stripe produce no output, so rows that still hold
+data from the previous stripe are never used.
+
+Prepass and bypass
+------------------
+
+The prepass decides from the window at E4 whether any tap can reach the center
+pixel. A tap can only have a non-zero coverage if its own ``r`` satisfies
+``r + 2 >= D``, because ``re <= r``. The decision ``blur`` is the OR of this
+test over all 48 taps, and it is registered with the tap words at E5. When
+``blur`` is 0, every tap's coverage is 0, the sums reduce to the center term,
+and ``q = 2 c_center``, so ``out = c_center`` exactly. The engine then skips
+the arithmetic (its clocks are gated for that beat) and the output register
+takes the center pixel's color, which has been delayed alongside. The output
+is the same, bit for bit, as that of the full computation. When ``blur`` is
+1 but no tap actually reaches the center (a tap behind the center with a
+small center radius, say), the full computation gives the center color too.
+
+Each output beat whose pixel was passed through is counted in a 22-bit counter
+per frame. The count of the last completed frame is readable over APB.
+
+The bypass bit of the settings forces ``r = 0`` at ingest for a whole frame,
+so every pixel leaves as its own color with the normal latency, and every
+output of the frame is counted as passed.
+
+Arithmetic units
+----------------
+
+Tile
+~~~~
+
+The tile weights its eight taps and sums ``w * R``, ``w * G``, ``w * B`` and
+``w`` over them. It registers its inputs at E5. At E6 it has each tap's
+effective radius and coverage, and at E7 its weight. The three products per
+tap are formed with radix-4 modified Booth recoding of the 10-bit color, with
+the weight as multiplicand, as in *Design of a Parallel Multiplier for a
+16-bit Fixed-Point DSP*, section 3.1 (encoder) and section 3.2 (partial
+products, with the two zero bits that extend an unsigned multiplier, section
+2). That gives six partial products per product, 48 per channel. They are
+reduced by trees of carry-save adders (section 3.3 of the same paper, and the
+Wallace tree that its section 4 suggests for wider operands) over E8 and E9,
+down to a sum and a carry row per channel, and added by a carry-propagate
+adder (section 3.4) into the sum registers at E10. The weight sum is reduced
+the same way.
+
+The tile's arithmetic stages load only in beats with ``tap_valid`` and
+``tap_blur`` both set, through clock gates. Its sum registers otherwise keep
+their last value, and the top ignores them.
+
+Center term
+~~~~~~~~~~~
+
+The top computes the center's own term along the middle of the band. It reads
+``A(r_center)`` at E6 and multiplies it by the three colors over E7 to E10,
+so ``w_center * c = 4 * A * c`` and ``w_center = 4 * A`` arrive with the tile
+sums at E10.
+
+Reduction
+~~~~~~~~~
+
+At E11 a carry-save tree adds, per channel, the six tile sums and the center
+term into two rows, and the weight likewise. At E12 carry-propagate adders
+give the 29-bit channel totals and the 19-bit weight total.
+
+Divide
+~~~~~~
+
+A restoring divider finds ``q = floor(2 S / W)`` one bit at a time from bit
+10 down, three bits a stage for E13 to E15 and two at E16. For bit ``i`` it
+subtracts ``W << i`` from the remainder (which starts as ``2 S``) when the
+remainder is at least that large, and sets the bit. The three channels are
+divided side by side. The divider loads only in beats with valid and blur.
+
+Output
+~~~~~~
+
+At E17 the output register takes ``(q + 1) >> 1`` for each channel when
+``blur`` was set, and the delayed center color otherwise, together with the
+beat's valid, last and user bits.
+
+Settings and status
+-------------------
+
+The settings register (focus, aperture and bypass in one 32-bit word) is
+written over APB in the ``pclk`` domain. A toggle handshake hands the whole
+word to the core. The APB side holds the word in a send register, toggles a
+request, and waits until the core's acknowledge toggle, brought back through a
+two-flop synchronizer, equals the request. The core brings the request through
+its own two-flop synchronizer, and when it differs from its acknowledge, it
+copies the word and toggles the acknowledge. The send register is stable from
+the request to the acknowledge, so the core never copies a changing word.
+
+A write that arrives while a handover is in flight is kept, and the newest
+value is sent once the handover ends. Intermediate values may never reach the
+core, but the last written value always does. The core's received copy is
+moved into its active set at the first beat of each frame, so one frame always
+runs with one consistent set of focus, aperture and bypass.
+
+The core returns a status word (the sticky stream error, whether it holds a
+copy of the settings, and the pass count of the last frame) by the same kind
+of handshake, the other way. It starts a new status transfer as soon as the
+previous one is acknowledged, so the APB copy is never more than about
+1 us old.
+
+Resets
+------
+
+Each domain has its own asynchronous reset, active low. Assertion takes effect
+at once, and release passes a two-flop synchronizer in the domain's own clock.
+In mode shift (``scan_mode = 1``) the synchronizers are bypassed.
+
+``rst_n`` alone clears the whole core. The pipeline is emptied, so no output
+beat leaves after the reset for a beat accepted before it. The core's copy of
+the settings is lost and ``s_axis_tready`` stays low until a new copy arrives.
+The core then discards beats until the first beat of a frame, because the
+active set is loaded only there. A synchronized ``core_alive`` level goes from
+the core to the APB side, and when it rises the APB side sends its whole
+settings word again. This is needed because after an even number of writes
+the request toggle is back at its reset value and the core would see no new
+request. A handover caught in flight completes, because the core sees the
+request differ from its cleared acknowledge and copies the word, which the
+APB side still holds.
+
+``presetn`` alone clears the APB registers to their reset values and sends
+them to the core once the APB side leaves reset. The core keeps processing
+and takes the reset values into its active set at the next frame start, so
+the settings that APB reads back are those that the next frame uses. A
+handover caught in flight is completed by the core with the send register's
+reset value, and the resend follows. The core's status transfer in flight is
+taken by the APB side after its reset.
+
+Minimum lengths:
+
+==========  =================================  ==================================
+Reset       Minimum low time                   Reason
+==========  =================================  ==================================
+rst_n       100 ns (5 pclk or 14 clk periods)  the APB side must see core_alive
+                                               low through its two-flop
+                                               synchronizer and its edge register
+presetn     100 ns (5 pclk periods)            the core's synchronizers of the
+                                               request must see the cleared toggle
+==========  =================================  ==================================
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` is low during ``rst_n`` and until the core holds a copy of
+the settings. ``apb_pready`` is low during ``presetn`` and until the APB side
+has left reset, so a transfer begun then waits.
+
+Clock gating and scan
+---------------------
+
+Every flop is a scan flop. Clock gates are ``sg13g2_slgcp_1`` behind the
+wrapper ``dof_clock_gate``, with ``scan_en`` on the test enable so that every
+flop shifts in mode shift. The gates are:
+
+==============================  ================================================
+Registers                       Enable
+==============================  ================================================
+window rows                     an accepted beat at E3
+tile arithmetic stages          valid and blur of the beat entering the stage
+center term, reduction, divide  valid and blur of the beat entering the stage
+APB settings register           a write to it
+==============================  ================================================
+
+Chains stay within one clock domain and hold at most 1,000 flops, so a full
+shift at 25 MHz takes 40 us. Each tile has two chains, which the top passes to
+``scan_in[11:0]`` and ``scan_out[11:0]`` (tile k on chains 2k and 2k + 1). The
+top's own ``clk`` flops use chains 12 to 18 and its ``pclk`` flops chain 19.
+The RTL declares the scan ports and ties the top's own ``scan_out`` bits low.
+Scan flops are swapped in and stitched by location in the layout flow. No
+chain ends on a synchronizer's first stage.
+
+The SRAMs' BIST ports are tied inactive and ``A_DLY`` is tied to 1, so memory
+test is not part of this macro.
+
+Units
+-----
+
+The RTL has one module per file in ``rtl/``. Each unit's registers are named
+for the stage that loads them.
+
+=================  ==================================================================
+Module             Contents
+=================  ==================================================================
+sylhet_dof         top level: units, six tiles with ``tile_index`` tied 0 to 5, scan ports
+dof_pkg            generated tables: tap pattern, distance codes, area table, sizes
+dof_ingest         E0 and E1: capture, ready, radius, position, stream checks, SRAM control
+dof_line_store     E2 and E3: nine SRAM wrappers and their read-data registers
+dof_sram           wrapper of RM_IHPSG13_1P_256x48_c2_bm_bist
+dof_window         E4: rotation mux, read-ahead mapping and the 49 window positions
+dof_prepass        combinational blur decision from the window's taps
+dof_center         E5 to E10: the center term
+dof_reduce         E11 and E12: carry-save tree and carry-propagate adders
+dof_divide         E13 to E16: restoring divider, three channels
+dof_output         E5 to E17: control and center-color delay, output mux and register,
+                   pass counter
+dof_tile           E5 to E10: one arithmetic tile
+dof_apb            pclk domain: APB slave, registers, settings send, status receive
+dof_settings_rx    clk domain: settings receive, received copy, core_alive
+dof_status_tx      clk domain: sticky stream error, status send
+dof_sync           two-flop synchronizer
+dof_reset_sync     reset synchronizer with scan bypass
+dof_clock_gate     wrapper of sg13g2_slgcp_1
+=================  ==================================================================
+
+Unit ports
+~~~~~~~~~~
+
+The ports between units, with the edge whose register drives them. Buses of
+several SRAMs or taps are packed with index 0 in the lowest bits.
+
+``dof_ingest`` (``clk``, ``rst_n`` from the core's reset synchronizer):
+
+=======================  ===  ===========================================================
+Port                     Dir  Meaning
+=======================  ===  ===========================================================
+s_axis_*                 in   the stream input, as at the top
+s_axis_tready            out  flop, ``settings_held`` delayed by one clock
+settings_held            in   the core holds a copy of the settings
+settings_word[18:0]      in   received copy: focus [9:0], aperture [17:10], bypass [18]
+stream_error_set         out  E1 pulse: a malformed beat
+beat_valid               out  E1: an accepted beat in step with the stream (writes, shifts)
+beat_x[7:0]              out  E1: column 0 to 247
+beat_ring[3:0]           out  E1: SRAM being written, 0 to 8
+beat_emit                out  E1: the beat completes an output window (line >= 8, x 4 to 243)
+beat_first_frame         out  E1: first output of a frame
+beat_first_stripe        out  E1: first output of a stripe
+beat_last                out  E1: last output of a line (x = 243)
+sram_men[8:0]            out  E1
+sram_wen[8:0]            out  E1
+sram_addr[71:0]          out  E1, 8 bits an SRAM
+sram_din[47:0]           out  E1, the beat's pixel word and two zero bits
+=======================  ===  ===========================================================
+
+``dof_line_store``: the ``sram_*`` and ``beat_*`` inputs at E1, and out at E3
+``read_data[413:0]`` (46 bits an SRAM), ``read_valid``, ``read_x``,
+``read_ring``, ``read_emit``, ``read_first_frame``, ``read_first_stripe`` and
+``read_last``. The read-data registers load in beats with ``beat_valid`` at
+E2. ``dof_sram`` has ``clk``, ``men``, ``wen``, ``ren``, ``addr[7:0]``,
+``din[47:0]`` and ``dout[47:0]``.
+
+``dof_window``: the ``read_*`` inputs at E3, ``scan_en``, and out at E4
+``tap_words[2207:0]`` (tap ``t`` of the tile order at ``[46t+45:46t]``),
+``center_word[45:0]``, ``window_valid`` (the beat emits an output),
+``window_first_frame``, ``window_first_stripe`` and ``window_last``.
+
+``dof_prepass``: ``tap_words`` in, ``blur`` out (combinational).
+
+``dof_tile``:
+
+=========================  ===  ====================================================
+Port                       Dir  Meaning
+=========================  ===  ====================================================
+clk, rst_n                 in   core clock and reset
+tap_valid, tap_blur        in   the window emits an output; some tap may reach it
+tap_data[367:0]            in   eight tap words, slot s at [46s+45:46s]
+center_data[15:0]          in   center depth [9:0] and radius [15:10]
+tile_index[2:0]            in   static position, selects the distance codes
+sum_data[93:0]             out  R [25:0], G [51:26], B [77:52], weight [93:78], at E10
+scan_en                    in   test enable of the clock gates
+scan_in[1:0], scan_out[1:0]  in, out  two scan chains
+=========================  ===  ====================================================
+
+All tile inputs go straight to flops at E5 and all outputs come from flops at
+E10, so the tile's port budgets are simple and equal at every position.
+
+``dof_center``: ``center_word``, ``window_valid`` and ``blur`` in at E4;
+``center_product[68:0]`` (R [22:0], G [45:23], B [68:46]), ``center_weight[12:0]``
+and ``center_valid`` (valid and blur) out at E10.
+
+``dof_reduce``: ``tile_sums[563:0]`` (tile k at ``[94k+93:94k]``), the center
+outputs and ``center_valid`` in at E10; ``total_r``, ``total_g``, ``total_b``
+(29 bits), ``total_weight`` (19 bits) and ``total_valid`` out at E12.
+
+``dof_divide``: the totals in at E12; ``quotient_r``, ``quotient_g``,
+``quotient_b`` (11 bits) out at E16.
+
+``dof_output``: ``window_*``, ``blur`` and ``center_word`` in at E4, the
+quotients at E16; ``m_axis_*`` out at E17; ``pass_count[21:0]``, the count of
+the last completed frame.
+
+``dof_settings_rx``: ``settings_request`` and ``settings_send_word[19:0]``
+(the send register: the settings word of ``dof_ingest`` and a clear-error bit
+[19]) from the APB side; ``settings_ack``, ``settings_held``,
+``settings_word[18:0]``, ``clear_error`` (pulse) and ``core_alive`` out.
+
+``dof_status_tx``: ``stream_error_set``, ``clear_error``, ``settings_held``
+and ``pass_count`` in; ``status_request`` and ``status_word[23:0]``
+(pass count [21:0], settings held [22], stream error [23]) out;
+``status_ack`` in from the APB side.
+
+``dof_apb``: ``pclk``, its synchronized reset, the ``apb_*`` ports, the
+settings send side and the status receive side, and ``core_alive``.
+
+Sizes
+-----
+
+Cell counts and the outline are fixed from the first synthesis, in the
+floorplan document (*Sylhet-DOF floorplan and clocking*).
+
+Verification
+------------
+
+A bit-exact reference model (``model/dof_model.sv``) implements this
+document's function, stream rules and settings timing. The self-checking
+testbench (``tb/``) drives the stream and APB, compares every output beat
+with the model, including ``x = 4`` to 7 of every line and the first line of
+every stripe, and checks that every output beat leaves 18 clocks after its
+input beat. Its runs are listed in the testbench document
+(*Sylhet-DOF testbench*).
