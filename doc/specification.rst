@@ -581,7 +581,8 @@ center_data[15:0]          in   center depth [9:0] and radius [15:10]
 tile_index[2:0]            in   static position, selects the distance codes
 sum_data[93:0]             out  R [25:0], G [51:26], B [77:52], weight [93:78], at E10
 scan_en                    in   test enable of the clock gates
-scan_in[1:0], scan_out[1:0]  in, out  two scan chains
+scan_in[1:0]               in   two scan chain inputs
+scan_out[1:0]              out  two scan chain outputs
 =========================  ===  ====================================================
 
 All tile inputs go straight to flops at E5 and all outputs come from flops at

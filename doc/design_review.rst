@@ -1,0 +1,68 @@
+Sylhet-DOF design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. Rows R8 to R10 came later from a reading of
+the plan and the requirements. Each row gives the failing case, its severity,
+what changed, and the test or run in this repository that covers it. A row
+whose run has not happened yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Outputs x = 4 to 7 of every line used window columns that were never read. Row 0 reads column x + 4 at beat x, so columns 0 to 3 of output x = 4 would come from beats -4 to -1 (34,560 wrong pixels a frame).
+     - high
+     - At the end of each line the rows with ``w >= 3`` read columns ``x + w - 248`` of the next line ahead (*Sylhet-DOF specification*, section Line store).
+     - Testbench runs ``test=workload`` and ``test=gaps`` compare every output beat, x = 4 to 7 of every line and the first line of every stripe included, with back-to-back lines and with gaps at line ends.
+   * - R2
+     - The stage table has 18 register ranks, so the latency is 18, not 17, and two transport stages would make it 20, over the limit of 19.
+     - high
+     - L = 18 with one spare stage. The three long paths are timed on the first floorplan, and a stage is merged before a second transport stage is added.
+     - Every output beat's latency is checked against 18 in every testbench run, and the sign-off goal holds ``bench_latency_cycles`` to at most 19. The long paths are in the top's placement record.
+   * - R3
+     - Redrawn tap patterns broke the window. The 36 nearest taps have none in rows +-4 (output 265 clocks late), the 60 nearest put three in row +4, and the 42 and 54 nearest were lopsided.
+     - high
+     - Every pattern keeps only (0, +-4) in rows +-4, rows +-3 within ``|dx| <= 2``, and mirror symmetry. The specification draws the pattern for each tap count.
+     - ``make check-pattern`` checks the pattern of every tap count and expects the check to fail on a pattern with (3, 4) added.
+   * - R4
+     - A reset of one domain alone left the settings apart. After two writes the toggle is back at 0, ``rst_n`` clears the core's copy, and nothing is sent again.
+     - high
+     - The APB side sends the settings again after ``presetn`` and when the core's ``core_alive`` rises, and ``s_axis_tready`` stays low until the core holds a copy.
+     - Testbench runs ``test=reset_core`` and ``test=reset_apb``, after an even and an odd number of writes, check the next frame against the settings read back.
+   * - R5
+     - The tile outline (740 x 470 um) was too small for 1,428 scan flops and 1,356 full adders at 58% after growth.
+     - high
+     - The tile is sized from the first synthesis with scan flops and 20% growth at 58%.
+     - Synthesis and placement records in runs/, and the floorplan check in CI.
+   * - R6
+     - SRAM pin channels of about 40 um cannot carry about 160 nets, 92 read flops and 532 pin stubs.
+     - high
+     - Pin channels of at least 80 um, on a larger die.
+     - Global route of the top with its overflow and congestion picture in runs/ (not run yet).
+   * - R7
+     - SRAM input hold (up to 1.38 ns at slow) would need 500 to 1,000 delay cells with a balanced SRAM clock.
+     - medium
+     - The SRAMs are clocked about 1 ns before the flops around them.
+     - Clock tree record with SRAM clock arrivals, hold slack on SRAM pins and hold cells added (not run yet).
+   * - R8
+     - ``s_axis_tready`` was feared to miss its 4.8 ns output delay once the tree adds about 2 ns of latency to the ready flop.
+     - medium
+     - The budget counts from the mean clock arrival at the registers, so the ready flop's latency cancels while it stays within 300 ps of that mean. The ready flop is on the main tree, never on the SRAMs' early branch, and has 2.39 ns from its clock to the pin.
+     - Port budget and clock skew checks of the sign-off after the clock tree (not run yet).
+   * - R9
+     - After ``rst_n`` alone in mid-frame, the next stripe start resynchronized the engine and the rest of the frame ran with the reset settings.
+     - high
+     - After ``rst_n`` the engine drops beats until a frame start, so the settings are always taken first.
+     - Testbench run ``test=reset_core`` sends a stripe start before the frame start and expects no output from it.
+   * - R10
+     - Two APB writes for focus and aperture could straddle a frame start, so one frame used the new focus with the old aperture.
+     - high
+     - Focus, aperture and bypass are one register, handed over as one word.
+     - Testbench run ``test=settings`` changes all three at once at each frame start.
