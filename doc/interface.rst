@@ -126,9 +126,14 @@ read of another address returns 0. Writes to STATUS bits other than bit 0 are
 ignored. The write strobe signal of APB4 is not used, and every write writes
 all 32 bits.
 
-``apb_pready`` is low while ``presetn`` is asserted and for two ``pclk``
-cycles after it is released, while the reset synchronizer still holds the APB
-logic in reset. A transfer started then waits in its access phase.
+``apb_pready`` is low while ``presetn`` is asserted and for three ``pclk``
+cycles after it is released (two while the reset synchronizer still holds the
+APB logic in reset, and one for the ready register). A transfer started then
+waits in its access phase.
+
+Read data and ``apb_pslverr`` are registered in the setup phase, so a read
+returns the register as it was one ``pclk`` cycle before the transfer
+completes. Both are 0 outside an access phase.
 
 Settings
 --------

@@ -447,9 +447,10 @@ APB side still holds.
 ``presetn`` alone clears the APB registers to their reset values and sends
 them to the core once the APB side leaves reset. The core keeps processing
 and takes the reset values into its active set at the next frame start, so
-the settings that APB reads back are those that the next frame uses. A
-handover caught in flight is completed by the core with the send register's
-reset value, and the resend follows. The core's status transfer in flight is
+the settings that APB reads back are those that the next frame uses. The
+send register has no reset, because it must not change while the core may be
+copying it, so a handover caught in flight is completed by the core with the
+value being sent, and the resend of the zero settings follows. The core's status transfer in flight is
 taken by the APB side after its reset.
 
 Minimum lengths:
