@@ -1,0 +1,76 @@
+// Effective radius and coverage (E6) and weight (E7) of one tap
+module dof_tile_tap (
+  input  logic        clk_e6,
+  input  logic        clk_e7,
+  input  logic [45:0] e5_word,
+  input  logic [15:0] e5_center,
+  input  logic [5:0]  distance,
+  output logic [12:0] e7_weight,
+  output logic [29:0] e7_color
+);
+
+  logic [9:0]        depth;
+  logic [5:0]        radius;
+  logic [9:0]        center_depth;
+  logic [5:0]        center_radius;
+  logic              behind;
+  logic [5:0]        effective_radius;
+  logic signed [7:0] reach;
+  logic [2:0]        coverage;
+  logic [5:0]        e6_effective_radius;
+  logic [2:0]        e6_coverage;
+  logic [29:0]       e6_color;
+  logic [10:0]       area;
+  logic [12:0]       weight;
+
+  assign depth = e5_word[39:30];
+  assign radius = e5_word[45:40];
+  assign center_depth = e5_center[9:0];
+  assign center_radius = e5_center[15:10];
+
+  // effective radius: a tap behind the center is cut to the center's radius
+  assign behind = depth > center_depth;
+  assign effective_radius = (behind && center_radius < radius) ? center_radius : radius;
+
+  // Coverage in quarter pixels, floor((re - D + 4) / 2) clamped to 0..4. The
+  // reach is negative for taps well outside the radius, so the sign is tested
+  // before the halving.
+  assign reach = $signed({2'b00, effective_radius}) + 8'sd4 - $signed({2'b00, distance});
+
+  always_comb begin
+    if (reach < 0) begin
+      coverage = 3'd0;
+    end else if (reach[6:1] >= 6'd4) begin
+      coverage = 3'd4;
+    end else begin
+      coverage = {1'b0, reach[2:1]};
+    end
+  end
+
+  // E6
+  always_ff @(posedge clk_e6) begin
+    e6_effective_radius <= effective_radius;
+    e6_coverage <= coverage;
+    e6_color <= e5_word[29:0];
+  end
+
+  // weight: coverage times the inverse blur area
+  assign area = dof_pkg::AREA_TABLE[e6_effective_radius];
+
+  always_comb begin
+    case (e6_coverage)
+      3'd1:    weight = {2'b00, area};
+      3'd2:    weight = {1'b0, area, 1'b0};
+      3'd3:    weight = {2'b00, area} + {1'b0, area, 1'b0};
+      3'd4:    weight = {area, 2'b00};
+      default: weight = 13'd0;
+    endcase
+  end
+
+  // E7
+  always_ff @(posedge clk_e7) begin
+    e7_weight <= weight;
+    e7_color <= e6_color;
+  end
+
+endmodule
