@@ -96,6 +96,11 @@ gives a short output line. A beat with ``s_axis_tuser[0] = 1`` is a frame start
 whatever ``s_axis_tuser[1]`` is. A stripe start at column 0 is normal, and
 the new stripe simply begins there, so stripes may have any number of lines.
 
+A start beat (either user bit set) that also has ``s_axis_tlast = 1`` starts
+the stripe, and the frame with its settings if ``s_axis_tuser[0]`` is set, and
+then fails the early-end check. It is dropped, ``stream_error`` is set and the
+engine waits for the next start.
+
 After ``rst_n`` the engine drops every beat until one with
 ``s_axis_tuser[0] = 1``, because the settings are only taken at a frame
 start. Dropped beats here do not set ``stream_error``.

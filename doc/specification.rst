@@ -231,7 +231,8 @@ Stream and lines
 A frame arrives as 8 vertical stripes of 248-pixel lines. The frame-store
 reader supplies 4 apron pixels on each side and 4 apron lines above and below,
 so a stripe of N lines yields 240 x (N - 8) outputs. The engine does not need
-N. It counts input lines from the start of the stripe, from 0, and produces
+N. It counts input lines from the start of the stripe, from 0 and saturating
+at 9 (so that line 8, the first with output, stands apart), and produces
 output line ``y = L - 4`` while input line ``L >= 8`` arrives. In that line,
 input beat ``x`` completes the window of output pixel ``x`` for
 ``4 <= x <= 243``, so beats 0 to 3 and 244 to 247 produce no output.
@@ -600,7 +601,7 @@ outputs and ``center_valid`` in at E10; ``total_r``, ``total_g``, ``total_b``
 ``dof_divide``: the totals in at E12; ``quotient_r``, ``quotient_g``,
 ``quotient_b`` (11 bits) out at E16.
 
-``dof_output``: ``window_*``, ``blur`` and ``center_word`` in at E4, the
+``dof_output``: ``scan_en``, ``window_*``, ``blur`` and ``center_word`` in at E4, the
 quotients at E16; ``m_axis_*`` out at E17; ``pass_count[21:0]``, the count of
 the last completed frame.
 
