@@ -128,14 +128,20 @@ def main():
     parser.add_argument("--taps-per-tile", type=int, default=8)
     parser.add_argument("--extra", action="append", default=[],
                         help="add a point dx,dy (to test the rule check)")
+    parser.add_argument("--extra-file", help="add the points dx,dy listed in a file, one a line")
     parser.add_argument("--check-only", action="store_true")
     parser.add_argument("--table", action="store_true", help="print the tile assignment and tables")
     parser.add_argument("-o", "--output", default="rtl/dof_pkg.sv")
+    parser.add_argument("--compare", action="store_true",
+                        help="fail if the output file differs from what would be written")
     args = parser.parse_args()
 
     if args.taps_per_tile not in PATTERNS:
         sys.exit(f"taps per tile must be 6 to 10, not {args.taps_per_tile}")
     points = pattern(args.taps_per_tile)
+    if args.extra_file:
+        with open(args.extra_file) as handle:
+            args.extra += [line.strip() for line in handle if line.strip() and not line.startswith("#")]
     for text in args.extra:
         dx, dy = (int(v) for v in text.split(","))
         points.add((dx, dy))
@@ -154,8 +160,15 @@ def main():
             print(f"tile {index}: " + " ".join(f"({dx},{dy})/{distance_code(dx, dy)}" for dx, dy in tile))
         print("half widths: " + " ".join(f"{dy}:{widths[dy]}" for dy in range(-4, 5)))
         print("area: " + " ".join(str(v) for v in area_table()))
+    text = emit(args.taps_per_tile, tiles, widths)
+    if args.compare:
+        with open(args.output) as handle:
+            if handle.read() != text:
+                sys.exit(f"{args.output} differs from the generated tables")
+        print(f"{args.output} equals the generated tables")
+        return
     with open(args.output, "w") as handle:
-        handle.write(emit(args.taps_per_tile, tiles, widths))
+        handle.write(text)
 
 
 if __name__ == "__main__":

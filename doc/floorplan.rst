@@ -1,0 +1,364 @@
+Sylhet-DOF floorplan and clocking
+=================================
+
+The top level ``sylhet_dof`` is laid out the way the pixels flow, from west
+to east. Pixels enter on the west edge, are written to and read back from a
+column of nine line SRAMs, pass an interface column of control logic, and
+then run along a band of standard cells across the middle of the die, which
+holds the window, the center term, the reduction, the divider and the output
+register. The six arithmetic tiles sit in two rows above and below the band,
+with their pins facing it, so that no tap or sum wire crosses an SRAM or a
+tile. The results leave on the east edge.
+
+.. code-block:: text
+
+             +------+--------+----------+--+----------+--+----------+
+             |  S8  |        |  tile0   |  |  tile1   |  |  tile2   |
+             |  S7  |        |  (R0)    |  |  (R0)    |  |  (R0)    |
+             |  S6  | inter- +----------+--+----------+--+----------+
+             |  S5  | face   |  window band: rows, prepass, center, |
+   s_axis -> |  in  | column |  reduction, divider, output register | -> m_axis
+             |  S4  |        +----------+--+----------+--+----------+
+             |  S3  |        |  tile3   |  |  tile4   |  |  tile5   |
+             |  S2  |        |  (MX)    |  |  (MX)    |  |  (MX)    |
+             |  S1  |        |          |  |          |  |          |
+             |  S0  |        |          |  |          |  |          |
+             +------+--------+----------+--+----------+--+----------+
+                         ^               ^             ^
+                 APB, scan           clk, scan        scan
+
+Regions
+-------
+
+====================  ==========================================  ==============================================
+Region                Place                                       Contents
+====================  ==========================================  ==============================================
+SRAM column           west edge, 596.48 um wide                   nine SRAMs in four facing pairs and one single
+                                                                  SRAM, with read-data flops along their pins
+input channel         middle channel of the column, west edge     ``s_axis`` pins, input capture and ready flops,
+                                                                  the settings copies and the radius logic
+interface column      300 um wide, between the SRAMs and tiles    ingest, SRAM control, line store control, APB,
+                                                                  crossings, reset synchronizers at the south end
+window band           340 um tall, east of the interface column   window rows, prepass, center term, reduction,
+                                                                  divider, output register
+tile rows             north and south of the band                 ``u_tile0`` to ``u_tile2`` (north, R0),
+                                                                  ``u_tile3`` to ``u_tile5`` (south, MX)
+tile channels         20.16 um between neighbouring tiles         clock and scan wires to the south edge
+====================  ==========================================  ==============================================
+
+The floorplan script finds the SRAMs and tiles by their masters
+(``RM_IHPSG13_1P_256x48_c2_bm_bist`` and ``dof_tile``) and places them in
+order of their instance names, so the same script serves any netlist with the
+same macros. All sizes are taken from the macros' own LEF views when the
+script runs.
+
+SRAM column
+~~~~~~~~~~~
+
+The SRAMs have every pin on their bottom edge and block Metal1 to Metal4, so
+each pair faces a shared pin channel. From the bottom up the stack is:
+
+============  ===========  ======================================
+Instance      Orientation  Pins face
+============  ===========  ======================================
+``u_sram0``   MX           channel 0, above
+``u_sram1``   R0           channel 0, below
+``u_sram2``   MX           channel 1
+``u_sram3``   R0           channel 1
+``u_sram4``   MX           channel 2 (the middle channel)
+``u_sram5``   MX           channel 3
+``u_sram6``   R0           channel 3
+``u_sram7``   MX           channel 4
+``u_sram8``   R0           channel 4
+============  ===========  ======================================
+
+The five channels share the height that the tile rows and the band leave, and
+must each be at least 80 um. The stack needs 9 x 118.78 + 5 x 80 = 1,469 um,
+and the core is 1,890 um tall, so every channel is about 164 um. The middle
+channel serves one SRAM only and leaves room for the input logic.
+
+The read-data flops of each SRAM are kept in a strip 18.9 um deep along its
+pin edge, because the read takes 5.6 ns of the 7.41 ns period at the slow
+corner with derates. Note that the placer treats a region as a fence, which
+also keeps every other cell out of it, so the strips are no deeper than the
+flops need. The channels beyond them stay open for the ingest logic and for
+the wires that leave east through the channel mouths.
+
+Input channel
+~~~~~~~~~~~~~
+
+The ``s_axis`` pins are on the west edge within the middle channel. The input
+capture and ready flops are fenced in a box reaching 100 um from the edge.
+The input delay of 4.8 ns leaves 2.39 ns to the first flop, less setup, so
+they must stay close to the pins. The active settings of ``u_ingest`` and the
+flops of ``u_settings_rx`` share the box. The radius at E1 is computed from
+the captured depth and the settings, and without the settings in the box the
+placer had moved them south towards the APB crossing, which pulled the radius
+logic 700 um away from the capture flops and cost 0.9 ns on that path.
+
+Interface column and band
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every wire between a pin channel and the band turns north or south in the
+interface column, because nothing can run upright over an SRAM. That is 414
+read-data nets and about 140 SRAM input nets, so the column is 300 um wide
+rather than the 200 um first planned (see Sizes). The reset synchronizers are
+fenced in a small box at its south end, by the reset pins.
+
+In the band the window rows run along x, each with its entry register
+(dx = +w) at the west end and dx falling towards the east, so that each tile
+column takes the taps of the window columns beside it. The center term, the
+reduction and the divider follow eastwards, and the placer finds their
+places from the tiles' pin positions. In the current placement the reduction
+settles about 650 um west of the band's middle and the divider near the
+middle, and the output register at x = 2,700 um, 700 um short of the east
+edge, where its 3.89 ns to the ``m_axis`` pins is ample. A fence that held
+the output register at the east edge was tried and dropped: it drew the
+output's 13-stage delay line of center colors across the band, raised the
+global route overflow from 21,848 to 30,800 and cost 0.7 ns on the rotation
+mux and the divider. One row along each tile's pin edge is kept clear for
+pin access.
+
+Tile rows
+~~~~~~~~~
+
+The tiles are 824.16 x 774.90 um in the current abstract. The north row is
+upright and the south row mirrored about x, so both pin edges face the band.
+The channels between tiles are 20.16 um wide, with soft placement blockages:
+global placement leaves them empty, and repair may put buffers there for the
+wires that run through them.
+
+Sizes
+-----
+
+The outline follows from the macros and two planned widths. Positions are
+rounded up to the 0.48 um site and the 3.78 um row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dimension
+     - Terms
+     - um
+   * - core width
+     - 596.48 + 300 + 3 x 824.16 + 2 x 20.16
+     - 3,409.44
+   * - core height
+     - 2 x 774.90 + 340, in whole rows
+     - 1,890.00
+   * - die
+     - core plus margins of 10.08 um (x) and 11.34 um (y) on each side
+     - 3,429.60 x 1,912.68
+
+The first estimate of 2,950 x 1,650 um assumed tiles of 700 x 650 um. The
+synthesized tile came out at 283,000 um2 of cells rather than 215,000 to
+235,000 um2, so its outline grew to 824.16 x 774.90 um, and the die with it.
+The interface column and the band were first drawn at 200 um and 280 um.
+The synthesized top fits that easily by area, but global routing of that
+layout overflowed on 6% of the die, upright in the interface column and level
+in the middle of the band. The wider column and taller band cost 100 um of
+width and 57 um of height, and leave less than half the overflow (see
+Results).
+
+The floorplan stage checks the area of the top's own cells and prints the
+terms (lines starting with ``floorplan:``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - um2
+   * - synthesized cells (21,051 cells, 4,649 flops)
+     - 383,268
+   * - scan twins, 14.5 um2 a flop
+     - 67,481
+   * - growth for the clock tree and repair, 20%
+     - 90,150
+   * - rows needed at 58%
+     - 932,585
+   * - rows in the core
+     - 1,902,349
+
+So the top's cells fill about 28% of its rows. The die is set by the tiles
+and the SRAM column, and the spare area goes to routing. After placement the
+band is 39% full, the interface column 23% and the SRAM column 19%.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``s_axis_*``
+     - west
+     - middle channel of the SRAM column
+   * - ``m_axis_*``
+     - east
+     - within the band
+   * - ``apb_*``, ``pclk``, ``presetn``, ``rst_n``, ``scan_en``, ``scan_mode``,
+       chains 12 and 19
+     - south
+     - south end of the interface column
+   * - chains of tiles 0 and 3, chains 13 and 14
+     - south
+     - east end of the interface column (the last 40 um)
+   * - ``clk``, chains of tiles 1 and 4, chain 15
+     - south
+     - channel west of ``u_tile1`` and ``u_tile4``
+   * - chains of tiles 2 and 5, chains 16 to 18
+     - south
+     - channel west of ``u_tile2`` and ``u_tile5``
+
+A chain here is a pair ``scan_in[k]`` and ``scan_out[k]``, and tile t has
+chains 2t and 2t + 1. Each tile's scan pins are at the west end of its pin
+edge, so each tile pair's chains leave by the opening west of it. The stitch
+gives chains 12 to 18 the top's ``clk`` flops in strips from west to east,
+and each chain's pins go to the opening nearest its strip. Horizontal pins
+are on Metal3 and vertical ones on Metal2.
+
+Power grid
+----------
+
+=============  ======  ========  =====================================  ===================================
+Layer          Width   Pitch     Place                                  Joins
+=============  ======  ========  =====================================  ===================================
+Metal1         0.44    rows      rails of the standard-cell rows        TopMetal1 by stacked vias
+Metal5         2.00    20.00     over each SRAM only                    SRAM Metal4 pins, TopMetal1
+TopMetal1      2.20    37.80     upright over the whole core            tile Metal5 pins, TopMetal2
+TopMetal2      10.00   75.60     level over the whole core              block supply pins
+=============  ======  ========  =====================================  ===================================
+
+The pitch is that of one net, and VDD and VSS alternate at half the pitch.
+The supply nets are ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and
+``VDDARRAY!`` join ``VDD`` and ``VSS!`` joins ``VSS``. Their pins run upright
+on Metal4, so a macro grid crosses them with Metal5 straps, which TopMetal1
+then joins. The tiles' supply pins are level stripes on Metal5, crossed by
+the core's TopMetal1 straps. Metal5 carries no straps elsewhere, to leave it
+to the band's level wires.
+
+TopMetal2 lines wider than 5 um that run side by side for more than 50 um
+must be 5 um apart (rule TM2.bR). The straps are 10 um wide and 27.8 um
+apart, and there is no ring. The static drop allowed in the top is 1.0% of
+the supply on each net, the other 1.0% being the tile's.
+
+Clocking
+--------
+
+``clk`` enters from the south edge in the channel west of ``u_tile1`` and
+``u_tile4`` and runs north to the root of the tree at the middle of the band,
+from where a trunk runs along the band in both directions. Each tile's clock
+pin is at the middle of its pin edge, and the top's tree is balanced against
+the tile's own insertion delay as its timing view gives it.
+
+The SRAMs are clocked about 1 ns before the flops around them
+(``sram_clock_advance`` in ``flow/sylhet_dof/clock.tcl``). Their inputs need
+up to 1.38 ns of hold at the slow corner on the address and 1.0 to 1.25 ns on
+the write data, which a balanced clock would leave to several hundred delay
+cells in the pin channels. The read path keeps its setup slack: with the
+clock 1 ns early, 7.41 + 1.0 - 0.22 - 5.59 leaves about 2.6 ns for the
+read-data flop's setup and the short wire to it. Their clock pins are to be
+taken off the trunk where it reaches the interface column, ahead of the
+flops' leaf buffers.
+
+``pclk`` serves only the APB logic at the south end of the interface column
+and gets a small tree of its own.
+
+The flow has no clock tree stage yet, so the figures below are with ideal
+clocks.
+
+Long paths
+----------
+
+Three paths may each want a transport stage, while the latency holds only
+one in reserve. ``flow/sylhet_dof/long_paths.tcl`` reports each of them:
+
+==================================  =====================================================
+Path                                From and to
+==================================  =====================================================
+read data to rows dy = +-4          ``u_line_store.data_e3*`` to the entry registers of
+                                    window rows 0 and 8
+tile pairs to the reduction         ``sum_data`` of ``u_tile0`` and ``u_tile3`` (west
+                                    pair), of ``u_tile2`` and ``u_tile5`` (east pair), to
+                                    ``u_reduce``
+input capture to ingest             ``s_axis`` pins to the capture flops, and the capture
+                                    flops to the E1 registers of ``u_ingest``
+==================================  =====================================================
+
+Running it
+----------
+
+The floorplan, the grid and placement are the flow's floorplan and place
+stages (``make sylhet_dof.place``). The macro part of the grid is
+``flow/sylhet_dof/pdn.tcl``, which the grid stage sources. Two scripts of the
+top read the placed database, each run by the layout tool with
+``BLOCK=sylhet_dof``. ``flow/sylhet_dof/long_paths.tcl`` writes
+``build/sylhet_dof/reports/3_place.long_paths.rpt``, and
+``flow/sylhet_dof/ir_drop.tcl`` with ``CORNER=typ`` writes the power and the
+voltage of every supply pin, and logs the worst drop of each net. The
+tiles' timing views carry no power, so each tile counts at
+``tile_power_mw`` (102 mW, the tile's own placed netlist at the typical
+corner with the default switching activity).
+
+Results
+-------
+
+Placement at the slow corner with the func constraints, the tiles' slow
+timing views and ideal clocks, after design rule repair and before any
+timing repair. Global routing used the kit's usual adjustments (0.65 on
+Metal2, 0.5 on Metal3, 0.15 above). Both columns come from the same scripts
+with only the two widths changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 200 um column, 280 um band
+     - 300 um column, 340 um band (chosen)
+   * - die (um)
+     - 3,329.76 x 1,855.98
+     - 3,429.60 x 1,912.68
+   * - global route overflow (tracks)
+     - 51,406, 6% of the die over capacity
+     - 21,848
+   * - worst overflow
+     - upright, interface column below the band
+     - level, band at x = 1,400 to 2,000 um
+   * - read data to rows dy = +-4 (ns)
+     - 2.881
+     - 3.265
+   * - west tile pair to reduction (ns)
+     - 1.413
+     - 0.974
+   * - east tile pair to reduction (ns)
+     - 1.412
+     - 0.684
+   * - pins to capture (ns)
+     - 1.650
+     - 1.643
+   * - capture to ingest (ns)
+     - 0.701
+     - 0.755
+   * - worst setup slack (ns)
+     - -1.531
+     - -2.186
+   * - worst setup slack not from ``scan_in`` (ns)
+     - 0.024
+     - 0.007
+   * - static drop, VDD and VSS, at 678 mW
+     -  0.38% and 0.32%
+     -  0.53% and 0.53%
+
+None of the three long paths needs a transport stage at this point. The
+tile pairs' sums reach the reduction with 0.68 ns to spare, the least of the
+three, and the tree and routing will take some of that.
+
+Every failing path starts at a ``scan_in`` port. In mode func the scan inputs
+keep the stream's 4.8 ns input delay, and the tiles' timing view asks 1.24 to
+1.28 ns of setup at ``scan_in``. That leaves about 1.0 ns for 800 to 1,150 um
+from the south edge to a tile's pin edge, and somewhat more to the first flop
+of one of the top's own chains, which placement places by its own logic. The
+buffers that design rule repair puts on these wires are the smallest ones
+(``sg13g2_buf_1``), and no step so far repairs timing.

@@ -1,0 +1,49 @@
+# dof_tile: the arithmetic tile, hardened once and placed six times
+
+set design dof_tile
+set thread_count 4
+
+# synthesis
+set rtl_files [concat \
+  rtl/dof_pkg.sv rtl/dof_clock_gate.sv \
+  [lsort [glob rtl/dof_tile*.sv]] \
+  [lsort [glob -nocomplain rtl/dof_booth*.sv rtl/dof_csa*.sv]]]
+set blackboxes {}
+set macro_cells {}
+set sdc_func constraints/dof_tile.func.sdc
+set sdc_shift constraints/dof_tile.shift.sdc
+set synth_late_derate 1.10
+
+# floorplan
+set core_utilization 0.58
+set growth 0.20
+set aspect_ratio [expr {650.0 / 700.0}]
+set core_margin_x 4.80
+set core_margin_y 7.56
+set pin_layer Metal2
+
+# The tile routes signals up to Metal4. Metal1 is left to the cells' own pins
+# and the rails.
+set signal_layers Metal2-Metal4
+set clock_layers Metal3-Metal4
+
+# Power grid: rails on Metal1, upright straps on Metal4 and level straps on
+# Metal5, which are the supply pins. The top crosses them with TopMetal1.
+set pdn_pin_layers {Metal5}
+set pdn_rail_width 0.44
+set pdn_straps {
+  {Metal4 2.20 37.44 9.36}
+  {Metal5 2.20 37.80 9.45}
+}
+
+# scan
+set scan_enable_port scan_en
+set scan_chains {
+  {scan_in[0] scan_out[0] clk}
+  {scan_in[1] scan_out[1] clk}
+}
+set scan_chain_limit 1000
+
+# placement
+set place_density 0.66
+set abstract_source 3_place

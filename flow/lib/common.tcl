@@ -1,0 +1,78 @@
+# Settings and helpers of every layout stage
+
+set block_name $::env(BLOCK)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set build_dir build/$block_name
+set synth_netlist build/synth/$block_name.v
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+source flow/lib/platform.tcl
+source flow/$block_name/setup.tcl
+foreach name {macro_cells block_views} {
+  if {![info exists $name]} { set $name {} }
+}
+
+set_thread_count $thread_count
+
+# Views of one corner. Kit macros come from the kit, hardened blocks from
+# their own build folders.
+proc read_libraries {corner} {
+  global tech_lef cell_lef cell_libs sram_dir sram_corner macro_cells block_views
+
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach cell $macro_cells {
+    read_lef $sram_dir/lef/$cell.lef
+  }
+  foreach view $block_views {
+    read_lef build/$view/$view.lef
+  }
+
+  read_liberty $cell_libs($corner)
+  foreach cell $macro_cells {
+    read_liberty $sram_dir/lib/${cell}_$sram_corner($corner).lib
+  }
+  foreach view $block_views {
+    read_liberty build/$view/${view}_$corner.lib
+  }
+}
+
+# A copy of an SDC without the lines that match a pattern
+proc write_sdc_without {source target pattern} {
+  set in [open $source]
+  set out [open $target w]
+  foreach line [split [read $in] \n] {
+    if {![regexp -- $pattern $line]} {
+      puts $out $line
+    }
+  }
+  close $in
+  close $out
+  return $target
+}
+
+# The flow times mode func with the scan enable left free, so that the shift
+# paths get hold repair too.
+proc flow_sdc {} {
+  global sdc_func build_dir scan_enable_port
+  write_sdc_without $sdc_func $build_dir/flow.sdc "^\\s*set_case_analysis.*\\m$scan_enable_port\\M"
+}
+
+proc load_stage {name} {
+  global build_dir corner rc_script signal_layers clock_layers dont_use_cells
+
+  read_libraries $corner
+  read_db $build_dir/$name.odb
+  read_sdc [flow_sdc]
+  source $rc_script
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use $dont_use_cells
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+  write_verilog $build_dir/$name.v
+}

@@ -1,0 +1,54 @@
+# IHP SG13G2 cells, libraries and layers, shared by synthesis and layout
+
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_dir $kit_dir/sg13g2_stdcell
+set sram_dir $kit_dir/sg13g2_sram
+
+# physical views
+set tech_lef $cell_dir/lef/sg13g2_tech.lef
+set cell_lef $cell_dir/lef/sg13g2_stdcell.lef
+set site CoreSite
+
+# timing views by corner
+set cell_libs(slow) $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_libs(typ) $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_libs(fast) $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set sram_corner(slow) slow_1p08V_125C
+set sram_corner(typ) typ_1p20V_25C
+set sram_corner(fast) fast_1p32V_m55C
+
+# Latch clock gates, delay cells, three-state drivers and scan flops stay out
+# of synthesis and repair. The design instantiates its own gates, hold repair
+# brings the delay cells back, and scan flops come in only by the swap.
+set dont_use_cells {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp
+  sg13g2_dlygate4sd* sg13g2_ebufn_* sg13g2_einvn_*
+  sg13g2_sdfbbp_1 sg13g2_sdfrbp_* sg13g2_sdfrbpq_*
+}
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# every plain flop and its scan twin
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_data_pin SCD
+set scan_enable_pin SCE
+
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set port_buffer sg13g2_buf_4
+set pdn_rail_layer Metal1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Tracks follow the cells' own grid (0.48 um across, 0.42 um up) on Metal1 to
+# Metal5. The kit's defaults miss it, which makes routing about three times slower.
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# wire values of the kit's layout flow
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

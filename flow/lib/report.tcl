@@ -1,0 +1,36 @@
+# Timing, area and design rule reports of a stage
+
+# Start, end, slack and logic depth of the worst paths, one line each
+proc report_path_table {count file} {
+  set out [open $file w]
+  puts $out [format "%-8s %5s  %-50s %s" slack depth startpoint endpoint]
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -sort_by_slack] {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {$cell ni $cells} {
+        lappend cells $cell
+      }
+    }
+    puts $out [format "%-8.3f %5d  %-50s %s" [get_property $path slack] [expr {[llength $cells] - 2}] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $out
+}
+
+proc report_stage {name} {
+  global report_dir
+  set base $report_dir/$name
+
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $base.setup.rpt
+  report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 3 > $base.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.rules.rpt
+  report_path_table 20 $base.paths.rpt
+
+  set out [open $base.summary.rpt w]
+  puts $out [format "setup wns %.3f ns, tns %.3f ns" [worst_slack -max] [total_negative_slack -max]]
+  puts $out [format "hold  wns %.3f ns, tns %.3f ns" [worst_slack -min] [total_negative_slack -min]]
+  close $out
+  report_design_area >> $base.summary.rpt
+}

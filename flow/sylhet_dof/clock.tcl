@@ -1,0 +1,18 @@
+# sylhet_dof clock tree
+
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+
+# Liberty's fanout limit of 8 binds the clock nets too, leaves included.
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+set cts_buffer_distance 100
+
+# The SRAMs are clocked this much ahead of the flops around them. Their
+# inputs need up to 1.38 ns of hold at the slow corner, which the early
+# clock covers instead of delay cells, and the read path keeps its slack.
+set sram_clock_advance 1.0
+
+# repair after the tree
+set cts_setup_margin 0.0
+set cts_hold_margin 0.03

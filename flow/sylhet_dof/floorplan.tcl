@@ -1,0 +1,296 @@
+# sylhet_dof floorplan: SRAM column, interface column, and the window band between two tile rows
+
+proc instances_of {master_name} {
+  set named {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend named [list [$inst getName] $inst]
+    }
+  }
+  set ordered {}
+  foreach pair [lsort -dictionary -index 0 $named] {
+    lappend ordered [lindex $pair 1]
+  }
+  return $ordered
+}
+
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+proc master_area {master} {
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc snap_down {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+proc place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return $names
+}
+
+proc cell_names {cells} {
+  set names {}
+  foreach cell $cells {
+    if {[[ord::get_db_block] findInst [get_full_name $cell]] ne "NULL"} {
+      lappend names [get_full_name $cell]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Region members are kept by name. The scan swap after this script makes
+# every flop anew under its old name, which drops it from its region, so the
+# grid script attaches the members again once the swap is done.
+set region_members [dict create]
+
+proc add_region {name box members} {
+  global region_members
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  dict set region_members $name $members
+  attach_region_members
+}
+
+proc attach_region_members {} {
+  global region_members
+  set top [ord::get_db_block]
+  dict for {name members} $region_members {
+    set region [$top findRegion $name]
+    foreach member $members {
+      set inst [$top findInst $member]
+      if {$inst ne "NULL" && [$inst getRegion] eq "NULL"} {
+        $region addInst $inst
+      }
+    }
+  }
+}
+
+# macros and sizes
+set sram_master [lindex $macro_cells 0]
+set tile_master [lindex $block_views 0]
+set srams [instances_of $sram_master]
+set tiles [instances_of $tile_master]
+lassign [master_size $sram_master] sram_width sram_height
+lassign [master_size $tile_master] tile_width tile_height
+if {[llength $srams] != 9 || [llength $tiles] != 6} {
+  error "floorplan: expected 9 SRAMs and 6 tiles, found [llength $srams] and [llength $tiles]"
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  if {[set found [$lib findSite $site]] ne "NULL"} {
+    set site_master $found
+  }
+}
+set site_width [ord::dbu_to_microns [$site_master getWidth]]
+set row_height [ord::dbu_to_microns [$site_master getHeight]]
+
+# Outline. Across: SRAM column, interface column, three tiles and two
+# channels. Up: two tile rows and the band, unless the SRAM stack with its
+# narrowest channels is taller.
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set tile_x0 [snap_up [expr {$core_x0 + $sram_width + $interface_width}] $site_width]
+set tile_step [snap_up [expr {$tile_width + $tile_channel}] $site_width]
+set tile_x1 [expr {$tile_x0 + 2 * $tile_step + $tile_width}]
+set core_x1 [snap_up $tile_x1 $site_width]
+set stack_height [expr {9 * $sram_height + 5 * $sram_channel}]
+set core_height [expr {max(2 * $tile_height + $band_height, $stack_height)}]
+set core_y1 [expr {$core_y0 + [snap_up $core_height $row_height]}]
+set die_width [expr {$core_x1 + $core_margin_x}]
+set die_height [expr {$core_y1 + $core_margin_y}]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
+source flow/lib/tracks.tcl
+
+# Tile rows. The north row stays upright and the south row is mirrored, so
+# that both pin edges face the band.
+set band_y0 [expr {$core_y0 + $tile_height}]
+set band_y1 [expr {$core_y1 - $tile_height}]
+for {set column 0} {$column < 3} {incr column} {
+  set x [expr {$tile_x0 + $column * $tile_step}]
+  place_fixed [lindex $tiles $column] $x $band_y1 R0
+  place_fixed [lindex $tiles [expr {$column + 3}]] $x $core_y0 MX
+}
+
+# SRAM column: four facing pairs and one single SRAM, bottom up. The single
+# one faces the middle channel, which also takes the pixel input. Spare
+# height widens every channel alike.
+set channel [expr {max($sram_channel, ($core_y1 - $core_y0 - 9 * $sram_height) / 5.0)}]
+set channel [snap_down $channel 0.01]
+set stack {MX gap R0 MX gap R0 MX gap MX gap R0 MX gap R0}
+set y $core_y0
+set index 0
+set channel_spans {}
+foreach slot $stack {
+  if {$slot eq "gap"} {
+    lappend channel_spans [list $y [expr {$y + $channel}]]
+    set y [expr {$y + $channel}]
+    continue
+  }
+  set sram [lindex $srams $index]
+  place_fixed $sram $core_x0 $y $slot
+  set y [expr {$y + $sram_height}]
+  incr index
+}
+lassign [lindex $channel_spans 2] input_y0 input_y1
+
+# rows under the macros and their halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Area check: the top's own cells with every flop as its scan twin, plus
+# growth for the clock tree and repair, at the planned utilization, against
+# the rows left beside the macros.
+array set twin_of $scan_twins
+set cell_area 0.0
+set scan_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  if {[info exists twin_of([$master getName])]} {
+    set twin [[ord::get_db] findMaster $twin_of([$master getName])]
+    set scan_area [expr {$scan_area + [master_area $twin] - [master_area $master]}]
+  }
+}
+set row_area 0.0
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+set rows_needed [expr {($cell_area + $scan_area) * (1 + $growth) / $core_utilization}]
+
+# The channels between tiles lead nowhere, so global placement keeps out of
+# them. The blockages are soft, to leave room for buffers on the clock and
+# scan wires that run through them to the south edge.
+foreach {y0 y1} [list $core_y0 $band_y0 $band_y1 $core_y1] {
+  for {set column 0} {$column < 2} {incr column} {
+    set x0 [expr {$tile_x0 + $column * $tile_step + $tile_width}]
+    create_blockage -soft -region [list $x0 $y0 [expr {$tile_x0 + ($column + 1) * $tile_step}] $y1]
+  }
+  if {$core_x1 - $tile_x1 > 0.01} {
+    create_blockage -region [list $tile_x1 $y0 $core_x1 $y1]
+  }
+}
+
+# one row clear along the tiles' pin edges
+create_blockage -region [list $tile_x0 $band_y0 $tile_x1 [expr {$band_y0 + $tile_pin_keepout}]]
+create_blockage -region [list $tile_x0 [expr {$band_y1 - $tile_pin_keepout}] $tile_x1 $band_y1]
+
+# Pins. APB, resets, scan controls and the pclk chain are at the south end
+# of the interface column. Every other scan pin leaves by the opening in the
+# south edge nearest its flops: the tiles' scan pins sit at their west ends,
+# and the stitch gives chains 12 to 18 the top's clk flops in strips from
+# west to east. The clock enters through the channel between the first two
+# tile columns.
+set interface_x0 [expr {$core_x0 + $sram_width}]
+set opening_width 40.0
+proc opening_west_of {column} {
+  global tile_x0 tile_step tile_width opening_width
+  if {$column == 0} {
+    return [list [expr {$tile_x0 - $opening_width}] $tile_x0]
+  }
+  set x0 [expr {$tile_x0 + ($column - 1) * $tile_step + $tile_width}]
+  return [list $x0 [expr {$tile_x0 + $column * $tile_step}]]
+}
+
+# Openings: 0 is the east end of the interface column, 1 and 2 are the
+# channels west of the second and third tile columns.
+set chain_opening {13 0 14 0 15 1 16 2 17 2 18 2}
+for {set tile 0} {$tile < 6} {incr tile} {
+  dict set chain_opening [expr {2 * $tile}] [expr {$tile % 3}]
+  dict set chain_opening [expr {2 * $tile + 1}] [expr {$tile % 3}]
+}
+set opening_pins {1 clk}
+dict for {chain column} $chain_opening {
+  dict lappend opening_pins $column "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set moved {}
+dict for {column names} $opening_pins {
+  lassign [opening_west_of $column] x0 x1
+  set_io_pin_constraint -pin_names $names -region bottom:[expr {$x0 + 1.0}]-[expr {$x1 - 1.0}]
+  lappend moved {*}$names
+}
+
+set south {}
+foreach name [port_names {apb_* pclk presetn rst_n scan_*}] {
+  if {$name ni $moved} {
+    lappend south $name
+  }
+}
+set_io_pin_constraint -pin_names $south -region bottom:$interface_x0-[expr {$tile_x0 - $opening_width}]
+set_io_pin_constraint -pin_names [port_names s_axis_*] \
+  -region left:[expr {$input_y0 + 5.0}]-[expr {$input_y1 - 5.0}]
+set_io_pin_constraint -pin_names [port_names m_axis_*] \
+  -region right:[expr {$band_y0 + 20.0}]-[expr {$band_y1 - 20.0}]
+place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+
+# Regions. The input capture and ready flops sit beside the s_axis pins,
+# because the 4.8 ns input delay leaves them little over 2 ns of wire. The
+# active settings and the received copy join them: the radius at E1 is
+# computed from both, and left alone the settings drift south towards the
+# APB crossing and pull that logic away from the pins.
+set capture [cell_names [concat \
+  [get_fanout -from [get_ports {s_axis_t*}] -flat -only_cells -endpoints_only] \
+  [get_fanin -to [get_ports s_axis_tready] -flat -only_cells -startpoints_only]]]
+set settings [cell_names [get_cells {u_ingest.active_settings* u_settings_rx.*}]]
+add_region input_capture [list $core_x0 [expr {$input_y0 + $macro_halo}] \
+  [expr {$core_x0 + $capture_reach}] [expr {$input_y1 - $macro_halo}]] \
+  [concat $capture $settings]
+
+# Read-data flops sit in a strip along the pin edge of their SRAM, since
+# the read itself takes 5.6 ns of the 7.41 ns period. Placement keeps every
+# other cell out of a region, so the strips are no deeper than the flops
+# need and the rest of each channel stays open.
+set read_flops 0
+foreach sram $srams {
+  set flops [cell_names [get_fanout -from [get_pins [$sram getName]/A_DOUT*] \
+    -flat -only_cells -endpoints_only]]
+  incr read_flops [llength $flops]
+  set box [$sram getBBox]
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  if {[$sram getOrient] eq "MX"} {
+    set y0 [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]
+    set y1 [expr {$y0 + $read_strip}]
+  } else {
+    set y1 [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}]
+    set y0 [expr {$y1 - $read_strip}]
+  }
+  if {$y0 < $input_y1 && $y1 > $input_y0} {
+    set x0 [expr {$x0 + $capture_reach}]
+  }
+  add_region read_[$sram getName] [list $x0 $y0 $x1 $y1] $flops
+}
+
+# Reset synchronizers stay at the south end of the interface column, by the
+# reset pins, instead of at the centre of their fan-out.
+set reset_x [expr {($interface_x0 + $tile_x0 - $opening_width) / 2.0}]
+add_region reset_sync [list [expr {$reset_x - 20.0}] $core_y0 [expr {$reset_x + 20.0}] \
+  [expr {$core_y0 + 30.0}]] [cell_names [get_cells {u_core_reset.* u_apb_reset.*}]]
+
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" \
+  $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+puts [format "floorplan: band %.2f to %.2f um, SRAM channels %.2f um, tiles from x = %.2f um" \
+  $band_y0 $band_y1 $channel $tile_x0]
+puts [format "floorplan: (%.0f + %.0f scan) x %.2f / %.2f = %.0f um2 of rows needed, %.0f um2 in the core" \
+  $cell_area $scan_area [expr {1 + $growth}] $core_utilization $rows_needed $row_area]
+puts [format "floorplan: %d capture and %d read-data flops in regions" [llength $capture] $read_flops]

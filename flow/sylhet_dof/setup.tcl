@@ -1,0 +1,68 @@
+# sylhet_dof: the top level, with six hardened tiles and nine line SRAMs
+
+set design sylhet_dof
+set thread_count 4
+
+# synthesis
+set rtl_files [concat \
+  rtl/dof_pkg.sv rtl/dof_clock_gate.sv rtl/dof_sync.sv rtl/dof_reset_sync.sv \
+  rtl/dof_apb.sv rtl/dof_settings_rx.sv rtl/dof_status_tx.sv \
+  rtl/dof_ingest.sv rtl/dof_sram.sv rtl/dof_line_store.sv rtl/dof_window.sv \
+  rtl/dof_prepass.sv rtl/dof_center.sv rtl/dof_reduce.sv rtl/dof_divide.sv \
+  rtl/dof_output.sv rtl/dof_tile.sv rtl/sylhet_dof.sv]
+set blackboxes {dof_tile}
+set macro_cells {RM_IHPSG13_1P_256x48_c2_bm_bist}
+set block_views {dof_tile}
+set sdc_func constraints/sylhet_dof.func.sdc
+set sdc_shift constraints/sylhet_dof.shift.sdc
+set synth_late_derate 1.10
+
+# floorplan
+set core_utilization 0.58
+set growth 0.20
+set core_margin_x 10.08
+set core_margin_y 11.34
+set pin_hor_layer Metal3
+set pin_ver_layer Metal2
+set sram_channel 80.0
+set interface_width 300.0
+set band_height 340.0
+set tile_channel 20.16
+set capture_reach 100.0
+set read_strip 18.90
+set macro_halo 2.88
+set tile_pin_keepout 4.80
+
+# The top routes signals up to Metal5, above the tiles' Metal4.
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+
+# Power grid: rails on Metal1, TopMetal1 upright and TopMetal2 level over
+# the whole block, and Metal5 over the SRAMs to reach their Metal4 pins.
+# TopMetal2 straps are the block's supply pins.
+set pdn_pin_layers {TopMetal2}
+set pdn_rail_width 0.44
+set pdn_straps {
+  {TopMetal1 2.20 37.80 9.45}
+  {TopMetal2 10.00 75.60 32.80}
+}
+set pdn_sram_straps {Metal5 2.00 20.00 5.00}
+set pdn_extra_script flow/sylhet_dof/pdn.tcl
+
+# scan: chains 0 to 11 are the tiles' own
+set scan_enable_port scan_en
+set scan_chains {}
+for {set chain 12} {$chain <= 18} {incr chain} {
+  lappend scan_chains [list scan_in\[$chain\] scan_out\[$chain\] clk]
+}
+lappend scan_chains {scan_in[19] scan_out[19] pclk}
+set scan_chain_limit 1000
+set scan_chain_last_avoid {*stage1*}
+
+# placement
+set place_density 0.62
+set max_fanout 8
+
+# supply drop: each tile at the power of its own placed netlist at the
+# typical corner, with the default switching activity
+set tile_power_mw 102
