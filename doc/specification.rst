@@ -375,9 +375,10 @@ Center term
 ~~~~~~~~~~~
 
 The top computes the center's own term along the middle of the band. It reads
-``A(r_center)`` at E6 and multiplies it by the three colors over E7 to E10,
-so ``w_center * c = 4 * A * c`` and ``w_center = 4 * A`` arrive with the tile
-sums at E10.
+``A(r_center)`` at E6, carries it with the colors through E7 and E8, and
+multiplies each color in two 5-bit halves at E9 that are added at E10, so
+``w_center * c = 4 * A * c`` and ``w_center = 4 * A`` arrive with the tile sums
+at E10.
 
 Reduction
 ~~~~~~~~~
@@ -389,11 +390,14 @@ give the 29-bit channel totals and the 19-bit weight total.
 Divide
 ~~~~~~
 
-A restoring divider finds ``q = floor(2 S / W)`` one bit at a time from bit
-10 down, three bits a stage for E13 to E15 and two at E16. For bit ``i`` it
-subtracts ``W << i`` from the remainder (which starts as ``2 S``) when the
-remainder is at least that large, and sets the bit. The three channels are
-divided side by side. The divider loads only in beats with valid and blur.
+A restoring divider finds ``q = floor(2 S / W)`` from bit 10 down, three bits
+a stage for E13 to E15 and two at E16. For bit ``i`` it subtracts ``W << i``
+from the remainder (which starts as ``2 S``) when the remainder is at least
+that large, and sets the bit. To shorten E13 to E15, the second and third bits
+of each stage are found together by comparing the remainder with ``W``,
+``2W`` and ``3W`` (shifted) at once, which gives the same bits. The three
+channels are divided side by side. The divider loads only in beats with valid
+and blur.
 
 Output
 ~~~~~~
@@ -598,8 +602,8 @@ and ``center_valid`` (valid and blur) out at E10.
 outputs and ``center_valid`` in at E10; ``total_r``, ``total_g``, ``total_b``
 (29 bits), ``total_weight`` (19 bits) and ``total_valid`` out at E12.
 
-``dof_divide``: the totals in at E12; ``quotient_r``, ``quotient_g``,
-``quotient_b`` (11 bits) out at E16.
+``dof_divide``: the totals and ``total_valid`` in at E12; ``quotient_r``,
+``quotient_g``, ``quotient_b`` (11 bits) out at E16.
 
 ``dof_output``: ``scan_en``, ``window_*``, ``blur`` and ``center_word`` in at E4, the
 quotients at E16; ``m_axis_*`` out at E17; ``pass_count[21:0]``, the count of
