@@ -1,16 +1,22 @@
-// 3:2 counter (full adder) of the carry-save trees
-module dof_csa_counter (
-  input  logic a,
-  input  logic b,
-  input  logic c,
-  output logic sum,
-  output logic carry
+// 3:2 counter on whole rows (carry-save adder)
+module dof_csa_counter #(
+  parameter int WIDTH = 16
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
 );
 
-  logic propagate;
+  logic [WIDTH-1:0] propagate;
+  logic [WIDTH-1:0] majority;
 
   assign propagate = a ^ b;
   assign sum = propagate ^ c;
-  assign carry = (a & b) | (propagate & c);
+  assign majority = (a & b) | (propagate & c);
+
+  // the carry out of the top column is dropped, so the sum is modulo 2^WIDTH
+  assign carry = majority << 1;
 
 endmodule

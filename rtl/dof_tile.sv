@@ -2,10 +2,10 @@
 // them, from the tap registers at E5 to the sum registers at E10.
 //
 // Each tap gets its effective radius and coverage at E6 and its weight at E7.
-// The three products per tap are Booth partial products of the weight, and
-// each channel and the weight go through their own carry-save tree (E8, E9)
-// and final adder (E10). Every stage is clocked only in beats with valid and
-// blur, so the sum registers hold the last computed beat otherwise.
+// Each channel forms Booth partial products of the weights and its colors and
+// adds them in its own carry-save tree over E8 and E9, and the weights have a
+// tree of their own. Every stage is clocked only in beats with valid and blur,
+// so the sum registers hold the last computed beat otherwise.
 module dof_tile (
   input  logic                                                 clk,
   input  logic                                                 rst_n,
@@ -29,15 +29,8 @@ module dof_tile (
   localparam int WEIGHT_BITS = 13;
   localparam int COLOR_BITS = 10;
 
-  // dot diagram of the weight sum: one row per tap
-  function automatic logic [8*WEIGHT_WIDTH-1:0] weight_heights();
-    logic [8*WEIGHT_WIDTH-1:0] heights;
-    heights = '0;
-    for (int c = 0; c < WEIGHT_BITS; c++) begin
-      heights[8*c +: 8] = 8'(TAPS);
-    end
-    return heights;
-  endfunction
+  // bits that the weight rows can set
+  localparam logic [TAPS*WEIGHT_WIDTH-1:0] WEIGHT_LIVE = {TAPS{WEIGHT_WIDTH'((1 << WEIGHT_BITS) - 1)}};
 
   logic                            clk_e5;
   logic                            clk_e6;
@@ -45,23 +38,23 @@ module dof_tile (
   logic                            clk_e8;
   logic                            clk_e9;
   logic                            clk_e10;
-  logic                            e5_valid;
-  logic                            e6_valid;
-  logic                            e7_valid;
-  logic                            e8_valid;
-  logic                            e9_valid;
-  logic [TAPS*WORD_BITS-1:0]       e5_taps;
-  logic [15:0]                     e5_center;
-  logic [2:0]                      e5_tile_index;
+  logic                            valid_e5;
+  logic                            valid_e6;
+  logic                            valid_e7;
+  logic                            valid_e8;
+  logic                            valid_e9;
+  logic [TAPS*WORD_BITS-1:0]       taps_e5;
+  logic [15:0]                     center_e5;
+  logic [2:0]                      tile_index_e5;
   logic [TAPS*WEIGHT_BITS-1:0]     weights;
   logic [TAPS*COLOR_BITS-1:0]      reds;
   logic [TAPS*COLOR_BITS-1:0]      greens;
   logic [TAPS*COLOR_BITS-1:0]      blues;
-  logic [TAPS*WEIGHT_BITS-1:0]     weight_dots;
-  logic [SUM_WIDTH-1:0]            e10_red;
-  logic [SUM_WIDTH-1:0]            e10_green;
-  logic [SUM_WIDTH-1:0]            e10_blue;
-  logic [WEIGHT_WIDTH-1:0]         e10_weight;
+  logic [TAPS*WEIGHT_WIDTH-1:0]    weight_rows;
+  logic [SUM_WIDTH-1:0]            red_e10;
+  logic [SUM_WIDTH-1:0]            green_e10;
+  logic [SUM_WIDTH-1:0]            blue_e10;
+  logic [WEIGHT_WIDTH-1:0]         weight_e10;
 
   // stage clocks
   dof_clock_gate u_gate_e5 (
@@ -73,35 +66,35 @@ module dof_tile (
 
   dof_clock_gate u_gate_e6 (
     .clk     (clk),
-    .enable  (e5_valid),
+    .enable  (valid_e5),
     .scan_en (scan_en),
     .gclk    (clk_e6)
   );
 
   dof_clock_gate u_gate_e7 (
     .clk     (clk),
-    .enable  (e6_valid),
+    .enable  (valid_e6),
     .scan_en (scan_en),
     .gclk    (clk_e7)
   );
 
   dof_clock_gate u_gate_e8 (
     .clk     (clk),
-    .enable  (e7_valid),
+    .enable  (valid_e7),
     .scan_en (scan_en),
     .gclk    (clk_e8)
   );
 
   dof_clock_gate u_gate_e9 (
     .clk     (clk),
-    .enable  (e8_valid),
+    .enable  (valid_e8),
     .scan_en (scan_en),
     .gclk    (clk_e9)
   );
 
   dof_clock_gate u_gate_e10 (
     .clk     (clk),
-    .enable  (e9_valid),
+    .enable  (valid_e9),
     .scan_en (scan_en),
     .gclk    (clk_e10)
   );
@@ -109,38 +102,38 @@ module dof_tile (
   // beats with valid and blur
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      e5_valid <= 1'b0;
-      e6_valid <= 1'b0;
-      e7_valid <= 1'b0;
-      e8_valid <= 1'b0;
-      e9_valid <= 1'b0;
+      valid_e5 <= 1'b0;
+      valid_e6 <= 1'b0;
+      valid_e7 <= 1'b0;
+      valid_e8 <= 1'b0;
+      valid_e9 <= 1'b0;
     end else begin
-      e5_valid <= tap_valid & tap_blur;
-      e6_valid <= e5_valid;
-      e7_valid <= e6_valid;
-      e8_valid <= e7_valid;
-      e9_valid <= e8_valid;
+      valid_e5 <= tap_valid & tap_blur;
+      valid_e6 <= valid_e5;
+      valid_e7 <= valid_e6;
+      valid_e8 <= valid_e7;
+      valid_e9 <= valid_e8;
     end
   end
 
   // E5: inputs
   always_ff @(posedge clk_e5) begin
-    e5_taps <= tap_data;
-    e5_center <= center_data;
-    e5_tile_index <= tile_index;
+    taps_e5 <= tap_data;
+    center_e5 <= center_data;
+    tile_index_e5 <= tile_index;
   end
 
   // E6 and E7: per tap
   for (genvar s = 0; s < TAPS; s++) begin : tap
     logic [5:0]                distance;
-    logic [WEIGHT_BITS-1:0]    e7_weight;
-    logic [3*COLOR_BITS-1:0]   e7_color;
+    logic [WEIGHT_BITS-1:0]    weight_e7;
+    logic [3*COLOR_BITS-1:0]   color_e7;
 
     // distance code of the slot at this tile's position
     always_comb begin
       distance = 6'd0;
       for (int k = 0; k < dof_pkg::NUM_TILES; k++) begin
-        if (e5_tile_index == 3'(k)) begin
+        if (tile_index_e5 == 3'(k)) begin
           distance = dof_pkg::TAP_DISTANCE[k*TAPS + s];
         end
       end
@@ -149,21 +142,18 @@ module dof_tile (
     dof_tile_tap u_tap (
       .clk_e6    (clk_e6),
       .clk_e7    (clk_e7),
-      .e5_word   (e5_taps[s*WORD_BITS +: WORD_BITS]),
-      .e5_center (e5_center),
+      .word_e5   (taps_e5[s*WORD_BITS +: WORD_BITS]),
+      .center_e5 (center_e5),
       .distance  (distance),
-      .e7_weight (e7_weight),
-      .e7_color  (e7_color)
+      .weight_e7 (weight_e7),
+      .color_e7  (color_e7)
     );
 
-    assign weights[s*WEIGHT_BITS +: WEIGHT_BITS] = e7_weight;
-    assign reds[s*COLOR_BITS +: COLOR_BITS] = e7_color[COLOR_BITS-1:0];
-    assign greens[s*COLOR_BITS +: COLOR_BITS] = e7_color[2*COLOR_BITS-1:COLOR_BITS];
-    assign blues[s*COLOR_BITS +: COLOR_BITS] = e7_color[3*COLOR_BITS-1:2*COLOR_BITS];
-
-    for (genvar c = 0; c < WEIGHT_BITS; c++) begin : weight_dot
-      assign weight_dots[c*TAPS + s] = e7_weight[c];
-    end
+    assign weights[s*WEIGHT_BITS +: WEIGHT_BITS] = weight_e7;
+    assign reds[s*COLOR_BITS +: COLOR_BITS] = color_e7[COLOR_BITS-1:0];
+    assign greens[s*COLOR_BITS +: COLOR_BITS] = color_e7[2*COLOR_BITS-1:COLOR_BITS];
+    assign blues[s*COLOR_BITS +: COLOR_BITS] = color_e7[3*COLOR_BITS-1:2*COLOR_BITS];
+    assign weight_rows[s*WEIGHT_WIDTH +: WEIGHT_WIDTH] = WEIGHT_WIDTH'(weight_e7);
   end
 
   // E8 to E10: products and sums
@@ -173,7 +163,7 @@ module dof_tile (
     .clk_e10 (clk_e10),
     .weights (weights),
     .colors  (reds),
-    .e10_sum (e10_red)
+    .sum_e10 (red_e10)
   );
 
   dof_tile_channel u_green (
@@ -182,7 +172,7 @@ module dof_tile (
     .clk_e10 (clk_e10),
     .weights (weights),
     .colors  (greens),
-    .e10_sum (e10_green)
+    .sum_e10 (green_e10)
   );
 
   dof_tile_channel u_blue (
@@ -191,22 +181,23 @@ module dof_tile (
     .clk_e10 (clk_e10),
     .weights (weights),
     .colors  (blues),
-    .e10_sum (e10_blue)
+    .sum_e10 (blue_e10)
   );
 
   dof_csa_sum #(
     .WIDTH        (WEIGHT_WIDTH),
-    .HEIGHTS      (weight_heights()),
-    .EARLY_HEIGHT (4)
+    .ROWS         (TAPS),
+    .LIVE         (WEIGHT_LIVE),
+    .EARLY_LEVELS (2)
   ) u_weight (
     .clk_e8  (clk_e8),
     .clk_e9  (clk_e9),
     .clk_e10 (clk_e10),
-    .dots    (weight_dots),
-    .e10_sum (e10_weight)
+    .rows    (weight_rows),
+    .sum_e10 (weight_e10)
   );
 
-  assign sum_data = {e10_weight, e10_blue, e10_green, e10_red};
+  assign sum_data = {weight_e10, blue_e10, green_e10, red_e10};
 
   // scan chains are stitched in the layout
   assign scan_out = 2'b00;

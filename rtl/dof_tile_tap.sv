@@ -2,11 +2,11 @@
 module dof_tile_tap (
   input  logic        clk_e6,
   input  logic        clk_e7,
-  input  logic [45:0] e5_word,
-  input  logic [15:0] e5_center,
+  input  logic [45:0] word_e5,
+  input  logic [15:0] center_e5,
   input  logic [5:0]  distance,
-  output logic [12:0] e7_weight,
-  output logic [29:0] e7_color
+  output logic [12:0] weight_e7,
+  output logic [29:0] color_e7
 );
 
   logic [9:0]        depth;
@@ -17,16 +17,16 @@ module dof_tile_tap (
   logic [5:0]        effective_radius;
   logic signed [7:0] reach;
   logic [2:0]        coverage;
-  logic [5:0]        e6_effective_radius;
-  logic [2:0]        e6_coverage;
-  logic [29:0]       e6_color;
+  logic [5:0]        effective_radius_e6;
+  logic [2:0]        coverage_e6;
+  logic [29:0]       color_e6;
   logic [10:0]       area;
   logic [12:0]       weight;
 
-  assign depth = e5_word[39:30];
-  assign radius = e5_word[45:40];
-  assign center_depth = e5_center[9:0];
-  assign center_radius = e5_center[15:10];
+  assign depth = word_e5[39:30];
+  assign radius = word_e5[45:40];
+  assign center_depth = center_e5[9:0];
+  assign center_radius = center_e5[15:10];
 
   // effective radius: a tap behind the center is cut to the center's radius
   assign behind = depth > center_depth;
@@ -35,7 +35,7 @@ module dof_tile_tap (
   // Coverage in quarter pixels, floor((re - D + 4) / 2) clamped to 0..4. The
   // reach is negative for taps well outside the radius, so the sign is tested
   // before the halving.
-  assign reach = $signed({2'b00, effective_radius}) + 8'sd4 - $signed({2'b00, distance});
+  assign reach = signed'({2'b00, effective_radius}) + 8'sd4 - signed'({2'b00, distance});
 
   always_comb begin
     if (reach < 0) begin
@@ -49,16 +49,16 @@ module dof_tile_tap (
 
   // E6
   always_ff @(posedge clk_e6) begin
-    e6_effective_radius <= effective_radius;
-    e6_coverage <= coverage;
-    e6_color <= e5_word[29:0];
+    effective_radius_e6 <= effective_radius;
+    coverage_e6 <= coverage;
+    color_e6 <= word_e5[29:0];
   end
 
   // weight: coverage times the inverse blur area
-  assign area = dof_pkg::AREA_TABLE[e6_effective_radius];
+  assign area = dof_pkg::AREA_TABLE[effective_radius_e6];
 
   always_comb begin
-    case (e6_coverage)
+    case (coverage_e6)
       3'd1:    weight = {2'b00, area};
       3'd2:    weight = {1'b0, area, 1'b0};
       3'd3:    weight = {2'b00, area} + {1'b0, area, 1'b0};
@@ -69,8 +69,8 @@ module dof_tile_tap (
 
   // E7
   always_ff @(posedge clk_e7) begin
-    e7_weight <= weight;
-    e7_color <= e6_color;
+    weight_e7 <= weight;
+    color_e7 <= color_e6;
   end
 
 endmodule
