@@ -13,3 +13,6 @@ SIM_CMD = poppy sim
 SIM_VERSION = poppy --version
 EQUIV_CMD = eqcheck --config
 EQUIV_VERSION = eqcheck --version
+
+# equivalence of a block's netlist with its RTL: $(EQUIV_CHECK) BLOCK NETLIST
+EQUIV_CHECK = tclsh tools/equiv.tcl
