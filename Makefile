@@ -85,3 +85,89 @@ check-pattern:
 	    --extra-file tests/cases/pattern_offcenter_row4.txt > $(BUILD)/check_pattern_bad.log; then \
 	  echo "pattern check passed a pattern with a tap off the center column of row +4"; exit 1; \
 	else echo "pattern check rejects tests/cases/pattern_offcenter_row4.txt"; fi
+
+# Continuous integration: make ci runs each step below in order, prints its
+# time and stops at the first failure.
+
+# A fresh clone has no build folder, so a plain one is made.
+ifeq ($(wildcard $(BUILD)/.),)
+$(shell mkdir -p $(BUILD))
+endif
+
+CI := $(BUILD)/ci
+CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
+  early-dof_tile early-sylhet_dof equiv-dof_tile equiv-sylhet_dof \
+  check-floorplan check-floorplan-cases
+SIGNOFF_CORES := 4
+PLACE_CHECK_MODES := func shift
+
+.PHONY: ci $(CI_STEPS)
+ci:
+	@mkdir -p $(CI)
+	@stopped=; for step in $(CI_STEPS); do \
+	  if [ -n "$$stopped" ]; then echo "ci: $$step not run"; continue; fi; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then verdict=passed; else verdict=failed; stopped=$$step; fi; \
+	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ -z "$$stopped" ]
+
+# RTL, bench and lock of each level, each into a folder of its own
+$(addprefix design-,$(BLOCKS)): design-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(CI)/signoff/$*.design -j $(SIGNOFF_CORES)
+
+# the tile through its abstract, and the top through placement
+place:
+	$(MAKE) --no-print-directory sylhet_dof.place
+
+place-checks: $(BUILD)/dof_tile/3_place.odb $(BUILD)/sylhet_dof/3_place.odb
+	@for block in $(BLOCKS); do for mode in $(PLACE_CHECK_MODES); do \
+	  echo "$$block place checks, mode $$mode"; \
+	  MODE=$$mode BLOCK=$$block $(PNR_CMD) flow/lib/place_checks.tcl > $(BUILD)/$$block/place_checks_$$mode.log 2>&1 \
+	    || { grep '^place check' $(BUILD)/$$block/place_checks_$$mode.log | head -40; exit 1; }; \
+	done; done
+
+# constraints of each level on its placed layout
+$(addprefix early-,$(BLOCKS)): early-%: $(BUILD)/%/3_place.odb
+	signoff run signoff/$*.toml --early $(BUILD)/$*/3_place.def --out $(CI)/signoff/$*.early -j $(SIGNOFF_CORES)
+
+# placed netlists against the RTL, the top with the tiles as black boxes
+$(addprefix equiv-,$(BLOCKS)): equiv-%: $(BUILD)/%/3_place.odb
+	$(EQUIV_CHECK) $* $(BUILD)/$*/3_place.v
+
+check-floorplan: $(BUILD)/dof_tile/3_place.odb $(BUILD)/sylhet_dof/3_place.odb
+	@for block in $(BLOCKS); do python3 scripts/check_floorplan.py $$block || exit 1; done
+
+# Bad inputs. A floorplan case edits a copy of a placed DEF (.sed, .py) or
+# of a block's settings (.setup.sed), and a place case damages the loaded
+# design (.tcl). Each check must fail with every line that its case expects.
+check-floorplan-cases: $(BUILD)/dof_tile/3_place.odb $(BUILD)/sylhet_dof/3_place.odb
+	@mkdir -p $(CI)/cases
+	@failed=0; total=0; \
+	for block in $(BLOCKS); do \
+	  for case in tests/cases/floorplan_$${block}_* tests/cases/floorplan_place_$${block}_*; do \
+	    [ -e $$case ] || continue; \
+	    total=$$((total + 1)); \
+	    name=$$(basename $${case%.*}); log=$(CI)/cases/$$name.log; \
+	    input=$(BUILD)/$$block/3_place.def; option=--def; edited=$(CI)/cases/$$name.def; \
+	    case $$case in \
+	      *.setup.sed) input=flow/$$block/setup.tcl; option=--setup; edited=$(CI)/cases/$$name.tcl; \
+	        sed -f $$case $$input > $$edited;; \
+	      *.sed) sed -f $$case $$input > $$edited;; \
+	      *.py) python3 $$case < $$input > $$edited;; \
+	      *.tcl) input=;; \
+	    esac || { echo "$$name: the edit failed"; failed=$$((failed + 1)); continue; }; \
+	    if [ -n "$$input" ] && cmp -s $$input $$edited; then \
+	      echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	    if [ -n "$$input" ]; then python3 scripts/check_floorplan.py $$block $$option $$edited > $$log 2>&1; \
+	    else PLACE_CHECKS_CASE=$$case BLOCK=$$block $(PNR_CMD) flow/lib/place_checks.tcl > $$log 2>&1; fi; \
+	    status=$$?; \
+	    missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Eq -- "$$line" $$log || echo "$$line"; done); \
+	    if [ $$status -eq 0 ]; then echo "$$name: the check passed a bad input"; failed=$$((failed + 1)); \
+	    elif ! grep -q '^# expect: ' $$case; then echo "$$name: the case expects nothing"; failed=$$((failed + 1)); \
+	    elif [ -n "$$missing" ]; then echo "$$name: failed without '$$missing', see $$log"; failed=$$((failed + 1)); \
+	    else echo "$$name: rejected"; fi; \
+	  done; \
+	done; \
+	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]

@@ -59,6 +59,12 @@ set_input_delay {*}$apb_side -min 0.0 [get_ports {scan_in[19]}]
 set_output_delay {*}$apb_side -max 4.8 [get_ports {scan_out[19]}]
 set_output_delay {*}$apb_side -min 0.0 [get_ports {scan_out[19]}]
 
+# In func scan_en is 0, so no flop ever takes its scan input, inside the
+# tiles too. The tiles' timing views keep their scan arcs without that
+# condition, so the scan data paths are cut here and timed in shift alone.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
 # Resets are asserted at any time and released through the two-flop
 # synchronizers, so their pins have no clock. Each is bounded to one period
 # of the clock that it resets and has no hold check.

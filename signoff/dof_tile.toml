@@ -15,24 +15,11 @@ sdc = ["constraints/dof_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/dof_tile.shift.sdc"]
 
-# tile port budgets: the top spends 4.0 ns outside the tile on each side
+# tile port budgets: the top spends 4.0 ns outside the tile on each side,
+# in both modes, and the scan ports take the shift budget in shift
 [[timing.port]]
-name = "tap_*"
-modes = ["func"]
+name = "*"
 input_ns = [0.0, 4.0]
-driver = "sg13g2_buf_4"
-load_ff = 50
-
-[[timing.port]]
-name = "center_data*"
-modes = ["func"]
-input_ns = [0.0, 4.0]
-driver = "sg13g2_buf_4"
-load_ff = 50
-
-[[timing.port]]
-name = "sum_data*"
-modes = ["func"]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 50
@@ -42,13 +29,10 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
-driver = "sg13g2_buf_4"
-load_ff = 50
 
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_4"
-load_ff = 50
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
 [[inserted]]
 hold = { scan_en = 0 }
