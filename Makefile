@@ -75,7 +75,7 @@ $(BUILD)/sylhet_dof/floorplan.stamp: $(BUILD)/dof_tile/dof_tile.lef
 
 # Tap pattern: every tap count keeps the line store's three rules, the
 # committed tables are the generator's, and the check rejects a bad pattern.
-TAPS_PER_TILE := 8
+TAPS_PER_TILE := 6
 
 .PHONY: check-pattern
 check-pattern:

@@ -89,8 +89,8 @@ either user bit set at column 1 to 247         start in mid-line: the beat start
 =============================================  ===============================================
 
 While waiting, beats are accepted and dropped, and no output is produced for
-them. The wait ends at the next beat with either user bit set, which starts a
-new stripe (and a new frame, with the settings taken, if ``s_axis_tuser[0]``
+them. The wait ends at the next beat with either user bit set, at any column
+and without setting ``stream_error``, which starts a new stripe (and a new frame, with the settings taken, if ``s_axis_tuser[0]``
 is set). Outputs already in the pipeline still leave, so a line cut short
 gives a short output line. A beat with ``s_axis_tuser[0] = 1`` is a frame start
 whatever ``s_axis_tuser[1]`` is. A stripe start at column 0 is normal, and
@@ -120,13 +120,18 @@ Offset   Register     Access  Fields
 0x008    PASS_COUNT   RO      passed pixels of the last completed frame [21:0]
 =======  ===========  ======  ==============================================================
 
-All three reset to 0. ``busy`` is 1 while a settings handover is waiting or in
+All three reset to 0. PASS_COUNT counts the output beats whose pixel was
+passed through, from one output beat with ``m_axis_tuser[0] = 1`` up to the
+beat before the next one, and changes at that next beat. The counter wraps at
+2^22, above the largest frame. ``rst_n`` clears the count and the counter.
+``busy`` is 1 while a settings handover is waiting or in
 flight. ``settings_held`` is 1 while the core holds a copy of the settings.
 STATUS and PASS_COUNT are copies of the core's status, refreshed continuously
 through the crossing, so they lag the core by at most 1 us.
 
-A write to PASS_COUNT, a write with ``apb_paddr[1:0]`` not zero, and any access
-to another address completes with ``apb_pslverr = 1`` and changes nothing. A
+A write to PASS_COUNT, an access with ``apb_paddr[1:0]`` not zero, and any
+access to another address completes with ``apb_pslverr = 1`` and changes
+nothing. A
 read of another address returns 0. Writes to STATUS bits other than bit 0 are
 ignored. The write strobe signal of APB4 is not used, and every write writes
 all 32 bits.

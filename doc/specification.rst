@@ -39,21 +39,20 @@ Taps and coverage
 A tap is a neighbour at offset ``(dx, dy)`` from the center pixel, with
 ``dx`` growing to the east (larger x) and ``dy`` growing downward (later
 lines). Its distance code is ``D = round(8 * sqrt(dx^2 + dy^2))``, a
-constant of the tap:
+constant of the tap. The 36 taps (section Tap pattern) have these codes:
 
-=========  ====  ==================
+=========  ====  ===================================
 dx^2+dy^2  D     Taps
-=========  ====  ==================
+=========  ====  ===================================
 1          8     4
 2          11    4
 4          16    4
 5          18    8
 8          23    4
 9          24    4
-10         25    8
-13         29    8
-16         32    4
-=========  ====  ==================
+10         25    4, the points (+-3, +-1)
+16         32    4, the points (0, +-4) and (+-4, 0)
+=========  ====  ===================================
 
 For each tap the effective radius ``re`` is the tap's own ``r``, or
 ``min(r, r_center)`` when the tap's depth is larger than the center's depth
@@ -117,14 +116,15 @@ cov                              3      4
 A                                11     1304
 w, w_center                      13     5216
 w * c                            23     5,335,968
-tile channel sum (8 taps)        26     42,687,744
-tile weight sum (8 taps)         16     41,728
-channel total S_c                29     261,462,432 with 48 taps
-weight total W                   19     255,584 with 48 taps
+tile channel sum (6 taps)        26     32,015,808
+tile weight sum (6 taps)         16     31,296
+channel total S_c                29     197,430,816 with 36 taps
+weight total W                   19     192,992 with 36 taps
 q                                11     2047
 ===============================  =====  ====================================
 
-The 26-bit tile sums and 29-bit totals also hold ten taps per tile.
+The tile sums and the totals are as wide as ten taps per tile need, so every
+tap count from 6 to 10 fits them.
 
 Example
 ~~~~~~~
@@ -141,25 +141,39 @@ center, ``re = min(12, 0) = 0``, ``cov = 0`` and the red output would be 0.
 Tap pattern
 -----------
 
-With eight taps per tile the 48 taps are exactly the points with
-``0 < dx^2 + dy^2 <= 16``. Each window row ``dy`` holds the columns
-``|dx| <= w(dy)``:
+The engine has six taps per tile (``TAPS_PER_TILE = 6``), chosen at the first
+synthesis (section Sizes). The 36 taps are the points with
+``0 < dx^2 + dy^2 <= 9``, plus ``(0, +-4)``, ``(+-4, 0)`` and ``(+-3, +-1)``.
+Each window row ``dy`` holds the columns ``|dx| <= w(dy)``:
 
 ====  ===  =============  ==========
 dy    w    Positions      Taps
 ====  ===  =============  ==========
 -4    0    1              1
--3    2    5              5
--2    3    7              7
+-3    0    1              1
+-2    2    5              5
 -1    3    7              7
 0     4    9              8 + center
 +1    3    7              7
-+2    3    7              7
-+3    2    5              5
++2    2    5              5
++3    0    1              1
 +4    0    1              1
 ====  ===  =============  ==========
 
-That is 49 positions of 46 bits, 2,254 window flops. The pattern keeps the
+That is 37 positions of 46 bits, 1,702 window flops. Drawn as a map, with
+``o`` for a tap and ``c`` for the center::
+
+   dy -4            o
+   dy -3            o
+   dy -2        o o o o o
+   dy -1      o o o o o o o
+   dy  0    o o o o c o o o o
+   dy +1      o o o o o o o
+   dy +2        o o o o o
+   dy +3            o
+   dy +4            o
+
+The pattern keeps the
 three rules that the line store and the latency depend on. Rows +4 and -4
 hold only ``(0, +4)`` and ``(0, -4)``, so the window of pixel ``(x, y)`` is
 complete at input beat ``(x, y + 4)``. Rows +3 and -3 stay within
@@ -171,8 +185,8 @@ the tables of ``rtl/dof_pkg.sv``.
 Other tap counts
 ~~~~~~~~~~~~~~~~
 
-The parameter ``TAPS_PER_TILE`` can be set from 6 to 10. Each value has its
-own pattern, and ``scripts/gen_dof_pkg.py --taps-per-tile N`` checks it:
+The parameter ``TAPS_PER_TILE`` can be set from 6 to 10 with the generator
+(``make check-pattern`` checks every value). Each value has its own pattern:
 
 =====  ====  ================================================================
 Taps   All   Pattern
@@ -191,22 +205,24 @@ Tiles and taps
 ~~~~~~~~~~~~~~
 
 Tiles 0 to 2 form the north row from west to east and tiles 3 to 5 the south
-row. The taps are sorted from west to east (``dx`` from +4 to -4) and from
-north to south, and each north and south pair takes the next 16. Inside a
+row. The window band holds its columns with ``dx = +4`` at the west end,
+because the newest column enters there, so the taps are sorted by ``dx`` from
++4 down to -4 and then by ``dy`` from -4 up, and each north and south pair
+takes the next twelve. Inside a
 pair the taps are sorted by ``dy`` and then from west to east, and the north
-tile takes the first eight. Each tile receives its taps as slots 0 to 7 and
+tile takes the first six. Each tile receives its taps as slots 0 to 5 and
 selects its distance codes with its ``tile_index``:
 
-====  ============================================================================
-Tile  Slots 0 to 7 as (dx, dy) and D
-====  ============================================================================
-0     (2,-3) 29, (1,-3) 25, (3,-2) 29, (2,-2) 23, (1,-2) 18, (3,-1) 25, (2,-1) 18, (1,-1) 11
-1     (0,-4) 32, (0,-3) 24, (-1,-3) 25, (0,-2) 16, (-1,-2) 18, (0,-1) 8, (-1,-1) 11, (1,0) 8
-2     (-2,-3) 29, (-2,-2) 23, (-3,-2) 29, (-2,-1) 18, (-3,-1) 25, (-2,0) 16, (-3,0) 24, (-4,0) 32
-3     (4,0) 32, (3,0) 24, (2,0) 16, (3,1) 25, (2,1) 18, (3,2) 29, (2,2) 23, (2,3) 29
-4     (-1,0) 8, (1,1) 11, (0,1) 8, (1,2) 18, (0,2) 16, (1,3) 25, (0,3) 24, (0,4) 32
-5     (-1,1) 11, (-2,1) 18, (-3,1) 25, (-1,2) 18, (-2,2) 23, (-3,2) 29, (-1,3) 25, (-2,3) 29
-====  ============================================================================
+====  =======================================================================
+Tile  Slots 0 to 5 as (dx, dy) and D
+====  =======================================================================
+0     (2,-2) 23, (1,-2) 18, (3,-1) 25, (2,-1) 18, (1,-1) 11, (4,0) 32
+1     (0,-4) 32, (0,-3) 24, (0,-2) 16, (-1,-2) 18, (0,-1) 8, (-1,-1) 11
+2     (-2,-2) 23, (-2,-1) 18, (-3,-1) 25, (-1,0) 8, (-2,0) 16, (-3,0) 24
+3     (3,0) 24, (2,0) 16, (1,0) 8, (3,1) 25, (2,1) 18, (2,2) 23
+4     (1,1) 11, (0,1) 8, (1,2) 18, (0,2) 16, (0,3) 24, (0,4) 32
+5     (-4,0) 32, (-1,1) 11, (-2,1) 18, (-3,1) 25, (-1,2) 18, (-2,2) 23
+====  =======================================================================
 
 Pixel word
 ~~~~~~~~~~
@@ -319,10 +335,9 @@ beat. At E4 of beat ``x`` the window therefore holds columns ``x - w`` to
 ``x + w`` of every row. The rows shift only on accepted beats, so gaps keep
 the window unchanged.
 
-Within a line, rows with ``w <= 2`` take eight and rows with ``w >= 3`` take
-at least seven fresh columns across the line end (the read-ahead beats and
-beats 0 to 4), so every position that an output uses is refreshed by
-``x = 4``. Lines 0 to 7 of a stripe produce no output, so rows that still hold
+A row with ``w <= 2`` takes five fresh columns in beats 0 to 4 and needs at
+most five. A row with ``w >= 3`` takes ``w`` more in the read-ahead beats, so
+every position that an output uses is refreshed by ``x = 4``. Lines 0 to 7 of a stripe produce no output, so rows that still hold
 data from the previous stripe are never used.
 
 Prepass and bypass
@@ -331,7 +346,7 @@ Prepass and bypass
 The prepass decides from the window at E4 whether any tap can reach the center
 pixel. A tap can only have a non-zero coverage if its own ``r`` satisfies
 ``r + 2 >= D``, because ``re <= r``. The decision ``blur`` is the OR of this
-test over all 48 taps, and it is registered with the tap words at E5. When
+test over all 36 taps, and it is registered with the tap words at E5. When
 ``blur`` is 0, every tap's coverage is 0, the sums reduce to the center term,
 and ``q = 2 c_center``, so ``out = c_center`` exactly. The engine then skips
 the arithmetic (its clocks are gated for that beat) and the output register
@@ -353,14 +368,14 @@ Arithmetic units
 Tile
 ~~~~
 
-The tile weights its eight taps and sums ``w * R``, ``w * G``, ``w * B`` and
+The tile weights its six taps and sums ``w * R``, ``w * G``, ``w * B`` and
 ``w`` over them. It registers its inputs at E5. At E6 it has each tap's
 effective radius and coverage, and at E7 its weight. The three products per
 tap are formed with radix-4 modified Booth recoding of the 10-bit color, with
 the weight as multiplicand, as in *Design of a Parallel Multiplier for a
 16-bit Fixed-Point DSP*, section 3.1 (encoder) and section 3.2 (partial
 products, with the two zero bits that extend an unsigned multiplier, section
-2). That gives six partial products per product, 48 per channel. They are
+2). That gives six partial products per product, 36 per channel. They are
 reduced by trees of carry-save adders (section 3.3 of the same paper, and the
 Wallace tree that its section 4 suggests for wider operands) over E8 and E9,
 down to a sum and a carry row per channel, and added by a carry-propagate
@@ -569,7 +584,7 @@ E2. ``dof_sram`` has ``clk``, ``men``, ``wen``, ``ren``, ``addr[7:0]``,
 ``din[47:0]`` and ``dout[47:0]``.
 
 ``dof_window``: the ``read_*`` inputs at E3, ``scan_en``, and out at E4
-``tap_words[2207:0]`` (tap ``t`` of the tile order at ``[46t+45:46t]``),
+``tap_words[1655:0]`` (tap ``t`` of the tile order at ``[46t+45:46t]``),
 ``center_word[45:0]``, ``window_valid`` (the beat emits an output),
 ``window_first_frame``, ``window_first_stripe`` and ``window_last``.
 
@@ -582,9 +597,9 @@ Port                       Dir  Meaning
 =========================  ===  ====================================================
 clk, rst_n                 in   core clock and reset
 tap_valid, tap_blur        in   the window emits an output; some tap may reach it
-tap_data[367:0]            in   eight tap words, slot s at [46s+45:46s]
+tap_data[275:0]            in   six tap words, slot s at [46s+45:46s]
 center_data[15:0]          in   center depth [9:0] and radius [15:10]
-tile_index[2:0]            in   static position, selects the distance codes
+tile_index[2:0]            in   position, tied at the top and never changed
 sum_data[93:0]             out  R [25:0], G [51:26], B [77:52], weight [93:78], at E10
 scan_en                    in   test enable of the clock gates
 scan_in[1:0]               in   two scan chain inputs
@@ -625,8 +640,27 @@ settings send side and the status receive side, and ``core_alive``.
 Sizes
 -----
 
-Cell counts and the outline are fixed from the first synthesis, in the
-floorplan document (*Sylhet-DOF floorplan and clocking*).
+The planned size was about 108,000 placed cells: six tiles of about 15,000
+and 18,000 of the top's own. ``TAPS_PER_TILE`` is set within 6 to 10, after
+the first synthesis, to the value whose six tiles and top come nearest that
+total. The first synthesis at eight taps (run record *First synthesis and tap
+count*) and trial
+syntheses at six and seven taps, all with the same RTL and script, gave:
+
+=====  ===========  ==========  ===============  ================  ==================
+Taps   Tile cells   Top cells   Synthesized      Tile placed       Placed (estimate)
+=====  ===========  ==========  ===============  ================  ==================
+6      15,390       20,364      112,704          about 16,700      about 122,000
+7      17,855       20,542      127,672          about 19,400      about 139,000
+8      20,289       21,051      142,785          22,049            about 155,000
+=====  ===========  ==========  ===============  ================  ==================
+
+The placed tile at eight taps had 8.7% more cells than its netlist, and the
+estimates apply the same growth to the other rows. Six taps per tile come
+nearest 108,000 on every count, so the engine has six. The tile is larger than
+planned because the kit has no full-adder or three-input XOR cell, so each 3:2
+counter takes about four cells. The outline of each level follows from its
+synthesis, in the floorplan document (*Sylhet-DOF floorplan and clocking*).
 
 Verification
 ------------

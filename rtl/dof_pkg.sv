@@ -2,9 +2,9 @@
 package dof_pkg;
 
   // sizes
-  localparam int TAPS_PER_TILE = 8;
+  localparam int TAPS_PER_TILE = 6;
   localparam int NUM_TILES = 6;
-  localparam int NUM_TAPS = 48;
+  localparam int NUM_TAPS = 36;
   localparam int WORD_BITS = 46;
   localparam int LINE_PIXELS = 248;
   localparam int RADIUS_SHIFT = 8;
@@ -13,12 +13,12 @@ package dof_pkg;
   localparam int SUM_BITS = 3 * TILE_SUM_BITS + TILE_WEIGHT_BITS;
 
   // window rows, dy = -4 to +4, as row index dy + 4
-  localparam int ROW_HALF_WIDTH [9] = '{0, 2, 3, 3, 4, 3, 3, 2, 0};
+  localparam int ROW_HALF_WIDTH [9] = '{0, 0, 2, 3, 4, 3, 2, 0, 0};
 
   // taps in tile order: tap t is slot t % TAPS_PER_TILE of tile t / TAPS_PER_TILE
-  localparam int TAP_DX [NUM_TAPS] = '{2, 1, 3, 2, 1, 3, 2, 1, 0, 0, -1, 0, -1, 0, -1, 1, -2, -2, -3, -2, -3, -2, -3, -4, 4, 3, 2, 3, 2, 3, 2, 2, -1, 1, 0, 1, 0, 1, 0, 0, -1, -2, -3, -1, -2, -3, -1, -2};
-  localparam int TAP_DY [NUM_TAPS] = '{-3, -3, -2, -2, -2, -1, -1, -1, -4, -3, -3, -2, -2, -1, -1, 0, -3, -2, -2, -1, -1, 0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 3, 0, 1, 1, 2, 2, 3, 3, 4, 1, 1, 1, 2, 2, 2, 3, 3};
-  localparam logic [5:0] TAP_DISTANCE [NUM_TAPS] = '{6'd29, 6'd25, 6'd29, 6'd23, 6'd18, 6'd25, 6'd18, 6'd11, 6'd32, 6'd24, 6'd25, 6'd16, 6'd18, 6'd8, 6'd11, 6'd8, 6'd29, 6'd23, 6'd29, 6'd18, 6'd25, 6'd16, 6'd24, 6'd32, 6'd32, 6'd24, 6'd16, 6'd25, 6'd18, 6'd29, 6'd23, 6'd29, 6'd8, 6'd11, 6'd8, 6'd18, 6'd16, 6'd25, 6'd24, 6'd32, 6'd11, 6'd18, 6'd25, 6'd18, 6'd23, 6'd29, 6'd25, 6'd29};
+  localparam int TAP_DX [NUM_TAPS] = '{2, 1, 3, 2, 1, 4, 0, 0, 0, -1, 0, -1, -2, -2, -3, -1, -2, -3, 3, 2, 1, 3, 2, 2, 1, 0, 1, 0, 0, 0, -4, -1, -2, -3, -1, -2};
+  localparam int TAP_DY [NUM_TAPS] = '{-2, -2, -1, -1, -1, 0, -4, -3, -2, -2, -1, -1, -2, -1, -1, 0, 0, 0, 0, 0, 0, 1, 1, 2, 1, 1, 2, 2, 3, 4, 0, 1, 1, 1, 2, 2};
+  localparam logic [5:0] TAP_DISTANCE [NUM_TAPS] = '{6'd23, 6'd18, 6'd25, 6'd18, 6'd11, 6'd32, 6'd32, 6'd24, 6'd16, 6'd18, 6'd8, 6'd11, 6'd23, 6'd18, 6'd25, 6'd8, 6'd16, 6'd24, 6'd24, 6'd16, 6'd8, 6'd25, 6'd18, 6'd23, 6'd11, 6'd8, 6'd18, 6'd16, 6'd24, 6'd32, 6'd32, 6'd11, 6'd18, 6'd25, 6'd18, 6'd23};
 
   // inverse blur area, round(262144 / (pi * max(r, 8)^2))
   localparam logic [10:0] AREA_TABLE [64] = '{11'd1304, 11'd1304, 11'd1304, 11'd1304, 11'd1304, 11'd1304, 11'd1304, 11'd1304, 11'd1304, 11'd1030, 11'd834, 11'd690, 11'd579, 11'd494, 11'd426, 11'd371, 11'd326, 11'd289, 11'd258, 11'd231, 11'd209, 11'd189, 11'd172, 11'd158, 11'd145, 11'd134, 11'd123, 11'd114, 11'd106, 11'd99, 11'd93, 11'd87, 11'd81, 11'd77, 11'd72, 11'd68, 11'd64, 11'd61, 11'd58, 11'd55, 11'd52, 11'd50, 11'd47, 11'd45, 11'd43, 11'd41, 11'd39, 11'd38, 11'd36, 11'd35, 11'd33, 11'd32, 11'd31, 11'd30, 11'd29, 11'd28, 11'd27, 11'd26, 11'd25, 11'd24, 11'd23, 11'd22, 11'd22, 11'd21};
