@@ -1,0 +1,242 @@
+Sylhet-DOF testbench
+====================
+
+The testbench of ``sylhet_dof`` drives the pixel stream and the APB port and
+compares every output beat with a bit-exact reference model. The model is
+written from the specification alone (*Sylhet-DOF specification* and
+*Sylhet-DOF interface*), not from the RTL. A second, smaller testbench checks
+the arithmetic tile ``dof_tile`` on its own. Both run in Verilator with
+``--binary --timing`` and print ``BENCH PASS`` as their last line when every
+check of the run has passed.
+
+Files
+-----
+
+=======================  ==================================================================
+File                     Contents
+=======================  ==================================================================
+model/dof_model.sv       package ``dof_model``: radius, taps, coverage, weights, rounding,
+                         tile sums and the stream model ``dof_stream``
+tb/dof_stimulus.sv       package ``dof_stimulus``: stripe images, TVALID gaps, settings
+tb/sylhet_dof_tb.sv      testbench of the top level, one run per ``+test=NAME``
+tb/dof_tile_tb.sv        testbench of ``dof_tile``
+design.json              top level, its files, clocks, resets and the ten runs
+designs/dof_tile.json    the tile and its two runs
+=======================  ==================================================================
+
+Reference model
+---------------
+
+The arithmetic follows *Sylhet-DOF specification*, section Function. For
+every output pixel the model builds its 9 x 9 window from the stored lines of
+the stripe, visits the 48 offsets with ``0 < dx^2 + dy^2 <= 16`` and computes
+each tap's effective radius, coverage and weight. The channel sums and the
+weight sum are kept in 64-bit integers, and the output is
+``(2 S + W) / (2 W)`` in integer division, which is the round-half-up mean.
+The distance codes are computed with integers: ``D`` is the code for which
+``(2D - 1)^2 <= 256 (dx^2 + dy^2) < (2D + 1)^2``, so no square root or real
+number is involved. The pass-through flag of a pixel is the prepass test of
+section Prepass and bypass (some tap has ``r + 2 >= D``), and it only feeds
+the model's count of passed pixels, because a passed pixel has the same output
+as a computed one.
+
+The area table is typed in from the specification. At the start of every run
+the model checks it against ``round(262144 / (pi * max(re, 8)^2))``, checks
+the distance codes against the table of section Taps and coverage, and
+recomputes the worked example of section Example (red 307, or 0 with the tap
+behind the center). A disagreement fails the run.
+
+The stream model ``dof_stream`` takes every beat that the engine accepts and
+returns the output beat that it completes, if any. It follows *Sylhet-DOF
+interface*, sections Pixel output and Malformed input:
+
+* Output pixel ``(x, L - 4)`` is completed by input beat ``(x, L)`` for
+  ``L >= 8`` and ``4 <= x <= 243``. Its ``tlast`` marks ``x = 243``, its
+  ``tuser[1]`` marks pixel (4, 4), and its ``tuser[0]`` marks pixel (4, 4) of a
+  stripe that began with a frame start.
+* A beat with either user bit starts a stripe at column 0 and line 0. It sets
+  ``stream_error`` when it arrives at columns 1 to 247.
+* An early or missing TLAST sets ``stream_error``, and that beat and all
+  others are dropped until the next beat with a user bit.
+* After ``rst_n``, beats are dropped until a frame start, without an error.
+* The settings word that the core holds (``receive``) becomes the active set
+  at each frame start, and ``r`` is computed at ingest with the active set.
+
+The testbench tells the model which settings the core will hold, and it sends
+the next frame start only after the handover has ended (STATUS.busy has read
+0, or the reset has settled). The timing cases that the interface leaves open
+therefore never occur.
+
+The tile order of section Tiles and taps is derived from its rule. The taps
+are sorted by ``dx`` from +4 down and then by ``dy`` from -4 up, each north
+and south pair takes the next 16, and within a pair they are sorted by ``dy``
+and then by ``dx`` from +4 down. The tile testbench compares the derived order
+with the table typed in from the specification.
+
+Timing of the testbench
+-----------------------
+
+``clk`` runs at the period given by ``+period_ns`` (7.41 ns by default), and
+``pclk`` at 20 ns with its first edge 3.3 ns later, so the two clocks drift
+against each other. Every input is driven 1 ns after a rising edge and every
+output is sampled at the falling edge. A netlist with zero-delay cells
+therefore sees no race between the testbench and its flops.
+
+A falling-edge count ``n`` means that a beat offered there is taken at rising
+edge ``n + 1``. The latency of an output beat is the count at which it is seen
+minus the count at which its input beat was seen, which is exactly 18 when
+``m_axis_tvalid`` is high after edge E17 and the beat is taken at E18
+(*Sylhet-DOF specification*, section Pipeline).
+
+Checks
+------
+
+These checks are made in every run of the top level:
+
+* Every output beat is compared with the model: ``tdata``, ``tlast`` and
+  ``tuser``, for every column from 4 to 243 and every line from the first.
+* Every output beat leaves exactly 18 clocks after its input beat, no output
+  beat appears that the model does not expect, and every expected one appears.
+* ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` are 0 whenever
+  ``m_axis_tvalid`` is 0.
+* ``s_axis_tready`` is low while ``rst_n`` is low and for at least three clocks
+  after it rises, and once it has risen it stays high until the next
+  ``rst_n``, across ``presetn`` too.
+* On ``rst_n`` the expected beats are discarded, so any output beat for a beat
+  accepted before the reset fails the run.
+* ``apb_pready`` is low while ``presetn`` is low.
+* Every APB transfer after the resets completes without wait states and with
+  the expected ``apb_pslverr``.
+
+The runs add their own checks:
+
+==========================  ==============================================================
+Run                         Stimulus and checks
+==========================  ==============================================================
+``test=workload``           one frame of three 14-line stripes without gaps; prints the
+                            figures below and needs both passed and blurred pixels
+``test=gaps``               two frames with random TVALID gaps, more of them around line
+                            ends and before stripe starts, and a few long ones
+``test=bypass``             bypass frames of a scene that would blur; every pixel is
+                            passed, and PASS_COUNT equals the frame's output count
+``test=settings``           a new random setting before each of five short frames, with
+                            busy polled; a write during a frame that must wait for the
+                            next frame start; two writes in a row (the second arrives); a
+                            frame start with only ``tuser[0]``
+``test=reset_core``         an early TLAST, then ``rst_n`` alone in mid-frame after 1, 2
+                            and 4 writes in all; the rest of the frame, stripe starts
+                            included, must be dropped; the next frame uses the SETTINGS
+                            value read back, and STATUS reads 2 (error cleared)
+``test=reset_apb``          ``presetn`` alone in mid-frame after 1, 2 and 4 writes; the
+                            frame keeps its settings to the end and the next frame uses
+                            the zeros that SETTINGS reads back
+``test=reset_min``          each reset of 100 ns alone and both together, started at 15
+                            successive clocks across a SETTINGS handover, with traffic
+                            and APB reads going on; an APB read begun as the reset ends,
+                            which must complete at the third pclk edge after ``presetn``
+                            rises (the second after ``rst_n`` alone), and a beat offered
+                            at once; the next frame is checked with the settings read
+                            back (the written value after ``rst_n`` alone, else 0)
+``test=malformed``          regular stripes of 9 to 13 lines back to back; an early
+                            TLAST in mid-line and at column 0; a missing TLAST; a stripe
+                            start and frame starts in mid-line; the output line cut
+                            short; ``stream_error`` after each case, writes of 0 that
+                            leave it set, the write of 1 that clears it, and a clear sent
+                            with a settings handover
+``test=apb``                reset values; every SETTINGS bit; STATUS bits other than 0
+                            ignored; PASS_COUNT and eight unmapped addresses (aliases of
+                            the three registers among them) and six unaligned writes give
+                            ``pslverr`` and change nothing; PASS_COUNT of two frames
+                            against the model; a read begun during ``presetn`` waits
+``test=extremes``           r = 63 everywhere at one depth, depths 0 and 1023 with radii
+                            63 and 0, aperture 0, every radius along a ramp, solid colors
+                            1023 and 0 under full blur, equal depths with partial
+                            coverage, and focus 1023
+==========================  ==============================================================
+
+The seed given with ``+seed=N`` sets the random scenes and gaps of a run.
+
+Stimulus
+~~~~~~~~
+
+Stripes are 248 pixels wide and 9 to 14 lines tall, so each gives one to six
+output lines. The usual scene has a background whose depth grows along the
+line and down the stripe, an in-focus band about the focus depth (these pixels
+pass), a foreground disk, a strip of random depths, and a depth step between
+lines 6 and 7 that puts a sharp edge inside the output lines. Its colors mix
+gradients, texture and random values. The other scenes are random pixels, a
+depth ramp that gives every radius from 0 to 63, blocks of depth 0 and 1023,
+a flat depth, and solid colors.
+
+Figures
+-------
+
+The workload run prints two figures, which become the sign-off figures of
+the same names with the prefix ``bench_``:
+
+=====================  ================================================================
+Figure                 Meaning
+=====================  ================================================================
+latency_cycles         the largest latency of any output beat, in clocks
+pixels_per_clock       accepted input beats over the clocks in which the source held
+                       ``s_axis_tvalid``, over the whole frame
+=====================  ================================================================
+
+The limits hold them to at most 19 and at least 1.0. The engine never stalls
+the source, so the second figure is 1.0 when ``s_axis_tready`` stays high.
+
+Tile testbench
+--------------
+
+``dof_tile_tb`` drives 600 beats for each ``tile_index`` from 0 to 5. The
+index is changed only after ten idle clocks, because it is a static input in
+the top level. A beat holds random tap words, radii spread over the coverage
+steps of each slot's ``D``, taps in front of the center with full coverage and
+colors 1023 (the largest sums), taps behind the center, taps at the center's
+depth, and words of all ones and all zeros. ``tap_valid`` and ``tap_blur``
+are set in 70% of the beats and only one of them or neither in the rest.
+
+Inputs are taken at the tile's first edge and the sums are registered at its
+sixth, so ``sum_data`` is compared with the model five clocks after the
+inputs are taken. Beats without both ``tap_valid`` and ``tap_blur`` must leave
+the sums at the value of the last beat that had them, and that is checked in
+every clock.
+
+Running
+-------
+
+Each level's sign-off configuration runs its testbench:
+
+.. code-block:: text
+
+   signoff run signoff/sylhet_dof.toml --only design,bench
+   signoff run signoff/dof_tile.toml --only design,bench
+
+The runs start side by side. The log of each run and a ``.cmd`` file that
+repeats it are left in ``build/signoff/NAME/bench/``. Together the ten runs of
+the top level simulate about 2.5 ms and take about 3 s of CPU time, and the
+two tile runs less than a second.
+
+Verilator inlines every task and package function into its caller, and it
+drops stores in some loops that also call a class method (the liveness pass
+of version 5.046). The code is arranged around both. The arithmetic is made
+of package functions, which are inlined and so contain no calls. The stripe
+builder is a class with static functions, which are compiled once, and a
+single process makes every APB transfer. The testbench stores no value in a
+loop that calls a class method and reads it after the loop.
+
+Readings of the specification
+-----------------------------
+
+Where the documents leave a choice, the testbench takes these readings:
+
+* PASS_COUNT is read only after a frame has ended, the next frame has been
+  sent in full and the status has had time to cross. Whether the count is
+  taken at the first input beat or the first output beat of the next frame
+  then makes no difference.
+* Reads at unaligned addresses are not checked. The interface gives
+  ``pslverr`` for unaligned writes only.
+* The two pclk cycles in which ``apb_pready`` stays low after ``presetn``
+  end at the second rising edge after the release, when the reset
+  synchronizer lets the APB logic go. A transfer in its access phase at the
+  third edge must complete there.

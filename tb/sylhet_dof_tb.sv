@@ -1,0 +1,944 @@
+// Self-checking testbench of sylhet_dof against the reference model
+`timescale 1ns/1ps
+
+module sylhet_dof_tb;
+  import dof_model::*;
+  import dof_stimulus::*;
+
+  localparam real PCLK_PERIOD = 20.0;
+  localparam real PCLK_PHASE = 3.3;
+  localparam real DRIVE_DELAY = 1.0;
+  localparam real RESET_DELAY = 1.5;
+  localparam real RESET_MINIMUM = 100.0;
+
+  localparam logic [11:0] SETTINGS = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] PASS_COUNT = 12'h008;
+
+  // clocks and resets
+  real clk_period = 7.41;
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 7.41;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(PCLK_PHASE);
+    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  // design
+  logic [39:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 0;
+  logic s_axis_tlast = 0;
+  logic [1:0] s_axis_tuser = '0;
+  logic s_axis_tready;
+  logic [29:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tlast;
+  logic [1:0] m_axis_tuser;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic [19:0] scan_out;
+
+  sylhet_dof dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tuser  (m_axis_tuser),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (20'd0),
+    .scan_out      (scan_out)
+  );
+
+  // results
+  string test = "workload";
+  int errors = 0;
+  dof_stream model;
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR at %0.2f ns (%s): %s", $realtime, test, message);
+    if (errors == 200) begin
+      $display("BENCH FAIL: %0d errors in %s, stopped early", errors, test);
+      $finish;
+    end
+  endtask
+
+  // Every check and drive of the core side happens at the falling edge of
+  // clk, or 1 ns after the rising edge, so zero-delay netlists see no race.
+  // A count n at the falling edge means the beat is taken at rising edge n + 1.
+  typedef struct {
+    result_t beat;
+    longint accepted;
+    int stripe;
+  } expected_t;
+
+  longint cycle = 0;
+  expected_t expected [$];
+  bit checking = 0;
+  bit offer_taken = 0;
+  bit ready_seen = 0;
+  int clocks_since_reset = 0;
+  int max_latency = 0;
+  int outputs_seen = 0;
+  int passes_seen = 0;
+  longint beats_taken = 0;
+  bit measuring = 0;
+  longint measured_valid = 0;
+  longint measured_taken = 0;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(negedge clk) begin
+    result_t result;
+    expected_t head;
+    int latency;
+
+    offer_taken = s_axis_tvalid && s_axis_tready && rst_n;
+
+    // core reset and ready
+    if (!rst_n) begin
+      expected.delete();
+      if (model != null) model.reset_core();
+      clocks_since_reset = 0;
+      ready_seen = 0;
+      if (checking && s_axis_tready !== 1'b0) fail("s_axis_tready is not low during rst_n");
+    end else begin
+      clocks_since_reset++;
+      if (checking) begin
+        if (s_axis_tready === 1'b1) begin
+          if (clocks_since_reset <= 3) fail($sformatf("s_axis_tready rose %0d clocks after rst_n", clocks_since_reset));
+          ready_seen = 1;
+        end else if (ready_seen) begin
+          fail("s_axis_tready fell outside rst_n");
+          ready_seen = 0;
+        end
+      end
+    end
+
+    // input beats
+    if (measuring && s_axis_tvalid) begin
+      measured_valid++;
+      if (offer_taken) measured_taken++;
+    end
+    if (offer_taken) begin
+      result = model.accept(s_axis_tdata, s_axis_tlast, s_axis_tuser);
+      beats_taken++;
+      if (result.emit) expected.push_back('{beat: result, accepted: cycle, stripe: model.stripe});
+    end
+
+    // output beats
+    if (checking) begin
+      if (m_axis_tvalid === 1'b1) begin
+        if (expected.size() == 0) begin
+          fail($sformatf("unexpected output beat: data %h last %b user %b", m_axis_tdata, m_axis_tlast, m_axis_tuser));
+        end else begin
+          head = expected.pop_front();
+          latency = int'(cycle - head.accepted);
+          if (latency > max_latency) max_latency = latency;
+          outputs_seen++;
+          if (head.beat.passed) passes_seen++;
+          if (latency != LATENCY)
+            fail($sformatf("output (%0d, %0d) of stripe %0d left %0d clocks after its input beat", head.beat.x, head.beat.y,
+                           head.stripe, latency));
+          if (m_axis_tdata !== head.beat.data || m_axis_tlast !== head.beat.last || m_axis_tuser !== head.beat.user)
+            fail($sformatf("output (%0d, %0d) of stripe %0d: rgb %0d %0d %0d last %b user %b, expected rgb %0d %0d %0d last %b user %b",
+                           head.beat.x, head.beat.y, head.stripe, m_axis_tdata[9:0], m_axis_tdata[19:10], m_axis_tdata[29:20], m_axis_tlast,
+                           m_axis_tuser, head.beat.data[9:0], head.beat.data[19:10], head.beat.data[29:20], head.beat.last,
+                           head.beat.user));
+        end
+      end else begin
+        if (m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is unknown");
+        if (m_axis_tdata !== '0 || m_axis_tlast !== 1'b0 || m_axis_tuser !== '0)
+          fail($sformatf("output not zero without valid: data %h last %b user %b", m_axis_tdata, m_axis_tlast, m_axis_tuser));
+      end
+      while (expected.size() > 0 && cycle - expected[0].accepted > LATENCY) begin
+        head = expected.pop_front();
+        fail($sformatf("output (%0d, %0d) of stripe %0d never left", head.beat.x, head.beat.y, head.stripe));
+      end
+    end
+  end
+
+  // APB ready is low during presetn
+  bit apb_checking = 0;
+  always @(negedge pclk)
+    if (apb_checking && !presetn && apb_pready !== 1'b0) fail("apb_pready is not low during presetn");
+
+  // stream source
+  beat_t pending [$];
+
+  initial begin
+    beat_t beat;
+    forever begin
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      if (s_axis_tvalid && offer_taken) begin
+        s_axis_tvalid = 0;
+        s_axis_tdata = '0;
+        s_axis_tlast = 0;
+        s_axis_tuser = '0;
+      end
+      if (!s_axis_tvalid && pending.size() > 0) begin
+        if (pending[0].gap > 0) begin
+          pending[0].gap--;
+        end else begin
+          beat = pending.pop_front();
+          s_axis_tvalid = 1;
+          s_axis_tdata = beat.data;
+          s_axis_tlast = beat.last;
+          s_axis_tuser = beat.user;
+        end
+      end
+    end
+  end
+
+  task automatic clock_wait(int clocks);
+    repeat (clocks) @(posedge clk);
+  endtask
+
+  task automatic wait_sent(int limit = 100000);
+    int clocks = 0;
+    while (pending.size() > 0 || s_axis_tvalid) begin
+      @(posedge clk);
+      if (++clocks > limit) begin
+        fail($sformatf("the stream stalled with %0d beats left", pending.size()));
+        pending.delete();
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_pending_below(int count);
+    int clocks = 0;
+    while (pending.size() > count) begin
+      @(posedge clk);
+      if (++clocks > 100000) begin
+        fail("the stream stalled");
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_drained();
+    wait_sent();
+    clock_wait(LATENCY + 4);
+  endtask
+
+  task automatic wait_ready(int limit = 1000);
+    int clocks = 0;
+    while (s_axis_tready !== 1'b1) begin
+      @(posedge clk);
+      if (++clocks > limit) begin
+        fail("s_axis_tready did not rise");
+        break;
+      end
+    end
+  endtask
+
+  // APB master: one process makes every transfer, so that the simulator
+  // builds the transfer once rather than at each call
+  bit apb_requested = 0;
+  bit apb_request_write = 0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  logic [31:0] apb_response_data = '0;
+  logic apb_response_error = 0;
+  int apb_response_waits = 0;
+
+  initial begin
+    forever begin
+      wait (apb_requested);
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = apb_request_write;
+      apb_paddr = apb_request_address;
+      apb_pwdata = apb_request_write ? apb_request_data : 32'd0;
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+      apb_penable = 1;
+      apb_response_waits = 0;
+      forever begin
+        @(negedge pclk);
+        if (apb_pready === 1'b1) break;
+        if (++apb_response_waits > 200) begin
+          fail($sformatf("APB access to %h never completed", apb_request_address));
+          break;
+        end
+        @(posedge pclk);
+      end
+      apb_response_data = apb_prdata;
+      apb_response_error = apb_pslverr;
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwrite = 0;
+      apb_pwdata = '0;
+      apb_requested = 0;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error, output int waits);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_requested = 1;
+    wait (!apb_requested);
+    read_data = apb_response_data;
+    error = apb_response_error;
+    waits = apb_response_waits;
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, bit error_expected = 0);
+    logic [31:0] ignored;
+    logic error;
+    int waits;
+    apb_transfer(1, address, data, ignored, error, waits);
+    if (waits != 0) fail($sformatf("write to %h took %0d wait states", address, waits));
+    if (error !== error_expected) fail($sformatf("write to %h: pslverr %b, expected %b", address, error, error_expected));
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data, input bit error_expected = 0);
+    logic error;
+    int waits;
+    apb_transfer(0, address, 32'd0, data, error, waits);
+    if (waits != 0) fail($sformatf("read of %h took %0d wait states", address, waits));
+    if (error !== error_expected) fail($sformatf("read of %h: pslverr %b, expected %b", address, error, error_expected));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] value, logic [31:0] mask = '1);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (value & mask)) fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, value, mask));
+  endtask
+
+  task automatic wait_not_busy();
+    logic [31:0] status;
+    for (int polls = 0; polls < 300; polls++) begin
+      apb_read(STATUS, status);
+      if (!status[2]) return;
+    end
+    fail("STATUS.busy stayed 1");
+  endtask
+
+  // STATUS and PASS_COUNT lag the core by up to 1 us
+  task automatic wait_status_fresh();
+    #1500;
+  endtask
+
+  task automatic write_settings(settings_t settings);
+    apb_write(SETTINGS, settings_register(settings));
+    wait_not_busy();
+    model.receive(settings);
+  endtask
+
+  task automatic send(beat_t beats [$], int mode);
+    dof_scene::add_gaps(beats, mode);
+    foreach (beats[i]) pending.push_back(beats[i]);
+  endtask
+
+  task automatic send_stripe(scene_t scene, int lines, logic [1:0] user, int mode);
+    beat_t beats [$];
+    dof_scene::build_stripe(beats, scene, lines, user);
+    send(beats, mode);
+  endtask
+
+  task automatic send_frame(int stripes, int lines, int style, int mode, int focus = 400);
+    for (int stripe = 0; stripe < stripes; stripe++)
+      send_stripe(make_scene(style, focus), lines, stripe == 0 ? 2'b11 : 2'b10, mode);
+  endtask
+
+  // resets
+  task automatic pulse_reset(bit core, bit apb, real length);
+    if (core) rst_n = 0;
+    if (apb) presetn = 0;
+    #(length);
+    rst_n = 1;
+    presetn = 1;
+  endtask
+
+  task automatic at_reset_time();
+    @(posedge clk);
+    #(RESET_DELAY);
+  endtask
+
+  task automatic expect_frame_outputs(int outputs_before, int count, string what);
+    if (outputs_seen - outputs_before != count) fail($sformatf("%s: %0d outputs, expected %0d", what, outputs_seen - outputs_before, count));
+  endtask
+
+  // tests
+  task automatic run_workload();
+    int stripes = 3;
+    int lines = 14;
+    write_settings(make_settings(400, 56));
+    wait_ready();
+    clock_wait(4);
+    measuring = 1;
+    send_frame(stripes, lines, MIXED, NO_GAPS);
+    wait_sent();
+    measuring = 0;
+    wait_drained();
+    expect_frame_outputs(0, stripes * (lines - 8) * 240, "workload");
+    $display("workload: %0d beats in %0d clocks with TVALID, %0d outputs, %0d passed", measured_taken, measured_valid,
+             outputs_seen, passes_seen);
+    if (passes_seen == 0 || passes_seen == outputs_seen) fail("the scene should give both passed and blurred pixels");
+    $display("FIGURE latency_cycles %0d", max_latency);
+    $display("FIGURE pixels_per_clock %0.4f", measured_valid == 0 ? 0.0 : real'(measured_taken) / real'(measured_valid));
+  endtask
+
+  task automatic run_gaps();
+    write_settings(make_settings(420, 48));
+    send_frame(2, 12, MIXED, RANDOM_GAPS, 420);
+    wait_drained();
+    write_settings(make_settings(300, 120));
+    send_stripe(make_scene(RANDOM), 12, 2'b11, RANDOM_GAPS);
+    send_stripe(make_scene(MIXED, 300), 13, 2'b10, RANDOM_GAPS);
+    wait_drained();
+    expect_frame_outputs(0, 4 * 240 * 3 + 5 * 240, "gaps");
+  endtask
+
+  task automatic run_bypass();
+    int frame_count;
+
+    write_settings(make_settings(300, 200, 1));
+    send_frame(2, 10, MIXED, LIGHT_GAPS, 300);
+    wait_drained();
+    frame_count = model.pass_count;
+    if (frame_count != 2 * 2 * 240 || passes_seen != 2 * 2 * 240) fail($sformatf("bypass frame: %0d passed", passes_seen));
+
+    // the same scene blurs without bypass
+    write_settings(make_settings(300, 200, 0));
+    send_frame(1, 10, MIXED, NO_GAPS, 300);
+    wait_drained();
+    if (passes_seen == outputs_seen) fail("no pixel blurred with bypass off");
+    wait_status_fresh();
+    expect_register(PASS_COUNT, frame_count);
+
+    write_settings(make_settings(0, 255, 1));
+    send_frame(1, 11, RANDOM, NO_GAPS);
+    wait_drained();
+    frame_count = model.pass_count;
+    write_settings(make_settings(0, 255, 0));
+    send_frame(1, 9, RANDOM, NO_GAPS);
+    wait_drained();
+    wait_status_fresh();
+    expect_register(PASS_COUNT, frame_count);
+  endtask
+
+  task automatic run_settings();
+    settings_t second;
+
+    // a new set before each frame
+    for (int frame = 0; frame < 5; frame++) begin
+      write_settings(random_settings());
+      send_frame(1, 9 + frame % 2, frame % 2 ? RANDOM : MIXED, LIGHT_GAPS, model.received.focus);
+      wait_drained();
+    end
+
+    // a change during a frame waits for the next frame start
+    write_settings(make_settings(380, 64));
+    send_frame(2, 10, MIXED, NO_GAPS, 380);
+    wait_pending_below(2500);
+    write_settings(make_settings(700, 150));
+    wait_drained();
+    send_frame(1, 10, MIXED, NO_GAPS, 700);
+    wait_drained();
+
+    // two quick writes: the second one arrives
+    apb_write(SETTINGS, settings_register(make_settings(100, 20)));
+    second = make_settings(550, 90);
+    apb_write(SETTINGS, settings_register(second));
+    wait_not_busy();
+    model.receive(second);
+    expect_register(SETTINGS, settings_register(second));
+    send_frame(1, 10, MIXED, NO_GAPS, 550);
+    wait_drained();
+
+    // a frame start with only user[0]
+    write_settings(make_settings(200, 33));
+    send_stripe(make_scene(MIXED, 200), 10, 2'b01, NO_GAPS);
+    send_stripe(make_scene(MIXED, 200), 9, 2'b10, NO_GAPS);
+    wait_drained();
+
+    wait_status_fresh();
+    expect_register(STATUS, 32'h2);
+  endtask
+
+  // rst_n alone in mid-traffic, after 1, 2 and 4 writes in all
+  task automatic run_reset_core();
+    int writes [3] = '{1, 1, 2};
+    settings_t settings;
+    beat_t beats [$];
+
+    // a stream error for the first reset to clear
+    dof_scene::build_stripe(beats, make_scene(MIXED), 9, 2'b11);
+    beats[8 * LINE_PIXELS + 30].last = 1;
+    send(beats, NO_GAPS);
+    wait_drained();
+    check_error(1, "early TLAST before rst_n");
+
+    foreach (writes[i]) begin
+      if (writes[i] == 2) write_settings(make_settings($urandom_range(200, 700), $urandom_range(20, 120)));
+      settings = make_settings($urandom_range(200, 700), $urandom_range(20, 120));
+      write_settings(settings);
+      send_frame(3, 10, MIXED, LIGHT_GAPS, settings.focus);
+      wait_pending_below(3 * 10 * 248 - 9 * 248 - 30);
+      at_reset_time();
+      pulse_reset(1, 0, 200.0);
+
+      // the rest of the frame, stripe starts included, is dropped
+      wait_ready();
+      wait_sent();
+      clock_wait(40);
+      if (expected.size() != 0) fail("outputs expected for beats dropped after rst_n");
+      expect_register(SETTINGS, settings_register(settings));
+      wait_not_busy();
+      send_frame(1, 10, MIXED, LIGHT_GAPS, settings.focus);
+      wait_drained();
+      wait_status_fresh();
+      expect_register(STATUS, 32'h2);
+    end
+  endtask
+
+  // presetn alone in mid-traffic, after odd and even writes
+  task automatic run_reset_apb();
+    int writes [3] = '{1, 1, 2};
+    int outputs_before;
+    settings_t settings;
+    foreach (writes[i]) begin
+      if (writes[i] == 2) write_settings(make_settings($urandom_range(200, 700), $urandom_range(20, 120)));
+      settings = make_settings($urandom_range(200, 700), $urandom_range(20, 120));
+      write_settings(settings);
+      outputs_before = outputs_seen;
+      send_frame(2, 10, MIXED, LIGHT_GAPS, settings.focus);
+      wait_pending_below(2 * 10 * 248 - 9 * 248 - 30);
+      at_reset_time();
+      pulse_reset(0, 1, 200.0);
+      model.receive('0);
+
+      // APB answers once its reset synchronizer and ready register let go
+      repeat (4) @(posedge pclk);
+
+      // this frame keeps its settings, the next one takes zeros
+      expect_register(SETTINGS, 32'h0);
+      wait_not_busy();
+      wait_drained();
+      expect_frame_outputs(outputs_before, 2 * 2 * 240, "frame across presetn");
+      send_frame(1, 10, MIXED, LIGHT_GAPS, settings.focus);
+      wait_drained();
+    end
+  endtask
+
+  // An APB read begun as the resets rise. After presetn it must wait in its
+  // access phase while the synchronizer (two pclk edges) and the ready
+  // register (one more) hold it, and complete at the fourth edge; otherwise
+  // it completes at the second.
+  task automatic read_after_reset(bit apb_reset, output logic [31:0] data);
+    int edges;
+    edges = 0;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = SETTINGS;
+    @(posedge pclk);
+    edges++;
+    #(DRIVE_DELAY);
+    apb_penable = 1;
+    forever begin
+      @(negedge pclk);
+      if (apb_pready === 1'b1) break;
+      if (edges > 20) begin
+        fail("APB read after reset never completed");
+        break;
+      end
+      @(posedge pclk);
+      edges++;
+    end
+    if (edges != (apb_reset ? 3 : 1))
+      fail($sformatf("APB read begun as the reset ended completed at pclk edge %0d, expected %0d", edges + 1, apb_reset ? 4 : 2));
+    data = apb_prdata;
+    if (apb_pslverr !== 1'b0) fail("APB read after reset has pslverr");
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic run_reset_min();
+    int offsets = 15;
+    string names [3] = '{"rst_n", "presetn", "both"};
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < offsets; offset++) begin
+        bit core;
+        bit apb;
+        settings_t written;
+        logic [31:0] data;
+        logic [31:0] expected_settings;
+        core = (kind != 1);
+        apb = (kind != 0);
+
+        // traffic and a handover in flight when the reset starts
+        send_frame(1, 9, (offset % 2) ? RANDOM : MIXED, LIGHT_GAPS, model.received.focus);
+        if ($urandom_range(0, 1)) begin
+          apb_read(STATUS, data);
+          apb_read(PASS_COUNT, data);
+        end
+        wait_pending_below(150);
+        written = random_settings();
+        @(posedge pclk);
+        #(DRIVE_DELAY);
+        apb_psel = 1;
+        apb_penable = 0;
+        apb_pwrite = 1;
+        apb_paddr = SETTINGS;
+        apb_pwdata = settings_register(written);
+        @(posedge pclk);
+        #(DRIVE_DELAY);
+        apb_penable = 1;
+        @(negedge pclk);
+        if (apb_pready !== 1'b1) fail("SETTINGS write waited");
+        fork
+          begin
+            @(posedge pclk);
+            #(DRIVE_DELAY);
+            apb_psel = 0;
+            apb_penable = 0;
+            apb_pwrite = 0;
+          end
+        join_none
+        repeat (offset) @(posedge clk);
+        at_reset_time();
+        if (core) rst_n = 0;
+        if (apb) presetn = 0;
+        #(RESET_MINIMUM);
+        rst_n = 1;
+        presetn = 1;
+        model.receive(apb ? settings_t'('0) : written);
+        read_after_reset(apb, data);
+        expected_settings = apb ? 32'h0 : settings_register(written);
+        if (data !== expected_settings)
+          fail($sformatf("%s at offset %0d: SETTINGS reads %h after reset, expected %h", names[kind], offset, data, expected_settings));
+
+        wait_ready(2000);
+        wait_sent();
+        wait_not_busy();
+        expect_register(SETTINGS, expected_settings);
+      end
+    end
+    send_frame(1, 9, MIXED, LIGHT_GAPS, model.received.focus);
+    wait_drained();
+  endtask
+
+  task automatic check_error(bit value, string what);
+    logic [31:0] status;
+    wait_status_fresh();
+    apb_read(STATUS, status);
+    if (status[0] !== value) fail($sformatf("%s: stream_error is %b", what, status[0]));
+    if (model.stream_error != value) fail($sformatf("%s: the model's stream_error is %b", what, model.stream_error));
+  endtask
+
+  task automatic clear_error();
+    apb_write(STATUS, 32'h1);
+    wait_not_busy();
+    model.clear_error();
+  endtask
+
+  task automatic run_malformed();
+    beat_t beats [$];
+    int outputs_before;
+
+    // normal stripes of several heights back to back
+    send_frame(1, 11, MIXED, NO_GAPS);
+    send_stripe(make_scene(MIXED), 9, 2'b10, LIGHT_GAPS);
+    send_stripe(make_scene(RANDOM), 13, 2'b10, NO_GAPS);
+    wait_drained();
+    check_error(0, "regular stripes");
+
+    // early TLAST, and at column 0
+    outputs_before = outputs_seen;
+    dof_scene::build_stripe(beats, make_scene(MIXED), 12, 2'b10);
+    beats[9 * LINE_PIXELS + 100].last = 1;
+    send(beats, LIGHT_GAPS);
+    wait_drained();
+    expect_frame_outputs(outputs_before, 240 + 96, "stripe with an early TLAST");
+    check_error(1, "early TLAST");
+    apb_write(STATUS, 32'h0);
+    apb_write(STATUS, 32'hFFFF_FFFE);
+    check_error(1, "writes of 0 to stream_error");
+    clear_error();
+    check_error(0, "stream_error cleared");
+    send_stripe(make_scene(MIXED), 10, 2'b10, NO_GAPS);
+    wait_drained();
+    check_error(0, "stripe after the wait");
+    dof_scene::build_stripe(beats, make_scene(MIXED), 10, 2'b10);
+    beats[8 * LINE_PIXELS].last = 1;
+    send(beats, NO_GAPS);
+    send_stripe(make_scene(MIXED), 10, 2'b10, NO_GAPS);
+    wait_drained();
+    check_error(1, "TLAST at column 0");
+    clear_error();
+
+    // missing TLAST
+    outputs_before = outputs_seen;
+    dof_scene::build_stripe(beats, make_scene(RANDOM), 12, 2'b10);
+    beats[10 * LINE_PIXELS - 1].last = 0;
+    send(beats, RANDOM_GAPS);
+    send_stripe(make_scene(MIXED), 10, 2'b10, RANDOM_GAPS);
+    wait_drained();
+    expect_frame_outputs(outputs_before, 2 * 240 + 2 * 240, "stripe with a missing TLAST");
+    check_error(1, "missing TLAST");
+
+    // a clear sent with a settings handover
+    apb_write(SETTINGS, settings_register(make_settings(350, 70)));
+    apb_write(STATUS, 32'h1);
+    wait_not_busy();
+    model.receive(make_settings(350, 70));
+    model.clear_error();
+    check_error(0, "clear during a handover");
+    expect_register(SETTINGS, settings_register(make_settings(350, 70)));
+
+    // stripe start in mid-line: the stripe so far is cut at line 9, column 60
+    outputs_before = outputs_seen;
+    dof_scene::build_stripe(beats, make_scene(MIXED, 350), 12, 2'b10);
+    while (beats.size() > 9 * LINE_PIXELS + 60) void'(beats.pop_back());
+    send(beats, LIGHT_GAPS);
+    send_stripe(make_scene(MIXED, 350), 10, 2'b10, LIGHT_GAPS);
+    wait_drained();
+    expect_frame_outputs(outputs_before, 240 + 56 + 2 * 240, "stripe start in mid-line");
+    check_error(1, "stripe start in mid-line");
+    clear_error();
+    check_error(0, "stream_error cleared");
+
+    // frame start in mid-line, with new settings
+    dof_scene::build_stripe(beats, make_scene(MIXED, 350), 12, 2'b10);
+    while (beats.size() > 8 * LINE_PIXELS + 150) void'(beats.pop_back());
+    send(beats, NO_GAPS);
+    write_settings(make_settings(600, 100));
+    send_stripe(make_scene(MIXED, 600), 10, 2'b11, NO_GAPS);
+    send_stripe(make_scene(MIXED, 600), 10, 2'b10, NO_GAPS);
+    wait_drained();
+    check_error(1, "frame start in mid-line");
+    clear_error();
+
+    // frame start with only user[0] in mid-line
+    dof_scene::build_stripe(beats, make_scene(RANDOM), 10, 2'b10);
+    while (beats.size() > 9 * LINE_PIXELS + 5) void'(beats.pop_back());
+    send(beats, NO_GAPS);
+    send_stripe(make_scene(MIXED, 600), 10, 2'b01, NO_GAPS);
+    wait_drained();
+    check_error(1, "frame start with user[0] in mid-line");
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] data;
+    logic [11:0] unmapped [8] = '{12'h00C, 12'h010, 12'h100, 12'h400, 12'h404, 12'h408, 12'h800, 12'hFFC};
+    logic [11:0] unaligned [6] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h006, 12'h009};
+    settings_t settings;
+    int count_first;
+    int count_second;
+
+    // values after the reset; busy and settings_held follow the first handover
+    expect_register(SETTINGS, 32'h0);
+    expect_register(STATUS, 32'h0, 32'hFFFF_FFF9);
+    expect_register(PASS_COUNT, 32'h0);
+    wait_not_busy();
+    wait_status_fresh();
+    expect_register(STATUS, 32'h2);
+
+    // SETTINGS fields
+    apb_write(SETTINGS, 32'hFFFF_FFFF);
+    expect_register(SETTINGS, 32'h80FF_03FF);
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      apb_write(SETTINGS, 32'h1 << bit_index);
+      expect_register(SETTINGS, (32'h1 << bit_index) & 32'h80FF_03FF);
+    end
+    for (int i = 0; i < 6; i++) begin
+      data = $urandom;
+      apb_write(SETTINGS, data);
+      expect_register(SETTINGS, data & 32'h80FF_03FF);
+    end
+    settings = make_settings(410, 52);
+    write_settings(settings);
+
+    // STATUS ignores all but bit 0
+    apb_write(STATUS, 32'hFFFF_FFFE);
+    apb_write(STATUS, 32'hFFFF_FFFF);
+    wait_not_busy();
+    wait_status_fresh();
+    expect_register(STATUS, 32'h2);
+
+    // errors change nothing
+    apb_write(PASS_COUNT, 32'h0012_3456, 1);
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, 1);
+      if (data !== 32'h0) fail($sformatf("read of unmapped %h gives %h", unmapped[i], data));
+      apb_write(unmapped[i], 32'h8000_0155, 1);
+    end
+    foreach (unaligned[i]) apb_write(unaligned[i], 32'h8000_0155, 1);
+    expect_register(SETTINGS, settings_register(settings));
+    expect_register(PASS_COUNT, 32'h0);
+    expect_register(STATUS, 32'h2);
+
+    // PASS_COUNT of two frames
+    send_frame(2, 10, MIXED, LIGHT_GAPS, 410);
+    wait_drained();
+    count_first = model.pass_count;
+    send_frame(1, 11, MIXED, NO_GAPS, 410);
+    wait_drained();
+    count_second = model.pass_count;
+    wait_status_fresh();
+    expect_register(PASS_COUNT, count_first);
+    apb_write(PASS_COUNT, 32'h0, 1);
+    expect_register(PASS_COUNT, count_first);
+    send_frame(1, 9, RANDOM, NO_GAPS);
+    wait_drained();
+    wait_status_fresh();
+    expect_register(PASS_COUNT, count_second);
+    $display("apb: passed pixels %0d and %0d", count_first, count_second);
+
+    // an access begun during presetn waits in its access phase
+    at_reset_time();
+    presetn = 0;
+    #(50.0);
+    fork
+      begin
+        #(100.0);
+        presetn = 1;
+      end
+    join_none
+    begin
+      logic error;
+      int waits;
+      apb_transfer(0, SETTINGS, 32'd0, data, error, waits);
+      if (waits < 2) fail($sformatf("read during presetn took %0d wait states", waits));
+      if (data !== 32'h0 || error !== 1'b0) fail($sformatf("read during presetn: %h, pslverr %b", data, error));
+    end
+    model.receive('0);
+    wait_not_busy();
+    send_frame(1, 9, MIXED, NO_GAPS);
+    wait_drained();
+  endtask
+
+  task automatic run_extremes();
+    // r = 63 everywhere at one depth
+    write_settings(make_settings(0, 255));
+    send_stripe(make_scene(FLAT, 0, 1023), 10, 2'b11, NO_GAPS);
+    wait_drained();
+
+    // foreground r = 63 against background r = 0
+    write_settings(make_settings(1023, 255));
+    send_stripe(make_scene(BLOCKS), 10, 2'b11, LIGHT_GAPS);
+    wait_drained();
+
+    // aperture 0: every pixel passes
+    write_settings(make_settings(512, 0));
+    send_stripe(make_scene(RANDOM), 9, 2'b11, NO_GAPS);
+    wait_drained();
+
+    // every radius along the line
+    write_settings(make_settings(0, 16));
+    send_stripe(make_scene(RAMP), 10, 2'b11, NO_GAPS);
+    wait_drained();
+
+    // solid colors 1023 and 0 under strong blur
+    write_settings(make_settings(100, 255));
+    send_stripe(make_scene(SOLID, 0, 600, 1023), 10, 2'b11, NO_GAPS);
+    send_stripe(make_scene(SOLID, 0, 600, 0), 9, 2'b10, NO_GAPS);
+    wait_drained();
+
+    // equal depths with partial coverage
+    write_settings(make_settings(500, 64));
+    send_stripe(make_scene(FLAT, 0, 600), 10, 2'b11, NO_GAPS);
+    send_stripe(make_scene(FLAT, 0, 575), 9, 2'b10, NO_GAPS);
+    wait_drained();
+
+    // focus at the top of the range, depth 0
+    write_settings(make_settings(1023, 20));
+    send_stripe(make_scene(RAMP), 9, 2'b11, NO_GAPS);
+    wait_drained();
+  endtask
+
+  // sequence
+  initial begin
+    int seed;
+    real watchdog = 3.0e6;
+    model = new();
+    void'($value$plusargs("test=%s", test));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+
+    fork
+      begin
+        #(watchdog);
+        $display("BENCH FAIL: %s still running after %0.0f ns", test, watchdog);
+        $finish;
+      end
+    join_none
+
+    if (self_check() != 0) fail("the reference model disagrees with the specification's figures");
+
+    // both resets from time 0; zero settings reach the core afterwards
+    #(200.0);
+    at_reset_time();
+    rst_n = 1;
+    presetn = 1;
+    checking = 1;
+    apb_checking = 1;
+    model.receive('0);
+    wait_ready(2000);
+
+    case (test)
+      "workload":   run_workload();
+      "gaps":       run_gaps();
+      "bypass":     run_bypass();
+      "settings":   run_settings();
+      "reset_core": run_reset_core();
+      "reset_apb":  run_reset_apb();
+      "reset_min":  run_reset_min();
+      "malformed":  run_malformed();
+      "apb":        run_apb();
+      "extremes":   run_extremes();
+      default:      fail($sformatf("no test named %s", test));
+    endcase
+    wait_drained();
+
+    $display("%s: %0d beats taken, %0d outputs checked, %0d passed", test, beats_taken, outputs_seen, passes_seen);
+    if (outputs_seen == 0) fail("no output was checked");
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in %s", errors, test);
+    $finish;
+  end
+
+endmodule
