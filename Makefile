@@ -171,3 +171,10 @@ check-floorplan-cases: $(BUILD)/dof_tile/3_place.odb $(BUILD)/sylhet_dof/3_place
 	done; \
 	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
 	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
+
+# picture of a stage's layout, drawn by the open tools from its DEF
+%.picture:
+	@block=$(firstword $(subst ., ,$*)); stage=$(word 2,$(subst ., ,$*)); \
+	BLOCK=$$block STAGE=$$stage QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/picture.tcl \
+	  > $(BUILD)/$$block/$$stage.picture.log 2>&1 || { tail -20 $(BUILD)/$$block/$$stage.picture.log; exit 1; }; \
+	echo "$(BUILD)/$$block/$$stage.png"
