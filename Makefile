@@ -178,3 +178,13 @@ check-floorplan-cases: $(BUILD)/dof_tile/3_place.odb $(BUILD)/sylhet_dof/3_place
 	BLOCK=$$block STAGE=$$stage QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/lib/picture.tcl \
 	  > $(BUILD)/$$block/$$stage.picture.log 2>&1 || { tail -20 $(BUILD)/$$block/$$stage.picture.log; exit 1; }; \
 	echo "$(BUILD)/$$block/$$stage.png"
+
+# the README's picture, redrawn from the top's latest placed or routed DEF
+.PHONY: readme-picture
+readme-picture:
+	@mkdir -p doc/images
+	@stage=$$(for s in 6_final 5_route 4_cts 3_place; do [ -f $(BUILD)/sylhet_dof/$$s.def ] && { echo $$s; break; }; done); \
+	BLOCK=sylhet_dof STAGE=$$stage WIDTH=800 PICTURE=doc/images/sylhet_dof.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/readme_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/readme_picture.log; exit 1; }; \
+	echo "doc/images/sylhet_dof.png from $$stage"

@@ -21,4 +21,6 @@ foreach view $block_views {
 }
 read_def build/$block/$stage.def
 
-save_image -width 1600 build/$block/$stage.png
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "build/$block/$stage.png"}]
+save_image -width $width $picture
