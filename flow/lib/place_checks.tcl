@@ -54,6 +54,19 @@ foreach line [split [read $in] \n] {
       set object [get_ports -quiet $name]
     }
     if {[llength $object] && [llength [find_timing_paths -to $object -path_delay max]]} continue
+
+    # In func the constraints cut the scan data ports, so the chains' first
+    # scan inputs are excepted endpoints, not unconstrained ones.
+    if {$mode eq "func" && [llength $object]} {
+      set starts [get_fanin -to $object -startpoints_only]
+      set scan_only [llength $starts]
+      foreach start $starts {
+        if {![string match "scan_in*" [get_full_name $start]]} {
+          set scan_only 0
+        }
+      }
+      if {$scan_only} continue
+    }
   }
   lappend faults "mode $mode: $section: $name"
 }
