@@ -16,3 +16,9 @@ EQUIV_VERSION = eqcheck --version
 
 # equivalence of a block's netlist with its RTL: $(EQUIV_CHECK) BLOCK NETLIST
 EQUIV_CHECK = tclsh tools/equiv.tcl
+
+# Gate-level run of placed netlists: $(call GATE_SIM,FILES.f,TOP,SEED,PLUSARGS).
+# The cells run without their specify blocks, which hold only zero delays, and
+# the SRAMs with their functional model. The run exits 1 on $error.
+GATE_SIM = poppy sim -f $(1) --top $(2) --seed $(3) -nospecify +define+FUNCTIONAL \
+  --threads 2 --build-threads 2 $(4)
