@@ -240,3 +240,118 @@ Where the documents leave a choice, the testbench takes these readings:
   end at the second rising edge after the release, when the reset
   synchronizer lets the APB logic go. A transfer in its access phase at the
   third edge must complete there.
+
+Gate-level runs
+---------------
+
+Two short runs check the placed netlists of both levels, which sign-off does
+not simulate. Each reads the top's placed netlist with the tile's placed
+netlist for its six instances, the kit's cell models and the functional model
+of the SRAM, and runs in the simulator in four states, from X. The cells run
+without their specify blocks, so every cell has zero delay.
+
+=======================  ==================================================================
+File                     Contents
+=======================  ==================================================================
+tb/scan_shift_tb.sv      scan shift of every chain, in mode shift
+tb/reset_state_tb.sv     outputs after the resets from an unknown start, in mode func
+scripts/scan_lengths.py  the length of each chain, traced through the placed DEFs
+tests/cases/             the bad inputs, ``scan_shift_*.sed`` and ``reset_state_*.sed``
+=======================  ==================================================================
+
+Scan shift
+~~~~~~~~~~
+
+The run holds ``scan_mode``, ``scan_en``, ``rst_n`` and ``presetn`` at 1 and
+drives both clocks at 40 ns. Every chain gets 1,400 random bits, one a clock,
+driven 1 ns after the rising edge, and every ``scan_out`` is sampled at the
+falling edge. A chain's length is the smallest delay from 0 to 1,100 clocks
+at which every sample from then on equals the bit sent that many clocks
+before, so at least 300 bits are compared. An unknown sample can't match.
+
+The expected lengths come from ``scripts/scan_lengths.py``. It follows each
+chain from its ``scan_in`` port through the top's placed DEF, and through the
+tile's placed DEF where it enters a tile, counting scan flops until it reaches
+a ``scan_out`` port. It looks through buffers, hold delays and inverters,
+because the repair put inverter pairs on some chain nets, and it notes whether
+a chain inverts its data. A chain that stops, forks or loops makes the script
+fail, and the run fails with it.
+
+The run prints one line for each chain and ends with ``SCAN SHIFT PASS`` or
+``SCAN SHIFT FAIL``. A chain fails for these reasons:
+
+===========================================  ==============================================
+Result                                       Meaning
+===========================================  ==============================================
+``no delay up to 1100 matches``              the chain is cut or mixes its bits
+``X at cycle N, expected known from ...``    no delay matches, and ``scan_out`` is unknown
+                                             after the chain should have filled
+``expected N``                               it shifts, but its length differs from the
+                                             layout, such as a bit lost to a clock race
+``inverted``, ``not inverted``               it shifts with the wrong polarity
+===========================================  ==============================================
+
+Reset state
+~~~~~~~~~~~
+
+The run is in mode func (``scan_en`` and ``scan_mode`` at 0) with ``clk`` at
+7.41 ns and ``pclk`` at 20 ns, 3.3 ns later. Nothing in the netlist is
+initialized. Both resets are low from time 0 to 100 ns, their minimum, while
+the clocks run, and then both are released. From the third rising edge of
+each clock after its reset, the outputs are checked at both edges of that
+clock, as they were just before the edge (a clocking block), so the checks
+don't race the zero-delay flops:
+
+==========================================================  ====================================
+Output                                                      Must be 0 or 1
+==========================================================  ====================================
+``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast``,     at every ``clk`` edge
+``m_axis_tuser``
+``m_axis_tdata``                                            at every ``clk`` edge with
+                                                            ``m_axis_tvalid`` high
+``apb_pready``, ``apb_pslverr``                             at every ``pclk`` edge
+``apb_prdata``                                              at every ``pclk`` edge of a read's
+                                                            access phase with ``apb_pready`` high
+==========================================================  ====================================
+
+The APB side begins a STATUS read while ``presetn`` is low, reads every
+register and one unmapped address, writes SETTINGS (focus 300, aperture 40)
+and polls STATUS until the core holds the settings and is not busy. Then one
+stripe of nine lines with a frame start is sent, which gives one output line
+of 240 beats, and STATUS and PASS_COUNT are read meanwhile. The run takes
+about 2,300 ``clk`` cycles. It ends with ``RESET STATE PASS`` or
+``RESET STATE FAIL``, and it also fails if no read or no output beat was
+checked, or if a transfer waits 50 ``pclk`` cycles for its ready.
+
+Targets and bad inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The targets read ``build/BLOCK/3_place.v`` and ``build/BLOCK/3_place.def`` of
+both blocks and never start a layout stage, so the blocks must have been
+placed first. ``NETLIST_DIR`` points them at another folder with the same
+layout, and the logs and lists of files go to ``build/gate_sim/``
+(``SIM_DIR``). ``SIM_SEED`` sets the random bits. Each run takes a few
+seconds and is stopped after 120 s.
+
+=======================  ==================================================================
+Target                   What it runs
+=======================  ==================================================================
+``scan-shift``           the chain lengths from the DEFs, then the scan shift run
+``reset-state``          the reset run
+``scan-shift-cases``     the scan shift run on each ``scan_shift_BLOCK_NAME.sed`` case
+``reset-state-cases``    the reset run on each ``reset_state_BLOCK_NAME.sed`` case
+=======================  ==================================================================
+
+A case edits a copy of BLOCK's placed netlist with ``sed``, and it passes only
+when the run fails with every line of its ``# expect:`` comments:
+
+=========================================  ===================================================
+Case                                       Edit
+=========================================  ===================================================
+``scan_shift_sylhet_dof_cut``              the scan input of ``u_apb.ready`` tied to 0, which
+                                           cuts chain 19
+``scan_shift_dof_tile_open``               the scan input of ``center_e5[13]`` left open, so
+                                           one chain of every tile carries X
+``reset_state_sylhet_dof_held_no_reset``   the reset of ``u_settings_rx.settings_held`` tied
+                                           off, so ``s_axis_tready`` is X after ``rst_n``
+=========================================  ===================================================
