@@ -97,7 +97,7 @@ endif
 CI := $(BUILD)/ci
 CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
   early-dof_tile early-sylhet_dof equiv-dof_tile equiv-sylhet_dof \
-  check-floorplan check-floorplan-cases
+  check-floorplan check-floorplan-cases scan-shift scan-shift-cases reset-state reset-state-cases
 SIGNOFF_CORES := 4
 PLACE_CHECK_MODES := func shift
 
@@ -112,9 +112,9 @@ ci:
 	done; \
 	[ -z "$$stopped" ]
 
-# RTL, bench and lock of each level, each into a folder of its own
+# RTL, bench, mutants and lock of each level, each into a folder of its own
 $(addprefix design-,$(BLOCKS)): design-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(CI)/signoff/$*.design -j $(SIGNOFF_CORES)
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI)/signoff/$*.design -j $(SIGNOFF_CORES)
 
 # the tile through its abstract, and the top through placement
 place:
@@ -188,3 +188,100 @@ readme-picture:
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/readme_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/readme_picture.log; exit 1; }; \
 	echo "doc/images/sylhet_dof.png from $$stage"
+
+# Gate-level runs of the placed netlists: every scan chain shifts with its
+# length from the layout, and no output that matters is X after the resets.
+# NETLIST_DIR holds BLOCK/3_place.v and BLOCK/3_place.def of both blocks.
+NETLIST_DIR ?= $(BUILD)
+SIM_DIR ?= $(BUILD)/gate_sim
+SIM_SEED ?= 1
+SIM_TIME_LIMIT := 120
+
+TOP_NETLIST := $(NETLIST_DIR)/sylhet_dof/3_place.v
+TILE_NETLIST := $(NETLIST_DIR)/dof_tile/3_place.v
+PLACED_FILES := $(TOP_NETLIST) $(TILE_NETLIST) \
+  $(NETLIST_DIR)/sylhet_dof/3_place.def $(NETLIST_DIR)/dof_tile/3_place.def
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# The placed files are prerequisites only where they exist, so that these
+# targets never start a layout stage.
+define placed_check
+	@for file in $(PLACED_FILES) $(KIT_MODELS); do \
+	  [ -f $$file ] || { echo "$@: $$file missing, place both blocks first"; exit 1; }; \
+	done
+	@mkdir -p $(SIM_DIR)/cases
+endef
+
+# chain, flops and inversion of each chain, traced through the tiles
+define scan_lengths
+	@python3 scripts/scan_lengths.py $(NETLIST_DIR)/sylhet_dof/3_place.def \
+	  dof_tile=$(NETLIST_DIR)/dof_tile/3_place.def > $(SIM_DIR)/scan_lengths.txt \
+	  || { echo "$@: no chain lengths from the placed DEFs"; exit 1; }
+endef
+
+# $(call gate_run,BENCH,TOP.v,TILE.v,NAME,PLUSARGS) leaves NAME.f and NAME.log
+# in SIM_DIR and the simulation's status in $$?
+gate_run = printf '%s\n' tb/$(1).sv $(2) $(3) $(KIT_MODELS) > $(SIM_DIR)/$(4).f; \
+  timeout $(SIM_TIME_LIMIT) $(call GATE_SIM,$(SIM_DIR)/$(4).f,$(1),$(SIM_SEED),$(5)) > $(SIM_DIR)/$(4).log 2>&1
+
+# $(call gate_check,BENCH,NAME,PLUSARGS,RESULT LINES,PASS LINE)
+define gate_check
+	@$(call gate_run,$(1),$(TOP_NETLIST),$(TILE_NETLIST),$(2),$(3)); status=$$?; \
+	grep -E '$(4)' $(SIM_DIR)/$(2).log; \
+	if [ $$status -ne 0 ] || ! grep -q '$(5)' $(SIM_DIR)/$(2).log; then \
+	  tail -20 $(SIM_DIR)/$(2).log; echo "$@ failed with status $$status, see $(SIM_DIR)/$(2).log"; exit 1; fi
+endef
+
+# Bad inputs: a case BENCH_BLOCK_NAME.sed edits a copy of BLOCK's netlist, and
+# the run must fail with every line that the case expects.
+define gate_cases
+	@failed=0; total=0; \
+	for case in tests/cases/$(1)_*.sed; do \
+	  [ -e $$case ] || continue; \
+	  total=$$((total + 1)); name=$$(basename $$case .sed); \
+	  block=; for candidate in $(BLOCKS); do \
+	    case $$name in $(1)_$${candidate}_*) block=$$candidate;; esac; done; \
+	  if [ -z "$$block" ]; then echo "$$name: names no block"; failed=$$((failed + 1)); continue; fi; \
+	  edited=$(SIM_DIR)/cases/$$name.v; top=$(TOP_NETLIST); tile=$(TILE_NETLIST); \
+	  sed -f $$case $(NETLIST_DIR)/$$block/3_place.v > $$edited \
+	    || { echo "$$name: the edit failed"; failed=$$((failed + 1)); continue; }; \
+	  if cmp -s $(NETLIST_DIR)/$$block/3_place.v $$edited; then \
+	    echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  if [ $$block = sylhet_dof ]; then top=$$edited; else tile=$$edited; fi; \
+	  $(call gate_run,$(1)_tb,$$top,$$tile,cases/$$name,$(2)); status=$$?; \
+	  log=$(SIM_DIR)/cases/$$name.log; \
+	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Eq -- "$$line" $$log || echo "$$line"; done); \
+	  if [ $$status -eq 0 ]; then echo "$$name: the run passed a bad input"; failed=$$((failed + 1)); \
+	  elif [ $$status -eq 124 ]; then echo "$$name: no result within $(SIM_TIME_LIMIT) s"; failed=$$((failed + 1)); \
+	  elif ! grep -q '^# expect: ' $$case; then echo "$$name: the case expects nothing"; failed=$$((failed + 1)); \
+	  elif [ -n "$$missing" ]; then echo "$$name: failed without '$$missing', see $$log"; failed=$$((failed + 1)); \
+	  else echo "$$name: rejected"; fi; \
+	done; \
+	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
+endef
+
+.PHONY: scan-shift reset-state scan-shift-cases reset-state-cases
+
+scan-shift: $(wildcard $(PLACED_FILES))
+	$(placed_check)
+	$(scan_lengths)
+	$(call gate_check,scan_shift_tb,scan_shift,+lengths=$(SIM_DIR)/scan_lengths.txt,^(chain|SCAN SHIFT),^SCAN SHIFT PASS)
+
+reset-state: $(wildcard $(PLACED_FILES))
+	$(placed_check)
+	$(call gate_check,reset_state_tb,reset_state,,^(ERROR at|reset state|RESET STATE),^RESET STATE PASS)
+
+scan-shift-cases: $(wildcard $(PLACED_FILES))
+	$(placed_check)
+	$(scan_lengths)
+	$(call gate_cases,scan_shift,+lengths=$(SIM_DIR)/scan_lengths.txt)
+
+reset-state-cases: $(wildcard $(PLACED_FILES))
+	$(placed_check)
+	$(call gate_cases,reset_state,)
