@@ -490,6 +490,20 @@ No port accepts a transfer while the logic behind it is in reset.
 the settings. ``apb_pready`` is low during ``presetn`` and until the APB side
 has left reset, so a transfer begun then waits.
 
+Port budgets and clock arrival
+------------------------------
+
+Every port budget counts from the mean clock arrival at the registers of
+its clock, not from the clock pin, so the tree's insertion delay cancels for
+a register near that mean. The input budget of 4.8 ns leaves
+7.41 - 4.8 - 0.22 = 2.39 ns from the pins to the capture flops, and the same
+from the ready flop to ``s_axis_tready``, less OCV and the flops' own times.
+The output budget of 3.3 ns leaves 3.89 ns from the output register to the
+east pins. The capture flops, the ready flop and the output register are
+therefore on the main tree, within 300 ps of the mean arrival, and never on
+the SRAMs' early branch. The capture and ready flops sit within about 100 um
+of the west pins, and the output register by the east pins.
+
 Clock gating and scan
 ---------------------
 
