@@ -241,6 +241,34 @@ Where the documents leave a choice, the testbench takes these readings:
   synchronizer lets the APB logic go. A transfer in its access phase at the
   third edge must complete there.
 
+Surviving mutants
+-----------------
+
+The sign-off's mutant check draws single faults into the RTL and needs the
+testbenches to catch most of them. These survived the runs at six taps per
+tile, and no test within the specification can catch them, because none
+changes a port in any cycle that the specification defines:
+
+==========================================================  ================================================================
+Mutant                                                      Why no port shows it
+==========================================================  ================================================================
+tile ``valid_e5`` to ``valid_e9`` stuck at 1 or not reset   the stage then re-loads the data that its source stage still
+                                                            holds, so only power changes
+tile distance mux compare stuck at 1                        the mux's default becomes tile 0's code, which only
+                                                            ``tile_index`` 6 or 7 would select; the top ties 0 to 5
+``u_apb.send_idle`` stuck at 1                              a second send can start while one is in flight; the core still
+                                                            copies the newest word, one clock later at most
+synchronizer stages and ``u_line_store.valid_e2`` not       each is a register that the first clock after the reset
+reset                                                       overwrites, before any port depends on it
+``u_apb.status_new`` inverted at the status copy            the copy then follows the held status word between transfers,
+                                                            which differs from the handshake's copy for two clocks at most
+==========================================================  ================================================================
+
+These reasons come from reading the RTL, and the sign-off's proofs did not
+settle them within their time. The tile's control mutants fall below the bar
+of 70% for this reason, and the item stands open in the sign-off's pending
+list with its figure.
+
 Gate-level runs
 ---------------
 
