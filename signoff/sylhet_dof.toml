@@ -65,3 +65,57 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow"
+
+# clock-domain crossings: only the settings and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.settings_request", "u_apb.status_ack", "u_settings_rx.settings_ack", "u_status_tx.status_request", "u_settings_rx.core_alive"]
+reason = "the handshake toggles and the core_alive level, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.send_settings", "u_apb.send_clear"]
+to = ["u_settings_rx.settings_word", "u_settings_rx.clear_error"]
+reason = "the send register is held from its request toggle to the acknowledge, and the core copies it when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_tx.status_word"]
+to = ["u_apb.status_copy"]
+reason = "the status word is held from its request toggle to the acknowledge, and the APB side copies it when the synchronized request changes"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "presetn"]
+reason = "asynchronous resets, asserted at once and released through a two-flop synchronizer in their own clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "scan_mode bypasses the reset synchronizers in shift, and both resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+reason = "scan data is never taken in func, where scan_en holds every scan mux on its functional input"
+
+# structure: register bits that no field uses
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]"]
+reason = "bits 30 to 24 belong to no register field and always read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "write data bits of no register field"
+
+# The reduction's carry rows are declared from bit 1, and synthesis numbers
+# their flops from 0, so the rtl check pairs them one bit apart. The placed
+# netlist is proved equal to the RTL by the equivalence step of CI.
+[[retimed]]
+registers = ["u_reduce.*"]
+reason = "register bits renumbered by synthesis (carry rows declared from bit 1); proved equal to the RTL by the equivalence check of the placed netlist"
