@@ -9,6 +9,7 @@ CORNERS := slow typ fast
 export THREADS := 4
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= python3
 
 .PHONY: all FORCE
 all: dof_tile.place
@@ -48,7 +49,32 @@ $(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/2_floorplan.odb FORCE
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.stamp
 	$$(call run,BLOCK=$(1) $(PNR_CMD) flow/lib/place.tcl,$(1),place)
 
-$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/3_place.odb FORCE
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/3_place.odb FORCE
+	$$(call stamp,$(PNR_VERSION),$(1),cts)
+
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.stamp
+	$$(call run,BLOCK=$(1) $(PNR_CMD) flow/lib/cts.tcl,$(1),cts)
+
+$(BUILD)/$(1)/grt.stamp: $(BUILD)/$(1)/4_cts.odb FORCE
+	$$(call stamp,$(PNR_VERSION),$(1),grt)
+
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/grt.stamp
+	$$(call run,BLOCK=$(1) $(PNR_CMD) flow/lib/grt.tcl,$(1),grt)
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/5_1_grt.odb FORCE
+	$$(call stamp,$(PNR_VERSION),$(1),route)
+
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.stamp
+	$$(call run,BLOCK=$(1) $(PNR_CMD) flow/lib/route.tcl,$(1),route)
+
+$(BUILD)/$(1)/finish.stamp: $(BUILD)/$(1)/5_route.odb FORCE
+	$$(call stamp,$(PNR_VERSION),$(1),finish)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/finish.stamp
+	$$(call run,BLOCK=$(1) $(PNR_CMD) flow/lib/finish.tcl,$(1),finish)
+
+# The abstract is written from the stage that the block's abstract_source names.
+$(BUILD)/$(1)/abstract.stamp: $(BUILD)/$(1)/$$(shell sed -n 's/^set abstract_source //p' flow/$(1)/setup.tcl).odb FORCE
 	$$(call stamp,$(PNR_VERSION),$(1),abstract)
 
 # one session for each corner's timing view
@@ -59,10 +85,14 @@ $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.stamp
 	    || { tail -30 $(BUILD)/$(1)/abstract_$$$$corner.log; exit 1; }; \
 	done
 
-.PHONY: $(1).synth $(1).floorplan $(1).place $(1).abstract $(1).clean
+.PHONY: $(1).synth $(1).floorplan $(1).place $(1).cts $(1).grt $(1).route $(1).finish $(1).abstract $(1).clean
 $(1).synth: $(BUILD)/synth/$(1).v
 $(1).floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(1).place: $(BUILD)/$(1)/3_place.odb
+$(1).cts: $(BUILD)/$(1)/4_cts.odb
+$(1).grt: $(BUILD)/$(1)/5_1_grt.odb
+$(1).route: $(BUILD)/$(1)/5_route.odb
+$(1).finish: $(BUILD)/$(1)/final.odb
 $(1).abstract: $(BUILD)/$(1)/$(1).lef
 $(1).clean:
 	rm -rf $(BUILD)/$(1) $(BUILD)/synth/$(1) $(BUILD)/synth/$(1).*
@@ -72,6 +102,7 @@ $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 
 # the top places the tile's abstract
 $(BUILD)/sylhet_dof/floorplan.stamp: $(BUILD)/dof_tile/dof_tile.lef
+$(BUILD)/sylhet_dof/finish.stamp: $(BUILD)/dof_tile/final.odb
 
 # Tap pattern: every tap count keeps the line store's three rules, the
 # committed tables are the generator's, and the check rejects a bad pattern.
@@ -97,7 +128,8 @@ endif
 CI := $(BUILD)/ci
 CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
   early-dof_tile early-sylhet_dof equiv-dof_tile equiv-sylhet_dof \
-  check-floorplan check-floorplan-cases scan-shift scan-shift-cases reset-state reset-state-cases
+  check-floorplan check-floorplan-cases check-tm2 check-tm2-cases \
+  scan-shift scan-shift-cases reset-state reset-state-cases
 SIGNOFF_CORES := 4
 PLACE_CHECK_MODES := func shift
 
@@ -112,9 +144,9 @@ ci:
 	done; \
 	[ -z "$$stopped" ]
 
-# RTL, bench, mutants and lock of each level, each into a folder of its own
+# RTL, bench, mutants, coverage and lock of each level, each into a folder of its own
 $(addprefix design-,$(BLOCKS)): design-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI)/signoff/$*.design -j $(SIGNOFF_CORES)
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(CI)/signoff/$*.design -j $(SIGNOFF_CORES)
 
 # the tile through its abstract, and the top through placement
 place:
@@ -183,7 +215,7 @@ check-floorplan-cases: $(BUILD)/dof_tile/3_place.odb $(BUILD)/sylhet_dof/3_place
 .PHONY: readme-picture
 readme-picture:
 	@mkdir -p doc/images
-	@stage=$$(for s in 6_final 5_route 4_cts 3_place; do [ -f $(BUILD)/sylhet_dof/$$s.def ] && { echo $$s; break; }; done); \
+	@stage=$$(for s in final 5_route 4_cts 3_place; do [ -f $(BUILD)/sylhet_dof/$$s.def ] && { echo $$s; break; }; done); \
 	BLOCK=sylhet_dof STAGE=$$stage WIDTH=800 PICTURE=doc/images/sylhet_dof.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/readme_picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/readme_picture.log; exit 1; }; \
@@ -285,3 +317,137 @@ scan-shift-cases: $(wildcard $(PLACED_FILES))
 reset-state-cases: $(wildcard $(PLACED_FILES))
 	$(placed_check)
 	$(call gate_cases,reset_state,)
+
+# map of a global route's overflow, beside its DEF
+%.congestion:
+	@python3 flow/lib/congestion_map.py $(BUILD)/$*/reports/5_1_grt.congestion.rpt $(BUILD)/$*/5_1_grt.def \
+	  $(BUILD)/$*/5_1_grt.congestion.png $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/*.lef $(BUILD)/dof_tile/dof_tile.lef
+
+# TopMetal2 wide-line spacing (rule TM2.bR) on the top's grid, from the
+# floorplan DEF on. The sign-off's DRC applies the rule only to a finished
+# GDS. TM2_DEF may name a later stage's DEF.
+TM2_DEF ?= $(BUILD)/sylhet_dof/2_floorplan.def
+TM2_DIR ?= $(CI)/tm2
+
+.PHONY: check-tm2 check-tm2-cases
+check-tm2:
+	@python3 scripts/check_tm2_spacing.py --def $(TM2_DEF)
+
+# Bad inputs: a case tm2_NAME.sed or .py edits a copy of TM2_DEF, and the
+# check must fail with every line that the case expects.
+check-tm2-cases:
+	@mkdir -p $(TM2_DIR)
+	@[ -f $(TM2_DEF) ] || { echo "$@: $(TM2_DEF) missing"; exit 1; }
+	@failed=0; total=0; \
+	for case in tests/cases/tm2_*; do \
+	  [ -e $$case ] || continue; \
+	  total=$$((total + 1)); \
+	  name=$$(basename $${case%.*}); edited=$(TM2_DIR)/$$name.def; log=$(TM2_DIR)/$$name.log; \
+	  case $$case in \
+	    *.sed) sed -f $$case $(TM2_DEF) > $$edited;; \
+	    *.py) python3 $$case < $(TM2_DEF) > $$edited;; \
+	    *) false;; \
+	  esac || { echo "$$name: the edit failed"; failed=$$((failed + 1)); continue; }; \
+	  if cmp -s $(TM2_DEF) $$edited; then echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  python3 scripts/check_tm2_spacing.py --def $$edited > $$log 2>&1; status=$$?; \
+	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Eq -- "$$line" $$log || echo "$$line"; done); \
+	  if [ $$status -eq 0 ]; then echo "$$name: the check passed a bad input"; failed=$$((failed + 1)); \
+	  elif ! grep -q '^# expect: ' $$case; then echo "$$name: the case expects nothing"; failed=$$((failed + 1)); \
+	  elif [ -n "$$missing" ]; then echo "$$name: failed without '$$missing', see $$log"; failed=$$((failed + 1)); \
+	  else echo "$$name: rejected"; fi; \
+	done; \
+	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
+
+# Flat timing of the top with every tile's own netlist and parasitics, which
+# the sign-off run leaves out: worst slack inside, into and out of each tile,
+# and the tiles' port budgets at each position. It reads the sign-off outputs
+# of both levels under FLAT_SIGNOFF_DIR, or with FLAT_INPUTS=flow the flow's
+# final netlists and SPEF.
+# FLAT_TOP_NETLIST, FLAT_TOP_SPEF, FLAT_TILE_NETLIST and FLAT_TILE_SPEF
+# replace single files.
+FLAT_DIR ?= $(BUILD)/flat_timing
+FLAT_INPUTS ?= signoff
+FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_TIME_LIMIT := 1200
+FLAT_ROW := %-5s %-6s %-7s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s  %s\n
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $(FLAT_DIR)/report.txt $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(addprefix $(FLAT_DIR)/$(mode)_$(corner),.txt .rpt .log)))
+	@failed=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  echo "flat timing $$mode $$corner"; log=$(FLAT_DIR)/$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner FLAT_DIR=$(FLAT_DIR) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) \
+	    timeout $(FLAT_TIME_LIMIT) $(PNR_CMD) flow/lib/flat_timing.tcl > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ]; then failed=1; \
+	    grep -E '^(Error|flat timing: FAIL)' $$log | head -10; \
+	    [ $$status -eq 124 ] && echo "flat timing $$mode $$corner: no result within $(FLAT_TIME_LIMIT) s"; \
+	    [ -f $(FLAT_DIR)/$${mode}_$$corner.txt ] || echo "flat timing $$mode $$corner: no figures, see $$log"; \
+	  fi; \
+	done; done; \
+	{ printf '$(FLAT_ROW)' mode corner part setup hold in-setup in-hold out-setup out-hold clock \
+	    in-room in-min out-room out-min budgets; \
+	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    cat $(FLAT_DIR)/$${mode}_$$corner.txt 2>/dev/null; done; done; \
+	  for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	    grep -h -E '^(Error|flat timing: FAIL)' $(FLAT_DIR)/$${mode}_$$corner.log; done; done; } > $(FLAT_DIR)/report.txt; \
+	cat $(FLAT_DIR)/report.txt; \
+	[ $$failed -eq 0 ] && echo "flat timing passed, see $(FLAT_DIR)/report.txt"
+
+# Bad inputs, each timed in mode func at the slow corner: a case
+# flat_timing_NAME.top.sed edits a copy of the top's netlist, .spef.sed one of
+# the top's SPEF, and .drop names the input whose file goes missing. The run
+# must fail with every line that the case expects.
+ifeq ($(FLAT_INPUTS),flow)
+FLAT_CASE_NETLIST := $(BUILD)/sylhet_dof/final.v
+FLAT_CASE_SPEF := $(BUILD)/sylhet_dof/final.spef
+else
+FLAT_CASE_NETLIST := $(FLAT_SIGNOFF_DIR)/sylhet_dof/layout/final.v
+FLAT_CASE_SPEF := $(FLAT_SIGNOFF_DIR)/sylhet_dof/parasitics/slow_1p08V_125C.spef
+endif
+
+.PHONY: flat-timing-cases
+flat-timing-cases:
+	@mkdir -p $(FLAT_DIR)/cases
+	@failed=0; total=0; \
+	for case in tests/cases/flat_timing_*; do \
+	  [ -e $$case ] || continue; \
+	  total=$$((total + 1)); name=$$(basename $$case); name=$${name%%.*}; \
+	  dir=$(FLAT_DIR)/cases/$$name; log=$$dir.log; mkdir -p $$dir; \
+	  case $$case in \
+	    *.top.sed) input=$(FLAT_CASE_NETLIST); edited=$$dir/final.v; variable=FLAT_TOP_NETLIST;; \
+	    *.spef.sed) input=$(FLAT_CASE_SPEF); edited=$$dir/final.spef; variable=FLAT_TOP_SPEF;; \
+	    *.drop) input=; edited=$$dir/missing.spef; variable=$$(grep -v '^#' $$case | head -1);; \
+	    *) echo "$$name: unknown kind of case"; failed=$$((failed + 1)); continue;; \
+	  esac; \
+	  if [ -n "$$input" ]; then \
+	    sed -f $$case $$input > $$edited || { echo "$$name: the edit failed"; failed=$$((failed + 1)); continue; }; \
+	    if cmp -s $$input $$edited; then echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  else rm -f $$edited; fi; \
+	  env $$variable=$$edited MODE=func CORNER=slow FLAT_DIR=$$dir FLAT_INPUTS=$(FLAT_INPUTS) FLAT_SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) \
+	    timeout $(FLAT_TIME_LIMIT) $(PNR_CMD) flow/lib/flat_timing.tcl > $$log 2>&1; status=$$?; \
+	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Eq -- "$$line" $$log || echo "$$line"; done); \
+	  if [ $$status -eq 0 ]; then echo "$$name: the run passed a bad input"; failed=$$((failed + 1)); \
+	  elif [ $$status -eq 124 ]; then echo "$$name: no result within $(FLAT_TIME_LIMIT) s"; failed=$$((failed + 1)); \
+	  elif ! grep -q '^# expect: ' $$case; then echo "$$name: the case expects nothing"; failed=$$((failed + 1)); \
+	  elif [ -n "$$missing" ]; then echo "$$name: failed without '$$missing', see $$log"; failed=$$((failed + 1)); \
+	  else echo "$$name: rejected"; fi; \
+	done; \
+	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
+
+# Sign-off from a clean checkout: both levels to GDS and the tile's views,
+# the sign-off command at each level, then the project's own checks that it
+# does not make. Only SIGNOFF PASS at both levels, with these passing, is
+# signed off.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory dof_tile.finish dof_tile.abstract sylhet_dof.finish
+	signoff run signoff/dof_tile.toml -j 8 --out $(BUILD)/signoff/dof_tile
+	signoff run signoff/sylhet_dof.toml -j 8 --out $(BUILD)/signoff/sylhet_dof
+	$(MAKE) --no-print-directory scan-shift reset-state check-floorplan check-tm2 flat-timing

@@ -33,12 +33,14 @@ Regions
 ====================  ==========================================  ==============================================
 Region                Place                                       Contents
 ====================  ==========================================  ==============================================
-SRAM column           west edge, 596.48 um wide                   nine SRAMs in four facing pairs and one single
+west channel          30.24 um along the west edge                wires around the west end of the SRAMs only
+SRAM column           east of the west channel, 596.48 um wide    nine SRAMs in four facing pairs and one single
                                                                   SRAM, with read-data flops along their pins
 input channel         middle channel of the column, west edge     ``s_axis`` pins, input capture and ready flops,
                                                                   the settings copies and the radius logic
-interface column      300 um wide, between the SRAMs and tiles    ingest, SRAM control, line store control, APB,
-                                                                  crossings, reset synchronizers at the south end
+interface column      420 um wide, between the SRAMs and tiles    ingest, SRAM control, line store control, APB,
+                                                                  crossings, reset synchronizers at the south end;
+                                                                  its first 20.16 um are kept free of cells
 window band           340 um tall, east of the interface column   window rows, prepass, center term, reduction,
                                                                   divider, output register
 tile rows             north and south of the band                 ``u_tile0`` to ``u_tile2`` (north, R0),
@@ -101,9 +103,14 @@ Interface column and band
 
 Every wire between a pin channel and the band turns north or south in the
 interface column, because nothing can run upright over an SRAM. That is 414
-read-data nets and about 140 SRAM input nets, so the column is 300 um wide
-rather than the 200 um first planned (see Sizes). The reset synchronizers are
-fenced in a small box at its south end, by the reset pins.
+read-data nets and about 140 SRAM input nets, so the column is 420 um wide
+rather than the 200 um first planned (see Sizes and Global route). Its first
+20.16 um along the SRAM column hold no cells, because the wires that leave
+the pin channels turn right at their mouths. Wires between the middle
+channel and the west ends of the other channels run around the west end of
+the SRAM column instead, through a 30.24 um channel beside each SRAM that is
+also kept free of cells. The reset synchronizers are fenced in a small box at
+the column's south end, by the reset pins.
 
 In the band the window rows run along x, each with its entry register
 (dx = +w) at the west end and dx falling towards the east, so that each tile
@@ -122,7 +129,7 @@ pin access.
 Tile rows
 ~~~~~~~~~
 
-The tiles are 824.16 x 774.90 um in the current abstract. The north row is
+The tiles are 713.76 x 669.06 um in the current abstract, at six taps. The north row is
 upright and the south row mirrored about x, so both pin edges face the band.
 The channels between tiles are 20.16 um wide, with soft placement blockages:
 global placement leaves them empty, and repair may put buffers there for the
@@ -141,18 +148,20 @@ rounded up to the 0.48 um site and the 3.78 um row.
      - Terms
      - um
    * - core width
-     - 596.48 + 300 + 3 x 824.16 + 2 x 20.16
-     - 3,409.44
+     - 30.24 + 596.48 + 420 + 3 x 713.76 + 2 x 20.16
+     - 3,228.48
    * - core height
-     - 2 x 774.90 + 340, in whole rows
-     - 1,890.00
+     - 2 x 669.06 + 340, in whole rows
+     - 1,678.32
    * - die
      - core plus margins of 10.08 um (x) and 11.34 um (y) on each side
-     - 3,429.60 x 1,912.68
+     - 3,248.64 x 1,701.00
 
 The first estimate of 2,950 x 1,650 um assumed tiles of 700 x 650 um. The
 synthesized tile came out at 283,000 um2 of cells rather than 215,000 to
 235,000 um2, so its outline grew to 824.16 x 774.90 um, and the die with it.
+At six taps the tile is 713.76 x 669.06 um, and the SRAM channels are
+121.86 um each.
 The interface column and the band were first drawn at 200 um and 280 um.
 The synthesized top fits that easily by area, but global routing of that
 layout overflowed on 6% of the die, upright in the interface column and level
@@ -259,15 +268,32 @@ up to 1.38 ns of hold at the slow corner on the address and 1.0 to 1.25 ns on
 the write data, which a balanced clock would leave to several hundred delay
 cells in the pin channels. The read path keeps its setup slack: with the
 clock 1 ns early, 7.41 + 1.0 - 0.22 - 5.59 leaves about 2.6 ns for the
-read-data flop's setup and the short wire to it. Their clock pins are to be
-taken off the trunk where it reaches the interface column, ahead of the
-flops' leaf buffers.
+read-data flop's setup and the short wire to it. The SRAM clock pins are
+left off the clock net while the tree is built. Each SRAM then gets a buffer
+of its own just off its pin edge, fed from the tree net whose arrival is
+closest to 1 ns ahead of the flops' mean arrival.
 
 ``pclk`` serves only the APB logic at the south end of the interface column
 and gets a small tree of its own.
 
-The flow has no clock tree stage yet, so the figures below are with ideal
-clocks.
+The root buffer is placed in the middle of the band before the tree is
+built. On the routed layout with extracted wires the tree gives these
+arrivals (``flow/sylhet_dof/clock_report.tcl``):
+
+==============================  ==============  ==============
+Figure                          slow            fast
+==============================  ==============  ==============
+flops of ``clk``, mean          3.623 ns        1.571 ns
+flops of ``clk``, range         3.494 to 3.908  1.516 to 1.671
+tile clock pins                 1.966 to 1.994  0.864 to 0.877
+SRAM clock pins, ahead of mean  0.889 to 1.156  0.378 to 0.494
+hold into the SRAMs, worst      +0.204          +0.073
+ready flop against the mean     +0.009          -0.005
+==============================  ==============  ==============
+
+The tiles' views give 1.51 to 2.00 ns of insertion delay at the slow
+corner, so a tile's flops are clocked about when the top's are. The figures
+of the long paths below were taken with ideal clocks.
 
 Long paths
 ----------
@@ -351,6 +377,36 @@ with only the two widths changed.
      -  0.38% and 0.32%
      -  0.53% and 0.53%
 
+Global route
+~~~~~~~~~~~~
+
+After the clock tree the top's global route first overflowed by 12,667
+tracks, mostly level in the middle pin channel and upright in the interface
+column beside the band. The overflow fell to 24 tracks, against the adjusted
+capacity and in single gcells at blockage edges, by these changes, each
+judged at global route:
+
+=================================================  ==================
+Change                                             overflow (tracks)
+=================================================  ==================
+first route, Metal3 capacity cut by half           12,667
+Metal3 cut by 0.15 like the layers above it        5,772
+interface column 420 um instead of 300             3,391
+placement density 0.50 instead of 0.62             1,851
+west channel of 20.16 um beside the SRAMs          2,676
+Metal2 cut by 0.5 instead of 0.65                  389
+placement density 0.45                             312
+west channel widened to 30.24 um                   156
+20.16 um without cells at the channel mouths       52
+Metal2 cut by 0.4                                  24
+=================================================  ==================
+
+The west channel cleared the west edge but its new placement crowded the
+interface column again, which the next two rows undid. A capture box
+reaching 120 um instead of 100 um gave 271 and was dropped. Repair of design
+rules on the global routes buffered 1,399 long wires with 15,736 cells and
+doubled the overflow, so the grt stage repairs only setup and hold.
+
 None of the three long paths needs a transport stage at this point. The
 tile pairs' sums reach the reduction with 0.68 ns to spare, the least of the
 three, and the tree and routing will take some of that.
@@ -362,3 +418,152 @@ from the south edge to a tile's pin edge, and somewhat more to the first flop
 of one of the top's own chains, which placement places by its own logic. The
 buffers that design rule repair puts on these wires are the smallest ones
 (``sg13g2_buf_1``), and no step so far repairs timing.
+
+Checks outside sign-off
+-----------------------
+
+Two checks of the layout run beside the sign-off. One applies the
+wide-line spacing of TopMetal2 to the DEF from the floorplan on, and the
+other times the top with the tiles' own netlists and wires in place. Each
+has a make target of its own.
+
+TopMetal2 spacing
+~~~~~~~~~~~~~~~~~
+
+``make check-tm2`` runs ``scripts/check_tm2_spacing.py`` on the top's
+floorplan DEF, or on the DEF that ``TM2_DEF`` names. It reads every
+TopMetal2 shape in the DEF: the grid's special wiring (straps and rings),
+regular wiring, pin shapes, fill, and the TopMetal2 pads of vias, whose
+definitions come from the DEF and the kit's technology LEF. Repeated and
+enclosed shapes are dropped, and pieces of one line that meet end to end are
+joined. Every pair of lines that falls under rule TM2.bR (see Power grid) is
+then measured, and a pair closer than the rule's spacing fails the check with
+its coordinates. The check also fails on a DEF without TopMetal2 or with a
+statement it can't read. The macros' own views are not read, because neither
+the SRAMs nor the tile use the layer. Note that the sign-off's DRC applies
+the same rule to a finished GDS, among the kit's recommended rules. This
+check sees the grid in CI, where no GDS is made.
+
+On the top's floorplan DEF and on its final DEF the check gives the same
+figures:
+
+==========================================  ==========
+Figure                                      Value
+==========================================  ==========
+TopMetal2 shapes read                       3,902
+lines after joining                         44
+pairs under the rule                        946
+smallest spacing                            27.8 um
+==========================================  ==========
+
+The 44 lines are the straps of both nets, and the nearest pairs are
+neighbouring VDD and VSS straps. A separate KLayout run on the top's final
+GDS found the same 44 polygons and no pair under the rule closer than 5 um.
+
+``make check-tm2-cases`` edits copies of the DEF and passes only if the
+check rejects each of them with the lines that the case expects. Both
+targets run in CI after the floorplan cases.
+
+======================  ==================================================================
+Case                    Edit
+======================  ==================================================================
+``tm2_strap_close``     the lowest VSS strap and its pin shape moved to 3 um below the
+                        VDD strap above it
+``tm2_ring``            a VDD ring side, 10 um wide, 3 um below the lowest strap
+``tm2_signal_wire``     a signal wire of the default width, 100 um long, 3 um below the
+                        lowest strap
+``tm2_no_shapes``       the grid drawn on TopMetal1 instead
+``tm2_unparsed``        a strap width written with a unit
+======================  ==================================================================
+
+Flat timing
+~~~~~~~~~~~
+
+The top's sign-off times each tile by its timing view, so it sees neither
+the tile's inside against the top's clock tree nor whether the top keeps to
+the tile's port budgets. ``make flat-timing`` times ``sylhet_dof`` flat in
+modes func and shift at the slow and fast corners, each in a session of its
+own, with ``flow/lib/flat_timing.tcl``. A session reads the kit's Liberty of
+the corner for cells and SRAMs and the final netlists of both levels, links
+the top, reads the top's SPEF and the tile's SPEF once for each instance
+(``read_spef -path u_tile0`` and so on), and then the mode's constraints with
+the clock tree built. By default it reads the sign-off outputs of both levels
+(``layout/final.v`` and ``parasitics/CORNER.spef`` under
+``build/signoff/NAME/``), and with ``FLAT_INPUTS=flow`` the flow's
+``final.v`` and ``final.spef``. A missing file, a top without its six
+``dof_tile`` instances or a loaded net without parasitics fails the run. It
+writes ``build/flat_timing/report.txt``, with one line for each tile, mode
+and corner, and the paths behind each figure in ``MODE_CORNER.rpt``.
+
+=======================  ==============================================================
+Column                   Meaning
+=======================  ==============================================================
+setup, hold              worst slack of the paths that end inside the tile
+in-setup, in-hold        worst slack of the paths that enter through its inputs
+out-setup, out-hold      worst slack of the paths that leave through its outputs
+clock                    mean clock arrival at the tile's registers (ns)
+in-room, out-room        least time left of a port's budget on the late side
+in-min, out-min          least time that the top takes on the early side
+budgets                  held, or broken at one port or more
+=======================  ==============================================================
+
+The row ``top`` gives the worst setup and hold slack of paths that start and
+end outside the tiles. Note that the top's own port budgets then count from
+a mean clock arrival that includes the tiles' registers, which its sign-off
+does not see.
+
+The tile's constraints leave the top 4.0 ns outside each port, counted from
+the mean clock arrival at the tile's registers, and 16.0 ns at the scan ports
+in shift. On the early side the top must take at least 0.0 ns. The run
+measures the top's share at every position at the tile's port buffers, which
+sit at its pins. At an input it is the arrival less the mean clock arrival,
+and at an output it is the period plus the mean clock arrival, less the setup
+uncertainty and the required time. For example, ``rst_n`` reaches the port
+buffer of ``u_tile2`` 4.775 ns after the mean late clock arrival at the
+tile's registers, which leaves -0.775 ns of room.
+
+From the sign-off outputs of the current layout of both levels, worst over
+the six tiles:
+
+============  ===============  ===============  ===============  ===============  ========
+Mode, corner  inside (ns)      in (ns)          out (ns)         top (ns)         budgets
+============  ===============  ===============  ===============  ===============  ========
+func, slow    0.429 / 0.278    0.531 / 0.414    2.018 / 0.885    0.311 / 0.179    broken
+func, fast    4.436 / 0.076    4.630 / 0.096    5.220 / 0.327    1.646 / 0.020    held
+shift, slow   21.081 / 0.278   21.081 / 0.414   21.313 / 0.879   5.237 / 0.179    broken
+shift, fast   22.779 / 0.076   22.779 / 0.096   22.837 / 0.287   6.602 / 0.020    broken
+============  ===============  ===============  ===============  ===============  ========
+
+Each pair is setup / hold slack. Every slack is positive. The worst setup
+inside a tile at the slow corner is the same 0.429 ns that the tile gives
+when timed alone in the same way, so the top's clock tree costs the tile's
+own paths no setup slack there.
+
+The budgets do not hold. At the slow corner ``tap_blur`` takes 4.24 to
+4.67 ns into every tile, and ``rst_n`` takes 4.30 to 4.78 ns into
+``u_tile2``, ``u_tile4`` and ``u_tile5``. The tiles' inputs still have
+0.53 ns of slack, because the tile's own paths from these pins are shorter
+than its budget allows. In shift ``tap_blur`` is over its budget as in func, and the scan ports are
+over theirs at every position and both corners (16.1 to 17.2 ns of 16.0).
+Each tile's chains end on the top's scan ports, whose own budget is also
+16.0 ns, so the wire between pin and tile comes on top of it. The scan paths
+keep more than 21 ns of slack, so this is a mismatch of the two levels'
+budgets rather than a timing fault, and either the tile's scan budget must
+be larger than the top's or the top's smaller.
+
+With ``FLAT_INPUTS=flow`` the figures differ by a few tenths of a
+nanosecond, because the flow extracts its wires with other rules, and the
+same budgets break.
+
+The flat run is not in CI, because it needs both levels routed and signed
+off. ``make flat-timing-cases`` runs it in mode func at the slow corner on
+bad inputs and passes only if each is rejected with the lines that the case
+expects:
+
+=====================================  ====================================================
+Case                                   Input
+=====================================  ====================================================
+``flat_timing_tile_renamed``           the top's netlist with ``u_tile3`` renamed
+``flat_timing_no_tile_spef``           no SPEF of the tile
+``flat_timing_top_net_unextracted``    the top's SPEF without the net of ``apb_paddr[0]``
+=====================================  ====================================================

@@ -10,6 +10,10 @@ set cts_cluster_size 8
 set cts_cluster_diameter 50
 set cts_buffer_distance 100
 
+# Without a bound the tree builder spends skew on timing, which the top's
+# balance against the tile's views can't follow.
+set cts_max_skew 0.10
+
 # repair after the tree
 set cts_setup_margin 0.0
-set cts_hold_margin 0.03
+set cts_hold_margin 0.05

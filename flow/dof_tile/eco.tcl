@@ -1,7 +1,16 @@
-# dof_tile repair after routing
+# dof_tile global route and repair after routing
+
+# Global route capacity kept back on each layer. Metal2 is crowded by the
+# cells' pins, and detailed routing slows down badly when it is full.
+set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
 set eco_setup_margin 0.0
 set eco_hold_margin 0.03
 
 # Antenna repair after global routing keeps a margin on the kit's ratios.
 set antenna_ratio_margin 30
+
+# Detailed routing starts from a global route with at most this much
+# overflow against the adjusted capacity. The tile's few single-track spots
+# sit by the clock root, where the layers still have free tracks.
+set route_overflow_limit 4

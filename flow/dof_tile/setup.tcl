@@ -46,4 +46,4 @@ set scan_chain_limit 1000
 
 # placement
 set place_density 0.66
-set abstract_source 3_place
+set abstract_source final

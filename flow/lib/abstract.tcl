@@ -9,10 +9,19 @@ source flow/lib/common.tcl
 
 read_libraries $corner
 read_db $build_dir/$abstract_source.odb
+
+# A routed block is timed with its tree and its extracted wires.
+set routed [expr {$abstract_source eq "final"}]
+set ::clock_tree_built $routed
 read_sdc [write_sdc_without [flow_sdc] $build_dir/abstract.sdc \
   {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)}]
 source $rc_script
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef

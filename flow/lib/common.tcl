@@ -53,10 +53,21 @@ proc write_sdc_without {source target pattern} {
 }
 
 # The flow times mode func with the scan enable left free, so that the shift
-# paths get hold repair too.
+# paths get hold repair too. False paths on the scan ports keep only their
+# setup side here, because shift checks hold on those ports against the same
+# budget as func.
 proc flow_sdc {} {
   global sdc_func build_dir scan_enable_port
-  write_sdc_without $sdc_func $build_dir/flow.sdc "^\\s*set_case_analysis.*\\m$scan_enable_port\\M"
+  set in [open $sdc_func]
+  set out [open $build_dir/flow.sdc w]
+  foreach line [split [read $in] \n] {
+    if {[regexp "^\\s*set_case_analysis.*\\m$scan_enable_port\\M" $line]} continue
+    regsub {^(\s*set_false_path) (-(?:from|to) \[get_ports \{?scan_)} $line {\1 -setup \2} line
+    puts $out $line
+  }
+  close $in
+  close $out
+  return $build_dir/flow.sdc
 }
 
 proc load_stage {name} {
@@ -75,4 +86,12 @@ proc save_stage {name} {
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
   write_verilog $build_dir/$name.v
+}
+
+# Extracted wires of a routed stage, which the timer reads back from SPEF
+proc extract_stage {name} {
+  global build_dir rcx_rules
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/$name.spef
+  read_spef $build_dir/$name.spef
 }

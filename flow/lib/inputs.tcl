@@ -30,8 +30,33 @@ switch $stage {
     set files [concat $layout $build/2_floorplan.odb \
       flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/report.tcl]
   }
+  cts {
+    source flow/$block/clock.tcl
+    set files [concat $layout $build/3_place.odb flow/$block/clock.tcl \
+      flow/lib/cts.tcl flow/lib/report.tcl]
+    if {[info exists cts_tree_script]} {
+      lappend files $cts_tree_script
+    }
+  }
+  grt {
+    set files [concat $layout $build/4_cts.odb flow/$block/eco.tcl \
+      flow/lib/grt.tcl flow/lib/report.tcl]
+  }
+  route {
+    set files [concat $layout $build/5_1_grt.odb flow/$block/eco.tcl flow/lib/route.tcl flow/lib/report.tcl]
+  }
+  finish {
+    set files [concat $layout $build/5_route.odb flow/lib/finish.tcl flow/lib/report.tcl \
+      flow/lib/merge_gds.py]
+    foreach view $block_views {
+      lappend files build/$view/final.gds
+    }
+  }
   abstract {
     set files [concat $layout $build/$abstract_source.odb flow/lib/abstract.tcl]
+    if {$abstract_source eq "final"} {
+      lappend files $build/final.spef
+    }
   }
   default {
     error "unknown stage $stage"

@@ -42,12 +42,16 @@ set tie_low {sg13g2_tielo L_LO}
 set port_buffer sg13g2_buf_4
 set pdn_rail_layer Metal1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_diode sg13g2_antennanp
 
 # Tracks follow the cells' own grid (0.48 um across, 0.42 um up) on Metal1 to
 # Metal5. The kit's defaults miss it, which makes routing about three times slower.
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x 0.48
 set track_pitch_y 0.42
+
+# GDS layer numbers of the LEF layers
+set gds_layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # wire values of the kit's layout flow
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

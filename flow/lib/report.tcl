@@ -34,3 +34,34 @@ proc report_stage {name} {
   close $out
   report_design_area >> $base.summary.rpt
 }
+
+# Skew, latency and the tree's cells
+proc report_clock_tree {name} {
+  global report_dir
+  set base $report_dir/$name
+  report_cts > $base.cts.rpt
+  report_clock_skew -digits 3 > $base.skew.rpt
+  report_clock_skew -hold -digits 3 >> $base.skew.rpt
+  report_clock_latency -digits 3 > $base.latency.rpt
+}
+
+
+# Overflow of a global route, summed from its congestion report
+proc report_overflow {name} {
+  global report_dir
+  set edges 0
+  set tracks 0
+  set in [open $report_dir/$name.congestion.rpt]
+  foreach line [split [read $in] \n] {
+    if {[regexp {congestion:(\d+)} $line -> over]} {
+      incr edges
+      incr tracks $over
+    }
+  }
+  close $in
+  set out [open $report_dir/$name.overflow.rpt w]
+  puts $out "overflow $tracks tracks on $edges congested areas"
+  close $out
+  puts "global route: overflow $tracks tracks on $edges congested areas"
+  return $tracks
+}

@@ -7,12 +7,19 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 50
 set cts_buffer_distance 100
+set cts_max_skew 0.15
+
+# The root sits in the middle of the band, and the SRAMs join the tree after
+# it is built, on an early branch.
+set cts_tree_script flow/sylhet_dof/clock_steps.tcl
 
 # The SRAMs are clocked this much ahead of the flops around them. Their
 # inputs need up to 1.38 ns of hold at the slow corner, which the early
 # clock covers instead of delay cells, and the read path keeps its slack.
 set sram_clock_advance 1.0
+set sram_clock_pin A_CLK
+set sram_clock_buffer sg13g2_buf_8
 
-# repair after the tree
+# Repair after the tree. Hold into the SRAMs needs a margin of 0.1 ns.
 set cts_setup_margin 0.0
-set cts_hold_margin 0.03
+set cts_hold_margin 0.1

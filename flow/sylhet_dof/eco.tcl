@@ -1,7 +1,17 @@
-# sylhet_dof repair after routing
+# sylhet_dof global route and repair after routing
+
+# Global route capacity kept back on each layer. Metal2 is crowded by the
+# cells' pins, and detailed routing slows down badly when it is full.
+set route_adjustments {Metal2 0.4 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 
 set eco_setup_margin 0.0
 set eco_hold_margin 0.03
 
 # Antenna repair after global routing keeps a margin on the kit's ratios.
 set antenna_ratio_margin 30
+
+# Detailed routing starts from a global route with at most this much
+# overflow against the adjusted capacity. What is left sits in single
+# gcells at blockage edges (the capture fence, the SRAM channel mouths and
+# the south tile row's corner), where the layers still have free tracks.
+set route_overflow_limit 40

@@ -102,12 +102,13 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [ord::dbu_to_microns [$site_master getWidth]]
 set row_height [ord::dbu_to_microns [$site_master getHeight]]
 
-# Outline. Across: SRAM column, interface column, three tiles and two
-# channels. Up: two tile rows and the band, unless the SRAM stack with its
-# narrowest channels is taller.
+# Outline. Across: a routing channel west of the SRAMs, the SRAM column,
+# the interface column, three tiles and two channels. Up: two tile rows and
+# the band, unless the SRAM stack with its narrowest channels is taller.
 set core_x0 $core_margin_x
+set sram_x0 [snap_up [expr {$core_x0 + $sram_west_channel}] $site_width]
 set core_y0 $core_margin_y
-set tile_x0 [snap_up [expr {$core_x0 + $sram_width + $interface_width}] $site_width]
+set tile_x0 [snap_up [expr {$sram_x0 + $sram_width + $interface_width}] $site_width]
 set tile_step [snap_up [expr {$tile_width + $tile_channel}] $site_width]
 set tile_x1 [expr {$tile_x0 + 2 * $tile_step + $tile_width}]
 set core_x1 [snap_up $tile_x1 $site_width]
@@ -140,6 +141,7 @@ set stack {MX gap R0 MX gap R0 MX gap MX gap R0 MX gap R0}
 set y $core_y0
 set index 0
 set channel_spans {}
+set west_channel_spans {}
 foreach slot $stack {
   if {$slot eq "gap"} {
     lappend channel_spans [list $y [expr {$y + $channel}]]
@@ -147,7 +149,8 @@ foreach slot $stack {
     continue
   }
   set sram [lindex $srams $index]
-  place_fixed $sram $core_x0 $y $slot
+  place_fixed $sram $sram_x0 $y $slot
+  lappend west_channel_spans [list $y [expr {$y + $sram_height}]]
   set y [expr {$y + $sram_height}]
   incr index
 }
@@ -191,6 +194,18 @@ foreach {y0 y1} [list $core_y0 $band_y0 $band_y1 $core_y1] {
   }
 }
 
+# The wires that run north and south around the west end of the SRAM
+# column keep the strip beside each SRAM to themselves.
+foreach span $west_channel_spans {
+  lassign $span y0 y1
+  create_blockage -region [list $core_x0 $y0 $sram_x0 $y1]
+}
+
+# Wires that leave the SRAM channels turn north or south right at their
+# mouths, so a strip along the column's east edge is kept free of cells.
+set sram_x1 [expr {$sram_x0 + $sram_width}]
+create_blockage -region [list $sram_x1 $core_y0 [expr {$sram_x1 + $sram_mouth_keepout}] $core_y1]
+
 # one row clear along the tiles' pin edges
 create_blockage -region [list $tile_x0 $band_y0 $tile_x1 [expr {$band_y0 + $tile_pin_keepout}]]
 create_blockage -region [list $tile_x0 [expr {$band_y1 - $tile_pin_keepout}] $tile_x1 $band_y1]
@@ -201,7 +216,7 @@ create_blockage -region [list $tile_x0 [expr {$band_y1 - $tile_pin_keepout}] $ti
 # and the stitch gives chains 12 to 18 the top's clk flops in strips from
 # west to east. The clock enters through the channel between the first two
 # tile columns.
-set interface_x0 [expr {$core_x0 + $sram_width}]
+set interface_x0 [expr {$sram_x0 + $sram_width}]
 set opening_width 40.0
 proc opening_west_of {column} {
   global tile_x0 tile_step tile_width opening_width

@@ -25,7 +25,9 @@ set core_margin_y 11.34
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
 set sram_channel 80.0
-set interface_width 300.0
+set sram_west_channel 30.24
+set sram_mouth_keepout 20.16
+set interface_width 420.0
 set band_height 340.0
 set tile_channel 20.16
 set capture_reach 100.0
@@ -60,7 +62,7 @@ set scan_chain_limit 1000
 set scan_chain_last_avoid {*stage1*}
 
 # placement
-set place_density 0.62
+set place_density 0.45
 set max_fanout 8
 
 # supply drop: each tile at the power of its own placed netlist at the
