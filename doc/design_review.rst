@@ -25,7 +25,7 @@ whose run has not happened yet says so.
      - The stage table has 18 register ranks, so the latency is 18, not 17, and two transport stages would make it 20, over the limit of 19.
      - high
      - L = 18 with one spare stage. The three long paths are timed on the first floorplan, and a stage is merged before a second transport stage is added.
-     - Every output beat's latency is checked against 18 in every testbench run, and the sign-off goal holds ``bench_latency_cycles`` to at most 19. The long paths are in the top's placement record.
+     - Every output beat's latency is checked against 18 in every testbench run, and the sign-off goal holds ``bench_latency_cycles`` to at most 19. The three long paths are timed in the run record *Placement at six taps* (all above +0.5 ns, so no transport stage).
    * - R3
      - Redrawn tap patterns broke the window. The 36 nearest taps have none in rows +-4 (output 265 clocks late), the 60 nearest put three in row +4, and the 42 and 54 nearest were lopsided.
      - high
@@ -45,17 +45,17 @@ whose run has not happened yet says so.
      - SRAM pin channels of about 40 um cannot carry about 160 nets, 92 read flops and 532 pin stubs.
      - high
      - Pin channels of at least 80 um, on a larger die.
-     - Global route of the top with its overflow and congestion picture in runs/ (not run yet).
+     - Global route of the top, with its overflow and congestion pictures, in the run record *Top global route* (runs G1 to G11, from 12,667 to 24 tracks before detailed routing).
    * - R7
      - SRAM input hold (up to 1.38 ns at slow) would need 500 to 1,000 delay cells with a balanced SRAM clock.
      - medium
      - The SRAMs are clocked about 1 ns before the flops around them.
-     - Clock tree record with SRAM clock arrivals, hold slack on SRAM pins and hold cells added (not run yet).
+     - Run record *Top clock tree*: SRAM clock pins 0.89 to 1.16 ns ahead of the flops' mean at slow, hold into the SRAMs +0.204 ns (slow) and +0.073 ns (fast), and the hold buffers added.
    * - R8
      - ``s_axis_tready`` was feared to miss its 4.8 ns output delay once the tree adds about 2 ns of latency to the ready flop.
      - medium
      - The budget counts from the mean clock arrival at the registers, so the ready flop's latency cancels while it stays within 300 ps of that mean. The ready flop is on the main tree, never on the SRAMs' early branch, and has 2.39 ns from its clock to the pin.
-     - Port budget and clock skew checks of the sign-off after the clock tree (not run yet).
+     - Run record *Top clock tree*: the ready flop arrives 9 ps from the mean and ``s_axis_tready`` has +1.114 ns of setup slack at slow; the sign-off's port budget and clock checks time it on the routed top.
    * - R9
      - After ``rst_n`` alone in mid-frame, the next stripe start resynchronized the engine and the rest of the frame ran with the reset settings.
      - high

@@ -4,19 +4,50 @@ Runs
 One row for each run that decided something. Slack is in ns at the slow
 corner with the func constraints (5% OCV, 0.22 ns setup uncertainty), with
 ideal clocks before the clock tree. Overflow counts global-route edges over
-capacity. A dash means the figure does not exist at that stage.
+capacity before the clock tree, and tracks over the adjusted capacity from
+the clock tree on. Sign-off rows give the worst hold of all corners. A dash
+means the figure does not exist at that stage.
 
-=====  ==========  ======  ==========  =======  ======  ======  =========  =====  ============  ==========================
-Run    Level       Taps    Stage       WNS      TNS     Hold    Overflow   DRC    Area um2      Record
-=====  ==========  ======  ==========  =======  ======  ======  =========  =====  ============  ==========================
-S1     both        8       synthesis   -1.16    -192.6  --      --         --     270,991 tile  First synthesis and tap
+===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
+Run  Level       Taps  Stage         WNS     TNS      Hold     Overflow   DRC    Area um2       Record
+===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
+S1   both        8     synthesis     -1.16   -192.6   --       --         --     270,991 tile   First synthesis and tap
                                                                                                 count
-S2     both        6       synthesis   --       --      --      --         --     212,323 tile  First synthesis and tap
+S2   both        6     synthesis     --      --       --       --         --     212,323 tile   First synthesis and tap
                                                                                                 count
-S3     both        7       synthesis   --       --      --      --         --     242,234 tile  First synthesis and tap
+S3   both        7     synthesis     --      --       --       --         --     242,234 tile   First synthesis and tap
                                                                                                 count
-P1     dof_tile    8       placement   +0.365   0.0     +0.251  1 (trial)  --     309,669       Placement at eight taps
-P2     sylhet_dof  8       placement   -2.186   -5.15   -0.69   21,848     --     --            Placement at eight taps
-P3     dof_tile    6       placement   +0.520   0.0     +0.254  --         --     231,488       Placement at six taps
-P4     sylhet_dof  6       placement   +0.305   0.0     -0.698  --         --     --            Placement at six taps
-=====  ==========  ======  ==========  =======  ======  ======  =========  =====  ============  ==========================
+P1   dof_tile    8     placement     +0.365  0.0      +0.251   1 (trial)  --     309,669        Placement at eight taps
+P2   sylhet_dof  8     placement     -2.186  -5.15    -0.69    21,848     --     --             Placement at eight taps
+P3   dof_tile    6     placement     +0.520  0.0      +0.254   --         --     231,488        Placement at six taps
+P4   sylhet_dof  6     placement     +0.305  0.0      -0.698   --         --     --             Placement at six taps
+T1   dof_tile    6     routed        +0.563  0.0      +0.115   2          0      244,086        Tile clock tree, routing
+                                                                                                and sign-off
+F1   dof_tile    6     sign-off      +0.793  0.0      +0.030   --         0      245,830        Tile clock tree, routing
+                                                                                                and sign-off
+F2   dof_tile    6     sign-off      +0.698  0.0      +0.028   --         0      244,090        Tile clock tree, routing
+                                                                                                and sign-off
+F3   dof_tile    6     sign-off      +0.698  0.0      +0.028   --         0      244,090        Tile clock tree, routing
+                                                                                                and sign-off
+F4   dof_tile    6     sign-off      +0.698  0.0      +0.028   --         0      244,090        Tile clock tree, routing
+                                                                                                and sign-off
+C1   sylhet_dof  6     clock tree    -6.149  -1125.5  -10.861  --         --     4,129,856      Top clock tree
+C2   sylhet_dof  6     clock tree    +0.605  0.0      +0.148   --         --     4,059,822      Top clock tree
+G1   sylhet_dof  6     global route  -5.092  -33.58   --       24,397     --     --             Top global route
+G2   sylhet_dof  6     global route  +0.549  0.0      --       5,718      --     --             Top global route
+G3   sylhet_dof  6     global route  +0.638  0.0      --       3,391      --     --             Top global route
+G4   sylhet_dof  6     global route  +0.693  0.0      --       1,851      --     --             Top global route
+G5   sylhet_dof  6     global route  +0.737  0.0      --       2,676      --     --             Top global route
+G6   sylhet_dof  6     global route  +0.751  0.0      --       389        --     --             Top global route
+G7   sylhet_dof  6     global route  +0.513  0.0      --       312        --     --             Top global route
+G8   sylhet_dof  6     global route  +0.654  0.0      --       156        --     --             Top global route
+G9   sylhet_dof  6     global route  +0.684  0.0      --       52         --     --             Top global route
+G10  sylhet_dof  6     global route  +0.584  0.0      --       24         --     --             Top global route
+G11  sylhet_dof  6     global route  +0.610  0.0      --       271        --     --             Top global route
+R1   sylhet_dof  6     routed        +0.613  0.0      +0.167   31         0      4,076,371      Top routing and sign-off
+F5   sylhet_dof  6     sign-off      --      --       --       --         --     --             Top routing and sign-off
+F6   sylhet_dof  6     sign-off      --      --       --       --         --     --             Top routing and sign-off
+F7   sylhet_dof  6     sign-off      --      --       -0.053   --         --     --             Top routing and sign-off
+F8   sylhet_dof  6     sign-off      +0.663  0.0      +0.047   --         5,127  573,430 cells  Top routing and sign-off
+F9   sylhet_dof  6     sign-off      +0.663  0.0      +0.047   --         0      573,430 cells  Top routing and sign-off
+===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================

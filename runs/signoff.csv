@@ -1,0 +1,28 @@
+name,figure,value
+dof_tile,cell_area_um2,244086
+dof_tile,core_area_um2,460478
+dof_tile,die_area_um2,477548
+dof_tile,excepted_endpoints,0
+dof_tile,exceptions,2
+dof_tile,hold_slack_ns,0.027738
+dof_tile,period_ns,7.41
+dof_tile,power_mw,20.6666
+dof_tile,setup_slack_ns,0.698092
+dof_tile,synth_cells,15397
+dof_tile,timed_endpoints,5556
+dof_tile,wire_length_um,714575
+sylhet_dof,bench_latency_cycles,18
+sylhet_dof,bench_pixels_per_clock,1
+sylhet_dof,cell_area_um2,573432
+sylhet_dof,core_area_um2,5.41842e+06
+sylhet_dof,die_area_um2,5.52594e+06
+sylhet_dof,excepted_endpoints,1038
+sylhet_dof,exceptions,28
+sylhet_dof,hold_slack_ns,0.047342
+sylhet_dof,max_delays_ns,67.41
+sylhet_dof,period_ns,7.41
+sylhet_dof,power_mw,228.237
+sylhet_dof,setup_slack_ns,0.663444
+sylhet_dof,synth_cells,20607
+sylhet_dof,timed_endpoints,21731
+sylhet_dof,wire_length_um,3.91209e+06
