@@ -676,6 +676,17 @@ planned because the kit has no full-adder or three-input XOR cell, so each 3:2
 counter takes about four cells. The outline of each level follows from its
 synthesis, in the floorplan document (*Sylhet-DOF floorplan and clocking*).
 
+RTL freeze
+----------
+
+The RTL was frozen at commit ab3095c, the last to change ``rtl/``, after both
+levels had reached GDS and a whole sign-off run each and the testbenches
+covered 100% of the lines and 99.3% of the branches of the top (100% and
+100% of the tile). From then on an RTL change needs a reason from a report, a
+review or a failing test. The tile's outline at freeze is a die of 713.76 x
+669.06 um (477,548 um2) with a core of 704.16 x 653.94 um, and the top's die
+is 3,248.64 x 1,701.00 um.
+
 Verification
 ------------
 
