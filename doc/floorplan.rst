@@ -331,18 +331,22 @@ corner with the default switching activity).
 Results
 -------
 
-Placement at the slow corner with the func constraints, the tiles' slow
-timing views and ideal clocks, after design rule repair and before any
-timing repair. Global routing used the kit's usual adjustments (0.65 on
-Metal2, 0.5 on Metal3, 0.15 above). Both columns come from the same scripts
-with only the two widths changed.
+These first results are from the eight-tap layout (run record *Placement at
+eight taps*), which set the band's height and first widened the interface
+column. They are placement at the slow corner with the func constraints, the
+tiles' slow timing views and ideal clocks, after design rule repair and
+before any timing repair. Global routing used the kit's usual adjustments
+(0.65 on Metal2, 0.5 on Metal3, 0.15 above). Both columns come from the same
+scripts with only the two widths changed. The six-tap layout, with the column
+at 420 um, is timed and routed in the run records *Placement at six taps*,
+*Top clock tree*, *Top global route* and *Top routing and sign-off*.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 200 um column, 280 um band
-     - 300 um column, 340 um band (chosen)
+     - 300 um column, 340 um band
    * - die (um)
      - 3,329.76 x 1,855.98
      - 3,429.60 x 1,912.68
