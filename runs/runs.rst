@@ -50,4 +50,8 @@ F6   sylhet_dof  6     sign-off      --      --       --       --         --    
 F7   sylhet_dof  6     sign-off      --      --       -0.053   --         --     --             Top routing and sign-off
 F8   sylhet_dof  6     sign-off      +0.663  0.0      +0.047   --         5,127  573,430 cells  Top routing and sign-off
 F9   sylhet_dof  6     sign-off      +0.663  0.0      +0.047   --         0      573,430 cells  Top routing and sign-off
+T2   dof_tile    6     sign-off      +0.477  0.0      +0.031   --         0      243,048        Tile budget split
+                                                                                                (withdrawn)
+G12  sylhet_dof  6     global route  --      --       --       1,544      --     --             Tile budget split
+                                                                                                (withdrawn)
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================

@@ -33,6 +33,14 @@ set row_height [expr {[$row_site getHeight] / double($dbu)}]
 set core_area [expr {($cell_area + $scan_area) * (1 + $growth) / $core_utilization}]
 set core_width [expr {$site_width * ceil(sqrt($core_area / $aspect_ratio) / $site_width)}]
 set core_height [expr {$row_height * ceil($core_width * $aspect_ratio / $row_height)}]
+
+# Once the RTL is frozen the outline is too, and the derived figure only
+# shows how well the netlist still fits it.
+if {[info exists frozen_core]} {
+  puts [format "outline: derived core %.2f x %.2f um, frozen core %.2f x %.2f um" \
+    $core_width $core_height {*}$frozen_core]
+  lassign $frozen_core core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 

@@ -18,6 +18,8 @@ set synth_late_derate 1.10
 set core_utilization 0.58
 set growth 0.20
 set aspect_ratio [expr {650.0 / 700.0}]
+# core frozen with the RTL (derived from the first six-tap netlist)
+set frozen_core {704.16 653.94}
 set core_margin_x 4.80
 set core_margin_y 7.56
 set pin_layer Metal2
