@@ -34,3 +34,8 @@ was kept, since it gives the same tile as F4.
 
 Next: make the split again, and before detailed routing of the top, find
 what moved in its congestion map and fix that in the floorplan.
+
+After the change was withdrawn, a rebuild of both levels from the committed
+files of 14d92ba gave the layouts of T1 and R1 again, figure for figure (tile
++0.563 ns setup and +0.115 ns hold, top +0.613 ns and +0.167 ns with 31 tracks
+of global-route overflow), so the flow repeats exactly at four threads.
