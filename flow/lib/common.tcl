@@ -1,4 +1,4 @@
-# Settings and helpers of every layout stage
+# Settings and procedures of every layout stage
 
 set block_name $::env(BLOCK)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
