@@ -23,3 +23,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline fixed at RTL freeze: the specification's 58% utilization of the
+# 244,086 um2 of standard cells of the routed tile at the frozen RTL, with the
+# core margins, is 437,200 um2 of die; the bound leaves one row of rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 440000
