@@ -386,6 +386,25 @@ The tile's arithmetic stages load only in beats with ``tap_valid`` and
 ``tap_blur`` both set, through clock gates. Its sum registers otherwise keep
 their last value, and the top ignores them.
 
+A beat is taken at a rising edge of ``clk`` where ``rst_n``, ``tap_valid``
+and ``tap_blur`` are all high, and its sums appear on ``sum_data`` five
+clocks later (E5 to E10). ``tile_index`` is registered with the beat at E5,
+so each beat uses the value presented with it.
+
+``rst_n`` clears only the tile's valid bits of E5 to E9. The tap, weight,
+product and sum registers have no reset. So a reset drops every beat that is
+in E5 to E9 when it asserts: none of them reaches E10. While ``rst_n`` is
+low no beat is taken, whatever ``tap_valid`` and ``tap_blur`` are. Through
+the reset and after it, ``sum_data`` keeps the sums of the last beat that
+reached E10 before the reset, until the next taken beat reaches E10. A beat
+presented at the first rising edge after ``rst_n`` rises is taken like any
+other. Before the first taken beat after power-up ``sum_data`` is undefined.
+
+``tile_index`` 0 to 5 select the distance codes of the tile order (section
+Tiles and taps). The values 6 and 7 are never tied at the top, and with them
+every slot takes the distance code ``D = 0``, so each tap is weighted as if
+it lay on the center: ``cov = clamp(floor((re + 4) / 2), 0, 4)``.
+
 Center term
 ~~~~~~~~~~~
 
