@@ -57,9 +57,69 @@ initialize_floorplan -site $site \
 source flow/lib/tracks.tcl
 
 # Every pin is on the south edge, which faces the band in both tile rows
-# (north row R0, south row MX). The clock pin sits at the middle of it.
-place_pin -pin_name clk -layer $pin_layer -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+# (north row R0, south row MX), in groups set by the data flow (see the
+# floorplan document, section Tile pins). The clock pin is at the middle, the
+# sums either side of it, the control and center pins east of them, three tap
+# words on each side, and the scan pins at the west end. Slots go west to east
+# in the order of tap_slot_order.
+set pin_pitch 1.44
+set group_gap 2.88
+set track 0.48
 
-set_io_pin_constraint -direction input -region bottom:*
-set_io_pin_constraint -direction output -region bottom:*
-place_pins -hor_layers Metal3 -ver_layers $pin_layer -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+proc bits {name first last} {
+  set names {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+proc slot_pins {slot} {
+  global word_bits
+  bits tap_data [expr {$slot * $word_bits}] [expr {($slot + 1) * $word_bits - 1}]
+}
+
+set word_bits 46
+set taps [llength $tap_slot_order]
+set west_slots [lrange $tap_slot_order 0 [expr {$taps / 2 - 1}]]
+set east_slots [lrange $tap_slot_order [expr {$taps / 2}] end]
+set sum_bits [llength [get_ports {sum_data[*]}]]
+set half_sum [expr {($sum_bits + 1) / 2}]
+
+# groups from the clock pin outwards
+set west_groups [list [bits sum_data 0 [expr {$half_sum - 1}]]]
+foreach slot [lreverse $west_slots] {
+  lappend west_groups [slot_pins $slot]
+}
+lappend west_groups {scan_out[1] scan_in[1] scan_out[0] scan_in[0] scan_en}
+set east_groups [list [bits sum_data $half_sum [expr {$sum_bits - 1}]] \
+  [concat rst_n tap_valid tap_blur [bits tile_index 0 2] [bits center_data 0 15]]]
+foreach slot $east_slots {
+  lappend east_groups [slot_pins $slot]
+}
+
+set middle [expr {$track * round($die_width / 2 / $track)}]
+place_pin -pin_name clk -layer $pin_layer -location [list $middle 0] -force_to_die_boundary
+
+# Every group as listed reads west to east, so a west group is placed from
+# its last name.
+set placed 1
+foreach side {-1 1} groups [list $west_groups $east_groups] {
+  set x $middle
+  foreach group $groups {
+    if {$side < 0} { set group [lreverse $group] }
+    foreach name $group {
+      set x [expr {$x + $side * $pin_pitch}]
+      set port [get_ports $name]
+      if {[llength $port] != 1} { error "tile pins: no single port $name" }
+      place_pin -pin_name $name -layer $pin_layer -location [list $x 0] -force_to_die_boundary
+      incr placed
+    }
+    set x [expr {$x + $side * $group_gap}]
+  }
+  puts [format "tile pins: %s side ends at x = %.2f um" [expr {$side < 0 ? "west" : "east"}] $x]
+}
+
+set ports [llength [get_ports *]]
+puts "tile pins: $placed of $ports ports placed"
+if {$placed != $ports} { error "tile pins: $ports ports, $placed placed" }

@@ -16,13 +16,16 @@ set synth_late_derate 1.10
 
 # floorplan
 set core_utilization 0.58
-set growth 0.20
+set growth 0.10
 set aspect_ratio [expr {650.0 / 700.0}]
-# core frozen with the RTL (derived from the first six-tap netlist)
-set frozen_core {704.16 653.94}
+# Core frozen with the RTL: 244,086 um2 of cells in the routed tile at 58%,
+# at the first outline's aspect, in whole sites and rows
+set frozen_core {673.44 623.70}
 set core_margin_x 4.80
 set core_margin_y 7.56
 set pin_layer Metal2
+# tap words west to east, from scripts/tile_pin_order.py
+set tap_slot_order {1 0 2 3 5 4}
 
 # The tile routes signals up to Metal4. Metal1 is left to the cells' own pins
 # and the rails.
@@ -48,4 +51,7 @@ set scan_chain_limit 1000
 
 # placement
 set place_density 0.66
+
+# a diode at each data input, stated in the abstract
+set port_diodes 1
 set abstract_source final

@@ -7,27 +7,28 @@ set ::clock_tree_built 1
 load_stage 4_cts
 set_propagated_clock [all_clocks]
 
-# The LEF abstract of a hardened block has no gate area on its pins, so the
-# antenna checks here can't see the gates behind them. Each data input of a
-# block gets a diode beside it, and the clock pin none, to keep its load.
+# A block for the level above puts a diode beside each data input, so that
+# the wires of the level above can't charge its gates. Its abstract states
+# the diode's area on the pin, with the gate area behind it, and the level
+# above repairs its own nets from those. The clock pin gets none, to keep
+# its load.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diodes 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $block_views} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    set diode [odb::dbInst_create $block $diode_master block_antenna_$diodes]
+if {[info exists port_diodes] && $port_diodes} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+    set diode [odb::dbInst_create $block $diode_master port_antenna_$diodes]
     [$diode findITerm A] connect $net
-    lassign [$iterm getAvgXY] found x y
+    lassign [$bterm getFirstPinLocation] found x y
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     incr diodes
   }
 }
 if {$diodes} {
-  puts "grt: $diodes diodes at the inputs of hardened blocks"
+  puts "grt: $diodes diodes at the block's data inputs"
   global_connect
   detailed_placement
 }
