@@ -15,9 +15,9 @@ foreach name {macro_cells block_views} {
 
 set_thread_count $thread_count
 
-# Views of one corner. Kit macros come from the kit, hardened blocks from
-# their own build folders.
-proc read_libraries {corner} {
+# Views of one corner or of several. Kit macros come from the kit, hardened
+# blocks from their own build folders.
+proc read_libraries {corners} {
   global tech_lef cell_lef cell_libs sram_dir sram_corner macro_cells block_views
 
   read_lef $tech_lef
@@ -29,12 +29,17 @@ proc read_libraries {corner} {
     read_lef build/$view/$view.lef
   }
 
-  read_liberty $cell_libs($corner)
-  foreach cell $macro_cells {
-    read_liberty $sram_dir/lib/${cell}_$sram_corner($corner).lib
-  }
-  foreach view $block_views {
-    read_liberty build/$view/${view}_$corner.lib
+  set several [expr {[llength $corners] > 1}]
+  if {$several} { define_corners {*}$corners }
+  foreach corner $corners {
+    set option [expr {$several ? [list -corner $corner] : {}}]
+    read_liberty {*}$option $cell_libs($corner)
+    foreach cell $macro_cells {
+      read_liberty {*}$option $sram_dir/lib/${cell}_$sram_corner($corner).lib
+    }
+    foreach view $block_views {
+      read_liberty {*}$option build/$view/${view}_$corner.lib
+    }
   }
 }
 
@@ -70,10 +75,18 @@ proc flow_sdc {} {
   return $build_dir/flow.sdc
 }
 
-proc load_stage {name} {
-  global build_dir corner rc_script signal_layers clock_layers dont_use_cells
+# Layout stages time setup and hold at the slow and the fast corner together,
+# so that repair sees the fast corner's hold, where hold is worst. A script
+# run for one CORNER loads that corner alone.
+set stage_corners [expr {[info exists ::env(CORNER)] ? [list $corner] : {slow fast}}]
 
-  read_libraries $corner
+# Reports of single pins must then name the corner, and take the slow one.
+set slow_scene [expr {[llength $stage_corners] > 1 ? {-scene slow} : {}}]
+
+proc load_stage {name} {
+  global build_dir stage_corners rc_script signal_layers clock_layers dont_use_cells
+
+  read_libraries $stage_corners
   read_db $build_dir/$name.odb
   read_sdc [flow_sdc]
   source $rc_script
@@ -91,7 +104,10 @@ proc save_stage {name} {
 # Extracted wires of a routed stage, which the timer reads back from SPEF
 proc extract_stage {name} {
   global build_dir rcx_rules
+  global stage_corners
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $build_dir/$name.spef
-  read_spef $build_dir/$name.spef
+  foreach corner $stage_corners {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
 }

@@ -12,7 +12,7 @@ set build build/$block
 set setup [list flow/lib/platform.tcl flow/$block/setup.tcl]
 set layout [concat $setup flow/lib/common.tcl $sdc_func $rc_script]
 foreach view $block_views {
-  lappend layout build/$view/$view.lef build/$view/${view}_slow.lib
+  lappend layout build/$view/$view.lef build/$view/${view}_slow.lib build/$view/${view}_fast.lib
 }
 
 switch $stage {

@@ -44,7 +44,7 @@ proc before_clock_tree {} {
 
 # Late arrival of the clock at a pin, from the timer's report
 proc clock_arrival {pin} {
-  with_output_to_variable text {report_arrival -digits 4 $pin}
+  with_output_to_variable text {report_arrival {*}$::slow_scene -digits 4 $pin}
   if {[regexp {\(clk \^\) r \S+:(\S+)} $text -> late]} {
     return $late
   }
