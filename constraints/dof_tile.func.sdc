@@ -26,9 +26,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # band inputs: straight into the E5 registers
-set band_inputs [get_ports {rst_n tap_valid tap_blur tap_data[*] center_data[*] tile_index[*]}]
+set band_inputs [get_ports {tap_valid tap_data[*] center_data[*] tile_index[*]}]
 set_input_delay {*}$outside -max 4.0 $band_inputs
 set_input_delay {*}$outside -min 0.0 $band_inputs
+
+# The top takes up to 4.8 ns on the blur decision, which passes the prepass
+# after E4, and on the reset, which fans out from one synchronizer to every
+# tile. Each gets 5.2 ns, and the tile keeps 2.0 ns for its clock gate and
+# valid flops.
+set late_inputs [get_ports {rst_n tap_blur}]
+set_input_delay {*}$outside -max 5.2 $late_inputs
+set_input_delay {*}$outside -min 0.0 $late_inputs
 
 # sums: straight from the E10 registers
 set_output_delay {*}$outside -max 4.0 [get_ports {sum_data[*]}]

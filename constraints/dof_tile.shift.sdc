@@ -23,15 +23,19 @@ set_max_fanout 8 [current_design]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# scan chains
-set_input_delay {*}$outside -max 16.0 [get_ports {scan_in[*] scan_en}]
+# Scan chains: the top's own scan ports take 16.0 ns, and the wire from its
+# south edge to a tile adds up to 1.2 ns, so the tile leaves the top 20.0 ns.
+set_input_delay {*}$outside -max 20.0 [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*] scan_en}]
-set_output_delay {*}$outside -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
-# band ports keep their func budget
-set band_inputs [get_ports {rst_n tap_valid tap_blur tap_data[*] center_data[*] tile_index[*]}]
+# band ports keep their func budgets
+set band_inputs [get_ports {tap_valid tap_data[*] center_data[*] tile_index[*]}]
 set_input_delay {*}$outside -max 4.0 $band_inputs
 set_input_delay {*}$outside -min 0.0 $band_inputs
+set late_inputs [get_ports {rst_n tap_blur}]
+set_input_delay {*}$outside -max 5.2 $late_inputs
+set_input_delay {*}$outside -min 0.0 $late_inputs
 set_output_delay {*}$outside -max 4.0 [get_ports {sum_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {sum_data[*]}]

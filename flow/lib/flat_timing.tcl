@@ -88,11 +88,12 @@ set ::clock_tree_built 1
 read_sdc constraints/sylhet_dof.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# The tile's own budgets, from its constraints: every port 4.0 ns on each
-# side, except the scan ports in shift, which have 16.0 ns.
+# The tile's own budgets, from its constraints: 4.0 ns on each side, 5.2 ns
+# on rst_n and tap_blur, and 20.0 ns on the scan ports in shift.
 proc budget {port} {
   global mode
-  if {$mode eq "shift" && [regexp {^scan_(in|out|en)} $port]} { return 16.0 }
+  if {$mode eq "shift" && [regexp {^scan_(in|out|en)} $port]} { return 20.0 }
+  if {$port in {rst_n tap_blur}} { return 5.2 }
   return 4.0
 }
 set channel [open constraints/dof_tile.$mode.sdc]
