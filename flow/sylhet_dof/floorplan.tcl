@@ -296,11 +296,17 @@ foreach sram $srams {
   add_region read_[$sram getName] [list $x0 $y0 $x1 $y1] $flops
 }
 
-# Reset synchronizers stay at the south end of the interface column, by the
-# reset pins, instead of at the centre of their fan-out.
+# The APB reset synchronizer stays at the south end of the interface column,
+# by the APB logic that it resets. The core's sits in the middle of the band,
+# at the centre of its fan-out, because its release must reach the output
+# register at the east edge and every tile within one clock.
 set reset_x [expr {($interface_x0 + $tile_x0 - $opening_width) / 2.0}]
-add_region reset_sync [list [expr {$reset_x - 20.0}] $core_y0 [expr {$reset_x + 20.0}] \
-  [expr {$core_y0 + 30.0}]] [cell_names [get_cells {u_core_reset.* u_apb_reset.*}]]
+add_region apb_reset_sync [list [expr {$reset_x - 20.0}] $core_y0 [expr {$reset_x + 20.0}] \
+  [expr {$core_y0 + 30.0}]] [cell_names [get_cells {u_apb_reset.*}]]
+set reset_x [expr {($core_x0 + $core_x1) / 2.0}]
+set reset_y [expr {($band_y0 + $band_y1) / 2.0}]
+add_region core_reset_sync [list [expr {$reset_x - 20.0}] [expr {$reset_y - 15.0}] \
+  [expr {$reset_x + 20.0}] [expr {$reset_y + 15.0}]] [cell_names [get_cells {u_core_reset.*}]]
 
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" \
   $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
