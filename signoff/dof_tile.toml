@@ -1,5 +1,5 @@
 # dof_tile: sign-off configuration of the arithmetic tile
-include = "signoff/dof_tile.limits.toml"
+include = ["signoff/dof_tile.limits.toml", "signoff/dof_tile.feed.toml"]
 design = "designs/dof_tile.json"
 
 [files]
@@ -15,8 +15,9 @@ sdc = ["constraints/dof_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/dof_tile.shift.sdc"]
 
-# tile port budgets: the top spends 4.0 ns outside the tile on each side,
-# in both modes, and the scan ports take the shift budget in shift
+# Tile port budgets: the top spends 4.0 ns outside the tile on each side, and
+# 5.2 ns on rst_n and tap_blur, in both modes. The scan ports take 20 ns in
+# shift, the top's own 16 ns and its wire to the tile.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 4.0]
@@ -25,10 +26,18 @@ driver = "sg13g2_buf_4"
 load_ff = 50
 
 [[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = "tap_blur"
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 16.0]
-output_ns = [0.0, 16.0]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",

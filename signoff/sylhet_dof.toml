@@ -1,5 +1,5 @@
 # sylhet_dof: sign-off configuration of the top level
-include = "signoff/sylhet_dof.limits.toml"
+include = ["signoff/sylhet_dof.limits.toml", "signoff/sylhet_dof.feed.toml"]
 design = "design.json"
 patience = 4
 
