@@ -451,3 +451,10 @@ signoff:
 	signoff run signoff/dof_tile.toml -j 8 --out $(BUILD)/signoff/dof_tile
 	signoff run signoff/sylhet_dof.toml -j 8 --out $(BUILD)/signoff/sylhet_dof
 	$(MAKE) --no-print-directory scan-shift reset-state check-floorplan check-tm2 flat-timing
+
+# Margin of a block's global route, judged by routing it again with less
+# capacity. It reads the grt stage's database and changes nothing.
+%.route-margin:
+	@BLOCK=$* $(PNR_CMD) flow/lib/route_margin.tcl > $(BUILD)/$*/route_margin.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/route_margin.log; exit 1; }
+	@cat $(BUILD)/$*/reports/5_1_grt.margin.rpt

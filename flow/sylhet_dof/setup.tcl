@@ -28,7 +28,7 @@ set sram_channel 80.0
 set sram_west_channel 30.24
 set sram_mouth_keepout 20.16
 set interface_width 420.0
-set band_height 400.0
+set band_height 440.0
 set tile_channel 20.16
 set capture_reach 100.0
 set read_strip 18.90
