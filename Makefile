@@ -170,6 +170,22 @@ $(addprefix equiv-,$(BLOCKS)): equiv-%: $(BUILD)/%/3_place.odb
 check-floorplan: $(BUILD)/dof_tile/3_place.odb $(BUILD)/sylhet_dof/3_place.odb
 	@for block in $(BLOCKS); do python3 scripts/check_floorplan.py $$block || exit 1; done
 
+# The tile's outline is derived from its routed cell area, so its routed
+# utilization is held to the plan as well. The case turns the fill into
+# decaps, which the check must count.
+.PHONY: check-floorplan-routed
+check-floorplan-routed:
+	@[ -f $(BUILD)/dof_tile/final.def ] || { echo "$@: $(BUILD)/dof_tile/final.def missing"; exit 1; }
+	@python3 scripts/check_floorplan.py dof_tile --routed $(BUILD)/dof_tile/final.def
+	@mkdir -p $(CI)/cases
+	@sed -f tests/cases/routed_dof_tile_fill_counted.sed $(BUILD)/dof_tile/final.def > $(CI)/cases/routed_fill.def
+	@if cmp -s $(BUILD)/dof_tile/final.def $(CI)/cases/routed_fill.def; then echo "$@: the case changed nothing"; exit 1; fi
+	@if python3 scripts/check_floorplan.py dof_tile --routed $(CI)/cases/routed_fill.def > $(CI)/cases/routed_fill.log 2>&1; then \
+	  echo "$@: the check passed a routed DEF whose fill counts as cells"; exit 1; fi
+	@grep -q "routed utilization .* not within" $(CI)/cases/routed_fill.log \
+	  || { echo "$@: the case failed without the utilization fault, see $(CI)/cases/routed_fill.log"; exit 1; }
+	@echo "routed_dof_tile_fill_counted: rejected"
+
 # Bad inputs. A floorplan case edits a copy of a placed DEF (.sed, .py) or
 # of a block's settings (.setup.sed), and a place case damages the loaded
 # design (.tcl). Each check must fail with every line that its case expects.
@@ -450,7 +466,7 @@ signoff:
 	$(MAKE) --no-print-directory dof_tile.finish dof_tile.abstract sylhet_dof.finish
 	signoff run signoff/dof_tile.toml -j 8 --out $(BUILD)/signoff/dof_tile
 	signoff run signoff/sylhet_dof.toml -j 8 --out $(BUILD)/signoff/sylhet_dof
-	$(MAKE) --no-print-directory scan-shift reset-state check-floorplan check-tm2 flat-timing
+	$(MAKE) --no-print-directory scan-shift reset-state check-floorplan check-floorplan-routed check-tm2 flat-timing
 
 # Margin of a block's global route, judged by routing it again with less
 # capacity. It reads the grt stage's database and changes nothing.

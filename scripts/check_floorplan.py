@@ -18,6 +18,7 @@ RULES = {
         "pins": [("*", "south")],
         "middle_pin": "clk",
         "middle_tolerance": 5.0,
+        "routed_tolerance": 0.01,
     },
     "sylhet_dof": {
         "signal_top": "Metal5",
@@ -36,6 +37,7 @@ CLOCK_PORTS = {"clk", "pclk"}
 LAST_AVOID = ["*sync*stage1*"]
 RAIL_LAYER = "Metal1"
 SHOWN = 10
+FILL_CELLS = "sg13g2_fill_*"
 
 
 class Faults:
@@ -558,6 +560,7 @@ def grow(box, margin):
 class Check:
     def __init__(self, block, def_path, setup, build):
         self.block = block
+        self.routed_path = None
         self.setup = setup
         self.build = build
         self.fault = Faults(block)
@@ -650,12 +653,36 @@ class Check:
                 return
             width, height = self.sites[site]
             core += count_x * count_y * width * height
-        cells = sum(self.macros[component.master].size[0] * self.macros[component.master].size[1]
-                    for component in design.components.values() if self.is_cell(component))
-        utilization = cells / core
+        utilization = self.cell_area(design) / core
         info(self.block, f"utilization {utilization:.1%} of {core:.0f} um2 of core (limit {limit:.0%})")
         if utilization > limit + 1e-9:
             self.fault(f"utilization {utilization:.1%} of the core, more than {limit:.0%}")
+
+        # The outline is derived from the routed cell area, so the routed
+        # block must come out at the planned figure.
+        if self.routed_path is None:
+            return
+        tolerance = self.rules.get("routed_tolerance")
+        if tolerance is None:
+            self.fault("no routed utilization is planned for this block")
+            return
+        routed = Design(self.routed_path, self.fault)
+        if routed.die != design.die:
+            self.fault("the routed DEF has another die than the placed one")
+            return
+        utilization = self.cell_area(routed) / core
+        info(self.block, f"routed utilization {utilization:.1%} of {core:.0f} um2 of core, without fill "
+             f"(planned {limit:.0%} +- {tolerance:.0%})")
+        if abs(utilization - limit) > tolerance + 1e-9:
+            self.fault(f"routed utilization {utilization:.1%}, not within {tolerance:.0%} of {limit:.0%}")
+
+    def cell_area(self, design):
+        area = 0.0
+        for component in design.components.values():
+            if self.is_cell(component) and not fnmatch.fnmatch(component.master, FILL_CELLS):
+                width, height = self.macros[component.master].size
+                area += width * height
+        return area
 
     # pins
 
@@ -821,8 +848,9 @@ class Check:
                 if other_box[0] >= box[2] or other_box[2] <= box[0]:
                     continue
                 distance = other_box[1] - box[3] if side == "north" else box[1] - other_box[3]
-                if distance >= 0 and (gap is None or distance < gap):
-                    gap, facing = distance, other
+                # abutting boxes can differ by a rounding error
+                if distance >= -1e-6 and (gap is None or distance < gap):
+                    gap, facing = max(distance, 0.0), other
             if gap is None:
                 edge = core[3] - box[3] if side == "north" else box[1] - core[1]
                 self.fault(f"{sram.name}: pins face the {side} core edge, {edge:.2f} um away, not a channel")
@@ -1176,11 +1204,13 @@ def main():
     parser.add_argument("--def", dest="def_path", help="placed DEF (default build/BLOCK/3_place.def)")
     parser.add_argument("--setup", help="block settings (default flow/BLOCK/setup.tcl)")
     parser.add_argument("--build", default="build", help="build folder")
+    parser.add_argument("--routed", help="routed DEF, whose utilization is held to the plan too")
     arguments = parser.parse_args()
     def_path = arguments.def_path or os.path.join(arguments.build, arguments.block, "3_place.def")
     setup = arguments.setup or os.path.join("flow", arguments.block, "setup.tcl")
 
     check = Check(arguments.block, def_path, setup, arguments.build)
+    check.routed_path = arguments.routed
     if check.rules is not None and check.design is not None and check.settings is not None:
         for step in (check.check_utilization, check.check_pins, check.check_macros,
                      check.check_layers, check.check_scan):
