@@ -474,3 +474,7 @@ signoff:
 	@BLOCK=$* $(PNR_CMD) flow/lib/route_margin.tcl > $(BUILD)/$*/route_margin.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/route_margin.log; exit 1; }
 	@cat $(BUILD)/$*/reports/5_1_grt.margin.rpt
+
+# hand-off views and the integration notes' tables
+include flow/handoff.mk
+include flow/integration.mk

@@ -1,0 +1,187 @@
+# Hand-off views of both levels for chip integration, and their read-back.
+# Included by the root Makefile, whose BUILD, BLOCKS and tool commands it uses.
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_SIGNOFF_DIR ?= $(BUILD)/signoff
+HANDOFF_PARASITICS ?= signoff
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_SPEF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_TIME_LIMIT := 900
+
+# Worst slack at the parent's ports through the view against flat timing, in
+# ns. The view interpolates its output delay tables at the parent's load and
+# keeps one early and one late arc a pin, which is worth a few picoseconds.
+HANDOFF_PARENT_TOLERANCE := 0.010
+
+# the sign-off's names of the corners
+HANDOFF_CORNER_NAMES := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
+handoff_corner_name = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_CORNER_NAMES)))
+
+HANDOFF_LAYOUT_FILES := $(foreach block,$(BLOCKS),$(addprefix $(BUILD)/$(block)/final.,odb def v gds spef))
+
+# The flow's stages write to build/ whatever BUILD names, so the final
+# databases are prerequisites only in that folder. Elsewhere they must exist.
+ifeq ($(realpath $(BUILD)),$(realpath build))
+HANDOFF_LAYOUT := $(BUILD)/dof_tile/final.odb $(BUILD)/sylhet_dof/final.odb
+else
+HANDOFF_LAYOUT :=
+endif
+
+# $(call handoff_spef,BLOCK,CORNER): the parasitics that a view and the hand-off SPEF take
+ifeq ($(HANDOFF_PARASITICS),signoff)
+handoff_spef = $(HANDOFF_SIGNOFF_DIR)/$(1)/parasitics/$(call handoff_corner_name,$(2)).spef
+else ifeq ($(HANDOFF_PARASITICS),flow)
+handoff_spef = $(BUILD)/$(1)/final.spef
+else
+$(error HANDOFF_PARASITICS must be signoff or flow)
+endif
+
+# BLOCK:CORNER:SPEF of each views session, the tile's first, since the top's
+# views link the tile's
+HANDOFF_VIEW_RUNS := $(foreach block,$(BLOCKS),$(foreach corner,$(HANDOFF_CORNERS),$(block):$(corner):$(call handoff_spef,$(block),$(corner))))
+
+# $(call handoff_session,NAME,COMMAND): a tool run with its log in HANDOFF_WORK
+define handoff_session
+timeout $(HANDOFF_TIME_LIMIT) env $(2) > $(HANDOFF_WORK)/$(1).log 2>&1; status=$$?; \
+if [ $$status -ne 0 ]; then tail -20 $(HANDOFF_WORK)/$(1).log; \
+  [ $$status -eq 124 ] && echo "handoff: $(1) gave no result within $(HANDOFF_TIME_LIMIT) s"; \
+  echo "handoff: $(1) failed, see $(HANDOFF_WORK)/$(1).log"; exit 1; fi
+endef
+
+.PHONY: handoff handoff-check handoff-check-cases
+handoff: $(HANDOFF_LAYOUT)
+	@for file in $(HANDOFF_LAYOUT_FILES) $(foreach block,$(BLOCKS),$(HANDOFF_SIGNOFF_DIR)/$(block)/report.json \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(block),$(corner)))); do \
+	  [ -f $$file ] || { echo "handoff: $$file missing"; exit 1; }; \
+	done
+	@if [ $(HANDOFF_PARASITICS) = signoff ]; then \
+	  python3 scripts/handoff_files.py match --build $(BUILD) --signoff $(HANDOFF_SIGNOFF_DIR) $(BLOCKS) || exit 1; fi
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(addprefix $(HANDOFF_DIR)/signoff/,$(BLOCKS))
+	@for run in $(HANDOFF_VIEW_RUNS); do \
+	  block=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; spef=$${rest#*:}; \
+	  echo "handoff: views of $$block, $$corner corner"; \
+	  $(call handoff_session,views_$${block}_$$corner,BLOCK=$$block CORNER=$$corner HANDOFF_BUILD=$(BUILD) \
+	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SPEF=$$spef \
+	    $(PNR_CMD) flow/lib/handoff_views.tcl); \
+	done
+	@$(foreach block,$(BLOCKS), \
+	  cp $(BUILD)/$(block)/final.gds $(HANDOFF_DIR)/$(block).gds; \
+	  cp $(BUILD)/$(block)/final.v $(HANDOFF_DIR)/$(block).v; \
+	  $(foreach corner,$(HANDOFF_SPEF_CORNERS),cp $(call handoff_spef,$(block),$(corner)) $(HANDOFF_DIR)/$(block).$(corner).spef;) \
+	  cp $(HANDOFF_SIGNOFF_DIR)/$(block)/report.json $(HANDOFF_DIR)/signoff/$(block)/report.json; \
+	  python3 scripts/handoff_files.py summary --report $(HANDOFF_SIGNOFF_DIR)/$(block)/report.json \
+	    --out $(HANDOFF_DIR)/signoff/$(block)/summary.txt || exit 1;)
+	@python3 scripts/handoff_files.py manifest --dir $(HANDOFF_DIR) --build $(BUILD) \
+	  --signoff $(HANDOFF_SIGNOFF_DIR) --parasitics $(HANDOFF_PARASITICS) \
+	  --layout-version "$$($(PNR_VERSION))" --synth-version "$$($(SYNTH_VERSION))" \
+	  $(addprefix --corner-name ,$(HANDOFF_CORNER_NAMES)) --rules $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Read-back. Every view is read by a tool that takes it: the LEFs and DEFs by
+# the layout tool, the GDS by KLayout, the Liberty and the SDC by sta, which
+# also times the top's view in a parent against flat timing of both levels.
+# HANDOFF_CHECK_DIR holds the views under test, HANDOFF_CHECK_OUT the results.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_OUT ?= $(BUILD)/handoff_check
+HANDOFF_CHECK_PARTS ?= layout liberty sdc parent signoff manifest
+HANDOFF_STA ?= sta -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+HANDOFF_KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+
+# $(call handoff_step,OUT,NAME,COMMAND): one read-back run, logged in OUT
+define handoff_step
+timeout $(HANDOFF_TIME_LIMIT) env $(3) > $(1)/$(2).log 2>&1; status=$$?; \
+if [ $$status -ne 0 ]; then grep -E '^(Error|handoff)' $(1)/$(2).log | tail -5; \
+  [ $$status -eq 124 ] && echo "handoff check: $(2) gave no result within $(HANDOFF_TIME_LIMIT) s"; \
+  echo "handoff check: $(2) failed, see $(1)/$(2).log"; failed=1; fi;
+endef
+
+# $(call handoff_check_run,VIEWS,OUT,PARTS), in the shell, so that a case can
+# name its folder and parts at run time
+define handoff_check_run
+rm -rf $(2); mkdir -p $(2); failed=0; \
+[ -f $(1)/manifest.txt ] || { echo "handoff check: $(1) holds no hand-off, run make handoff"; exit 1; }; \
+case " $(3) " in *" layout "*) for block in $(BLOCKS); do \
+  $(call handoff_step,$(2),layout_$$block,BLOCK=$$block HANDOFF_LEF=$(1)/$$block.lef \
+    HANDOFF_DEF=$(BUILD)/$$block/final.def HANDOFF_VIEWS=$(1) \
+    HANDOFF_SHAPES=$(2)/$$block.shapes $(PNR_CMD) flow/lib/handoff_layout.tcl) \
+  $(PYTHON_EXE) scripts/handoff_check.py layout $$block --shapes $(2)/$$block.shapes \
+    --def $(BUILD)/$$block/final.def --gds $(1)/$$block.gds --map $(HANDOFF_MAP) \
+    --lef-name $$block.lef || failed=1; \
+done;; esac; \
+case " $(3) " in *" liberty "*) for block in $(BLOCKS); do \
+  for corner in $(HANDOFF_CORNERS); do \
+    $(call handoff_step,$(2),liberty_$${block}_$$corner,BLOCK=$$block CORNER=$$corner \
+      HANDOFF_VIEWS=$(1) HANDOFF_LIB=$(1)/$${block}_$$corner.lib \
+      HANDOFF_NETLIST=$(1)/$$block.v HANDOFF_DUMP=$(2)/$${block}_$$corner.ports \
+      $(HANDOFF_STA) flow/lib/handoff_liberty.tcl) \
+  done; \
+  python3 scripts/handoff_check.py liberty $$block --views $(1) --out $(2) \
+    $(foreach corner,$(HANDOFF_CORNERS),--kit-lib $(corner)=$(HANDOFF_KIT_LIBS)/sg13g2_stdcell_$(call handoff_corner_name,$(corner)).lib) \
+    || failed=1; \
+done;; esac; \
+case " $(3) " in *" sdc "*) for block in $(BLOCKS); do \
+  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+    $(call handoff_step,$(2),sdc_$$block.$$mode.$$corner,BLOCK=$$block CORNER=$$corner \
+      HANDOFF_VIEWS=$(1) HANDOFF_SDC=$(1)/$$block.$$mode.$$corner.sdc \
+      HANDOFF_NETLIST=$(1)/$$block.v HANDOFF_DUMP=$(2)/$$block.$$mode.$$corner.clocks \
+      $(HANDOFF_STA) flow/lib/handoff_liberty.tcl) \
+  done; done; \
+  python3 scripts/handoff_check.py sdc $$block --views $(1) --out $(2) || failed=1; \
+done;; esac; \
+case " $(3) " in *" parent "*) for corner in $(HANDOFF_SPEF_CORNERS); do \
+  $(call handoff_step,$(2),parent_$$corner,HANDOFF_SIDE=parent CORNER=$$corner HANDOFF_VIEWS=$(1) \
+    HANDOFF_WORK=$(2) HANDOFF_FIGURES=$(2)/parent_$$corner.txt $(HANDOFF_STA) flow/lib/handoff_parent.tcl) \
+  $(call handoff_step,$(2),flat_$$corner,HANDOFF_SIDE=flat CORNER=$$corner HANDOFF_VIEWS=$(1) \
+    HANDOFF_WORK=$(2) HANDOFF_FIGURES=$(2)/flat_$$corner.txt $(PNR_CMD) flow/lib/handoff_parent.tcl) \
+  python3 scripts/handoff_check.py parent --corner $$corner --parent $(2)/parent_$$corner.txt \
+    --flat $(2)/flat_$$corner.txt --tolerance $(HANDOFF_PARENT_TOLERANCE) || failed=1; \
+done;; esac; \
+case " $(3) " in *" signoff "*) for block in $(BLOCKS); do \
+  python3 scripts/handoff_check.py signoff $$block --report $(1)/signoff/$$block/report.json \
+    --build $(BUILD) || failed=1; \
+done;; esac; \
+case " $(3) " in *" manifest "*) python3 scripts/handoff_check.py manifest --dir $(1) || failed=1;; esac; \
+if [ $$failed -eq 0 ]; then echo "handoff check passed: $(3)"; \
+else echo "handoff check failed, see $(2)"; exit 1; fi
+endef
+
+handoff-check:
+	@$(call handoff_check_run,$(HANDOFF_CHECK_DIR),$(HANDOFF_CHECK_OUT),$(HANDOFF_CHECK_PARTS))
+
+# Bad inputs. A case handoff_NAME.sed or .py edits a copy of the hand-off file
+# that its '# file:' line names, in a folder that links every other file, and
+# '# part:' names the read-back to run. The check must fail with every line
+# that the case expects.
+HANDOFF_CASES_OUT ?= $(BUILD)/handoff_cases
+
+handoff-check-cases:
+	@[ -f $(HANDOFF_DIR)/manifest.txt ] || { echo "$@: $(HANDOFF_DIR) holds no hand-off, run make handoff"; exit 1; }
+	@rm -rf $(HANDOFF_CASES_OUT)
+	@mkdir -p $(HANDOFF_CASES_OUT)
+	@failed=0; total=0; \
+	for case in tests/cases/handoff_*; do \
+	  [ -e $$case ] || continue; \
+	  total=$$((total + 1)); name=$$(basename $${case%.*}); dir=$(HANDOFF_CASES_OUT)/$$name; log=$$dir.log; \
+	  file=$$(sed -n 's/^# file: //p' $$case | head -1); part=$$(sed -n 's/^# part: //p' $$case | head -1); \
+	  if [ -z "$$file" ] || [ ! -f $(HANDOFF_DIR)/$$file ] || [ -z "$$part" ]; then \
+	    echo "$$name: names no hand-off file or part"; failed=$$((failed + 1)); continue; fi; \
+	  mkdir -p $$dir/views; cp -rs $(abspath $(HANDOFF_DIR))/. $$dir/views/ && rm $$dir/views/$$file \
+	    || { echo "$$name: no copy of the hand-off"; failed=$$((failed + 1)); continue; }; \
+	  case $$case in \
+	    *.sed) sed -f $$case $(HANDOFF_DIR)/$$file > $$dir/views/$$file;; \
+	    *.py) python3 $$case < $(HANDOFF_DIR)/$$file > $$dir/views/$$file;; \
+	    *) false;; \
+	  esac || { echo "$$name: the edit failed"; failed=$$((failed + 1)); continue; }; \
+	  if cmp -s $(HANDOFF_DIR)/$$file $$dir/views/$$file; then echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  ( $(call handoff_check_run,$$dir/views,$$dir/out,$$part) ) > $$log 2>&1; status=$$?; \
+	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Eq -- "$$line" $$log || echo "$$line"; done); \
+	  if [ $$status -eq 0 ]; then echo "$$name: the check passed a bad input"; failed=$$((failed + 1)); \
+	  elif ! grep -q '^# expect: ' $$case; then echo "$$name: the case expects nothing"; failed=$$((failed + 1)); \
+	  elif [ -n "$$missing" ]; then echo "$$name: failed without '$$missing', see $$log"; failed=$$((failed + 1)); \
+	  else echo "$$name: rejected"; fi; \
+	done; \
+	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]

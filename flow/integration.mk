@@ -1,0 +1,59 @@
+# Pin tables of both levels for the integration notes, from their final DEFs.
+# Like the gate-level targets, these never start a layout stage: a missing
+# DEF or LEF fails the target.
+PIN_DEF_DIR ?= $(BUILD)
+PIN_TABLE_DIR ?= doc/generated
+PIN_CASE_DIR ?= $(BUILD)/pin_table_cases
+PIN_CASE_STAGE ?= final
+TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# The top's chains are traced through the tile's own DEF, so both levels
+# must come from the same build.
+PIN_TABLE_OPTIONS_dof_tile = --lef $(PIN_DEF_DIR)/dof_tile/dof_tile.lef --tech-lef $(TECH_LEF) --scan
+PIN_TABLE_OPTIONS_sylhet_dof = --tech-lef $(TECH_LEF) --scan --view dof_tile=$(PIN_DEF_DIR)/dof_tile/final.def
+
+.PHONY: pin-tables pin-tables-cases
+pin-tables:
+	@for file in $(PIN_DEF_DIR)/dof_tile/final.def $(PIN_DEF_DIR)/dof_tile/dof_tile.lef \
+	    $(PIN_DEF_DIR)/sylhet_dof/final.def $(TECH_LEF); do \
+	  [ -f $$file ] || { echo "$@: $$file missing, finish both levels first"; exit 1; }; \
+	done
+	@mkdir -p $(PIN_TABLE_DIR)
+	@$(foreach block,$(BLOCKS),python3 scripts/pin_table.py $(PIN_DEF_DIR)/$(block)/final.def \
+	  $(PIN_TABLE_OPTIONS_$(block)) -o $(PIN_TABLE_DIR)/$(block)_pins.rst &&) true
+
+# Bad inputs: a case pin_table_BLOCK_NAME.sed edits a copy of BLOCK's DEF and
+# .lef.sed a copy of its LEF, and the script must fail with every line that
+# the case expects. PIN_CASE_STAGE=3_place runs them on the placed DEFs.
+pin-tables-cases:
+	@mkdir -p $(PIN_CASE_DIR)
+	@failed=0; total=0; \
+	for case in tests/cases/pin_table_*; do \
+	  [ -e $$case ] || continue; \
+	  total=$$((total + 1)); name=$$(basename $$case); name=$${name%%.*}; \
+	  block=; for candidate in $(BLOCKS); do \
+	    case $$name in pin_table_$${candidate}_*) block=$$candidate;; esac; done; \
+	  if [ -z "$$block" ]; then echo "$$name: names no block"; failed=$$((failed + 1)); continue; fi; \
+	  def=$(PIN_DEF_DIR)/$$block/$(PIN_CASE_STAGE).def; lef=$(PIN_DEF_DIR)/$$block/$$block.lef; \
+	  case $$case in \
+	    *.lef.sed) input=$$lef; edited=$(PIN_CASE_DIR)/$$name.lef;; \
+	    *.sed) input=$$def; edited=$(PIN_CASE_DIR)/$$name.def;; \
+	    *) echo "$$name: unknown kind of case"; failed=$$((failed + 1)); continue;; \
+	  esac; \
+	  [ -f $$input ] || { echo "$$name: $$input missing"; failed=$$((failed + 1)); continue; }; \
+	  sed -f $$case $$input > $$edited || { echo "$$name: the edit failed"; failed=$$((failed + 1)); continue; }; \
+	  if cmp -s $$input $$edited; then echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  if [ $$block = dof_tile ]; then options='$(PIN_TABLE_OPTIONS_dof_tile)'; else options='$(PIN_TABLE_OPTIONS_sylhet_dof)'; fi; \
+	  case $$case in \
+	    *.lef.sed) options=$$(echo "$$options" | sed "s|--lef [^ ]*|--lef $$edited|"); edited=$$def;; \
+	  esac; \
+	  log=$(PIN_CASE_DIR)/$$name.log; \
+	  python3 scripts/pin_table.py $$edited $$options -o $(PIN_CASE_DIR)/$$name.rst > $$log 2>&1; status=$$?; \
+	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Eq -- "$$line" $$log || echo "$$line"; done); \
+	  if [ $$status -eq 0 ]; then echo "$$name: the script passed a bad input"; failed=$$((failed + 1)); \
+	  elif ! grep -q '^# expect: ' $$case; then echo "$$name: the case expects nothing"; failed=$$((failed + 1)); \
+	  elif [ -n "$$missing" ]; then echo "$$name: failed without '$$missing', see $$log"; failed=$$((failed + 1)); \
+	  else echo "$$name: rejected"; fi; \
+	done; \
+	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]

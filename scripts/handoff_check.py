@@ -1,0 +1,500 @@
+"""Read-back of the hand-off views: each part prints its figures and faults, and exits 1 on any."""
+
+import argparse
+import collections
+import hashlib
+import json
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ["slow", "typ", "fast"]
+MODES = ["func", "shift"]
+
+
+class Findings:
+    def __init__(self, part):
+        self.part = part
+        self.faults = []
+
+    def fault(self, text):
+        self.faults.append(text)
+        print(f"handoff {self.part}: FAIL {text}")
+
+    def note(self, text):
+        print(f"handoff {self.part}: {text}")
+
+    def close(self, what):
+        if self.faults:
+            print(f"handoff {self.part}: {what} failed with {len(self.faults)} faults")
+            return 1
+        print(f"handoff {self.part}: {what} passed")
+        return 0
+
+
+def read_lines(path, findings):
+    try:
+        return Path(path).read_text().splitlines()
+    except OSError as error:
+        findings.fault(f"can't read {path}: {error.strerror}")
+        return None
+
+
+# LEF, DEF and GDS
+
+def rect(words):
+    return tuple(round(float(value), 3) for value in words)
+
+
+def inside(point, box):
+    return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+
+
+def def_layers(path):
+    """Layers of the DEF's own wiring, regular and special."""
+    layers = set()
+    section = None
+    pattern = re.compile(r"\b(?:ROUTED|NEW|FIXED|COVER|SHIELD\s+\S+)\s+([A-Za-z]\w*)")
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith(("NETS ", "SPECIALNETS ")):
+                section = line.split()[0]
+            elif line.startswith("END NETS") or line.startswith("END SPECIALNETS"):
+                section = None
+            elif section:
+                layers.update(pattern.findall(line))
+    return layers
+
+
+def gds_shapes(path, layer_map, findings):
+    import klayout.db as db
+
+    pins = {}
+    names = {}
+    boundary = None
+    for line in Path(layer_map).read_text().splitlines():
+        words = line.split()
+        if len(words) != 4 or words[0].startswith("#"):
+            continue
+        if words[0] == "NAME" and words[1].endswith("/PIN"):
+            names[(int(words[2]), int(words[3]))] = words[1][:-4]
+        elif words[1] == "PIN,LEFPIN":
+            pins[(int(words[2]), int(words[3]))] = words[0]
+        elif words[0] == "DIEAREA":
+            boundary = (int(words[2]), int(words[3]))
+    layout = db.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        findings.fault(f"KLayout can't read {path}: {error}")
+        return None
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        findings.fault(f"{path} has {len(tops)} top cells")
+        return None
+    top = tops[0]
+    scale = layout.dbu
+    result = {"top": top.name, "boundary": [], "labels": collections.defaultdict(list),
+              "pins": collections.defaultdict(set)}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        key = (info.layer, info.datatype)
+        for shape in top.shapes(index).each():
+            if key == boundary and (shape.is_box() or shape.is_polygon()):
+                box = shape.bbox()
+                result["boundary"].append(rect([box.left * scale, box.bottom * scale,
+                                                box.right * scale, box.top * scale]))
+            elif key in names and shape.is_text():
+                point = shape.text.trans.disp
+                result["labels"][shape.text.string].append((names[key], (point.x * scale, point.y * scale)))
+            elif key in pins and (shape.is_box() or shape.is_polygon()):
+                box = shape.bbox()
+                result["pins"][pins[key]].add(rect([box.left * scale, box.bottom * scale,
+                                                    box.right * scale, box.top * scale]))
+    return result
+
+
+def layout(arguments):
+    block = arguments.block
+    findings = Findings("layout")
+    lines = read_lines(arguments.shapes, findings)
+    if lines is None:
+        return findings.close(block)
+    size = die = None
+    lef_pins = collections.defaultdict(lambda: {"direction": None, "use": None, "shapes": collections.Counter()})
+    def_pins = collections.defaultdict(lambda: {"direction": None, "use": None, "shapes": collections.Counter()})
+    obstructions = set()
+    inner_layers = set()
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        try:
+            if words[:2] == ["lef", "size"]:
+                size = (float(words[2]), float(words[3]))
+            elif words[:2] == ["def", "die"]:
+                die = rect(words[2:6])
+            elif words[1] == "pin" and words[0] in ("lef", "def"):
+                pins = lef_pins if words[0] == "lef" else def_pins
+                pin = pins[words[2]]
+                pin["direction"], pin["use"] = words[3], words[4]
+                pin["shapes"][(words[5], rect(words[6:10]))] += 1
+            elif words[:2] == ["lef", "obstruction"]:
+                obstructions.add(words[2])
+            elif words[:2] == ["def", "layer"]:
+                inner_layers.add(words[2])
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            findings.fault(f"{arguments.shapes}:{number}: can't read '{line}'")
+    if size is None or die is None:
+        findings.fault(f"{arguments.shapes} gives no LEF size or DEF die")
+        return findings.close(block)
+
+    # Outline. The LEF counts from the die's lower left corner.
+    origin = die[:2]
+    die_size = (round(die[2] - die[0], 3), round(die[3] - die[1], 3))
+    gds = gds_shapes(arguments.gds, arguments.map, findings)
+    if gds is None:
+        return findings.close(block)
+    if gds["top"] != block:
+        findings.fault(f"the GDS's top cell is {gds['top']}, not {block}")
+    outline = gds["boundary"][0] if len(gds["boundary"]) == 1 else None
+    gds_size = (round(outline[2] - outline[0], 3), round(outline[3] - outline[1], 3)) if outline else None
+    findings.note(f"{block}: LEF {size[0]:.3f} x {size[1]:.3f} um, DEF die {die_size[0]:.3f} x {die_size[1]:.3f} um, "
+                  f"GDS boundary " + (f"{gds_size[0]:.3f} x {gds_size[1]:.3f} um" if gds_size else "missing"))
+    if tuple(round(value, 3) for value in size) != die_size:
+        findings.fault(f"{arguments.lef_name}: size {size[0]:.3f} x {size[1]:.3f} differs from the DEF's die "
+                       f"{die_size[0]:.3f} x {die_size[1]:.3f}")
+    if outline is None:
+        findings.fault(f"the GDS has {len(gds['boundary'])} boundary shapes, not one")
+    elif outline != die:
+        findings.fault(f"the GDS boundary {outline} differs from the DEF's die {die}")
+
+    def shifted(shapes):
+        return collections.Counter({(layer, (box[0] - origin[0], box[1] - origin[1], box[2] - origin[0],
+                                             box[3] - origin[1])): count for (layer, box), count in shapes.items()})
+
+    # Pins: names, directions, uses, layers and shapes
+    for name in sorted(set(def_pins) - set(lef_pins)):
+        kind = "supply pin" if def_pins[name]["use"] in ("POWER", "GROUND") else "pin"
+        findings.fault(f"{arguments.lef_name}: {kind} {name} of the DEF is missing from the LEF")
+    for name in sorted(set(lef_pins) - set(def_pins)):
+        findings.fault(f"{arguments.lef_name}: pin {name} is not in the DEF")
+    supply = 0
+    for name in sorted(set(lef_pins) & set(def_pins)):
+        lef, layout_pin = lef_pins[name], def_pins[name]
+        supply += lef["use"] in ("POWER", "GROUND")
+        if lef["direction"] != layout_pin["direction"]:
+            findings.fault(f"{arguments.lef_name}: pin {name} is {lef['direction']} in the LEF "
+                           f"and {layout_pin['direction']} in the DEF")
+        if lef["use"] != layout_pin["use"]:
+            findings.fault(f"{arguments.lef_name}: pin {name} is {lef['use']} in the LEF and {layout_pin['use']} in the DEF")
+        placed = shifted(layout_pin["shapes"])
+        if lef["shapes"] != placed:
+            extra = sorted(set(lef["shapes"]) - set(placed))[:2]
+            lost = sorted(set(placed) - set(lef["shapes"]))[:2]
+            findings.fault(f"{arguments.lef_name}: pin {name} has other shapes in the LEF than in the DEF "
+                           f"(LEF only {extra}, DEF only {lost})")
+    if not any(pin["use"] in ("POWER", "GROUND") for pin in lef_pins.values()):
+        findings.fault(f"{arguments.lef_name}: no supply pin")
+
+    # GDS pins: a label on one of the pin's shapes, and the shapes themselves
+    labelled = 0
+    for name in sorted(lef_pins):
+        shapes = lef_pins[name]["shapes"]
+        labels = gds["labels"].get(name, [])
+        if not any(inside((point[0] - origin[0], point[1] - origin[1]), box)
+                   for layer_name, point in labels for layer, box in shapes if layer == layer_name):
+            findings.fault(f"pin {name} has no label on its shapes in the GDS" if not labels else
+                           f"the GDS label of pin {name} lies on none of its LEF shapes")
+        else:
+            labelled += 1
+        for layer, box in shapes:
+            placed = (box[0] + origin[0], box[1] + origin[1], box[2] + origin[0], box[3] + origin[1])
+            if placed not in gds["pins"].get(layer, set()):
+                findings.fault(f"pin {name} has no pin shape {box} on {layer} in the GDS")
+                break
+    for name in sorted(set(gds["labels"]) - set(lef_pins)):
+        findings.fault(f"GDS label {name} names no pin of the LEF")
+
+    # Obstructions over every layer that the block or its instances use
+    used = def_layers(arguments.defile) | inner_layers
+    used |= {layer for pin in def_pins.values() for layer, box in pin["shapes"]}
+    routing = {layer for layer in used if not layer.lower().startswith(("via", "cont", "topvia"))}
+    for layer in sorted(routing - obstructions):
+        findings.fault(f"{arguments.lef_name}: no obstruction on {layer}, which the block uses")
+    findings.note(f"{block}: {len(lef_pins) - supply} signal and {supply} supply pins, "
+                  f"{sum(sum(pin['shapes'].values()) for pin in lef_pins.values())} pin shapes, "
+                  f"{labelled} labelled in the GDS; obstructions on {', '.join(sorted(obstructions))}; "
+                  f"layers used {', '.join(sorted(routing))}")
+    return findings.close(block)
+
+
+# Liberty
+
+def liberty_header(path):
+    text = Path(path).read_text()
+    values = {}
+    for key in ("nom_voltage", "nom_temperature"):
+        match = re.search(rf"\b{key}\s*:\s*([-\d.]+)", text)
+        values[key] = float(match.group(1)) if match else None
+    match = re.search(r"\blibrary\s*\(\s*\"?(\w+)", text)
+    values["library"] = match.group(1) if match else None
+    match = re.search(r"timing_type\s*:\s*max_clock_tree_path\s*;.*?values\s*\(\s*\"([-\d.]+)", text, re.S)
+    values["insertion"] = float(match.group(1)) if match else None
+    return values
+
+
+def read_log(path, findings, marker):
+    """Warnings and errors that a tool gave while it read a file."""
+    lines = read_lines(path, findings)
+    if lines is None:
+        return
+    inside_read = False
+    seen = False
+    for line in lines:
+        if line.startswith(f"handoff: reading {marker}"):
+            inside_read = seen = True
+        elif line.startswith(f"handoff: read {marker}"):
+            inside_read = False
+        elif inside_read and re.match(r"^(Warning|Error|\[WARNING|\[ERROR)", line):
+            findings.fault(f"{Path(marker).name} read with: {line.strip()}")
+    if not seen:
+        findings.fault(f"{path} shows no read of {marker}")
+
+
+def liberty(arguments):
+    block = arguments.block
+    findings = Findings("liberty")
+    arcs_of = {}
+    for corner in CORNERS:
+        lib = f"{arguments.views}/{block}_{corner}.lib"
+        name = Path(lib).name
+        read_log(f"{arguments.out}/liberty_{block}_{corner}.log", findings, lib)
+        lines = read_lines(f"{arguments.out}/{block}_{corner}.ports", findings)
+        if lines is None:
+            continue
+        lib_ports, net_ports, uses, arcs = {}, {}, {}, collections.Counter()
+        for line in lines:
+            words = line.split()
+            if words[:2] == ["lib", "port"]:
+                lib_ports[words[2]] = words[3]
+            elif words[:2] == ["net", "port"]:
+                net_ports[words[2]] = words[3]
+                uses[words[2]] = words[4]
+            elif words[:2] == ["lib", "arc"]:
+                arcs[(words[2], words[3], " ".join(words[4:]))] += 1
+        arcs_of[corner] = arcs
+        if not net_ports:
+            findings.fault(f"{name}: no netlist ports were read")
+        for port in sorted(set(net_ports) - set(lib_ports)):
+            findings.fault(f"{name}: port {port} of the netlist is missing")
+        for port in sorted(set(lib_ports) - set(net_ports)):
+            findings.fault(f"{name}: port {port} is not in the netlist")
+        for port in sorted(set(lib_ports) & set(net_ports)):
+            if lib_ports[port] != net_ports[port]:
+                findings.fault(f"{name}: port {port} is {lib_ports[port]} here and {net_ports[port]} in the netlist")
+
+        # arcs that every port needs, but for clocks, unused inputs and tied outputs
+        roles = collections.defaultdict(set)
+        for (source, target, role) in arcs:
+            roles[target].add(role)
+        clocks = {target for (source, target, role) in arcs if role in ("period", "width")}
+        for port, direction in sorted(lib_ports.items()):
+            if port in clocks or uses.get(port) in ("unused", "tied", "undriven"):
+                continue
+            if direction == "input":
+                for role in ("setup", "hold"):
+                    if role not in roles[port]:
+                        findings.fault(f"{name}: input {port} has no {role} arc")
+            elif direction == "output" and not (roles[port] & {"Reg Clk to Q", "combinational"}):
+                findings.fault(f"{name}: output {port} has no arc from a clock or an input")
+
+        header = liberty_header(lib)
+        kit = liberty_header(arguments.kit_libs[corner])
+        for key in ("nom_voltage", "nom_temperature"):
+            if header[key] != kit[key]:
+                findings.fault(f"{name}: {key} {header[key]} where the kit's {corner} cells have {kit[key]}")
+        if header["library"] != f"{block}_{corner}":
+            findings.fault(f"{name}: library {header['library']}, not {block}_{corner}")
+        arcs_of[corner + " insertion"] = header["insertion"]
+        counted = collections.Counter(role for (source, target, role) in arcs.elements())
+        findings.note(f"{name}: {len(lib_ports)} ports as in the netlist, {sum(arcs.values())} arcs "
+                      f"({counted['setup']} setup, {counted['hold']} hold, {counted['Reg Clk to Q']} clock to output), "
+                      f"{header['nom_voltage']} V, {header['nom_temperature']} C, "
+                      f"insertion {header['insertion']} ns at the clock pin")
+
+    # the same arcs at every corner, and slower corners slower
+    corners = [corner for corner in CORNERS if corner in arcs_of]
+    union = set().union(*(set(arcs_of[corner]) for corner in corners)) if corners else set()
+    for corner in corners:
+        for source, target, role in sorted(union - set(arcs_of[corner]))[:10]:
+            findings.fault(f"{block}_{corner}.lib: arc {source} -> {target} ({role}) is missing, "
+                           f"which another corner's view has")
+    delays = [arcs_of.get(f"{corner} insertion") for corner in CORNERS]
+    if None in delays or not delays[0] > delays[1] > delays[2]:
+        findings.fault(f"{block}: the clock insertion delay at the clock pin is not slow > typ > fast ({delays})")
+    return findings.close(block)
+
+
+# SDC
+
+def sdc(arguments):
+    block = arguments.block
+    findings = Findings("sdc")
+    sources = {mode: Path(f"constraints/{block}.{mode}.sdc").read_text() for mode in MODES}
+    for mode in MODES:
+        periods = {name: float(period) for name, period in
+                   re.findall(r"create_clock -name (\S+) -period ([\d.]+)", sources[mode])}
+        for corner in CORNERS:
+            path = f"{arguments.views}/{block}.{mode}.{corner}.sdc"
+            name = Path(path).name
+            lines = read_lines(path, findings)
+            if lines is None:
+                continue
+            read_log(f"{arguments.out}/sdc_{block}.{mode}.{corner}.log", findings, path)
+            commands = [line for line in lines if line.strip() and not line.lstrip().startswith("#")]
+            for line in commands:
+                token = re.search(r"\$|\{\*\}|^\s*source\b|at_mean_arrival|-reference_pin|\bset\s", line)
+                if token:
+                    findings.fault(f"{name}: '{line.strip()}' is not a plain command ({token.group(0).strip()})")
+            delays = [line for line in commands if re.match(r"set_(input|output)_delay ", line)]
+            expected = len(re.findall(r"^\s*set_(?:input|output)_delay ", sources[mode], re.M))
+            if len(delays) != expected:
+                findings.fault(f"{name}: {len(delays)} port delays where constraints/{block}.{mode}.sdc has {expected}")
+            clocks = {}
+            for line in read_lines(f"{arguments.out}/{block}.{mode}.{corner}.clocks", findings) or []:
+                words = line.split()
+                if words[:2] == ["sdc", "clock"]:
+                    clocks[words[2]] = float(words[3])
+            if clocks != periods:
+                findings.fault(f"{name}: clocks {clocks} read back where the constraints have {periods}")
+            findings.note(f"{name}: {len(commands)} commands, {len(delays)} port delays, clocks "
+                          + ", ".join(f"{clock} {period:g} ns" for clock, period in sorted(clocks.items())))
+    return findings.close(block)
+
+
+# parent against flat
+
+def parent(arguments):
+    findings = Findings("parent")
+    figures = {}
+    for side, path in (("parent", arguments.parent), ("flat", arguments.flat)):
+        figures[side] = {}
+        for line in read_lines(path, findings) or []:
+            words = line.split()
+            try:
+                figures[side][(words[0], words[1])] = float(words[2])
+            except (ValueError, IndexError):
+                findings.fault(f"{path}: can't read '{line}'")
+    keys = sorted(set(figures["parent"]) | set(figures["flat"]))
+    if not keys:
+        findings.fault(f"no figures at the {arguments.corner} corner")
+    for key in keys:
+        if key not in figures["parent"] or key not in figures["flat"]:
+            findings.fault(f"{arguments.corner}: {key[0]} {key[1]} is timed on one side only")
+            continue
+        view, flat = figures["parent"][key], figures["flat"][key]
+        difference = view - flat
+        findings.note(f"{arguments.corner}: {key[0]} {key[1]}: view {view:.4f}, flat {flat:.4f}, "
+                      f"difference {difference * 1000:+.1f} ps")
+        if abs(difference) > arguments.tolerance:
+            findings.fault(f"{arguments.corner}: {key[0]} {key[1]} through the view is {difference * 1000:+.1f} ps "
+                           f"off flat timing, beyond {arguments.tolerance * 1000:.0f} ps")
+    return findings.close(f"{arguments.corner} corner")
+
+
+# the sign-off run against the inputs now
+
+def signoff(arguments):
+    findings = Findings("signoff")
+    try:
+        report = json.loads(Path(arguments.report).read_text())
+    except (OSError, ValueError) as error:
+        findings.fault(f"can't read {arguments.report}: {error}")
+        return findings.close(arguments.block)
+    inputs = report.get("inputs", {})
+    if not inputs:
+        findings.fault(f"{arguments.report} names no inputs")
+    for name, digest in sorted(inputs.items()):
+        path = Path(arguments.build) / name[len("build/"):] if name.startswith("build/") else Path(name)
+        if not path.is_file():
+            findings.fault(f"{name}, an input of the sign-off run of {arguments.block}, is missing")
+        elif hashlib.sha256(path.read_bytes()).hexdigest() != digest:
+            findings.fault(f"{name} differs from the file that the sign-off run of {arguments.block} read")
+    findings.note(f"{arguments.block}: verdict {report.get('verdict')}, {len(inputs)} inputs compared")
+    return findings.close(arguments.block)
+
+
+def manifest(arguments):
+    findings = Findings("manifest")
+    folder = Path(arguments.dir)
+    lines = read_lines(folder / "manifest.txt", findings) or []
+    listed = {}
+    for line in lines:
+        words = line.split("\t")
+        if len(words) == 4:
+            listed[words[0]] = words[2]
+    present = {str(path.relative_to(folder)) for path in folder.rglob("*") if path.is_file() and path.name != "manifest.txt"}
+    for name in sorted(present - set(listed)):
+        findings.fault(f"{name} is not in the manifest")
+    for name in sorted(set(listed) - present):
+        findings.fault(f"{name} of the manifest is missing")
+    for name in sorted(present & set(listed)):
+        if hashlib.sha256((folder / name).read_bytes()).hexdigest() != listed[name]:
+            findings.fault(f"{name} differs from its manifest entry")
+    findings.note(f"{len(listed)} files listed")
+    return findings.close("manifest")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("layout", help="LEF against the final DEF and the GDS")
+    command.add_argument("block")
+    command.add_argument("--shapes", required=True)
+    command.add_argument("--def", dest="defile", required=True)
+    command.add_argument("--gds", required=True)
+    command.add_argument("--map", required=True)
+    command.add_argument("--lef-name", required=True)
+    command.set_defaults(run=layout)
+
+    command = commands.add_parser("liberty", help="each corner's view against the netlist and the others")
+    command.add_argument("block")
+    command.add_argument("--views", required=True)
+    command.add_argument("--out", required=True)
+    command.add_argument("--kit-lib", action="append", required=True, metavar="CORNER=LIB",
+                         help="the kit's cell library of each corner")
+    command.set_defaults(run=liberty)
+
+    command = commands.add_parser("sdc", help="the hand-off constraints stand alone")
+    command.add_argument("block")
+    command.add_argument("--views", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=sdc)
+
+    command = commands.add_parser("parent", help="the top's view in a parent against flat timing")
+    command.add_argument("--corner", required=True)
+    command.add_argument("--parent", required=True)
+    command.add_argument("--flat", required=True)
+    command.add_argument("--tolerance", type=float, required=True)
+    command.set_defaults(run=parent)
+
+    command = commands.add_parser("signoff", help="the sign-off run read the files that are here now")
+    command.add_argument("block")
+    command.add_argument("--report", required=True)
+    command.add_argument("--build", required=True)
+    command.set_defaults(run=signoff)
+
+    command = commands.add_parser("manifest", help="every file of the hand-off as its manifest lists it")
+    command.add_argument("--dir", required=True)
+    command.set_defaults(run=manifest)
+
+    arguments = parser.parse_args()
+    if arguments.command == "liberty":
+        arguments.kit_libs = dict(item.split("=", 1) for item in arguments.kit_lib)
+    return arguments.run(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,206 @@
+"""Sign-off summaries, layout matches and the manifest of the hand-off views."""
+
+import argparse
+import hashlib
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+BLOCKS = ["dof_tile", "sylhet_dof"]
+STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "finish"]
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for chunk in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(chunk)
+    return digest.hexdigest()
+
+
+def local_path(name, build):
+    """A path as the flow names it (build/...), in the build folder at hand."""
+    return Path(build) / name[len("build/"):] if name.startswith("build/") else Path(name)
+
+
+def signoff_mismatches(report_file, build, names=None):
+    """Inputs of a sign-off run whose content differs from the files now."""
+    report = json.loads(Path(report_file).read_text())
+    found = []
+    for name, digest in sorted(report.get("inputs", {}).items()):
+        if names is not None and name not in names:
+            continue
+        path = local_path(name, build)
+        if not path.is_file():
+            found.append(f"{name} is missing")
+        elif sha256(path) != digest:
+            found.append(f"{name} differs from the file that the run read")
+    return report, found
+
+
+def match(arguments):
+    failed = False
+    for block in arguments.blocks:
+        layout = [f"build/{block}/final.def", f"build/{block}/final.gds"]
+        report_file = Path(arguments.signoff) / block / "report.json"
+        if not report_file.is_file():
+            print(f"handoff: {report_file} missing")
+            failed = True
+            continue
+        report, found = signoff_mismatches(report_file, arguments.build, layout)
+        missing = [name for name in layout if name not in report.get("inputs", {})]
+        for name in missing:
+            print(f"handoff: the sign-off run of {block} names no input {name}")
+        for item in found:
+            print(f"handoff: the sign-off run of {block} is of another layout: {item}")
+        failed |= bool(found or missing)
+    if failed:
+        print("handoff: run the sign-off again, or make handoff with HANDOFF_PARASITICS=flow")
+    return 1 if failed else 0
+
+
+def summary(arguments):
+    report = json.loads(Path(arguments.report).read_text())
+    lines = [f"{report['name']}: {report['verdict']} (sign-off command version {report['version']})", ""]
+    for name, check in report["checks"].items():
+        items = check.get("items", [])
+        open_items = [item for item in items if item.get("status") not in ("pass", "n/a")]
+        lines.append(f"{name:12s} {check['status']:5s} {len(items) - len(open_items)} of {len(items)} items pass")
+        for item in open_items:
+            lines.append(f"    {item['status']}: {item['name']}: {item['text']}")
+        for note in check.get("notes", []):
+            lines.append(f"    note: {note}")
+    if report.get("not_run"):
+        lines.append(f"not run: {', '.join(report['not_run'])}")
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    return 0
+
+
+def stage_state(block, build, versions):
+    """Stages of a block whose stamp differs from the inputs in the tree now."""
+    stale = []
+    for stage in STAGES:
+        stamp = Path(build) / ("synth" if stage == "synth" else block) / (
+            f"{block}.stamp" if stage == "synth" else f"{stage}.stamp")
+        if not stamp.is_file():
+            stale.append(f"{stage} (no stamp)")
+            continue
+        names = subprocess.run(["tclsh", "flow/lib/inputs.tcl", block, stage], check=True,
+                               capture_output=True, text=True).stdout.split()
+        lines = [versions["synth" if stage == "synth" else "layout"]]
+        for name in names:
+            path = local_path(name, build)
+            lines.append(f"{sha256(path) if path.is_file() else 'missing'}  {name}")
+        if stamp.read_text().splitlines() != lines:
+            stale.append(stage)
+    return stale
+
+
+def manifest(arguments):
+    folder = Path(arguments.dir)
+    build = arguments.build
+    commit = subprocess.run(["git", "rev-parse", "HEAD"], check=True, capture_output=True, text=True).stdout.strip()
+    changed = subprocess.run(["git", "status", "--porcelain"], check=True, capture_output=True,
+                             text=True).stdout.splitlines()
+    versions = {"layout": arguments.layout_version, "synth": arguments.synth_version}
+    stale = {block: stage_state(block, build, versions) for block in BLOCKS}
+
+    def layout_origin(block, name):
+        state = ("every stage's stamp matches the tree" if not stale[block]
+                 else f"stamps out of date: {', '.join(stale[block])}")
+        return f"{block} finish stage, {build}/{block}/{name}; {state}"
+
+    def parasitics_origin(block, corner):
+        if arguments.parasitics == "signoff":
+            return f"sign-off run of {block}, parasitics/{arguments.corner_names[corner]}.spef"
+        return f"{block} finish stage, final.spef; one nominal extraction for every corner"
+
+    origins = {}
+    for block in BLOCKS:
+        origins[f"{block}.gds"] = layout_origin(block, "final.gds")
+        origins[f"{block}.v"] = layout_origin(block, "final.v")
+        origins[f"{block}.lef"] = f"make handoff, slow session of flow/lib/handoff_views.tcl on {block}/final.odb"
+        for corner in ("slow", "typ", "fast"):
+            origins[f"{block}_{corner}.lib"] = (f"make handoff, {corner} session of flow/lib/handoff_views.tcl"
+                                                f" with {parasitics_origin(block, corner)}")
+            for mode in ("func", "shift"):
+                origins[f"{block}.{mode}.{corner}.sdc"] = (f"make handoff, {corner} session of"
+                                                           f" flow/lib/handoff_views.tcl from constraints/{block}.{mode}.sdc")
+        for corner in ("slow", "fast"):
+            origins[f"{block}.{corner}.spef"] = parasitics_origin(block, corner)
+        origins[f"signoff/{block}/report.json"] = f"sign-off run of {block}, {arguments.signoff}/{block}/report.json"
+        origins[f"signoff/{block}/summary.txt"] = f"make handoff, scripts/handoff_files.py from that report"
+
+    files = sorted(path for path in folder.rglob("*") if path.is_file() and path.name != "manifest.txt")
+    unknown = [str(path.relative_to(folder)) for path in files if str(path.relative_to(folder)) not in origins]
+    absent = [name for name in origins if not (folder / name).is_file()]
+    if unknown or absent:
+        for name in unknown:
+            print(f"handoff: {name} has no origin in the manifest")
+        for name in absent:
+            print(f"handoff: {name} was not made")
+        return 1
+
+    models = sum(1 for line in Path(arguments.rules).read_text().splitlines() if line.startswith("DensityModel"))
+    units = []
+    for path in sorted(folder.glob("*.spef")):
+        with open(path) as stream:
+            head = [next(stream, "") for _ in range(20)]
+        found = [line.split(None, 1)[1].strip() for line in head if line.startswith(("*C_UNIT", "*R_UNIT"))]
+        units.append(f"{path.name} {' '.join(found)}")
+    lines = [
+        "# Sylhet-DOF hand-off views",
+        f"commit {commit}",
+        "tree " + ("clean" if not changed else f"dirty, {len(changed)} paths changed: "
+                   + ", ".join(line[3:] for line in changed)),
+        f"parasitics {arguments.parasitics}",
+        f"extraction rules {arguments.rules}: {models} density model"
+        + (", so nominal values only and no corner of their own" if models == 1 else "s"),
+        "units of the SPEF files: " + "; ".join(units),
+        "",
+        "# file, bytes, SHA-256, made by",
+    ]
+    for path in files:
+        name = str(path.relative_to(folder))
+        lines.append(f"{name}\t{path.stat().st_size}\t{sha256(path)}\t{origins[name]}")
+    (folder / "manifest.txt").write_text("\n".join(lines) + "\n")
+    print(f"handoff: {len(files)} files in {folder}/manifest.txt, commit {commit[:7]}"
+          f" with the tree {'clean' if not changed else 'dirty'}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("match", help="the sign-off runs are of the layouts in the build folder")
+    command.add_argument("--build", required=True)
+    command.add_argument("--signoff", required=True)
+    command.add_argument("blocks", nargs="+")
+    command.set_defaults(run=match)
+
+    command = commands.add_parser("summary", help="each check of a sign-off report in a line")
+    command.add_argument("--report", required=True)
+    command.add_argument("--out", required=True)
+    command.set_defaults(run=summary)
+
+    command = commands.add_parser("manifest", help="every hand-off file with its origin")
+    command.add_argument("--dir", required=True)
+    command.add_argument("--build", required=True)
+    command.add_argument("--signoff", required=True)
+    command.add_argument("--parasitics", choices=["signoff", "flow"], required=True)
+    command.add_argument("--layout-version", required=True)
+    command.add_argument("--synth-version", required=True)
+    command.add_argument("--corner-name", action="append", default=[], metavar="CORNER=NAME")
+    command.add_argument("--rules", required=True, help="the flow's extraction rules")
+    command.set_defaults(run=manifest)
+
+    arguments = parser.parse_args()
+    if arguments.command == "manifest":
+        arguments.corner_names = dict(item.split("=", 1) for item in arguments.corner_name)
+    return arguments.run(arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
