@@ -26,20 +26,25 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # band inputs: straight into the E5 registers
-set band_inputs [get_ports {tap_valid tap_data[*] center_data[*] tile_index[*]}]
+set band_inputs [get_ports {tap_valid tap_data[*] tile_index[*]}]
 set_input_delay {*}$outside -max 4.0 $band_inputs
 set_input_delay {*}$outside -min 0.0 $band_inputs
 
-# The top takes up to 4.8 ns on the blur decision, which passes the prepass
-# after E4, and on the reset, which fans out from one synchronizer to every
-# tile. Each gets 5.2 ns, and the tile keeps 2.0 ns for its clock gate and
-# valid flops.
+# The top's share of each port below is its measured need at the farthest
+# tile plus about 0.45 ns, or 0.3 ns on the sums, where the tile needs the
+# rest of the period. The blur decision passes the prepass after E4, the
+# reset fans out from one synchronizer to every tile, the center word runs
+# from the window's center to all six tiles, and the sums of every tile pass
+# the reduction's carry-save tree before E11. The tile's own paths from and
+# to these pins are a port buffer and a register.
+set_input_delay {*}$outside -max 4.5 [get_ports {center_data[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {center_data[*]}]
 set late_inputs [get_ports {rst_n tap_blur}]
 set_input_delay {*}$outside -max 5.2 $late_inputs
 set_input_delay {*}$outside -min 0.0 $late_inputs
 
 # sums: straight from the E10 registers
-set_output_delay {*}$outside -max 4.0 [get_ports {sum_data[*]}]
+set_output_delay {*}$outside -max 5.5 [get_ports {sum_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {sum_data[*]}]
 
 # scan data: the chains' ends keep the band budget in func

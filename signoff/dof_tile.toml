@@ -15,9 +15,10 @@ sdc = ["constraints/dof_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/dof_tile.shift.sdc"]
 
-# Tile port budgets: the top spends 4.0 ns outside the tile on each side, and
-# 5.2 ns on rst_n and tap_blur, in both modes. The scan ports take 20 ns in
-# shift, the top's own 16 ns and its wire to the tile.
+# Tile port budgets: the top spends 4.0 ns outside the tile on each side, 4.5
+# ns on center_data, 5.2 ns on rst_n and tap_blur and 5.5 ns on sum_data, in
+# both modes. The scan ports take 20 ns in shift, the top's own 16 ns and its
+# wire to the tile.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 4.0]
@@ -32,6 +33,14 @@ input_ns = [0.0, 5.2]
 [[timing.port]]
 name = "tap_blur"
 input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = "center_data*"
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "sum_data*"
+output_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = "scan_*"

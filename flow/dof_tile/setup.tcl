@@ -18,9 +18,11 @@ set synth_late_derate 1.10
 set core_utilization 0.58
 set growth 0.10
 set aspect_ratio [expr {650.0 / 700.0}]
-# Core frozen with the RTL: 244,086 um2 of cells in the routed tile at 58%,
-# at the first outline's aspect, in whole sites and rows
-set frozen_core {673.44 623.70}
+# Core frozen with the RTL, at the first outline's aspect in whole sites and
+# rows. The routed tile's 246,700 um2 of cells at 58% would need a die of
+# about 441,800 um2, over the bound of 440,000, so the core takes the one row of
+# rounding that the bound leaves.
+set frozen_core {673.44 627.48}
 set core_margin_x 4.80
 set core_margin_y 7.56
 set pin_layer Metal2

@@ -88,12 +88,15 @@ set ::clock_tree_built 1
 read_sdc constraints/sylhet_dof.$mode.sdc
 set_propagated_clock [all_clocks]
 
-# The tile's own budgets, from its constraints: 4.0 ns on each side, 5.2 ns
-# on rst_n and tap_blur, and 20.0 ns on the scan ports in shift.
+# The tile's own budgets, from its constraints: 4.0 ns on each side, 4.5 ns
+# on center_data, 5.2 ns on rst_n and tap_blur, 5.5 ns on sum_data, and
+# 20.0 ns on the scan ports in shift.
 proc budget {port} {
   global mode
   if {$mode eq "shift" && [regexp {^scan_(in|out|en)} $port]} { return 20.0 }
   if {$port in {rst_n tap_blur}} { return 5.2 }
+  if {[string match {center_data*} $port]} { return 4.5 }
+  if {[string match {sum_data*} $port]} { return 5.5 }
   return 4.0
 }
 set channel [open constraints/dof_tile.$mode.sdc]
@@ -218,6 +221,14 @@ foreach tile $tiles {
         set late_share [expr {[timed $late] ? $period + $early_mean - $setup_uncertainty - $late : ""}]
         set early_share [expr {[timed $early] ? $late_mean + $hold_uncertainty - $early : ""}]
       }
+      regsub {\[\d+\]$} $name {} group
+      if {$late_share ne "" && (![info exists late_of($group)] || $late_share > $late_of($group))} {
+        set late_of($group) $late_share
+      }
+      if {$early_share ne "" && (![info exists early_of($group)] || $early_share < $early_of($group))} {
+        set early_of($group) $early_share
+      }
+      set limit_of($group) "$direction $limit"
       if {$late_share ne ""} {
         set room [expr {$limit - $late_share}]
         if {$direction eq "input" && ($input_room eq "" || $room < $input_room)} { set input_room $room }
@@ -248,6 +259,16 @@ foreach tile $tiles {
   foreach item $over {
     puts $detail "budget $tile: $item"
   }
+  # the top's largest and least share of each port or bus
+  foreach group [lsort [array names limit_of]] {
+    lassign $limit_of($group) direction limit
+    puts $detail [format "share %s: %s %s late %s early %s of %.1f ns" $tile $direction $group \
+      [expr {[info exists late_of($group)] ? [format %.3f $late_of($group)] : "-"}] \
+      [expr {[info exists early_of($group)] ? [format %.3f $early_of($group)] : "-"}] $limit]
+  }
+  array unset late_of
+  array unset early_of
+  array unset limit_of
   if {[llength $over]} {
     lappend failures "$tile: [llength $over] port budgets broken, such as [lindex $over 0]"
   }

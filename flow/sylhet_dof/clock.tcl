@@ -21,5 +21,5 @@ set sram_clock_pin A_CLK
 set sram_clock_buffer sg13g2_buf_8
 
 # Repair after the tree. Hold into the SRAMs needs a margin of 0.1 ns.
-set cts_setup_margin 0.0
+set cts_setup_margin 0.3
 set cts_hold_margin 0.1

@@ -4,7 +4,9 @@
 # cells' pins, and detailed routing slows down badly when it is full.
 set route_adjustments {Metal2 0.4 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 
-set eco_setup_margin 0.0
+# The sign-off's slow extraction reads the top's long wires about 0.35 ns
+# slower than the flow's own, so repair keeps that much in hand.
+set eco_setup_margin 0.3
 set eco_hold_margin 0.03
 
 # Antenna repair after global routing keeps a margin on the kit's ratios.
