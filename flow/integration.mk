@@ -57,3 +57,31 @@ pin-tables-cases:
 	done; \
 	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
 	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
+
+# Per-instance table of the last flat timing run, for the floorplan document,
+# the integration notes and the README. FLAT_RUN names the run in runs/.
+FLAT_RUN ?= unnamed
+
+.PHONY: flat-timing-table flat-timing-table-cases
+flat-timing-table:
+	@python3 scripts/flat_timing_table.py $(FLAT_DIR)/report.txt $(FLAT_RUN) -o $(PIN_TABLE_DIR)/flat_timing.rst
+
+# Bad inputs: a case flat_timing_table_NAME.sed edits a copy of the report,
+# and the script must refuse it with every line that the case expects.
+flat-timing-table-cases:
+	@mkdir -p $(PIN_CASE_DIR)
+	@[ -f $(FLAT_DIR)/report.txt ] || { echo "$@: $(FLAT_DIR)/report.txt missing"; exit 1; }
+	@failed=0; total=0; \
+	for case in tests/cases/flat_timing_table_*.sed; do \
+	  total=$$((total + 1)); name=$$(basename $$case .sed); \
+	  edited=$(PIN_CASE_DIR)/$$name.txt; log=$(PIN_CASE_DIR)/$$name.log; \
+	  sed -f $$case $(FLAT_DIR)/report.txt > $$edited; \
+	  if cmp -s $(FLAT_DIR)/report.txt $$edited; then echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  python3 scripts/flat_timing_table.py $$edited case -o $(PIN_CASE_DIR)/$$name.rst > $$log 2>&1; status=$$?; \
+	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Eq -- "$$line" $$log || echo "$$line"; done); \
+	  if [ $$status -eq 0 ]; then echo "$$name: the script passed a bad report"; failed=$$((failed + 1)); \
+	  elif [ -n "$$missing" ]; then echo "$$name: failed without '$$missing', see $$log"; failed=$$((failed + 1)); \
+	  else echo "$$name: rejected"; fi; \
+	done; \
+	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
