@@ -39,10 +39,11 @@ SRAM column           east of the west channel, 596.48 um wide    nine SRAMs in 
 input channel         middle channel of the column, west edge     ``s_axis`` pins, input capture and ready flops,
                                                                   the settings copies and the radius logic
 interface column      420 um wide, between the SRAMs and tiles    ingest, SRAM control, line store control, APB,
-                                                                  crossings, reset synchronizers at the south end;
-                                                                  its first 20.16 um are kept free of cells
-window band           340 um tall, east of the interface column   window rows, prepass, center term, reduction,
-                                                                  divider, output register
+                                                                  crossings, APB reset synchronizer at the south
+                                                                  end; its first 20.16 um are kept free of cells
+window band           440 um tall, east of the interface column   window rows, prepass, center term, reduction,
+                                                                  divider, output register, core reset
+                                                                  synchronizer
 tile rows             north and south of the band                 ``u_tile0`` to ``u_tile2`` (north, R0),
                                                                   ``u_tile3`` to ``u_tile5`` (south, MX)
 tile channels         20.16 um between neighbouring tiles         clock and scan wires to the south edge
@@ -76,7 +77,7 @@ Instance      Orientation  Pins face
 
 The five channels share the height that the tile rows and the band leave, and
 must each be at least 80 um. The stack needs 9 x 118.78 + 5 x 80 = 1,469 um,
-and the core is 1,890 um tall, so every channel is about 164 um. The middle
+and the core is 1,727.46 um tall, so every channel is 131.68 um. The middle
 channel serves one SRAM only and leaves room for the input logic.
 
 The read-data flops of each SRAM are kept in a strip 18.9 um deep along its
@@ -109,8 +110,13 @@ rather than the 200 um first planned (see Sizes and Global route). Its first
 the pin channels turn right at their mouths. Wires between the middle
 channel and the west ends of the other channels run around the west end of
 the SRAM column instead, through a 30.24 um channel beside each SRAM that is
-also kept free of cells. The reset synchronizers are fenced in a small box at
-the column's south end, by the reset pins.
+also kept free of cells. The APB reset synchronizer is fenced in a small box
+at the column's south end, by the APB logic. The core reset synchronizer is
+fenced in the middle of the band, at the centre of its fan-out, because its
+release must reach the output register at the east edge and every tile in
+one clock. At the south end, its recovery into the output register had
++0.098 ns through a chain of small buffers, and in the band +1.74 ns (flow
+figures of the routed top).
 
 In the band the window rows run along x, each with its entry register
 (dx = +w) at the west end and dx falling towards the east, so that each tile
@@ -129,11 +135,85 @@ pin access.
 Tile rows
 ~~~~~~~~~
 
-The tiles are 713.76 x 669.06 um in the current abstract, at six taps. The north row is
-upright and the south row mirrored about x, so both pin edges face the band.
+The tiles are 683.04 x 642.60 um, the outline frozen with the RTL (section
+Tile outline). The north row is upright and the south row mirrored about x,
+so both pin edges face the band.
 The channels between tiles are 20.16 um wide, with soft placement blockages:
 global placement leaves them empty, and repair may put buffers there for the
 wires that run through them.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is planned at 58% utilization, and its outline is fixed at RTL
+freeze. The first outline was derived from the netlist with 20% growth for
+the tree and repair, which came to 15%, so the routed tile (run T1) filled
+only 53% of it. The frozen outline is derived from the routed cell area
+instead. At the first outline's aspect, 244,086 um2 of cells at 58% give a
+core of 673.44 x 623.70 um in whole sites and rows. The diodes at the tile's
+inputs and the repair for its 5.5 ns output budget then took the routed
+cells to 246,713 um2, which would need a die of about 441,800 um2 at 58%.
+The sign-off's bound is 440,000 um2 and leaves one row of rounding, so the
+core is 673.44 x 627.48 um (166 rows), the die 683.04 x 642.60 um
+(438,922 um2), and the routed tile is at 58.4% (run T4).
+``make check-floorplan-routed`` holds the routed tile to 58% within one
+point.
+
+A wider, lower tile would shorten the top's die by twice its loss of height
+and lengthen it by three times its gain of width. Over the heights that keep
+the SRAM channels above 80 um, the die area stays within 0.1%, so the tile
+keeps the first outline's aspect.
+
+Tile pins
+~~~~~~~~~
+
+The tile's pins are placed by ``flow/dof_tile/floorplan.tcl`` in groups
+along its south edge, each pin found by name and its position computed from
+the outline. A change of the tile's netlist moves no pin, and so neither the
+top's wiring to it. Pins sit 1.44 um apart on Metal2 (three tracks), with
+2.88 um between groups:
+
+==========================  ==================================  ===========================================
+Group                       Place                               Reason
+==========================  ==================================  ===========================================
+``clk``                     the middle of the edge              the top's tree and the tile's own are
+                                                                balanced at the middle
+``sum_data[46:0]``          west of ``clk``                     the six tiles' sums meet in the reduction
+``sum_data[93:47]``         east of ``clk``                     (see below)
+control and center          east of the sums                    ``rst_n``, ``tap_valid``, ``tap_blur``,
+                                                                ``tile_index`` and ``center_data`` feed the
+                                                                E5 registers of every slot and the E5 gate
+tap slots 1, 0, 2           west of the sums, west to east      each slot's window column (see below)
+tap slots 3, 5, 4           east of the control, west to east
+scan                        the west end                        the top's openings lie west of each tile
+==========================  ==================================  ===========================================
+
+The sums of the three tile columns run along the band to one reduction, so
+their length over the six positions is least where the middle column's pins
+face it, and the reduction's own best place is then the band's middle. The
+sum pins are therefore at the middle of the edge, either side of the clock.
+
+Each slot takes another window column at each of the six positions (section
+Tiles and taps of the specification), so no order of the tap words suits
+every position. ``scripts/tile_pin_order.py`` scores every order of the six
+slots by the level distance from each slot's pins to its window column over
+the six positions, with the columns dx = +4 to +2 over the west tile column,
++1 to -1 over the middle one and -2 to -4 over the east one, each at the
+middle of its third. Its output for the frozen outline
+(``--width 683.04 --west-pins 47 --middle-pins 69``):
+
+===========  ==================  ==============
+Order        Slots west to east  Tap wire (mm)
+===========  ==================  ==============
+best         1 0 2 3 5 4         403.4
+slot order   0 1 2 3 4 5         409.1
+worst        3 5 4 1 2 0         447.4
+===========  ==================  ==============
+
+The tile takes the best order. The model is coarse, and the best order
+saves only 1.4% over the slot order, because the pattern's symmetry gives
+every slot the same mean offset. The order matters less than that it stays
+fixed.
 
 Sizes
 -----
@@ -148,20 +228,22 @@ rounded up to the 0.48 um site and the 3.78 um row.
      - Terms
      - um
    * - core width
-     - 30.24 + 596.48 + 420 + 3 x 713.76 + 2 x 20.16
-     - 3,228.48
+     - 30.24 + 596.48 + 420 + 3 x 683.04 + 2 x 20.16, in whole sites
+     - 3,136.32
    * - core height
-     - 2 x 669.06 + 340, in whole rows
-     - 1,678.32
+     - 2 x 642.60 + 440, in whole rows
+     - 1,727.46
    * - die
      - core plus margins of 10.08 um (x) and 11.34 um (y) on each side
-     - 3,248.64 x 1,701.00
+     - 3,156.48 x 1,750.14
 
 The first estimate of 2,950 x 1,650 um assumed tiles of 700 x 650 um. The
 synthesized tile came out at 283,000 um2 of cells rather than 215,000 to
 235,000 um2, so its outline grew to 824.16 x 774.90 um, and the die with it.
-At six taps the tile is 713.76 x 669.06 um, and the SRAM channels are
-121.86 um each.
+At six taps the tile was first 713.76 x 669.06 um, and at the outline frozen
+with the RTL it is 683.04 x 642.60 um. The band grew from 340 um to 440 um
+for the top's global route (section Global route), and the SRAM channels are
+131.68 um each.
 The interface column and the band were first drawn at 200 um and 280 um.
 The synthesized top fits that easily by area, but global routing of that
 layout overflowed on 6% of the die, upright in the interface column and level
@@ -252,6 +334,15 @@ TopMetal2 lines wider than 5 um that run side by side for more than 50 um
 must be 5 um apart (rule TM2.bR). The straps are 10 um wide and 27.8 um
 apart, and there is no ring. The static drop allowed in the top is 1.0% of
 the supply on each net, the other 1.0% being the tile's.
+
+The chip's grid meets the macro at the ends of the TopMetal2 straps, at the
+west and east edges of the block. The sign-off of the top is fed there, at
+both ends of every strap, 5 um inside the edge. A tile is fed where the
+top's TopMetal1 straps cross its Metal5 straps, which the sign-off of the
+tile takes at the place of ``u_tile0``. The other tiles see the same straps
+shifted by less than one pitch. ``scripts/feed_points.py`` writes both sets
+of points from the final DEFs into ``signoff/sylhet_dof.feed.toml`` and
+``signoff/dof_tile.feed.toml``, which the sign-off configurations include.
 
 Clocking
 --------
@@ -410,6 +501,50 @@ interface column again, which the next two rows undid. A capture box
 reaching 120 um instead of 100 um gave 271 and was dropped. Repair of design
 rules on the global routes buffered 1,399 long wires with 15,736 cells and
 doubled the overflow, so the grt stage repairs only setup and hold.
+
+These settings were tuned to a tile whose pins the pin placer had put in the
+order of its netlist. Once the tile's pins were placed by design, at the
+frozen outline, the same floorplan overflowed by 1,238 tracks (run G13),
+level wires in the band in two stripes, over the east half of the west tile
+column and the west end of the middle one. The nets there were window rows
+(the 46-bit hops between positions, which jump across a tile column where a
+row has no tap for it), the sums on their way to the reduction and the
+center word. The band had run out of level tracks, so it grew:
+
+=================================================  ==================  ==================
+Change                                             overflow (tracks)   Run
+=================================================  ==================  ==================
+fixed tile pins, 340 um band                       1,238               G13
+band of 400 um                                     2                   G14
+reduction fenced at the middle tile column         1,264               G15
+band of 440 um, no fence                           7                   G16
+=================================================  ==================  ==================
+
+The fence was meant to split the sums' traffic evenly, but the box drew all
+564 sum wires and the center term into 200 um of band, and made a wall of
+level overflow at its west edge. ``make sylhet_dof.route-margin`` routes the
+global-route database again with a further share of every layer's capacity
+kept back, which shows how far a route is from its limit. With the 400 um
+band, 5% less capacity gave 79 tracks and 10% gave 519, in the band around
+the reduction and upright at the middle channel's mouth. With 440 um the
+final layout (run R5) gives:
+
+================================  ==================
+Capacity kept back beyond flow    overflow (tracks)
+================================  ==================
+0%                                5
+5%                                47
+10%                               74
+15%                               323
+================================  ==================
+
+So 10% less capacity still leaves under 100 tracks, and those are upright at
+the middle SRAM channel's mouth in the interface column, with the band clear
+(``runs/reclose_r5_margin10.png``). The 11 tracks of the
+flow's own route are single gcells by the SRAM channel mouths and the band's
+corners, where the layers have free tracks. Against the die before the
+tile's outline was frozen, the die is 92 um narrower and 49 um taller, with
+the same area within 0.1%.
 
 None of the three long paths needs a transport stage at this point. The
 tile pairs' sums reach the reduction with 0.68 ns to spare, the least of the

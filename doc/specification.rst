@@ -640,7 +640,27 @@ scan_out[1:0]              out  two scan chain outputs
 =========================  ===  ====================================================
 
 All tile inputs go straight to flops at E5 and all outputs come from flops at
-E10, so the tile's port budgets are simple and equal at every position.
+E10, so the tile needs little of the period at its ports, and its budgets
+are the same at every position. They count from the mean clock arrival at
+the tile's registers, as every budget does (section Port budgets and clock
+arrival), and give the top's share of the period outside the tile:
+
+====================================================  ==========  ==========
+Ports                                                 func (ns)   shift (ns)
+====================================================  ==========  ==========
+``tap_valid``, ``tap_data``, ``tile_index``           4.0         4.0
+``center_data``                                       4.5         4.5
+``rst_n``, ``tap_blur``                               5.2         5.2
+``sum_data``                                          5.5         5.5
+``scan_en``, ``scan_in``, ``scan_out``                4.0         20.0
+====================================================  ==========  ==========
+
+The larger shares are the top's measured need at the farthest tile plus
+about 0.45 ns, or 0.3 ns on ``sum_data``, whose wires pass the reduction's
+carry-save tree before E11 and leave the tile 1.7 ns. ``tap_blur`` comes
+through the prepass after E4, and ``rst_n`` from one synchronizer for the
+whole core. In shift the top's own scan ports take 16 ns, and the wire to
+the tile comes on top. The early side of every port is 0 ns.
 
 ``dof_center``: ``center_word``, ``window_valid`` and ``blur`` in at E4;
 ``center_product[68:0]`` (R [22:0], G [45:23], B [68:46]), ``center_weight[12:0]``
@@ -702,9 +722,10 @@ The RTL was frozen at commit ab3095c, the last to change ``rtl/``, after both
 levels had reached GDS and a whole sign-off run each and the testbenches
 covered 100% of the lines and 99.3% of the branches of the top (100% and
 100% of the tile). From then on an RTL change needs a reason from a report, a
-review or a failing test. The tile's outline at freeze is a die of 713.76 x
-669.06 um (477,548 um2) with a core of 704.16 x 653.94 um, and the top's die
-is 3,248.64 x 1,701.00 um.
+review or a failing test. The tile's outline is fixed with the RTL, at the
+planned 58% of its routed cell area (*Sylhet-DOF floorplan and clocking*,
+section Tile outline): a die of 683.04 x 642.60 um (438,922 um2) with a core
+of 673.44 x 627.48 um. The top's die is 3,156.48 x 1,750.14 um.
 
 Verification
 ------------

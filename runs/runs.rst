@@ -54,4 +54,32 @@ T2   dof_tile    6     sign-off      +0.477  0.0      +0.031   --         0     
                                                                                                 (withdrawn)
 G12  sylhet_dof  6     global route  --      --       --       1,544      --     --             Tile budget split
                                                                                                 (withdrawn)
+T3   dof_tile    6     routed        +0.349  0.0      +0.067   2          0      245,416        Re-close at the frozen
+                                                                                                tile outline
+F10  dof_tile    6     sign-off      +0.334  0.0      +0.089   --         0      245,416        Re-close at the frozen
+                                                                                                tile outline
+G13  sylhet_dof  6     global route  +0.399  0.0      --       1,238      --     --             Re-close at the frozen
+                                                                                                tile outline
+G14  sylhet_dof  6     global route  +0.166  0.0      --       2          --     --             Re-close at the frozen
+                                                                                                tile outline
+R2   sylhet_dof  6     routed        +0.098  0.0      +0.067   2          0      3,778,386      Re-close at the frozen
+                                                                                                tile outline
+R3   sylhet_dof  6     routed        +0.390  0.0      +0.087   13         0      3,765,290      Re-close at the frozen
+                                                                                                tile outline
+G15  sylhet_dof  6     global route  +0.230  0.0      --       1,264      --     --             Re-close at the frozen
+                                                                                                tile outline
+G16  sylhet_dof  6     global route  +0.540  0.0      --       7          --     --             Re-close at the frozen
+                                                                                                tile outline
+R4   sylhet_dof  6     routed        +0.537  0.0      +0.066   7          0      3,759,328      Re-close at the frozen
+                                                                                                tile outline
+F11  sylhet_dof  6     sign-off      +0.165  0.0      +0.103   --         0      503,640 cells  Re-close at the frozen
+                                                                                                tile outline
+X1   both        6     flat timing   +0.257  0.0      +0.053   --         --     --             Re-close at the frozen
+                                                                                                tile outline
+T4   dof_tile    6     routed        +0.283  0.0      +0.052   4          0      246,713        Re-close at the frozen
+                                                                                                tile outline
+R5   sylhet_dof  6     routed        +0.666  0.0      +0.082   11         0      3,781,692      Re-close at the frozen
+                                                                                                tile outline
+F12  dof_tile    6     sign-off      +0.276  0.0      +0.076   --         0      246,713        Re-close at the frozen
+                                                                                                tile outline
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
