@@ -478,3 +478,4 @@ signoff:
 # hand-off views and the integration notes' tables
 include flow/handoff.mk
 include flow/integration.mk
+include flow/prove.mk

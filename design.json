@@ -71,7 +71,8 @@
       "+test=reset_min +seed=5",
       "+test=malformed +seed=6",
       "+test=apb",
-      "+test=extremes +seed=7"
+      "+test=extremes +seed=7",
+      "+test=handover +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,7 +20,7 @@ model/dof_model.sv       package ``dof_model``: radius, taps, coverage, weights,
 tb/dof_stimulus.sv       package ``dof_stimulus``: stripe images, TVALID gaps, settings
 tb/sylhet_dof_tb.sv      testbench of the top level, one run per ``+test=NAME``
 tb/dof_tile_tb.sv        testbench of ``dof_tile``
-design.json              top level, its files, clocks, resets and the ten runs
+design.json              top level, its files, clocks, resets and the eleven runs
 designs/dof_tile.json    the tile and its two runs
 =======================  ==================================================================
 
@@ -152,6 +152,13 @@ Run                         Stimulus and checks
                             63 and 0, aperture 0, every radius along a ramp, solid colors
                             1023 and 0 under full blur, equal depths with partial
                             coverage, and focus 1023
+``test=handover``           a SETTINGS write or a STATUS clear 0 to 7 pclk cycles after a
+                            SETTINGS write, then STATUS read back to back from the first
+                            or the second cycle after it, where busy must not read 1 again
+                            once it has read 0; one to three SETTINGS writes while
+                            ``rst_n`` holds the core, in two rounds, the second with one
+                            more handover before each reset, where busy must read 1 until
+                            ``rst_n`` rises, and the next frame with the last value written
 ==========================  ==============================================================
 
 The seed given with ``+seed=N`` sets the random scenes and gaps of a run.
@@ -188,19 +195,37 @@ the source, so the second figure is 1.0 when ``s_axis_tready`` stays high.
 Tile testbench
 --------------
 
-``dof_tile_tb`` drives 600 beats for each ``tile_index`` from 0 to 5. The
-index is changed only after ten idle clocks, because it is a static input in
-the top level. A beat holds random tap words, radii spread over the coverage
-steps of each slot's ``D``, taps in front of the center with full coverage and
-colors 1023 (the largest sums), taps behind the center, taps at the center's
-depth, and words of all ones and all zeros. ``tap_valid`` and ``tap_blur``
-are set in 70% of the beats and only one of them or neither in the rest.
+``dof_tile_tb`` drives 600 beats for each ``tile_index`` from 0 to 5, and 300
+for each of 6 and 7, which give every slot the code ``D = 0``. The index is
+changed there only after ten idle clocks, as in the top level, where it is
+tied. Then 300 beats take a new index each, because every beat uses the index
+that comes with it. A beat holds random tap words, radii spread over the
+coverage steps of each slot's ``D``, taps in front of the center with full
+coverage and colors 1023 (the largest sums), taps behind the center, taps at
+the center's depth, and words of all ones and all zeros. ``tap_valid`` and
+``tap_blur`` are set in 70% of the beats and only one of them or neither in
+the rest.
 
-Inputs are taken at the tile's first edge and the sums are registered at its
-sixth, so ``sum_data`` is compared with the model five clocks after the
-inputs are taken. Beats without both ``tap_valid`` and ``tap_blur`` must leave
-the sums at the value of the last beat that had them, and that is checked in
-every clock.
+A beat is taken at a rising edge with ``rst_n``, ``tap_valid`` and
+``tap_blur`` all high, and ``sum_data`` is compared with the model's sums from
+the fifth rising edge after that one. The checker compares at every falling
+edge, so between beats, through a reset and after it ``sum_data`` must keep
+the last sums that arrived. When ``rst_n`` falls, the beats whose sums have not
+yet arrived are dropped from the checker.
+
+The resets come after the index runs. Two are made with the pipeline empty,
+one with both flags low and one with both held high throughout. Then 64 fall
+in mid-traffic, in the high or the low phase of the clock after 0 to 8 beats.
+Each stays low over 0 to 5 rising edges (with none, it is a pulse of 0.8 ns
+between two edges) and rises before, with or after the next beat is driven.
+While ``rst_n`` is low every cycle offers a new beat with both flags high,
+which must not be taken, and the beat offered at the first rising edge after
+the reset is taken like any other. Half of these resets take a new index with
+every beat. The run fails if fewer than half of the resets found a beat in
+flight, or fewer than a quarter were followed by a beat taken at that first
+edge. In the runs of ``signoff run signoff/dof_tile.toml --only
+bench,mutants,coverage`` the 66 resets dropped 215 and 230 beats, and 57 and
+56 beats were taken at the first edge after a reset (seeds 1 and 2).
 
 Running
 -------
@@ -213,9 +238,10 @@ Each level's sign-off configuration runs its testbench:
    signoff run signoff/dof_tile.toml --only design,bench
 
 The runs start side by side. The log of each run and a ``.cmd`` file that
-repeats it are left in ``build/signoff/NAME/bench/``. Together the ten runs of
-the top level simulate about 2.5 ms and take about 3 s of CPU time, and the
-two tile runs less than a second.
+repeats it are left in ``build/signoff/NAME/bench/``. Together the eleven runs
+of the top level simulate about 2.7 ms and take 2.6 s of CPU time, and the two
+tile runs 85 us and 0.05 s, in the bench logs of the runs named in section
+Surviving mutants.
 
 Verilator inlines every task and package function into its caller, and it
 drops stores in some loops that also call a class method (the liveness pass
@@ -240,34 +266,102 @@ Where the documents leave a choice, the testbench takes these readings:
   end at the second rising edge after the release, when the reset
   synchronizer lets the APB logic go. A transfer in its access phase at the
   third edge must complete there.
+* A handover starts only with a SETTINGS write, a STATUS clear, ``presetn``
+  or ``rst_n``. So once busy has read 0 after a write, it must read 0 until
+  the next of these.
+* The writes during ``rst_n`` begin 300 ns after it falls. In the first pclk
+  cycles of the reset the APB side still sees the core's acknowledge from
+  before it, and a write there may start a handover that busy reports as
+  ended while the core is still in reset. The core gets the value all the
+  same, when ``core_alive`` rises.
+* Of STATUS, only busy is checked while ``rst_n`` is low. The core sends no
+  status then, and the other bits and PASS_COUNT may keep their values from
+  before the reset.
 
 Surviving mutants
 -----------------
 
 The sign-off's mutant check draws single faults into the RTL and needs the
-testbenches to catch most of them. These survived the runs at six taps per
-tile, and no test within the specification can catch them, because none
-changes a port in any cycle that the specification defines:
+testbenches to catch most of them. The runs of ``signoff run
+signoff/dof_tile.toml --only bench,mutants,coverage`` and ``signoff run
+signoff/sylhet_dof.toml --only bench,mutants,coverage`` gave:
+
+==========  ===============  ==================  =============  ========
+Level       Control mutants  All-module mutants  Lines          Branches
+==========  ===============  ==================  =============  ========
+dof_tile    20 of 20         30 of 30            100%           100%
+sylhet_dof  16 of 20         30 of 30            100%           99.3%
+==========  ===============  ==================  =============  ========
+
+The tile's former survivors, the stage valid bits stuck at 1 or never reset
+and the distance mux default, fall to the resets in mid-traffic and the
+indices 6 and 7. The top's ``u_apb.send_idle`` stuck at 1 falls to the writes
+during ``rst_n`` of ``test=handover``. Its second send toggles the request
+back to the acknowledge that the reset left, so busy reads 0 while the core
+can acknowledge nothing. The one
+uncovered branch of the top is the scan side of the reset synchronizers'
+``scan_mode`` select.
+
+Four of the top's control mutants survive:
 
 ==========================================================  ================================================================
-Mutant                                                      Why no port shows it
+Mutant                                                      Why no test within the specification shows it
 ==========================================================  ================================================================
-tile ``valid_e5`` to ``valid_e9`` stuck at 1 or not reset   the stage then re-loads the data that its source stage still
-                                                            holds, so only power changes
-tile distance mux compare stuck at 1                        the mux's default becomes tile 0's code, which only
-                                                            ``tile_index`` 6 or 7 would select; the top ties 0 to 5
-``u_apb.send_idle`` stuck at 1                              a second send can start while one is in flight; the core still
-                                                            copies the newest word, one clock later at most
-synchronizer stages and ``u_line_store.valid_e2`` not       each is a register that the first clock after the reset
-reset                                                       overwrites, before any port depends on it
-``u_apb.status_new`` inverted at the status copy            the copy then follows the held status word between transfers,
-                                                            which differs from the handshake's copy for two clocks at most
+``u_line_store.valid_e2`` never reset                       ``data_e3`` then loads once more at the first clock of a reset,
+                                                            and the window takes read data only in beats with
+                                                            ``read_valid``, which reload ``data_e3`` first. Proved equal
+                                                            at the window's outputs (below)
+``u_apb.u_core_alive_sync.stage1`` never reset              the stage follows ``core_alive`` through ``presetn``, so its
+                                                            rise is seen one pclk cycle sooner, while the reset's own
+                                                            send is still in flight. Only an ``rst_n`` that falls in the
+                                                            pclk cycle in which the APB side leaves ``presetn`` gives one
+                                                            more resend, and busy reads 1 in one cycle where the RTL
+                                                            reads 0
+``u_apb.u_settings_ack_sync.sync_out`` never reset          the send register, which takes the reset settings at every
+                                                            pclk edge of ``presetn``, then takes them one edge later when
+                                                            the acknowledge was 1. The core takes the value being sent
+                                                            instead only if it copies in that cycle, and the reset
+                                                            settings follow in either case
+``u_apb.status_new`` inverted at the status copy            the copy then follows the status word whenever no transfer is
+                                                            pending, so STATUS and PASS_COUNT change up to two pclk
+                                                            cycles sooner. The interface bounds their lag from above only
 ==========================================================  ================================================================
 
-These reasons come from reading the RTL, and the sign-off's proofs did not
-settle them within their time. The tile's control mutants fall below the bar
-of 70% for this reason, and the item stands open in the sign-off's pending
-list with its figure.
+The last three change a port only in a cycle whose value the documents leave
+open, so no test can call either value wrong.
+
+Proof of the line store mutant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/prove_mutants.py`` writes the mutant as a copy of
+``rtl/dof_line_store.sv`` and a miter in which one ``dof_ingest``, behind the
+core's reset synchronizer, feeds the original line store and the mutant, each
+with its own ``dof_window``. The assertion is that the two windows' outputs
+(tap words, center word and the valid, first and last flags) are equal at
+every step. Every input is free, the reset pin too, and the model lets the
+clock and every input change at any step (SymbiYosys with ``multiclock on``),
+so a reset can fall at any moment, on a clock edge too. The SRAM macros are boxes. Both copies drive them from the
+one ingest, so their boxes have the same inputs and are merged, and the merged
+read data is left free, which covers every content of the memories. The clock
+gates run as the kit's latch gate. Both copies start with every register at
+zero, as the sign-off's mutant proofs do, because the window has no reset. The
+engine is ABC's PDR, and a proof that does not end within the time limit
+(``PROVE_SECONDS``, 1,800 s) fails.
+
+=========================  ==================================================================
+Target                     What it runs
+=========================  ==================================================================
+``prove-mutants``          the proof of each listed mutant, into ``build/prove/`` (``PROVE_DIR``)
+``prove-mutants-cases``    the proof of each ``tests/cases/prove_*.txt``, which must fail with
+                           every line of its ``# expect:`` comments
+=========================  ==================================================================
+
+The case ``prove_line_store_valid_held`` keeps ``valid_e2`` through the
+reset instead, so a beat at E2 when the reset falls shifts the window once
+more after it. The proof must find that difference.
+
+``make prove-mutants`` proved the mutant in 178 s, and ``make
+prove-mutants-cases`` rejected the case in 42 s.
 
 Gate-level runs
 ---------------

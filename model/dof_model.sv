@@ -180,13 +180,15 @@ package dof_model;
     end
   endfunction
 
-  // sum_data of dof_tile: R [25:0], G [51:26], B [77:52], weight [93:78]
+  // sum_data of dof_tile: R [25:0], G [51:26], B [77:52], weight [93:78].
+  // The unused positions 6 and 7 give every slot the code 0.
   function automatic logic [93:0] tile_sums(int tile, logic [TAPS_PER_TILE*46-1:0] taps, logic [15:0] center_data);
     int order_dx [TAP_COUNT];
     int order_dy [TAP_COUNT];
     pixel_t center;
     pixel_t tap;
     longint red, green, blue, weight;
+    int code;
     int w;
     tile_order(order_dx, order_dy);
     center = '0;
@@ -198,7 +200,9 @@ package dof_model;
     weight = 0;
     for (int slot = 0; slot < TAPS_PER_TILE; slot++) begin
       tap = taps[46 * slot +: 46];
-      w = tap_weight(tap, center, distance_code(order_dx[TAPS_PER_TILE * tile + slot], order_dy[TAPS_PER_TILE * tile + slot]));
+      code = 0;
+      if (tile < 6) code = distance_code(order_dx[TAPS_PER_TILE * tile + slot], order_dy[TAPS_PER_TILE * tile + slot]);
+      w = tap_weight(tap, center, code);
       red += longint'(w) * tap.red;
       green += longint'(w) * tap.green;
       blue += longint'(w) * tap.blue;

@@ -891,6 +891,123 @@ module sylhet_dof_tb;
     wait_drained();
   endtask
 
+  // Transfers driven straight from the test, back to back with no idle
+  // cycle between them, so that a run of reads samples STATUS in every
+  // other pclk cycle.
+  task automatic apb_setup_phase(bit write, logic [11:0] address, logic [31:0] data);
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : 32'd0;
+  endtask
+
+  task automatic apb_access_phase(output logic [31:0] data);
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    apb_penable = 1;
+    @(negedge pclk);
+    if (apb_pready !== 1'b1) fail($sformatf("back-to-back access to %h waited", apb_paddr));
+    if (apb_pslverr !== 1'b0) fail($sformatf("back-to-back access to %h has pslverr", apb_paddr));
+    data = apb_prdata;
+  endtask
+
+  task automatic apb_idle_cycles(int cycles);
+    if (cycles > 0) begin
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_pwrite = 0;
+      apb_pwdata = '0;
+      repeat (cycles - 1) @(posedge pclk);
+    end
+  endtask
+
+  // Two handovers asked for 0 to 7 pclk cycles apart, the second by a
+  // SETTINGS write or a STATUS clear, and then STATUS read back to back from
+  // the first or the second cycle after it. Once busy has read 0 it must
+  // stay 0, because nothing else starts a handover.
+  task automatic spaced_handovers();
+    settings_t first;
+    settings_t second;
+    logic [31:0] data;
+    bit idle_seen;
+    for (int clear = 0; clear < 2; clear++)
+      for (int spacing = 0; spacing < 8; spacing++)
+        for (int phase = 0; phase < 2; phase++) begin
+          first = random_settings();
+          second = clear ? first : random_settings();
+          apb_setup_phase(1, SETTINGS, settings_register(first));
+          apb_access_phase(data);
+          apb_idle_cycles(spacing);
+          if (clear) apb_setup_phase(1, STATUS, 32'h1);
+          else apb_setup_phase(1, SETTINGS, settings_register(second));
+          apb_access_phase(data);
+          apb_idle_cycles(phase);
+          idle_seen = 0;
+          for (int read = 0; read < 16; read++) begin
+            apb_setup_phase(0, STATUS, 32'd0);
+            apb_access_phase(data);
+            if (!data[2]) idle_seen = 1;
+            else if (idle_seen)
+              fail($sformatf("busy read 1 again after 0, read %0d after the %s %0d cycles later", read,
+                             clear ? "clear" : "second write", spacing));
+          end
+          apb_idle_cycles(1);
+          wait_not_busy();
+          model.receive(second);
+          if (clear) model.clear_error();
+
+          // the core holds the last value once busy reads 0
+          if (spacing == 0 && phase == 0) begin
+            send_frame(1, 9, MIXED, NO_GAPS, second.focus);
+            wait_drained();
+          end
+        end
+  endtask
+
+  // SETTINGS writes while rst_n holds the core, which can acknowledge none
+  // of them, so busy must read 1 from the first write until rst_n rises.
+  // The writes start 300 ns into the reset, once the APB side has seen the
+  // core's acknowledge cleared.
+  task automatic writes_in_core_reset(int writes);
+    settings_t settings;
+    logic [31:0] status;
+    at_reset_time();
+    rst_n = 0;
+    #(300.0);
+    for (int write = 0; write < writes; write++) begin
+      settings = random_settings();
+      apb_write(SETTINGS, settings_register(settings));
+      for (int read = 0; read < 4; read++) begin
+        apb_read(STATUS, status);
+        if (!status[2]) fail($sformatf("busy reads 0 during rst_n after write %0d of %0d", write + 1, writes));
+      end
+    end
+    #(200.0);
+    at_reset_time();
+    rst_n = 1;
+    model.receive(settings);
+    wait_ready(2000);
+    wait_not_busy();
+    expect_register(SETTINGS, settings_register(settings));
+    send_frame(1, 9, MIXED, LIGHT_GAPS, settings.focus);
+    wait_drained();
+  endtask
+
+  task automatic run_handover();
+    spaced_handovers();
+    for (int round = 0; round < 2; round++)
+      for (int writes = 1; writes <= 3; writes++) begin
+        // one more handover before the reset changes the toggle's parity
+        if (round == 1) write_settings(random_settings());
+        writes_in_core_reset(writes);
+      end
+  endtask
+
   // sequence
   initial begin
     int seed;
@@ -930,6 +1047,7 @@ module sylhet_dof_tb;
       "malformed":  run_malformed();
       "apb":        run_apb();
       "extremes":   run_extremes();
+      "handover":   run_handover();
       default:      fail($sformatf("no test named %s", test));
     endcase
     wait_drained();

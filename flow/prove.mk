@@ -1,0 +1,31 @@
+# Proofs that mutants which the benches cannot catch change no output.
+# Included by the root Makefile, whose BUILD it uses.
+
+PROVE_DIR ?= $(BUILD)/prove
+PROVE_SECONDS ?= 1800
+
+.PHONY: prove-mutants prove-mutants-cases
+
+prove-mutants:
+	@mkdir -p $(PROVE_DIR)
+	python3 scripts/prove_mutants.py --out $(PROVE_DIR) --seconds $(PROVE_SECONDS)
+
+# A case prove_NAME.txt is a mutant that is not equivalent. The proof must
+# fail on it with every line of its '# expect:' comments.
+prove-mutants-cases:
+	@mkdir -p $(PROVE_DIR)/cases
+	@failed=0; total=0; \
+	for case in tests/cases/prove_*.txt; do \
+	  [ -e $$case ] || continue; \
+	  total=$$((total + 1)); name=$$(basename $$case .txt); log=$(PROVE_DIR)/cases/$$name.log; \
+	  if python3 scripts/prove_mutants.py --out $(PROVE_DIR)/cases --seconds $(PROVE_SECONDS) \
+	      --case $$case > $$log 2>&1; then \
+	    echo "$$name: proved, but the case is not equivalent"; failed=$$((failed + 1)); continue; fi; \
+	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do \
+	    grep -qF "$$line" $$log || echo "$$line"; done); \
+	  if [ -n "$$missing" ] || ! grep -q '^# expect: ' $$case; then \
+	    echo "$$name: failed without '$$missing', see $$log"; failed=$$((failed + 1)); \
+	  else echo "$$name: rejected as expected"; fi; \
+	done; \
+	[ $$total -gt 0 ] || { echo "$@: no case found"; exit 1; }; \
+	[ $$failed -eq 0 ] || { echo "$@: $$failed of $$total cases failed"; exit 1; }
