@@ -3,7 +3,8 @@ Sylhet-DOF design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. Rows R8 to R10 came later from a reading of
-the plan and the requirements. Each row gives the failing case, its severity,
+the plan and the requirements, and row R11 from the testbench's work on the
+surviving mutants after RTL freeze. Each row gives the failing case, its severity,
 what changed, and the test or run in this repository that covers it. A row
 whose run has not happened yet says so.
 
@@ -66,3 +67,8 @@ whose run has not happened yet says so.
      - high
      - Focus, aperture and bypass are one register, handed over as one word.
      - Testbench run ``test=settings`` changes all three at once at each frame start.
+   * - R11
+     - ``presetn`` during a settings handover. While ``presetn`` is low a send is wanted and the request and the synchronized acknowledge are both cleared, so a send started at every ``pclk`` edge and the send register took the reset settings while the core could still be copying it. The core could complete the handover with zeros, or with a mix of old and new bits, and a frame starting before the zero resend would use it.
+     - high
+     - No send starts before ``apb_pready`` rises (``rtl/dof_apb.sv``), so the send register holds under ``presetn`` and the core completes the handover with the value being sent. An RTL change after freeze.
+     - Testbench run ``test=reset_apb_handover`` (to be added with the fix; see the testbench document).

@@ -127,7 +127,13 @@ beat before the next one, and changes at that next beat. The counter wraps at
 ``busy`` is 1 while a settings handover is waiting or in
 flight. ``settings_held`` is 1 while the core holds a copy of the settings.
 STATUS and PASS_COUNT are copies of the core's status, refreshed continuously
-through the crossing, so they lag the core by at most 1 us.
+through the crossing, so they lag the core by at most 1 us. While ``rst_n``
+is low the core sends no status, so both keep their values from before the
+reset until the core has left it. After ``presetn``, a read of STATUS whose
+setup phase ends by the second ``pclk`` edge after ``apb_pready`` rises
+returns 0 in ``stream_error`` and ``settings_held``, and a read of
+PASS_COUNT then returns 0, because the first status transfer after the reset
+has not yet arrived.
 
 A write to PASS_COUNT, an access with ``apb_paddr[1:0]`` not zero, and any
 access to another address completes with ``apb_pslverr = 1`` and changes
@@ -155,7 +161,10 @@ of every frame. A frame is processed entirely with the set it took.
 Writing SETTINGS starts a handover to the core, which takes about 3 ``pclk``
 and 3 ``clk`` periods (under 100 ns). A write while a handover is in flight is
 sent when that one ends, and ``busy`` stays 1 until the last value written has
-been acknowledged. Software that needs a change in a given frame writes the
+been acknowledged. A write in the first three ``pclk`` cycles of ``rst_n``
+may read ``busy`` 0 while the core is still in reset, because the cleared
+acknowledge has not yet crossed. That value reaches the core with the resend
+that follows the rise of ``core_alive``. Software that needs a change in a given frame writes the
 register and waits for ``busy`` to read 0 before that frame's first beat.
 
 Cases where requests meet:

@@ -488,9 +488,11 @@ them to the core once the APB side leaves reset. The core keeps processing
 and takes the reset values into its active set at the next frame start, so
 the settings that APB reads back are those that the next frame uses. The
 send register has no reset, because it must not change while the core may be
-copying it, so a handover caught in flight is completed by the core with the
-value being sent, and the resend of the zero settings follows. The core's status transfer in flight is
-taken by the APB side after its reset.
+copying it. It loads only when a send starts, and no send starts while
+``presetn`` is low or before ``apb_pready`` rises, so a handover caught in
+flight is completed by the core with the value being sent, and the resend of
+the zero settings follows. The core's status transfer in flight is taken by
+the APB side after its reset.
 
 Minimum lengths:
 

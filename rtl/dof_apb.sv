@@ -147,8 +147,12 @@ module dof_apb (
   logic send_start;
   logic busy;
 
+  // No send starts before ready rises. During presetn the request and its
+  // synchronized acknowledge are both cleared and a send is wanted, so the
+  // send register would otherwise load the reset settings at every edge while
+  // the core may still be copying it.
   assign send_idle = (settings_request == settings_ack_sync);
-  assign send_start = send_wanted && send_idle;
+  assign send_start = send_wanted && send_idle && ready;
   assign busy = send_wanted || !send_idle;
 
   // A send is wanted from reset on, which resends the zero settings once
