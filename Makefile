@@ -129,7 +129,8 @@ CI := $(BUILD)/ci
 CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
   early-dof_tile early-sylhet_dof equiv-dof_tile equiv-sylhet_dof \
   check-floorplan check-floorplan-cases check-tm2 check-tm2-cases \
-  scan-shift scan-shift-cases reset-state reset-state-cases
+  scan-shift scan-shift-cases reset-state reset-state-cases \
+  pin-table-cases prove-mutants prove-mutants-cases
 SIGNOFF_CORES := 4
 PLACE_CHECK_MODES := func shift
 
@@ -474,6 +475,11 @@ signoff:
 	@BLOCK=$* $(PNR_CMD) flow/lib/route_margin.tcl > $(BUILD)/$*/route_margin.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/route_margin.log; exit 1; }
 	@cat $(BUILD)/$*/reports/5_1_grt.margin.rpt
+
+# the pin table's bad inputs on the placed DEFs, as CI has no routed ones
+.PHONY: pin-table-cases
+pin-table-cases:
+	@$(MAKE) --no-print-directory pin-tables-cases PIN_CASE_STAGE=3_place
 
 # hand-off views and the integration notes' tables
 include flow/handoff.mk

@@ -1,16 +1,16 @@
 name,figure,value
-dof_tile,cell_area_um2,244086
-dof_tile,core_area_um2,460478
-dof_tile,die_area_um2,477548
+dof_tile,cell_area_um2,246713
+dof_tile,core_area_um2,422570
+dof_tile,die_area_um2,438922
 dof_tile,excepted_endpoints,0
 dof_tile,exceptions,2
-dof_tile,hold_slack_ns,0.027738
+dof_tile,hold_slack_ns,0.076253
 dof_tile,period_ns,7.41
-dof_tile,power_mw,20.6666
-dof_tile,setup_slack_ns,0.698092
-dof_tile,synth_cells,15397
+dof_tile,power_mw,19.8447
+dof_tile,setup_slack_ns,0.276243
+dof_tile,synth_cells,15466
 dof_tile,timed_endpoints,5556
-dof_tile,wire_length_um,714575
+dof_tile,wire_length_um,754328
 sylhet_dof,bench_latency_cycles,18
 sylhet_dof,bench_pixels_per_clock,1
 sylhet_dof,cell_area_um2,573432
