@@ -527,20 +527,20 @@ global-route database again with a further share of every layer's capacity
 kept back, which shows how far a route is from its limit. With the 400 um
 band, 5% less capacity gave 79 tracks and 10% gave 519, in the band around
 the reduction and upright at the middle channel's mouth. With 440 um the
-final layout (run R5) gives:
+final layout (run R6) gives:
 
 ================================  ==================
 Capacity kept back beyond flow    overflow (tracks)
 ================================  ==================
-0%                                5
-5%                                47
-10%                               74
+0%                                14
+5%                                40
+10%                               70
 15%                               323
 ================================  ==================
 
 So 10% less capacity still leaves under 100 tracks, and those are upright at
 the middle SRAM channel's mouth in the interface column, with the band clear
-(``runs/reclose_r5_margin10.png``). The 11 tracks of the
+(``runs/reclose_r5_margin10.png``, of run R5). The 23 tracks of the
 flow's own route are single gcells by the SRAM channel mouths and the band's
 corners, where the layers have free tracks. Against the die before the
 tile's outline was frozen, the die is 92 um narrower and 49 um taller, with
@@ -651,48 +651,53 @@ end outside the tiles. Note that the top's own port budgets then count from
 a mean clock arrival that includes the tiles' registers, which its sign-off
 does not see.
 
-The tile's constraints leave the top 4.0 ns outside each port, counted from
-the mean clock arrival at the tile's registers, and 16.0 ns at the scan ports
-in shift. On the early side the top must take at least 0.0 ns. The run
-measures the top's share at every position at the tile's port buffers, which
-sit at its pins. At an input it is the arrival less the mean clock arrival,
-and at an output it is the period plus the mean clock arrival, less the setup
-uncertainty and the required time. For example, ``rst_n`` reaches the port
-buffer of ``u_tile2`` 4.775 ns after the mean late clock arrival at the
-tile's registers, which leaves -0.775 ns of room.
+The tile's constraints give the top a share of the period outside each port
+(*Sylhet-DOF specification*, section Unit ports): 4.0 ns at most ports,
+4.5 ns on ``center_data``, 5.2 ns on ``rst_n`` and ``tap_blur``, 5.5 ns on
+``sum_data``, and 20.0 ns at the scan ports in shift, counted from the mean
+clock arrival at the tile's registers. On the early side the top must take
+at least 0.0 ns. The run measures the top's share at every position at the
+tile's port buffers, which sit at its pins. At an input it is the arrival
+less the mean clock arrival, and at an output it is the period plus the mean
+clock arrival, less the setup uncertainty and the required time. The detail
+report gives each port's largest and least share at each tile (lines
+``share``). For example, ``sum_data`` of ``u_tile2`` needs the top's
+5.302 ns before E11 at the slow corner, which leaves 0.198 ns of its 5.5 ns.
 
-From the sign-off outputs of the current layout of both levels, worst over
-the six tiles:
+The first flat run at the frozen outline (run X1) had positive slack
+everywhere, but the sums of four tiles took up to 5.21 ns of their then
+4.0 ns, and the center word up to 4.02 ns. Those budgets were split again
+from the measured need (run record *Re-close at the frozen tile outline*).
+From the sign-off outputs of runs F14 (tile) and F15 (top), run X2, every
+slack is positive and every budget holds at every position, in both modes
+and at both corners:
 
-============  ===============  ===============  ===============  ===============  ========
-Mode, corner  inside (ns)      in (ns)          out (ns)         top (ns)         budgets
-============  ===============  ===============  ===============  ===============  ========
-func, slow    0.429 / 0.278    0.531 / 0.414    2.018 / 0.885    0.311 / 0.179    broken
-func, fast    4.436 / 0.076    4.630 / 0.096    5.220 / 0.327    1.646 / 0.020    held
-shift, slow   21.081 / 0.278   21.081 / 0.414   21.313 / 0.879   5.237 / 0.179    broken
-shift, fast   22.779 / 0.076   22.779 / 0.096   22.837 / 0.287   6.602 / 0.020    broken
-============  ===============  ===============  ===============  ===============  ========
+.. include:: generated/flat_timing.rst
 
-Each pair is setup / hold slack. Every slack is positive. The worst setup
-inside a tile at the slow corner is the same 0.429 ns that the tile gives
-when timed alone in the same way, so the top's clock tree costs the tile's
-own paths no setup slack there.
+The least room on the late side is 0.180 ns (``center_data`` of
+``u_tile2``, which takes 4.32 ns of 4.5), and on the early side the top
+takes at least 0.145 ns. The largest shares at the slow corner are:
 
-The budgets do not hold. At the slow corner ``tap_blur`` takes 4.24 to
-4.67 ns into every tile, and ``rst_n`` takes 4.30 to 4.78 ns into
-``u_tile2``, ``u_tile4`` and ``u_tile5``. The tiles' inputs still have
-0.53 ns of slack, because the tile's own paths from these pins are shorter
-than its budget allows. In shift ``tap_blur`` is over its budget as in func, and the scan ports are
-over theirs at every position and both corners (16.1 to 17.2 ns of 16.0).
-Each tile's chains end on the top's scan ports, whose own budget is also
-16.0 ns, so the wire between pin and tile comes on top of it. The scan paths
-keep more than 21 ns of slack, so this is a mismatch of the two levels'
-budgets rather than a timing fault, and either the tile's scan budget must
-be larger than the top's or the top's smaller.
+================  ==========  =============  ==========
+Port              Share (ns)  At             Budget
+================  ==========  =============  ==========
+``center_data``   4.320       ``u_tile2``    4.5
+``rst_n``         3.141       ``u_tile3``    5.2
+``tap_blur``      4.838       ``u_tile1``    5.2
+``tap_data``      3.399       ``u_tile2``    4.0
+``sum_data``      5.302       ``u_tile2``    5.5
+``scan_in``       16.676      ``u_tile1``    20.0 (shift)
+``scan_out``      16.985      ``u_tile0``    20.0 (shift)
+================  ==========  =============  ==========
+
+``rst_n`` needs far less than in X1 (4.70 ns), because the core reset
+synchronizer now sits in the band. Its budget stays at 5.2 ns, which costs
+the tile nothing: its recovery slack at the slow corner is +1.12 ns.
+The reset's recovery and removal are timed at both corners by the sign-off
+of each level.
 
 With ``FLAT_INPUTS=flow`` the figures differ by a few tenths of a
-nanosecond, because the flow extracts its wires with other rules, and the
-same budgets break.
+nanosecond, because the flow extracts its wires with other rules.
 
 The flat run is not in CI, because it needs both levels routed and signed
 off. ``make flat-timing-cases`` runs it in mode func at the slow corner on

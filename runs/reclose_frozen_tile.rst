@@ -64,6 +64,7 @@ G15 reduction fenced at the middle column   1,264       +0.230     --
 G16 band 440 um, no fence                   7           +0.540     --
 R4  routed                                  7           +0.537     +0.066
 R5  after the budget split, 0.3 ns repair   11          +0.666     +0.082
+R6  after the APB fix (row R11)             23          +0.681     +0.087
 ==========================================  ==========  =========  ========
 
 The worst path of R2 was the core reset's recovery into the output register
@@ -86,6 +87,7 @@ Capacity kept back      0%     5%     10%    15%
 ======================  =====  =====  =====  =====
 G14 (band 400 um)       10     79     519    5,461
 R5 (band 440 um)        5      47     74     323
+R6                      14     40     70     323
 ======================  =====  =====  =====  =====
 
 Sign-off of R4 (F11) passed every check it ran but levels (the tile's run was

@@ -1,0 +1,418 @@
+Sylhet-DOF integration notes
+============================
+
+Sylhet-DOF goes into the chip as one hard macro, ``sylhet_dof``, in IHP
+SG13G2. The macro holds nine line SRAMs, six copies of the hardened tile
+``dof_tile`` and the top's own logic, and it is laid out and signed off on
+its own. The chip sees a rectangle with signal pins on three edges, two
+supply nets on TopMetal2 straps, two clocks, two resets and twenty scan
+chains. What the ports do is in the interface document (*Sylhet-DOF
+interface*). These notes give what the chip's floorplan, grid, clock tree,
+constraints and test need.
+
+The outline, pins, supply straps, layers and scan chains are read from the
+final DEFs by ``make pin-tables`` (``scripts/pin_table.py``), which writes
+the tables included below. Each table names the DEF it was read from and
+the first digits of that file's SHA-256, which the sign-off report of a run
+lists among its inputs, so a table can be matched to its run. Every other
+figure names its run. Rows whose Run column reads *final* are left empty
+until the final layout has been signed off, and are filled from those runs.
+
+Outline and placement
+---------------------
+
+The die is a rectangle with its origin at the south-west corner, and its
+size is given in the first lines of the pin table below. The layout is
+``build/sylhet_dof/final.gds``, with the pins on datatype 2, beside its
+netlist ``final.v`` and its extracted wires ``final.spef``. ``make handoff``
+collects these with the LEF abstracts and timing models of both levels
+(section Views), and the chip's tools take the outline and pins from the
+LEF, which the read-back holds to these tables.
+
+The macro was checked in R0 only. It may be placed in R0, MX, MY or R180,
+which keep its rows, its Metal2 pins and its TopMetal2 straps in the
+directions that the kit's technology LEF gives these layers (Metal2 upright,
+Metal3 and TopMetal2 level). A quarter turn would put every layer across its
+direction and is not allowed. Note that MX swaps the north and south edges of
+the pin table and MY swaps west and east.
+
+Inside the die the flow keeps its rows 10.08 um from the west and east edges
+and 11.34 um from the south and north edges (the top's flow settings,
+``core_margin_x`` and ``core_margin_y``). No cell of the macro lies in that
+margin, but its wires do, to the pins and around the west end of the SRAM
+column (run record *Top global route*). The chip must keep a halo of 5 um
+around the die free of its own cells and wires, except the wires that end on
+the macro's pins and its supply feeds to the strap ends. The pins are on
+Metal2 and Metal3 at the edge, and the chip's wires reach them from outside
+on the pin's own layer, which needs the halo clear on those layers. TopMetal2
+lines wider than 5 um must also keep 5 um from the straps that end at the
+edge (section Supply). The figure follows from these two rules and was not
+checked by a chip-level run.
+
+Pins
+----
+
+Every signal pin lies on the die edge, on Metal2 at the south edge and on
+Metal3 at the east and west edges, and the chip reaches each from outside
+the die on the pin's own layer. The pixel input is on the west edge within
+the middle SRAM channel, the pixel output on the east edge within the
+window band, and APB, clocks, resets and scan on the south edge (*Sylhet-DOF
+floorplan and clocking*, section Pins).
+
+.. include:: generated/sylhet_dof_pins.rst
+
+Tile pins
+~~~~~~~~~
+
+The chip never sees the tile's pins. They are listed here because the
+per-instance timing below counts the tile's port budgets at them, in the
+tile's own frame (R0). In the top the north row ``u_tile0`` to ``u_tile2``
+is placed in R0 and the south row ``u_tile3`` to ``u_tile5`` in MX, so every
+tile's south edge faces the window band.
+
+.. include:: generated/dof_tile_pins.rst
+
+Layers and routing over the macro
+---------------------------------
+
+The top routes its signals on Metal2 to Metal5, with Metal1 inside the
+cells, and lays its grid on Metal1 rails, Metal5 over the SRAMs only,
+TopMetal1 upright and TopMetal2 level over the whole core (*Sylhet-DOF
+floorplan and clocking*, section Power grid). The tiles route on Metal1 to
+Metal4 and block Metal1 to Metal5 over their whole outline, and the SRAMs
+block Metal1 to Metal4. So every layer from Metal1 to TopMetal2 is in use
+over the core (layer tables above), and the chip routes nothing over the
+macro, neither signals nor its own grid.
+
+Supply
+------
+
+The macro has one supply and one ground net, ``VDD`` and ``VSS``, with
+1.20 V at the typical corner. The SRAMs' array supply joins ``VDD`` inside the macro. Their pins
+are the level TopMetal2 straps of the supply table above. The two nets
+alternate at half the pitch, and every strap runs across the whole core
+and ends inside the west and east edges, as the sentence under the table
+gives.
+
+The chip's grid must meet the straps at these ends, which are the intended
+feed points. It runs TopMetal2 into the margin from outside the die and
+joins every strap end on that layer, at both the west and the east edge.
+Nothing can reach the straps from above, since TopMetal2 is the kit's top
+metal. Note that the kit's rule TM2.bR also binds the chip's wires beside the
+macro. TopMetal2 lines wider than 5 um that run side by side for more than
+50 um must be 5 um apart. Neighbouring straps are half a pitch less one
+width apart (27.8 um with the straps of the table above), so feeds of the
+straps' own width and place keep the rule.
+
+The current is taken from the sign-off's power figure of the workload run
+at the typical corner (1.20 V). In that figure each tile counts with the
+power of its own sign-off run, and the activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+==========================================  ===========  =====
+Figure                                      Value        Run
+==========================================  ===========  =====
+power at the workload, typical corner       228.2 mW     F9
+of which the tiles and SRAMs                173.9 mW     F9
+current into VDD and out of VSS             190 mA       F9
+power at the workload, typical corner                    final
+current into VDD and out of VSS                          final
+==========================================  ===========  =====
+
+The requirement on the static drop is 2% of the supply on each rail, that
+is 24 mV, from the feed points to any cell inside the macro, the tiles'
+own grids included. The sign-off's drop check of the top feeds every strap
+along its whole length and gave 0.087% on ``VDD`` in F9, which is the top's
+share alone and not the drop from the strap ends. The drop from the strap
+ends is:
+
+=====  ===========  ========================  =====
+Net    Requirement  Drop from the strap ends  Run
+=====  ===========  ========================  =====
+VDD    2%, 24 mV                              final
+VSS    2%, 24 mV                              final
+=====  ===========  ========================  =====
+
+Clocks
+------
+
+``clk`` (135 MHz, 7.41 ns) and ``pclk`` (50 MHz, 20.0 ns) are asynchronous
+to each other, and both enter on the south edge (pin table above). Inside
+the macro ``clk`` runs north to a root buffer in the middle of the window
+band and ``pclk`` feeds a small tree of its own at the south end of the
+interface column (*Sylhet-DOF floorplan and clocking*, section Clocking).
+
+The chip's tree must be balanced against the macro's insertion delay, the
+mean arrival of each clock at the macro's registers after its pin. The
+sign-off's figures are the ones to balance against. The flow's clock report
+(``flow/sylhet_dof/clock_report.tcl``, in
+``build/sylhet_dof/reports/final.clock_slow.rpt`` and ``_fast.rpt``) adds the
+spread over the registers, with the flow's own extraction. R1 and F9 are
+the same layout, so their means differ only by extraction. The tiles and SRAMs are
+not among the registers counted, since the tree balances the tiles' pins
+against their own views and clocks the SRAMs about 1 ns early on purpose.
+
+===================================  ==============  =====  ==============  =====
+Figure (ns)                          slow            typ    fast            Run
+===================================  ==============  =====  ==============  =====
+``clk`` at the registers, mean       3.549           2.240  1.527           F9
+``pclk`` at the registers, mean      0.771           0.484  0.325           F9
+``clk`` at the registers, mean       3.623           --     1.571           R1
+``clk`` at the registers, range      3.494 to 3.908  --     1.516 to 1.671  R1
+``clk`` at the registers, mean                                              final
+``pclk`` at the registers, mean                                             final
+``clk`` at the registers, range                                             final
+===================================  ==============  =====  ==============  =====
+
+The macro is timed in two modes, set by ``scan_en`` and ``scan_mode``
+through case analysis in its constraints:
+
+=====  =======  =========  ================  ================
+Mode   scan_en  scan_mode  ``clk``           ``pclk``
+=====  =======  =========  ================  ================
+func   0        0          7.41 ns           20.0 ns
+shift  1        1          40.0 ns (25 MHz)  40.0 ns (25 MHz)
+=====  =======  =========  ================  ================
+
+In functional use the chip holds both pins at 0. No other setting is timed,
+and capture cycles with ``scan_mode`` at 1 and ``scan_en`` at 0 are not
+timed at all.
+
+Port budgets
+------------
+
+Every budget is the time that the chip may spend outside the macro, and it
+counts from the mean arrival of the port's clock at the macro's registers,
+not from the clock pin (*Sylhet-DOF specification*, section Port budgets and
+clock arrival). An input must reach its pin within its budget after the edge
+reaches the macro's registers, which is the budget plus the insertion delay
+after the edge reaches the clock pin. An output leaves the chip its budget,
+before the next edge at the macro's registers, to reach the capturing flop.
+So if the chip's tree clocks its own flops when the macro's registers are
+clocked, the budgets are plain clock-to-pin and pin-to-flop times. On the
+early side the chip takes at least 0.0 ns at every port, that is, an input
+never changes before the edge at the macro's registers and an output needs
+no hold beyond it.
+
+==============  ================================================  =====  =========  ============  ============
+Interface       Ports                                             Clock  Modes      Input (ns)    Output (ns)
+==============  ================================================  =====  =========  ============  ============
+pixel input     ``s_axis_tdata``, ``tvalid``, ``tlast``,          clk    both       4.8 and 0.0   4.8 and 0.0
+                ``tuser`` in, ``s_axis_tready`` out
+pixel output    ``m_axis_*``                                      clk    both       --            3.3 and 0.0
+APB             ``apb_*``                                         pclk   both       9.0 and 0.0   9.0 and 0.0
+scan            ``scan_in[18:0]``, ``scan_out[18:0]``,            clk    shift      16.0 and 0.0  16.0 and 0.0
+                ``scan_en``, ``scan_mode``
+scan            ``scan_in[19]``, ``scan_out[19]``                 pclk   shift      16.0 and 0.0  16.0 and 0.0
+==============  ================================================  =====  =========  ============  ============
+
+Each pair is the late and the early budget, from the top's constraints of
+each mode, which the sign-off configuration repeats. In func the scan data
+ports keep the pixel input's 4.8 ns but are cut by a false path, because no
+flop takes scan data there. The resets have no budget (section Resets). The
+macro was timed with an ``sg13g2_buf_4`` driving every input and 20 fF on
+every output, so the chip's drivers must be at least that strong and its
+loads no larger.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Both are active low and asynchronous. Assertion takes effect at once, and
+release passes a two-flop synchronizer in the domain's own clock, so each
+domain leaves reset two cycles of its own clock after its pin rises, and the
+chip need not time the release against either clock. Inside the macro the
+path from each reset pin is bounded to one period of its clock (7.41 ns and
+20.0 ns in func, 40.0 ns in shift) and has no hold check.
+
+Each reset must stay low for at least 100 ns, that is 14 ``clk`` or 5
+``pclk`` periods. Both minimums assume that both clocks run, since each is
+set by a synchronizer in the other domain (*Sylhet-DOF specification*,
+section Resets). What each reset does alone:
+
+=========  ===============================================================================
+Reset      Alone
+=========  ===============================================================================
+rst_n      empties the pipeline, so no output beat leaves for an input beat accepted
+           before it, clears ``stream_error`` and the pass counter, and drops the core's
+           copy of the settings. ``s_axis_tready`` stays low until the APB side has sent
+           the settings again, and beats are then dropped until a frame start.
+presetn    returns the APB registers to 0 and sends the zero settings to the core, which
+           uses them from the next frame start and keeps processing until then.
+           ``apb_pready`` is low during the reset and for three ``pclk`` cycles after it.
+=========  ===============================================================================
+
+With both asserted together, both sides start from their reset values and
+the zero settings are sent once both have left reset (*Sylhet-DOF
+interface*, section Resets).
+
+In shift ``scan_mode`` bypasses the synchronizers, so the reset pins reach
+every flop of their domain directly, and the chip must hold both resets
+high while the chains shift.
+
+Scan
+----
+
+Every flop of the macro is a scan flop, on one of twenty chains between
+``scan_in[k]`` and ``scan_out[k]``. A chain stays within one clock:
+
+==========  =====================================  =====
+Chains      Flops                                  Clock
+==========  =====================================  =====
+0 to 11     tile k on chains 2k and 2k + 1         clk
+12 to 18    the top's own, in strips west to east  clk
+19          the top's own                          pclk
+==========  =====================================  =====
+
+The lengths are those of the scan table above, traced through the tiles by
+``scripts/scan_lengths.py``, whose Inverts column tells whether a chain
+inverts its data. The chains shift at 25 MHz with ``scan_en`` and
+``scan_mode`` at 1 and both resets high, so a full load takes the longest
+chain's length times 40 ns. The flow holds every chain to at most 1,000
+flops, and no chain ends on a synchronizer's first stage.
+
+Every chain's pins are on the south edge, in four groups, each beside the
+opening of the floorplan that its flops are nearest to. From west to east:
+
+===========================================  =============================================
+Place                                        Chains and other pins
+===========================================  =============================================
+south end of the interface column            12 and 19, with APB, ``pclk``, the resets,
+                                             ``scan_en`` and ``scan_mode``
+east end of the interface column             tiles 0 and 3 (0, 1, 6, 7), 13 and 14
+channel west of ``u_tile1`` and ``u_tile4``  tiles 1 and 4 (2, 3, 8, 9), 15, with ``clk``
+channel west of ``u_tile2`` and ``u_tile5``  tiles 2 and 5 (4, 5, 10, 11), 16 to 18
+===========================================  =============================================
+
+SRAM test pins
+--------------
+
+Memory test is not part of this macro. The wrapper ``dof_sram`` ties every
+test pin of each SRAM (``RM_IHPSG13_1P_256x48_c2_bm_bist``) inside the
+macro, and none of them reaches a port:
+
+=======  ==================================================================================
+Tied to  SRAM pins
+=======  ==================================================================================
+0        ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``,
+         ``A_BIST_ADDR[7:0]``, ``A_BIST_DIN[47:0]``, ``A_BIST_BM[47:0]``
+1        ``A_DLY``, and ``A_BM[47:0]``, so that every bit of a word is written
+=======  ==================================================================================
+
+The SRAMs are on no scan chain, so the chip's test sees the read-data
+registers beside them, but not the arrays.
+
+Timing by instance
+------------------
+
+The macro's sign-off times each tile by its timing view. The flat run
+(``make flat-timing``, *Sylhet-DOF floorplan and clocking*, section Flat
+timing) times the top with every tile's own netlist and wires in place and
+gives each tile's slack and port budgets at its position. The table takes
+the final run's ``build/flat_timing/report.txt``, in ns, with the columns
+of that report: worst setup and hold inside a tile, into it and out of it,
+the mean clock arrival at its registers, the least room left of a port
+budget on the late side and the least time taken on the early side, and
+whether every budget held. The row ``top`` holds the paths that start and
+end outside the tiles.
+
+=====  ======  =======  =====  ====  ========  =======  =========  ========  =====  =======  ======  ========  =======  =======
+Mode   Corner  Part     Setup  Hold  In setup  In hold  Out setup  Out hold  Clock  In room  In min  Out room  Out min  Budgets
+=====  ======  =======  =====  ====  ========  =======  =========  ========  =====  =======  ======  ========  =======  =======
+func   slow    u_tile0
+func   slow    u_tile1
+func   slow    u_tile2
+func   slow    u_tile3
+func   slow    u_tile4
+func   slow    u_tile5
+func   slow    top                   --        --       --         --        --     --       --      --        --       --
+func   fast    u_tile0
+func   fast    u_tile1
+func   fast    u_tile2
+func   fast    u_tile3
+func   fast    u_tile4
+func   fast    u_tile5
+func   fast    top                   --        --       --         --        --     --       --      --        --       --
+shift  slow    u_tile0
+shift  slow    u_tile1
+shift  slow    u_tile2
+shift  slow    u_tile3
+shift  slow    u_tile4
+shift  slow    u_tile5
+shift  slow    top                   --        --       --         --        --     --       --      --        --       --
+shift  fast    u_tile0
+shift  fast    u_tile1
+shift  fast    u_tile2
+shift  fast    u_tile3
+shift  fast    u_tile4
+shift  fast    u_tile5
+shift  fast    top                   --        --       --         --        --     --       --      --        --       --
+=====  ======  =======  =====  ====  ========  =======  =========  ========  =====  =======  ======  ========  =======  =======
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff/``
+from their final databases, and ``make handoff-check`` reads each of them
+back with a tool that consumes it. Each file is listed in
+``manifest.txt`` with its hash, the stage that made it and the commit.
+
+=====================================  ===================================================
+View                                   Files
+=====================================  ===================================================
+layout                                 ``sylhet_dof.gds`` (with the tiles and SRAMs),
+                                       ``dof_tile.gds``
+abstracts                              ``sylhet_dof.lef``, ``dof_tile.lef``
+timing models                          ``BLOCK_slow.lib``, ``_typ.lib``, ``_fast.lib``
+netlists                               ``sylhet_dof.v`` (tiles as instances), ``dof_tile.v``
+parasitics                             ``BLOCK.slow.spef``, ``BLOCK.fast.spef``
+constraints                            ``BLOCK.MODE.CORNER.sdc`` for func and shift
+sign-off reports                       ``signoff/BLOCK/report.json`` and each check's summary
+=====================================  ===================================================
+
+The read-back holds the LEF to the GDS and the final DEF (size, and every
+pin's name, direction, layer and shapes), each Liberty model to the
+netlist's ports and directions and to the other corners' arcs, and each SDC
+to a clean read in the timer. It also times the top's model in a small
+parent at ``m_axis_tdata``, ``s_axis_tdata`` and ``apb_prdata``, against
+flat timing of the same corner, within 10 ps. ``make handoff-check-cases``
+shows the check failing on nine bad inputs, such as a pin renamed in a copy
+of the LEF and an arc removed from a copy of the Liberty.
+
+Each model is written from the routed design with its extracted wires, in
+a session of one corner, with the ports timed from the clock pin as a
+parent sees them. The handed-off SDC is the macro's own constraints with
+the reference arrival of each port budget resolved into a number for each
+corner, so a file stands alone. The views leave out:
+
+* power and leakage, which the models carry none of;
+* paths inside the macro, which a model has only as port arcs, so the
+  tiles' inside is seen only through their own models;
+* the exceptions on internal pins, which the model writer drops, so a model
+  can be tighter than the macro across the clock crossings;
+* crosstalk, since coupling is counted as ground capacitance;
+* corner-specific extraction: the kit's extraction rules are nominal only,
+  and the slow and fast SPEF and models scale their capacitance by 1.12 and
+  0.88;
+* the inputs tied inside (``tile_index``), which are not modelled.
+
+The typical models are read back only for their ports, arcs and corner,
+not timed in the parent, and no typical SPEF is handed off. The SRAMs' fast
+view is the kit's -55 C one, used with cells at -40 C. The power and the
+static drop of the top count each tile at the power of its own sign-off run,
+since the tile's models carry no power, so they are estimates.
+
+Sign-off
+--------
+
+Only SIGNOFF PASS at both levels, with the project's own checks passing,
+signs the macro off (``make signoff``). The status of the last whole
+sign-off run of each level is:
+
+==================================================================  =====  =======  ====
+Level or check                                                      Run    Verdict  Open
+==================================================================  =====  =======  ====
+``dof_tile``                                                        final
+``sylhet_dof``                                                      final
+scan shift, reset state, floorplan, TopMetal2 spacing, flat timing  final
+==================================================================  =====  =======  ====
