@@ -72,7 +72,8 @@
       "+test=malformed +seed=6",
       "+test=apb",
       "+test=extremes +seed=7",
-      "+test=handover +seed=8"
+      "+test=handover +seed=8",
+      "+test=reset_apb_handover +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

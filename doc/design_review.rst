@@ -71,4 +71,4 @@ whose run has not happened yet says so.
      - ``presetn`` during a settings handover. While ``presetn`` is low a send is wanted and the request and the synchronized acknowledge are both cleared, so a send started at every ``pclk`` edge and the send register took the reset settings while the core could still be copying it. The core could complete the handover with zeros, or with a mix of old and new bits, and a frame starting before the zero resend would use it.
      - high
      - No send starts before ``apb_pready`` rises (``rtl/dof_apb.sv``), so the send register holds under ``presetn`` and the core completes the handover with the value being sent. An RTL change after freeze.
-     - Testbench run ``test=reset_apb_handover`` (to be added with the fix; see the testbench document).
+     - Testbench run ``test=reset_apb_handover`` asserts ``presetn`` at 17 offsets from 18.25 ns before to 29.25 ns after the pclk edge that toggles the request, after odd and even numbers of writes. A frame started as the reset ends must run with the value being sent (or the value held, before the toggle) and the next frame with zeros. On the RTL before the change the run fails at its first reset, whose frame does not run with the value that the core held.

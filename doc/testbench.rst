@@ -20,7 +20,7 @@ model/dof_model.sv       package ``dof_model``: radius, taps, coverage, weights,
 tb/dof_stimulus.sv       package ``dof_stimulus``: stripe images, TVALID gaps, settings
 tb/sylhet_dof_tb.sv      testbench of the top level, one run per ``+test=NAME``
 tb/dof_tile_tb.sv        testbench of ``dof_tile``
-design.json              top level, its files, clocks, resets and the eleven runs
+design.json              top level, its files, clocks, resets and the twelve runs
 designs/dof_tile.json    the tile and its two runs
 =======================  ==================================================================
 
@@ -65,7 +65,9 @@ interface*, sections Pixel output and Malformed input:
 The testbench tells the model which settings the core will hold, and it sends
 the next frame start only after the handover has ended (STATUS.busy has read
 0, or the reset has settled). The timing cases that the interface leaves open
-therefore never occur.
+therefore never occur. The one exception is ``test=reset_apb_handover``, which
+starts a frame as ``presetn`` ends, before the zero settings can have reached
+the core, and tells the model the value that the core must hold then.
 
 The tile order of section Tiles and taps is derived from its rule. The taps
 are sorted by ``dx`` from +4 down and then by ``dy`` from -4 up, each north
@@ -110,56 +112,69 @@ These checks are made in every run of the top level:
 
 The runs add their own checks:
 
-==========================  ==============================================================
-Run                         Stimulus and checks
-==========================  ==============================================================
-``test=workload``           one frame of three 14-line stripes without gaps; prints the
-                            figures below and needs both passed and blurred pixels
-``test=gaps``               two frames with random TVALID gaps, more of them around line
-                            ends and before stripe starts, and a few long ones
-``test=bypass``             bypass frames of a scene that would blur; every pixel is
-                            passed, and PASS_COUNT equals the frame's output count
-``test=settings``           a new random setting before each of five short frames, with
-                            busy polled; a write during a frame that must wait for the
-                            next frame start; two writes in a row (the second arrives); a
-                            frame start with only ``tuser[0]``
-``test=reset_core``         an early TLAST, then ``rst_n`` alone in mid-frame after 1, 2
-                            and 4 writes in all; the rest of the frame, stripe starts
-                            included, must be dropped; the next frame uses the SETTINGS
-                            value read back, and STATUS reads 2 (error cleared)
-``test=reset_apb``          ``presetn`` alone in mid-frame after 1, 2 and 4 writes; the
-                            frame keeps its settings to the end and the next frame uses
-                            the zeros that SETTINGS reads back
-``test=reset_min``          each reset of 100 ns alone and both together, started at 15
-                            successive clocks across a SETTINGS handover, with traffic
-                            and APB reads going on; an APB read begun as the reset ends,
-                            which must complete at the third pclk edge after ``presetn``
-                            rises (the second after ``rst_n`` alone), and a beat offered
-                            at once; the next frame is checked with the settings read
-                            back (the written value after ``rst_n`` alone, else 0)
-``test=malformed``          regular stripes of 9 to 13 lines back to back; an early
-                            TLAST in mid-line and at column 0; a missing TLAST; a stripe
-                            start and frame starts in mid-line; the output line cut
-                            short; ``stream_error`` after each case, writes of 0 that
-                            leave it set, the write of 1 that clears it, and a clear sent
-                            with a settings handover
-``test=apb``                reset values; every SETTINGS bit; STATUS bits other than 0
-                            ignored; PASS_COUNT and eight unmapped addresses (aliases of
-                            the three registers among them) and six unaligned writes give
-                            ``pslverr`` and change nothing; PASS_COUNT of two frames
-                            against the model; a read begun during ``presetn`` waits
-``test=extremes``           r = 63 everywhere at one depth, depths 0 and 1023 with radii
-                            63 and 0, aperture 0, every radius along a ramp, solid colors
-                            1023 and 0 under full blur, equal depths with partial
-                            coverage, and focus 1023
-``test=handover``           a SETTINGS write or a STATUS clear 0 to 7 pclk cycles after a
-                            SETTINGS write, then STATUS read back to back from the first
-                            or the second cycle after it, where busy must not read 1 again
-                            once it has read 0; one to three SETTINGS writes while
-                            ``rst_n`` holds the core, in two rounds, the second with one
-                            more handover before each reset, where busy must read 1 until
-                            ``rst_n`` rises, and the next frame with the last value written
-==========================  ==============================================================
+============================  ==============================================================
+Run                           Stimulus and checks
+============================  ==============================================================
+``test=workload``             one frame of three 14-line stripes without gaps; prints the
+                              figures below and needs both passed and blurred pixels
+``test=gaps``                 two frames with random TVALID gaps, more of them around line
+                              ends and before stripe starts, and a few long ones
+``test=bypass``               bypass frames of a scene that would blur; every pixel is
+                              passed, and PASS_COUNT equals the frame's output count
+``test=settings``             a new random setting before each of five short frames, with
+                              busy polled; a write during a frame that must wait for the
+                              next frame start; two writes in a row (the second arrives); a
+                              frame start with only ``tuser[0]``
+``test=reset_core``           an early TLAST, then ``rst_n`` alone in mid-frame after 1, 2
+                              and 4 writes in all; the rest of the frame, stripe starts
+                              included, must be dropped; the next frame uses the SETTINGS
+                              value read back, and STATUS reads 2 (error cleared)
+``test=reset_apb``            ``presetn`` alone in mid-frame after 1, 2 and 4 writes; the
+                              frame keeps its settings to the end and the next frame uses
+                              the zeros that SETTINGS reads back; STATUS or PASS_COUNT read
+                              just after each reset must give 0 in the core's fields
+``test=reset_min``            each reset of 100 ns alone and both together, started at 15
+                              successive clocks across a SETTINGS handover, with traffic
+                              and APB reads going on; an APB read begun as the reset ends,
+                              which must complete at the third pclk edge after ``presetn``
+                              rises (the second after ``rst_n`` alone), and a beat offered
+                              at once; the next frame is checked with the settings read
+                              back (the written value after ``rst_n`` alone, else 0); after
+                              ``presetn`` the read begun as the reset ends takes SETTINGS,
+                              STATUS or PASS_COUNT in turn, and a second read follows it back
+                              to back, both with 0 in the core's fields
+``test=malformed``            regular stripes of 9 to 13 lines back to back; an early
+                              TLAST in mid-line and at column 0; a missing TLAST; a stripe
+                              start and frame starts in mid-line; the output line cut
+                              short; ``stream_error`` after each case, writes of 0 that
+                              leave it set, the write of 1 that clears it, and a clear sent
+                              with a settings handover
+``test=apb``                  reset values; every SETTINGS bit; STATUS bits other than 0
+                              ignored; PASS_COUNT and eight unmapped addresses (aliases of
+                              the three registers among them) and six unaligned writes give
+                              ``pslverr`` and change nothing; PASS_COUNT of two frames
+                              against the model; a read begun during ``presetn`` waits
+``test=extremes``             r = 63 everywhere at one depth, depths 0 and 1023 with radii
+                              63 and 0, aperture 0, every radius along a ramp, solid colors
+                              1023 and 0 under full blur, equal depths with partial
+                              coverage, and focus 1023
+``test=handover``             a SETTINGS write or a STATUS clear 0 to 7 pclk cycles after a
+                              SETTINGS write, then STATUS read back to back from the first
+                              or the second cycle after it, where busy must not read 1 again
+                              once it has read 0; one to three SETTINGS writes while
+                              ``rst_n`` holds the core, in two rounds, the second with one
+                              more handover before each reset, where busy must read 1 until
+                              ``rst_n`` rises, and the next frame with the last value written;
+                              two more rounds in which ``rst_n`` falls in the access phase of
+                              the first write, whose value must still reach the core
+``test=reset_apb_handover``   ``presetn`` of 120 ns while a SETTINGS handover is in flight, at
+                              17 offsets 2.5 ns apart from 18.25 ns before to 29.25 ns after
+                              the pclk edge that toggles the request, each after one and after
+                              two earlier writes; the frame started as the reset ends must
+                              run with the value being sent (the value that the core held
+                              when the reset came before the toggle) and the next frame with
+                              zeros; STATUS or PASS_COUNT read just after the reset
+============================  ==============================================================
 
 The seed given with ``+seed=N`` sets the random scenes and gaps of a run.
 
@@ -238,10 +253,11 @@ Each level's sign-off configuration runs its testbench:
    signoff run signoff/dof_tile.toml --only design,bench
 
 The runs start side by side. The log of each run and a ``.cmd`` file that
-repeats it are left in ``build/signoff/NAME/bench/``. Together the eleven runs
-of the top level simulate about 2.7 ms and take 2.6 s of CPU time, and the two
-tile runs 85 us and 0.05 s, in the bench logs of the runs named in section
-Surviving mutants.
+repeats it are left in ``build/signoff/NAME/bench/``. Together the twelve runs
+of the top level simulate about 3.9 ms and take 4.4 s of CPU time, of which
+``test=reset_apb_handover`` takes 1.15 ms and 1.05 s, and the two tile runs
+85 us and 0.05 s, in the bench logs of the runs named in section Surviving
+mutants.
 
 Verilator inlines every task and package function into its caller, and it
 drops stores in some loops that also call a class method (the liveness pass
@@ -269,14 +285,33 @@ Where the documents leave a choice, the testbench takes these readings:
 * A handover starts only with a SETTINGS write, a STATUS clear, ``presetn``
   or ``rst_n``. So once busy has read 0 after a write, it must read 0 until
   the next of these.
-* The writes during ``rst_n`` begin 300 ns after it falls. In the first pclk
-  cycles of the reset the APB side still sees the core's acknowledge from
-  before it, and a write there may start a handover that busy reports as
-  ended while the core is still in reset. The core gets the value all the
-  same, when ``core_alive`` rises.
-* Of STATUS, only busy is checked while ``rst_n`` is low. The core sends no
-  status then, and the other bits and PASS_COUNT may keep their values from
-  before the reset.
+* Busy is checked during ``rst_n`` only for writes that begin 300 ns after
+  it falls. A write in the first three pclk cycles of the reset may read busy
+  0, because the APB side still sees the core's acknowledge from before the
+  reset. For those writes the testbench checks only that the value reaches
+  the core after ``core_alive`` rises. ``test=handover`` prints how many of
+  its six such writes read busy 0, two in the bench run named in section
+  Surviving mutants.
+* Of STATUS, only busy is checked while ``rst_n`` is low. The interface says
+  that the other bits and PASS_COUNT keep their values then, but in the RTL
+  the core's status word takes its reset values while ``rst_n`` is low, and
+  the APB side copies it when the reset clears a request toggle that was 1.
+  So these fields can read 0 during the reset, and they are left unchecked.
+* After ``presetn`` a read of STATUS or PASS_COUNT is checked for 0 in
+  ``stream_error``, ``settings_held`` and the count when its setup phase
+  ends at the second pclk edge after ``apb_pready`` rises, the latest that
+  the interface allows, or earlier.
+* A handover is in flight from the pclk edge after its SETTINGS write
+  completes, where the request toggles. A ``presetn`` before that edge loses
+  the write, and the core keeps the value it held. It may copy that value
+  again, because the reset clears the request. A ``presetn`` after that edge
+  leaves the value being sent for the core. No send starts before
+  ``apb_pready`` rises, and the zero settings then still have to pass the
+  core's synchronizer, so a frame started as ``presetn`` ends must use the
+  one value, never the zeros.
+* In the first clk period after the toggle ``presetn`` can clear the request
+  before the core's synchronizer has sampled it, and the core may then keep
+  either value. ``test=reset_apb_handover`` places no reset there.
 
 Surviving mutants
 -----------------
@@ -284,13 +319,13 @@ Surviving mutants
 The sign-off's mutant check draws single faults into the RTL and needs the
 testbenches to catch most of them. The runs of ``signoff run
 signoff/dof_tile.toml --only bench,mutants,coverage`` and ``signoff run
-signoff/sylhet_dof.toml --only bench,mutants,coverage`` gave:
+signoff/sylhet_dof.toml --only design,bench,mutants,coverage`` gave:
 
 ==========  ===============  ==================  =============  ========
 Level       Control mutants  All-module mutants  Lines          Branches
 ==========  ===============  ==================  =============  ========
 dof_tile    20 of 20         30 of 30            100%           100%
-sylhet_dof  16 of 20         30 of 30            100%           99.3%
+sylhet_dof  18 of 20         30 of 30            100%           99.3%
 ==========  ===============  ==================  =============  ========
 
 The tile's former survivors, the stage valid bits stuck at 1 or never reset
@@ -298,11 +333,16 @@ and the distance mux default, fall to the resets in mid-traffic and the
 indices 6 and 7. The top's ``u_apb.send_idle`` stuck at 1 falls to the writes
 during ``rst_n`` of ``test=handover``. Its second send toggles the request
 back to the acknowledge that the reset left, so busy reads 0 while the core
-can acknowledge nothing. The one
+can acknowledge nothing. ``u_apb.status_new`` inverted at the status copy
+makes the copy follow the status word whenever no transfer is pending, so
+STATUS reads ``settings_held`` 1 at once after ``presetn``. It falls to the
+reads just after ``presetn`` in ``test=reset_apb``. Since no send starts
+before ``apb_pready`` rises, ``u_apb.u_settings_ack_sync.sync_out`` never
+reset changes no output, and the sign-off's proof replaced it. The one
 uncovered branch of the top is the scan side of the reset synchronizers'
 ``scan_mode`` select.
 
-Four of the top's control mutants survive:
+Two of the top's control mutants survive:
 
 ==========================================================  ================================================================
 Mutant                                                      Why no test within the specification shows it
@@ -317,17 +357,9 @@ Mutant                                                      Why no test within t
                                                             pclk cycle in which the APB side leaves ``presetn`` gives one
                                                             more resend, and busy reads 1 in one cycle where the RTL
                                                             reads 0
-``u_apb.u_settings_ack_sync.sync_out`` never reset          the send register, which takes the reset settings at every
-                                                            pclk edge of ``presetn``, then takes them one edge later when
-                                                            the acknowledge was 1. The core takes the value being sent
-                                                            instead only if it copies in that cycle, and the reset
-                                                            settings follow in either case
-``u_apb.status_new`` inverted at the status copy            the copy then follows the status word whenever no transfer is
-                                                            pending, so STATUS and PASS_COUNT change up to two pclk
-                                                            cycles sooner. The interface bounds their lag from above only
 ==========================================================  ================================================================
 
-The last three change a port only in a cycle whose value the documents leave
+The second changes a port only in a cycle whose value the documents leave
 open, so no test can call either value wrong.
 
 Proof of the line store mutant

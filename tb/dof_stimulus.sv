@@ -48,6 +48,11 @@ package dof_stimulus;
     return make_settings($urandom_range(0, 1023), $urandom_range(0, 255), $urandom_range(0, 15) == 0);
   endfunction
 
+  // a setting that blurs much of the usual scene, never the zero settings
+  function automatic settings_t random_blur();
+    return make_settings($urandom_range(200, 700), $urandom_range(40, 160));
+  endfunction
+
   function automatic scene_t make_scene(int style, int focus = 400, int depth = 512, int color = 0);
     scene_t scene;
     scene.style = style;

@@ -548,9 +548,7 @@ module sylhet_dof_tb;
       at_reset_time();
       pulse_reset(0, 1, 200.0);
       model.receive('0);
-
-      // APB answers once its reset synchronizer and ready register let go
-      repeat (4) @(posedge pclk);
+      read_after_ready(i % 2 ? PASS_COUNT : STATUS, $sformatf("presetn %0d of reset_apb", i + 1));
 
       // this frame keeps its settings, the next one takes zeros
       expect_register(SETTINGS, 32'h0);
@@ -562,17 +560,48 @@ module sylhet_dof_tb;
     end
   endtask
 
+  // STATUS and PASS_COUNT read 0 in their core fields until the first status
+  // transfer after presetn has crossed
+  task automatic expect_status_cleared(logic [11:0] address, logic [31:0] data, string what);
+    if (address == STATUS && data[1:0] !== 2'b00)
+      fail($sformatf("%s: STATUS reads %h just after presetn, expected 0 in bits 1 and 0", what, data));
+    if (address == PASS_COUNT && data !== 32'h0)
+      fail($sformatf("%s: PASS_COUNT reads %h just after presetn, expected 0", what, data));
+  endtask
+
+  // A read whose setup phase ends at the second pclk edge after apb_pready
+  // rises, the last that the interface gives these values for
+  task automatic read_after_ready(logic [11:0] address, string what);
+    logic [31:0] data;
+    int edges;
+    edges = 0;
+    do begin
+      @(negedge pclk);
+      if (++edges > 20) begin
+        fail($sformatf("%s: apb_pready did not rise after presetn", what));
+        break;
+      end
+    end while (apb_pready !== 1'b1);
+    apb_setup_phase(0, address, 32'd0);
+    apb_access_phase(data);
+    apb_idle_cycles(1);
+    expect_status_cleared(address, data, what);
+  endtask
+
   // An APB read begun as the resets rise. After presetn it must wait in its
   // access phase while the synchronizer (two pclk edges) and the ready
   // register (one more) hold it, and complete at the fourth edge; otherwise
-  // it completes at the second.
-  task automatic read_after_reset(bit apb_reset, output logic [31:0] data);
+  // it completes at the second. A chained read follows back to back, so its
+  // setup phase ends at the second edge after apb_pready rises.
+  task automatic read_after_reset(bit apb_reset, logic [11:0] address, output logic [31:0] data, input bit chained,
+                                  input logic [11:0] next_address, output logic [31:0] next_data);
     int edges;
     edges = 0;
+    next_data = '0;
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = 0;
-    apb_paddr = SETTINGS;
+    apb_paddr = address;
     @(posedge pclk);
     edges++;
     #(DRIVE_DELAY);
@@ -593,6 +622,19 @@ module sylhet_dof_tb;
     if (apb_pslverr !== 1'b0) fail("APB read after reset has pslverr");
     @(posedge pclk);
     #(DRIVE_DELAY);
+    if (chained) begin
+      apb_penable = 0;
+      apb_paddr = next_address;
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+      apb_penable = 1;
+      @(negedge pclk);
+      if (apb_pready !== 1'b1) fail("chained APB read after reset waited");
+      if (apb_pslverr !== 1'b0) fail("chained APB read after reset has pslverr");
+      next_data = apb_prdata;
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+    end
     apb_psel = 0;
     apb_penable = 0;
   endtask
@@ -606,7 +648,11 @@ module sylhet_dof_tb;
         bit apb;
         settings_t written;
         logic [31:0] data;
+        logic [31:0] next_data;
+        logic [11:0] address;
+        logic [11:0] next_address;
         logic [31:0] expected_settings;
+        string what;
         core = (kind != 1);
         apb = (kind != 0);
 
@@ -647,10 +693,19 @@ module sylhet_dof_tb;
         rst_n = 1;
         presetn = 1;
         model.receive(apb ? settings_t'('0) : written);
-        read_after_reset(apb, data);
+        address = SETTINGS;
+        if (apb && offset % 3 == 1) address = STATUS;
+        if (apb && offset % 3 == 2) address = PASS_COUNT;
+        next_address = (address == STATUS) ? PASS_COUNT : STATUS;
+        read_after_reset(apb, address, data, apb, next_address, next_data);
+        what = $sformatf("%s at offset %0d", names[kind], offset);
         expected_settings = apb ? 32'h0 : settings_register(written);
-        if (data !== expected_settings)
-          fail($sformatf("%s at offset %0d: SETTINGS reads %h after reset, expected %h", names[kind], offset, data, expected_settings));
+        if (address == SETTINGS && data !== expected_settings)
+          fail($sformatf("%s: SETTINGS reads %h after reset, expected %h", what, data, expected_settings));
+        if (apb) begin
+          expect_status_cleared(address, data, what);
+          expect_status_cleared(next_address, next_data, what);
+        end
 
         wait_ready(2000);
         wait_sent();
@@ -972,14 +1027,38 @@ module sylhet_dof_tb;
   // SETTINGS writes while rst_n holds the core, which can acknowledge none
   // of them, so busy must read 1 from the first write until rst_n rises.
   // The writes start 300 ns into the reset, once the APB side has seen the
-  // core's acknowledge cleared.
-  task automatic writes_in_core_reset(int writes);
+  // core's acknowledge cleared. With early set, rst_n falls instead in the
+  // access phase of the first write, whose busy is left unchecked because the
+  // cleared acknowledge has not yet crossed.
+  int early_idle = 0;
+
+  task automatic writes_in_core_reset(int writes, bit early);
     settings_t settings;
     logic [31:0] status;
-    at_reset_time();
-    rst_n = 0;
+    int first;
+
+    first = 0;
+    if (early) begin
+      settings = random_settings();
+      apb_setup_phase(1, SETTINGS, settings_register(settings));
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+      apb_penable = 1;
+      at_reset_time();
+      rst_n = 0;
+      @(negedge pclk);
+      if (apb_pready !== 1'b1) fail("SETTINGS write cut by rst_n waited");
+      apb_idle_cycles(1);
+      #(100.0);
+      apb_read(STATUS, status);
+      if (!status[2]) early_idle++;
+      first = 1;
+    end else begin
+      at_reset_time();
+      rst_n = 0;
+    end
     #(300.0);
-    for (int write = 0; write < writes; write++) begin
+    for (int write = first; write < writes; write++) begin
       settings = random_settings();
       apb_write(SETTINGS, settings_register(settings));
       for (int read = 0; read < 4; read++) begin
@@ -1000,12 +1079,85 @@ module sylhet_dof_tb;
 
   task automatic run_handover();
     spaced_handovers();
-    for (int round = 0; round < 2; round++)
+    for (int round = 0; round < 4; round++)
       for (int writes = 1; writes <= 3; writes++) begin
         // one more handover before the reset changes the toggle's parity
-        if (round == 1) write_settings(random_settings());
-        writes_in_core_reset(writes);
+        if (round % 2 == 1) write_settings(random_settings());
+        writes_in_core_reset(writes, round >= 2);
       end
+    $display("handover: %0d of 6 writes cut by rst_n read busy 0", early_idle);
+  endtask
+
+  // presetn while a SETTINGS handover is in flight, offset from the pclk
+  // edge that toggles its request (one edge after the write completes)
+  task automatic handover_under_presetn(int writes_before, real offset);
+    settings_t held;
+    settings_t sent;
+    settings_t taken;
+    longint beats_before;
+    int clocks;
+    int errors_before;
+
+    // the core holds one value and a second is on its way
+    if (writes_before == 2) write_settings(random_blur());
+    held = random_blur();
+    write_settings(held);
+    do sent = random_blur(); while (sent.focus < held.focus + 100 && held.focus < sent.focus + 100);
+    apb_write(SETTINGS, settings_register(sent));
+    #(PCLK_PERIOD - DRIVE_DELAY + offset);
+    presetn = 0;
+    #(RESET_MINIMUM + 20.0);
+    presetn = 1;
+
+    // A frame starts at once, before the zero resend can arrive. Its
+    // settings are those of the handover if the request had toggled, else
+    // those the core held.
+    taken = (offset > 0.0) ? sent : held;
+    model.receive(taken);
+    errors_before = errors;
+    beats_before = beats_taken;
+    send_stripe(make_scene(MIXED, taken.focus), 9, 2'b11, NO_GAPS);
+    read_after_ready(writes_before == 2 ? PASS_COUNT : STATUS, $sformatf("presetn at %0.2f ns", offset));
+    clocks = 0;
+    while (beats_taken == beats_before) begin
+      @(posedge clk);
+      if (++clocks > 100) begin
+        fail("the frame after presetn was not taken");
+        break;
+      end
+    end
+    model.receive('0);
+
+    // the zero settings follow
+    wait_not_busy();
+    expect_register(SETTINGS, 32'h0);
+    wait_drained();
+    if (errors != errors_before)
+      fail($sformatf("presetn %0.2f ns from the request toggle, after %0d writes: the next frame did not run with focus %0d aperture %0d",
+                     offset, writes_before, taken.focus, taken.aperture));
+    send_stripe(make_scene(MIXED), 9, 2'b11, NO_GAPS);
+    wait_drained();
+  endtask
+
+  // Offsets of 2.5 ns from before the toggle to after the core's copy. The
+  // first clk period after the toggle is left out, because there presetn can
+  // take the request back before the core's synchronizer has sampled it.
+  task automatic run_reset_apb_handover();
+    int outputs_before;
+    int frames;
+    real offset;
+    outputs_before = outputs_seen;
+    frames = 0;
+    for (int step = 0; step < 20; step++) begin
+      offset = -18.25 + 2.5 * step;
+      if (offset > 0.0 && offset < clk_period + 0.5) continue;
+      for (int writes_before = 1; writes_before <= 2; writes_before++) begin
+        handover_under_presetn(writes_before, offset);
+        frames += 2;
+      end
+    end
+    expect_frame_outputs(outputs_before, frames * 240, "frames around presetn");
+    if (frames < 60) fail($sformatf("only %0d frames around presetn", frames));
   endtask
 
   // sequence
@@ -1048,6 +1200,7 @@ module sylhet_dof_tb;
       "apb":        run_apb();
       "extremes":   run_extremes();
       "handover":   run_handover();
+      "reset_apb_handover": run_reset_apb_handover();
       default:      fail($sformatf("no test named %s", test));
     endcase
     wait_drained();
