@@ -3,8 +3,8 @@ Sylhet-DOF design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. Rows R8 to R10 came later from a reading of
-the plan and the requirements, and row R11 from the testbench's work on the
-surviving mutants after RTL freeze. Each row gives the failing case, its severity,
+the plan and the requirements, and rows R11 and R12 from the testbench's
+work on the surviving mutants after RTL freeze. Each row gives the failing case, its severity,
 what changed, and the test or run in this repository that covers it. A row
 whose run has not happened yet says so.
 
@@ -72,3 +72,8 @@ whose run has not happened yet says so.
      - high
      - No send starts before ``apb_pready`` rises (``rtl/dof_apb.sv``), so the send register holds under ``presetn`` and the core completes the handover with the value being sent. An RTL change after freeze.
      - Testbench run ``test=reset_apb_handover`` asserts ``presetn`` at 17 offsets from 18.25 ns before to 29.25 ns after the pclk edge that toggles the request, after odd and even numbers of writes. A frame started as the reset ends must run with the value being sent (or the value held, before the toggle) and the next frame with zeros. On the RTL before the change the run fails at its first reset, whose frame does not run with the value that the core held.
+   * - R12
+     - ``rst_n`` during a status transfer. The same pattern as R11 on the core's side: while ``rst_n`` was low the request and the synchronized acknowledge were both cleared, so a status send started at every ``clk`` edge and the status word took zeros while the APB side could be copying it. STATUS and PASS_COUNT then read a changed or mixed word during the reset.
+     - medium
+     - No status send starts while ``rst_n`` is low (``rtl/dof_status_tx.sv``), so the word holds under the reset and the APB side keeps the values from before it. An RTL change after freeze.
+     - Testbench check of STATUS and PASS_COUNT during ``rst_n`` in run ``test=handover`` (see the testbench document).

@@ -462,7 +462,9 @@ The core returns a status word (the sticky stream error, whether it holds a
 copy of the settings, and the pass count of the last frame) by the same kind
 of handshake, the other way. It starts a new status transfer as soon as the
 previous one is acknowledged, so the APB copy is never more than about
-1 us old.
+1 us old. No status transfer starts while ``rst_n`` is low, so the
+status word holds under the reset, and the APB side keeps the values from
+before it.
 
 Resets
 ------

@@ -37,7 +37,20 @@ module dof_status_tx (
     .sync_out (ack_sync)
   );
 
-  assign send_start = (ack_sync == status_request);
+  // No send starts while rst_n is low. The request and its synchronized
+  // acknowledge are both cleared then, so the word would otherwise load at
+  // every edge under the reset while the APB side may be copying it.
+  logic running;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  assign send_start = running && (ack_sync == status_request);
 
   // A new word goes out as soon as the last one is acknowledged
   always_ff @(posedge clk or negedge rst_n) begin

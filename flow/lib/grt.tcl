@@ -36,7 +36,7 @@ if {$diodes} {
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -allow_congestion -congestion_report_file $report_dir/5_1_grt_first.congestion.rpt
+global_route -allow_congestion -congestion_report_file [clear_congestion 5_1_grt_first]
 estimate_parasitics -global_routing
 report_stage 5_1_grt_first
 report_overflow 5_1_grt_first
@@ -55,7 +55,7 @@ check_placement -verbose
 
 # A whole route again, because an incremental one leaves the last full
 # route's congestion markers in its report.
-global_route -allow_congestion -congestion_report_file $report_dir/5_1_grt.congestion.rpt
+global_route -allow_congestion -congestion_report_file [clear_congestion 5_1_grt]
 report_overflow 5_1_grt
 
 estimate_parasitics -global_routing

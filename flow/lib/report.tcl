@@ -47,18 +47,31 @@ proc report_clock_tree {name} {
 
 
 # Overflow of a global route, summed from its congestion report
+# The router writes its congestion report only when some gcell is over
+# capacity, so each global route must delete the old one first
+# (clear_congestion), and a missing report then means no overflow.
+proc clear_congestion {name} {
+  global report_dir
+  file delete -force $report_dir/$name.congestion.rpt
+  return $report_dir/$name.congestion.rpt
+}
+
 proc report_overflow {name} {
   global report_dir
   set edges 0
   set tracks 0
-  set in [open $report_dir/$name.congestion.rpt]
-  foreach line [split [read $in] \n] {
-    if {[regexp {congestion:(\d+)} $line -> over]} {
-      incr edges
-      incr tracks $over
+  if {[file exists $report_dir/$name.congestion.rpt]} {
+    set in [open $report_dir/$name.congestion.rpt]
+    foreach line [split [read $in] \n] {
+      if {[regexp {congestion:(\d+)} $line -> over]} {
+        incr edges
+        incr tracks $over
+      }
     }
+    close $in
+  } else {
+    puts "global route: no congestion report, so no gcell is over capacity"
   }
-  close $in
   set out [open $report_dir/$name.overflow.rpt w]
   puts $out "overflow $tracks tracks on $edges congested areas"
   close $out

@@ -14,7 +14,7 @@ foreach extra {0.00 0.05 0.10 0.15} {
     set_global_routing_layer_adjustment $layer [expr {min(0.95, $adjustment + $extra)}]
   }
   set name 5_1_grt_margin_$extra
-  global_route -allow_congestion -congestion_report_file $report_dir/$name.congestion.rpt
+  global_route -allow_congestion -congestion_report_file [clear_congestion $name]
   set tracks [report_overflow $name]
   puts $out [format "%4.0f%%  %d tracks" [expr {100 * $extra}] $tracks]
   flush $out
