@@ -368,23 +368,23 @@ closest to 1 ns ahead of the flops' mean arrival.
 and gets a small tree of its own.
 
 The root buffer is placed in the middle of the band before the tree is
-built. On the routed layout with extracted wires the tree gives these
-arrivals (``flow/sylhet_dof/clock_report.tcl``):
+built. On the routed layout of run R7 with the flow's extracted wires the
+tree gives these arrivals (``flow/sylhet_dof/clock_report.tcl``):
 
 ==============================  ==============  ==============
 Figure                          slow            fast
 ==============================  ==============  ==============
-flops of ``clk``, mean          3.623 ns        1.571 ns
-flops of ``clk``, range         3.494 to 3.908  1.516 to 1.671
-tile clock pins                 1.966 to 1.994  0.864 to 0.877
-SRAM clock pins, ahead of mean  0.889 to 1.156  0.378 to 0.494
-hold into the SRAMs, worst      +0.204          +0.073
-ready flop against the mean     +0.009          -0.005
+flops of ``clk``, mean          4.104 ns        1.747 ns
+flops of ``clk``, range         3.986 to 4.446  1.680 to 1.846
+tile clock pins                 2.327 to 2.377  0.997 to 1.011
+SRAM clock pins, ahead of mean  0.770 to 1.123  0.337 to 0.480
+hold into the SRAMs, worst      +0.151          +0.085
+ready flop against the mean     -0.042          -0.034
 ==============================  ==============  ==============
 
-The tiles' views give 1.51 to 2.00 ns of insertion delay at the slow
-corner, so a tile's flops are clocked about when the top's are. The figures
-of the long paths below were taken with ideal clocks.
+The tiles' views give about 1.6 ns of insertion delay at the slow corner,
+so a tile's flops are clocked about when the top's are. The figures of the
+long paths below were taken with ideal clocks.
 
 Long paths
 ----------
@@ -506,7 +506,9 @@ These settings were tuned to a tile whose pins the pin placer had put in the
 order of its netlist. Once the tile's pins were placed by design, at the
 frozen outline, the same floorplan overflowed by 1,238 tracks (run G13),
 level wires in the band in two stripes, over the east half of the west tile
-column and the west end of the middle one. The nets there were window rows
+column and the west end of the middle one
+(``runs/reclose_g13_congestion.png`` shows it with the final tile, 1,584
+tracks). The nets there were window rows
 (the 46-bit hops between positions, which jump across a tile column where a
 row has no tap for it), the sums on their way to the reduction and the
 center word. The band had run out of level tracks, so it grew:
