@@ -22,3 +22,8 @@ EQUIV_CHECK = tclsh tools/equiv.tcl
 # the SRAMs with their functional model. The run exits 1 on $error.
 GATE_SIM = poppy sim -f $(1) --top $(2) --seed $(3) -nospecify +define+FUNCTIONAL \
   --threads 2 --build-threads 2 $(4)
+
+# RTL run of a testbench with the kit's cell models:
+# $(call RTL_SIM,FILES.f,TOP,SEED,PLUSARGS). It exits 0 even when the bench
+# fails, so the caller reads the bench's last line.
+RTL_SIM = poppy sim -f $(1) --top $(2) --seed $(3) --threads 2 --build-threads 2 $(4)
