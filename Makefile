@@ -130,7 +130,7 @@ CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
   early-dof_tile early-sylhet_dof equiv-dof_tile equiv-sylhet_dof \
   check-floorplan check-floorplan-cases check-tm2 check-tm2-cases \
   scan-shift scan-shift-cases reset-state reset-state-cases \
-  pin-table-cases prove-mutants prove-mutants-cases
+  pin-table-cases prove-mutants prove-mutants-cases bench-cases
 SIGNOFF_CORES := 4
 PLACE_CHECK_MODES := func shift
 
@@ -334,6 +334,38 @@ scan-shift-cases: $(wildcard $(PLACED_FILES))
 reset-state-cases: $(wildcard $(PLACED_FILES))
 	$(placed_check)
 	$(call gate_cases,reset_state,)
+
+# Bad RTL for the testbench: a case bench_TEST_NAME.sed edits a copy of the
+# RTL file that its '# file:' line names, the run of its '# run:' line goes
+# on that copy, and the bench must fail with every line that the case
+# expects. The simulator exits 0 either way, so its log decides.
+BENCH_CASE_DIR ?= $(BUILD)/bench_cases
+BENCH_CASE_TIME_LIMIT := 600
+
+.PHONY: bench-cases
+bench-cases:
+	@mkdir -p $(BENCH_CASE_DIR)
+	@failed=0; total=0; \
+	for case in tests/cases/bench_*.sed; do \
+	  [ -e $$case ] || continue; \
+	  total=$$((total + 1)); name=$$(basename $$case .sed); dir=$(BENCH_CASE_DIR)/$$name; \
+	  file=$$(sed -n 's/^# file: //p' $$case); plusargs=$$(sed -n 's/^# run: //p' $$case); \
+	  mkdir -p $$dir; edited=$$dir/$$(basename $$file); \
+	  sed -f $$case $$file > $$edited || { echo "$$name: the edit failed"; failed=$$((failed + 1)); continue; }; \
+	  if cmp -s $$file $$edited; then echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  { printf '%s\n' $(KIT_MODELS); \
+	    python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))' \
+	      | sed "s|^$$file$$|$$edited|"; } > $$dir/files.f; \
+	  timeout $(BENCH_CASE_TIME_LIMIT) $(call RTL_SIM,$$dir/files.f,sylhet_dof_tb,1,$$plusargs) > $$dir/run.log 2>&1; status=$$?; \
+	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Eq -- "$$line" $$dir/run.log || echo "$$line"; done); \
+	  if [ $$status -eq 124 ]; then echo "$$name: no result within $(BENCH_CASE_TIME_LIMIT) s"; failed=$$((failed + 1)); \
+	  elif grep -q '^BENCH PASS' $$dir/run.log; then echo "$$name: the bench passed a bad RTL"; failed=$$((failed + 1)); \
+	  elif ! grep -q '^# expect: ' $$case; then echo "$$name: the case expects nothing"; failed=$$((failed + 1)); \
+	  elif [ -n "$$missing" ]; then echo "$$name: failed without '$$missing', see $$dir/run.log"; failed=$$((failed + 1)); \
+	  else echo "$$name: rejected"; fi; \
+	done; \
+	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
 
 # map of a global route's overflow, beside its DEF
 %.congestion:

@@ -76,4 +76,4 @@ whose run has not happened yet says so.
      - ``rst_n`` during a status transfer. The same pattern as R11 on the core's side: while ``rst_n`` was low the request and the synchronized acknowledge were both cleared, so a status send started at every ``clk`` edge and the status word took zeros while the APB side could be copying it. STATUS and PASS_COUNT then read a changed or mixed word during the reset.
      - medium
      - No status send starts while ``rst_n`` is low (``rtl/dof_status_tx.sv``), so the word holds under the reset and the APB side keeps the values from before it. An RTL change after freeze.
-     - Testbench check of STATUS and PASS_COUNT during ``rst_n`` in run ``test=handover`` (see the testbench document).
+     - Testbench run ``test=handover`` reads STATUS and PASS_COUNT just before each of its twelve ``rst_n`` resets, and every STATUS read during the reset must give the same ``stream_error`` and ``settings_held``, and a PASS_COUNT read after it the same count. In a simulator run of ``+test=handover +seed=8`` on the RTL before the change, 72 of the 78 pairs of reads fail (``BENCH FAIL: 72 errors in handover``), the first with STATUS 0x4 and PASS_COUNT 0 where 0x2 and 38 were read before the reset. The run passes on the changed RTL, in the simulator and in ``signoff run signoff/sylhet_dof.toml --only design,bench,mutants,coverage``.

@@ -166,7 +166,10 @@ Run                           Stimulus and checks
                               more handover before each reset, where busy must read 1 until
                               ``rst_n`` rises, and the next frame with the last value written;
                               two more rounds in which ``rst_n`` falls in the access phase of
-                              the first write, whose value must still reach the core
+                              the first write, whose value must still reach the core; in
+                              every STATUS read during these resets ``stream_error`` and
+                              ``settings_held``, and a PASS_COUNT read after each, must equal
+                              the values read just before ``rst_n`` fell
 ``test=reset_apb_handover``   ``presetn`` of 120 ns while a SETTINGS handover is in flight, at
                               17 offsets 2.5 ns apart from 18.25 ns before to 29.25 ns after
                               the pclk edge that toggles the request, each after one and after
@@ -254,8 +257,8 @@ Each level's sign-off configuration runs its testbench:
 
 The runs start side by side. The log of each run and a ``.cmd`` file that
 repeats it are left in ``build/signoff/NAME/bench/``. Together the twelve runs
-of the top level simulate about 3.9 ms and take 4.4 s of CPU time, of which
-``test=reset_apb_handover`` takes 1.15 ms and 1.05 s, and the two tile runs
+of the top level simulate about 4.0 ms and take 3.0 s of CPU time, of which
+``test=reset_apb_handover`` takes 1.15 ms and 0.90 s, and the two tile runs
 85 us and 0.05 s, in the bench logs of the runs named in section Surviving
 mutants.
 
@@ -290,13 +293,18 @@ Where the documents leave a choice, the testbench takes these readings:
   0, because the APB side still sees the core's acknowledge from before the
   reset. For those writes the testbench checks only that the value reaches
   the core after ``core_alive`` rises. ``test=handover`` prints how many of
-  its six such writes read busy 0, two in the bench run named in section
+  its six such writes read busy 0, four in the bench run named in section
   Surviving mutants.
-* Of STATUS, only busy is checked while ``rst_n`` is low. The interface says
-  that the other bits and PASS_COUNT keep their values then, but in the RTL
-  the core's status word takes its reset values while ``rst_n`` is low, and
-  the APB side copies it when the reset clears a request toggle that was 1.
-  So these fields can read 0 during the reset, and they are left unchecked.
+* While ``rst_n`` is low the core sends no status, so STATUS and PASS_COUNT
+  keep the values they had before the reset. ``test=handover`` reads both
+  just before each of its resets, at least 1.5 us after anything changed the
+  status, and these reads are the values that every read during the reset
+  must give. So ``settings_held`` reads 1 through the reset although the core
+  has dropped its copy. A status transfer in flight when ``rst_n`` falls, or
+  the copy that the APB side makes when the reset clears a request toggle
+  that was 1, carries the same word. Reads after ``rst_n`` rises are not
+  compared, because the first status transfer after the reset brings the
+  cleared fields at a time that the documents leave open.
 * After ``presetn`` a read of STATUS or PASS_COUNT is checked for 0 in
   ``stream_error``, ``settings_held`` and the count when its setup phase
   ends at the second pclk edge after ``apb_pready`` rises, the latest that
@@ -327,6 +335,11 @@ Level       Control mutants  All-module mutants  Lines          Branches
 dof_tile    20 of 20         30 of 30            100%           100%
 sylhet_dof  18 of 20         30 of 30            100%           99.3%
 ==========  ===============  ==================  =============  ========
+
+The top's figures come from the RTL whose status send starts no transfer
+while ``rst_n`` is low, with the check of STATUS and PASS_COUNT during
+``rst_n`` in ``test=handover``. They are the same as before that change, and
+so are the two survivors below.
 
 The tile's former survivors, the stage valid bits stuck at 1 or never reset
 and the distance mux default, fall to the resets in mid-traffic and the

@@ -1032,12 +1032,33 @@ module sylhet_dof_tb;
   // cleared acknowledge has not yet crossed.
   int early_idle = 0;
 
+  // The core sends no status while rst_n is low, so every read during the
+  // reset must give the STATUS fields and PASS_COUNT read just before it.
+  logic [31:0] status_before_reset;
+  logic [31:0] count_before_reset;
+
+  task automatic read_before_core_reset();
+    wait_status_fresh();
+    apb_read(STATUS, status_before_reset);
+    apb_read(PASS_COUNT, count_before_reset);
+  endtask
+
+  task automatic read_status_in_core_reset(output logic [31:0] status, input string what);
+    logic [31:0] count;
+    apb_read(STATUS, status);
+    apb_read(PASS_COUNT, count);
+    if (status[1:0] !== status_before_reset[1:0] || count !== count_before_reset)
+      fail($sformatf("during rst_n (%s) STATUS reads %h and PASS_COUNT %0d, before it %h and %0d", what,
+                     status, count, status_before_reset, count_before_reset));
+  endtask
+
   task automatic writes_in_core_reset(int writes, bit early);
     settings_t settings;
     logic [31:0] status;
     int first;
 
     first = 0;
+    read_before_core_reset();
     if (early) begin
       settings = random_settings();
       apb_setup_phase(1, SETTINGS, settings_register(settings));
@@ -1050,7 +1071,7 @@ module sylhet_dof_tb;
       if (apb_pready !== 1'b1) fail("SETTINGS write cut by rst_n waited");
       apb_idle_cycles(1);
       #(100.0);
-      apb_read(STATUS, status);
+      read_status_in_core_reset(status, "after the write cut by it");
       if (!status[2]) early_idle++;
       first = 1;
     end else begin
@@ -1062,7 +1083,7 @@ module sylhet_dof_tb;
       settings = random_settings();
       apb_write(SETTINGS, settings_register(settings));
       for (int read = 0; read < 4; read++) begin
-        apb_read(STATUS, status);
+        read_status_in_core_reset(status, $sformatf("after write %0d of %0d", write + 1, writes));
         if (!status[2]) fail($sformatf("busy reads 0 during rst_n after write %0d of %0d", write + 1, writes));
       end
     end
