@@ -66,13 +66,13 @@ foreach view $block_views {
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $design
 # An input that reaches no pin and an output that a tie cell drives, through
-# buffers or not, have no arcs in the view.
+# buffers, inverters and delay cells or not, have no arcs in the view.
 proc tied {net depth} {
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
     if {[string match sg13g2_tie* $master]} { return 1 }
-    if {$depth > 0 && [string match sg13g2_buf_* $master]} {
+    if {$depth > 0 && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
       set inputs [get_pins -of_objects $cell -filter "direction == input"]
       if {[llength $inputs] == 1 && [tied [get_nets -of_objects $inputs] [expr {$depth - 1}]]} { return 1 }
     }
