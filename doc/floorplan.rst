@@ -529,20 +529,20 @@ global-route database again with a further share of every layer's capacity
 kept back, which shows how far a route is from its limit. With the 400 um
 band, 5% less capacity gave 79 tracks and 10% gave 519, in the band around
 the reduction and upright at the middle channel's mouth. With 440 um the
-final layout (run R6) gives:
+final layout (run R7) gives:
 
 ================================  ==================
 Capacity kept back beyond flow    overflow (tracks)
 ================================  ==================
-0%                                14
-5%                                40
-10%                               70
-15%                               323
+0%                                16
+5%                                51
+10%                               116
+15%                               304
 ================================  ==================
 
-So 10% less capacity still leaves under 100 tracks, and those are upright at
-the middle SRAM channel's mouth in the interface column, with the band clear
-(``runs/reclose_r5_margin10.png``, of run R5). The 23 tracks of the
+So 10% less capacity still leaves about a hundred tracks, almost all upright
+at the middle SRAM channel's mouth in the interface column, with the band
+clear (``runs/reclose_r7_margin10.png``). The 12 tracks of the
 flow's own route are single gcells by the SRAM channel mouths and the band's
 corners, where the layers have free tracks. Against the die before the
 tile's outline was frozen, the die is 92 um narrower and 49 um taller, with
@@ -664,34 +664,37 @@ less the mean clock arrival, and at an output it is the period plus the mean
 clock arrival, less the setup uncertainty and the required time. The detail
 report gives each port's largest and least share at each tile (lines
 ``share``). For example, ``sum_data`` of ``u_tile2`` needs the top's
-5.302 ns before E11 at the slow corner, which leaves 0.198 ns of its 5.5 ns.
+4.577 ns before E11 at the slow corner, which leaves 0.923 ns of its 5.5 ns.
 
 The first flat run at the frozen outline (run X1) had positive slack
 everywhere, but the sums of four tiles took up to 5.21 ns of their then
 4.0 ns, and the center word up to 4.02 ns. Those budgets were split again
 from the measured need (run record *Re-close at the frozen tile outline*).
-From the sign-off outputs of runs F14 (tile) and F15 (top), run X2, every
+From the sign-off outputs of runs F14 (tile) and F17 (top), run X4, every
 slack is positive and every budget holds at every position, in both modes
 and at both corners:
 
 .. include:: generated/flat_timing.rst
 
-The least room on the late side is 0.180 ns (``center_data`` of
-``u_tile2``, which takes 4.32 ns of 4.5), and on the early side the top
-takes at least 0.145 ns. The largest shares at the slow corner are:
+The least room on the late side is 0.344 ns (``center_data`` of
+``u_tile2``, which takes 4.156 ns of 4.5), and on the early side the top
+takes at least 0.140 ns. The largest shares at the slow corner are:
 
 ================  ==========  =============  ==========
 Port              Share (ns)  At             Budget
 ================  ==========  =============  ==========
-``center_data``   4.320       ``u_tile2``    4.5
-``rst_n``         3.141       ``u_tile3``    5.2
-``tap_blur``      4.838       ``u_tile1``    5.2
-``tap_data``      3.399       ``u_tile2``    4.0
-``sum_data``      5.302       ``u_tile2``    5.5
-``scan_in``       16.676      ``u_tile1``    20.0 (shift)
-``scan_out``      16.985      ``u_tile0``    20.0 (shift)
+``center_data``   4.156       ``u_tile2``    4.5
+``rst_n``         3.271       ``u_tile4``    5.2
+``tap_blur``      4.652       ``u_tile0``    5.2
+``tap_data``      2.834       ``u_tile3``    4.0
+``tap_valid``     2.955       ``u_tile5``    4.0
+``sum_data``      4.577       ``u_tile2``    5.5
+``scan_in``       16.621      ``u_tile2``    20.0 (shift)
+``scan_out``      17.148      ``u_tile2``    20.0 (shift)
 ================  ==========  =============  ==========
 
+The shares move with each layout of the top: on R6 (run X2) ``sum_data``
+took 5.302 ns and ``center_data`` 4.320 ns, which left 0.198 and 0.180 ns.
 ``rst_n`` needs far less than in X1 (4.70 ns), because the core reset
 synchronizer now sits in the band. Its budget stays at 5.2 ns, which costs
 the tile nothing: its recovery slack at the slow corner is +1.12 ns.

@@ -15,8 +15,7 @@ final DEFs by ``make pin-tables`` (``scripts/pin_table.py``), which writes
 the tables included below. Each table names the DEF it was read from and
 the first digits of that file's SHA-256, which the sign-off report of a run
 lists among its inputs, so a table can be matched to its run. Every other
-figure names its run. Rows whose Run column reads *final* are left empty
-until the final layout has been signed off, and are filled from those runs.
+figure names its run.
 
 Outline and placement
 ---------------------
@@ -112,26 +111,29 @@ without cell delays, so glitch power is left out.
 ==========================================  ===========  =====
 Figure                                      Value        Run
 ==========================================  ===========  =====
-power at the workload, typical corner       228.2 mW     F9
-of which the tiles and SRAMs                173.9 mW     F9
-current into VDD and out of VSS             190 mA       F9
-power at the workload, typical corner                    final
-current into VDD and out of VSS                          final
+power at the workload, typical corner       219.2 mW     F17
+of which the tiles and SRAMs                169.0 mW     F17
+current into VDD and out of VSS             183 mA       F17
 ==========================================  ===========  =====
 
 The requirement on the static drop is 2% of the supply on each rail, that
 is 24 mV, from the feed points to any cell inside the macro, the tiles'
-own grids included. The sign-off's drop check of the top feeds every strap
-along its whole length and gave 0.087% on ``VDD`` in F9, which is the top's
-share alone and not the drop from the strap ends. The drop from the strap
-ends is:
+own grids included. The limit is shared between the levels, 1% each. The
+sign-off of the top feeds its grid at both ends of every TopMetal2 strap,
+5 um inside the west and east edges, and the sign-off of the tile feeds the
+tile where the top's TopMetal1 straps cross its Metal5 straps
+(``signoff/*.feed.toml``, written by ``scripts/feed_points.py``):
 
-=====  ===========  ========================  =====
-Net    Requirement  Drop from the strap ends  Run
-=====  ===========  ========================  =====
-VDD    2%, 24 mV                              final
-VSS    2%, 24 mV                              final
-=====  ===========  ========================  =====
+=====  ===========  ======================  ====================  ===========  ==========
+Net    Requirement  Top, from strap ends    Tile, from crossings  Sum          Runs
+=====  ===========  ======================  ====================  ===========  ==========
+VDD    2%, 24 mV    0.403%, 4.84 mV         0.060%, 0.72 mV       0.463%       F17, F14
+VSS    2%, 24 mV    0.394%, 4.73 mV         0.060%, 0.72 mV       0.454%       F17, F14
+=====  ===========  ======================  ====================  ===========  ==========
+
+The worst point of the top is at ``u_tile3``, the tile of the south row
+furthest from both edges' feeds. The tile's figure is the worse of its two
+nets.
 
 Clocks
 ------
@@ -147,7 +149,7 @@ mean arrival of each clock at the macro's registers after its pin. The
 sign-off's figures are the ones to balance against. The flow's clock report
 (``flow/sylhet_dof/clock_report.tcl``, in
 ``build/sylhet_dof/reports/final.clock_slow.rpt`` and ``_fast.rpt``) adds the
-spread over the registers, with the flow's own extraction. R1 and F9 are
+spread over the registers, with the flow's own extraction. R7 and F17 are
 the same layout, so their means differ only by extraction. The tiles and SRAMs are
 not among the registers counted, since the tree balances the tiles' pins
 against their own views and clocks the SRAMs about 1 ns early on purpose.
@@ -155,13 +157,10 @@ against their own views and clocks the SRAMs about 1 ns early on purpose.
 ===================================  ==============  =====  ==============  =====
 Figure (ns)                          slow            typ    fast            Run
 ===================================  ==============  =====  ==============  =====
-``clk`` at the registers, mean       3.549           2.240  1.527           F9
-``pclk`` at the registers, mean      0.771           0.484  0.325           F9
-``clk`` at the registers, mean       3.623           --     1.571           R1
-``clk`` at the registers, range      3.494 to 3.908  --     1.516 to 1.671  R1
-``clk`` at the registers, mean                                              final
-``pclk`` at the registers, mean                                             final
-``clk`` at the registers, range                                             final
+``clk`` at the registers, mean       4.025           2.505  1.667           F17
+``pclk`` at the registers, mean      0.625           0.399  0.272           F17
+``clk`` at the registers, mean       4.104           --     1.747           R7
+``clk`` at the registers, range      3.986 to 4.446  --     1.680 to 1.846  R7
 ===================================  ==============  =====  ==============  =====
 
 The macro is timed in two modes, set by ``scan_en`` and ``scan_mode``
@@ -316,91 +315,11 @@ budget on the late side and the least time taken on the early side, and
 whether every budget held. The row ``top`` holds the paths that start and
 end outside the tiles.
 
-=====  ======  =======  =====  ====  ========  =======  =========  ========  =====  =======  ======  ========  =======  =======
-Mode   Corner  Part     Setup  Hold  In setup  In hold  Out setup  Out hold  Clock  In room  In min  Out room  Out min  Budgets
-=====  ======  =======  =====  ====  ========  =======  =========  ========  =====  =======  ======  ========  =======  =======
-func   slow    u_tile0
-func   slow    u_tile1
-func   slow    u_tile2
-func   slow    u_tile3
-func   slow    u_tile4
-func   slow    u_tile5
-func   slow    top                   --        --       --         --        --     --       --      --        --       --
-func   fast    u_tile0
-func   fast    u_tile1
-func   fast    u_tile2
-func   fast    u_tile3
-func   fast    u_tile4
-func   fast    u_tile5
-func   fast    top                   --        --       --         --        --     --       --      --        --       --
-shift  slow    u_tile0
-shift  slow    u_tile1
-shift  slow    u_tile2
-shift  slow    u_tile3
-shift  slow    u_tile4
-shift  slow    u_tile5
-shift  slow    top                   --        --       --         --        --     --       --      --        --       --
-shift  fast    u_tile0
-shift  fast    u_tile1
-shift  fast    u_tile2
-shift  fast    u_tile3
-shift  fast    u_tile4
-shift  fast    u_tile5
-shift  fast    top                   --        --       --         --        --     --       --      --        --       --
-=====  ======  =======  =====  ====  ========  =======  =========  ========  =====  =======  ======  ========  =======  =======
+.. include:: generated/flat_timing.rst
 
-Views
------
-
-``make handoff`` writes the views of both levels into ``build/handoff/``
-from their final databases, and ``make handoff-check`` reads each of them
-back with a tool that consumes it. Each file is listed in
-``manifest.txt`` with its hash, the stage that made it and the commit.
-
-=====================================  ===================================================
-View                                   Files
-=====================================  ===================================================
-layout                                 ``sylhet_dof.gds`` (with the tiles and SRAMs),
-                                       ``dof_tile.gds``
-abstracts                              ``sylhet_dof.lef``, ``dof_tile.lef``
-timing models                          ``BLOCK_slow.lib``, ``_typ.lib``, ``_fast.lib``
-netlists                               ``sylhet_dof.v`` (tiles as instances), ``dof_tile.v``
-parasitics                             ``BLOCK.slow.spef``, ``BLOCK.fast.spef``
-constraints                            ``BLOCK.MODE.CORNER.sdc`` for func and shift
-sign-off reports                       ``signoff/BLOCK/report.json`` and each check's summary
-=====================================  ===================================================
-
-The read-back holds the LEF to the GDS and the final DEF (size, and every
-pin's name, direction, layer and shapes), each Liberty model to the
-netlist's ports and directions and to the other corners' arcs, and each SDC
-to a clean read in the timer. It also times the top's model in a small
-parent at ``m_axis_tdata``, ``s_axis_tdata`` and ``apb_prdata``, against
-flat timing of the same corner, within 10 ps. ``make handoff-check-cases``
-shows the check failing on nine bad inputs, such as a pin renamed in a copy
-of the LEF and an arc removed from a copy of the Liberty.
-
-Each model is written from the routed design with its extracted wires, in
-a session of one corner, with the ports timed from the clock pin as a
-parent sees them. The handed-off SDC is the macro's own constraints with
-the reference arrival of each port budget resolved into a number for each
-corner, so a file stands alone. The views leave out:
-
-* power and leakage, which the models carry none of;
-* paths inside the macro, which a model has only as port arcs, so the
-  tiles' inside is seen only through their own models;
-* the exceptions on internal pins, which the model writer drops, so a model
-  can be tighter than the macro across the clock crossings;
-* crosstalk, since coupling is counted as ground capacitance;
-* corner-specific extraction: the kit's extraction rules are nominal only,
-  and the slow and fast SPEF and models scale their capacitance by 1.12 and
-  0.88;
-* the inputs tied inside (``tile_index``), which are not modelled.
-
-The typical models are read back only for their ports, arcs and corner,
-not timed in the parent, and no typical SPEF is handed off. The SRAMs' fast
-view is the kit's -55 C one, used with cells at -40 C. The power and the
-static drop of the top count each tile at the power of its own sign-off run,
-since the tile's models carry no power, so they are estimates.
+The run is X4, on the sign-off outputs of F14 and F17. Every slack is
+positive and every budget held at every position. The tile's budgets are in
+*Sylhet-DOF specification*, section Unit ports.
 
 Sign-off
 --------
@@ -409,10 +328,13 @@ Only SIGNOFF PASS at both levels, with the project's own checks passing,
 signs the macro off (``make signoff``). The status of the last whole
 sign-off run of each level is:
 
-==================================================================  =====  =======  ====
-Level or check                                                      Run    Verdict  Open
-==================================================================  =====  =======  ====
-``dof_tile``                                                        final
-``sylhet_dof``                                                      final
-scan shift, reset state, floorplan, TopMetal2 spacing, flat timing  final
-==================================================================  =====  =======  ====
+==================================================================  =====  =============  ====
+Level or check                                                      Run    Verdict        Open
+==================================================================  =====  =============  ====
+``dof_tile``                                                        F14    SIGNOFF PASS   none
+``sylhet_dof``                                                      F17    SIGNOFF PASS   none
+scan shift, reset state, floorplan, TopMetal2 spacing, flat timing  X4     passed         none
+==================================================================  =====  =============  ====
+
+The release runs of both levels (``signoff run --release``) and
+``make signoff`` from a clean checkout are in the run record *Release 1.0*.

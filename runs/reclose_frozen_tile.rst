@@ -18,9 +18,16 @@ The outline was derived from the routed cell area of T1 at 58%, at the first
 outline's aspect: a core of 673.44 x 623.70 um (T3). Its pins are placed by
 ``flow/dof_tile/floorplan.tcl`` in fixed groups, each data input has an
 antenna diode, and the layout stages repair hold at the fast corner as well.
-T3 routed on Metal2 to Metal4 with 2 tracks of global-route overflow and no
-router violation, and its physical sign-off (F10) passed every check that it
-ran but record, whose figures had moved.
+T3 routed on Metal2 to Metal4 with no router violation, and its physical
+sign-off (F10) passed every check that it ran but record, whose figures had
+moved.
+
+The router writes its congestion report only when some gcell is over
+capacity, and the grt stage read the report that an earlier run had left.
+A clean checkout showed it, because its tile stage then stopped on the
+missing report. The tile's figures of 2 (T3) and 4 tracks were such stale
+reports. The stage now deletes the report before each route and reads a
+missing one as no overflow, and the tile's global route of T4 has none.
 
 The budget split of X1 (below) gave ``sum_data`` an output budget of 5.5 ns,
 which the tile met by repair on the E10 paths. With the 301 diodes its cells
@@ -50,7 +57,10 @@ Top
 
 With the new tile and the floorplan of R1, the global route overflowed by
 1,238 tracks (G13), level in the band over the east half of the west tile
-column and the west end of the middle one. The nets in those gcells were
+column and the west end of the middle one. The same floorplan with the tile
+of T4 gives 1,584 tracks in the same place (``reclose_g13_congestion.png``),
+against 24 with the tile of T1 and its netlist-ordered pins
+(``top_global_route_congestion_final.png``, run G10). The nets in those gcells were
 window rows, sums and the center word, so the band was out of level tracks.
 
 ==========================================  ==========  =========  ========
@@ -88,7 +98,11 @@ Capacity kept back      0%     5%     10%    15%
 G14 (band 400 um)       10     79     519    5,461
 R5 (band 440 um)        5      47     74     323
 R6                      14     40     70     323
+R7                      16     51     116    304
 ======================  =====  =====  =====  =====
+
+In R7 the tracks left at 10% are 86 upright gcells at the middle channel's
+mouth and 5 level ones (``reclose_r7_margin10.png``).
 
 Sign-off of R4 (F11) passed every check it ran but levels (the tile's run was
 open), goals (which need the benches) and record. Its setup slack at the slow
@@ -120,6 +134,57 @@ period at these pins, so the new budgets are the need plus about 0.45 ns, or
 0.3 ns on ``sum_data``, where the tile's E10 paths take the rest. F12 then
 kept +0.437 ns on the tile's own output paths.
 
-Not run here: the benches, mutants, coverage and gate-level runs of the
-sign-off, which were being extended at the same time, and the project's own
-gate-level checks.
+Final runs
+----------
+
+F13, the physical sign-off of R5, was stopped in its DRC after 41 minutes,
+once its LVS had failed on the tile, whose own run was then still open. With
+the benches extended (*Sylhet-DOF testbench*, section Surviving mutants),
+the whole sign-off of the tile (F14) ended in SIGNOFF PASS: 28
+checks passed, with 20 of 20 control mutants caught and 100% of lines and
+branches covered.
+
+The testbench work also found two faults in the crossings of the settings
+and the status (rows R11 and R12 of the review table), each fixed by one
+line of RTL after the freeze. R6 is the top after the first fix and R7 after
+the second. The physical sign-off of R6 (F15) passed every check that it ran,
+DRC and LVS included, but goals and record. Its report was emptied by F16,
+the physical run of R7, which was stopped after its LVS had passed to start
+the whole run. Flat timing held every budget at every position on both:
+
+==========  ============  ===========  ==========================  ======
+Run         Worst setup   Worst hold   Least room of a budget      Layout
+==========  ============  ===========  ==========================  ======
+X2          +0.154        +0.075       0.180 (``center_data``)     R6
+X3          +0.470        +0.059       0.344                       R7
+==========  ============  ===========  ==========================  ======
+
+The whole sign-off of R7 (F17) then ended in SIGNOFF PASS, with all 30
+checks passing: setup +0.598 ns at the slow corner, hold +0.096 ns at the
+fast one, a static drop of 0.403% from the strap ends, 18 of 20 control
+mutants caught (90%), 100% of lines and 99.3% of branches covered. Flat
+timing of F14 and F17 (X4) gave the same figures as X3, and every budget
+held. Both runs wrote their figures to ``runs/signoff.csv``.
+
+========================  =====================  =====================
+Figure                    F9                     F17
+========================  =====================  =====================
+setup slack, slow (ns)    +0.663                 +0.598
+hold slack, fast (ns)     +0.047                 +0.096
+static drop               0.087%                 0.403%
+die (um)                  3,248.64 x 1,701.00    3,156.48 x 1,750.14
+logic cells, all levels   111,021                111,141
+verdict                   OPEN                   PASS
+========================  =====================  =====================
+
+F9's drop fed the grid over every strap along its whole length, and F17's
+only at the strap ends. With the tile's 0.060% the two levels drop 0.46%
+together, against 2% a rail.
+
+A stricter copy of the kit's antenna deck, which counts a net as protected
+only by a diode of its own, as the sign-off's notes suggest for a top with
+hardened blocks, found no marker in the GDS of R6 (11 minutes). The top
+then relies on the tile's own diodes and its 7 repair diodes.
+
+Not run here: the project's own gate-level checks, which ``make signoff``
+runs.

@@ -76,10 +76,30 @@ F11  sylhet_dof  6     sign-off      +0.165  0.0      +0.103   --         0     
                                                                                                 tile outline
 X1   both        6     flat timing   +0.257  0.0      +0.053   --         --     --             Re-close at the frozen
                                                                                                 tile outline
-T4   dof_tile    6     routed        +0.283  0.0      +0.052   4          0      246,713        Re-close at the frozen
+T4   dof_tile    6     routed        +0.283  0.0      +0.052   0          0      246,713        Re-close at the frozen
                                                                                                 tile outline
 R5   sylhet_dof  6     routed        +0.666  0.0      +0.082   11         0      3,781,692      Re-close at the frozen
                                                                                                 tile outline
 F12  dof_tile    6     sign-off      +0.276  0.0      +0.076   --         0      246,713        Re-close at the frozen
+                                                                                                tile outline
+F13  sylhet_dof  6     sign-off      --      --       --       --         --     --             Re-close at the frozen
+                                                                                                tile outline
+R6   sylhet_dof  6     routed        +0.681  0.0      +0.087   23         0      3,778,782      Re-close at the frozen
+                                                                                                tile outline
+F14  dof_tile    6     sign-off      +0.276  0.0      +0.076   --         0      246,713        Re-close at the frozen
+                                                                                                tile outline
+F15  sylhet_dof  6     sign-off      --      --       --       --         0      --             Re-close at the frozen
+                                                                                                tile outline
+X2   both        6     flat timing   +0.154  0.0      +0.075   --         --     --             Re-close at the frozen
+                                                                                                tile outline
+R7   sylhet_dof  6     routed        +0.462  0.0      +0.085   12         0      3,778,695      Re-close at the frozen
+                                                                                                tile outline
+F16  sylhet_dof  6     sign-off      --      --       --       --         --     --             Re-close at the frozen
+                                                                                                tile outline
+X3   both        6     flat timing   +0.470  0.0      +0.059   --         --     --             Re-close at the frozen
+                                                                                                tile outline
+F17  sylhet_dof  6     sign-off      +0.598  0.0      +0.096   --         0      507,517 cells  Re-close at the frozen
+                                                                                                tile outline
+X4   both        6     flat timing   +0.470  0.0      +0.059   --         --     --             Re-close at the frozen
                                                                                                 tile outline
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
