@@ -543,8 +543,9 @@ Capacity kept back beyond flow    overflow (tracks)
 So 10% less capacity still leaves about a hundred tracks, almost all upright
 at the middle SRAM channel's mouth in the interface column, with the band
 clear (``runs/reclose_r7_margin10.png``). The 12 tracks of the
-flow's own route are single gcells by the SRAM channel mouths and the band's
-corners, where the layers have free tracks. Against the die before the
+flow's own route are upright, in 10 single gcells of the interface column at
+the middle SRAM channel's mouths, and the detailed router finished them with
+no violation. Against the die before the
 tile's outline was frozen, the die is 92 um narrower and 49 um taller, with
 the same area within 0.1%.
 

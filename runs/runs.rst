@@ -102,4 +102,9 @@ F17  sylhet_dof  6     sign-off      +0.598  0.0      +0.096   --         0     
                                                                                                 tile outline
 X4   both        6     flat timing   +0.470  0.0      +0.059   --         --     --             Re-close at the frozen
                                                                                                 tile outline
+F18  dof_tile    6     sign-off      +0.276  0.0      +0.076   --         0      246,713        Release 1.0
+F19  sylhet_dof  6     sign-off      +0.598  0.0      +0.096   --         0      507,517 cells  Release 1.0
+X5   both        6     flat timing   +0.470  0.0      +0.059   --         --     --             Release 1.0
+F20  dof_tile    6     release       +0.276  0.0      +0.076   --         0      246,713        Release 1.0
+F21  sylhet_dof  6     release       +0.598  0.0      +0.096   --         0      507,517 cells  Release 1.0
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
