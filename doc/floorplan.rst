@@ -561,6 +561,20 @@ of one of the top's own chains, which placement places by its own logic. The
 buffers that design rule repair puts on these wires are the smallest ones
 (``sg13g2_buf_1``), and no step so far repairs timing.
 
+Antenna diodes
+--------------
+
+The top's wires end on the tiles' inputs, and the antenna rules of the kit
+judge such a wire by the gates and diodes behind the pin. Each of the tile's
+301 data inputs therefore has an antenna diode of its own, placed by the
+tile's grt stage beside the pin, and the tile's abstract states its area on
+the pin with the gate area behind it. The top's antenna repair then judges
+its own wires from the abstract, and in the final layout (run R7) it added 4
+diodes, where the top once placed one beside each of the 1,806 tile inputs
+because no diode was stated. The clock pin has no diode, to keep its load.
+A stricter copy of the kit's antenna deck found no marker in the top's GDS
+(run record *Re-close at the frozen tile outline*).
+
 Checks outside sign-off
 -----------------------
 

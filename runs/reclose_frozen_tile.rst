@@ -184,7 +184,8 @@ together, against 2% a rail.
 A stricter copy of the kit's antenna deck, which counts a net as protected
 only by a diode of its own, as the sign-off's notes suggest for a top with
 hardened blocks, found no marker in the GDS of R6 (11 minutes). The top
-then relies on the tile's own diodes and its 7 repair diodes.
+then relies on the tile's own diodes and a few repair diodes of its own
+(4 in R7).
 
 Not run here: the project's own gate-level checks, which ``make signoff``
 runs.
