@@ -17,10 +17,10 @@ modes = ["func"]
 period_ns = 7.41
 uncertainty_ns = [0.05, 0.22]
 
-# core clock, scan shift at 25 MHz
+# core clock, scan shift and scan capture at 25 MHz
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
 

@@ -28,10 +28,10 @@ modes = ["func"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.22]
 
-# both clocks in scan shift: 25 MHz
+# both clocks in scan shift and in scan capture (stuck-at, at the shift rate): 25 MHz
 [[timing.clock]]
 name = ["clk", "pclk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
 
@@ -55,10 +55,10 @@ modes = ["func"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
-# scan, south edge, in scan shift
+# scan, south edge, in scan shift and scan capture
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
