@@ -15,16 +15,26 @@ sdc = ["constraints/dof_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/dof_tile.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/dof_tile.capture.sdc"]
+
 # Tile port budgets: the top spends 4.0 ns outside the tile on each side, 4.5
 # ns on center_data, 5.2 ns on rst_n and tap_blur and 5.5 ns on sum_data, in
-# both modes. The scan ports take 20 ns in shift, the top's own 16 ns and its
-# wire to the tile.
+# every mode. The scan ports take 20 ns in shift and capture, the top's own
+# 16 ns and its wire to the tile, and so does rst_n in capture, where the
+# top's scan_mode passes its reset port past the synchronizer.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 50
+
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.0, 20.0]
 
 [[timing.port]]
 name = "rst_n"
@@ -44,7 +54,7 @@ output_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 

@@ -16,6 +16,10 @@ sdc = ["constraints/sylhet_dof.func.sdc"]
 name = "shift"
 sdc = ["constraints/sylhet_dof.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/sylhet_dof.capture.sdc"]
+
 # the kit's own LEFs, which hold the TopMetal via rules that the grid uses
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
@@ -36,23 +40,31 @@ modes = ["func"]
 input_ns = [0.0, 4.8]
 output_ns = [0.0, 4.8]
 
-# the stream and APB ports keep their func budgets in shift
+# the stream and APB ports keep their func budgets in shift and capture,
+# where their paths are those of func
 [[timing.port]]
 name = "s_axis_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.8]
 output_ns = [0.0, 4.8]
 
 [[timing.port]]
 name = "m_axis_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 3.3]
 
 [[timing.port]]
 name = "apb_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
+
+# In capture the tester drives both resets as it drives the scan ports, and
+# scan_mode takes them past their synchronizers to every flop.
+[[timing.port]]
+name = ["rst_n", "presetn"]
+modes = ["capture"]
+input_ns = [0.0, 16.0]
 
 # drivers and loads of every port, from the interface document
 [[timing.port]]
@@ -98,9 +110,15 @@ reason = "scan_mode bypasses the reset synchronizers in shift, and both resets a
 
 [[crossing]]
 scheme = "other"
-modes = ["func"]
+modes = ["capture"]
+from = ["rst_n", "presetn"]
+reason = "scan_mode bypasses the reset synchronizers in capture, where the tester drives each reset as a data input of its own clock, timed for recovery and removal"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture"]
 from = ["scan_in"]
-reason = "scan data is never taken in func, where scan_en holds every scan mux on its functional input"
+reason = "scan data is never taken in func or capture, where scan_en holds every scan mux on its functional input"
 
 # structure: register bits that no field uses
 [[allow]]

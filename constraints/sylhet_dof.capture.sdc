@@ -1,0 +1,107 @@
+# sylhet_dof, mode capture
+
+# Both clocks at the shift rate. A capture cycle pulses one of them once
+# between shifts and holds the other (Sylhet-DOF specification, section Scan
+# capture), so the clocks stay apart as in func.
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name pclk -period 40.0 [get_ports pclk]
+set_clock_uncertainty -setup 0.22 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Scan capture: scan_mode passes the reset pins past their synchronizers,
+# scan_en 0 lets the clock gates pass only their functional enables, and
+# every flop takes D.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers, loads and design rules
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Port budgets count from the mean clock arrival at each clock's registers.
+source /opt/signoff/sdc.tcl
+set core_side [at_mean_arrival clk]
+set apb_side [at_mean_arrival pclk]
+
+# The pixel and APB ports keep their func budgets: their paths are those of
+# func, and a tester that drives them at the shift rate has the rest.
+
+# pixel input, west edge
+set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]}]
+set_input_delay {*}$core_side -max 4.8 $stream_inputs
+set_input_delay {*}$core_side -min 0.0 $stream_inputs
+set_output_delay {*}$core_side -max 4.8 [get_ports s_axis_tready]
+set_output_delay {*}$core_side -min 0.0 [get_ports s_axis_tready]
+
+# pixel output, east edge
+set stream_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser[*]}]
+set_output_delay {*}$core_side -max 3.3 $stream_outputs
+set_output_delay {*}$core_side -min 0.0 $stream_outputs
+
+# APB, south edge
+set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_side -max 9.0 $apb_inputs
+set_input_delay {*}$apb_side -min 0.0 $apb_inputs
+set_output_delay {*}$apb_side -max 9.0 $apb_outputs
+set_output_delay {*}$apb_side -min 0.0 $apb_outputs
+
+# Scan ports take 16.0 ns as in shift. Chains 0 to 18 are clk's, 19 is
+# pclk's. While scan_en is 0 no flop takes scan_in, and each scan_out is the
+# last flop of its chain.
+set core_scan_in [get_ports {scan_in[*] scan_en scan_mode} -filter "name != scan_in\[19\]"]
+set core_scan_out [get_ports {scan_out[*]} -filter "name != scan_out\[19\]"]
+set_input_delay {*}$core_side -max 16.0 $core_scan_in
+set_input_delay {*}$core_side -min 0.0 $core_scan_in
+set_output_delay {*}$core_side -max 16.0 $core_scan_out
+set_output_delay {*}$core_side -min 0.0 $core_scan_out
+set_input_delay {*}$apb_side -max 16.0 [get_ports {scan_in[19]}]
+set_input_delay {*}$apb_side -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay {*}$apb_side -max 16.0 [get_ports {scan_out[19]}]
+set_output_delay {*}$apb_side -min 0.0 [get_ports {scan_out[19]}]
+
+# The tester drives the resets as it drives the scan ports, 16.0 ns into the
+# period. Past the bypassed synchronizers each reaches every flop of its
+# clock, the tiles' too, and its release is timed for recovery and removal.
+set_input_delay {*}$core_side -max 16.0 [get_ports rst_n]
+set_input_delay {*}$core_side -min 0.0 [get_ports rst_n]
+set_input_delay {*}$apb_side -max 16.0 [get_ports presetn]
+set_input_delay {*}$apb_side -min 0.0 [get_ports presetn]
+
+# Settings and status cross between the clocks only through two toggle
+# handshakes. Each toggle passes a two-flop synchronizer, and each data word
+# is held stable from its toggle to the returning acknowledge. In capture
+# only one clock pulses in a cycle, so a crossing's source was set at least
+# one shift period before; every crossing keeps func's bound of one core
+# period and has no hold check.
+
+# settings request and send register, pclk to clk
+set settings_from [get_pins {u_apb.settings_request*/CLK u_apb.send_settings*/CLK u_apb.send_clear*/CLK}]
+set settings_to [get_pins {u_settings_rx.u_request_sync.stage1*/D u_settings_rx.settings_word*/D u_settings_rx.clear_error*/D}]
+set_max_delay 7.41 -ignore_clock_latency -from $settings_from -to $settings_to
+set_false_path -hold -from $settings_from -to $settings_to
+
+# settings acknowledge and core_alive, clk to pclk
+set alive_from [get_pins {u_settings_rx.settings_ack*/CLK u_settings_rx.core_alive*/CLK}]
+set alive_to [get_pins {u_apb.u_settings_ack_sync.stage1*/D u_apb.u_core_alive_sync.stage1*/D}]
+set_max_delay 7.41 -ignore_clock_latency -from $alive_from -to $alive_to
+set_false_path -hold -from $alive_from -to $alive_to
+
+# status request and status word, clk to pclk
+set status_from [get_pins {u_status_tx.status_request*/CLK u_status_tx.status_word*/CLK}]
+set status_to [get_pins {u_apb.u_status_request_sync.stage1*/D u_apb.status_copy*/D}]
+set_max_delay 7.41 -ignore_clock_latency -from $status_from -to $status_to
+set_false_path -hold -from $status_from -to $status_to
+
+# status acknowledge, pclk to clk
+set status_ack_from [get_pins {u_apb.status_ack*/CLK}]
+set status_ack_to [get_pins {u_status_tx.u_ack_sync.stage1*/D}]
+set_max_delay 7.41 -ignore_clock_latency -from $status_ack_from -to $status_ack_to
+set_false_path -hold -from $status_ack_from -to $status_ack_to
