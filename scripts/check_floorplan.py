@@ -19,6 +19,7 @@ RULES = {
         "middle_pin": "clk",
         "middle_tolerance": 5.0,
         "routed_tolerance": 0.01,
+        "spare_share": (0.01, 0.02),
     },
     "sylhet_dof": {
         "signal_top": "Metal5",
@@ -30,6 +31,7 @@ RULES = {
                         5: "FS", 6: "N", 7: "FS", 8: "N"},
         "tile_channel_max": 25.0,
         "sram_channel_min": 80.0,
+        "spare_share": (0.01, 0.02),
     },
 }
 CHAIN_LIMIT = 1000
@@ -38,6 +40,9 @@ LAST_AVOID = ["*sync*stage1*"]
 RAIL_LAYER = "Metal1"
 SHOWN = 10
 FILL_CELLS = "sg13g2_fill_*"
+SPARE_CELLS = "spare_*"
+SPARE_TIES = "spare_*_tie_*"
+NOT_LOGIC = ("sg13g2_buf_*", "sg13g2_tie*", "sg13g2_fill_*", "sg13g2_antenna*")
 
 
 class Faults:
@@ -670,19 +675,69 @@ class Check:
         if routed.die != design.die:
             self.fault("the routed DEF has another die than the placed one")
             return
-        utilization = self.cell_area(routed) / core
-        info(self.block, f"routed utilization {utilization:.1%} of {core:.0f} um2 of core, without fill "
-             f"(planned {limit:.0%} +- {tolerance:.0%})")
+        # Spares count in the cell area, but the plan is the design's own
+        # cells, so the routed figure without them is the one held.
+        with_spares = self.cell_area(routed) / core
+        utilization = self.cell_area(routed, spares=False) / core
+        info(self.block, f"routed utilization {utilization:.1%} of {core:.0f} um2 of core without spares "
+             f"and fill (planned {limit:.0%} +- {tolerance:.0%}), {with_spares:.1%} with spares")
         if abs(utilization - limit) > tolerance + 1e-9:
             self.fault(f"routed utilization {utilization:.1%}, not within {tolerance:.0%} of {limit:.0%}")
 
-    def cell_area(self, design):
+    def cell_area(self, design, spares=True):
         area = 0.0
-        for component in design.components.values():
+        for name, component in design.components.items():
+            if not spares and fnmatch.fnmatch(name, SPARE_CELLS):
+                continue
             if self.is_cell(component) and not fnmatch.fnmatch(component.master, FILL_CELLS):
                 width, height = self.macros[component.master].size
                 area += width * height
         return area
+
+    # spare cells
+
+    def check_spares(self):
+        share = self.rules.get("spare_share")
+        if share is None:
+            return
+        spares = [name for name in self.design.components
+                  if fnmatch.fnmatch(name, SPARE_CELLS) and not fnmatch.fnmatch(name, SPARE_TIES)]
+        ties = [name for name in self.design.components if fnmatch.fnmatch(name, SPARE_TIES)]
+        logic = sum(1 for name, component in self.design.components.items()
+                    if self.is_cell(component) and not fnmatch.fnmatch(name, SPARE_CELLS)
+                    and not any(fnmatch.fnmatch(component.master, pattern) for pattern in NOT_LOGIC))
+        if not logic:
+            self.fault("no logic cells, so no spare share")
+            return
+        ratio = len(spares) / logic
+        info(self.block, f"{len(spares)} spare cells and {len(ties)} ties, {ratio:.2%} of {logic} logic cells "
+             f"(planned {share[0]:.0%} to {share[1]:.0%})")
+        if not share[0] - 1e-9 <= ratio <= share[1] + 1e-9:
+            self.fault(f"spare cells {ratio:.2%} of the logic cells, not within {share[0]:.0%} to {share[1]:.0%}")
+        if not spares:
+            self.fault("no spare cells")
+            return
+
+        # Every input of a spare sits on a tie's net and every output is open.
+        connected = {}
+        for net, (pins, use) in self.design.nets.items():
+            for component, pin in pins:
+                connected[(component, pin)] = net
+        tie_nets = {connected.get((tie, pin.name)) for tie in ties
+                    for pin in self.macros[self.design.components[tie].master].pins.values()
+                    if pin.direction == "OUTPUT"}
+        loose = []
+        for name in spares:
+            master = self.macros[self.design.components[name].master]
+            for pin in master.pins.values():
+                if pin.use in ("POWER", "GROUND"):
+                    continue
+                net = connected.get((name, pin.name))
+                if pin.direction == "INPUT" and (net is None or net not in tie_nets):
+                    loose.append(f"{name}/{pin.name} not tied")
+                elif pin.direction == "OUTPUT" and net is not None:
+                    loose.append(f"{name}/{pin.name} drives {net}")
+        self.fault.many(loose, "spare pin")
 
     # pins
 
@@ -1022,8 +1077,12 @@ class Check:
             domains = ",".join(sorted(chain["domains"])) or "no clock"
             info(self.block, f"chain {chain['in']} -> {chain['out']}: {chain['count']} flops, {domains}")
 
-        off = sorted(set(trace.scan_flops) - on_chain)
+        # Spare flops stay off the chains, with every input tied.
+        off = sorted(name for name in set(trace.scan_flops) - on_chain
+                     if not fnmatch.fnmatch(name, SPARE_CELLS))
         self.fault.many(off, "scan flop on no chain")
+        spare_on_chain = sorted(name for name in on_chain if fnmatch.fnmatch(name, SPARE_CELLS))
+        self.fault.many(spare_on_chain, "spare flop on a chain")
         self.fault.many(trace.plain_flops, "flop that is no scan flop")
         self.fault.many(trace.latches, "latch, which can't be scanned")
 
@@ -1213,7 +1272,7 @@ def main():
     check.routed_path = arguments.routed
     if check.rules is not None and check.design is not None and check.settings is not None:
         for step in (check.check_utilization, check.check_pins, check.check_macros,
-                     check.check_layers, check.check_scan):
+                     check.check_layers, check.check_scan, check.check_spares):
             try:
                 step()
             except Exception as error:

@@ -12,6 +12,7 @@ set blackboxes {}
 set macro_cells {}
 set sdc_func constraints/dof_tile.func.sdc
 set sdc_shift constraints/dof_tile.shift.sdc
+set sdc_capture constraints/dof_tile.capture.sdc
 set synth_late_derate 1.10
 
 # floorplan
@@ -53,6 +54,14 @@ set scan_chain_limit 1000
 
 # placement
 set place_density 0.66
+
+# Spares: 14 groups of 16 cells, 1.5% of the tile's 15,200 logic cells. The
+# E5 control and the sum registers are the likeliest places of a fix.
+set spare_units {
+  {e5_control 2 {valid_e* u_gate_e* tile_index_e5*}}
+  {sum_registers 4 {*.sum_e10*}}
+}
+set spare_spread 8
 
 # a diode at each data input, stated in the abstract
 set port_diodes 1

@@ -33,13 +33,17 @@ proc read_libraries {corners} {
   if {$several} { define_corners {*}$corners }
   foreach corner $corners {
     set option [expr {$several ? [list -corner $corner] : {}}]
-    read_liberty {*}$option $cell_libs($corner)
+    set files [list $cell_libs($corner)]
     foreach cell $macro_cells {
-      read_liberty {*}$option $sram_dir/lib/${cell}_$sram_corner($corner).lib
+      lappend files $sram_dir/lib/${cell}_$sram_corner($corner).lib
     }
     foreach view $block_views {
-      read_liberty {*}$option build/$view/${view}_$corner.lib
+      lappend files build/$view/${view}_$corner.lib
     }
+    foreach file $files {
+      read_liberty {*}$option $file
+    }
+    set ::corner_lib_files($corner) $files
   }
 }
 
@@ -83,12 +87,45 @@ set stage_corners [expr {[info exists ::env(CORNER)] ? [list $corner] : {slow fa
 # Reports of single pins must then name the corner, and take the slow one.
 set slow_scene [expr {[llength $stage_corners] > 1 ? {-scene slow} : {}}]
 
+# Mode capture is timed beside func at the same corners, so that repair sees
+# its hold and recovery too (scenes capture_slow and capture_fast). A script
+# run for one CORNER times func alone.
+set stage_scenes $stage_corners
+if {[llength $stage_corners] > 1 && [info exists sdc_capture]} {
+  foreach name $stage_corners {
+    lappend stage_scenes capture_$name
+  }
+}
+
+# Constraints of every mode that the stage times. Read again once the tree
+# exists, since port budgets then count from its mean arrival.
+proc read_stage_sdc {} {
+  global stage_corners stage_scenes sdc_capture corner_lib_files
+
+  set_mode func
+  read_sdc [flow_sdc]
+  if {[llength $stage_scenes] == [llength $stage_corners]} return
+
+  read_sdc -mode capture $sdc_capture
+  if {![info exists ::capture_scenes]} {
+    foreach name $stage_corners {
+      define_scene capture_$name -mode capture -liberty $corner_lib_files($name)
+    }
+    set ::capture_scenes 1
+  }
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_mode capture
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
 proc load_stage {name} {
   global build_dir stage_corners rc_script signal_layers clock_layers dont_use_cells
 
   read_libraries $stage_corners
   read_db $build_dir/$name.odb
-  read_sdc [flow_sdc]
+  read_stage_sdc
   source $rc_script
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $dont_use_cells
@@ -107,7 +144,25 @@ proc extract_stage {name} {
   global stage_corners
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $build_dir/$name.spef
-  foreach corner $stage_corners {
-    read_spef -corner $corner $build_dir/$name.spef
+  read_spef $build_dir/$name.spef
+}
+
+# GDS: the layouts of the cells, kit macros and hardened blocks under the
+# routed DEF of a folder
+proc write_merged_gds {dir} {
+  global tech_lef cell_lef kit_dir macro_cells sram_dir block_views design gds_layer_map
+  set lefs [list $tech_lef $cell_lef]
+  set layouts [glob $kit_dir/sg13g2_stdcell/gds/*.gds]
+  foreach cell $macro_cells {
+    lappend lefs $sram_dir/lef/$cell.lef
+    lappend layouts $sram_dir/gds/$cell.gds
   }
+
+  # The DEF reader takes relative LEF paths from the DEF's folder.
+  foreach view $block_views {
+    lappend lefs [file normalize build/$view/$view.lef]
+    lappend layouts [file normalize build/$view/final.gds]
+  }
+  exec $::env(PYTHON_EXE) flow/lib/merge_gds.py $dir/final.def $dir/final.gds $design \
+    $gds_layer_map [join $lefs ,] {*}$layouts >@ stdout 2>@ stderr
 }

@@ -40,7 +40,7 @@ foreach clock [all_clocks] {
 
 # Port budgets count from the mean clock arrival once the tree exists.
 set ::clock_tree_built 1
-read_sdc [flow_sdc]
+read_stage_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage 4_cts_tree

@@ -10,7 +10,7 @@ foreach name {macro_cells block_views} {
 
 set build build/$block
 set setup [list flow/lib/platform.tcl flow/$block/setup.tcl]
-set layout [concat $setup flow/lib/common.tcl $sdc_func $rc_script]
+set layout [concat $setup flow/lib/common.tcl $sdc_func $sdc_capture $rc_script]
 foreach view $block_views {
   lappend layout build/$view/$view.lef build/$view/${view}_slow.lib build/$view/${view}_fast.lib
 }
@@ -28,7 +28,7 @@ switch $stage {
   }
   place {
     set files [concat $layout $build/2_floorplan.odb \
-      flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/report.tcl]
+      flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/report.tcl]
   }
   cts {
     source flow/$block/clock.tcl

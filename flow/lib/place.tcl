@@ -13,6 +13,7 @@ estimate_parasitics -placement
 
 buffer_ports
 repair_design
+source flow/lib/spares.tcl
 
 detailed_placement
 optimize_mirroring

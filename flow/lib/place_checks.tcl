@@ -48,6 +48,9 @@ foreach line [split [read $in] \n] {
   if {[regexp {^Warning: There (?:are|is) \d+ (.*)\.$} $line -> section]} continue
   if {![regexp {^\s+(\S+)$} $line -> name]} continue
   incr listed
+
+  # A spare flop's clock is tied low until a fix takes it.
+  if {[string match "unclocked*" $section] && [string match spare_* $name]} continue
   if {[string match "unconstrained endpoint*" $section]} {
     set object [get_pins -quiet $name]
     if {![llength $object]} {

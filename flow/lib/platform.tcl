@@ -56,3 +56,13 @@ set gds_layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 # wire values of the kit's layout flow
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Spare cell mix of one group: the gates of the usual fixes, a scan flop with
+# reset and buffers. Their inputs are tied low, eight to a tie cell.
+set spare_mix {
+  sg13g2_nand2_1 3 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_inv_4 1
+  sg13g2_a21o_1 1 sg13g2_a21oi_1 1 sg13g2_mux2_1 2 sg13g2_xor2_1 1
+  sg13g2_sdfrbpq_1 1 sg13g2_buf_2 1 sg13g2_buf_4 1
+}
+set spare_tie sg13g2_tielo
+set spare_tie_loads 8

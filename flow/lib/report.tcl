@@ -31,6 +31,10 @@ proc report_stage {name} {
   set out [open $base.summary.rpt w]
   puts $out [format "setup wns %.3f ns, tns %.3f ns" [worst_slack -max] [total_negative_slack -max]]
   puts $out [format "hold  wns %.3f ns, tns %.3f ns" [worst_slack -min] [total_negative_slack -min]]
+  foreach scene $::stage_scenes {
+    puts $out [format "%-13s setup wns %.3f ns, hold wns %.3f ns" $scene \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
   close $out
   report_design_area >> $base.summary.rpt
 }

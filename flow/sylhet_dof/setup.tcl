@@ -15,6 +15,7 @@ set macro_cells {RM_IHPSG13_1P_256x48_c2_bm_bist}
 set block_views {dof_tile}
 set sdc_func constraints/sylhet_dof.func.sdc
 set sdc_shift constraints/sylhet_dof.shift.sdc
+set sdc_capture constraints/sylhet_dof.capture.sdc
 set synth_late_derate 1.10
 
 # floorplan
@@ -64,6 +65,20 @@ set scan_chain_last_avoid {*stage1*}
 # placement
 set place_density 0.45
 set max_fanout 8
+
+# Spares: 20 groups of 16 cells, 1.6% of the top's 19,800 logic cells, by the
+# units whose function is likeliest to change and four spread over the rest.
+# The prepass keeps no names, so its cells are the cone of a tile's tap_blur.
+set spare_units {
+  {ingest 2 {u_ingest.*}}
+  {apb 2 {u_apb.* u_apb_reset.*}}
+  {settings_status 2 {u_settings_rx.* u_status_tx.*}}
+  {line_store 3 {u_line_store.*}}
+  {prepass 2 {cone:u_tile0/tap_blur}}
+  {reduce_divide 3 {u_reduce.* u_divide.*}}
+  {output 2 {u_output.*}}
+}
+set spare_spread 4
 
 # supply drop: each tile at the power of its own placed netlist at the
 # typical corner, with the default switching activity

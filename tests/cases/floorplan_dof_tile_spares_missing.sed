@@ -1,0 +1,3 @@
+# The spares are renamed, as a flow that inserts none would leave the tile.
+# expect: no spare cells
+s/\<spare_/extra_/g
