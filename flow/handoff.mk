@@ -7,7 +7,7 @@ HANDOFF_SIGNOFF_DIR ?= $(BUILD)/signoff
 HANDOFF_PARASITICS ?= signoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SPEF_CORNERS := slow fast
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_TIME_LIMIT := 900
 
 # Worst slack at the parent's ports through the view against flat timing, in
@@ -70,6 +70,7 @@ handoff: $(HANDOFF_LAYOUT)
 	@$(foreach block,$(BLOCKS), \
 	  cp $(BUILD)/$(block)/final.gds $(HANDOFF_DIR)/$(block).gds; \
 	  cp $(BUILD)/$(block)/final.v $(HANDOFF_DIR)/$(block).v; \
+	  python3 scripts/spare_list.py $(BUILD)/$(block)/final.def $(HANDOFF_DIR)/$(block).spares.csv || exit 1; \
 	  $(foreach corner,$(HANDOFF_SPEF_CORNERS),cp $(call handoff_spef,$(block),$(corner)) $(HANDOFF_DIR)/$(block).$(corner).spef;) \
 	  cp $(HANDOFF_SIGNOFF_DIR)/$(block)/report.json $(HANDOFF_DIR)/signoff/$(block)/report.json; \
 	  python3 scripts/handoff_files.py summary --report $(HANDOFF_SIGNOFF_DIR)/$(block)/report.json \

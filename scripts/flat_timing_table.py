@@ -33,7 +33,7 @@ def main():
         if len(words) != len(COLUMNS):
             sys.exit(f"flat timing table: unparsed line: {line}")
         rows[(words[0], words[1], words[2])] = words
-    expected = [(mode, corner, part) for mode in ("func", "shift") for corner in ("slow", "fast") for part in PARTS]
+    expected = [(mode, corner, part) for mode in ("func", "shift", "capture") for corner in ("slow", "fast") for part in PARTS]
     missing = [" ".join(key) for key in expected if key not in rows]
     if missing:
         sys.exit(f"flat timing table: no row for {', '.join(missing)}")

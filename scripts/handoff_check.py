@@ -9,7 +9,7 @@ import sys
 from pathlib import Path
 
 CORNERS = ["slow", "typ", "fast"]
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
 
 
 class Findings:

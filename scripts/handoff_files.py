@@ -120,11 +120,12 @@ def manifest(arguments):
     for block in BLOCKS:
         origins[f"{block}.gds"] = layout_origin(block, "final.gds")
         origins[f"{block}.v"] = layout_origin(block, "final.v")
+        origins[f"{block}.spares.csv"] = f"make handoff, scripts/spare_list.py from {build}/{block}/final.def"
         origins[f"{block}.lef"] = f"make handoff, slow session of flow/lib/handoff_views.tcl on {block}/final.odb"
         for corner in ("slow", "typ", "fast"):
             origins[f"{block}_{corner}.lib"] = (f"make handoff, {corner} session of flow/lib/handoff_views.tcl"
                                                 f" with {parasitics_origin(block, corner)}")
-            for mode in ("func", "shift"):
+            for mode in ("func", "shift", "capture"):
                 origins[f"{block}.{mode}.{corner}.sdc"] = (f"make handoff, {corner} session of"
                                                            f" flow/lib/handoff_views.tcl from constraints/{block}.{mode}.sdc")
         for corner in ("slow", "fast"):

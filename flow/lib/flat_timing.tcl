@@ -11,8 +11,8 @@ source flow/lib/platform.tcl
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5}
 set sram RM_IHPSG13_1P_256x48_c2_bm_bist
 
-if {$mode ni {func shift} || $corner ni {slow fast}} {
-  error "flat timing: MODE must be func or shift and CORNER slow or fast"
+if {$mode ni {func shift capture} || $corner ni {slow fast}} {
+  error "flat timing: MODE must be func, shift or capture and CORNER slow or fast"
 }
 
 # Inputs: the sign-off's layout and parasitics of each level, or the flow's
@@ -90,10 +90,11 @@ set_propagated_clock [all_clocks]
 
 # The tile's own budgets, from its constraints: 4.0 ns on each side, 4.5 ns
 # on center_data, 5.2 ns on rst_n and tap_blur, 5.5 ns on sum_data, and
-# 20.0 ns on the scan ports in shift.
+# 20.0 ns on the scan ports in shift and capture, and on rst_n in capture.
 proc budget {port} {
   global mode
-  if {$mode eq "shift" && [regexp {^scan_(in|out|en)} $port]} { return 20.0 }
+  if {$mode in {shift capture} && [regexp {^scan_(in|out|en)} $port]} { return 20.0 }
+  if {$mode eq "capture" && $port eq "rst_n"} { return 20.0 }
   if {$port in {rst_n tap_blur}} { return 5.2 }
   if {[string match {center_data*} $port]} { return 4.5 }
   if {[string match {sum_data*} $port]} { return 5.5 }

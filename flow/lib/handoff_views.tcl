@@ -195,7 +195,7 @@ rename set_output_delay handoff_set_output_delay
 proc set_input_delay {args} { record_delay set_input_delay $args }
 proc set_output_delay {args} { record_delay set_output_delay $args }
 
-foreach mode {func shift} {
+foreach mode {func shift capture} {
   set sdc [set sdc_$mode]
   set channel [open $sdc]
   set text [read $channel]
