@@ -1,0 +1,2 @@
+# No AFTER file is written.
+# expect: ^base layers not compared: .* not found$
