@@ -130,9 +130,10 @@ CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
   early-dof_tile early-sylhet_dof equiv-dof_tile equiv-sylhet_dof \
   check-floorplan check-floorplan-cases check-tm2 check-tm2-cases \
   scan-shift scan-shift-cases reset-state reset-state-cases \
-  pin-table-cases prove-mutants prove-mutants-cases bench-cases
+  pin-table-cases prove-mutants prove-mutants-cases bench-cases \
+  spare-list-cases spare-table-cases check-base-layers-cases sram-capture-cases
 SIGNOFF_CORES := 4
-PLACE_CHECK_MODES := func shift
+PLACE_CHECK_MODES := func shift capture
 
 .PHONY: ci $(CI_STEPS)
 ci:
@@ -418,7 +419,7 @@ check-tm2-cases:
 FLAT_DIR ?= $(BUILD)/flat_timing
 FLAT_INPUTS ?= signoff
 FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff
-FLAT_MODES := func shift
+FLAT_MODES := func shift capture
 FLAT_CORNERS := slow fast
 FLAT_TIME_LIMIT := 1200
 FLAT_ROW := %-5s %-6s %-7s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s %9s  %s\n
@@ -517,3 +518,6 @@ pin-table-cases:
 include flow/handoff.mk
 include flow/integration.mk
 include flow/prove.mk
+include flow/eco.mk
+include flow/sram_capture.mk
+include flow/base_layers.mk
