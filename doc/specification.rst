@@ -471,7 +471,8 @@ Resets
 
 Each domain has its own asynchronous reset, active low. Assertion takes effect
 at once, and release passes a two-flop synchronizer in the domain's own clock.
-In mode shift (``scan_mode = 1``) the synchronizers are bypassed.
+In scan test (``scan_mode = 1``, modes shift and capture) the synchronizers
+are bypassed, and each reset port drives its domain's reset pins directly.
 
 ``rst_n`` alone clears the whole core. The pipeline is emptied, so no output
 beat leaves after the reset for a beat accepted before it. The core's copy of
@@ -513,6 +514,75 @@ No port accepts a transfer while the logic behind it is in reset.
 the settings. ``apb_pready`` is low during ``presetn`` and until the APB side
 has left reset, so a transfer begun then waits.
 
+Busy after presetn
+~~~~~~~~~~~~~~~~~~
+
+After ``presetn`` alone the APB side sends its settings word twice. It sends the
+reset values as soon as ``apb_pready`` has risen, and the same word again for
+the rise of ``core_alive`` that it sees as it leaves reset. Its synchronizer
+of ``core_alive`` is cleared by ``presetn`` and takes its first sample at the
+third rising ``pclk`` edge after ``presetn`` rises, the first edge at which
+the APB logic runs. The level before that sample counts as low, so a running
+core always gives a rise there, and the resend is wanted from the fifth edge.
+Every later rise of ``core_alive`` wants one more send, but a rise that comes
+while a send is still waiting to start adds none. The synchronizer feeds
+nothing else, and a resend carries the word that the core already holds, so
+``busy`` is the only field that shows how many sends are made.
+
+Below, edge n after a reset is the n-th rising ``pclk`` edge after that reset
+pin rises, and a STATUS read returns ``busy`` as it was just before the edge
+that ends its setup phase. With ``clk`` at 135 MHz or faster, ``pclk`` at
+50 MHz and no write to SETTINGS or STATUS in the meantime, ``busy`` reads:
+
+===================================  ===========================  ======================
+Case                                 1 in reads whose setup       0 in reads whose setup
+                                     phase ends at                phase ends at
+===================================  ===========================  ======================
+``presetn`` alone                    edges 3 to 9 after           edge 12 after
+                                     ``presetn``                  ``presetn`` or later
+``rst_n`` falls after ``presetn``    edge 3 after ``presetn`` to  edge 9 after ``rst_n``
+rises and before its edge 3          edge 3 after ``rst_n``       or later
+``rst_n`` falls after edge 3 after   not given                    edge 12 after ``rst_n``
+``presetn``                                                       or later
+===================================  ===========================  ======================
+
+At the edges between, either value can be read. An ``rst_n`` that falls at
+edge 3 itself may take either row, because the synchronizer may sample either
+level there. For example, when ``presetn`` rises 1.5 ns after a ``pclk``
+edge, its edges 1, 2 and 3 come 18.5, 38.5 and 58.5 ns later, so an ``rst_n``
+that falls 45 ns after ``presetn`` rises is in the second row.
+
+With ``presetn`` alone the reset values go out at edge 4. The core copies
+them within three ``clk`` periods (22.2 ns), and the acknowledge has passed
+the APB side's synchronizer at edge 6 or 7, so the resend starts at edge 7 or
+8. Its acknowledge takes three or four edges more, so ``busy`` is 0 from edge
+10 at the earliest and from edge 12 at the latest.
+
+When ``rst_n`` falls before edge 3, the first sample is low, and the only
+rise that the APB side sees is the one after the core leaves reset, so two
+sends are made again. The reset values wait in flight for the core, which
+leaves reset at the second ``clk`` edge after ``rst_n`` rises, raises
+``core_alive`` at the third and acknowledges the reset values at the fifth,
+at most 37.05 ns after the rise. The APB side has the acknowledge and wants
+the resend by edge 4, so the resend starts by edge 5 and ``busy`` is 0 from
+edge 9. The acknowledge can't have crossed before edge 4, so ``busy`` reads 1
+up to edge 3.
+
+When ``rst_n`` falls after edge 3, the first sample is high and a resend is
+wanted for it. The rise after the core's reset wants one more, which merges
+with that resend unless the resend starts at the very edge where the rise is
+found. That happens only when the acknowledge of the send in flight and the
+rise of ``core_alive`` are sampled at the same ``pclk`` edge, by edge 2 after
+``rst_n`` rises. The second send then starts by edge 4 and the third by edge
+8, so ``busy`` is 0 from edge 12 after ``rst_n`` rises.
+
+With ``rst_n``, ``busy`` can read 0 for one ``pclk`` cycle and then 1 again.
+This happens when the acknowledge of the send in flight and the rise of
+``core_alive`` are sampled at the same ``pclk`` edge, because the acknowledge
+passes two flops on the APB side and the rise three, so for one cycle no send
+is in flight or wanted. Whether it happens depends on the phase of ``clk``
+against ``pclk``. The core holds the reset values by then, so the 0 is true.
+
 Port budgets and clock arrival
 ------------------------------
 
@@ -553,6 +623,37 @@ chain ends on a synchronizer's first stage.
 
 The SRAMs' BIST ports are tied inactive and ``A_DLY`` is tied to 1, so memory
 test is not part of this macro.
+
+Scan capture
+~~~~~~~~~~~~
+
+A scan pattern is loaded in mode shift (``scan_mode = 1``, ``scan_en = 1``),
+captured in mode capture (``scan_mode = 1``, ``scan_en = 0``) and unloaded in
+shift again. In capture the clock gates pass only their functional enables,
+every flop takes D, and the resets come straight from ``rst_n`` and
+``presetn``, which the tester drives like any other input.
+
+Each capture cycle gives exactly one pulse on one clock, ``clk`` or ``pclk``,
+while the other stays low. A pattern that tests both domains captures them
+in two cycles, ``clk`` first and ``pclk`` second, at least one period apart,
+between the same load and unload. The data that cross between the domains
+were set by the load or by an earlier capture, at least one shift period of
+40 ns before the capturing edge, so the crossings keep their func bound of
+one core period and have no hold check. Both clocks run at the shift rate in
+capture (40 ns), and the port budgets are:
+
+====================================================  ==============  ==============
+Ports                                                 Against         Budget (ns)
+====================================================  ==============  ==============
+``scan_*``                                            own chain's     16.0
+``rst_n``, ``presetn``                                own clock       16.0
+``s_axis_*``, ``m_axis_*``                            ``clk``         as in func
+``apb_*``                                             ``pclk``        as in func
+====================================================  ==============  ==============
+
+The stream and APB ports keep their func budgets because their paths inside
+the macro are those of func. The resets are timed for recovery and removal
+against their own clock, since a capture cycle may release them.
 
 Units
 -----
@@ -649,22 +750,25 @@ are the same at every position. They count from the mean clock arrival at
 the tile's registers, as every budget does (section Port budgets and clock
 arrival), and give the top's share of the period outside the tile:
 
-====================================================  ==========  ==========
-Ports                                                 func (ns)   shift (ns)
-====================================================  ==========  ==========
-``tap_valid``, ``tap_data``, ``tile_index``           4.0         4.0
-``center_data``                                       4.5         4.5
-``rst_n``, ``tap_blur``                               5.2         5.2
-``sum_data``                                          5.5         5.5
-``scan_en``, ``scan_in``, ``scan_out``                4.0         20.0
-====================================================  ==========  ==========
+====================================================  ==========  ==========  ============
+Ports                                                 func (ns)   shift (ns)  capture (ns)
+====================================================  ==========  ==========  ============
+``tap_valid``, ``tap_data``, ``tile_index``           4.0         4.0         4.0
+``center_data``                                       4.5         4.5         4.5
+``tap_blur``                                          5.2         5.2         5.2
+``rst_n``                                             5.2         5.2         20.0
+``sum_data``                                          5.5         5.5         5.5
+``scan_en``, ``scan_in``, ``scan_out``                4.0         20.0        20.0
+====================================================  ==========  ==========  ============
 
 The larger shares are the top's measured need at the farthest tile plus
 about 0.45 ns, or 0.3 ns on ``sum_data``, whose wires pass the reduction's
 carry-save tree before E11 and leave the tile 1.7 ns. ``tap_blur`` comes
 through the prepass after E4, and ``rst_n`` from one synchronizer for the
-whole core. In shift the top's own scan ports take 16 ns, and the wire to
-the tile comes on top. The early side of every port is 0 ns.
+whole core. In shift and capture the top's own scan ports take 16 ns, and
+the wire to the tile comes on top. In capture ``rst_n`` comes from the top's
+port past the bypassed synchronizer, so it takes the scan ports' share. The
+early side of every port is 0 ns.
 
 ``dof_center``: ``center_word``, ``window_valid`` and ``blur`` in at E4;
 ``center_product[68:0]`` (R [22:0], G [45:23], B [68:46]), ``center_weight[12:0]``

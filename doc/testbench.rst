@@ -132,7 +132,13 @@ Run                           Stimulus and checks
 ``test=reset_apb``            ``presetn`` alone in mid-frame after 1, 2 and 4 writes; the
                               frame keeps its settings to the end and the next frame uses
                               the zeros that SETTINGS reads back; STATUS or PASS_COUNT read
-                              just after each reset must give 0 in the core's fields
+                              just after each reset must give 0 in the core's fields; then
+                              116 more ``presetn`` pulses with STATUS read back to back and
+                              busy checked at the edges of *Sylhet-DOF specification*,
+                              section Busy after presetn: 4 alone, 96 with ``rst_n``
+                              falling 3 to 55.5 ns after ``presetn`` rises (before its edge
+                              3) and 16 with ``rst_n`` falling 60 to 131 ns after it, at
+                              ``rst_n`` lengths that move its rise across the clk period
 ``test=reset_min``            each reset of 100 ns alone and both together, started at 15
                               successive clocks across a SETTINGS handover, with traffic
                               and APB reads going on; an APB read begun as the reset ends,
@@ -257,10 +263,10 @@ Each level's sign-off configuration runs its testbench:
 
 The runs start side by side. The log of each run and a ``.cmd`` file that
 repeats it are left in ``build/signoff/NAME/bench/``. Together the twelve runs
-of the top level simulate about 4.0 ms and take 3.0 s of CPU time, of which
-``test=reset_apb_handover`` takes 1.15 ms and 0.90 s, and the two tile runs
-85 us and 0.05 s, in the bench logs of the runs named in section Surviving
-mutants.
+of the top level simulate about 4.1 ms and take 4.0 s of CPU time, of which
+``test=reset_apb_handover`` takes 1.15 ms and 0.95 s and ``test=reset_apb``
+292 us and 0.22 s, and the two tile runs 85 us and 0.05 s, in the bench logs
+of the runs named in section Surviving mutants.
 
 Verilator inlines every task and package function into its caller, and it
 drops stores in some loops that also call a class method (the liveness pass
@@ -305,6 +311,16 @@ Where the documents leave a choice, the testbench takes these readings:
   that was 1, carries the same word. Reads after ``rst_n`` rises are not
   compared, because the first status transfer after the reset brings the
   cleared fields at a time that the documents leave open.
+* *Sylhet-DOF specification*, section Busy after presetn, numbers the pclk
+  edges from the rise of each reset pin. ``test=reset_apb`` counts them at
+  every rising pclk edge, lets ``presetn`` rise 1.5 ns after an edge, and
+  checks busy in every STATUS read whose setup phase ends at an edge for which
+  the section gives a value. Reads at the edges between are made but not
+  checked, because busy may read 0 there for one cycle before the resend. An
+  ``rst_n`` edge that would come within 0.5 ns of a ``clk`` edge is moved
+  1 ns later, so that no reset edge races the checks at the falling edge of
+  ``clk``. The section's edges hold for a ``clk`` period of at most 7.41 ns,
+  and the run fails when ``+period_ns`` is longer.
 * After ``presetn`` a read of STATUS or PASS_COUNT is checked for 0 in
   ``stream_error``, ``settings_held`` and the count when its setup phase
   ends at the second pclk edge after ``apb_pready`` rises, the latest that
@@ -333,13 +349,14 @@ signoff/sylhet_dof.toml --only design,bench,mutants,coverage`` gave:
 Level       Control mutants  All-module mutants  Lines          Branches
 ==========  ===============  ==================  =============  ========
 dof_tile    20 of 20         30 of 30            100%           100%
-sylhet_dof  18 of 20         30 of 30            100%           99.3%
+sylhet_dof  19 of 20         30 of 30            100%           99.3%
 ==========  ===============  ==================  =============  ========
 
-The top's figures come from the RTL whose status send starts no transfer
-while ``rst_n`` is low, with the check of STATUS and PASS_COUNT during
-``rst_n`` in ``test=handover``. They are the same as before that change, and
-so are the two survivors below.
+The top's figures come from the testbench with the busy checks after
+``presetn`` in ``test=reset_apb``. That run covered 524 of 524 lines and 141
+of 142 branches, and its mutant check caught 19 of 20 control mutants (95%)
+and 30 of 30 others, with two control and three other mutants proved equal by
+the sign-off's own proofs.
 
 The tile's former survivors, the stage valid bits stuck at 1 or never reset
 and the distance mux default, fall to the resets in mid-traffic and the
@@ -355,7 +372,28 @@ reset changes no output, and the sign-off's proof replaced it. The one
 uncovered branch of the top is the scan side of the reset synchronizers'
 ``scan_mode`` select.
 
-Two of the top's control mutants survive:
+``u_apb.u_core_alive_sync.stage1`` never reset falls to the busy checks
+after ``presetn`` in ``test=reset_apb``, which follow *Sylhet-DOF
+specification*, section Busy after presetn. The stage follows ``core_alive``
+through ``presetn``, so the APB side samples the core at edge 2 after
+``presetn`` rises instead of edge 3. An ``rst_n`` that falls between those edges still
+counts as a rise, and when the rise after the reset starts a send of its own,
+a third send keeps busy at 1 past edge 9 after ``rst_n`` rises. Run 91 of the
+mutant check above failed ``test=reset_apb`` with 11 such reads among its 96
+resets that fall before edge 3 (``BENCH FAIL: 11 errors in reset_apb``), the
+first of them::
+
+   ERROR at 211023.30 ns (reset_apb): presetn, rst_n from 40.0 ns for 100.0 ns: busy reads 1 at pclk edge 16 after presetn rises (edge 9 after rst_n), expected 0
+
+The same mutant, written into ``rtl/dof_apb.sv``, is the bench case
+``tests/cases/bench_reset_apb_alive_sampled_in_reset.sed``. ``make
+bench-cases`` runs the testbench in the simulator on each such edit and
+needs every run to fail with the lines of its ``# expect:`` comments. It
+rejected all three cases, this one among them. The extra send carries the
+word that the core already holds, so the mutant would cost only the few
+cycles of busy, and it would not be a fault in use.
+
+One of the top's control mutants survives:
 
 ==========================================================  ================================================================
 Mutant                                                      Why no test within the specification shows it
@@ -364,16 +402,7 @@ Mutant                                                      Why no test within t
                                                             and the window takes read data only in beats with
                                                             ``read_valid``, which reload ``data_e3`` first. Proved equal
                                                             at the window's outputs (below)
-``u_apb.u_core_alive_sync.stage1`` never reset              the stage follows ``core_alive`` through ``presetn``, so its
-                                                            rise is seen one pclk cycle sooner, while the reset's own
-                                                            send is still in flight. Only an ``rst_n`` that falls in the
-                                                            pclk cycle in which the APB side leaves ``presetn`` gives one
-                                                            more resend, and busy reads 1 in one cycle where the RTL
-                                                            reads 0
 ==========================================================  ================================================================
-
-The second changes a port only in a cycle whose value the documents leave
-open, so no test can call either value wrong.
 
 Proof of the line store mutant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -558,6 +558,8 @@ module sylhet_dof_tb;
       send_frame(1, 10, MIXED, LIGHT_GAPS, settings.focus);
       wait_drained();
     end
+
+    resets_around_presetn();
   endtask
 
   // STATUS and PASS_COUNT read 0 in their core fields until the first status
@@ -1179,6 +1181,147 @@ module sylhet_dof_tb;
     end
     expect_frame_outputs(outputs_before, frames * 240, "frames around presetn");
     if (frames < 60) fail($sformatf("only %0d frames around presetn", frames));
+  endtask
+
+  // pclk edges since each reset rose, 0 while it is low
+  int edges_after_presetn = 0;
+  int edges_after_rst_n = 0;
+
+  always @(posedge pclk) begin
+    edges_after_presetn <= presetn ? edges_after_presetn + 1 : 0;
+    edges_after_rst_n <= rst_n ? edges_after_rst_n + 1 : 0;
+  end
+
+  localparam int PRESETN_ONLY = 0;
+  localparam int CORE_RESET_BEFORE_EDGE_3 = 1;
+  localparam int CORE_RESET_FROM_EDGE_3 = 2;
+
+  int busy_reads = 0;
+
+  // busy due in a read whose setup phase ends at these edges: 1, 0, or -1
+  // where either value may be read
+  function automatic int busy_expected(int kind, int presetn_edge, int rst_n_edge);
+    case (kind)
+      PRESETN_ONLY: return presetn_edge <= 9 ? 1 : (presetn_edge >= 12 ? 0 : -1);
+      CORE_RESET_BEFORE_EDGE_3: return rst_n_edge <= 3 ? 1 : (rst_n_edge >= 9 ? 0 : -1);
+      default: return rst_n_edge >= 12 ? 0 : -1;
+    endcase
+  endfunction
+
+  function automatic int edges_after(bit core);
+    return core ? edges_after_rst_n : edges_after_presetn;
+  endfunction
+
+  // Waits until a setup phase driven next ends at this edge after the rise
+  // of presetn or rst_n. Called at a pclk edge plus the drive delay.
+  task automatic setup_ends_at(bit core, int number, string what);
+    while (edges_after(core) < number - 2) begin
+      @(posedge pclk);
+      #(DRIVE_DELAY);
+    end
+    if (edges_after(core) != number - 2)
+      fail($sformatf("%s: no read can have its setup phase end at edge %0d, already at %0d", what, number, edges_after(core) + 2));
+  endtask
+
+  // STATUS reads back to back until a setup phase has ended at the last edge
+  // after the rise of presetn or rst_n
+  task automatic busy_reads_until(int kind, bit core, int last, string what);
+    logic [31:0] data;
+    int presetn_edge;
+    int rst_n_edge;
+    int expected;
+    do begin
+      apb_setup_phase(0, STATUS, 32'd0);
+      apb_access_phase(data);
+      presetn_edge = edges_after_presetn;
+      rst_n_edge = edges_after_rst_n;
+      expected = busy_expected(kind, presetn_edge, rst_n_edge);
+      busy_reads++;
+      if (expected >= 0 && data[2] !== expected[0])
+        fail($sformatf("%s: busy reads %b at pclk edge %0d after presetn rises (edge %0d after rst_n), expected %0d",
+                       what, data[2], presetn_edge, rst_n_edge, expected));
+    end while ((core ? rst_n_edge : presetn_edge) < last);
+    apb_idle_cycles(1);
+  endtask
+
+  // A delay from now, made 1 ns longer where it would end within 0.5 ns of
+  // a clk edge, so that rst_n never changes as the checks at the falling
+  // edge of clk run.
+  function automatic real clear_of_clk(real delay);
+    real half;
+    real phase;
+    half = clk_period / 2.0;
+    phase = ($realtime + delay) - half * $floor(($realtime + delay) / half);
+    return (phase < 0.5 || phase > half - 0.5) ? delay + 1.0 : delay;
+  endfunction
+
+  // presetn of 120 ns that rises 1.5 ns after a pclk edge, and rst_n falling
+  // fall ns after that rise and held for length ns
+  task automatic busy_after_presetn(int kind, real fall, real length, int parity);
+    string what;
+    what = $sformatf("presetn, rst_n from %0.1f ns for %0.1f ns", fall, length);
+    if (kind == PRESETN_ONLY) what = "presetn alone";
+
+    @(posedge pclk);
+    #(RESET_DELAY);
+    presetn = 0;
+    #(RESET_MINIMUM + 20.0);
+    presetn = 1;
+    model.receive('0);
+    if (kind != PRESETN_ONLY)
+      fork
+        begin
+          #(clear_of_clk(fall));
+          rst_n = 0;
+          #(clear_of_clk(length));
+          rst_n = 1;
+        end
+      join_none
+
+    // from edge 3 or 4 after presetn, and for rst_n from edge 9 or 12 after it
+    if (kind != CORE_RESET_FROM_EDGE_3) begin
+      setup_ends_at(0, 3 + parity, what);
+      busy_reads_until(kind, kind == CORE_RESET_BEFORE_EDGE_3, kind == PRESETN_ONLY ? 15 : 3, what);
+    end
+    if (kind != PRESETN_ONLY) begin
+      if (kind == CORE_RESET_FROM_EDGE_3) begin
+        wait (!rst_n);
+        @(posedge pclk);
+        #(DRIVE_DELAY);
+      end
+      setup_ends_at(1, (kind == CORE_RESET_BEFORE_EDGE_3 ? 9 : 12) + parity, what);
+      busy_reads_until(kind, 1, 18, what);
+    end
+
+    wait_ready(2000);
+    wait_not_busy();
+    expect_register(SETTINGS, 32'h0);
+  endtask
+
+  // rst_n falling around the rise of presetn, whose pclk edges 1, 2 and 3
+  // come 18.5, 38.5 and 58.5 ns after it. The rst_n lengths move its rise
+  // across the clk period.
+  task automatic resets_around_presetn();
+    real early [6] = '{3.0, 25.0, 40.0, 45.0, 50.0, 55.5};
+    real late [4] = '{60.0, 71.0, 96.0, 131.0};
+    int count;
+
+    if (clk_period > 7.41) fail($sformatf("the busy edges hold for a clk period up to 7.41 ns, not %0.2f", clk_period));
+    count = 0;
+    for (int delay = 0; delay < 4; delay++) begin
+      #(delay * 2.9);
+      busy_after_presetn(PRESETN_ONLY, 0.0, 0.0, count++ % 2);
+    end
+    foreach (early[i])
+      for (int step = 0; step < 16; step++)
+        busy_after_presetn(CORE_RESET_BEFORE_EDGE_3, early[i], RESET_MINIMUM + 1.3 * step, count++ % 2);
+    foreach (late[i])
+      for (int step = 0; step < 4; step++)
+        busy_after_presetn(CORE_RESET_FROM_EDGE_3, late[i], RESET_MINIMUM + 4.6 * step, count++ % 2);
+    $display("reset_apb: %0d resets around presetn, %0d STATUS reads", count, busy_reads);
+
+    send_frame(1, 9, MIXED, NO_GAPS, model.received.focus);
+    wait_drained();
   endtask
 
   // sequence
