@@ -1,12 +1,12 @@
 Sylhet-DOF design review
 ========================
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working concrete cases through it. Rows R8 to R10 came later from a reading of
-the plan and the requirements, and rows R11 and R12 from the testbench's
-work on the surviving mutants after RTL freeze. Each row gives the failing case, its severity,
-what changed, and the test or run in this repository that covers it. A row
-whose run has not happened yet says so.
+Before design work the plan was read case by case against the requirements,
+and rows R1 to R7 are the cases that failed. Rows R8 to R10 came later from
+another reading of the plan and the requirements, and rows R11 and R12 from
+the testbench work on the surviving mutants after RTL freeze. Each row gives
+the failing case, its severity, what changed, and the test or run in this
+repository that covers it. A row whose run has not happened yet says so.
 
 .. list-table::
    :header-rows: 1
