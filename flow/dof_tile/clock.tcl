@@ -14,6 +14,8 @@ set cts_buffer_distance 100
 # balance against the tile's views can't follow.
 set cts_max_skew 0.10
 
-# repair after the tree
+# Repair after the tree. With a hold margin of 0.05 ns the layout with spares
+# read 0.063 ns of hold at tap_data in sign-off, under release 1.0's
+# 0.076 ns, so the margin is 0.08 ns here and after global route.
 set cts_setup_margin 0.0
-set cts_hold_margin 0.05
+set cts_hold_margin 0.08

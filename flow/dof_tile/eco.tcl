@@ -5,7 +5,7 @@
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
 set eco_setup_margin 0.0
-set eco_hold_margin 0.05
+set eco_hold_margin 0.08
 
 # Antenna repair after global routing keeps a margin on the kit's ratios.
 set antenna_ratio_margin 30
