@@ -37,10 +37,11 @@ set_output_delay {*}$outside -max 5.5 [get_ports {sum_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {sum_data[*]}]
 
 # In capture the top's scan_mode passes its rst_n port past the reset
-# synchronizer to every tile, so the tile's reset is a test input like the
-# scan ports: the top's own 16.0 ns and its wire to the tile, 20.0 ns. Its
-# release is timed for recovery and removal against clk.
-set_input_delay {*}$outside -max 20.0 [get_ports rst_n]
+# synchronizer to every tile, so the tile's reset is a test input: the top's
+# own 16.0 ns, and up to 5.4 ns from its south pin through the bypass to the
+# farthest tile in flat timing, so 22.0 ns. Its release is timed for
+# recovery and removal against clk.
+set_input_delay {*}$outside -max 22.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Scan data: the top's own scan ports take 16.0 ns and the wire to the tile

@@ -22,8 +22,9 @@ sdc = ["constraints/dof_tile.capture.sdc"]
 # Tile port budgets: the top spends 4.0 ns outside the tile on each side, 4.5
 # ns on center_data, 5.2 ns on rst_n and tap_blur and 5.5 ns on sum_data, in
 # every mode. The scan ports take 20 ns in shift and capture, the top's own
-# 16 ns and its wire to the tile, and so does rst_n in capture, where the
-# top's scan_mode passes its reset port past the synchronizer.
+# 16 ns and its wire to the tile. In capture the top's scan_mode passes its
+# reset port past the synchronizer, and rst_n takes 22 ns, the top's 16 ns
+# and its path through the bypass to the farthest tile.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 4.0]
@@ -34,7 +35,7 @@ load_ff = 50
 [[timing.port]]
 name = "rst_n"
 modes = ["capture"]
-input_ns = [0.0, 20.0]
+input_ns = [0.0, 22.0]
 
 [[timing.port]]
 name = "rst_n"

@@ -63,7 +63,8 @@ foreach tile $tiles {
   read_spef -path $tile $spef(tile)
 }
 # Drivers whose nets reach no load (unused SRAM outputs and APB data bits)
-# have no wires, so they are left out of the count.
+# have no wires, and the spare cells' open outputs no net at all, so they
+# are left out of the count.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -78,6 +79,7 @@ foreach line [split $annotation \n] {
   set driver [get_ports -quiet $name]
   if {![llength $driver]} { set driver [get_pins -quiet $name] }
   set net [get_nets -quiet -of_objects $driver]
+  if {![llength $net] && [string match spare_* $name]} continue
   if {[llength $net] && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} continue
   lappend unannotated $name
@@ -90,11 +92,12 @@ set_propagated_clock [all_clocks]
 
 # The tile's own budgets, from its constraints: 4.0 ns on each side, 4.5 ns
 # on center_data, 5.2 ns on rst_n and tap_blur, 5.5 ns on sum_data, and
-# 20.0 ns on the scan ports in shift and capture, and on rst_n in capture.
+# 20.0 ns on the scan ports in shift and capture, and 22.0 ns on rst_n in
+# capture.
 proc budget {port} {
   global mode
   if {$mode in {shift capture} && [regexp {^scan_(in|out|en)} $port]} { return 20.0 }
-  if {$mode eq "capture" && $port eq "rst_n"} { return 20.0 }
+  if {$mode eq "capture" && $port eq "rst_n"} { return 22.0 }
   if {$port in {rst_n tap_blur}} { return 5.2 }
   if {[string match {center_data*} $port]} { return 4.5 }
   if {[string match {sum_data*} $port]} { return 5.5 }
