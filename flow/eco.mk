@@ -24,7 +24,7 @@ eco-trial:
 	@python3 scripts/check_base_layers.py $(BUILD)/sylhet_dof/final.gds $(ECO_TRIAL_DIR)/final.gds \
 	  --report $(ECO_TRIAL_DIR)/base_layers.rpt
 	@mkdir -p $(ECO_TRIAL_DIR)/rtl
-	@patch -s -o $(ECO_TRIAL_DIR)/rtl/dof_apb.sv rtl/dof_apb.sv eco/$(ECO_TRIAL).patch
+	@patch -s -o - rtl/dof_apb.sv eco/$(ECO_TRIAL).patch > $(ECO_TRIAL_DIR)/rtl/dof_apb.sv
 	@python3 scripts/eco_trial_config.py sylhet_dof $(ECO_TRIAL_DIR) $(ECO_TRIAL_DIR)/rtl/dof_apb.sv > /dev/null
 	signoff run $(ECO_TRIAL_DIR)/sylhet_dof.toml --only drc,lvs,rtl,frozen \
 	  --out $(ECO_TRIAL_DIR)/signoff -j $(SIGNOFF_CORES)
