@@ -79,7 +79,7 @@ foreach line [split $annotation \n] {
   set driver [get_ports -quiet $name]
   if {![llength $driver]} { set driver [get_pins -quiet $name] }
   set net [get_nets -quiet -of_objects $driver]
-  if {![llength $net] && [string match spare_* $name]} continue
+  if {![llength $net] && [regexp {(^|/)spare_[^/]+/[^/]+$} $name]} continue
   if {[llength $net] && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} continue
   lappend unannotated $name
