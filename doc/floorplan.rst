@@ -274,6 +274,53 @@ So the top's cells fill about 28% of its rows. The die is set by the tiles
 and the SRAM column, and the spare area goes to routing. After placement the
 band is 39% full, the interface column 23% and the SRAM column 19%.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fix found after
+integration needs only new metal (*Sylhet-DOF integration notes*, section
+Spare cells and metal-only fixes). A group is the mix that most small fixes
+are built from:
+
+====================  =====  ==============================================
+Cell                  Count  Use
+====================  =====  ==============================================
+``sg13g2_nand2_1``    3      gating, and any function with inverters
+``sg13g2_nor2_1``     2      gating, set and clear terms
+``sg13g2_inv_1``      2      polarity
+``sg13g2_inv_4``      1      polarity on a long or loaded net
+``sg13g2_a21o_1``     1      AND-OR, such as an added enable term
+``sg13g2_a21oi_1``    1      AND-OR-invert
+``sg13g2_mux2_1``     2      select and hold
+``sg13g2_xor2_1``     1      comparison and inversion by a control
+``sg13g2_sdfrbpq_1``  1      one more register, with reset
+``sg13g2_buf_2``      1      delay and drive
+``sg13g2_buf_4``      1      drive
+====================  =====  ==============================================
+
+Each group takes about 218 um2, and its tie cells 36 um2 more. The amount is
+1.5% of the logic cells at the tile (14 groups, 224 cells, against about
+15,200) and 1.6% at the top (20 groups, 320 cells, against about 19,800),
+which is the usual share for a block that is integrated once and may need a
+few gate-level fixes. A group is placed after the scan stitch, at the center
+of one cluster of its unit's cells, and legalized with the rest. At the
+tile two groups sit by the E5 control and four by the sum registers of E10,
+and eight spread over the whole tile. At the top each of the units where a
+fix is likeliest has two or three groups, and four more spread over all
+cells. The prepass keeps no cell names, so its cells are taken as the logic
+cone behind a tile's ``tap_blur``. The table gives each group's place after
+global placement and its greatest distance to the unit cells nearest it;
+a unit's cells are those that keep its name, mostly its registers:
+
+.. include:: generated/spares.rst
+
+The spares count in the cell area. The tile keeps its frozen outline, and
+its routed utilization is 58.5% without the spares and 59.4% with them
+(``make check-floorplan-routed``, run T6), against the plan's 58% with one
+point either way, which the check holds for the figure without spares. The
+floorplan check also holds the share of spares to 1% to 2% of the logic
+cells, every spare input to a tie cell and every spare output open.
+
 Pins
 ----
 
@@ -685,36 +732,38 @@ The first flat run at the frozen outline (run X1) had positive slack
 everywhere, but the sums of four tiles took up to 5.21 ns of their then
 4.0 ns, and the center word up to 4.02 ns. Those budgets were split again
 from the measured need (run record *Re-close at the frozen tile outline*).
-From the sign-off outputs of runs F14 (tile) and F17 (top), run X4, every
-slack is positive and every budget holds at every position, in both modes
-and at both corners:
+From the sign-off outputs of runs F28 (tile) and F27 (top), run X7, every
+slack is positive and every budget holds at every position, in the three
+modes and at both corners:
 
 .. include:: generated/flat_timing.rst
 
-The least room on the late side is 0.344 ns (``center_data`` of
-``u_tile2``, which takes 4.156 ns of 4.5), and on the early side the top
-takes at least 0.140 ns. The largest shares at the slow corner are:
+The least room on the late side is 0.154 ns (``rst_n`` of ``u_tile3`` in
+func, which takes 5.046 ns of 5.2). The largest shares at the slow corner
+are:
 
-================  ==========  =============  ==========
+================  ==========  =============  =================
 Port              Share (ns)  At             Budget
-================  ==========  =============  ==========
-``center_data``   4.156       ``u_tile2``    4.5
-``rst_n``         3.271       ``u_tile4``    5.2
-``tap_blur``      4.652       ``u_tile0``    5.2
-``tap_data``      2.834       ``u_tile3``    4.0
-``tap_valid``     2.955       ``u_tile5``    4.0
-``sum_data``      4.577       ``u_tile2``    5.5
-``scan_in``       16.621      ``u_tile2``    20.0 (shift)
-``scan_out``      17.148      ``u_tile2``    20.0 (shift)
-================  ==========  =============  ==========
+================  ==========  =============  =================
+``center_data``   3.806       ``u_tile2``    4.5
+``rst_n``         5.046       ``u_tile3``    5.2
+``rst_n``         21.356      ``u_tile3``    22.0 (capture)
+``tap_blur``      4.555       ``u_tile3``    5.2
+``tap_data``      3.167       ``u_tile3``    4.0
+``tap_valid``     2.778       ``u_tile2``    4.0
+``sum_data``      4.120       ``u_tile5``    5.5
+``scan_in``       16.504      ``u_tile2``    20.0 (shift, capture)
+``scan_out``      16.795      ``u_tile5``    20.0 (shift, capture)
+================  ==========  =============  =================
 
-The shares move with each layout of the top: on R6 (run X2) ``sum_data``
-took 5.302 ns and ``center_data`` 4.320 ns, which left 0.198 and 0.180 ns.
-``rst_n`` needs far less than in X1 (4.70 ns), because the core reset
-synchronizer now sits in the band. Its budget stays at 5.2 ns, which costs
-the tile nothing: its recovery slack at the slow corner is +1.12 ns.
-The reset's recovery and removal are timed at both corners by the sign-off
-of each level.
+The shares move with each layout of the top. On R6 (run X2) ``sum_data``
+took 5.302 ns and ``center_data`` 4.320 ns, and on R7 (run X4) ``rst_n``
+took 3.271 ns. On R9 the path from the reset bypass multiplexer to
+``u_tile3`` passes 12 buffers, several of them ``sg13g2_buf_1`` from the
+repair's rebuffering, which leaves 0.154 ns of the budget. In capture the
+same pin takes the top's 16 ns at its south pin and up to 5.4 ns through the
+bypass, so its capture budget is 22 ns. The reset's recovery and removal
+are timed at both corners by the sign-off of each level.
 
 With ``FLAT_INPUTS=flow`` the figures differ by a few tenths of a
 nanosecond, because the flow extracts its wires with other rules.

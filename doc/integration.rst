@@ -163,19 +163,19 @@ Figure (ns)                          slow            typ    fast            Run
 ``clk`` at the registers, range      3.986 to 4.446  --     1.680 to 1.846  R7
 ===================================  ==============  =====  ==============  =====
 
-The macro is timed in two modes, set by ``scan_en`` and ``scan_mode``
+The macro is timed in three modes, set by ``scan_en`` and ``scan_mode``
 through case analysis in its constraints:
 
-=====  =======  =========  ================  ================
-Mode   scan_en  scan_mode  ``clk``           ``pclk``
-=====  =======  =========  ================  ================
-func   0        0          7.41 ns           20.0 ns
-shift  1        1          40.0 ns (25 MHz)  40.0 ns (25 MHz)
-=====  =======  =========  ================  ================
+=======  =======  =========  ================  ================
+Mode     scan_en  scan_mode  ``clk``           ``pclk``
+=======  =======  =========  ================  ================
+func     0        0          7.41 ns           20.0 ns
+shift    1        1          40.0 ns (25 MHz)  40.0 ns (25 MHz)
+capture  0        1          40.0 ns (25 MHz)  40.0 ns (25 MHz)
+=======  =======  =========  ================  ================
 
-In functional use the chip holds both pins at 0. No other setting is timed,
-and capture cycles with ``scan_mode`` at 1 and ``scan_en`` at 0 are not
-timed at all.
+In functional use the chip holds both pins at 0. The setting with
+``scan_en`` at 1 and ``scan_mode`` at 0 is not timed and must not be used.
 
 Port budgets
 ------------
@@ -193,22 +193,25 @@ early side the chip takes at least 0.0 ns at every port, that is, an input
 never changes before the edge at the macro's registers and an output needs
 no hold beyond it.
 
-==============  ================================================  =====  =========  ============  ============
-Interface       Ports                                             Clock  Modes      Input (ns)    Output (ns)
-==============  ================================================  =====  =========  ============  ============
-pixel input     ``s_axis_tdata``, ``tvalid``, ``tlast``,          clk    both       4.8 and 0.0   4.8 and 0.0
+==============  ================================================  =====  ==============  ============  ============
+Interface       Ports                                             Clock  Modes           Input (ns)    Output (ns)
+==============  ================================================  =====  ==============  ============  ============
+pixel input     ``s_axis_tdata``, ``tvalid``, ``tlast``,          clk    all             4.8 and 0.0   4.8 and 0.0
                 ``tuser`` in, ``s_axis_tready`` out
-pixel output    ``m_axis_*``                                      clk    both       --            3.3 and 0.0
-APB             ``apb_*``                                         pclk   both       9.0 and 0.0   9.0 and 0.0
-scan            ``scan_in[18:0]``, ``scan_out[18:0]``,            clk    shift      16.0 and 0.0  16.0 and 0.0
+pixel output    ``m_axis_*``                                      clk    all             --            3.3 and 0.0
+APB             ``apb_*``                                         pclk   all             9.0 and 0.0   9.0 and 0.0
+scan            ``scan_in[18:0]``, ``scan_out[18:0]``,            clk    shift, capture  16.0 and 0.0  16.0 and 0.0
                 ``scan_en``, ``scan_mode``
-scan            ``scan_in[19]``, ``scan_out[19]``                 pclk   shift      16.0 and 0.0  16.0 and 0.0
-==============  ================================================  =====  =========  ============  ============
+scan            ``scan_in[19]``, ``scan_out[19]``                 pclk   shift, capture  16.0 and 0.0  16.0 and 0.0
+reset           ``rst_n``                                         clk    capture         16.0 and 0.0  --
+reset           ``presetn``                                       pclk   capture         16.0 and 0.0  --
+==============  ================================================  =====  ==============  ============  ============
 
 Each pair is the late and the early budget, from the top's constraints of
 each mode, which the sign-off configuration repeats. In func the scan data
 ports keep the pixel input's 4.8 ns but are cut by a false path, because no
-flop takes scan data there. The resets have no budget (section Resets). The
+flop takes scan data there. In func and shift the resets have no budget
+(section Resets), and in capture they are inputs of their own clock. The
 macro was timed with an ``sg13g2_buf_4`` driving every input and 20 fF on
 every output, so the chip's drivers must be at least that strong and its
 loads no larger.
@@ -245,9 +248,11 @@ With both asserted together, both sides start from their reset values and
 the zero settings are sent once both have left reset (*Sylhet-DOF
 interface*, section Resets).
 
-In shift ``scan_mode`` bypasses the synchronizers, so the reset pins reach
-every flop of their domain directly, and the chip must hold both resets
-high while the chains shift.
+In shift and capture ``scan_mode`` bypasses the synchronizers, so the reset
+pins reach every flop of their domain directly. The chip must hold both
+resets high while the chains shift. In capture each reset is a test input of
+its own clock, with the budget above, and its release is timed for recovery
+and removal inside the macro.
 
 Scan
 ----
@@ -301,6 +306,98 @@ Tied to  SRAM pins
 The SRAMs are on no scan chain, so the chip's test sees the read-data
 registers beside them, but not the arrays.
 
+Scan capture
+------------
+
+A pattern is loaded in shift, captured in capture and unloaded in shift.
+Each capture cycle pulses exactly one clock, ``clk`` or ``pclk``, once, while
+the other stays low. A pattern that tests both domains captures ``clk`` first
+and ``pclk`` second, at least 40 ns apart, between one load and its unload
+(*Sylhet-DOF specification*, section Scan capture). The crossings between
+the clocks are bounded as in func and have no hold check in capture, so a
+pattern that pulses both clocks in one cycle is not timed and must not be
+used. The chip's ATPG must be set up for this one-clock capture.
+
+The SRAMs take their clock from ``clk`` through the tree, with no clock gate,
+so every ``clk`` pulse reaches them in shift and in capture. Their other
+inputs come from scan flops of the ingest: ``A_MEN`` of SRAM j from
+``u_ingest.sram_men[j]``, ``A_WEN`` from ``u_ingest.sram_wen[j]``,
+``A_ADDR`` from ``u_ingest.sram_addr[8j+7:8j]``, and ``A_DIN[45:0]`` from
+``u_ingest.sram_din[45:0]``, which all nine share. A capture pulse therefore
+starts a read, or a write-through when ``sram_wen[j]`` is also 1, whenever
+the pattern loads ``sram_men[j]`` at 1. The shift pulses do the same with
+whatever the chains hold, so a load writes unknown words at unknown
+addresses. At the capture edge each ``A_DOUT`` holds the word of its SRAM's
+last access, which depends on the array and on the shift, not on the
+pattern alone.
+
+The only flops that take SRAM outputs are the 414 read-data registers
+``u_line_store.data_e3[j][45:0]``, 46 for each SRAM. None takes SRAM outputs
+alone: each loads its ``A_DOUT`` bit when ``u_line_store.valid_e2`` is 1 and
+otherwise holds its own bit. The count is from ``make sram-capture`` on the
+final netlist:
+
+.. include:: generated/sram_capture.rst
+
+The chip's ATPG must treat each SRAM as a black box whose outputs are an X
+source at every capture edge. With ``u_line_store.valid_e2`` loaded at 1 the
+414 registers capture X, which the unload must mask. Constraining
+``valid_e2`` to 0 in capture keeps X out of every pattern, at the cost of the
+SRAM side of the hold multiplexer. A RAM model does not make the outputs
+known after a load, because the shift pulses access the SRAMs too.
+
+Stuck-at scan with the SRAMs as X sources does not reach the arrays, the
+SRAMs' own logic (decoders, write drivers, sense amplifiers, output latches,
+the BIST multiplexer in its functional position and the bit mask at all
+ones), the nets from the ingest flops to the SRAM inputs, or the nets from
+``A_DOUT`` to the read-data registers. The chip's memory test must cover
+them. The macro gives it no direct access, since the BIST pins are tied
+inside, so it must go through the pixel stream: a bypass frame returns bits
+29:0 of addresses 4 to 243 of every SRAM through window row 0, and the other
+bits and addresses need blurred frames compared with the reference model.
+This coverage was not measured.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Both levels carry spare cells, so that a fix found after integration can be
+made in metal and vias alone. Each group holds three two-input NANDs, two
+NORs, two small inverters and one large, an AND-OR and an AND-OR-invert,
+two 2:1 multiplexers, an XOR, a scan flop with reset and two buffers, 16
+cells in all. Every input is tied low through ``sg13g2_tielo`` cells of at
+most eight loads each, every output is open, and the spares are on no scan
+chain. The layout flow marks them dont_touch, so repair neither sizes nor
+removes them. ``dof_tile`` has 14 groups and ``sylhet_dof`` 20, placed by
+the units where a fix is likeliest (*Sylhet-DOF floorplan and clocking*,
+section Spare cells). ``make handoff`` lists every spare and tie with its
+group, cell, place and orientation in ``dof_tile.spares.csv`` and
+``sylhet_dof.spares.csv``. The tile's list is in the tile's own coordinates
+and holds for each of the six instances.
+
+A fix is described as a short list of connection changes, for example the
+trial below, which inverts STATUS bit 0 through a spare inverter of the APB
+group::
+
+   eco_take spare_apb0_inv_1_0
+   eco_net eco_status_bit0
+   eco_connect spare_apb0_inv_1_0/A u_apb.status_copy\[23\]
+   eco_connect spare_apb0_inv_1_0/Y eco_status_bit0
+   eco_connect _18500_/B1 eco_status_bit0
+
+``eco_take`` frees a spare's inputs from their tie, and each freed input
+must then be connected. ``make BLOCK.eco ECO=FILE`` applies the list to a
+copy of the routed block, reroutes only the changed nets on the routed
+database and writes the new DEF, netlist, SPEF and GDS to
+``build/eco/NAME/``. It fails if any cell was moved, added or removed.
+``scripts/check_base_layers.py`` then compares the front-end layers of the
+old and new GDS (wells, active, implants, gate poly, contacts and the
+kit's front-end marker layers) and passes only when they are equal. The
+sign-off of the changed layout runs DRC, LVS, equivalence with the changed
+RTL and the frozen placement and base layers (``make eco-trial`` does all of
+this for the trial). The trial changed 3 nets and added 240 um of wire
+(run E1, run record *Release 1.1*). It is not part of the released
+function.
+
 Timing by instance
 ------------------
 
@@ -317,9 +414,9 @@ end outside the tiles.
 
 .. include:: generated/flat_timing.rst
 
-The run is X4, on the sign-off outputs of F14 and F17. Every slack is
-positive and every budget held at every position. The tile's budgets are in
-*Sylhet-DOF specification*, section Unit ports.
+The run is X7, on the sign-off outputs of F28 and F27. Every slack is
+positive and every budget held at every position in every mode. The tile's
+budgets are in *Sylhet-DOF specification*, section Unit ports.
 
 Sign-off
 --------
@@ -328,13 +425,14 @@ Only SIGNOFF PASS at both levels, with the project's own checks passing,
 signs the macro off (``make signoff``). The status of the last whole
 sign-off run of each level is:
 
-==================================================================  =====  =============  ====
-Level or check                                                      Run    Verdict        Open
-==================================================================  =====  =============  ====
-``dof_tile``                                                        F14    SIGNOFF PASS   none
-``sylhet_dof``                                                      F17    SIGNOFF PASS   none
-scan shift, reset state, floorplan, TopMetal2 spacing, flat timing  X4     passed         none
-==================================================================  =====  =============  ====
+==================================================================  =====  =================================  ====
+Level or check                                                      Run    Verdict                            Open
+==================================================================  =====  =================================  ====
+``dof_tile``                                                        F28    SIGNOFF PASS                       none
+``sylhet_dof``                                                      F27    every check run passed but record  none
+scan shift, reset state, floorplan, TopMetal2 spacing, flat timing  X7     passed                             none
+==================================================================  =====  =================================  ====
 
-The release runs of both levels (``signoff run --release``) and
-``make signoff`` from a clean checkout are in the run record *Release 1.0*.
+F27 ran every check but DRC, and its record compared it with release 1.0's
+figures. The release runs of both levels (``signoff run --release``) and
+``make signoff`` from a clean checkout are in the run record *Release 1.1*.

@@ -756,7 +756,7 @@ Ports                                                 func (ns)   shift (ns)  ca
 ``tap_valid``, ``tap_data``, ``tile_index``           4.0         4.0         4.0
 ``center_data``                                       4.5         4.5         4.5
 ``tap_blur``                                          5.2         5.2         5.2
-``rst_n``                                             5.2         5.2         20.0
+``rst_n``                                             5.2         5.2         22.0
 ``sum_data``                                          5.5         5.5         5.5
 ``scan_en``, ``scan_in``, ``scan_out``                4.0         20.0        20.0
 ====================================================  ==========  ==========  ============
@@ -767,8 +767,9 @@ carry-save tree before E11 and leave the tile 1.7 ns. ``tap_blur`` comes
 through the prepass after E4, and ``rst_n`` from one synchronizer for the
 whole core. In shift and capture the top's own scan ports take 16 ns, and
 the wire to the tile comes on top. In capture ``rst_n`` comes from the top's
-port past the bypassed synchronizer, so it takes the scan ports' share. The
-early side of every port is 0 ns.
+port past the bypassed synchronizer, so it takes the top's 16 ns and up to
+5.4 ns from the south pin to the farthest tile. The early side of every port
+is 0 ns.
 
 ``dof_center``: ``center_word``, ``window_valid`` and ``blur`` in at E4;
 ``center_product[68:0]`` (R [22:0], G [45:23], B [68:46]), ``center_weight[12:0]``
