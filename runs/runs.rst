@@ -107,4 +107,22 @@ F19  sylhet_dof  6     sign-off      +0.598  0.0      +0.096   --         0     
 X5   both        6     flat timing   +0.470  0.0      +0.059   --         --     --             Release 1.0
 F20  dof_tile    6     release       +0.276  0.0      +0.076   --         0      246,713        Release 1.0
 F21  sylhet_dof  6     release       +0.598  0.0      +0.096   --         0      507,517 cells  Release 1.0
+T5   dof_tile    6     routed        +0.326  0.0      +0.042   0          --     250,772        Release 1.1
+R8   sylhet_dof  6     routed        +0.483  0.0      +0.091   13         --     3,779,480      Release 1.1
+F22  dof_tile    6     sign-off      +0.323  0.0      +0.063   --         0      250,772        Release 1.1
+F23  sylhet_dof  6     sign-off      +0.427  0.0      +0.100   --         0      508,300 cells  Release 1.1
+T6   dof_tile    6     routed        +0.269  0.0      +0.069   0          --     250,844        Release 1.1
+F24  dof_tile    6     sign-off      +0.319  0.0      +0.089   --         0      250,844        Release 1.1
+R9   sylhet_dof  6     routed        +0.297  0.0      +0.090   12         --     3,784,425      Release 1.1
+F25  sylhet_dof  6     slack only    +0.391  0.0      +0.100   --         --     --             Release 1.1
+R10  sylhet_dof  6     routed        +0.262  0.0      +0.058   10         --     3,789,216      Release 1.1
+R11  sylhet_dof  6     routed        +0.276  0.0      +0.055   --         --     3,784,907      Release 1.1
+F26  dof_tile    6     sign-off      +0.319  0.0      +0.089   --         0      250,844        Release 1.1
+F27  sylhet_dof  6     sign-off      +0.391  0.0      +0.100   --         --     513,247 cells  Release 1.1
+X6   both        6     flat timing   +0.312  0.0      +0.032   --         --     --             Release 1.1
+F28  dof_tile    6     sign-off      +0.319  0.0      +0.089   --         0      250,844        Release 1.1
+X7   both        6     flat timing   +0.312  0.0      +0.032   --         --     --             Release 1.1
+R12  sylhet_dof  6     route margin  --      --       --       13         --     --             Release 1.1
+E1   sylhet_dof  6     ECO trial     --      --       --       --         --     +1 cell used   Release 1.1
+E2   sylhet_dof  6     ECO case      --      --       --       --         --     --             Release 1.1
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
