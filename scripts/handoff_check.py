@@ -421,6 +421,8 @@ def signoff(arguments):
             findings.fault(f"{name}, an input of the sign-off run of {arguments.block}, is missing")
         elif hashlib.sha256(path.read_bytes()).hexdigest() != digest:
             findings.fault(f"{name} differs from the file that the sign-off run of {arguments.block} read")
+    if report.get("verdict") != "PASS":
+        findings.fault(f"verdict {report.get('verdict')}, so {arguments.block} is not signed off")
     findings.note(f"{arguments.block}: verdict {report.get('verdict')}, {len(inputs)} inputs compared")
     return findings.close(arguments.block)
 
