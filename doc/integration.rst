@@ -394,7 +394,7 @@ old and new GDS (wells, active, implants, gate poly, contacts and the
 kit's front-end marker layers) and passes only when they are equal. The
 sign-off of the changed layout runs DRC, LVS, equivalence with the changed
 RTL and the frozen placement and base layers (``make eco-trial`` does all of
-this for the trial). The trial changed 3 nets and added 240 um of wire
+this for the trial). The trial changed 3 nets and added 236 um of wire
 (run E1, run record *Release 1.1*). It is not part of the released
 function.
 
