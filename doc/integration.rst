@@ -428,11 +428,11 @@ sign-off run of each level is:
 ==================================================================  =====  =================================  ====
 Level or check                                                      Run    Verdict                            Open
 ==================================================================  =====  =================================  ====
-``dof_tile``                                                        F28    SIGNOFF PASS                       none
-``sylhet_dof``                                                      F27    every check run passed but record  none
-scan shift, reset state, floorplan, TopMetal2 spacing, flat timing  X7     passed                             none
+``dof_tile``                                                        F29    SIGNOFF PASS                       none
+``sylhet_dof``                                                      F30    SIGNOFF PASS                       none
+scan shift, reset state, floorplan, TopMetal2 spacing, flat timing  X8     passed                             none
 ==================================================================  =====  =================================  ====
 
-F27 ran every check but DRC, and its record compared it with release 1.0's
-figures. The release runs of both levels (``signoff run --release``) and
-``make signoff`` from a clean checkout are in the run record *Release 1.1*.
+These are the runs of ``make signoff`` from a clean checkout of release 1.1
+(commit 2a0c2db). The release runs of both levels (``signoff run
+--release``, F31 and F32) are in the run record *Release 1.1*.

@@ -84,8 +84,7 @@ five lines of ``eco/status_bit0_inverted.eco`` (E1):
    cells unchanged yes
    base layers equal: 8 layers, 19296258 shapes
 
-The sign-off of the changed layout against the patched RTL
-(``--only drc,lvs,rtl,frozen``) is given in section Release runs. The same
+Its sign-off against the patched RTL is in section Release runs. The same
 change with the spare moved by one site (E2, ``make eco-cases``) was
 refused by the stage (``cells changed: 1 gone or moved``) and by the
 base-layer check, which found Activ, GatPoly, Cont and pSD changed.
@@ -100,4 +99,45 @@ with, holds the figures of F28 and F27, written from their reports by
 Release runs
 ------------
 
-To be run from a clean checkout of the release commit.
+Release 1.1 is commit 2a0c2db. Its sign-off was repeated from a clean clone
+of that commit with an empty build folder: ``make signoff``, which builds
+both levels from the committed files, runs the sign-off command at each
+level and then the project's own checks, with ``signoff run --release`` of
+the tile and then of the top started once ``make signoff`` had signed the
+tile off, beside the top's run of ``make signoff``. ``make handoff``,
+``make handoff-check`` and ``make handoff-check-cases`` followed. CI
+(``.ci/run``) ran on a second clean clone of the same commit at the same
+time.
+
+======================================================  =====  =======================  ========
+Step                                                    Run    Verdict                  Time
+======================================================  =====  =======================  ========
+``make signoff``: sign-off of ``dof_tile``              F29    SIGNOFF PASS, 29 checks  36 min
+``make signoff``: sign-off of ``sylhet_dof``            F30    SIGNOFF PASS, 31 checks  in all
+``make signoff``: the project's own checks              X8     passed
+``signoff run --release`` of ``dof_tile``               F31    SIGNOFF PASS, 29 checks  7 min
+``signoff run --release`` of ``sylhet_dof``             F32    SIGNOFF PASS, 31 checks  15 min
+hand-off views, read-back and its 9 bad-input cases     --     passed                   3 min
+``make ci``                                             --     25 of 25 steps passed    20 min
+======================================================  =====  =======================  ========
+
+The layouts of the clean build are the same files as R9 and T6 (the same
+SHA-256 of both final DEFs and GDS files), every figure of F29 to F32
+equals that of F28 and F27, the record check passed at both levels against
+``runs/signoff.csv``, and the flat timing report of X8 is the same file as
+that of X7. The top's DRC, which F27 left out, passed in F30 and F32. The
+hand-off read-back timed the top's views in a small parent within 5.8 ps of
+flat timing, and its manifest names commit 2a0c2db with a clean tree.
+
+The ECO trial's sign-off (E1, ``--only drc,lvs,rtl,frozen`` on the changed
+layout against the patched RTL) passed all four checks. The frozen check
+found the same cells in the same places and the same base layers as R9,
+and the RTL check proved the changed netlist equal to the trial's RTL, with
+21 of 16,003 compare points resting on random cycles, as the sign-off
+notes.
+
+``runs/release_1_1_signoff.txt`` holds the check lines and verdicts of F31,
+F32 and E1.
+
+Not run: a chip-level check of the halo, a typical-corner parent for the
+timing models, and any measurement of silicon.

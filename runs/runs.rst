@@ -123,6 +123,11 @@ X6   both        6     flat timing   +0.312  0.0      +0.032   --         --    
 F28  dof_tile    6     sign-off      +0.319  0.0      +0.089   --         0      250,844        Release 1.1
 X7   both        6     flat timing   +0.312  0.0      +0.032   --         --     --             Release 1.1
 R12  sylhet_dof  6     route margin  --      --       --       13         --     --             Release 1.1
-E1   sylhet_dof  6     ECO trial     --      --       --       --         --     +1 cell used   Release 1.1
+E1   sylhet_dof  6     ECO trial     --      --       --       --         0      +1 cell used   Release 1.1
 E2   sylhet_dof  6     ECO case      --      --       --       --         --     --             Release 1.1
+F29  dof_tile    6     sign-off      +0.319  0.0      +0.089   --         0      250,844        Release 1.1
+F30  sylhet_dof  6     sign-off      +0.391  0.0      +0.100   --         0      513,247 cells  Release 1.1
+X8   both        6     flat timing   +0.312  0.0      +0.032   --         --     --             Release 1.1
+F31  dof_tile    6     release       +0.319  0.0      +0.089   --         0      250,844        Release 1.1
+F32  sylhet_dof  6     release       +0.391  0.0      +0.100   --         0      513,247 cells  Release 1.1
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
