@@ -1,16 +1,23 @@
-# Metal-only ECO on a routed block: BLOCK=NAME ECO=FILE. The file changes
-# connections only, with the commands below, and the changed nets alone are
-# routed again. Results go to build/eco/ECO/ beside the block's own.
+# ECO on a routed block: BLOCK=NAME ECO=FILE. The file changes connections
+# with the commands below, and the changed nets alone are routed again.
+# Results go to build/eco/ECO/ beside the block's own.
 #
 #   eco_net NAME                 a new net
 #   eco_take SPARE               frees a spare's inputs from their ties
 #   eco_connect INSTANCE/PIN NET
 #   eco_disconnect INSTANCE/PIN
+#   eco_add NAME CELL X Y        a new cell near X Y (um), with ECO_LAYERS=all
+#
+# With ECO_LAYERS=metal (the default) no cell may move, appear or go. With
+# ECO_LAYERS=all new cells are placed in the fill nearest their point, and
+# only fill cells may go: every other cell stays where it was.
 
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/$block_name/eco.tcl
 set eco_file $::env(ECO)
+set eco_layers [expr {[info exists ::env(ECO_LAYERS)] ? $::env(ECO_LAYERS) : "metal"}]
+if {$eco_layers ni {metal all}} { error "eco: ECO_LAYERS is metal or all, not $eco_layers" }
 set eco_name [file rootname [file tail $eco_file]]
 set eco_dir build/eco/$eco_name
 file mkdir $eco_dir $eco_dir/reports
@@ -23,13 +30,93 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Cells and places, to prove that the change moved, added or removed none
 proc cell_places {} {
-  global block
+  global block eco_layers
   set places {}
   foreach inst [$block getInsts] {
+    if {$eco_layers eq "all" && [is_fill $inst]} continue
     lappend places [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
       [$inst getOrient] [$inst getPlacementStatus]]
   }
   lsort -index 0 $places
+}
+
+proc is_fill {inst} {
+  global fill_cells
+  expr {[[$inst getMaster] getName] in $fill_cells}
+}
+
+# Fill of each row, as runs of abutting fill cells: row y -> {x width {cells}}
+proc fill_runs {} {
+  global block
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {![is_fill $inst]} continue
+    lassign [$inst getLocation] x y
+    dict lappend cells $y [list $x [[$inst getMaster] getWidth] $inst]
+  }
+  set runs {}
+  dict for {y row} $cells {
+    set run {}
+    foreach cell [lsort -integer -index 0 $row] {
+      lassign $cell x width inst
+      if {[llength $run] && [lindex $run 0] + [lindex $run 1] == $x} {
+        lset run 1 [expr {[lindex $run 1] + $width}]
+        lset run 2 [concat [lindex $run 2] [list $inst]]
+      } else {
+        if {[llength $run]} { dict lappend runs $y $run }
+        set run [list $x $width [list $inst]]
+      }
+    }
+    if {[llength $run]} { dict lappend runs $y $run }
+  }
+  return $runs
+}
+
+# A new cell takes the start of the nearest run of fill that is wide
+# enough, and only the fill cells that it covers go.
+proc eco_add {name master_name x_um y_um} {
+  global block dbu eco_layers runs new_cells removed_fill
+  if {$eco_layers ne "all"} { error "eco: eco_add $name needs ECO_LAYERS=all" }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} { error "eco: no cell $master_name" }
+  if {[$block findInst $name] ne "NULL"} { error "eco: instance $name exists" }
+  if {![info exists runs]} { set runs [fill_runs] }
+  set x [expr {round($x_um * $dbu)}]
+  set y [expr {round($y_um * $dbu)}]
+  set width [$master getWidth]
+  set best {}
+  dict for {row_y row} $runs {
+    foreach run $row {
+      lassign $run run_x run_width cells
+      if {$run_width < $width} continue
+      set distance [expr {abs($run_x - $x) + abs($row_y - $y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $row_y $run]
+      }
+    }
+  }
+  if {$best eq {}} { error "eco: no fill wide enough for $name" }
+  lassign $best distance row_y run
+  lassign $run run_x run_width cells
+  set orient [[lindex $cells 0] getOrient]
+  set cleared 0
+  foreach cell $cells {
+    if {$cleared >= $width} break
+    incr cleared [[$cell getMaster] getWidth]
+    lappend removed_fill [$cell getName]
+    odb::dbInst_destroy $cell
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $run_x $row_y
+  $inst setPlacementStatus FIRM
+  lappend new_cells [list $name $master_name [expr {$run_x / double($dbu)}] [expr {$row_y / double($dbu)}] \
+    [expr {$distance / double($dbu)}]]
+
+  # The run's fill left of the cleared width stays, but the run is spent:
+  # the gap beside the new cell is filled again after routing.
+  set rest [lmap other [dict get $runs $row_y] { if {$other eq $run} continue else { set other } }]
+  dict set runs $row_y $rest
 }
 
 proc wire_length {net} {
@@ -89,13 +176,18 @@ proc eco_take {name} {
   lappend taken $inst
 }
 
+# A spare's tie net stays dont_touch, but a taken spare may tie an input
+# back to it (an AND2 made from an AND-OR).
 proc eco_connect {path name} {
   set iterm [eco_pin $path]
   set net [eco_find_net $name]
   touch [$iterm getNet]
   touch $net
   if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  set held [expr {[$net isDoNotTouch] && [string match spare_*_low_* $name]}]
+  if {$held} { $net setDoNotTouch 0 }
   $iterm connect $net
+  if {$held} { $net setDoNotTouch 1 }
 }
 
 proc eco_disconnect {path} {
@@ -105,6 +197,8 @@ proc eco_disconnect {path} {
 }
 
 set before [cell_places]
+set new_cells {}
+set removed_fill {}
 set changed {}
 set length_before {}
 set taken {}
@@ -126,14 +220,24 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
+global_connect
 global_route -end_incremental
 detailed_route -output_drc $eco_dir/reports/eco.drc.rpt -verbose 1
 check_antennas -report_file $eco_dir/reports/eco.antenna.rpt
 
-# The cells must stand as they stood. The results are written either way,
-# so that a bad change can be shown to the base-layer check.
+# The cells must stand as they stood, and new ones legally. The results are
+# written either way, so that a bad change can be shown to the base-layer
+# check.
 set faults {}
-set after [cell_places]
+if {[llength $new_cells]} {
+  filler_placement $fill_cells
+  global_connect
+  if {[catch {check_placement -verbose} message]} {
+    lappend faults "placement: $message"
+  }
+}
+set new_names [lmap cell $new_cells { lindex $cell 0 }]
+set after [lmap place [cell_places] { if {[lindex $place 0] in $new_names} continue else { set place } }]
 if {$after ne $before} {
   set removed [lmap place $before { if {$place ni $after} { lindex $place 0 } else continue }]
   set added [lmap place $after { if {$place ni $before} { lindex $place 0 } else continue }]
@@ -158,6 +262,10 @@ puts $out [format "changed nets %d, wire %.2f um before, %.2f um after, %+.2f um
   [expr {$total_before / double($dbu)}] [expr {$total_after / double($dbu)}] \
   [expr {($total_after - $total_before) / double($dbu)}]]
 puts $out "taken spares [llength $taken]: [lmap inst $taken { $inst getName }]"
+foreach cell $new_cells {
+  puts $out [format "added %-40s %-16s at %9.2f %9.2f um, %7.2f um from its point" {*}$cell]
+}
+puts $out "added cells [llength $new_cells], fill cells removed [llength $removed_fill]"
 puts $out "cells unchanged [expr {[llength $faults] ? "no" : "yes"}]"
 close $out
 
@@ -172,4 +280,4 @@ write_merged_gds $eco_dir
 if {[llength $faults]} {
   error "eco: [join $faults {; }]"
 }
-puts "eco: [dict size $changed] nets changed, cells unchanged"
+puts "eco: [dict size $changed] nets changed, [llength $new_cells] cells added, other cells unchanged"
