@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Base (front-end) layers of two GDS files must be equal: check_base_layers.py BEFORE AFTER [--top NAME] [--report FILE]"""
+"""Base (front-end) layers of two GDS files must be equal: check_base_layers.py BEFORE AFTER [--top NAME] [--report FILE]
+
+Exits 0 when they are equal, 1 when some differ and 2 when they could not be compared.
+"""
 
 import argparse
 import os
@@ -228,7 +231,7 @@ def main():
         status = 1 if faults else 0
     except NotCompared as error:
         shown = kept = [f"base layers not compared: {error}"]
-        status = 1
+        status = 2
 
     print("\n".join(shown))
     if args.report:
