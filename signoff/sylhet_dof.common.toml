@@ -1,0 +1,132 @@
+# sylhet_dof: sign-off settings of the top level that its ECO layouts share
+patience = 4
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sylhet_dof.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sylhet_dof.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/sylhet_dof.capture.sdc"]
+
+# the kit's own LEFs, which hold the TopMetal via rules that the grid uses
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# the hardened tile, six instances
+[[macro]]
+name = "dof_tile"
+lef = "build/dof_tile/dof_tile.lef"
+gds = "build/dof_tile/final.gds"
+lib = { slow = "build/dof_tile/dof_tile_slow.lib", typical = "build/dof_tile/dof_tile_typ.lib", fast = "build/dof_tile/dof_tile_fast.lib" }
+
+# scan data ports in func keep the stream budget, and are cut there by a
+# false path because no flop takes scan data in func
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+# the stream and APB ports keep their func budgets in shift and capture,
+# where their paths are those of func
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+# In capture the tester drives both resets as it drives the scan ports, and
+# scan_mode takes them past their synchronizers to every flop.
+[[timing.port]]
+name = ["rst_n", "presetn"]
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+
+# drivers and loads of every port, from the interface document
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location in the layout flow"
+
+# clock-domain crossings: only the settings and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.settings_request", "u_apb.status_ack", "u_settings_rx.settings_ack", "u_status_tx.status_request", "u_settings_rx.core_alive"]
+reason = "the handshake toggles and the core_alive level, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.send_settings", "u_apb.send_clear"]
+to = ["u_settings_rx.settings_word", "u_settings_rx.clear_error"]
+reason = "the send register is held from its request toggle to the acknowledge, and the core copies it when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_tx.status_word"]
+to = ["u_apb.status_copy"]
+reason = "the status word is held from its request toggle to the acknowledge, and the APB side copies it when the synchronized request changes"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "presetn"]
+reason = "asynchronous resets, asserted at once and released through a two-flop synchronizer in their own clock"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "presetn"]
+reason = "scan_mode bypasses the reset synchronizers in shift, and both resets are held inactive while the chains shift"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n", "presetn"]
+reason = "scan_mode bypasses the reset synchronizers in capture, where the tester drives each reset as a data input of its own clock, timed for recovery and removal"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "capture"]
+from = ["scan_in"]
+reason = "scan data is never taken in func or capture, where scan_en holds every scan mux on its functional input"
+
+# structure: register bits that no field uses
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]"]
+reason = "bits 30 to 24 belong to no register field and always read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "write data bits of no register field"
+
+# The reduction's carry rows are declared from bit 1, and synthesis numbers
+# their flops from 0, so the rtl check pairs them one bit apart. The placed
+# netlist is proved equal to the RTL by the equivalence step of CI.
+[[retimed]]
+registers = ["u_reduce.*"]
+reason = "register bits renumbered by synthesis (carry rows declared from bit 1); proved equal to the RTL by the equivalence check of the placed netlist"
