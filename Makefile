@@ -419,6 +419,7 @@ check-tm2-cases:
 FLAT_DIR ?= $(BUILD)/flat_timing
 FLAT_INPUTS ?= signoff
 FLAT_SIGNOFF_DIR ?= $(BUILD)/signoff
+FLAT_TOP_RUN ?= sylhet_dof
 FLAT_MODES := func shift capture
 FLAT_CORNERS := slow fast
 FLAT_TIME_LIMIT := 1200
@@ -432,7 +433,7 @@ flat-timing:
 	@failed=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  echo "flat timing $$mode $$corner"; log=$(FLAT_DIR)/$${mode}_$$corner.log; \
-	  MODE=$$mode CORNER=$$corner FLAT_DIR=$(FLAT_DIR) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) \
+	  MODE=$$mode CORNER=$$corner FLAT_DIR=$(FLAT_DIR) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) FLAT_TOP_RUN=$(FLAT_TOP_RUN) \
 	    timeout $(FLAT_TIME_LIMIT) $(PNR_CMD) flow/lib/flat_timing.tcl > $$log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ]; then failed=1; \
 	    grep -E '^(Error|flat timing: FAIL)' $$log | head -10; \
@@ -492,15 +493,19 @@ flat-timing-cases:
 	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
 
 # Sign-off from a clean checkout: both levels to GDS and the tile's views,
-# the sign-off command at each level, then the project's own checks that it
-# does not make. Only SIGNOFF PASS at both levels, with these passing, is
-# signed off.
+# the released ECO on the top, the sign-off command at the tile and at the
+# top after the ECO, then the project's own checks that it does not make.
+# The base top is proved against its own RTL too. Only SIGNOFF PASS at both
+# levels, with these passing, is signed off.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory dof_tile.finish dof_tile.abstract sylhet_dof.finish
+	$(MAKE) --no-print-directory eco-release
 	signoff run signoff/dof_tile.toml -j 8 --out $(BUILD)/signoff/dof_tile
-	signoff run signoff/sylhet_dof.toml -j 8 --out $(BUILD)/signoff/sylhet_dof
-	$(MAKE) --no-print-directory scan-shift reset-state check-floorplan check-floorplan-routed check-tm2 flat-timing
+	signoff run signoff/sylhet_dof.toml --only rtl -j 8 --out $(BUILD)/signoff/sylhet_dof_base
+	signoff run signoff/sylhet_dof_eco.toml -j 8 --out $(BUILD)/signoff/sylhet_dof_eco
+	$(MAKE) --no-print-directory scan-shift reset-state check-floorplan check-floorplan-routed check-tm2 \
+	  flat-timing FLAT_TOP_RUN=sylhet_dof_eco
 
 # Margin of a block's global route, judged by routing it again with less
 # capacity. It reads the grt stage's database and changes nothing.

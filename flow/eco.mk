@@ -2,6 +2,7 @@
 # Included by the root Makefile, whose BUILD and tool variables it uses.
 
 ECO_TRIAL := status_bit0_inverted
+ECO_LAYERS ?= metal
 ECO_TRIAL_DIR := $(BUILD)/eco/$(ECO_TRIAL)
 
 .PHONY: $(addsuffix .eco,$(BLOCKS)) eco-trial eco-cases
@@ -12,7 +13,7 @@ $(addsuffix .eco,$(BLOCKS)): %.eco: $(BUILD)/%/final.odb
 	@[ -n "$(ECO)" ] || { echo "$@: name the change, ECO=eco/NAME.eco"; exit 1; }
 	@mkdir -p $(BUILD)/eco/$(basename $(notdir $(ECO)))
 	@echo "$* eco $(ECO)"
-	@BLOCK=$* ECO=$(ECO) $(PNR_CMD) flow/lib/eco_metal.tcl > $(BUILD)/eco/$(basename $(notdir $(ECO))).log 2>&1 \
+	@BLOCK=$* ECO=$(ECO) ECO_LAYERS=$(ECO_LAYERS) $(PNR_CMD) flow/lib/eco_metal.tcl > $(BUILD)/eco/$(basename $(notdir $(ECO))).log 2>&1 \
 	  || { tail -20 $(BUILD)/eco/$(basename $(notdir $(ECO))).log; exit 1; }
 	@tail -1 $(BUILD)/eco/$(basename $(notdir $(ECO)))/reports/eco.rpt
 
@@ -30,7 +31,8 @@ eco-trial:
 	  --out $(ECO_TRIAL_DIR)/signoff -j $(SIGNOFF_CORES)
 
 # A change that moves a cell: the stage must refuse it, and the base-layer
-# check must find the moved cell in the GDS that it still writes.
+# check must find the moved cell in the GDS that it still writes. New cells
+# with a moved one are refused as well, and new cells in a metal-only change.
 eco-cases: $(BUILD)/sylhet_dof/final.odb
 	@mkdir -p $(BUILD)/eco
 	@if $(MAKE) --no-print-directory sylhet_dof.eco ECO=tests/cases/eco_spare_moved.eco > $(BUILD)/eco/cases.log 2>&1; then \
@@ -43,6 +45,16 @@ eco-cases: $(BUILD)/sylhet_dof/final.odb
 	@grep -q "base layers differ" $(BUILD)/eco/eco_spare_moved.base_layers.log \
 	  || { echo "eco_spare_moved: the check failed without 'base layers differ'"; exit 1; }
 	@echo "eco_spare_moved: refused by the stage and by the base-layer check"
+	@if $(MAKE) --no-print-directory sylhet_dof.eco ECO=tests/cases/eco_cell_moved.eco ECO_LAYERS=all > $(BUILD)/eco/cases.log 2>&1; then \
+	  echo "eco_cell_moved: the stage passed new cells with a moved one"; exit 1; fi
+	@grep -q "cells changed: 1 gone or moved" $(BUILD)/eco/eco_cell_moved.log \
+	  || { echo "eco_cell_moved: the stage failed without 'cells changed', see $(BUILD)/eco/eco_cell_moved.log"; exit 1; }
+	@echo "eco_cell_moved: refused by the stage"
+	@if $(MAKE) --no-print-directory sylhet_dof.eco ECO=tests/cases/eco_cell_moved.eco > $(BUILD)/eco/cases.log 2>&1; then \
+	  echo "eco_cell_moved (metal): the stage passed a new cell in a metal-only change"; exit 1; fi
+	@grep -q "needs ECO_LAYERS=all" $(BUILD)/eco/eco_cell_moved.log \
+	  || { echo "eco_cell_moved (metal): the stage failed without 'needs ECO_LAYERS=all'"; exit 1; }
+	@echo "eco_cell_moved (metal): refused by the stage"
 
 # Bad inputs of the spare list: a case spare_list_dof_tile_NAME.sed edits a
 # copy of the tile's routed DEF, and the list must fail with every line that
@@ -94,3 +106,81 @@ spare-table-cases: $(BUILD)/sylhet_dof/3_place.odb
 	done; \
 	[ $$total -gt 0 ] || { echo "$@: no case found"; exit 1; }; \
 	[ $$failed -eq 0 ] || { echo "$@: $$failed of $$total cases failed"; exit 1; }
+
+# The released change: the output limited to the legal video range, made
+# with new cells by the E17 flops (ECO_LAYERS=all), since the spares are too
+# far from them to meet the clock (eco/legal_range_spares.eco). The RTL and
+# bench patches go onto a copy of the sources, whose synthesis the
+# sign-off's equivalence check reads.
+ECO_RELEASE := legal_range
+ECO_RELEASE_DIR := $(BUILD)/eco/$(ECO_RELEASE)
+ECO_SOURCES := $(ECO_RELEASE_DIR)/src
+ECO_PATCHES := eco/$(ECO_RELEASE).rtl.patch eco/$(ECO_RELEASE).bench.patch
+
+.PHONY: eco-release eco-sources eco-synth eco-base-layers eco-spares eco-bench-cases eco-bench-base
+eco-release: $(BUILD)/sylhet_dof/final.odb
+	@$(MAKE) --no-print-directory sylhet_dof.eco ECO=eco/$(ECO_RELEASE).eco ECO_LAYERS=all
+	@$(MAKE) --no-print-directory eco-sources eco-synth eco-base-layers
+
+eco-sources:
+	@rm -rf $(ECO_SOURCES)
+	@mkdir -p $(ECO_SOURCES)
+	@cp -r Makefile rtl model tb flow tools constraints designs design.json scripts tests $(ECO_SOURCES)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SOURCES) < $$patch || { echo "$@: $$patch does not apply"; exit 1; }; done
+	@python3 scripts/eco_design.py $(ECO_SOURCES) > $(ECO_RELEASE_DIR)/design.json
+	@echo "$(ECO_RELEASE) sources: $(ECO_PATCHES) applied in $(ECO_SOURCES)"
+
+eco-synth:
+	@mkdir -p $(ECO_SOURCES)/build/synth/sylhet_dof
+	@echo "$(ECO_RELEASE) synth"
+	@cd $(ECO_SOURCES) && $(SYNTH_CMD) sylhet_dof > build/synth/sylhet_dof/synth.log 2>&1 \
+	  || { tail -30 build/synth/sylhet_dof/synth.log; exit 1; }
+
+# The bench's bad inputs, those of the patch among them, in the copy
+eco-bench-cases:
+	@[ -f $(ECO_SOURCES)/design.json ] || { echo "$@: no patched sources, make eco-sources first"; exit 1; }
+	@cd $(ECO_SOURCES) && $(MAKE) --no-print-directory bench-cases
+
+# The patched bench on the released RTL: the extremes run must fail on the
+# first output that the legal range changes, and pass on the patched RTL.
+ECO_BENCH_DIR := $(ECO_RELEASE_DIR)/bench
+ECO_BENCH_RUN := +test=extremes +seed=7
+eco-bench-base:
+	@[ -f $(ECO_SOURCES)/design.json ] || { echo "$@: no patched sources, make eco-sources first"; exit 1; }
+	@mkdir -p $(ECO_BENCH_DIR)
+	@for rtl in released patched; do \
+	  { printf '%s\n' $(KIT_MODELS); \
+	    python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["files"] + design["bench"]["files"]))' \
+	      $(ECO_RELEASE_DIR)/design.json | if [ $$rtl = released ]; then sed 's|^$(ECO_SOURCES)/rtl/|rtl/|'; else cat; fi; \
+	  } > $(ECO_BENCH_DIR)/$$rtl.f; \
+	  $(call RTL_SIM,$(ECO_BENCH_DIR)/$$rtl.f,sylhet_dof_tb,1,$(ECO_BENCH_RUN)) > $(ECO_BENCH_DIR)/$$rtl.log 2>&1; \
+	done; \
+	grep -q '^BENCH PASS' $(ECO_BENCH_DIR)/patched.log \
+	  || { echo "$@: the patched bench fails on the patched RTL, see $(ECO_BENCH_DIR)/patched.log"; exit 1; }; \
+	grep -q '^BENCH PASS' $(ECO_BENCH_DIR)/released.log \
+	  && { echo "$@: the patched bench passes on the released RTL"; exit 1; }; \
+	grep -Eq 'ERROR at .*expected rgb' $(ECO_BENCH_DIR)/released.log \
+	  || { echo "$@: the released RTL failed without a wrong output, see $(ECO_BENCH_DIR)/released.log"; exit 1; }; \
+	grep -m1 'ERROR at' $(ECO_BENCH_DIR)/released.log; grep -m1 '^BENCH FAIL' $(ECO_BENCH_DIR)/released.log; \
+	echo "$(ECO_BENCH_RUN): fails on the released RTL, passes on the patched RTL"
+
+# New cells change the base layers, so the comparison reports which ones
+# (1); that they are equal (0), or could not be compared (2), fails.
+eco-base-layers:
+	@python3 scripts/check_base_layers.py $(BUILD)/sylhet_dof/final.gds $(ECO_RELEASE_DIR)/final.gds \
+	  --report $(ECO_RELEASE_DIR)/base_layers.rpt > $(ECO_RELEASE_DIR)/base_layers.log; status=$$?; \
+	  tail -1 $(ECO_RELEASE_DIR)/base_layers.log; \
+	  [ $$status -eq 1 ] || { echo "$@: expected changed base layers, see $(ECO_RELEASE_DIR)/base_layers.log"; exit 1; }
+
+# The same change from the spares alone, metal only, and its setup at
+# sign-off. It misses the clock, so it is kept as a record.
+eco-spares: $(BUILD)/sylhet_dof/final.odb
+	@$(MAKE) --no-print-directory sylhet_dof.eco ECO=eco/$(ECO_RELEASE)_spares.eco
+	@python3 scripts/check_base_layers.py $(BUILD)/sylhet_dof/final.gds $(BUILD)/eco/$(ECO_RELEASE)_spares/final.gds \
+	  --report $(BUILD)/eco/$(ECO_RELEASE)_spares/base_layers.rpt | tail -1
+	@cp $(ECO_RELEASE_DIR)/design.json $(BUILD)/eco/$(ECO_RELEASE)_spares/design.json
+	@mkdir -p $(BUILD)/eco/$(ECO_RELEASE)_spares/src/build/synth
+	@cp $(ECO_SOURCES)/build/synth/sylhet_dof.v $(BUILD)/eco/$(ECO_RELEASE)_spares/src/build/synth/
+	-signoff run signoff/sylhet_dof_eco.toml -D eco=$(ECO_RELEASE)_spares --only slack \
+	  --out $(BUILD)/eco/$(ECO_RELEASE)_spares/signoff -j $(SIGNOFF_CORES)

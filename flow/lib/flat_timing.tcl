@@ -19,7 +19,9 @@ if {$mode ni {func shift capture} || $corner ni {slow fast}} {
 # final netlist and SPEF. Either can be replaced file by file.
 regexp {_(slow|fast)_(\w+)\.lib$} [file tail $cell_libs($corner)] -> _ condition
 set spef_name ${corner}_$condition
-foreach {level name} {top sylhet_dof tile dof_tile} {
+# FLAT_TOP_RUN names the top's sign-off folder, for a top after an ECO.
+set top_run [expr {[info exists ::env(FLAT_TOP_RUN)] ? $::env(FLAT_TOP_RUN) : "sylhet_dof"}]
+foreach {level name} [list top $top_run tile dof_tile] {
   if {$inputs eq "signoff"} {
     set netlist($level) $signoff_dir/$name/layout/final.v
     set spef($level) $signoff_dir/$name/parasitics/$spef_name.spef
