@@ -119,6 +119,21 @@ proc eco_add {name master_name x_um y_um} {
   dict set runs $row_y $rest
 }
 
+# half the perimeter of the box round a net's pins, the least wire it needs
+proc pin_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} { return 0 }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
+
 proc wire_length {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return 0 }
@@ -255,8 +270,8 @@ dict for {name net} $changed {
   set now [wire_length $net]
   incr total_before $was
   incr total_after $now
-  puts $out [format "net %-48s %10.2f um before %10.2f um after" $name \
-    [expr {$was / double($dbu)}] [expr {$now / double($dbu)}]]
+  puts $out [format "net %-48s %10.2f um before %10.2f um after %10.2f um pin span" $name \
+    [expr {$was / double($dbu)}] [expr {$now / double($dbu)}] [expr {[pin_span $net] / double($dbu)}]]
 }
 puts $out [format "changed nets %d, wire %.2f um before, %.2f um after, %+.2f um" [dict size $changed] \
   [expr {$total_before / double($dbu)}] [expr {$total_after / double($dbu)}] \
@@ -274,6 +289,28 @@ set report_dir $eco_dir/reports
 extract_stage final
 report_stage final
 save_stage final
+
+# worst setup (slow) and hold (fast) through the outputs of the cells that
+# the change took or added
+set outputs {}
+foreach name [concat [lmap inst $taken { $inst getName }] [lmap cell $new_cells { lindex $cell 0 }]] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [get_pins $name/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+if {[llength $outputs]} {
+  set out [open $eco_dir/reports/eco.rpt a]
+  foreach {kind corner} {max slow min fast} {
+    set scene [expr {[llength $stage_corners] > 1 ? [list -scene $corner] : {}}]
+    set path [find_timing_paths -through $outputs -path_delay $kind {*}$scene]
+    puts $out [format "new logic: worst %s slack %.3f ns at %s, %s to %s" \
+      [expr {$kind eq "max" ? "setup" : "hold"}] [get_property $path slack] $corner \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  close $out
+}
 
 write_merged_gds $eco_dir
 
