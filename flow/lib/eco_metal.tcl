@@ -277,8 +277,32 @@ puts $out [format "changed nets %d, wire %.2f um before, %.2f um after, %+.2f um
   [expr {$total_before / double($dbu)}] [expr {$total_after / double($dbu)}] \
   [expr {($total_after - $total_before) / double($dbu)}]]
 puts $out "taken spares [llength $taken]: [lmap inst $taken { $inst getName }]"
+
+# each taken spare's and new cell's place, and the farthest pin that it drives
+proc farthest_load {inst} {
+  global dbu
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set far 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {$load eq $iterm} continue
+      set pin [$load getBBox]
+      set reach [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y)}]
+      if {$reach > $far} { set far $reach }
+    }
+  }
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$far / double($dbu)}]
+}
+foreach inst $taken {
+  puts $out [format "took %-40s %-16s at %9.2f %9.2f um, farthest load %7.2f um" \
+    [$inst getName] [[$inst getMaster] getName] {*}[farthest_load $inst]]
+}
 foreach cell $new_cells {
-  puts $out [format "added %-40s %-16s at %9.2f %9.2f um, %7.2f um from its point" {*}$cell]
+  puts $out [format "added %-40s %-16s at %9.2f %9.2f um, %7.2f um from its point, farthest load %7.2f um" \
+    {*}$cell [lindex [farthest_load [$block findInst [lindex $cell 0]]] 2]]
 }
 puts $out "added cells [llength $new_cells], fill cells removed [llength $removed_fill]"
 puts $out "cells unchanged [expr {[llength $faults] ? "no" : "yes"}]"
