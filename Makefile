@@ -131,11 +131,12 @@ CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
   check-floorplan check-floorplan-cases check-tm2 check-tm2-cases \
   scan-shift scan-shift-cases reset-state reset-state-cases \
   pin-table-cases prove-mutants prove-mutants-cases bench-cases \
-  spare-list-cases spare-table-cases check-base-layers-cases sram-capture-cases
+  spare-list-cases spare-table-cases check-base-layers-cases sram-capture-cases \
+  eco-sources design-eco eco-bench-base eco-bench-cases
 SIGNOFF_CORES := 4
 PLACE_CHECK_MODES := func shift capture
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci $(CI_STEPS) design-eco
 ci:
 	@mkdir -p $(CI)
 	@stopped=; for step in $(CI_STEPS); do \
@@ -149,6 +150,10 @@ ci:
 # RTL, bench, mutants, coverage and lock of each level, each into a folder of its own
 $(addprefix design-,$(BLOCKS)): design-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(CI)/signoff/$*.design -j $(SIGNOFF_CORES)
+
+# the same for the top's RTL and bench after the released ECO, from the patched copy
+design-eco:
+	signoff run signoff/sylhet_dof_eco.toml --only lock,design,bench,mutants,coverage --out $(CI)/signoff/sylhet_dof_eco.design -j $(SIGNOFF_CORES)
 
 # the tile through its abstract, and the top through placement
 place:
