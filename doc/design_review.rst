@@ -4,7 +4,8 @@ Sylhet-DOF design review
 Before design work the plan was read case by case against the requirements,
 and rows R1 to R7 are the cases that failed. Rows R8 to R10 came later from
 another reading of the plan and the requirements, and rows R11 and R12 from
-the testbench work on the surviving mutants after RTL freeze. Each row gives
+the testbench work on the surviving mutants after RTL freeze. Row R13 is a
+change of function after release 1.1, made as an ECO. Each row gives
 the failing case, its severity, what changed, and the test or run in this
 repository that covers it. A row whose run has not happened yet says so.
 
@@ -77,3 +78,8 @@ repository that covers it. A row whose run has not happened yet says so.
      - medium
      - No status send starts while ``rst_n`` is low (``rtl/dof_status_tx.sv``), so the word holds under the reset and the APB side keeps the values from before it. An RTL change after freeze.
      - Testbench run ``test=handover`` reads STATUS and PASS_COUNT just before each of its twelve ``rst_n`` resets, and every STATUS read during the reset must give the same ``stream_error`` and ``settings_held``, and a PASS_COUNT read after it the same count. In a simulator run of ``+test=handover +seed=8`` on the RTL before the change, 72 of the 78 pairs of reads fail (``BENCH FAIL: 72 errors in handover``), the first with STATUS 0x4 and PASS_COUNT 0 where 0x2 and 38 were read before the reset. The run passes on the changed RTL, in the simulator and in ``signoff run signoff/sylhet_dof.toml --only design,bench,mutants,coverage``.
+   * - R13
+     - Reserved codes on the output. The output stream feeds the chip's serial digital video output, where the 10-bit codes 0 to 3 and 1020 to 1023 are reserved for timing reference signals (SMPTE ST 292 and ITU-R BT.1120 exclude them from video data). Full-range sources, such as keyed graphics, reach the engine with those codes, and a blurred result, a passed pixel and a bypassed one can all carry them to the output.
+     - high
+     - Each channel of a valid output beat is held to 4..1019 before the E17 register, always on, with latency and throughput unchanged (*Sylhet-DOF specification*, section Output). A change of function after release, made as an ECO on release 1.1's routed top with 32 new cells by the E17 flops (``eco/legal_range.eco``, ``eco/legal_range.rtl.patch``). Built from the top's spares alone, metal only, it missed setup by 0.69 ns in the flow (run E4) and 1.03 ns at sign-off (F33), because the spare groups stand 150 to 1,000 um from the flops (*Sylhet-DOF floorplan and clocking*, section Release 1.2 ECO).
+     - Testbench run ``test=extremes`` of the patched bench drives the reserved codes at the center and among the taps, in blurred, passed and bypass beats on each channel at both ends, and fails if any of its 18 bins stays empty. On the released RTL it fails at its first output (``make eco-bench-base``). The top after the ECO is signed off with ``signoff/sylhet_dof_eco.toml`` (run record *Release 1.2*).

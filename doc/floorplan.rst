@@ -321,6 +321,68 @@ point either way, which the check holds for the figure without spares. The
 floorplan check also holds the share of spares to 1% to 2% of the logic
 cells, every spare input to a tie cell and every spare output open.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 holds each output channel to 4..1019 (*Sylhet-DOF
+specification*, section Output). The change lands in front of the E17 data
+flops: a channel is clamped when its bits 9 to 2 are all ones, or all zeros
+in a valid beat, and then only the D inputs of its bits 2 to 0 change. So
+the ECO taps the D nets of bits 9 to 0 of each channel and drives three new
+D nets a channel, nine in all. The tile does not change.
+
+The E17 flops are not in one place. Blue, and red but for bits 0, 3 and 5,
+sit between x = 2,412 and 2,677 um, green's bits 10 to 14 and red's three
+between x = 1,680 and 1,775 um, all near y = 950 um. The latest bits of
+each channel arrive 1.8 to 2.5 ns before the clock at slow, so the added
+logic has about that much time, less whatever its load costs the tapped
+nets.
+
+We first built it from the spares alone, metal only
+(``eco/legal_range_spares.eco``, ``make eco-spares``). Each channel takes
+17 gates, which needs two groups a channel, and six groups lie within reach:
+
+================  ======  ============================================  ============
+Group             Spares  Cells taken                                   Farthest load
+================  ======  ============================================  ============
+output1           12      3 NAND, 2 NOR, AOI, AO, 2 mux, XOR, 2 buffers  890 um
+prepass1          12      3 NAND, 2 NOR, AOI, AO, 2 mux, XOR, 2 buffers  1,011 um
+spread3           13      3 NAND, 2 NOR, AOI, AO, 2 mux, XOR, INV, buf   628 um
+reduce_divide2    6       NAND, NOR, AO, 2 mux, XOR                      312 um
+reduce_divide1    11      3 NAND, 2 NOR, AOI, AO, 2 mux, XOR, INV_4      864 um
+spread2           5       2 NAND, 2 NOR, AO                              249 um
+================  ======  ============================================  ============
+
+Blue, in the two groups nearest its flops, met the clock, but red and green
+needed groups 300 to 1,000 um away, driven by cells of the smallest drive.
+The change took 59 spares and 115 nets and added 19,583 um of wire. Its
+worst path through the new logic, from ``u_output.blur_e[16]`` to
+``m_axis_tdata[2]``, missed setup by 0.689 ns in the flow (run E4) and by
+1.032 ns at sign-off (F33). A first allocation, with the low bits' gates
+farther out, missed by 0.758 ns (E3). No ECO net made a detour: the longest,
+1,035 um, runs 2% over its pins' span, no net whose pins lie more than
+100 um apart runs more than 13% over it (``u_output.valid_e[16]``, 578 um
+against 512), and the larger ratios are on nets a few microns long. The
+route's narrow margin (run record *Release 1.1*, Route margin) was
+therefore not the cause. The base layers stayed equal.
+
+The released change places 32 new cells by the flops on release 1.1's
+placement (``eco/legal_range.eco``, ``make eco-release``, run E5). Each
+takes the nearest run of fill that is wide enough, within 35 um of its
+point. Only the 41 fill cells under them go, and the gaps beside them take
+22 new fill cells. No other cell moved. A channel is two 4-input ANDs and
+two 4-input NORs, an AND3 with valid, an AND-OR-invert, an XNOR for bit 2
+and two multiplexers, and green adds four buffers to bring its latest bits
+and half results 880 um west to its flops. One buffer drives valid to all
+three channels and one red's bit 0 across to its flop. The change touched
+63 nets and added 9,860 um of wire, and no net made a detour (the longest,
+983 um, runs 10% over its span). The worst path through the new logic has
++0.430 ns of setup at slow and +0.214 ns of hold at fast in the flow, and
+the top's worst paths stay the input paths of release 1.1. The base-layer
+check finds Activ, GatPoly and Cont changed, which is what new cells on
+fill should change. No spare is taken, so all 320 of the top's spares
+remain for later fixes.
+
 Pins
 ----
 

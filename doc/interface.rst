@@ -70,6 +70,11 @@ Gaps in the input are gaps in the output.
 start. ``m_axis_tlast`` marks column 243. ``m_axis_tdata`` is 0 when
 ``m_axis_tvalid`` is low.
 
+From release 1.2 each 10-bit channel of a valid beat lies in 4..1019, so the
+codes that serial digital video reserves for timing references (0 to 3 and
+1020 to 1023) never leave the engine (*Sylhet-DOF specification*, section
+Output).
+
 Malformed input
 ---------------
 

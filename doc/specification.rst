@@ -104,6 +104,29 @@ The hardware computes ``q = floor(2 * S_c / W)`` (11 bits) and then
 ``out = (q + 1) >> 1``, which gives the same value. The weighted mean of
 10-bit values cannot exceed 1023, so ``out`` fits 10 bits.
 
+From release 1.2 the output is held to the legal video range. The stream
+feeds the chip's serial digital video output, where the 10-bit codes 0 to 3
+and 1020 to 1023 are reserved for timing reference signals (SMPTE ST 292 and
+ITU-R BT.1120 exclude them from video data). Full-range sources, such as
+keyed graphics, reach the engine with those codes, and both a blurred result
+and a passed-through pixel can carry them. Each channel of every output beat
+with ``m_axis_tvalid`` set therefore leaves as
+
+.. code-block:: text
+
+   limit(v) = 4     for v < 4
+            = 1019  for v > 1019
+            = v     otherwise
+
+after rounding, in blurred beats, in beats that the prepass passes through
+and under bypass alike. The limit is always on and has no register. Beats
+without valid keep their data at 0, and latency and throughput do not
+change. A channel is limited exactly when its bits 9 to 2 are all ones or
+all zeros, and then only bits 2 to 0 change: bit 2 inverts and bits 1 and 0
+take its old value. For example a
+red value of 2 (``0000000010``) leaves as 4 (``0000000100``), and 1022
+(``1111111110``) as 1019 (``1111111011``).
+
 Widths
 ~~~~~~
 
@@ -437,8 +460,9 @@ Output
 ~~~~~~
 
 At E17 the output register takes ``(q + 1) >> 1`` for each channel when
-``blur`` was set, and the delayed center color otherwise, together with the
-beat's valid, last and user bits.
+``blur`` was set, and the delayed center color otherwise, each held to 4..1019
+in a valid beat (section Output), together with the beat's valid, last and
+user bits.
 
 Settings and status
 -------------------
@@ -836,6 +860,15 @@ planned 58% of its routed cell area (*Sylhet-DOF floorplan and clocking*,
 section Tile outline): a die of 683.04 x 642.60 um (438,922 um2) with a core
 of 673.44 x 627.48 um. The top's die is 3,156.48 x 1,750.14 um.
 
+Release 1.2 adds the legal range of section Output after release, as an ECO
+on the routed top of release 1.1 that places new cells and moves none. The
+files in ``rtl/``, ``model/`` and ``tb/`` stay those of release 1.1, from
+which make rebuilds the base layout. The change is held in
+``eco/legal_range.rtl.patch`` (the output register's input) and
+``eco/legal_range.bench.patch`` (reference model and testbench), which make
+applies to a copy of the sources for synthesis, simulation and sign-off
+(*Sylhet-DOF floorplan and clocking*, section Release 1.2 ECO).
+
 Verification
 ------------
 
@@ -845,4 +878,5 @@ testbench (``tb/``) drives the stream and APB, compares every output beat
 with the model, including ``x = 4`` to 7 of every line and the first line of
 every stripe, and checks that every output beat leaves 18 clocks after its
 input beat. Its runs are listed in the testbench document
-(*Sylhet-DOF testbench*).
+(*Sylhet-DOF testbench*). For release 1.2 the model and the testbench are
+those of the patched copy, which apply and test the legal range.

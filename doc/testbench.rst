@@ -163,7 +163,8 @@ Run                           Stimulus and checks
 ``test=extremes``             r = 63 everywhere at one depth, depths 0 and 1023 with radii
                               63 and 0, aperture 0, every radius along a ramp, solid colors
                               1023 and 0 under full blur, equal depths with partial
-                              coverage, and focus 1023
+                              coverage, and focus 1023; from release 1.2 also the range
+                              ends and rounding edges of section Legal range
 ``test=handover``             a SETTINGS write or a STATUS clear 0 to 7 pclk cycles after a
                               SETTINGS write, then STATUS read back to back from the first
                               or the second cycle after it, where busy must not read 1 again
@@ -215,6 +216,58 @@ pixels_per_clock       accepted input beats over the clocks in which the source 
 
 The limits hold them to at most 19 and at least 1.0. The engine never stalls
 the source, so the second figure is 1.0 when ``s_axis_tready`` stays high.
+
+Legal range
+-----------
+
+Release 1.2 holds each output channel to 4..1019 (*Sylhet-DOF
+specification*, section Output). Its model and testbench are the released
+ones with ``eco/legal_range.bench.patch`` applied, which make does in a copy
+of the sources (``make eco-sources``). The model applies the limit after
+rounding to every output beat and keeps the mean before the limit and the
+bypass bit in force beside each expected beat.
+
+Every run counts the output beats whose rounded mean lay outside 4 to 1019,
+by kind of beat, channel and end, which gives 18 bins. A beat is a bypass
+beat when its frame runs with bypass set, a passed beat when the model's
+prepass flag is set, and a blurred beat otherwise. ``test=extremes`` prints
+the bins at its end, and each empty bin fails the run with a line such as
+``no bypass beat with red limited low``.
+
+Its first stage sends bands 24 columns wide at focus 400 and aperture 255.
+The even bands are in focus, so their middle 16 columns pass with the center
+pixel's own color. The odd bands lie 300 in front of them or behind at
+r = 63, and no tap of another band reaches them, so their blurred means stay
+at the band's level. Each band takes one level a channel (1, 3, 4 or 5, or
+1022, 1020, 1019 or 1018) with noise of one code either way, so every
+reserved code appears at the center and among the taps, and the means fall
+on both sides of 4 and 1019. Two stripes run with bypass off and one with
+bypass on.
+
+The last stage sets the center colors of blurred pixels in three random
+stripes so that a channel's mean lies on a rounding half or just below one,
+at most one such pixel in nine columns so that their windows never overlap.
+A channel sum that is one off then changes the output. This stage was added
+for a mutant in the tile's carry-save counter (a constant bit inverted in one
+tile's blue sum) that the first version of the range-ends stage left alive,
+since it changes only about one blurred beat in ``W``. The run fails if a
+channel gets no edge of either kind.
+
+========================================  =================================================
+Bins of ``test=extremes +seed=7``         Low R, G, B / high R, G, B
+========================================  =================================================
+blurred beats                             333, 301, 332 / 538, 566, 539
+passed beats                              62, 40, 58 / 45, 66, 44
+bypass beats                              46, 19, 81 / 58, 67, 51
+========================================  =================================================
+
+The figures come from ``signoff run`` of the patched bench with ``--only
+bench,coverage``. ``make eco-bench-base`` runs the patched bench's
+``test=extremes`` on the released RTL, where it fails at its first output,
+pixel (4, 4) of the first stripe, whose channels leave unlimited, and on the
+patched RTL, where it passes. ``make eco-bench-cases`` runs the bench's bad
+inputs in the copy, with two more for the bins: the bypass stripe left out,
+and no rounding edge placed.
 
 Tile testbench
 --------------
