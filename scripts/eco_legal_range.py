@@ -150,6 +150,8 @@ def cells_eco(d_nets, places):
     declared = set()
 
     def add(name, cell, point, pins, output):
+        # instances take a u_ in front, since a cell and a net may not share a name
+        name = "u_" + name
         lines.append(f"eco_add {name} sg13g2_{cell} {point[0]} {point[1]}")
         if output[1] not in declared:
             lines.append(f"eco_net {output[1]}")
