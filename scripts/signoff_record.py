@@ -1,37 +1,64 @@
 #!/usr/bin/env python3
-"""Main figures of the sign-off runs for the record check: signoff_record.py SIGNOFF_DIR CSV"""
+"""Main figures of the sign-off runs for the record check: signoff_record.py CSV RUN_DIR...
+
+Each RUN_DIR is a sign-off output folder; its report.json gives the name
+under which the record check looks its figures up. Rows of other names
+already in CSV are kept.
+"""
 
 import csv
 import json
+import os
 import sys
 
-BLOCKS = ("dof_tile", "sylhet_dof")
 FIGURES = ("bench_latency_cycles", "bench_pixels_per_clock", "cell_area_um2", "core_area_um2", "die_area_um2",
            "excepted_endpoints", "exceptions", "hold_slack_ns", "max_delays_ns", "period_ns", "power_mw",
            "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um")
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: signoff_record.py SIGNOFF_DIR CSV")
-    folder, path = sys.argv[1:]
-    rows = []
-    for block in BLOCKS:
-        with open(f"{folder}/{block}/report.json") as handle:
+    if len(sys.argv) < 3:
+        sys.exit("usage: signoff_record.py CSV RUN_DIR...")
+    path, *folders = sys.argv[1:]
+    rows = {}
+    for folder in folders:
+        with open(os.path.join(folder, "report.json")) as handle:
             report = json.load(handle)
-        if not report.get("verdict"):
-            sys.exit(f"{block}: the report has no verdict")
+        if report.get("verdict") != "PASS":
+            sys.exit(f"{folder}: the verdict is {report.get('verdict')}, not PASS")
+        name = report.get("name")
+        if not name:
+            sys.exit(f"{folder}: the report has no name")
         figures = report["figures"]
-        for name in FIGURES:
-            if name in figures:
-                rows.append((block, name, f"{figures[name]:.6g}"))
-    if not rows:
-        sys.exit("no figures")
+        found = [(name, figure, f"{figures[figure]:.6g}") for figure in FIGURES if figure in figures]
+        if not found:
+            sys.exit(f"{folder}: no figure of the record")
+        rows[name] = found
+
+    # A name's new rows take the place of its old ones; new names go last.
+    out = []
+    kept = 0
+    if os.path.exists(path):
+        with open(path, newline="") as handle:
+            reader = csv.reader(handle)
+            if next(reader, None) != ["name", "figure", "value"]:
+                sys.exit(f"{path}: not a record")
+            for row in reader:
+                if row[0] not in rows:
+                    out.append(row)
+                    kept += 1
+                elif not any(done[0] == row[0] for done in out):
+                    out.extend(rows[row[0]])
+    for name in rows:
+        if not any(row[0] == name for row in out):
+            out.extend(rows[name])
+
     with open(path, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
         writer.writerow(("name", "figure", "value"))
-        writer.writerows(rows)
-    print(f"{path}: {len(rows)} figures")
+        writer.writerows(out)
+    print(f"{path}: {sum(len(found) for found in rows.values())} figures of {', '.join(rows)}, "
+          f"{kept} other rows kept")
 
 
 if __name__ == "__main__":
