@@ -13,10 +13,7 @@ def = "build/eco/$eco/final.def"
 gds = "build/eco/$eco/final.gds"
 
 # The ECO keeps the released placement: no cell of the base moved or went.
-# Fill cells are the exception, since new cells take the place of the fill
-# under them and the gaps beside them are filled again.
+# The check leaves fill aside, which new cells replace under them.
 [frozen]
 start = "build/sylhet_dof/final.def"
 keep = ["ports", "pins", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells under the new cells are removed and the gaps beside them filled again"
