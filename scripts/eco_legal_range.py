@@ -145,7 +145,7 @@ def cells_eco(d_nets, places):
         "# Output limited to the legal video range, 4..1019 on each channel, by new cells.",
         "# Written by scripts/eco_legal_range.py (cells) from the base netlist and DEF.",
         "",
-        "# valid of the E17 beat, buffered by its flop for the three channels",
+        "# valid of the E17 beat, inverted by its flop for the three channels",
     ]
     declared = set()
 
@@ -160,51 +160,69 @@ def cells_eco(d_nets, places):
             lines.append(f"eco_connect {name}/{pin} {net}")
         lines.append(f"eco_connect {name}/{output[0]} {output[1]}")
 
-    valid = "eco_lr_valid"
-    add("eco_lr_valid_buf", "buf_4", places["valid"], [("A", VALID_NET)], ("X", valid))
+    valid_n = "eco_lr_valid_n"
+    add("eco_lr_valid_inv", "inv_4", places["valid"], [("A", VALID_NET)], ("Y", valid_n))
 
-    for channel, places_of in CHANNELS.items():
+    # Blue's gates all sit among red's late flops, where fill is short, so
+    # blue takes its places first.
+    for channel in ("blue", "red", "green"):
+        places_of = CHANNELS[channel]
         base = places_of["base"]
         prefix = f"eco_lr_{channel}"
         x = {bit: d_nets[base + bit] for bit in range(10)}
         flop = {bit: places[base + bit] for bit in range(10)}
         high_point = middle([flop[bit] for bit in (9, 8, 7, 6)])
-        low_bits = [bit for bit in (5, 4, 3, 2) if abs(flop[bit][0] - high_point[0]) < 300]
-        low_point = middle([flop[bit] for bit in low_bits] or [high_point])
-        out_point = middle([flop[bit] for bit in (2, 1, 0)])
+        # bit 0 may lie apart (red's does), so bits 2 and 1 set the place
+        out_point = middle([flop[bit] for bit in (2, 1)])
         tap = dict(x)
 
         lines.append("")
         lines.append(f"# {channel}, m_axis_tdata[{base + 9}:{base}]")
-        # Green's result bits lie west of its late bits: the high half's
-        # results and bit 5 cross with buffers.
-        far = channel == "green"
+        # Green's result bits lie 880 um west of its late bits: the high
+        # half's results and bit 5 cross with strong buffers, and the rest
+        # of green sits by its result flops.
+        far = abs(out_point[0] - high_point[0]) > 300
         if far:
-            add(f"{prefix}_x5_buf", "buf_4", flop[5], [("A", x[5])], ("X", f"{prefix}_x5"))
+            add(f"{prefix}_x5_buf", "buf_8", flop[5], [("A", x[5])], ("X", f"{prefix}_x5"))
             tap[5] = f"{prefix}_x5"
             low_point = middle([flop[bit] for bit in (4, 3, 2)])
+            join_point = out_point
+        else:
+            low_bits = [bit for bit in (5, 4, 3, 2) if abs(flop[bit][0] - high_point[0]) < 300]
+            low_point = middle([flop[bit] for bit in low_bits])
+            join_point = high_point
 
-        lines.append(f"# {channel}: all ones and all zeros of each half")
-        high1 = f"{prefix}_high_ones"
-        high0 = f"{prefix}_high_zeros"
-        add(f"{prefix}_high_and", "and4_1", high_point, zip("ABCD", [x[9], x[8], x[7], x[6]]),
-            ("X", high1 + ("_near" if far else "")))
-        add(f"{prefix}_high_nor", "nor4_1", high_point, zip("ABCD", [x[9], x[8], x[7], x[6]]),
-            ("Y", high0 + ("_near" if far else "")))
-        if far:
-            add(f"{prefix}_high_ones_buf", "buf_4", high_point, [("A", high1 + "_near")], ("X", high1))
-            add(f"{prefix}_high_zeros_buf", "buf_4", high_point, [("A", high0 + "_near")], ("X", high0))
-        add(f"{prefix}_low_and", "and4_1", low_point, zip("ABCD", [tap[5], tap[4], tap[3], tap[2]]),
-            ("X", f"{prefix}_low_ones"))
-        add(f"{prefix}_low_nor", "nor4_1", low_point, zip("ABCD", [tap[5], tap[4], tap[3], tap[2]]),
-            ("Y", f"{prefix}_low_zeros"))
+        lines.append(f"# {channel}: pairs of bits, all ones (NAND, NOR) and all zeros (NOR, NAND) of each half")
+        half_nets = {}
+        for half, (first, second), point in (("high", ((9, 8), (7, 6)), high_point),
+                                              ("low", ((5, 4), (3, 2)), low_point)):
+            pins_a = [("A", tap[first[0]]), ("B", tap[first[1]])]
+            pins_b = [("A", tap[second[0]]), ("B", tap[second[1]])]
+            add(f"{prefix}_{half}_nand_a", "nand2_1", point, pins_a, ("Y", f"{prefix}_{half}_nand_a"))
+            add(f"{prefix}_{half}_nand_b", "nand2_1", point, pins_b, ("Y", f"{prefix}_{half}_nand_b"))
+            add(f"{prefix}_{half}_nor_a", "nor2_1", point, pins_a, ("Y", f"{prefix}_{half}_nor_a"))
+            add(f"{prefix}_{half}_nor_b", "nor2_1", point, pins_b, ("Y", f"{prefix}_{half}_nor_b"))
+            ones = f"{prefix}_{half}_ones"
+            any_set = f"{prefix}_{half}_any"
+            crossing = far and half == "high"
+            add(f"{prefix}_{half}_ones", "nor2_1", point,
+                [("A", f"{prefix}_{half}_nand_a"), ("B", f"{prefix}_{half}_nand_b")],
+                ("Y", ones + ("_near" if crossing else "")))
+            add(f"{prefix}_{half}_any", "nand2_1", point,
+                [("A", f"{prefix}_{half}_nor_a"), ("B", f"{prefix}_{half}_nor_b")],
+                ("Y", any_set + ("_near" if crossing else "")))
+            if crossing:
+                add(f"{prefix}_{half}_ones_buf", "buf_8", point, [("A", ones + "_near")], ("X", ones))
+                add(f"{prefix}_{half}_any_buf", "buf_8", point, [("A", any_set + "_near")], ("X", any_set))
+            half_nets[half] = (ones, any_set)
 
         lines.append(f"# {channel}: clamp when all ones, or all zeros in a valid beat (active low)")
-        join_point = out_point if far else high_point
-        add(f"{prefix}_zeros_valid", "and3_1", join_point, zip("ABC", [high0, f"{prefix}_low_zeros", valid]),
-            ("X", f"{prefix}_zeros_valid"))
-        add(f"{prefix}_clamp", "a21oi_1", join_point,
-            [("A1", high1), ("A2", f"{prefix}_low_ones"), ("B1", f"{prefix}_zeros_valid")], ("Y", f"{prefix}_clamp_n"))
+        add(f"{prefix}_zeros_valid", "nor3_1", join_point,
+            [("A", half_nets["high"][1]), ("B", half_nets["low"][1]), ("C", valid_n)],
+            ("Y", f"{prefix}_zeros_valid"))
+        add(f"{prefix}_clamp", "a21oi_2", join_point,
+            [("A1", half_nets["high"][0]), ("A2", half_nets["low"][0]), ("B1", f"{prefix}_zeros_valid")],
+            ("Y", f"{prefix}_clamp_n"))
 
         lines.append(f"# {channel}: bit 2 inverts, bits 1 and 0 take bit 2, when clamped")
         near_out = {bit: flop[bit] if abs(flop[bit][0] - join_point[0]) < 300 else join_point for bit in (2, 1, 0)}
@@ -215,7 +233,7 @@ def cells_eco(d_nets, places):
             # the flop is far: the multiplexer stays by the others and a buffer drives the wire
             add(f"{prefix}_bit0", "mux2_1", near_out[0], [("A0", x[2]), ("A1", x[0]), ("S", f"{prefix}_clamp_n")],
                 ("X", f"{prefix}_bit0_near"))
-            add(f"{prefix}_bit0_buf", "buf_4", near_out[0], [("A", f"{prefix}_bit0_near")], ("X", f"{prefix}_bit0"))
+            add(f"{prefix}_bit0_buf", "buf_8", near_out[0], [("A", f"{prefix}_bit0_near")], ("X", f"{prefix}_bit0"))
         else:
             add(f"{prefix}_bit0", "mux2_1", near_out[0], [("A0", x[2]), ("A1", x[0]), ("S", f"{prefix}_clamp_n")],
                 ("X", f"{prefix}_bit0"))
