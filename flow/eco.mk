@@ -59,16 +59,19 @@ eco-cases: $(BUILD)/sylhet_dof/final.odb
 # Bad inputs of the spare list: a case spare_list_dof_tile_NAME.sed edits a
 # copy of the tile's routed DEF, and the list must fail with every line that
 # the case expects.
+SPARE_CASES_OUT ?= $(BUILD)/eco/cases
+
 .PHONY: spare-list-cases
 spare-list-cases: $(BUILD)/dof_tile/final.odb
-	@mkdir -p $(BUILD)/eco/cases
+	@mkdir -p $(SPARE_CASES_OUT)
 	@failed=0; total=0; \
 	for case in tests/cases/spare_list_dof_tile_*.sed; do \
-	  total=$$((total + 1)); name=$$(basename $$case .sed); log=$(BUILD)/eco/cases/$$name.log; \
-	  sed -f $$case $(BUILD)/dof_tile/final.def > $(BUILD)/eco/cases/$$name.def; \
-	  if cmp -s $(BUILD)/dof_tile/final.def $(BUILD)/eco/cases/$$name.def; then \
+	  total=$$((total + 1)); name=$$(basename $$case .sed); log=$(SPARE_CASES_OUT)/$$name.log; \
+	  sed -f $$case $(BUILD)/dof_tile/final.def > $(SPARE_CASES_OUT)/$$name.def; \
+	  if cmp -s $(BUILD)/dof_tile/final.def $(SPARE_CASES_OUT)/$$name.def; then \
 	    echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
-	  if python3 scripts/spare_list.py $(BUILD)/eco/cases/$$name.def $(BUILD)/eco/cases/$$name.csv > $$log 2>&1; then \
+	  if python3 scripts/spare_list.py $(SPARE_CASES_OUT)/$$name.def $(SPARE_CASES_OUT)/$$name.csv \
+	      --cell-lef $(SPARE_CELL_LEF) > $$log 2>&1; then \
 	    echo "$$name: listed, but the input is bad"; failed=$$((failed + 1)); continue; fi; \
 	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Eq -- "$$line" $$log || echo "$$line"; done); \
 	  if [ -n "$$missing" ]; then echo "$$name: failed without '$$missing', see $$log"; failed=$$((failed + 1)); \
@@ -77,6 +80,35 @@ spare-list-cases: $(BUILD)/dof_tile/final.odb
 	done; \
 	[ $$total -gt 0 ] || { echo "$@: no case found"; exit 1; }; \
 	[ $$failed -eq 0 ] || { echo "$@: $$failed of $$total cases failed"; exit 1; }
+
+# The spares used in each change's layout must be exactly those that its
+# eco_take lines name: none in the released ECO, which adds cells, and 59 in
+# the metal-only attempt. As a bad input, each change is also held against
+# the other's layout, which must not match.
+SPARE_ECOS := legal_range legal_range_spares
+
+.PHONY: spare-list-eco
+spare-list-eco:
+	@mkdir -p $(SPARE_CASES_OUT)
+	@for eco in $(SPARE_ECOS); do \
+	  python3 scripts/spare_list.py $(BUILD)/eco/$$eco/final.def $(SPARE_CASES_OUT)/$$eco.spares.csv \
+	    --cell-lef $(SPARE_CELL_LEF) || exit 1; \
+	  tr -d '\r' < $(SPARE_CASES_OUT)/$$eco.spares.csv | awk -F, '$$8 == "used" { print $$2 }' \
+	    | sort > $(SPARE_CASES_OUT)/$$eco.used; \
+	  awk '$$1 == "eco_take" { print $$2 }' eco/$$eco.eco | sort > $(SPARE_CASES_OUT)/$$eco.taken; \
+	done
+	@failed=0; \
+	for eco in $(SPARE_ECOS); do for layout in $(SPARE_ECOS); do \
+	  cmp -s $(SPARE_CASES_OUT)/$$eco.taken $(SPARE_CASES_OUT)/$$layout.used; same=$$?; \
+	  if [ $$eco = $$layout ] && [ $$same -ne 0 ]; then failed=1; \
+	    echo "$$eco: the spares used are not those that eco/$$eco.eco takes:"; \
+	    diff $(SPARE_CASES_OUT)/$$eco.taken $(SPARE_CASES_OUT)/$$layout.used | grep '^[<>]' | head -10; \
+	  elif [ $$eco = $$layout ]; then \
+	    echo "$$eco: $$(wc -l < $(SPARE_CASES_OUT)/$$eco.used) spares used, those that eco/$$eco.eco takes"; \
+	  elif [ $$same -eq 0 ]; then failed=1; echo "$$eco: eco/$$eco.eco matches the layout of $$layout as well"; \
+	  else echo "$$eco against the layout of $$layout: rejected as expected"; fi; \
+	done; done; \
+	[ $$failed -eq 0 ]
 
 # Spare groups of both levels for the floorplan document. SPARE_RUN names
 # the run in runs/.

@@ -19,28 +19,31 @@ HANDOFF_PARENT_TOLERANCE := 0.010
 HANDOFF_CORNER_NAMES := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
 handoff_corner_name = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_CORNER_NAMES)))
 
-HANDOFF_LAYOUT_FILES := $(foreach block,$(BLOCKS),$(addprefix $(BUILD)/$(block)/final.,odb def v gds spef))
+# Layout folder and sign-off run of each block, by default build/BLOCK and
+# BLOCK. Release 1.2 hands off the top after the ECO legal_range. The base
+# top is HANDOFF_LAYOUT_DIR_sylhet_dof=build/sylhet_dof with
+# HANDOFF_RUN_sylhet_dof=sylhet_dof.
+HANDOFF_LAYOUT_DIR_sylhet_dof ?= $(BUILD)/eco/legal_range
+HANDOFF_RUN_sylhet_dof ?= sylhet_dof_eco
+handoff_layout = $(or $(HANDOFF_LAYOUT_DIR_$(1)),$(BUILD)/$(1))
+handoff_run = $(HANDOFF_SIGNOFF_DIR)/$(or $(HANDOFF_RUN_$(1)),$(1))
+HANDOFF_BLOCK_OPTIONS = $(foreach block,$(BLOCKS),--layout $(block)=$(call handoff_layout,$(block)) \
+  --run $(block)=$(call handoff_run,$(block)))
 
-# The flow's stages write to build/ whatever BUILD names, so the final
-# databases are prerequisites only in that folder. Elsewhere they must exist.
-ifeq ($(realpath $(BUILD)),$(realpath build))
-HANDOFF_LAYOUT := $(BUILD)/dof_tile/final.odb $(BUILD)/sylhet_dof/final.odb
-else
-HANDOFF_LAYOUT :=
-endif
+# The hand-off starts no layout stage: the final files must exist.
+HANDOFF_LAYOUT_FILES = $(foreach block,$(BLOCKS),$(addprefix $(call handoff_layout,$(block))/final.,odb def v gds spef))
+
+# the kit's cells, whose input pins the spare list reads
+SPARE_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 # $(call handoff_spef,BLOCK,CORNER): the parasitics that a view and the hand-off SPEF take
 ifeq ($(HANDOFF_PARASITICS),signoff)
-handoff_spef = $(HANDOFF_SIGNOFF_DIR)/$(1)/parasitics/$(call handoff_corner_name,$(2)).spef
+handoff_spef = $(call handoff_run,$(1))/parasitics/$(call handoff_corner_name,$(2)).spef
 else ifeq ($(HANDOFF_PARASITICS),flow)
-handoff_spef = $(BUILD)/$(1)/final.spef
+handoff_spef = $(call handoff_layout,$(1))/final.spef
 else
 $(error HANDOFF_PARASITICS must be signoff or flow)
 endif
-
-# BLOCK:CORNER:SPEF of each views session, the tile's first, since the top's
-# views link the tile's
-HANDOFF_VIEW_RUNS := $(foreach block,$(BLOCKS),$(foreach corner,$(HANDOFF_CORNERS),$(block):$(corner):$(call handoff_spef,$(block),$(corner))))
 
 # $(call handoff_session,NAME,COMMAND): a tool run with its log in HANDOFF_WORK
 define handoff_session
@@ -51,32 +54,32 @@ if [ $$status -ne 0 ]; then tail -20 $(HANDOFF_WORK)/$(1).log; \
 endef
 
 .PHONY: handoff handoff-check handoff-check-cases
-handoff: $(HANDOFF_LAYOUT)
-	@for file in $(HANDOFF_LAYOUT_FILES) $(foreach block,$(BLOCKS),$(HANDOFF_SIGNOFF_DIR)/$(block)/report.json \
+handoff:
+	@for file in $(HANDOFF_LAYOUT_FILES) $(SPARE_CELL_LEF) $(foreach block,$(BLOCKS),$(call handoff_run,$(block))/report.json \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(block),$(corner)))); do \
 	  [ -f $$file ] || { echo "handoff: $$file missing"; exit 1; }; \
 	done
 	@if [ $(HANDOFF_PARASITICS) = signoff ]; then \
-	  python3 scripts/handoff_files.py match --build $(BUILD) --signoff $(HANDOFF_SIGNOFF_DIR) $(BLOCKS) || exit 1; fi
+	  python3 scripts/handoff_files.py match --build $(BUILD) $(HANDOFF_BLOCK_OPTIONS) || exit 1; fi
 	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK) $(addprefix $(HANDOFF_DIR)/signoff/,$(BLOCKS))
-	@for run in $(HANDOFF_VIEW_RUNS); do \
-	  block=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; spef=$${rest#*:}; \
-	  echo "handoff: views of $$block, $$corner corner"; \
-	  $(call handoff_session,views_$${block}_$$corner,BLOCK=$$block CORNER=$$corner HANDOFF_BUILD=$(BUILD) \
-	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SPEF=$$spef \
-	    $(PNR_CMD) flow/lib/handoff_views.tcl); \
-	done
+# views, the tile's first, since the top's views link the tile's
+	@$(foreach block,$(BLOCKS),$(foreach corner,$(HANDOFF_CORNERS), \
+	  echo "handoff: views of $(block), $(corner) corner"; \
+	  $(call handoff_session,views_$(block)_$(corner),BLOCK=$(block) CORNER=$(corner) \
+	    HANDOFF_LAYOUT=$(call handoff_layout,$(block)) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) \
+	    HANDOFF_SPEF=$(call handoff_spef,$(block),$(corner)) $(PNR_CMD) flow/lib/handoff_views.tcl);))
 	@$(foreach block,$(BLOCKS), \
-	  cp $(BUILD)/$(block)/final.gds $(HANDOFF_DIR)/$(block).gds; \
-	  cp $(BUILD)/$(block)/final.v $(HANDOFF_DIR)/$(block).v; \
-	  python3 scripts/spare_list.py $(BUILD)/$(block)/final.def $(HANDOFF_DIR)/$(block).spares.csv || exit 1; \
+	  cp $(call handoff_layout,$(block))/final.gds $(HANDOFF_DIR)/$(block).gds; \
+	  cp $(call handoff_layout,$(block))/final.v $(HANDOFF_DIR)/$(block).v; \
+	  python3 scripts/spare_list.py $(call handoff_layout,$(block))/final.def $(HANDOFF_DIR)/$(block).spares.csv \
+	    --cell-lef $(SPARE_CELL_LEF) || exit 1; \
 	  $(foreach corner,$(HANDOFF_SPEF_CORNERS),cp $(call handoff_spef,$(block),$(corner)) $(HANDOFF_DIR)/$(block).$(corner).spef;) \
-	  cp $(HANDOFF_SIGNOFF_DIR)/$(block)/report.json $(HANDOFF_DIR)/signoff/$(block)/report.json; \
-	  python3 scripts/handoff_files.py summary --report $(HANDOFF_SIGNOFF_DIR)/$(block)/report.json \
+	  cp $(call handoff_run,$(block))/report.json $(HANDOFF_DIR)/signoff/$(block)/report.json; \
+	  python3 scripts/handoff_files.py summary --report $(call handoff_run,$(block))/report.json \
 	    --out $(HANDOFF_DIR)/signoff/$(block)/summary.txt || exit 1;)
 	@python3 scripts/handoff_files.py manifest --dir $(HANDOFF_DIR) --build $(BUILD) \
-	  --signoff $(HANDOFF_SIGNOFF_DIR) --parasitics $(HANDOFF_PARASITICS) \
+	  $(HANDOFF_BLOCK_OPTIONS) --parasitics $(HANDOFF_PARASITICS) \
 	  --layout-version "$$($(PNR_VERSION))" --synth-version "$$($(SYNTH_VERSION))" \
 	  $(addprefix --corner-name ,$(HANDOFF_CORNER_NAMES)) --rules $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
@@ -104,14 +107,13 @@ endef
 define handoff_check_run
 rm -rf $(2); mkdir -p $(2); failed=0; \
 [ -f $(1)/manifest.txt ] || { echo "handoff check: $(1) holds no hand-off, run make handoff"; exit 1; }; \
-case " $(3) " in *" layout "*) for block in $(BLOCKS); do \
-  $(call handoff_step,$(2),layout_$$block,BLOCK=$$block HANDOFF_LEF=$(1)/$$block.lef \
-    HANDOFF_DEF=$(BUILD)/$$block/final.def HANDOFF_VIEWS=$(1) \
-    HANDOFF_SHAPES=$(2)/$$block.shapes $(PNR_CMD) flow/lib/handoff_layout.tcl) \
-  $(PYTHON_EXE) scripts/handoff_check.py layout $$block --shapes $(2)/$$block.shapes \
-    --def $(BUILD)/$$block/final.def --gds $(1)/$$block.gds --map $(HANDOFF_MAP) \
-    --lef-name $$block.lef || failed=1; \
-done;; esac; \
+case " $(3) " in *" layout "*) $(foreach block,$(BLOCKS), \
+  $(call handoff_step,$(2),layout_$(block),BLOCK=$(block) HANDOFF_LEF=$(1)/$(block).lef \
+    HANDOFF_DEF=$(call handoff_layout,$(block))/final.def HANDOFF_VIEWS=$(1) \
+    HANDOFF_SHAPES=$(2)/$(block).shapes $(PNR_CMD) flow/lib/handoff_layout.tcl) \
+  $(PYTHON_EXE) scripts/handoff_check.py layout $(block) --shapes $(2)/$(block).shapes \
+    --def $(call handoff_layout,$(block))/final.def --gds $(1)/$(block).gds --map $(HANDOFF_MAP) \
+    --lef-name $(block).lef || failed=1;) ;; esac; \
 case " $(3) " in *" liberty "*) for block in $(BLOCKS); do \
   for corner in $(HANDOFF_CORNERS); do \
     $(call handoff_step,$(2),liberty_$${block}_$$corner,BLOCK=$$block CORNER=$$corner \
@@ -140,10 +142,9 @@ case " $(3) " in *" parent "*) for corner in $(HANDOFF_SPEF_CORNERS); do \
   python3 scripts/handoff_check.py parent --corner $$corner --parent $(2)/parent_$$corner.txt \
     --flat $(2)/flat_$$corner.txt --tolerance $(HANDOFF_PARENT_TOLERANCE) || failed=1; \
 done;; esac; \
-case " $(3) " in *" signoff "*) for block in $(BLOCKS); do \
-  python3 scripts/handoff_check.py signoff $$block --report $(1)/signoff/$$block/report.json \
-    --build $(BUILD) || failed=1; \
-done;; esac; \
+case " $(3) " in *" signoff "*) $(foreach block,$(BLOCKS), \
+  python3 scripts/handoff_check.py signoff $(block) --report $(1)/signoff/$(block)/report.json \
+    --build $(BUILD) --layout $(call handoff_layout,$(block)) || failed=1;) ;; esac; \
 case " $(3) " in *" manifest "*) python3 scripts/handoff_check.py manifest --dir $(1) || failed=1;; esac; \
 if [ $$failed -eq 0 ]; then echo "handoff check passed: $(3)"; \
 else echo "handoff check failed, see $(2)"; exit 1; fi

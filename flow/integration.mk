@@ -7,19 +7,23 @@ PIN_CASE_DIR ?= $(BUILD)/pin_table_cases
 PIN_CASE_STAGE ?= final
 TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
+# The final DEFs are those of the hand-off's layouts (HANDOFF_LAYOUT_DIR_BLOCK),
+# the top's after the ECO, unless PIN_DEF_DIR names another build folder.
+pin_final_def = $(if $(filter $(BUILD),$(PIN_DEF_DIR)),$(call handoff_layout,$(1)),$(PIN_DEF_DIR)/$(1))/final.def
+
 # The top's chains are traced through the tile's own DEF, so both levels
 # must come from the same build.
 PIN_TABLE_OPTIONS_dof_tile = --lef $(PIN_DEF_DIR)/dof_tile/dof_tile.lef --tech-lef $(TECH_LEF) --scan
-PIN_TABLE_OPTIONS_sylhet_dof = --tech-lef $(TECH_LEF) --scan --view dof_tile=$(PIN_DEF_DIR)/dof_tile/final.def
+PIN_TABLE_OPTIONS_sylhet_dof = --tech-lef $(TECH_LEF) --scan --view dof_tile=$(call pin_final_def,dof_tile)
 
 .PHONY: pin-tables pin-tables-cases
 pin-tables:
-	@for file in $(PIN_DEF_DIR)/dof_tile/final.def $(PIN_DEF_DIR)/dof_tile/dof_tile.lef \
-	    $(PIN_DEF_DIR)/sylhet_dof/final.def $(TECH_LEF); do \
+	@for file in $(foreach block,$(BLOCKS),$(call pin_final_def,$(block))) $(PIN_DEF_DIR)/dof_tile/dof_tile.lef \
+	    $(TECH_LEF); do \
 	  [ -f $$file ] || { echo "$@: $$file missing, finish both levels first"; exit 1; }; \
 	done
 	@mkdir -p $(PIN_TABLE_DIR)
-	@$(foreach block,$(BLOCKS),python3 scripts/pin_table.py $(PIN_DEF_DIR)/$(block)/final.def \
+	@$(foreach block,$(BLOCKS),python3 scripts/pin_table.py $(call pin_final_def,$(block)) \
 	  $(PIN_TABLE_OPTIONS_$(block)) -o $(PIN_TABLE_DIR)/$(block)_pins.rst &&) true
 
 # Bad inputs: a case pin_table_BLOCK_NAME.sed edits a copy of BLOCK's DEF and

@@ -405,6 +405,10 @@ def parent(arguments):
 
 # the sign-off run against the inputs now
 
+def local_path(name, build):
+    return Path(build) / name[len("build/"):] if name.startswith("build/") else Path(name)
+
+
 def signoff(arguments):
     findings = Findings("signoff")
     try:
@@ -415,15 +419,20 @@ def signoff(arguments):
     inputs = report.get("inputs", {})
     if not inputs:
         findings.fault(f"{arguments.report} names no inputs")
+    read = {local_path(name, arguments.build).resolve() for name in inputs}
+    for path in (Path(arguments.layout) / "final.def", Path(arguments.layout) / "final.gds"):
+        if path.resolve() not in read:
+            findings.fault(f"the sign-off run of {arguments.block} names no input {path}, so it is of another layout")
     for name, digest in sorted(inputs.items()):
-        path = Path(arguments.build) / name[len("build/"):] if name.startswith("build/") else Path(name)
+        path = local_path(name, arguments.build)
         if not path.is_file():
             findings.fault(f"{name}, an input of the sign-off run of {arguments.block}, is missing")
         elif hashlib.sha256(path.read_bytes()).hexdigest() != digest:
             findings.fault(f"{name} differs from the file that the sign-off run of {arguments.block} read")
     if report.get("verdict") != "PASS":
         findings.fault(f"verdict {report.get('verdict')}, so {arguments.block} is not signed off")
-    findings.note(f"{arguments.block}: verdict {report.get('verdict')}, {len(inputs)} inputs compared")
+    findings.note(f"{arguments.block}: verdict {report.get('verdict')} of {report.get('name')}, "
+                  f"{len(inputs)} inputs compared, layout {arguments.layout}")
     return findings.close(arguments.block)
 
 
@@ -486,6 +495,7 @@ def main():
     command.add_argument("block")
     command.add_argument("--report", required=True)
     command.add_argument("--build", required=True)
+    command.add_argument("--layout", required=True, help="the folder of the layout handed off")
     command.set_defaults(run=signoff)
 
     command = commands.add_parser("manifest", help="every file of the hand-off as its manifest lists it")

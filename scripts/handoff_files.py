@@ -24,6 +24,15 @@ def local_path(name, build):
     return Path(build) / name[len("build/"):] if name.startswith("build/") else Path(name)
 
 
+def input_name(report, path, build):
+    """The report's name of a file that its run read, or None."""
+    target = Path(path).resolve()
+    for name in report.get("inputs", {}):
+        if local_path(name, build).resolve() == target:
+            return name
+    return None
+
+
 def signoff_mismatches(report_file, build, names=None):
     """Inputs of a sign-off run whose content differs from the files now."""
     report = json.loads(Path(report_file).read_text())
@@ -42,16 +51,18 @@ def signoff_mismatches(report_file, build, names=None):
 def match(arguments):
     failed = False
     for block in arguments.blocks:
-        layout = [f"build/{block}/final.def", f"build/{block}/final.gds"]
-        report_file = Path(arguments.signoff) / block / "report.json"
+        folder = Path(arguments.layout[block])
+        report_file = Path(arguments.run[block]) / "report.json"
         if not report_file.is_file():
             print(f"handoff: {report_file} missing")
             failed = True
             continue
-        report, found = signoff_mismatches(report_file, arguments.build, layout)
-        missing = [name for name in layout if name not in report.get("inputs", {})]
-        for name in missing:
-            print(f"handoff: the sign-off run of {block} names no input {name}")
+        report = json.loads(report_file.read_text())
+        layout = {path: input_name(report, path, arguments.build) for path in (folder / "final.def", folder / "final.gds")}
+        missing = [path for path, name in layout.items() if name is None]
+        for path in missing:
+            print(f"handoff: the sign-off run of {block} in {report_file.parent} names no input {path}")
+        report, found = signoff_mismatches(report_file, arguments.build, [name for name in layout.values() if name])
         for item in found:
             print(f"handoff: the sign-off run of {block} is of another layout: {item}")
         failed |= bool(found or missing)
@@ -106,22 +117,28 @@ def manifest(arguments):
     versions = {"layout": arguments.layout_version, "synth": arguments.synth_version}
     stale = {block: stage_state(block, build, versions) for block in BLOCKS}
 
+    # A layout outside the flow's own folder is an ECO on the flow's layout,
+    # whose stamps still tell whether that base is current.
     def layout_origin(block, name):
+        folder = Path(arguments.layout[block])
         state = ("every stage's stamp matches the tree" if not stale[block]
                  else f"stamps out of date: {', '.join(stale[block])}")
-        return f"{block} finish stage, {build}/{block}/{name}; {state}"
+        if folder.resolve() == (Path(build) / block).resolve():
+            return f"{block} finish stage, {folder}/{name}; {state}"
+        return f"{block} after the ECO that {folder}/reports/eco.rpt lists, {folder}/{name}; base {build}/{block}: {state}"
 
     def parasitics_origin(block, corner):
         if arguments.parasitics == "signoff":
-            return f"sign-off run of {block}, parasitics/{arguments.corner_names[corner]}.spef"
-        return f"{block} finish stage, final.spef; one nominal extraction for every corner"
+            return f"sign-off run of {block} in {arguments.run[block]}, parasitics/{arguments.corner_names[corner]}.spef"
+        return f"{block} layout, {arguments.layout[block]}/final.spef; one nominal extraction for every corner"
 
     origins = {}
     for block in BLOCKS:
         origins[f"{block}.gds"] = layout_origin(block, "final.gds")
         origins[f"{block}.v"] = layout_origin(block, "final.v")
-        origins[f"{block}.spares.csv"] = f"make handoff, scripts/spare_list.py from {build}/{block}/final.def"
-        origins[f"{block}.lef"] = f"make handoff, slow session of flow/lib/handoff_views.tcl on {block}/final.odb"
+        origins[f"{block}.spares.csv"] = f"make handoff, scripts/spare_list.py from {arguments.layout[block]}/final.def"
+        origins[f"{block}.lef"] = (f"make handoff, slow session of flow/lib/handoff_views.tcl"
+                                   f" on {arguments.layout[block]}/final.odb")
         for corner in ("slow", "typ", "fast"):
             origins[f"{block}_{corner}.lib"] = (f"make handoff, {corner} session of flow/lib/handoff_views.tcl"
                                                 f" with {parasitics_origin(block, corner)}")
@@ -130,7 +147,7 @@ def manifest(arguments):
                                                            f" flow/lib/handoff_views.tcl from constraints/{block}.{mode}.sdc")
         for corner in ("slow", "fast"):
             origins[f"{block}.{corner}.spef"] = parasitics_origin(block, corner)
-        origins[f"signoff/{block}/report.json"] = f"sign-off run of {block}, {arguments.signoff}/{block}/report.json"
+        origins[f"signoff/{block}/report.json"] = f"sign-off run of {block}, {arguments.run[block]}/report.json"
         origins[f"signoff/{block}/summary.txt"] = f"make handoff, scripts/handoff_files.py from that report"
 
     files = sorted(path for path in folder.rglob("*") if path.is_file() and path.name != "manifest.txt")
@@ -155,6 +172,7 @@ def manifest(arguments):
         f"commit {commit}",
         "tree " + ("clean" if not changed else f"dirty, {len(changed)} paths changed: "
                    + ", ".join(line[3:] for line in changed)),
+        *(f"{block}: layout {arguments.layout[block]}, sign-off run {arguments.run[block]}" for block in BLOCKS),
         f"parasitics {arguments.parasitics}",
         f"extraction rules {arguments.rules}: {models} density model"
         + (", so nominal values only and no corner of their own" if models == 1 else "s"),
@@ -171,36 +189,48 @@ def manifest(arguments):
     return 0
 
 
+def add_block_options(command):
+    command.add_argument("--layout", action="append", required=True, metavar="BLOCK=FOLDER",
+                         help="the folder of a block's final layout")
+    command.add_argument("--run", action="append", required=True, metavar="BLOCK=FOLDER",
+                         help="the folder of a block's sign-off run")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
 
-    command = commands.add_parser("match", help="the sign-off runs are of the layouts in the build folder")
+    command = commands.add_parser("match", help="the sign-off runs are of the layouts handed off")
     command.add_argument("--build", required=True)
-    command.add_argument("--signoff", required=True)
-    command.add_argument("blocks", nargs="+")
-    command.set_defaults(run=match)
+    add_block_options(command)
+    command.set_defaults(command_run=match)
 
     command = commands.add_parser("summary", help="each check of a sign-off report in a line")
     command.add_argument("--report", required=True)
     command.add_argument("--out", required=True)
-    command.set_defaults(run=summary)
+    command.set_defaults(command_run=summary)
 
     command = commands.add_parser("manifest", help="every hand-off file with its origin")
     command.add_argument("--dir", required=True)
     command.add_argument("--build", required=True)
-    command.add_argument("--signoff", required=True)
+    add_block_options(command)
     command.add_argument("--parasitics", choices=["signoff", "flow"], required=True)
     command.add_argument("--layout-version", required=True)
     command.add_argument("--synth-version", required=True)
     command.add_argument("--corner-name", action="append", default=[], metavar="CORNER=NAME")
     command.add_argument("--rules", required=True, help="the flow's extraction rules")
-    command.set_defaults(run=manifest)
+    command.set_defaults(command_run=manifest)
 
     arguments = parser.parse_args()
+    if arguments.command in ("match", "manifest"):
+        arguments.layout = dict(item.split("=", 1) for item in arguments.layout)
+        arguments.run = dict(item.split("=", 1) for item in arguments.run)
+        arguments.blocks = list(arguments.layout)
+        if sorted(arguments.blocks) != sorted(arguments.run) or sorted(arguments.blocks) != sorted(BLOCKS):
+            parser.error(f"--layout and --run must each name every block once: {', '.join(BLOCKS)}")
     if arguments.command == "manifest":
         arguments.corner_names = dict(item.split("=", 1) for item in arguments.corner_name)
-    return arguments.run(arguments)
+    return arguments.command_run(arguments)
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 
 set block $::env(BLOCK)
 set corner $::env(CORNER)
-set build $::env(HANDOFF_BUILD)
+set layout $::env(HANDOFF_LAYOUT)
 set out $::env(HANDOFF_DIR)
 set work $::env(HANDOFF_WORK)
 set spef $::env(HANDOFF_SPEF)
@@ -24,7 +24,7 @@ foreach cell $macro_cells {
 foreach view $block_views {
   read_liberty $out/${view}_$corner.lib
 }
-read_db $build/$block/final.odb
+read_db $layout/final.odb
 
 # Parasitics go in ahead of the constraints, so that the budgets' reference
 # pins are chosen on the extracted clock tree.
