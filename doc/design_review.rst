@@ -81,5 +81,5 @@ repository that covers it. A row whose run has not happened yet says so.
    * - R13
      - Reserved codes on the output. The output stream feeds the chip's serial digital video output, where the 10-bit codes 0 to 3 and 1020 to 1023 are reserved for timing reference signals (SMPTE ST 292 and ITU-R BT.1120 exclude them from video data). Full-range sources, such as keyed graphics, reach the engine with those codes, and a blurred result, a passed pixel and a bypassed one can all carry them to the output.
      - high
-     - Each channel of a valid output beat is held to 4..1019 before the E17 register, always on, with latency and throughput unchanged (*Sylhet-DOF specification*, section Output). A change of function after release, made as an ECO on release 1.1's routed top with 32 new cells by the E17 flops (``eco/legal_range.eco``, ``eco/legal_range.rtl.patch``). Built from the top's spares alone, metal only, it missed setup by 0.69 ns in the flow (run E4) and 1.03 ns at sign-off (F33), because the spare groups stand 150 to 1,000 um from the flops (*Sylhet-DOF floorplan and clocking*, section Release 1.2 ECO).
+     - Each channel of a valid output beat is held to 4..1019 before the E17 register, always on, with latency and throughput unchanged (*Sylhet-DOF specification*, section Output). A change of function after release, made as an ECO on release 1.1's routed top with 56 new cells by the E17 flops (``eco/legal_range.eco``, ``eco/legal_range.rtl.patch``). Built from the top's spares alone, metal only, it missed setup by 0.69 ns in the flow (run E4) and 1.03 ns at sign-off (F33), because the spare groups stand 150 to 1,000 um from the flops (*Sylhet-DOF floorplan and clocking*, section Release 1.2 ECO).
      - Testbench run ``test=extremes`` of the patched bench drives the reserved codes at the center and among the taps, in blurred, passed and bypass beats on each channel at both ends, and fails if any of its 18 bins stays empty. On the released RTL it fails at its first output (``make eco-bench-base``). The top after the ECO is signed off with ``signoff/sylhet_dof_eco.toml`` (run record *Release 1.2*).

@@ -366,22 +366,34 @@ against 512), and the larger ratios are on nets a few microns long. The
 route's narrow margin (run record *Release 1.1*, Route margin) was
 therefore not the cause. The base layers stayed equal.
 
-The released change places 32 new cells by the flops on release 1.1's
-placement (``eco/legal_range.eco``, ``make eco-release``, run E5). Each
-takes the nearest run of fill that is wide enough, within 35 um of its
-point. Only the 41 fill cells under them go, and the gaps beside them take
-22 new fill cells. No other cell moved. A channel is two 4-input ANDs and
-two 4-input NORs, an AND3 with valid, an AND-OR-invert, an XNOR for bit 2
-and two multiplexers, and green adds four buffers to bring its latest bits
-and half results 880 um west to its flops. One buffer drives valid to all
-three channels and one red's bit 0 across to its flop. The change touched
-63 nets and added 9,860 um of wire, and no net made a detour (the longest,
-983 um, runs 10% over its span). The worst path through the new logic has
-+0.430 ns of setup at slow and +0.214 ns of hold at fast in the flow, and
-the top's worst paths stay the input paths of release 1.1. The base-layer
-check finds Activ, GatPoly and Cont changed, which is what new cells on
-fill should change. No spare is taken, so all 320 of the top's spares
-remain for later fixes.
+The released change places 56 new cells by the flops on release 1.1's
+placement (``eco/legal_range.eco``, ``make eco-release``, run E8). Each
+takes the nearest run of fill that is wide enough, within 48 um of its
+point. Only the 67 fill cells under them go, and the gaps beside them take
+55 new fill cells. No other cell moved. A channel tests each half of bits 9
+to 2 with two NAND and two NOR gates on pairs of bits, joined by a NOR (all
+ones) and a NAND (any bit set). A three-input NOR with the inverted valid
+gives all zeros in a valid beat, an ``sg13g2_a21oi_2`` the clamp (active
+low), and an XNOR and two multiplexers the new bits 2 to 0. Green's halves
+lie 880 um apart, so its high half's two results and its bit 5 cross on
+``sg13g2_buf_8``, as does red's bit 0 to its flop in the west, and one
+inverter gives the inverted valid to all three channels.
+
+A first version with four-input gates (32 cells, E5) met setup by +0.211 ns
+at sign-off on green's bit 10 (F37): the four-input NOR rises slowly, and a
+single-drive AND-OR-invert drove each clamp to three gates. With two-input
+pairs, the stronger clamp, and blue, whose flops sit among red's where fill
+is short, placed first, the worst path through the new logic has +0.633 ns
+of setup at slow and +0.213 ns of hold at fast in the flow, and the top's
+worst setup at sign-off is again the input path of release 1.1 (+0.391 ns,
+F39).
+
+The change touched 87 nets and added 10,430 um of wire, and no net made a
+detour: the longest, the inverted valid at 1,158 um, runs 6% over its
+pins' span, and no net whose pins lie more than 100 um apart runs more than
+20% over it. The base-layer check finds Activ, GatPoly and Cont changed,
+which is what new cells on fill should change. No spare is taken, so all
+320 of the top's spares remain for later fixes.
 
 Pins
 ----
