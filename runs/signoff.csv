@@ -26,3 +26,18 @@ sylhet_dof,setup_slack_ns,0.39111
 sylhet_dof,synth_cells,20557
 sylhet_dof,timed_endpoints,32612
 sylhet_dof,wire_length_um,3.44477e+06
+sylhet_dof_eco-legal_range,bench_latency_cycles,18
+sylhet_dof_eco-legal_range,bench_pixels_per_clock,1
+sylhet_dof_eco-legal_range,cell_area_um2,513836
+sylhet_dof_eco-legal_range,core_area_um2,5.41787e+06
+sylhet_dof_eco-legal_range,die_area_um2,5.52428e+06
+sylhet_dof_eco-legal_range,excepted_endpoints,1126
+sylhet_dof_eco-legal_range,exceptions,38
+sylhet_dof_eco-legal_range,hold_slack_ns,0.099691
+sylhet_dof_eco-legal_range,max_delays_ns,67.41
+sylhet_dof_eco-legal_range,period_ns,7.41
+sylhet_dof_eco-legal_range,power_mw,219.631
+sylhet_dof_eco-legal_range,setup_slack_ns,0.390713
+sylhet_dof_eco-legal_range,synth_cells,20747
+sylhet_dof_eco-legal_range,timed_endpoints,32612
+sylhet_dof_eco-legal_range,wire_length_um,3.4552e+06

@@ -2,8 +2,9 @@
 """Main figures of the sign-off runs for the record check: signoff_record.py CSV RUN_DIR...
 
 Each RUN_DIR is a sign-off output folder; its report.json gives the name
-under which the record check looks its figures up. Rows of other names
-already in CSV are kept.
+under which the record check looks its figures up. A run must have passed,
+or failed only because the record has no row for its name yet. Rows of
+other names already in CSV are kept.
 """
 
 import csv
@@ -16,6 +17,15 @@ FIGURES = ("bench_latency_cycles", "bench_pixels_per_clock", "cell_area_um2", "c
            "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um")
 
 
+def first_record(report):
+    """True for a run that failed only because the record holds no row for it yet"""
+    failed = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]
+    if failed != ["record"]:
+        return False
+    items = report["checks"]["record"].get("items", [])
+    return len(items) == 1 and f"has no row for {report.get('name')}:" in items[0].get("text", "")
+
+
 def main():
     if len(sys.argv) < 3:
         sys.exit("usage: signoff_record.py CSV RUN_DIR...")
@@ -24,9 +34,9 @@ def main():
     for folder in folders:
         with open(os.path.join(folder, "report.json")) as handle:
             report = json.load(handle)
-        if report.get("verdict") != "PASS":
-            sys.exit(f"{folder}: the verdict is {report.get('verdict')}, not PASS")
         name = report.get("name")
+        if report.get("verdict") != "PASS" and not first_record(report):
+            sys.exit(f"{folder}: the verdict is {report.get('verdict')}, not PASS")
         if not name:
             sys.exit(f"{folder}: the report has no name")
         figures = report["figures"]
