@@ -806,35 +806,36 @@ The first flat run at the frozen outline (run X1) had positive slack
 everywhere, but the sums of four tiles took up to 5.21 ns of their then
 4.0 ns, and the center word up to 4.02 ns. Those budgets were split again
 from the measured need (run record *Re-close at the frozen tile outline*).
-From the sign-off outputs of runs F28 (tile) and F27 (top), run X7, every
-slack is positive and every budget holds at every position, in the three
-modes and at both corners:
+From the sign-off outputs of runs F34 (tile) and F40 (top after the
+release 1.2 ECO), run X9, every slack is positive and every budget holds at
+every position, in the three modes and at both corners:
 
 .. include:: generated/flat_timing.rst
 
-The least room on the late side is 0.154 ns (``rst_n`` of ``u_tile3`` in
-func, which takes 5.046 ns of 5.2). The largest shares at the slow corner
-are:
+The least room on the late side is 0.110 ns (``rst_n`` of ``u_tile3`` in
+func, which takes 5.090 ns of 5.2; release 1.1's run X7 read 5.046). The
+largest shares at the slow corner are:
 
 ================  ==========  =============  =================
 Port              Share (ns)  At             Budget
 ================  ==========  =============  =================
-``center_data``   3.806       ``u_tile2``    4.5
-``rst_n``         5.046       ``u_tile3``    5.2
-``rst_n``         21.356      ``u_tile3``    22.0 (capture)
-``tap_blur``      4.555       ``u_tile3``    5.2
+``center_data``   3.807       ``u_tile2``    4.5
+``rst_n``         5.090       ``u_tile3``    5.2
+``rst_n``         21.388      ``u_tile3``    22.0 (capture)
+``tap_blur``      4.567       ``u_tile3``    5.2
 ``tap_data``      3.167       ``u_tile3``    4.0
-``tap_valid``     2.778       ``u_tile2``    4.0
-``sum_data``      4.120       ``u_tile5``    5.5
-``scan_in``       16.504      ``u_tile2``    20.0 (shift, capture)
-``scan_out``      16.795      ``u_tile5``    20.0 (shift, capture)
+``tap_valid``     2.779       ``u_tile2``    4.0
+``sum_data``      4.121       ``u_tile5``    5.5
+``scan_in``       16.493      ``u_tile2``    20.0 (shift, capture)
+``scan_out``      16.883      ``u_tile5``    20.0 (shift, capture)
 ================  ==========  =============  =================
 
 The shares move with each layout of the top. On R6 (run X2) ``sum_data``
 took 5.302 ns and ``center_data`` 4.320 ns, and on R7 (run X4) ``rst_n``
 took 3.271 ns. On R9 the path from the reset bypass multiplexer to
 ``u_tile3`` passes 12 buffers, several of them ``sg13g2_buf_1`` from the
-repair's rebuffering, which leaves 0.154 ns of the budget. In capture the
+repair's rebuffering, which leaves 0.154 ns of the budget (0.110 ns after
+the release 1.2 ECO, run X9). In capture the
 same pin takes the top's 16 ns at its south pin and up to 5.4 ns through the
 bypass, so its capture budget is 22 ns. The reset's recovery and removal
 are timed at both corners by the sign-off of each level.

@@ -21,12 +21,13 @@ Outline and placement
 ---------------------
 
 The die is a rectangle with its origin at the south-west corner, and its
-size is given in the first lines of the pin table below. The layout is
-``build/sylhet_dof/final.gds``, with the pins on datatype 2, beside its
-netlist ``final.v`` and its extracted wires ``final.spef``. ``make handoff``
-collects these with the LEF abstracts and timing models of both levels
-(section Views), and the chip's tools take the outline and pins from the
-LEF, which the read-back holds to these tables.
+size is given in the first lines of the pin table below. The layout of
+release 1.2 is ``build/eco/legal_range/final.gds``, with the pins on
+datatype 2, beside its netlist ``final.v`` and its extracted wires
+``final.spef``. ``make handoff`` collects these with the LEF abstracts and
+timing models of both levels (section Release 1.2), and the chip's tools
+take the outline and pins from the LEF, which the read-back holds to these
+tables.
 
 The macro was checked in R0 only. It may be placed in R0, MX, MY or R180,
 which keep its rows, its Metal2 pins and its TopMetal2 straps in the
@@ -372,7 +373,11 @@ the units where a fix is likeliest (*Sylhet-DOF floorplan and clocking*,
 section Spare cells). ``make handoff`` lists every spare and tie with its
 group, cell, place and orientation in ``dof_tile.spares.csv`` and
 ``sylhet_dof.spares.csv``. The tile's list is in the tile's own coordinates
-and holds for each of the six instances.
+and holds for each of the six instances. The column ``state`` of each spare
+reads ``free`` when every input is still on a tie net of its own group
+(``spare_GROUP_low_N``) and ``used`` when a fix has connected its inputs to
+other nets. The list is read from the DEF's nets, and a spare with some
+inputs tied and some not, or with an input on no net, stops it.
 
 A fix is described as a short list of connection changes, for example the
 trial below, which inverts STATUS bit 0 through a spare inverter of the APB
@@ -414,7 +419,8 @@ end outside the tiles.
 
 .. include:: generated/flat_timing.rst
 
-The run is X7, on the sign-off outputs of F28 and F27. Every slack is
+The run is X9, on the sign-off outputs of F34 and F40 (the top after the
+release 1.2 ECO). Every slack is
 positive and every budget held at every position in every mode. The tile's
 budgets are in *Sylhet-DOF specification*, section Unit ports.
 
@@ -428,11 +434,147 @@ sign-off run of each level is:
 ==================================================================  =====  =================================  ====
 Level or check                                                      Run    Verdict                            Open
 ==================================================================  =====  =================================  ====
-``dof_tile``                                                        F29    SIGNOFF PASS                       none
-``sylhet_dof``                                                      F30    SIGNOFF PASS                       none
-scan shift, reset state, floorplan, TopMetal2 spacing, flat timing  X8     passed                             none
+``dof_tile``                                                        F34    SIGNOFF PASS                       none
+``sylhet_dof`` after the release 1.2 ECO                            F40    all passed but record (first run)  none
+scan shift, reset state, floorplan, TopMetal2 spacing, flat timing  X9     passed                             none
 ==================================================================  =====  =================================  ====
 
 These are the runs of ``make signoff`` from a clean checkout of release 1.1
 (commit 2a0c2db). The release runs of both levels (``signoff run
 --release``, F31 and F32) are in the run record *Release 1.1*.
+
+Release 1.2
+-----------
+
+Release 1.2 holds each 10-bit channel of a valid output beat to the legal
+video range, 4 to 1019 (*Sylhet-DOF specification*, section Output). The
+change is an ECO on the top's routed layout of release 1.1. Fifty-six new
+cells, placed in the fill beside the E17 output flops, clamp bits 2 to 0
+of a channel when its bits 9 to 2 are all ones, or all zeros in a valid
+beat. Only fill cells made room for them, and no other cell moved
+(*Sylhet-DOF floorplan and clocking*, section Release 1.2 ECO). The macro's
+ports, pins, outline, supply straps and scan chains are those of release
+1.1, so the chip's floorplan, grid and test setup need no change.
+
+``make handoff`` delivers the top from the ECO's layout in
+``build/eco/legal_range`` and its sign-off run in
+``build/signoff/sylhet_dof_eco``, under the block name ``sylhet_dof`` as
+before. Each block's layout folder and sign-off run are set in
+``flow/handoff.mk`` (``HANDOFF_LAYOUT_DIR_BLOCK`` and ``HANDOFF_RUN_BLOCK``),
+and only the top's differ from ``build/BLOCK`` and ``BLOCK``.
+
+The tile is not changed. Nothing that its layout, its sign-off or its views
+are made from has changed since release 1.1 (commit 2a0c2db), and its
+sign-off in ``make signoff`` for release 1.2 passed, with every figure that
+its record check compares equal to the one recorded for release 1.1. The
+tile's views are therefore those of release 1.1, and only its spare list
+gains the column ``state``.
+
+The top's views against those that the same command makes from release
+1.1's layout (``build/sylhet_dof``):
+
+==========================  ==============================================================
+View                        Release 1.2
+==========================  ==============================================================
+``sylhet_dof.gds``          changed, with the new cells, their wires and the fill beside them
+``sylhet_dof.v``            changed, with the new cells and the nets they drive
+``sylhet_dof.lef``          the same file
+``sylhet_dof.*.spef``       changed, as extracted by the ECO's sign-off run
+``sylhet_dof_*.lib``        changed, as timed on the new netlist and wires
+``sylhet_dof.*.sdc``        the same commands and clocks, budgets changed in the last digits
+``sylhet_dof.spares.csv``   the same spares, all free
+``signoff/sylhet_dof/``     the report and summary of the ECO's sign-off run
+==========================  ==============================================================
+
+The comparison was made by ``make handoff HANDOFF_PARASITICS=flow`` on both
+layouts, the second time with
+``HANDOFF_LAYOUT_DIR_sylhet_dof=build/sylhet_dof HANDOFF_RUN_sylhet_dof=sylhet_dof``,
+on the layout of run E8. The two LEF files are the same, and the
+constraints differ only in the budgets' numbers, by at most 2.2 ps, and in
+the comment that names the register of the earliest clock arrival. Each
+budget adds the clock arrival at one of the macro's registers (section Port
+budgets), and the new wires shift those arrivals slightly.
+
+The top's timing views changed in these figures (the largest value of each
+table, at the slow and the fast corner, against the views of release 1.1's
+layout, from the same comparison); every other arc is the same to 0.5 ps:
+
+============================================  ==========  ==========
+Arc of ``sylhet_dof_*.lib``                   Slow (ps)   Fast (ps)
+============================================  ==========  ==========
+``m_axis_tdata`` clock to output              +67.2       +26.9
+``rst_n`` and ``scan_mode`` recovery          +35.8       +13.4
+``scan_en`` setup                             +4.3        +1.9
+``clk`` minimum period                        +4.4        +1.8
+``m_axis_tvalid`` clock to output             +2.6        +1.0
+============================================  ==========  ==========
+
+No route outside the ECO's own nets changed, so these come from the new
+cells' loads and the extraction of the new wires beside the output stage's
+nets. The sign-off of the top after the ECO (F40) times every port against
+its budget, and all pass.
+
+The released ECO adds cells and takes no spare, so all 320 of the top's
+spares are free (``sylhet_dof.spares.csv`` of ``make handoff``):
+
+=================  ======  =====
+Group              Spares  Free
+=================  ======  =====
+apb0               16      16
+apb1               16      16
+ingest0            16      16
+ingest1            16      16
+line_store0        16      16
+line_store1        16      16
+line_store2        16      16
+output0            16      16
+output1            16      16
+prepass0           16      16
+prepass1           16      16
+reduce_divide0     16      16
+reduce_divide1     16      16
+reduce_divide2     16      16
+settings_status0   16      16
+settings_status1   16      16
+spread0            16      16
+spread1            16      16
+spread2            16      16
+spread3            16      16
+=================  ======  =====
+
+The tile's list gives all 224 spares of its 14 groups as free.
+``make spare-list-eco`` holds the column to the ECO descriptions: it finds
+no spare used in the released layout and exactly the 59 that
+``eco/legal_range_spares.eco`` takes in the metal-only attempt
+(``build/eco/legal_range_spares``).
+
+The read-back (``make handoff-check``, part parent) times the top's timing
+view in a small parent and compares it with flat timing of the hand-off's
+netlists and parasitics of both levels. The parent clocks its ports ideally,
+without the chip's tree that meets the macro's insertion delay (section
+Clocks), and sets its own port delays (2.0 ns on ``s_axis_tdata``, 1.0 ns on
+``m_axis_tdata``, 2.0 ns on ``apb_prdata``). Its slacks therefore test the
+view and are not the macro's budgets, and some are negative. The worst slack
+at each group of ports, in ns, from ``parent_slow.txt``, ``flat_slow.txt``,
+``parent_fast.txt`` and ``flat_fast.txt`` of the read-back's output folder:
+
+======  ================  =====  ========  ========  ===============
+Corner  Ports             Check  View      Flat      Difference (ps)
+======  ================  =====  ========  ========  ===============
+slow    ``m_axis_tdata``  setup  -0.2859   -0.2801   -5.8
+slow    ``m_axis_tdata``  hold   6.2560    6.2593    -3.3
+slow    ``s_axis_tdata``  setup  8.1396    8.1396    0.0
+slow    ``s_axis_tdata``  hold   -1.1073   -1.1073   0.0
+slow    ``apb_prdata``    setup  16.7330   16.7338   -0.8
+slow    ``apb_prdata``    hold   3.1389    3.1389    0.0
+fast    ``m_axis_tdata``  setup  3.7556    3.7561    -0.5
+fast    ``m_axis_tdata``  hold   3.1660    3.1676    -1.6
+fast    ``s_axis_tdata``  setup  6.6042    6.6042    0.0
+fast    ``s_axis_tdata``  hold   0.6426    0.6426    0.0
+fast    ``apb_prdata``    setup  17.4640   17.4646   -0.6
+fast    ``apb_prdata``    hold   2.4885    2.4884    0.1
+======  ================  =====  ========  ========  ===============
+
+Every difference is within the read-back's limit of 10 ps. The view is
+timed with the parasitics of the top's sign-off run after the ECO (run F40,
+``make handoff`` and ``make handoff-check`` on its outputs).

@@ -130,4 +130,19 @@ F30  sylhet_dof  6     sign-off      +0.391  0.0      +0.100   --         0     
 X8   both        6     flat timing   +0.312  0.0      +0.032   --         --     --             Release 1.1
 F31  dof_tile    6     release       +0.319  0.0      +0.089   --         0      250,844        Release 1.1
 F32  sylhet_dof  6     release       +0.391  0.0      +0.100   --         0      513,247 cells  Release 1.1
+E3   sylhet_dof  6     ECO spares    -0.758  --       --       --         0      59 spares      Release 1.2
+E4   sylhet_dof  6     ECO spares    -0.689  --       +0.371   --         0      59 spares      Release 1.2
+F33  sylhet_dof  6     slack only    -1.032  --       +0.100   --         --     --             Release 1.2
+F34  dof_tile    6     sign-off      +0.319  0.0      +0.089   --         0      250,844        Release 1.2
+F35  sylhet_dof  6     rtl only      --      --       --       --         --     --             Release 1.2
+E5   sylhet_dof  6     ECO cells     +0.430  --       +0.214   --         0      +32 cells      Release 1.2
+F36  sylhet_dof  6     sign-off      --      --       --       --         --     --             Release 1.2
+F37  sylhet_dof  6     sign-off      +0.211  0.0      +0.100   --         0      513,690 cells  Release 1.2
+E6   sylhet_dof  6     ECO cells     -0.196  --       --       --         0      +56 cells      Release 1.2
+E7   sylhet_dof  6     ECO cells     +0.427  --       +0.215   --         0      +56 cells      Release 1.2
+F38  sylhet_dof  6     slack only    +0.239  --       +0.100   --         --     --             Release 1.2
+E8   sylhet_dof  6     ECO cells     +0.633  --       +0.213   --         0      +56 cells      Release 1.2
+F39  sylhet_dof  6     slack only    +0.391  --       +0.100   --         --     --             Release 1.2
+F40  sylhet_dof  6     sign-off      +0.391  0.0      +0.100   --         0      513,836 cells  Release 1.2
+X9   both        6     flat timing   +0.261  0.0      +0.032   --         --     --             Release 1.2
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
