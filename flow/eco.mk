@@ -149,7 +149,7 @@ ECO_RELEASE_DIR := $(BUILD)/eco/$(ECO_RELEASE)
 ECO_SOURCES := $(ECO_RELEASE_DIR)/src
 ECO_PATCHES := eco/$(ECO_RELEASE).rtl.patch eco/$(ECO_RELEASE).bench.patch
 
-.PHONY: eco-release eco-sources eco-synth eco-base-layers eco-spares eco-bench-cases eco-bench-base
+.PHONY: eco-release eco-sources eco-synth eco-base-layers eco-spares eco-bench-cases eco-bench-base eco-pictures
 eco-release: $(BUILD)/sylhet_dof/final.odb
 	@$(MAKE) --no-print-directory sylhet_dof.eco ECO=eco/$(ECO_RELEASE).eco ECO_LAYERS=all
 	@$(MAKE) --no-print-directory eco-sources eco-synth eco-base-layers
@@ -216,3 +216,13 @@ eco-spares: $(BUILD)/sylhet_dof/final.odb
 	@cp $(ECO_SOURCES)/build/synth/sylhet_dof.v $(BUILD)/eco/$(ECO_RELEASE)_spares/src/build/synth/
 	-signoff run signoff/sylhet_dof_eco.toml -D eco=$(ECO_RELEASE)_spares --only slack \
 	  --out $(BUILD)/eco/$(ECO_RELEASE)_spares/signoff -j $(SIGNOFF_CORES)
+
+# Pictures of the output stage after each form of the change, for the run
+# record: new cells red, taken spares orange, E17 data flops blue.
+ECO_PICTURE_WINDOW := 1250 800 2700 1000
+ECO_PICTURE_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(BUILD)/dof_tile/dof_tile.lef
+eco-pictures:
+	@python3 scripts/eco_picture.py $(ECO_RELEASE_DIR)/final.def runs/release_1_2_cells.png $(ECO_PICTURE_WINDOW) \
+	  --scale 1.25 $(addprefix --lef ,$(ECO_PICTURE_LEFS))
+	@python3 scripts/eco_picture.py $(BUILD)/eco/$(ECO_RELEASE)_spares/final.def runs/release_1_2_spares.png \
+	  $(ECO_PICTURE_WINDOW) --scale 1.25 $(addprefix --lef ,$(ECO_PICTURE_LEFS))
