@@ -55,6 +55,14 @@ met the clock; red and green did not. No ECO net made a detour and the base
 layers stayed equal, so the change failed on distance and drive, not on the
 route. It is kept as a record (``make eco-spares``).
 
+.. image:: release_1_2_spares.png
+   :width: 100%
+   :alt: output stage after the metal-only attempt: taken spares far from the E17 flops
+
+The picture (``make eco-pictures``) shows x = 1,250 to 2,700 um and y = 800
+to 1,000 um of E4: the E17 data flops in blue, the 59 taken spares in
+orange and the free ones in green.
+
 New cells
 ---------
 
@@ -83,7 +91,14 @@ gates, a fault of the generator. E7 and E8 are the sign-off's slack checks
 F38 and F39. On E8 the top's worst setup is again release 1.1's input path,
 ``s_axis_tdata[6]`` into ``u_ingest.data_e0[6]``, at +0.391 ns.
 
-E8 is released. From its ``eco.rpt``:
+E8 is released. The same window shows its 56 new cells in red, among the
+E17 flops:
+
+.. image:: release_1_2_cells.png
+   :width: 100%
+   :alt: output stage after the released ECO: new cells among the E17 flops
+
+From its ``eco.rpt``:
 
 .. code-block:: text
 
