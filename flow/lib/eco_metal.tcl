@@ -328,9 +328,14 @@ if {[llength $outputs]} {
   set out [open $eco_dir/reports/eco.rpt a]
   foreach {kind corner} {max slow min fast} {
     set scene [expr {[llength $stage_corners] > 1 ? [list -scene $corner] : {}}]
+    set check [expr {$kind eq "max" ? "setup" : "hold"}]
     set path [find_timing_paths -through $outputs -path_delay $kind {*}$scene]
+    if {![llength $path]} {
+      puts $out "new logic: no timed $check path at $corner"
+      continue
+    }
     puts $out [format "new logic: worst %s slack %.3f ns at %s, %s to %s" \
-      [expr {$kind eq "max" ? "setup" : "hold"}] [get_property $path slack] $corner \
+      $check [get_property $path slack] $corner \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
   close $out
