@@ -434,9 +434,9 @@ sign-off run of each level is:
 ==================================================================  =====  =================================  ====
 Level or check                                                      Run    Verdict                            Open
 ==================================================================  =====  =================================  ====
-``dof_tile``                                                        F34    SIGNOFF PASS                       none
-``sylhet_dof`` after the release 1.2 ECO                            F40    all passed but record (first run)  none
-scan shift, reset state, floorplan, TopMetal2 spacing, flat timing  X9     passed                             none
+``dof_tile``                                                        F44    SIGNOFF PASS                       none
+``sylhet_dof`` after the release 1.2 ECO                            F46    SIGNOFF PASS                       none
+scan shift, reset state, floorplan, TopMetal2 spacing, flat timing  X10    passed                             none
 ==================================================================  =====  =================================  ====
 
 These are the runs of ``make signoff`` from a clean checkout of release 1.1

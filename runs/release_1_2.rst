@@ -161,11 +161,68 @@ netlist and parasitics reads +0.437 ns for the same path and the sign-off
 reads this 5.4 ns path 0.15 ns slower and its clock skew 0.07 ns larger;
 the difference was 0.04 ns on release 1.1's worst path (X7 against F27).
 
+Release runs
+------------
+
+Release 1.2 is commit 59622f8. Its sign-off was repeated from a clean clone
+of that commit with an empty build folder: ``make signoff``, which builds
+both levels from the committed files, applies the ECO, runs the sign-off
+command on the tile, the base top's ``rtl`` check and the sign-off of the
+top after the ECO, and then the project's own checks. ``signoff run
+--release`` of the tile ran beside the top's sign-off, and that of the top
+after it. The hand-off, its read-back and bad inputs, the ECO cases, the
+metal-only record and the spare check followed. CI (``.ci/run``) ran on a
+second clean clone of commit baff932, whose design, RTL, patches and flow
+are those of 59622f8.
+
+=========================================================  =====  =======================  ========
+Step                                                       Run    Verdict                  Time
+=========================================================  =====  =======================  ========
+``make signoff``: sign-off of ``dof_tile``                 F44    SIGNOFF PASS, 29 checks  31 min
+``make signoff``: ``rtl`` of the base top                  F45    passed                   in all
+``make signoff``: sign-off of the top after the ECO        F46    SIGNOFF PASS, 32 checks
+``make signoff``: the project's own checks                 X10    passed
+``signoff run --release`` of ``dof_tile``                  F47    SIGNOFF PASS, 29 checks  5 min
+``signoff run --release`` of the top after the ECO         F48    SIGNOFF PASS, 32 checks  9 min
+hand-off views, read-back and its 11 bad-input cases       --     passed                   2 min
+``make eco-spares`` (E9) and its slack check               F49    setup -1.032 ns, kept    2 min
+``make spare-list-eco``                                    --     passed
+``make eco-cases``                                         --     failed, then passed
+``make ci`` (on baff932)                                   --     29 of 29 steps passed    19 min
+=========================================================  =====  =======================  ========
+
+The clean build gave the same base layouts as the clone of 2a0c2db (section
+The base) and the same ECO layout as E8 (SHA-256 of the top's final GDS,
+DEF and netlist), every figure of F44 to F48 equals that of F34 and F40,
+the record check passed at both levels, and the flat timing report of X10
+is the same file as that of X9. ``scripts/signoff_record.py`` on F44 and
+F46 writes ``runs/signoff.csv`` unchanged. The hand-off read-back timed the
+top's views in a small parent within 5.8 ps of flat timing, and its
+manifest names commit 59622f8 with a clean tree. The metal-only attempt
+rebuilt as E9 gave the same layout as E4, the same base layers and the same
+-1.032 ns at sign-off (F49), and ``make spare-list-eco`` found exactly its
+59 spares used and none in the released layout.
+
+``make eco-cases`` failed at 59622f8: the added inverter of the bad case
+drives nothing, and the new line of ``eco.rpt`` that gives the worst slack
+through the new cells found no path and stopped the stage before it
+refused the moved cell. Commit a86236b reports that no path was timed
+instead; ``make eco-cases`` then passed, and ``make eco-release`` at
+a86236b gave the same ECO layout files. The released layouts and sign-off
+are not affected.
+
+``runs/release_1_2_signoff.txt`` holds the check lines and verdicts of F47,
+F48 and F49. F41 to F43 were a first clean run in a folder where the lock
+check has no reference to compare with (the tile passed with the lock check
+not applicable); it was stopped during the top's sign-off and run again as
+F44 to F46.
+
 Not run
 -------
 
 The route margin was not measured again after the ECO, which leaves the
 base's global route alone. The metal-only attempt was timed at sign-off
-but not signed off whole. No chip-level check of the halo, no
+but not signed off whole. CI ran on baff932, not on the later commits,
+which add the pictures, the records and the ECO report's fix. No chip-level check of the halo, no
 typical-corner parent for the timing models, and no measurement of
 silicon.

@@ -145,4 +145,15 @@ E8   sylhet_dof  6     ECO cells     +0.633  --       +0.213   --         0     
 F39  sylhet_dof  6     slack only    +0.391  --       +0.100   --         --     --             Release 1.2
 F40  sylhet_dof  6     sign-off      +0.391  0.0      +0.100   --         0      513,836 cells  Release 1.2
 X9   both        6     flat timing   +0.261  0.0      +0.032   --         --     --             Release 1.2
+F41  dof_tile    6     sign-off      +0.319  0.0      +0.089   --         0      250,844        Release 1.2
+F42  sylhet_dof  6     rtl only      --      --       --       --         --     --             Release 1.2
+F43  sylhet_dof  6     sign-off      --      --       --       --         --     --             Release 1.2
+F44  dof_tile    6     sign-off      +0.319  0.0      +0.089   --         0      250,844        Release 1.2
+F45  sylhet_dof  6     rtl only      --      --       --       --         --     --             Release 1.2
+F46  sylhet_dof  6     sign-off      +0.391  0.0      +0.100   --         0      513,836 cells  Release 1.2
+X10  both        6     flat timing   +0.261  0.0      +0.032   --         --     --             Release 1.2
+F47  dof_tile    6     release       +0.319  0.0      +0.089   --         0      250,844        Release 1.2
+F48  sylhet_dof  6     release       +0.391  0.0      +0.100   --         0      513,836 cells  Release 1.2
+E9   sylhet_dof  6     ECO spares    -0.689  --       +0.371   --         0      59 spares      Release 1.2
+F49  sylhet_dof  6     slack only    -1.032  --       +0.100   --         --     --             Release 1.2
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
