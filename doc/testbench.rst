@@ -411,8 +411,8 @@ of 142 branches, and its mutant check caught 19 of 20 control mutants (95%)
 and 30 of 30 others, with two control and three other mutants proved equal by
 the sign-off's own proofs. Release 1.2's patched RTL and bench gave the same
 mutant counts in the sign-off of the top after the ECO (run F46), with 532 of
-532 lines and 144 of 145 branches covered; the mutant drawn in the new
-output logic is caught by ``test=extremes``.
+532 lines and 144 of 145 branches covered, so the mutants drawn in the new
+output logic are caught as well.
 
 The tile's former survivors, the stage valid bits stuck at 1 or never reset
 and the distance mux default, fall to the resets in mid-traffic and the
