@@ -188,7 +188,7 @@ hand-off views, read-back and its 11 bad-input cases       --     passed        
 ``make eco-spares`` (E9) and its slack check               F49    setup -1.032 ns, kept    2 min
 ``make spare-list-eco``                                    --     passed
 ``make eco-cases``                                         --     failed, then passed
-``make ci`` (on baff932)                                   --     29 of 29 steps passed    19 min
+``make ci`` (on baff932, and again on 82f3bc4)             --     29 of 29 steps passed    19 min
 =========================================================  =====  =======================  ========
 
 The clean build gave the same base layouts as the clone of 2a0c2db (section
@@ -222,7 +222,8 @@ Not run
 
 The route margin was not measured again after the ECO, which leaves the
 base's global route alone. The metal-only attempt was timed at sign-off
-but not signed off whole. CI ran on baff932, not on the later commits,
-which add the pictures, the records and the ECO report's fix. No chip-level check of the halo, no
+but not signed off whole. CI ran on baff932 and on 82f3bc4, which holds
+the ECO report's fix and the records; the commits after 82f3bc4 change
+documents only. No chip-level check of the halo, no
 typical-corner parent for the timing models, and no measurement of
 silicon.
