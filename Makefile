@@ -131,12 +131,11 @@ CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
   check-floorplan check-floorplan-cases check-tm2 check-tm2-cases \
   scan-shift scan-shift-cases reset-state reset-state-cases \
   pin-table-cases prove-mutants prove-mutants-cases bench-cases \
-  spare-list-cases spare-table-cases check-base-layers-cases sram-capture-cases \
-  eco-sources design-eco eco-bench-base eco-bench-cases
+  spare-list-cases spare-table-cases check-base-layers-cases sram-capture-cases
 SIGNOFF_CORES := 4
 PLACE_CHECK_MODES := func shift capture
 
-.PHONY: ci $(CI_STEPS) design-eco
+.PHONY: ci $(CI_STEPS)
 ci:
 	@mkdir -p $(CI)
 	@stopped=; for step in $(CI_STEPS); do \
@@ -150,10 +149,6 @@ ci:
 # RTL, bench, mutants, coverage and lock of each level, each into a folder of its own
 $(addprefix design-,$(BLOCKS)): design-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(CI)/signoff/$*.design -j $(SIGNOFF_CORES)
-
-# the same for the top's RTL and bench after the released ECO, from the patched copy
-design-eco:
-	signoff run signoff/sylhet_dof_eco.toml --only lock,design,bench,mutants,coverage --out $(CI)/signoff/sylhet_dof_eco.design -j $(SIGNOFF_CORES)
 
 # the tile through its abstract, and the top through placement
 place:
@@ -498,19 +493,16 @@ flat-timing-cases:
 	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
 
 # Sign-off from a clean checkout: both levels to GDS and the tile's views,
-# the released ECO on the top, the sign-off command at the tile and at the
-# top after the ECO, then the project's own checks that it does not make.
-# The base top is proved against its own RTL too. Only SIGNOFF PASS at both
-# levels, with these passing, is signed off.
+# the sign-off command at each level, then the project's own checks that it
+# does not make. Only SIGNOFF PASS at both levels, with these passing, is
+# signed off.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory dof_tile.finish dof_tile.abstract sylhet_dof.finish
-	$(MAKE) --no-print-directory eco-release
 	signoff run signoff/dof_tile.toml -j 8 --out $(BUILD)/signoff/dof_tile
-	signoff run signoff/sylhet_dof.toml --only rtl -j 8 --out $(BUILD)/signoff/sylhet_dof_base
-	signoff run signoff/sylhet_dof_eco.toml -j 8 --out $(BUILD)/signoff/sylhet_dof_eco
+	signoff run signoff/sylhet_dof.toml -j 8 --out $(BUILD)/signoff/sylhet_dof
 	$(MAKE) --no-print-directory scan-shift reset-state check-floorplan check-floorplan-routed check-tm2 \
-	  flat-timing FLAT_TOP_RUN=sylhet_dof_eco
+	  flat-timing
 
 # Margin of a block's global route, judged by routing it again with less
 # capacity. It reads the grt stage's database and changes nothing.

@@ -20,11 +20,8 @@ HANDOFF_CORNER_NAMES := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m
 handoff_corner_name = $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_CORNER_NAMES)))
 
 # Layout folder and sign-off run of each block, by default build/BLOCK and
-# BLOCK. Release 1.2 hands off the top after the ECO legal_range. The base
-# top is HANDOFF_LAYOUT_DIR_sylhet_dof=build/sylhet_dof with
-# HANDOFF_RUN_sylhet_dof=sylhet_dof.
-HANDOFF_LAYOUT_DIR_sylhet_dof ?= $(BUILD)/eco/legal_range
-HANDOFF_RUN_sylhet_dof ?= sylhet_dof_eco
+# BLOCK. A layout after an ECO is handed off with, for example,
+# HANDOFF_LAYOUT_DIR_sylhet_dof=build/eco/NAME and HANDOFF_RUN_sylhet_dof=RUN.
 handoff_layout = $(or $(HANDOFF_LAYOUT_DIR_$(1)),$(BUILD)/$(1))
 handoff_run = $(HANDOFF_SIGNOFF_DIR)/$(or $(HANDOFF_RUN_$(1)),$(1))
 HANDOFF_BLOCK_OPTIONS = $(foreach block,$(BLOCKS),--layout $(block)=$(call handoff_layout,$(block)) \

@@ -8,7 +8,7 @@ PIN_CASE_STAGE ?= final
 TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 
 # The final DEFs are those of the hand-off's layouts (HANDOFF_LAYOUT_DIR_BLOCK),
-# the top's after the ECO, unless PIN_DEF_DIR names another build folder.
+# unless PIN_DEF_DIR names another build folder.
 pin_final_def = $(if $(filter $(BUILD),$(PIN_DEF_DIR)),$(call handoff_layout,$(1)),$(PIN_DEF_DIR)/$(1))/final.def
 
 # The top's chains are traced through the tile's own DEF, so both levels

@@ -10,6 +10,10 @@ package dof_model;
   localparam int TAP_COUNT = 36;
   localparam int TAPS_PER_TILE = 6;
 
+  // legal video range of the output channels
+  localparam int LEGAL_LOW = 4;
+  localparam int LEGAL_HIGH = 1019;
+
   // inverse blur area, indexed by re
   localparam int AREA [64] = '{
     1304, 1304, 1304, 1304, 1304, 1304, 1304, 1304,
@@ -42,6 +46,8 @@ package dof_model;
   typedef struct packed {
     logic        emit;
     logic        passed;
+    logic        bypass;
+    logic [29:0] mean;
     logic [29:0] data;
     logic        last;
     logic [1:0]  user;
@@ -115,11 +121,21 @@ package dof_model;
     return 10'((2 * sum + weight) / (2 * weight));
   endfunction
 
-  // one output pixel from its window; passed follows the prepass test
-  function automatic void filter(input window_t window, output logic [29:0] color, output bit passed);
+  function automatic logic [9:0] legal_channel(logic [9:0] value);
+    if (value < LEGAL_LOW) return 10'(LEGAL_LOW);
+    if (value > LEGAL_HIGH) return 10'(LEGAL_HIGH);
+    return value;
+  endfunction
+
+  function automatic logic [29:0] legal_color(logic [29:0] color);
+    return {legal_channel(color[29:20]), legal_channel(color[19:10]), legal_channel(color[9:0])};
+  endfunction
+
+  // channel sums and weight sum of one window; passed follows the prepass test
+  function automatic void window_sums(input window_t window, output longint red, output longint green,
+                                      output longint blue, output longint weight, output bit passed);
     pixel_t center;
     pixel_t tap;
-    longint red, green, blue, weight;
     int code, w;
     center = window[REACH][REACH];
     red = 4 * AREA[center.radius] * center.red;
@@ -139,6 +155,12 @@ package dof_model;
           blue += longint'(w) * tap.blue;
           weight += w;
         end
+  endfunction
+
+  // one output pixel from its window, before the legal range
+  function automatic void filter(input window_t window, output logic [29:0] color, output bit passed);
+    longint red, green, blue, weight;
+    window_sums(window, red, green, blue, weight, passed);
     color = {rounded_mean(blue, weight), rounded_mean(green, weight), rounded_mean(red, weight)};
   endfunction
 
@@ -372,7 +394,9 @@ package dof_model;
         filter(window, color, passed);
         result.emit = 1;
         result.passed = passed;
-        result.data = color;
+        result.bypass = active.bypass;
+        result.mean = color;
+        result.data = legal_color(color);
         result.last = (column == LAST_OUTPUT_COLUMN);
         result.user[1] = (line == FIRST_OUTPUT_LINE && column == FIRST_OUTPUT_COLUMN);
         result.user[0] = result.user[1] && stripe_from_frame;

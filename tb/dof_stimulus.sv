@@ -12,6 +12,7 @@ package dof_stimulus;
   localparam int BLOCKS = 3;
   localparam int FLAT = 4;
   localparam int SOLID = 5;
+  localparam int RANGE_ENDS = 6;
 
   typedef struct {
     logic [39:0] data;
@@ -83,6 +84,20 @@ package dof_stimulus;
     endcase
   endfunction
 
+  // Colors about the ends of the legal range, each level with noise of +-1.
+  // Blurred means of the low levels are 1, 3, 4 and 5, and of the high
+  // levels 1022, 1020, 1019 and 1018.
+  localparam int RANGE_LOW [4] = '{1, 3, 4, 5};
+  localparam int RANGE_HIGH [4] = '{1022, 1020, 1019, 1018};
+
+  function automatic logic [9:0] range_end_color(int band, int channel, int offset);
+    int step;
+    int level;
+    step = ((band >> 2) + channel + offset) & 3;
+    level = (((band >> 1) + channel) & 1) ? RANGE_HIGH[step] : RANGE_LOW[step];
+    return 10'(level + int'($urandom_range(0, 2)) - 1);
+  endfunction
+
   function automatic logic [39:0] pixel(scene_t scene, int x, int y);
     int depth;
     logic [9:0] red, green, blue;
@@ -116,6 +131,18 @@ package dof_stimulus;
         red = 10'(scene.color);
         green = 10'(scene.color);
         blue = 10'(scene.color);
+      end
+      RANGE_ENDS: begin
+        // Bands of 24 columns: even bands in focus, whose middle 16 columns
+        // pass, and odd bands 300 in front of them or behind, at r = 63
+        // with aperture 255. A tap of another band never reaches an odd
+        // band's pixel, so its blurred mean stays at the band's level. The
+        // scene's color shifts the levels from band to band.
+        if ((x / 24) % 2 == 0) depth = scene.focus;
+        else depth = clamp_depth(((x / 96) % 2) ? scene.focus + 300 : scene.focus - 300);
+        red = range_end_color(x / 24, 0, scene.color);
+        green = range_end_color(x / 24, 1, scene.color);
+        blue = range_end_color(x / 24, 2, scene.color);
       end
       default: begin
         // receding background, an in-focus band, a foreground disk, a
@@ -156,6 +183,62 @@ package dof_stimulus;
           beat.gap = 0;
           beats.push_back(beat);
         end
+    endfunction
+
+    // rounding edges placed so far, by channel and kind
+    static int rounding_edges [3][2];
+
+    // Rounding edges, in the one output line of a nine-line stripe. The
+    // center color of a blurred pixel is chosen so that the mean lies just
+    // below a rounding half (kind 0) or on one (kind 1), so a channel sum
+    // that is one too large (kind 0) or one too small (kind 1) moves the
+    // output. A window that takes an edge is not shared with another.
+    static function automatic void add_rounding_edges(ref beat_t beats [$], input settings_t settings);
+      window_t window;
+      beat_t beat;
+      longint sums [3];
+      longint weight;
+      longint own;
+      longint sum;
+      bit passed;
+      bit found;
+      int center;
+      int kind;
+      int start;
+      int value;
+      int x;
+      logic [9:0] mean;
+      logic [9:0] moved;
+      x = FIRST_OUTPUT_COLUMN;
+      while (x <= LAST_OUTPUT_COLUMN) begin
+        for (int dy = -REACH; dy <= REACH; dy++)
+          for (int dx = -REACH; dx <= REACH; dx++)
+            window[dy + REACH][dx + REACH] = ingest(beats[(REACH + dy) * LINE_PIXELS + x + dx].data, settings);
+        window_sums(window, sums[0], sums[1], sums[2], weight, passed);
+        center = REACH * LINE_PIXELS + x;
+        own = 4 * AREA[window[REACH][REACH].radius];
+        found = 0;
+        for (int channel = 0; channel < 3 && !passed; channel++) begin
+          kind = (rounding_edges[channel][0] > rounding_edges[channel][1]) ? 1 : 0;
+          sums[channel] -= own * beats[center].data[10 * channel +: 10];
+          start = $urandom_range(0, 1023);
+          for (int step = 0; step < 1024; step++) begin
+            value = (start + step) % 1024;
+            sum = sums[channel] + own * value;
+            mean = legal_channel(rounded_mean(sum, weight));
+            moved = legal_channel(rounded_mean(kind ? sum - 1 : sum + 1, weight));
+            if (mean != moved) begin
+              beat = beats[center];
+              beat.data = (beat.data & ~(40'h3FF << (10 * channel))) | (40'(value) << (10 * channel));
+              beats[center] = beat;
+              rounding_edges[channel][kind]++;
+              found = 1;
+              break;
+            end
+          end
+        end
+        x += found ? 2 * REACH + 1 : 1;
+      end
     endfunction
 
     // idle clocks before each beat, more often around line ends

@@ -117,6 +117,24 @@ module sylhet_dof_tb;
   longint measured_valid = 0;
   longint measured_taken = 0;
 
+  // Output beats whose rounded mean lay outside the legal range, by kind of
+  // beat, channel (R, G, B) and end (low, high)
+  localparam int BLURRED = 0;
+  localparam int PASSED = 1;
+  localparam int BYPASSED = 2;
+  int limited [3][3][2];
+
+  function automatic void count_limited(result_t beat);
+    int kind;
+    logic [9:0] mean;
+    kind = beat.bypass ? BYPASSED : beat.passed ? PASSED : BLURRED;
+    for (int channel = 0; channel < 3; channel++) begin
+      mean = beat.mean[10 * channel +: 10];
+      if (mean < LEGAL_LOW) limited[kind][channel][0]++;
+      if (mean > LEGAL_HIGH) limited[kind][channel][1]++;
+    end
+  endfunction
+
   always @(posedge clk) cycle <= cycle + 1;
 
   always @(negedge clk) begin
@@ -168,6 +186,7 @@ module sylhet_dof_tb;
           if (latency > max_latency) max_latency = latency;
           outputs_seen++;
           if (head.beat.passed) passes_seen++;
+          count_limited(head.beat);
           if (latency != LATENCY)
             fail($sformatf("output (%0d, %0d) of stripe %0d left %0d clocks after its input beat", head.beat.x, head.beat.y,
                            head.stripe, latency));
@@ -909,7 +928,54 @@ module sylhet_dof_tb;
     wait_drained();
   endtask
 
+  // Rounding edges: stripes of random pixels whose blurred means lie at a
+  // rounding half or just below it
+  task automatic send_rounding_edges(settings_t settings, int stripes);
+    beat_t beats [$];
+    string kinds [2] = '{"below a half", "on a half"};
+    string channels [3] = '{"red", "green", "blue"};
+    write_settings(settings);
+    for (int stripe = 0; stripe < stripes; stripe++) begin
+      dof_scene::build_stripe(beats, make_scene(RANDOM), 9, stripe == 0 ? 2'b11 : 2'b10);
+      dof_scene::add_rounding_edges(beats, settings);
+      send(beats, NO_GAPS);
+    end
+    wait_drained();
+    $display("%s: rounding edges below a half R %0d G %0d B %0d, on a half R %0d G %0d B %0d", test,
+             dof_scene::rounding_edges[0][0], dof_scene::rounding_edges[1][0], dof_scene::rounding_edges[2][0],
+             dof_scene::rounding_edges[0][1], dof_scene::rounding_edges[1][1], dof_scene::rounding_edges[2][1]);
+    foreach (dof_scene::rounding_edges[channel, kind])
+      if (dof_scene::rounding_edges[channel][kind] == 0)
+        fail($sformatf("no rounding edge %s in %s", kinds[kind], channels[channel]));
+  endtask
+
+  // every bin of the legal range must have been hit
+  task automatic check_limited();
+    string kinds [3] = '{"blurred", "passed", "bypass"};
+    string channels [3] = '{"red", "green", "blue"};
+    string ends [2] = '{"low", "high"};
+    for (int kind = 0; kind < 3; kind++)
+      $display("%s: %s beats limited, low R %0d G %0d B %0d, high R %0d G %0d B %0d", test, kinds[kind],
+               limited[kind][0][0], limited[kind][1][0], limited[kind][2][0],
+               limited[kind][0][1], limited[kind][1][1], limited[kind][2][1]);
+    for (int kind = 0; kind < 3; kind++)
+      for (int channel = 0; channel < 3; channel++)
+        for (int side = 0; side < 2; side++)
+          if (limited[kind][channel][side] == 0)
+            fail($sformatf("no %s beat with %s limited %s", kinds[kind], channels[channel], ends[side]));
+  endtask
+
   task automatic run_extremes();
+    // colors about both ends of the legal range: blurred and passed beats,
+    // then the same scene under bypass
+    write_settings(make_settings(400, 255));
+    send_stripe(make_scene(RANGE_ENDS, 400, 0, 0), 9, 2'b11, NO_GAPS);
+    send_stripe(make_scene(RANGE_ENDS, 400, 0, 2), 9, 2'b10, LIGHT_GAPS);
+    wait_drained();
+    write_settings(make_settings(400, 255, 1));
+    send_stripe(make_scene(RANGE_ENDS, 400, 0, 1), 9, 2'b11, NO_GAPS);
+    wait_drained();
+
     // r = 63 everywhere at one depth
     write_settings(make_settings(0, 255));
     send_stripe(make_scene(FLAT, 0, 1023), 10, 2'b11, NO_GAPS);
@@ -946,6 +1012,11 @@ module sylhet_dof_tb;
     write_settings(make_settings(1023, 20));
     send_stripe(make_scene(RAMP), 9, 2'b11, NO_GAPS);
     wait_drained();
+
+    // means on a rounding half and just below one
+    send_rounding_edges(make_settings(512, 255), 3);
+
+    check_limited();
   endtask
 
   // Transfers driven straight from the test, back to back with no idle
