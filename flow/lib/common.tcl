@@ -18,7 +18,7 @@ set_thread_count $thread_count
 # Views of one corner or of several. Kit macros come from the kit, hardened
 # blocks from their own build folders.
 proc read_libraries {corners} {
-  global tech_lef cell_lef cell_libs sram_dir sram_corner macro_cells block_views
+  global tech_lef cell_lef cell_libs sram_dir sram_lib_dir sram_corner macro_cells block_views
 
   read_lef $tech_lef
   read_lef $cell_lef
@@ -35,7 +35,7 @@ proc read_libraries {corners} {
     set option [expr {$several ? [list -corner $corner] : {}}]
     set files [list $cell_libs($corner)]
     foreach cell $macro_cells {
-      lappend files $sram_dir/lib/${cell}_$sram_corner($corner).lib
+      lappend files $sram_lib_dir/${cell}_$sram_corner($corner).lib
     }
     foreach view $block_views {
       lappend files build/$view/${view}_$corner.lib

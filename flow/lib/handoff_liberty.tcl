@@ -58,7 +58,7 @@ if {![info exists ::env(HANDOFF_SDC)]} {
 # hardened blocks
 read_liberty $cell_libs($corner)
 foreach cell $macro_cells {
-  read_liberty $sram_dir/lib/${cell}_$sram_corner($corner).lib
+  read_liberty $sram_lib_dir/${cell}_$sram_corner($corner).lib
 }
 foreach view $block_views {
   read_liberty $views/${view}_$corner.lib

@@ -61,7 +61,7 @@ if {$side eq "parent"} {
 } elseif {$side eq "flat"} {
   read_liberty $cell_libs($corner)
   foreach cell $macro_cells {
-    read_liberty $sram_dir/lib/${cell}_$sram_corner($corner).lib
+    read_liberty $sram_lib_dir/${cell}_$sram_corner($corner).lib
   }
   read_verilog $views/dof_tile.v
   read_verilog $views/sylhet_dof.v

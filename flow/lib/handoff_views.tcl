@@ -19,7 +19,7 @@ set_thread_count $thread_count
 # libraries of the corner, hardened blocks by their own hand-off views
 read_liberty $cell_libs($corner)
 foreach cell $macro_cells {
-  read_liberty $sram_dir/lib/${cell}_$sram_corner($corner).lib
+  read_liberty $sram_lib_dir/${cell}_$sram_corner($corner).lib
 }
 foreach view $block_views {
   read_liberty $out/${view}_$corner.lib

@@ -9,10 +9,15 @@ set tech_lef $cell_dir/lef/sg13g2_tech.lef
 set cell_lef $cell_dir/lef/sg13g2_stdcell.lef
 set site CoreSite
 
-# timing views by corner
-set cell_libs(slow) $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_libs(typ) $cell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set cell_libs(fast) $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# Timing views by corner. The sign-off times the cells and SRAMs with the
+# layout flow platform's Liberty (cells of revision 0.1.3), not the kit's
+# newer copy, whose cells read about 2% slower at slow, so the flow reads
+# the same files.
+set timing_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib_dir $timing_lib_dir
+set cell_libs(slow) $timing_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_libs(typ) $timing_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_libs(fast) $timing_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_corner(slow) slow_1p08V_125C
 set sram_corner(typ) typ_1p20V_25C
 set sram_corner(fast) fast_1p32V_m55C
