@@ -44,7 +44,7 @@ close $out
 # libraries, the macros' last
 set libraries [list $cell_libs(slow)]
 foreach cell $macro_cells {
-  lappend libraries $sram_dir/lib/${cell}_$sram_corner(slow).lib
+  lappend libraries $sram_lib_dir/${cell}_$sram_corner(slow).lib
 }
 set job_libraries {}
 foreach library $libraries {

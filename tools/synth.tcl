@@ -12,7 +12,7 @@ set_thread_count $thread_count
 # libraries, the macros' last
 read_liberty -dont_use $dont_use_cells $cell_libs(slow)
 foreach cell $macro_cells {
-  read_liberty $sram_dir/lib/${cell}_$sram_corner(slow).lib
+  read_liberty $sram_lib_dir/${cell}_$sram_corner(slow).lib
 }
 read_lef -tech $tech_lef
 read_lef $cell_lef
