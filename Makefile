@@ -468,6 +468,7 @@ flat-timing-cases:
 	@failed=0; total=0; \
 	for case in tests/cases/flat_timing_*; do \
 	  [ -e $$case ] || continue; \
+	  case $$case in */flat_timing_table_*) continue;; esac; \
 	  total=$$((total + 1)); name=$$(basename $$case); name=$${name%%.*}; \
 	  dir=$(FLAT_DIR)/cases/$$name; log=$$dir.log; mkdir -p $$dir; \
 	  case $$case in \

@@ -578,3 +578,17 @@ fast    ``apb_prdata``    hold   2.4885    2.4884    0.1
 Every difference is within the read-back's limit of 10 ps. The view is
 timed with the parasitics of the top's sign-off run after the ECO (run F40,
 ``make handoff`` and ``make handoff-check`` on its outputs).
+
+Flat timing and the sign-off's figures
+--------------------------------------
+
+A parent should use the sign-off's figures and the macro's timing views,
+because these are what the chip's tools read and what the port budgets
+above are counted from. Flat timing now reads the sign-off's cell library
+and budget references and agrees with it within 0.028 ns on every path of
+the top's own that the sign-off reports, and within 0.003 ns on the tile's
+worst paths between its registers (run record *Flat timing against the
+sign-off*, runs F44, F46 and Y7). Where a path crosses a tile's pin, the
+flat figure is the real one and may be smaller, by up to 0.358 ns on
+``u_tile5`` to ``scan_out[11]`` in shift at slow, where more than 21 ns of
+slack remain, so no figure a parent uses changes.

@@ -46,7 +46,7 @@ puts "flat timing: $mode $corner from $netlist(top), $netlist(tile), $spef(top),
 
 # libraries and netlists
 read_liberty $cell_libs($corner)
-read_liberty $sram_dir/lib/${sram}_$sram_corner($corner).lib
+read_liberty $sram_lib_dir/${sram}_$sram_corner($corner).lib
 read_verilog $netlist(tile)
 read_verilog $netlist(top)
 link_design sylhet_dof
@@ -88,9 +88,28 @@ foreach line [split $annotation \n] {
 }
 puts "flat timing: [llength $unannotated] loaded drivers without parasitics, $partial partly without"
 
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as in the sign-off, whose tiles are views. The clock is cut at
+# each tile's first cells while the constraints choose their reference pins,
+# since the tiles' thousands of registers would otherwise move the mean.
+set tile_clock_loads {}
+foreach pin [get_pins -quiet -of_objects [get_nets [lmap tile $tiles { string cat $tile /clk }]] -filter "direction == input"] {
+  if {![get_property $pin is_hierarchical]} { lappend tile_clock_loads $pin }
+}
+if {[llength $tile_clock_loads] < [llength $tiles]} { error "flat timing: no clock loads inside the tiles" }
+set_disable_timing $tile_clock_loads
 set ::clock_tree_built 1
 read_sdc constraints/sylhet_dof.$mode.sdc
+unset_disable_timing $tile_clock_loads
 set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $out_dir/${mode}_$corner.sdc
+set channel [open $out_dir/${mode}_$corner.sdc]
+set references {}
+foreach {match braced bare} [regexp -all -inline {reference_pin \[get_pins (?:\{([^\}]+)\}|(\S+))\]} [read $channel]] {
+  lappend references "$braced$bare"
+}
+close $channel
+puts "flat timing: port budgets count from [join [lsort -unique $references] {, }]"
 
 # The tile's own budgets, from its constraints: 4.0 ns on each side, 4.5 ns
 # on center_data, 5.2 ns on rst_n and tap_blur, 5.5 ns on sum_data, and
@@ -314,6 +333,112 @@ foreach delay {max min} {
 puts $summary [format $row $mode $corner top {*}$top_figures - - - - - - - - - -]
 if {[llength $unannotated] || $partial} {
   lappend failures "[llength $unannotated] loaded drivers without parasitics, such as [lindex $unannotated 0], and $partial partly without"
+}
+
+# Side by side with the paths that the sign-off reports of both levels, by
+# default when it gives the inputs (FLAT_COMPARE). A path that reaches a
+# tile's pin or port is timed here through the pin, so its slack holds the
+# top's own share in place of the view's arc or the tile's budget. Such rows
+# are shown but not held to the limit.
+proc signoff_paths {file} {
+  if {![file isfile $file]} { error "flat timing: missing $file" }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set paths {}
+  foreach chunk [lrange [split [string map [list "\nStartpoint: " \x01] "\n$text"] \x01] 1 end] {
+    if {![regexp {^(\S+)} $chunk -> start]
+        || ![regexp {Endpoint: \S+\s+\(([^)]*)\)} $chunk -> end_kind]
+        || ![regexp {[\^v] (\S+) \([^)\n]*\)\n\s+-?[\d.]+\s+data arrival time} $chunk -> end]
+        || ![regexp {(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)} $chunk -> slack]} {
+      error "flat timing: unparsed path in $file: [lindex [split $chunk \n] 0]"
+    }
+    set start_pin ""
+    if {[regexp {^u_tile\d$} $start]} {
+      foreach {match pin} [regexp -all -inline {[\^v] (u_tile\d/\S+) \(dof_tile\)} $chunk] {
+        if {![string match */clk $pin]} { set start_pin $pin; break }
+      }
+    }
+    lappend paths [list $start [regexp {^\S+ \(input port} $chunk] $start_pin \
+      $end [string match {output port*} $end_kind] $slack]
+  }
+  if {![llength $paths]} { error "flat timing: no path in $file" }
+  return $paths
+}
+
+proc flat_slack {delay arguments} {
+  with_output_to_variable text { report_checks -path_delay $delay {*}$arguments -digits 4 }
+  if {![regexp {(-?[\d.]+)\s+slack \((?:MET|VIOLATED)\)} $text -> slack]} { return "" }
+  return $slack
+}
+
+set comparing [expr {[info exists ::env(FLAT_COMPARE)] ? $::env(FLAT_COMPARE) : $inputs eq "signoff"}]
+if {$comparing} {
+  set agreement [expr {[info exists ::env(FLAT_COMPARE_LIMIT)] ? $::env(FLAT_COMPARE_LIMIT) : 0.05}]
+  set apart {}
+  set compare [open $out_dir/${mode}_$corner.compare.txt w]
+  set compare_row "%-4s %-4s %-5s %-46s %-46s %8s %8s %8s  %s"
+  puts $compare [format $compare_row level kind check start end sign-off flat diff where]
+  foreach {level name} [list top $top_run tile dof_tile] {
+    foreach {file delay} {setup max hold min} {
+      foreach path [signoff_paths $signoff_dir/$name/timing/$mode/$spef_name/$file.rpt] {
+        lassign $path start start_port start_pin end end_port signoff
+        set found ""
+        set where ""
+        if {$level eq "top"} {
+          set kind own
+          if {$start_pin ne ""} {
+            set arguments [list -through [get_pins $start_pin]]
+            set kind pin
+          } elseif {$start_port} {
+            set arguments [list -from [get_ports $start]]
+          } else {
+            set arguments [list -from [get_cells $start]]
+          }
+          if {[regexp {^u_tile\d/} $end]} {
+            lappend arguments -through [get_pins $end]
+            set kind pin
+          } elseif {$end_port} {
+            lappend arguments -to [get_ports $end]
+          } else {
+            lappend arguments -to [get_pins $end]
+          }
+          set found [flat_slack $delay $arguments]
+        } else {
+          set kind [expr {$start_port || $end_port ? "port" : "own"}]
+          foreach tile $tiles {
+            set arguments [list [expr {$start_port ? "-through" : "-from"}] \
+              [expr {$start_port ? [get_pins $tile/$start] : [get_cells $tile/$start]}]]
+            lappend arguments [expr {$end_port ? "-through" : "-to"}] [get_pins $tile/$end]
+            set slack [flat_slack $delay $arguments]
+            if {$slack ne "" && ($found eq "" || $slack < $found)} {
+              set found $slack
+              set where $tile
+            }
+          }
+        }
+        # The top's constraints may cut a tile port's path, as the resets' hold in shift.
+        if {$found eq "" && $kind ne "own"} {
+          puts $compare [format $compare_row $level $kind $file $start $end [format %.3f $signoff] - - "not timed"]
+          continue
+        } elseif {$found eq ""} {
+          lappend failures "$level $file path $start to $end of the sign-off not found"
+          continue
+        }
+        set difference [expr {$found - $signoff}]
+        puts $compare [format $compare_row $level $kind $file $start $end \
+          [format %.3f $signoff] [format %.3f $found] [format %+.3f $difference] $where]
+        if {$kind eq "own" && abs($difference) > $agreement} {
+          lappend apart [list [expr {abs($difference)}] "$level $file $start to $end, [format %.3f $found] ns against [format %.3f $signoff]"]
+        }
+      }
+    }
+  }
+  close $compare
+  if {[llength $apart]} {
+    lappend failures "[llength $apart] of the sign-off's paths differ by more than $agreement ns, most\
+      [lindex [lsort -real -decreasing -index 0 $apart] 0 1]"
+  }
 }
 
 close $detail
