@@ -524,3 +524,4 @@ include flow/prove.mk
 include flow/eco.mk
 include flow/sram_capture.mk
 include flow/base_layers.mk
+include flow/power.mk
