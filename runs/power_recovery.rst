@@ -119,6 +119,17 @@ is there in writing without the read: the written SRAM takes 55.1 pJ with
 ``A_REN`` high and 48.4 pJ without, and its word can come from a bypass
 register instead, at 46 registers more in the line store.
 
+We take (d), (a) and (b), in that order of building: the taps' colors are
+clocked only where the coverage is not zero, the tile's tree is built with
+fuller clusters and a laxer slew aim inside the tree, and the top's tree
+then balances against the shorter insertion delay of the tile's new views.
+(e) is not taken, since its saving belongs to the workload's short stripes
+and not to the chip in use, and (c) is worth too little for a gate a group.
+(f) stays in reserve if the three miss the goal. The tile's margins of
+19 ps and 9 ps are those of the kit's newer cell library, which the layout
+flow read until now; the flow reads the sign-off's library from release
+1.3 on, which gives back about 2% of each slow path.
+
 The estimates of (d) rest on the share of tap-beats with zero coverage, which
 the per-bit activity of ``coverage_e6`` only bounds (24% to 40% in F44). The
 estimates of (a) and (b) assume that a buffer's internal power stays as it is
