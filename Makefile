@@ -131,7 +131,8 @@ CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
   check-floorplan check-floorplan-cases check-tm2 check-tm2-cases \
   scan-shift scan-shift-cases reset-state reset-state-cases \
   pin-table-cases prove-mutants prove-mutants-cases bench-cases \
-  spare-list-cases spare-table-cases check-base-layers-cases sram-capture-cases
+  spare-list-cases spare-table-cases check-base-layers-cases sram-capture-cases \
+  tile-uncovered tile-uncovered-cases power-breakdown-cases
 SIGNOFF_CORES := 4
 PLACE_CHECK_MODES := func shift capture
 
@@ -361,6 +362,43 @@ bench-cases:
 	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Eq -- "$$line" $$dir/run.log || echo "$$line"; done); \
 	  if [ $$status -eq 124 ]; then echo "$$name: no result within $(BENCH_CASE_TIME_LIMIT) s"; failed=$$((failed + 1)); \
 	  elif grep -q '^BENCH PASS' $$dir/run.log; then echo "$$name: the bench passed a bad RTL"; failed=$$((failed + 1)); \
+	  elif ! grep -q '^# expect: ' $$case; then echo "$$name: the case expects nothing"; failed=$$((failed + 1)); \
+	  elif [ -n "$$missing" ]; then echo "$$name: failed without '$$missing', see $$dir/run.log"; failed=$$((failed + 1)); \
+	  else echo "$$name: rejected"; fi; \
+	done; \
+	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
+
+# A blurred beat after reset with five uncovered slots, in four-state
+# simulation: the tile's sums must be known and exact. A case
+# uncovered_NAME.sed edits the RTL file of its '# file:' line, and the run
+# must fail with every line that it expects.
+UNCOVERED_DIR ?= $(BUILD)/uncovered
+UNCOVERED_FILES = $(KIT_MODELS) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dof_tile.json"))["files"]))') \
+  tb/dof_tile_uncovered_tb.sv
+
+.PHONY: tile-uncovered tile-uncovered-cases
+tile-uncovered:
+	@mkdir -p $(UNCOVERED_DIR)
+	@printf '%s\n' $(UNCOVERED_FILES) > $(UNCOVERED_DIR)/files.f
+	@timeout $(BENCH_CASE_TIME_LIMIT) $(call RTL_SIM,$(UNCOVERED_DIR)/files.f,dof_tile_uncovered_tb,1,) > $(UNCOVERED_DIR)/run.log 2>&1; \
+	grep -E '^(ERROR|uncovered|UNCOVERED)' $(UNCOVERED_DIR)/run.log; \
+	grep -q '^UNCOVERED PASS' $(UNCOVERED_DIR)/run.log || { echo "$@ failed, see $(UNCOVERED_DIR)/run.log"; exit 1; }
+
+tile-uncovered-cases:
+	@mkdir -p $(UNCOVERED_DIR)/cases
+	@failed=0; total=0; \
+	for case in tests/cases/uncovered_*.sed; do \
+	  [ -e $$case ] || continue; \
+	  total=$$((total + 1)); name=$$(basename $$case .sed); dir=$(UNCOVERED_DIR)/cases/$$name; mkdir -p $$dir; \
+	  file=$$(sed -n 's/^# file: //p' $$case); edited=$$dir/$$(basename $$file); \
+	  sed -f $$case $$file > $$edited || { echo "$$name: the edit failed"; failed=$$((failed + 1)); continue; }; \
+	  if cmp -s $$file $$edited; then echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
+	  printf '%s\n' $(UNCOVERED_FILES) | sed "s|^$$file$$|$$edited|" > $$dir/files.f; \
+	  timeout $(BENCH_CASE_TIME_LIMIT) $(call RTL_SIM,$$dir/files.f,dof_tile_uncovered_tb,1,) > $$dir/run.log 2>&1; status=$$?; \
+	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Eq -- "$$line" $$dir/run.log || echo "$$line"; done); \
+	  if [ $$status -eq 124 ]; then echo "$$name: no result within $(BENCH_CASE_TIME_LIMIT) s"; failed=$$((failed + 1)); \
+	  elif grep -q '^UNCOVERED PASS' $$dir/run.log; then echo "$$name: the run passed a bad RTL"; failed=$$((failed + 1)); \
 	  elif ! grep -q '^# expect: ' $$case; then echo "$$name: the case expects nothing"; failed=$$((failed + 1)); \
 	  elif [ -n "$$missing" ]; then echo "$$name: failed without '$$missing', see $$dir/run.log"; failed=$$((failed + 1)); \
 	  else echo "$$name: rejected"; fi; \

@@ -5,7 +5,8 @@
 // Each channel forms Booth partial products of the weights and its colors and
 // adds them in its own carry-save tree over E8 and E9, and the weights have a
 // tree of their own. Every stage is clocked only in beats with valid and blur,
-// so the sum registers hold the last computed beat otherwise.
+// so the sum registers hold the last computed beat otherwise, and a tap's
+// colors only where its coverage is not zero.
 module dof_tile (
   input  logic                                                 clk,
   input  logic                                                 rst_n,
@@ -140,8 +141,13 @@ module dof_tile (
     end
 
     dof_tile_tap u_tap (
+      .clk       (clk),
+      .rst_n     (rst_n),
       .clk_e6    (clk_e6),
       .clk_e7    (clk_e7),
+      .valid_e5  (valid_e5),
+      .valid_e6  (valid_e6),
+      .scan_en   (scan_en),
       .word_e5   (taps_e5[s*WORD_BITS +: WORD_BITS]),
       .center_e5 (center_e5),
       .distance  (distance),

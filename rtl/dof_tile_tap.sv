@@ -1,7 +1,16 @@
-// Effective radius and coverage (E6) and weight (E7) of one tap
+// Effective radius and coverage (E6) and weight (E7) of one tap. Its colors
+// are clocked only where its coverage is not zero: the weight is then zero,
+// so the products don't depend on them, and the multipliers stay quiet. The
+// colors are reset, because a color that no covered beat has loaded would
+// otherwise carry X through the Booth rows of its zero weight in simulation.
 module dof_tile_tap (
+  input  logic        clk,
+  input  logic        rst_n,
   input  logic        clk_e6,
   input  logic        clk_e7,
+  input  logic        valid_e5,
+  input  logic        valid_e6,
+  input  logic        scan_en,
   input  logic [45:0] word_e5,
   input  logic [15:0] center_e5,
   input  logic [5:0]  distance,
@@ -22,6 +31,8 @@ module dof_tile_tap (
   logic [29:0]       color_e6;
   logic [10:0]       area;
   logic [12:0]       weight;
+  logic              color_clk_e6;
+  logic              color_clk_e7;
 
   assign depth = word_e5[39:30];
   assign radius = word_e5[45:40];
@@ -47,11 +58,33 @@ module dof_tile_tap (
     end
   end
 
+  // color clocks
+  dof_clock_gate u_color_gate_e6 (
+    .clk     (clk),
+    .enable  (valid_e5 & (coverage != 3'd0)),
+    .scan_en (scan_en),
+    .gclk    (color_clk_e6)
+  );
+
+  dof_clock_gate u_color_gate_e7 (
+    .clk     (clk),
+    .enable  (valid_e6 & (coverage_e6 != 3'd0)),
+    .scan_en (scan_en),
+    .gclk    (color_clk_e7)
+  );
+
   // E6
   always_ff @(posedge clk_e6) begin
     effective_radius_e6 <= effective_radius;
     coverage_e6 <= coverage;
-    color_e6 <= word_e5[29:0];
+  end
+
+  always_ff @(posedge color_clk_e6 or negedge rst_n) begin
+    if (!rst_n) begin
+      color_e6 <= '0;
+    end else begin
+      color_e6 <= word_e5[29:0];
+    end
   end
 
   // weight: coverage times the inverse blur area
@@ -70,7 +103,14 @@ module dof_tile_tap (
   // E7
   always_ff @(posedge clk_e7) begin
     weight_e7 <= weight;
-    color_e7 <= color_e6;
+  end
+
+  always_ff @(posedge color_clk_e7 or negedge rst_n) begin
+    if (!rst_n) begin
+      color_e7 <= '0;
+    end else begin
+      color_e7 <= color_e6;
+    end
   end
 
 endmodule
