@@ -6,13 +6,19 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 
 # Liberty's fanout limit of 8 binds the clock nets too, leaves included.
+# With clusters of up to 120 um, buffers up to 300 um apart and a slew aim
+# of 0.30 ns at the clock pins, the tree of release 1.2 (637 buffers, 1.45
+# to 1.49 ns) became 360 buffers at 1.04 to 1.23 ns (T8), whose largest slew
+# at a register is 0.156 ns at slow, under the sign-off's 0.15 ns at typical.
+# Without tree balance the gated branches don't wait for the free ones.
 set cts_cluster_size 8
-set cts_cluster_diameter 50
-set cts_buffer_distance 100
+set cts_cluster_diameter 120
+set cts_buffer_distance 300
+set cts_options {-max_slew 0.30 -no_tree_balance}
 
 # Without a bound the tree builder spends skew on timing, which the top's
 # balance against the tile's views can't follow.
-set cts_max_skew 0.10
+set cts_max_skew 0.15
 
 # Repair after the tree. With a hold margin of 0.05 ns the layout with spares
 # read 0.063 ns of hold at tap_data in sign-off, under release 1.0's

@@ -12,5 +12,7 @@ set antenna_ratio_margin 30
 
 # Detailed routing starts from a global route with at most this much
 # overflow against the adjusted capacity. The tile's few single-track spots
-# sit by the clock root, where the layers still have free tracks.
-set route_overflow_limit 4
+# sit by the clock root and in the channels' middle, where the layers still
+# have free tracks. The colors' clock gates of release 1.3 brought them from
+# at most 4 to 8.
+set route_overflow_limit 10

@@ -17,7 +17,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew {*}$cts_options
 repair_clock_nets
 
 if {[info exists cts_tree_script]} {

@@ -8,6 +8,7 @@ set cts_cluster_size 8
 set cts_cluster_diameter 50
 set cts_buffer_distance 100
 set cts_max_skew 0.15
+set cts_options {}
 
 # The root sits in the middle of the band, and the SRAMs join the tree after
 # it is built, on an early branch.
