@@ -531,6 +531,46 @@ flat-timing-cases:
 	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
 	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
 
+# Core reset tree of the top on a stage's database, final by default: each
+# level's buffers, cells, fanout and longest wire, and the arrival at the
+# tile pins. The check fails on a load off the tree, a buffer that is not
+# the tree's own or not protected, a net over the fanout limit, a shared
+# tile branch or a design rule broken on the tree.
+RESET_TREE_STAGE ?= final
+RESET_TREE_DIR ?= $(BUILD)/reset_tree
+
+.PHONY: reset-tree-check reset-tree-cases
+reset-tree-check:
+	@[ -f $(BUILD)/sylhet_dof/$(RESET_TREE_STAGE).odb ] || { echo "$@: $(BUILD)/sylhet_dof/$(RESET_TREE_STAGE).odb missing"; exit 1; }
+	@mkdir -p $(RESET_TREE_DIR)
+	@log=$(RESET_TREE_DIR)/$(RESET_TREE_STAGE).log; \
+	RESET_TREE_STAGE=$(RESET_TREE_STAGE) RESET_TREE_DIR=$(RESET_TREE_DIR) BLOCK=sylhet_dof \
+	  $(PNR_CMD) flow/lib/reset_tree_check.tcl > $$log 2>&1; status=$$?; \
+	grep -E '^(reset tree|Error)' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q '^reset tree: .* as planned$$' $$log; then \
+	  echo "$@ failed with status $$status, see $$log"; exit 1; fi; \
+	cat $(RESET_TREE_DIR)/$(RESET_TREE_STAGE).reset_tree.rpt
+
+# Bad inputs: a case reset_tree_NAME.tcl damages the loaded database, and the
+# check must fail with every line that the case expects.
+reset-tree-cases:
+	@[ -f $(BUILD)/sylhet_dof/$(RESET_TREE_STAGE).odb ] || { echo "$@: $(BUILD)/sylhet_dof/$(RESET_TREE_STAGE).odb missing"; exit 1; }
+	@mkdir -p $(RESET_TREE_DIR)/cases
+	@failed=0; total=0; \
+	for case in tests/cases/reset_tree_*.tcl; do \
+	  [ -e $$case ] || continue; \
+	  total=$$((total + 1)); name=$$(basename $$case .tcl); log=$(RESET_TREE_DIR)/cases/$$name.log; \
+	  RESET_TREE_STAGE=$(RESET_TREE_STAGE) RESET_TREE_DIR=$(RESET_TREE_DIR)/cases RESET_TREE_CASE=$$case BLOCK=sylhet_dof \
+	    $(PNR_CMD) flow/lib/reset_tree_check.tcl > $$log 2>&1; status=$$?; \
+	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Eq -- "$$line" $$log || echo "$$line"; done); \
+	  if [ $$status -eq 0 ]; then echo "$$name: the check passed a bad input"; failed=$$((failed + 1)); \
+	  elif ! grep -q '^# expect: ' $$case; then echo "$$name: the case expects nothing"; failed=$$((failed + 1)); \
+	  elif [ -n "$$missing" ]; then echo "$$name: failed without '$$missing', see $$log"; failed=$$((failed + 1)); \
+	  else echo "$$name: rejected"; fi; \
+	done; \
+	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
+
 # Sign-off from a clean checkout: both levels to GDS and the tile's views,
 # the sign-off command at each level, then the project's own checks that it
 # does not make. Only SIGNOFF PASS at both levels, with these passing, is

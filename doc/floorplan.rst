@@ -507,6 +507,89 @@ The tiles' views give about 1.6 ns of insertion delay at the slow corner,
 so a tile's flops are clocked about when the top's are. The figures of the
 long paths below were taken with ideal clocks.
 
+Core reset distribution
+-----------------------
+
+The core reset ``rst_n`` is released through the two-flop synchronizer
+``u_core_reset``, fenced in the middle of the band, and a ``scan_mode``
+multiplexer behind it passes the pin straight through in scan. The
+multiplexer's output resets 296 of the top's flops and the ``rst_n`` pin of
+each of the six tiles. Each tile gives the top 5.2 ns of that pin's budget,
+counted from the mean clock arrival at the tile's registers (22.0 ns in
+capture), and it must not see the release before that mean at the fast
+corner, since the tile's own removal checks assume an early share of 0.
+
+The place stage builds a tree for this net by script
+(``flow/lib/reset_tree.tcl``) right after ``repair_design`` and ahead of the
+spare cells, so that one legalizing pass places both. The buffers that
+synthesis and ``repair_design`` put on the net are removed first, and the
+tree is then built in this order:
+
+#. The multiplexer is moved beside the synchronizer's last flop, into its
+   region, and takes that flop's output directly. Placement had left it
+   about 350 um away, behind five buffers that took 0.84 ns at the slow
+   corner (run Q2). Its other inputs, ``rst_n`` and ``scan_mode``, keep
+   their own nets.
+#. Each tile pin gets a branch of its own: a buffer at the pin, and
+   repeaters spaced evenly back towards the root whenever the distance is
+   over ``reset_max_wire`` (500 um).
+#. The top's flops are cut into clusters of at most ``reset_cluster_size``
+   (8) across the longer side of their spread, with one buffer at each
+   cluster's centroid. The cluster buffers are clustered again the same way
+   until the root has room for what is left beside the six branches.
+#. A root buffer beside the multiplexer drives the branches and the top
+   subtree.
+
+Every buffer is the smallest of ``reset_buffers`` whose listed load covers
+its pins plus a star of wires to them. A listed load is where the cell's
+output slew reaches about 0.3 ns at the slow corner, about 30% of its
+Liberty limit. On a tile branch a cell may take only half its listed load
+(``reset_branch_share``), for a sharper edge at the tile:
+
+==================  =============
+Cell                Listed load
+==================  =============
+``sg13g2_buf_2``    0.09 pF
+``sg13g2_buf_4``    0.18 pF
+``sg13g2_buf_8``    0.36 pF
+``sg13g2_buf_16``   0.72 pF
+==================  =============
+
+The tree's cells and nets, and the synchronizer's output net, are set
+dont_touch, so the repairs after the clock tree and on the global routes
+leave it as built. The nets must therefore meet their slew, capacitance and
+fanout limits as built, which the sizing above provides. The stage fails if
+no listed cell drives a load, if a load is left off the tree or a tile
+branch is shared, and on any design rule broken on the tree.
+``make reset-tree-check`` repeats the check on a later database
+(``RESET_TREE_STAGE``, ``final`` by default) and prints one line for each
+level, with the arrival at each tile pin. ``make reset-tree-cases`` shows it
+rejecting a flop taken off the tree and a plain buffer put in front of a
+tile pin.
+
+The built tree (run Q4, ``make reset-tree-check`` on the final layout) has
+75 buffers in 9 levels, 6 of them ``sg13g2_buf_16``, and no net over 8
+loads. The levels count the repeaters, so a tile sees 2 to 5 buffers, the
+root buffer included, and a flop up to 9. In flat timing of the same layout
+(``make flat-timing FLAT_INPUTS=flow``) the tile pins take the following
+shares of their 5.2 ns budget in func:
+
+=========  ==================  ==================
+Tile       Late share, slow    Early share, fast
+=========  ==================  ==================
+u_tile0    1.064 ns            0.380 ns
+u_tile1    1.313 ns            0.483 ns
+u_tile2    1.727 ns            0.604 ns
+u_tile3    1.041 ns            0.374 ns
+u_tile4    1.301 ns            0.481 ns
+u_tile5    1.805 ns            0.635 ns
+=========  ==================  ==================
+
+Note that a faster tree moves the early share towards 0 as well, by about a
+third of what it saves at the slow corner (runs Q1 and Q4). The tree is therefore not made
+faster than the late side needs. The west tiles, nearest the synchronizer,
+have the least early share.
+
 Long paths
 ----------
 

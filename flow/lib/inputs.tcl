@@ -28,7 +28,8 @@ switch $stage {
   }
   place {
     set files [concat $layout $build/2_floorplan.odb \
-      flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/report.tcl]
+      flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/spares.tcl flow/lib/report.tcl \
+      flow/lib/reset_tree.tcl flow/lib/reset_tree_check.tcl]
   }
   cts {
     source flow/$block/clock.tcl

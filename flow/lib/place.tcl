@@ -13,6 +13,12 @@ estimate_parasitics -placement
 
 buffer_ports
 repair_design
+
+# The core reset's tree replaces what repair_design made of that net, ahead
+# of the spares, so that one legalizing pass serves both.
+if {[info exists reset_sync_flop]} {
+  source flow/lib/reset_tree.tcl
+}
 source flow/lib/spares.tcl
 
 detailed_placement
@@ -21,4 +27,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 3_place
+if {[info exists reset_sync_flop]} {
+  reset_tree_check 3_place
+}
 save_stage 3_place

@@ -66,6 +66,18 @@ set scan_chain_last_avoid {*stage1*}
 set place_density 0.45
 set max_fanout 8
 
+# Core reset tree: the root is the scan_mode mux behind the synchronizer's
+# last flop. Each buffer is listed with the load in pF at which its output
+# slew reaches about 0.3 ns at the slow corner, and a longer wire than
+# reset_max_wire (um) gets repeaters. On a tile's branch a buffer takes
+# only reset_branch_share of its listed load, for a sharper edge at the pin.
+set reset_sync_flop {u_core_reset.stage2*}
+set reset_root_cell sg13g2_mux2_*
+set reset_buffers {sg13g2_buf_2 0.09 sg13g2_buf_4 0.18 sg13g2_buf_8 0.36 sg13g2_buf_16 0.72}
+set reset_cluster_size 8
+set reset_max_wire 500
+set reset_branch_share 0.5
+
 # Spares: 20 groups of 16 cells, 1.6% of the top's 19,800 logic cells, by the
 # units whose function is likeliest to change and four spread over the rest.
 # The prepass keeps no names, so its cells are the cone of a tile's tap_blur.
