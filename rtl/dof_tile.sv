@@ -44,6 +44,9 @@ module dof_tile (
   logic                            valid_e7;
   logic                            valid_e8;
   logic                            valid_e9;
+  logic                            fresh;
+  logic                            first_e5;
+  logic                            first_e6;
   logic [TAPS*WORD_BITS-1:0]       taps_e5;
   logic [15:0]                     center_e5;
   logic [2:0]                      tile_index_e5;
@@ -117,6 +120,21 @@ module dof_tile (
     end
   end
 
+  // the first blurred beat after reset, which loads every tap's colors
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+      first_e5 <= 1'b0;
+      first_e6 <= 1'b0;
+    end else begin
+      if (tap_valid & tap_blur) begin
+        fresh <= 1'b0;
+      end
+      first_e5 <= fresh & tap_valid & tap_blur;
+      first_e6 <= first_e5;
+    end
+  end
+
   // E5: inputs
   always_ff @(posedge clk_e5) begin
     taps_e5 <= tap_data;
@@ -142,11 +160,12 @@ module dof_tile (
 
     dof_tile_tap u_tap (
       .clk       (clk),
-      .rst_n     (rst_n),
       .clk_e6    (clk_e6),
       .clk_e7    (clk_e7),
       .valid_e5  (valid_e5),
       .valid_e6  (valid_e6),
+      .first_e5  (first_e5),
+      .first_e6  (first_e6),
       .scan_en   (scan_en),
       .word_e5   (taps_e5[s*WORD_BITS +: WORD_BITS]),
       .center_e5 (center_e5),

@@ -1,15 +1,17 @@
 // Effective radius and coverage (E6) and weight (E7) of one tap. Its colors
 // are clocked only where its coverage is not zero: the weight is then zero,
 // so the products don't depend on them, and the multipliers stay quiet. The
-// colors are reset, because a color that no covered beat has loaded would
-// otherwise carry X through the Booth rows of its zero weight in simulation.
+// first blurred beat after reset loads every tap's colors, because a color
+// that no beat has loaded would carry X through the Booth rows of its zero
+// weight in simulation.
 module dof_tile_tap (
   input  logic        clk,
-  input  logic        rst_n,
   input  logic        clk_e6,
   input  logic        clk_e7,
   input  logic        valid_e5,
   input  logic        valid_e6,
+  input  logic        first_e5,
+  input  logic        first_e6,
   input  logic        scan_en,
   input  logic [45:0] word_e5,
   input  logic [15:0] center_e5,
@@ -61,14 +63,14 @@ module dof_tile_tap (
   // color clocks
   dof_clock_gate u_color_gate_e6 (
     .clk     (clk),
-    .enable  (valid_e5 & (coverage != 3'd0)),
+    .enable  (valid_e5 & (first_e5 | coverage != 3'd0)),
     .scan_en (scan_en),
     .gclk    (color_clk_e6)
   );
 
   dof_clock_gate u_color_gate_e7 (
     .clk     (clk),
-    .enable  (valid_e6 & (coverage_e6 != 3'd0)),
+    .enable  (valid_e6 & (first_e6 | coverage_e6 != 3'd0)),
     .scan_en (scan_en),
     .gclk    (color_clk_e7)
   );
@@ -79,12 +81,8 @@ module dof_tile_tap (
     coverage_e6 <= coverage;
   end
 
-  always_ff @(posedge color_clk_e6 or negedge rst_n) begin
-    if (!rst_n) begin
-      color_e6 <= '0;
-    end else begin
-      color_e6 <= word_e5[29:0];
-    end
+  always_ff @(posedge color_clk_e6) begin
+    color_e6 <= word_e5[29:0];
   end
 
   // weight: coverage times the inverse blur area
@@ -105,12 +103,8 @@ module dof_tile_tap (
     weight_e7 <= weight;
   end
 
-  always_ff @(posedge color_clk_e7 or negedge rst_n) begin
-    if (!rst_n) begin
-      color_e7 <= '0;
-    end else begin
-      color_e7 <= color_e6;
-    end
+  always_ff @(posedge color_clk_e7) begin
+    color_e7 <= color_e6;
   end
 
 endmodule
