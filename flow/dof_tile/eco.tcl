@@ -4,8 +4,11 @@
 # cells' pins, and detailed routing slows down badly when it is full.
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
-set eco_setup_margin 0.0
-set eco_hold_margin 0.08
+# Repair on the global routes works up to 0.35 ns of setup: the sign-off
+# read the tile's output sum_data[70] 27 ps under the flow's +0.325 (T10),
+# and the floor is +0.30, while hardly any other path lies under 0.35.
+set eco_setup_margin 0.35
+set eco_hold_margin 0.10
 
 # Antenna repair after global routing keeps a margin on the kit's ratios.
 set antenna_ratio_margin 30
