@@ -407,14 +407,19 @@ the same way.
 
 The tile's arithmetic stages load only in beats with ``tap_valid`` and
 ``tap_blur`` both set, through clock gates. Its sum registers otherwise keep
-their last value, and the top ignores them.
+their last value, and the top ignores them. From release 1.3 a tap's colors
+at E6 and E7 also load only where its coverage is not zero, since its weight
+is then zero and its products are zero whatever the colors hold, and in the
+first taken beat after reset, so that no color stays undefined. This saves
+power and changes no sum.
 
 A beat is taken at a rising edge of ``clk`` where ``rst_n``, ``tap_valid``
 and ``tap_blur`` are all high, and its sums appear on ``sum_data`` five
 clocks later (E5 to E10). ``tile_index`` is registered with the beat at E5,
 so each beat uses the value presented with it.
 
-``rst_n`` clears only the tile's valid bits of E5 to E9. The tap, weight,
+``rst_n`` clears only the tile's valid bits of E5 to E9 and the flag of the
+first beat after reset. The tap, weight,
 product and sum registers have no reset. So a reset drops every beat that is
 in E5 to E9 when it asserts: none of them reaches E10. While ``rst_n`` is
 low no beat is taken, whatever ``tap_valid`` and ``tap_blur`` are. Through

@@ -6,8 +6,10 @@ set route_adjustments {Metal2 0.4 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 
 # The sign-off's slow extraction reads the top's long wires about 0.35 ns
 # slower than the flow's own, so repair keeps that much in hand.
+# Hold keeps 0.08 ns, the floor at sign-off: the global route of the first
+# layout of release 1.3 left +0.068 ns at fast with a margin of 0.03.
 set eco_setup_margin 0.3
-set eco_hold_margin 0.03
+set eco_hold_margin 0.08
 
 # Antenna repair after global routing keeps a margin on the kit's ratios.
 set antenna_ratio_margin 30
