@@ -132,7 +132,7 @@ CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
   scan-shift scan-shift-cases reset-state reset-state-cases \
   pin-table-cases prove-mutants prove-mutants-cases bench-cases \
   spare-list-cases spare-table-cases check-base-layers-cases sram-capture-cases \
-  tile-uncovered tile-uncovered-cases power-breakdown-cases
+  tile-uncovered tile-uncovered-cases tile-colors tile-colors-cases power-breakdown-cases
 SIGNOFF_CORES := 4
 PLACE_CHECK_MODES := func shift capture
 
@@ -369,36 +369,39 @@ bench-cases:
 	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
 	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
 
-# A blurred beat after reset with five uncovered slots, in four-state
-# simulation: the tile's sums must be known and exact. A case
-# uncovered_NAME.sed edits the RTL file of its '# file:' line, and the run
-# must fail with every line that it expects.
-UNCOVERED_DIR ?= $(BUILD)/uncovered
-UNCOVERED_FILES = $(KIT_MODELS) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dof_tile.json"))["files"]))') \
-  tb/dof_tile_uncovered_tb.sv
+# Benches of the taps' color enables, in four-state simulation. The enables
+# only save power, so the sums show no fault in them: tile-uncovered runs a
+# blurred beat after reset with five uncovered slots, whose sums must be
+# known and exact, and tile-colors reads the color registers against the
+# specification's rule over random beats and resets. A case
+# BENCH_NAME.sed (uncovered_ or colors_) edits the RTL file of its
+# '# file:' line, and the run must fail with every line that it expects.
+TILE_BENCH_DIR ?= $(BUILD)/tile_benches
+TILE_BENCH_RTL = $(KIT_MODELS) $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dof_tile.json"))["files"]))')
+TILE_BENCHES := uncovered colors
 
-.PHONY: tile-uncovered tile-uncovered-cases
-tile-uncovered:
-	@mkdir -p $(UNCOVERED_DIR)
-	@printf '%s\n' $(UNCOVERED_FILES) > $(UNCOVERED_DIR)/files.f
-	@timeout $(BENCH_CASE_TIME_LIMIT) $(call RTL_SIM,$(UNCOVERED_DIR)/files.f,dof_tile_uncovered_tb,1,) > $(UNCOVERED_DIR)/run.log 2>&1; \
-	grep -E '^(ERROR|uncovered|UNCOVERED)' $(UNCOVERED_DIR)/run.log; \
-	grep -q '^UNCOVERED PASS' $(UNCOVERED_DIR)/run.log || { echo "$@ failed, see $(UNCOVERED_DIR)/run.log"; exit 1; }
+.PHONY: $(addprefix tile-,$(TILE_BENCHES)) $(addsuffix -cases,$(addprefix tile-,$(TILE_BENCHES)))
+$(addprefix tile-,$(TILE_BENCHES)): tile-%:
+	@mkdir -p $(TILE_BENCH_DIR)/$*
+	@printf '%s\n' $(TILE_BENCH_RTL) tb/dof_tile_$*_tb.sv > $(TILE_BENCH_DIR)/$*/files.f
+	@timeout $(BENCH_CASE_TIME_LIMIT) $(call RTL_SIM,$(TILE_BENCH_DIR)/$*/files.f,dof_tile_$*_tb,1,+seed=1) > $(TILE_BENCH_DIR)/$*/run.log 2>&1; \
+	grep -E '^(ERROR|dof_tile|uncovered|UNCOVERED|BENCH)' $(TILE_BENCH_DIR)/$*/run.log | tail -5; \
+	grep -Eq '^(UNCOVERED|BENCH) PASS' $(TILE_BENCH_DIR)/$*/run.log || { echo "$@ failed, see $(TILE_BENCH_DIR)/$*/run.log"; exit 1; }
 
-tile-uncovered-cases:
-	@mkdir -p $(UNCOVERED_DIR)/cases
+$(addsuffix -cases,$(addprefix tile-,$(TILE_BENCHES))): tile-%-cases:
+	@mkdir -p $(TILE_BENCH_DIR)/$*/cases
 	@failed=0; total=0; \
-	for case in tests/cases/uncovered_*.sed; do \
+	for case in tests/cases/$*_*.sed; do \
 	  [ -e $$case ] || continue; \
-	  total=$$((total + 1)); name=$$(basename $$case .sed); dir=$(UNCOVERED_DIR)/cases/$$name; mkdir -p $$dir; \
+	  total=$$((total + 1)); name=$$(basename $$case .sed); dir=$(TILE_BENCH_DIR)/$*/cases/$$name; mkdir -p $$dir; \
 	  file=$$(sed -n 's/^# file: //p' $$case); edited=$$dir/$$(basename $$file); \
 	  sed -f $$case $$file > $$edited || { echo "$$name: the edit failed"; failed=$$((failed + 1)); continue; }; \
 	  if cmp -s $$file $$edited; then echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
-	  printf '%s\n' $(UNCOVERED_FILES) | sed "s|^$$file$$|$$edited|" > $$dir/files.f; \
-	  timeout $(BENCH_CASE_TIME_LIMIT) $(call RTL_SIM,$$dir/files.f,dof_tile_uncovered_tb,1,) > $$dir/run.log 2>&1; status=$$?; \
+	  printf '%s\n' $(TILE_BENCH_RTL) tb/dof_tile_$*_tb.sv | sed "s|^$$file$$|$$edited|" > $$dir/files.f; \
+	  timeout $(BENCH_CASE_TIME_LIMIT) $(call RTL_SIM,$$dir/files.f,dof_tile_$*_tb,1,+seed=1) > $$dir/run.log 2>&1; status=$$?; \
 	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Eq -- "$$line" $$dir/run.log || echo "$$line"; done); \
 	  if [ $$status -eq 124 ]; then echo "$$name: no result within $(BENCH_CASE_TIME_LIMIT) s"; failed=$$((failed + 1)); \
-	  elif grep -q '^UNCOVERED PASS' $$dir/run.log; then echo "$$name: the run passed a bad RTL"; failed=$$((failed + 1)); \
+	  elif grep -Eq '^(UNCOVERED|BENCH) PASS' $$dir/run.log; then echo "$$name: the run passed a bad RTL"; failed=$$((failed + 1)); \
 	  elif ! grep -q '^# expect: ' $$case; then echo "$$name: the case expects nothing"; failed=$$((failed + 1)); \
 	  elif [ -n "$$missing" ]; then echo "$$name: failed without '$$missing', see $$dir/run.log"; failed=$$((failed + 1)); \
 	  else echo "$$name: rejected"; fi; \
