@@ -300,17 +300,128 @@ Cell                  Count  Use
 
 Each group takes about 218 um2, and its tie cells 36 um2 more. The amount is
 1.5% of the logic cells at the tile (14 groups, 224 cells, against about
-15,200) and 1.6% at the top (20 groups, 320 cells, against about 19,800),
-which is the usual share for a block that is integrated once and may need a
-few gate-level fixes. A group is placed after the scan stitch, at the center
-of one cluster of its unit's cells, and legalized with the rest. At the
-tile two groups sit by the E5 control and four by the sum registers of E10,
-and eight spread over the whole tile. At the top each of the units where a
-fix is likeliest has two or three groups, and four more spread over all
-cells. The prepass keeps no cell names, so its cells are taken as the logic
-cone behind a tile's ``tap_blur``. The table gives each group's place after
-global placement and its greatest distance to the unit cells nearest it;
-a unit's cells are those that keep its name, mostly its registers:
+15,200) and 1.5% at the top (20 groups, 320 cells, against 20,780 in run
+S5), which is the usual share for a block that is integrated once and may
+need a few gate-level fixes. A group is placed after the scan stitch and
+legalized with the rest. At the tile two groups sit by the E5 control and
+four by the sum registers of E10, and eight spread over the whole tile.
+
+Top groups by their registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top each group is anchored to the registers that a late fix would
+change, named by instance patterns in ``spare_units``
+(``flow/sylhet_dof/setup.tcl``). The groups of a unit stand at the centers
+of k-means clusters of its anchors, so a unit whose registers lie in two
+places gets a group in each. Release 1.2 showed why: its groups stood at the
+centers of whole units, and the output stage's change had to take gates
+300 to 1,000 um from the E17 flops.
+
+=====================  ======  ===================================================  ==================================
+Unit                   Groups  Anchors                                              Why
+=====================  ======  ===================================================  ==================================
+``output``             4       ``u_output.m_axis_tdata*``, ``m_axis_tvalid*``,      the E17 register and the mux in
+                               ``m_axis_tlast*``                                    front of it (release 1.2's change)
+``pass_count``         1       ``u_output.pass_count*`` (count and counter)         pass counter
+``ingest``             2       ``u_ingest.data_e0*``, ``user_e0*``, ``valid_e0*``,  stream input capture and ready
+                               ``last_e0*``, ``s_axis_tready*``
+``prepass``            2       cone of ``u_tile0/tap_blur``                         the blur decision
+``apb``                2       ``u_apb.*``                                          APB registers and read mux
+``settings_status``    2       ``u_settings_rx.*``, ``u_status_tx.*``               settings and status handshakes
+``spread``             7       every cell                                           line store, window, reduction,
+                                                                                    divider
+=====================  ======  ===================================================  ==================================
+
+The patterns name registers only, and the check counts only registers
+among what they match. The prepass has no registers and keeps no
+names, so its anchors are the cells of the cone behind a tile's
+``tap_blur``, the logic that a change of the decision would touch. That
+cone runs the length of the band, so its two groups serve its middle, and
+a fix at one of its ends will need a spread group as well. The
+``m_axis_tuser`` flops are left out of the output's anchors: in run S4
+``m_axis_tuser[0]`` was placed about 1,500 um west of the other E17 flops, and
+took a group of its own. The capture flops are fenced in the input box, so
+the legalizer puts their groups just outside it, about 100 um from the
+flops. The seven spread groups remain for fixes elsewhere, where no place
+is likelier than another. Each of them stands at the center of 2,400 to
+5,100 cells (run S5).
+
+Reach
+~~~~~
+
+A fix built from spares crosses from its registers to the group and back,
+so its path carries the wire to the group twice, and single-drive spares
+drive most of it. From the slow Liberty (1.08 V, 125 C; delay against load
+between 23 and 65 fF at 0.1 ns input slew), the spares' outputs act as
+these resistances:
+
+=========================================  ===========
+Spare                                      kOhm
+=========================================  ===========
+``inv_1``, ``mux2_1``, ``a21o_1``          3.7 to 4.4
+``nand2_1`` falling, ``nor2_1`` rising,    6.8 to 9.1
+``xor2_1``, ``a21oi_1``
+``buf_4``, ``inv_4``                       0.9 to 1.1
+=========================================  ===========
+
+The flow's wire model gives 2.07 ohm and 0.173 fF a micron, so a wire of
+length L driven through R adds R c L + r c L^2 / 2. At 4.4 kOhm that is
+0.76 ps/um times L plus 0.18 ps for each 1,000 um^2 of L^2:
+
+============  ===========  ===========
+Wire          4.4 kOhm     9.1 kOhm
+============  ===========  ===========
+100 um        0.08 ns      0.16 ns
+250 um        0.20 ns      0.40 ns
+500 um        0.43 ns      0.83 ns
+1,000 um      0.94 ns      1.75 ns
+============  ===========  ===========
+
+In release 1.2 the latest bits of a channel reached the E17 flops 1.8 ns
+before the clock at the slow corner. A fix four gates deep (NAND, NOR,
+AND-OR-invert, mux at 23 fF: 0.18, 0.30, 0.31 and 0.27 ns) takes about
+1.05 ns, and the sign-off read E4 0.34 ns slower than the flow did. That
+leaves about 0.4 ns for the two crossings, 0.2 ns each, which a 4.4 kOhm
+spare reaches at 250 um. The weaker outputs reach half as far, so they
+belong inside the group and the long wires go to muxes, AND-ORs and the
+``buf_4``. The same estimate puts a 1,000 um crossing at 0.94 ns, about
+the 1.03 ns by which E4 missed, while blue's gates in the two nearest
+groups met the clock.
+
+``spare_reach`` is therefore 250 um. The floorplan check
+(``scripts/check_floorplan.py``, ``make check-floorplan``) gives each of a
+unit's anchors to the group nearest it, and fails if any spare of a group
+stands more than 250 um (level plus upright) from the centroid of its
+anchors, or if a group has no anchor at all. It also logs the farthest
+anchor of each group. ``make check-floorplan-cases`` moves ``output1``
+400 um west (``tests/cases/floorplan_sylhet_dof_spare_group_away.py``) and
+``pass_count0`` 400 um north (``floorplan_sylhet_dof_spare_group_far.py``),
+which the check must reject. The spread groups have no anchors and no reach.
+
+On the placed top of run S5 the check reads:
+
+=================  =======  ===============  ==============  ===============
+Group              Anchors  Centroid (um)    Spares (um)     Farthest (um)
+=================  =======  ===============  ==============  ===============
+output0            8        2,497, 817       20              44
+output1            9        2,548, 812       17              34
+output2            8        2,613, 816       19              36
+output3            7        2,687, 802       21              47
+pass_count0        44       697, 205         15              106
+ingest0            27       36, 958          99              131
+ingest1            18       36, 900          115             133
+prepass0           63       1,299, 953       23              544
+prepass1           162      2,193, 898       21              1,033
+apb0               38       511, 187         21              132
+apb1               64       705, 67          18              117
+settings_status0   26       99, 917          44              209
+settings_status1   28       672, 163         21              144
+=================  =======  ===============  ==============  ===============
+
+The pass counter sits by the APB at the south end of the interface column,
+not by the E17 flops, so its group is there too. The table below gives each
+group's place after global placement and its greatest distance to the
+cells nearest it, which for the spread groups is the whole block:
 
 .. include:: generated/spares.rst
 
@@ -320,6 +431,12 @@ its routed utilization is 58.5% without the spares and 59.4% with them
 point either way, which the check holds for the figure without spares. The
 floorplan check also holds the share of spares to 1% to 2% of the logic
 cells, every spare input to a tie cell and every spare output open.
+
+A trial on the routed top of run S5 (``make eco-output-trial``, run S6)
+holds blue to 64..959 from 16 spares of the four output groups, metal only.
+Its worst path through the new logic met setup by 1.265 ns at the slow
+corner at sign-off, and the base layers stayed equal (run record *Spares
+by plan*).
 
 Release 1.2 ECO
 ---------------

@@ -32,6 +32,7 @@ RULES = {
         "tile_channel_max": 25.0,
         "sram_channel_min": 80.0,
         "spare_share": (0.01, 0.02),
+        "spare_reach": True,
     },
 }
 CHAIN_LIMIT = 1000
@@ -42,6 +43,7 @@ SHOWN = 10
 FILL_CELLS = "sg13g2_fill_*"
 SPARE_CELLS = "spare_*"
 SPARE_TIES = "spare_*_tie_*"
+REGISTER_MASTERS = re.compile(r"_df|_sdf|_dll|_lgcp|_slgcp")
 NOT_LOGIC = ("sg13g2_buf_*", "sg13g2_tie*", "sg13g2_fill_*", "sg13g2_antenna*")
 
 
@@ -738,6 +740,150 @@ class Check:
                 elif pin.direction == "OUTPUT" and net is not None:
                     loose.append(f"{name}/{pin.name} drives {net}")
         self.fault.many(loose, "spare pin")
+        if self.rules.get("spare_reach"):
+            self.check_spare_reach(spares)
+            self.check_spare_column(spares)
+
+    def center(self, name):
+        component = self.design.components[name]
+        x0, y0, x1, y1 = self.box(component)
+        return ((x0 + x1) / 2, (y0 + y1) / 2)
+
+    def is_register(self, name):
+        return bool(REGISTER_MASTERS.search(self.design.components[name].master))
+
+    def cone(self, instance, pin):
+        """cells of the fan-in cone of INSTANCE/PIN back to the registers"""
+        net_of = {}
+        for net, (pins, use) in self.design.nets.items():
+            for connection in pins:
+                net_of[connection] = net
+        cells, seen = set(), set()
+        todo = [net_of.get((instance, pin))]
+        if todo[0] is None:
+            return None
+        while todo:
+            net = todo.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for component, driver_pin in self.design.nets[net][0]:
+                master = self.macros.get(self.design.components[component].master) \
+                    if component in self.design.components else None
+                if master is None or master.kind != "CORE" or component in cells:
+                    continue
+                if master.pins.get(driver_pin) is None or master.pins[driver_pin].direction != "OUTPUT":
+                    continue
+                if self.is_register(component):
+                    continue
+                cells.add(component)
+                todo += [net_of.get((component, name)) for name, cell_pin in master.pins.items()
+                         if cell_pin.direction == "INPUT" and cell_pin.use not in ("POWER", "GROUND")]
+        return cells
+
+    def anchors(self, unit, patterns):
+        found = set()
+        for pattern in tcl_list(patterns):
+            cone = re.match(r"^cone:(.+)/([^/]+)$", pattern)
+            if cone:
+                instances = [name for name in self.design.components if fnmatch.fnmatchcase(name, cone.group(1))]
+                for instance in instances:
+                    cells = self.cone(instance, cone.group(2))
+                    if cells is None:
+                        self.fault(f"spare unit {unit}: {instance}/{cone.group(2)} is on no net")
+                    else:
+                        found |= cells
+                if not instances:
+                    self.fault(f"spare unit {unit}: no instance {cone.group(1)}")
+                continue
+            found |= {name for name, component in self.design.components.items()
+                      if fnmatch.fnmatchcase(name, pattern) and not fnmatch.fnmatchcase(name, SPARE_CELLS)
+                      and self.is_cell(component) and self.is_register(name)}
+        return sorted(found)
+
+    def check_spare_column(self, spares):
+        # A group in an SRAM channel takes rows from the logic at the SRAM
+        # pins, so only the units that spare_column_units names may stand
+        # west of the column's east edge and its mouth strip.
+        allowed = self.setting("spare_column_units")
+        strip = self.setting("sram_mouth_keepout")
+        if allowed is None or strip is None:
+            return
+        allowed = set(tcl_list(allowed))
+        srams = self.macro_instances("macro_cells", r"u_sram(\d+)")
+        if not srams:
+            self.fault("no SRAM, so no column edge for the spares")
+            return
+        edge = max(self.box(sram)[2] for sram in srams.values()) + float(strip)
+        inside = []
+        for name in spares:
+            group = re.match(r"^spare_(\w+?)\d+_[a-z0-9]+_\d+_\d+$", name)
+            unit = group.group(1) if group else None
+            if unit in allowed:
+                continue
+            x, y = self.center(name)
+            if x < edge:
+                inside.append(f"{name} at ({x:.0f}, {y:.0f}) um, west of {edge:.0f}")
+        info(self.block, f"spares outside the SRAM column (east of {edge:.0f} um) but for {', '.join(sorted(allowed))}: "
+             f"{len(spares) - len(inside)} of {len(spares)}")
+        self.fault.many(inside, "spare in the SRAM column")
+
+    def check_spare_reach(self, spares):
+        # A fix crosses from its registers to the group and back, driven by a
+        # single-drive spare, so each group of a unit must stand within the
+        # reach of the anchors nearest it (Spare cells in the floorplan
+        # document).
+        reach = self.setting("spare_reach")
+        units = self.setting("spare_units")
+        if reach is None or units is None:
+            return
+        reach = float(reach)
+        members = {}
+        for name in spares:
+            group = re.match(r"^spare_(\w+?)_[a-z0-9]+_\d+_\d+$", name)
+            if not group:
+                self.fault(f"spare {name} names no group")
+                continue
+            members.setdefault(group.group(1), []).append(name)
+        for entry in tcl_list(units):
+            fields = tcl_list(entry)
+            if len(fields) != 3 or not fields[1].isdigit():
+                self.fault(f"spare unit not understood: {entry}")
+                continue
+            unit, count, patterns = fields[0], int(fields[1]), fields[2]
+            anchors = self.anchors(unit, patterns)
+            if not anchors:
+                self.fault(f"spare unit {unit}: its patterns name no register and no cone")
+                continue
+            groups = {}
+            for index in range(count):
+                group = f"{unit}{index}"
+                if group not in members:
+                    self.fault(f"spare group {group} missing")
+                    continue
+                points = [self.center(name) for name in members[group]]
+                groups[group] = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+            if not groups:
+                continue
+            nearest = {group: [] for group in groups}
+            for anchor in anchors:
+                x, y = self.center(anchor)
+                group = min(groups, key=lambda name: (groups[name][0] - x) ** 2 + (groups[name][1] - y) ** 2)
+                nearest[group].append((x, y))
+            for group, points in nearest.items():
+                if not points:
+                    self.fault(f"spare group {group} has no anchor nearer to it than to another group of {unit}")
+                    continue
+                cx = sum(x for x, y in points) / len(points)
+                cy = sum(y for x, y in points) / len(points)
+                distance = max(abs(x - cx) + abs(y - cy) for x, y in map(self.center, members[group]))
+                gx, gy = groups[group]
+                farthest = max(abs(x - gx) + abs(y - gy) for x, y in points)
+                info(self.block, f"spare group {group}: {len(points)} anchors around ({cx:.0f}, {cy:.0f}) um, "
+                     f"spares within {distance:.0f} um of them (reach {reach:.0f}), farthest anchor {farthest:.0f} um")
+                if distance > reach + 1e-6:
+                    self.fault(f"spare group {group} stands {distance:.0f} um from the centroid of its anchors, "
+                               f"beyond the reach of {reach:.0f} um")
 
     # pins
 

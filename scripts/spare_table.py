@@ -11,7 +11,7 @@ UNITS = {
     "e5_control": "E5 control", "sum_registers": "sum registers", "spread": "spread",
     "ingest": "ingest", "apb": "APB", "settings_status": "settings and status",
     "line_store": "line store control", "prepass": "prepass", "reduce_divide": "reduction and divide",
-    "output": "output stage",
+    "output": "output register", "pass_count": "pass counter",
 }
 
 

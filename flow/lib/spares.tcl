@@ -160,11 +160,28 @@ lappend spare_units_all [list spread $spare_spread {*}]
 set spare_count 0
 set spare_groups 0
 set dbu [$spare_block getDbUnitsPerMicron]
+
+# The SRAM column and the strip east of it stay clear of spares, but for the
+# units named in spare_column_units: a group in a channel takes rows from
+# the logic at the SRAM pins and sends their wires out through the mouth.
+set spare_column_x1 ""
+if {[info exists spare_column_units]} {
+  foreach inst [$spare_block getInsts] {
+    if {[[$inst getMaster] getName] ni $macro_cells} continue
+    set edge [expr {[[$inst getBBox] xMax] + round($sram_mouth_keepout * $dbu)}]
+    if {$spare_column_x1 eq "" || $edge > $spare_column_x1} { set spare_column_x1 $edge }
+  }
+  if {$spare_column_x1 eq ""} { error "spares: no SRAM for the column's edge" }
+}
+
 foreach unit $spare_units_all {
   lassign $unit name count patterns
+  set clear [expr {$spare_column_x1 ne "" && $name ni $spare_column_units}]
   set points {}
   foreach inst [spare_unit_cells $patterns] {
-    lappend points [spare_center $inst]
+    set point [spare_center $inst]
+    if {$clear && $name eq "spread" && [lindex $point 0] < $spare_column_x1} continue
+    lappend points $point
   }
   if {[llength $points] < $count} {
     error "spares: unit $name has [llength $points] cells for $count groups"
@@ -172,6 +189,9 @@ foreach unit $spare_units_all {
   set i 0
   foreach cluster [spare_clusters $points $count] {
     lassign $cluster cx cy far n
+    if {$clear && $cx < $spare_column_x1 + 20 * $dbu} {
+      set cx [expr {$spare_column_x1 + 20 * $dbu}]
+    }
     incr spare_count [spare_group $name$i $cx $cy]
     puts $spare_report [format "%-14s %-24s %10.2f %10.2f %8d %12.1f" $name$i $name \
       [expr {$cx / $dbu}] [expr {$cy / $dbu}] $n [expr {$far / $dbu}]]

@@ -78,19 +78,30 @@ set reset_cluster_size 8
 set reset_max_wire 500
 set reset_branch_share 0.5
 
-# Spares: 20 groups of 16 cells, 1.6% of the top's 19,800 logic cells, by the
-# units whose function is likeliest to change and four spread over the rest.
-# The prepass keeps no names, so its cells are the cone of a tile's tap_blur.
+# Spares: 20 groups of 16 cells, 1.5% of the top's 20,800 logic cells. Each
+# unit names the registers that a late fix would change, and its groups
+# stand at k-means centers of them. Every such group must stay within
+# spare_reach (um, Manhattan) of the centroid of the anchors nearest it, the
+# length that a single-drive spare can drive and still meet the clock
+# (Spare cells in the floorplan document). The prepass keeps no names, so
+# its anchor is the cone of a tile's tap_blur. Seven groups spread over all
+# cells serve the line store, window, reduction and divider.
+set spare_reach 250.0
 set spare_units {
-  {ingest 2 {u_ingest.*}}
-  {apb 2 {u_apb.* u_apb_reset.*}}
-  {settings_status 2 {u_settings_rx.* u_status_tx.*}}
-  {line_store 3 {u_line_store.*}}
+  {output 4 {u_output.m_axis_tdata* u_output.m_axis_tvalid* u_output.m_axis_tlast*}}
+  {pass_count 1 {u_output.pass_count*}}
+  {ingest 2 {u_ingest.data_e0* u_ingest.user_e0* u_ingest.valid_e0* u_ingest.last_e0* u_ingest.s_axis_tready*}}
   {prepass 2 {cone:u_tile0/tap_blur}}
-  {reduce_divide 3 {u_reduce.* u_divide.*}}
-  {output 2 {u_output.*}}
+  {apb 2 {u_apb.*}}
+  {settings_status 2 {u_settings_rx.* u_status_tx.*}}
 }
-set spare_spread 4
+set spare_spread 7
+
+# Only the capture's groups may stand in the SRAM column, by the capture
+# flops at the west end of the middle channel. In release 1.1 eight groups
+# stood in the channels, and the overflow of its global route at 5% less
+# capacity doubled at their mouths.
+set spare_column_units {ingest}
 
 # supply drop: each tile at the power of its own placed netlist at the
 # typical corner, with the default switching activity
