@@ -13,7 +13,8 @@ set below $pdn_rail_layer
 foreach strap $pdn_straps {
   lassign $strap layer width pitch offset
   add_pdn_stripe -grid core_grid -layer $layer -width $width -pitch $pitch -offset $offset
-  add_pdn_connect -grid core_grid -layers [list $below $layer]
+  set options [expr {$below eq $pdn_rail_layer && [info exists pdn_rail_via_options] ? $pdn_rail_via_options : {}}]
+  add_pdn_connect -grid core_grid -layers [list $below $layer] {*}$options
   set below $layer
 }
 

@@ -49,6 +49,12 @@ set pdn_straps {
   {TopMetal1 2.20 37.80 9.45}
   {TopMetal2 10.00 75.60 32.80}
 }
+# The stacks from the rails up to each TopMetal1 strap took five cuts a
+# rail, 2.2 um of Metal2 to Metal5, and left the upright layers 13 to 15 of
+# 20 tracks in each gcell beside a strap, where the SRAM buses turn out of
+# the channels. With one cut a rail the global route kept 27 tracks of
+# overflow at 5% less capacity, where it kept 114 (G31 and G33).
+set pdn_rail_via_options {-max_columns 1}
 set pdn_sram_straps {Metal5 2.00 20.00 5.00}
 set pdn_extra_script flow/sylhet_dof/pdn.tcl
 
