@@ -8,8 +8,9 @@ set cts_root_buffer sg13g2_buf_16
 # Liberty's fanout limit of 8 binds the clock nets too, leaves included.
 # With clusters of up to 120 um, buffers up to 300 um apart and a slew aim
 # of 0.30 ns at the clock pins, the tree of release 1.2 (637 buffers, 1.45
-# to 1.49 ns) became 360 buffers at 1.04 to 1.23 ns (T8), whose largest slew
-# at a register is 0.156 ns at slow, under the sign-off's 0.15 ns at typical.
+# to 1.49 ns) became 382 buffers at 1.21 to 1.30 ns (T11), whose largest
+# slew at a register is 0.143 ns at slow, under the sign-off's 0.15 ns at
+# typical.
 # Without tree balance the gated branches don't wait for the free ones.
 set cts_cluster_size 8
 set cts_cluster_diameter 120

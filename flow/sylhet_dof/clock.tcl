@@ -7,8 +7,8 @@ set cts_root_buffer sg13g2_buf_16
 # Clusters of up to 120 um, buffers up to 300 um apart and a slew aim of
 # 0.20 ns at the clock pins took the tree on release 1.3's placement from
 # 2,290 buffers (2.6 to 3.8 ns) to 1,191 (1.7 to 2.9 ns), with at most
-# 0.19 ns at a register at slow. An aim of 0.30 ns left 0.29 ns there, over
-# the sign-off's 0.15 ns limit at typical.
+# 0.19 ns at a register at slow (C11, C14). An aim of 0.30 ns left 0.29 ns
+# there, over the sign-off's 0.15 ns limit at typical (C12).
 set cts_cluster_size 8
 set cts_cluster_diameter 120
 set cts_buffer_distance 300

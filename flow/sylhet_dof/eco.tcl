@@ -6,10 +6,13 @@ set route_adjustments {Metal2 0.4 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 
 # The sign-off's slow extraction reads the top's long wires about 0.35 ns
 # slower than the flow's own, so repair keeps that much in hand.
-# Hold keeps 0.08 ns, the floor at sign-off: the global route of the first
-# layout of release 1.3 left +0.068 ns at fast with a margin of 0.03.
 set eco_setup_margin 0.3
-set eco_hold_margin 0.08
+
+# Hold keeps 0.11 ns: the floor at sign-off is 0.08, and the sign-off read
+# the first layouts of release 1.3 up to 0.009 ns under the flow's final
+# figure, which itself fell 0.004 ns under a margin of 0.08 (R13, into the
+# SRAMs' data pins at fast).
+set eco_hold_margin 0.11
 
 # Antenna repair after global routing keeps a margin on the kit's ratios.
 set antenna_ratio_margin 30
