@@ -132,7 +132,7 @@ CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
   scan-shift scan-shift-cases reset-state reset-state-cases \
   pin-table-cases prove-mutants prove-mutants-cases bench-cases \
   spare-list-cases spare-table-cases check-base-layers-cases sram-capture-cases \
-  tile-uncovered tile-uncovered-cases tile-colors tile-colors-cases power-breakdown-cases
+  tile-uncovered tile-uncovered-cases tile-colors tile-colors-cases reset-tree-placed
 SIGNOFF_CORES := 4
 PLACE_CHECK_MODES := func shift capture
 
@@ -554,6 +554,11 @@ reset-tree-check:
 	  echo "$@ failed with status $$status, see $$log"; exit 1; fi; \
 	cat $(RESET_TREE_DIR)/$(RESET_TREE_STAGE).reset_tree.rpt
 
+# both on the placed top, as CI has no routed one
+.PHONY: reset-tree-placed
+reset-tree-placed: $(BUILD)/sylhet_dof/3_place.odb
+	@$(MAKE) --no-print-directory reset-tree-check reset-tree-cases RESET_TREE_STAGE=3_place
+
 # Bad inputs: a case reset_tree_NAME.tcl damages the loaded database, and the
 # check must fail with every line that the case expects.
 reset-tree-cases:
@@ -584,7 +589,7 @@ signoff:
 	signoff run signoff/dof_tile.toml -j 8 --out $(BUILD)/signoff/dof_tile
 	signoff run signoff/sylhet_dof.toml -j 8 --out $(BUILD)/signoff/sylhet_dof
 	$(MAKE) --no-print-directory scan-shift reset-state check-floorplan check-floorplan-routed check-tm2 \
-	  flat-timing
+	  flat-timing reset-tree-check power-breakdown power-breakdown-cases
 
 # Margin of a block's global route, judged by routing it again with less
 # capacity. It reads the grt stage's database and changes nothing.

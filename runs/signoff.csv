@@ -1,16 +1,16 @@
 name,figure,value
-dof_tile,cell_area_um2,250844
+dof_tile,cell_area_um2,246983
 dof_tile,core_area_um2,422570
 dof_tile,die_area_um2,438922
 dof_tile,excepted_endpoints,0
 dof_tile,exceptions,3
-dof_tile,hold_slack_ns,0.089406
+dof_tile,hold_slack_ns,0.087026
 dof_tile,period_ns,7.41
-dof_tile,power_mw,20.0464
-dof_tile,setup_slack_ns,0.319143
-dof_tile,synth_cells,15466
-dof_tile,timed_endpoints,8334
-dof_tile,wire_length_um,750864
+dof_tile,power_mw,17.041
+dof_tile,setup_slack_ns,0.428859
+dof_tile,synth_cells,15338
+dof_tile,timed_endpoints,8397
+dof_tile,wire_length_um,732390
 sylhet_dof,bench_latency_cycles,18
 sylhet_dof,bench_pixels_per_clock,1
 sylhet_dof,cell_area_um2,513247

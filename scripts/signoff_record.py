@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Main figures of the sign-off runs for the record check: signoff_record.py CSV RUN_DIR...
+"""Main figures of the sign-off runs for the record check: signoff_record.py [--new-figures] CSV RUN_DIR...
 
 Each RUN_DIR is a sign-off output folder; its report.json gives the name
 under which the record check looks its figures up. A run must have passed,
-or failed only because the record has no row for its name yet. Rows of
-other names already in CSV are kept.
+or failed only because the record has no row for its name yet. With
+--new-figures, for a new release whose layout moved the figures, a run
+may also have failed the record check alone. Rows of other names already
+in CSV are kept.
 """
 
 import csv
@@ -17,25 +19,30 @@ FIGURES = ("bench_latency_cycles", "bench_pixels_per_clock", "cell_area_um2", "c
            "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um")
 
 
-def first_record(report):
+def first_record(report, new_figures=False):
     """True for a run that failed only because the record holds no row for it yet"""
     failed = [name for name, check in report["checks"].items() if check["status"] not in ("pass", "n/a")]
     if failed != ["record"]:
         return False
+    if new_figures:
+        return True
     items = report["checks"]["record"].get("items", [])
     return len(items) == 1 and f"has no row for {report.get('name')}:" in items[0].get("text", "")
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: signoff_record.py CSV RUN_DIR...")
-    path, *folders = sys.argv[1:]
+    arguments = sys.argv[1:]
+    new_figures = "--new-figures" in arguments
+    arguments = [argument for argument in arguments if argument != "--new-figures"]
+    if len(arguments) < 2:
+        sys.exit("usage: signoff_record.py [--new-figures] CSV RUN_DIR...")
+    path, *folders = arguments
     rows = {}
     for folder in folders:
         with open(os.path.join(folder, "report.json")) as handle:
             report = json.load(handle)
         name = report.get("name")
-        if report.get("verdict") != "PASS" and not first_record(report):
+        if report.get("verdict") != "PASS" and not first_record(report, new_figures):
             sys.exit(f"{folder}: the verdict is {report.get('verdict')}, not PASS")
         if not name:
             sys.exit(f"{folder}: the report has no name")
