@@ -346,6 +346,18 @@ flops. The seven spread groups remain for fixes elsewhere, where no place
 is likelier than another. Each of them stands at the center of 2,400 to
 5,100 cells (run S5).
 
+No spare group of another unit stands in the SRAM column or its mouth
+strip (``spare_column_units``): the spread groups are clustered over the
+cells east of it, and a group whose center falls in it is moved to the
+column's edge. In release 1.1 eight of the twenty groups stood in the
+channels, whose rows hold the logic at the SRAM pins, and the global
+route's margin fell at the channels' mouths (run record *Route margin of
+the top*). The groups of the capture and of the settings and status
+registers stay, at the west end of the middle channel, by their registers.
+The floorplan check fails on a spare of any other unit west of the
+column's edge, and ``tests/cases/floorplan_sylhet_dof_spare_in_column.py``
+is its bad input.
+
 Reach
 ~~~~~
 

@@ -1136,7 +1136,9 @@ class Check:
                 self.fault(f"grid layers in the settings are {sorted(layers)}, "
                            f"expected {sorted(self.rules['grid'])}")
         design = self.design
-        used = {layer for layer, shape in design.grid_shapes if shape != "FOLLOWPIN"}
+        # The grid generator pads single-cut stacks on the layers between with
+        # short DRCFILL shapes, for the layers' minimum area. These are no wires.
+        used = {layer for layer, shape in design.grid_shapes if shape not in ("FOLLOWPIN", "DRCFILL")}
         rails = {layer for layer, shape in design.grid_shapes if shape == "FOLLOWPIN"}
         stripes = {layer for layer, shape in design.grid_shapes if shape == "STRIPE"}
         if not design.grid_shapes:

@@ -103,11 +103,12 @@ set spare_units {
 }
 set spare_spread 7
 
-# Only the capture's groups may stand in the SRAM column, by the capture
-# flops at the west end of the middle channel. In release 1.1 eight groups
-# stood in the channels, and the overflow of its global route at 5% less
-# capacity doubled at their mouths.
-set spare_column_units {ingest}
+# Only the groups of the capture and of the settings and status registers,
+# which the placer puts by the capture at the west end of the middle
+# channel, may stand in the SRAM column. In release 1.1 eight groups stood
+# in the channels, and the overflow of its global route at 5% less capacity
+# doubled at their mouths.
+set spare_column_units {ingest settings_status}
 
 # supply drop: each tile at the power of its own placed netlist at the
 # typical corner, with the default switching activity
