@@ -104,6 +104,7 @@ proc read_stage_sdc {} {
 
   set_mode func
   read_sdc [flow_sdc]
+  read_tile_budgets
   if {[llength $stage_scenes] == [llength $stage_corners]} return
 
   read_sdc -mode capture $sdc_capture
@@ -118,6 +119,21 @@ proc read_stage_sdc {} {
     set_propagated_clock [all_clocks]
   }
   set_mode func
+}
+
+# The top times its tiles by their views, whose arcs hold only what a tile
+# needs inside, so repair left paths into the tiles that took more than
+# their budgets (flat timing, release 1.3's first layouts). The flow alone
+# holds each data path into a tile pin to its budget less a margin, counted
+# from the launching register, since the tree balances it with the tiles.
+proc read_tile_budgets {} {
+  global tile_budgets tile_budget_margin
+  if {![info exists tile_budgets]} return
+  foreach {pattern budget} $tile_budgets {
+    set pins [get_pins -quiet $pattern]
+    if {![llength $pins]} { error "tile budgets: no pin matches $pattern" }
+    set_max_delay [expr {$budget - $tile_budget_margin}] -ignore_clock_latency -to $pins
+  }
 }
 
 proc load_stage {name} {

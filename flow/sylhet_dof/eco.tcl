@@ -8,11 +8,11 @@ set route_adjustments {Metal2 0.4 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 # slower than the flow's own, so repair keeps that much in hand.
 set eco_setup_margin 0.3
 
-# Hold keeps 0.11 ns: the floor at sign-off is 0.08, and the sign-off read
-# the first layouts of release 1.3 up to 0.009 ns under the flow's final
-# figure, which itself fell 0.004 ns under a margin of 0.08 (R13, into the
-# SRAMs' data pins at fast).
-set eco_hold_margin 0.11
+# Hold keeps 0.16 ns on the global routes: the floor at sign-off is 0.08,
+# the sign-off read the first layouts of release 1.3 up to 0.009 ns under
+# the flow's final figure, and detailed routing took up to 0.05 ns from the
+# line store's paths at fast (R16: +0.059 ns after a margin of 0.11).
+set eco_hold_margin 0.16
 
 # Antenna repair after global routing keeps a margin on the kit's ratios.
 set antenna_ratio_margin 30
