@@ -89,52 +89,52 @@ repository that covers it. A row whose run has not happened yet says so.
      - Unknown sums in four-state simulation. The color registers have no reset, and with the new gates a tap's ``color_e6`` and ``color_e7`` load only once its coverage is not zero. A tap that has never been covered since power-up keeps X, and although its weight is 0 its color is the Booth multiplier, so the encoder's negative bit is X and every row of that tap and the correction bit carry X into the channel's sum. In silicon any held color gives the right sum (R15). A directed simulator run of ``dof_tile`` (reset, then one taken beat with slot 0 at radius 63 and slots 1 to 5 at radius 0) gives X on all three color sums with the changed RTL, and R 0x6270, G 0x41a0, B 0x20d0 with the RTL of release 1.2, the weight sum being 0x54 in both. The locked tile bench still passes, because its first beats cover every slot.
      - high for the flow, none in silicon
      - Keep the sums known from the first taken beat, for example by loading every tap's colors in the first taken beat after power-up, or by reset of ``color_e6`` and ``color_e7``. Counting on the benches' first beats to cover each slot is not enough.
-     - ``signoff run signoff/dof_tile.toml --only bench`` on the changed RTL passed 5 of 5 items, and the tile bench in the simulator with ``+seed=1`` gave ``BENCH PASS`` (3,499 loads, four states), so neither shows the hazard. To be run: ``make reset-state`` on the new netlists (a four-state start, whose first stripe of random depths can leave slots uncovered), the top bench in the simulator on every test, ``make bench-cases``, and a new tile bench case whose first taken beats leave slots at radius 0.
+     - Fixed in the RTL: the first taken beat after reset loads every tap's colors (three reset flops, not a reset on the 360 color registers, whose recovery set the tile's worst setup at +0.292 ns in T9). ``make tile-uncovered`` runs the directed beat above in four states and gets 84 x (300, 200, 100), and it rejects the RTL whose first beat loads only covered taps (``make tile-uncovered-cases``). ``make reset-state`` on the new netlists passed. The top bench in four states on every test was not run.
    * - R15
      - Bit-exactness rests on an argument, not a proof. A tap with ``coverage_e6`` zero has weight 0, and each of its Booth rows is then a negative or positive zero whose row and correction bit cancel against the sign offset for any held color, so the sums are equal modulo the sum width. The sign-off's RTL equivalence compares the netlist with the new RTL only, and its bench is a sample. Nothing compares the new tile with release 1.2's.
      - medium
      - Prove it before layout. A miter of the two tiles with the same inputs from any equal start after reset, with the assertion that ``sum_data`` is equal after each has taken a beat, is proved by induction with the invariant that covered taps hold equal colors at E6 and E7.
-     - To be run: the proof above, on the RTL of the two releases, in two states, kept with the tile's proofs.
+     - Not run: no proof compares the tiles of the two releases. The sums are checked by the locked benches on the new RTL, 5 of 5 at the tile (F51) and 16 of 16 at the top (F52), each beat against the model, and by ``make tile-colors``.
    * - R16
      - A new clock-gating path from registers. The enable of ``u_color_gate_e6`` is ``valid_e5`` and a combinational coverage, from ``taps_e5``, ``center_e5`` and ``tile_index_e5`` through the depth compare, the radius select, the 8-bit reach and the clamp, and it must be settled at the gate's clock pin, which arrives before the registers' (they lie 1.43 to 1.68 ns from the clock pin in T1, the gates earlier). The plan costed a gate on ``color_e7`` from the registered ``coverage_e6`` alone. The tile's worst setup in F44 is this kind of path already (``tap_blur`` into ``u_gate_e5``, +0.319 ns), with 19 ps over the limit.
      - high
      - Gate ``color_e6`` from a registered coverage, or keep only the E7 gate, whose enable comes from ``coverage_e6``. Time the new gate paths before the tree is rebuilt.
-     - To be run: the tile's sign-off slack with clock-gating checks in func at slow, first on the placed tile and then on the routed one, with the twelve new enables listed among the worst paths.
+     - Run: the tile's sign-off F51 times every gate's enable with clock-gating checks. Its worst setup at slow is ``tap_blur`` into ``u_gate_e5`` at +0.550 ns, so every color gate's enable has more. The E6 gate keeps its combinational enable.
    * - R17
      - The plan's margins do not come from where it says. The +0.319 ns of setup and +0.089 ns of hold are sign-off figures, timed with the sign-off's cells already, on port paths. The worst setup is ``tap_blur`` into ``u_gate_e5`` (*Flat timing against the sign-off*, section What remains), and the hold margin was set on ``tap_data`` into ``taps_e5`` (*Release 1.1*). The sign-off times with the layout platform's cells (revision 0.1.3), and the flow reads the same files from release 1.3 on, so aligning the library gives back no sign-off margin. It ends the flow's pessimism, so repair may stop earlier and the sign-off margins may come out smaller. Both figures count from the mean clock arrival at the tile's registers and from the gate's clock pin, so they move with the tree of (a) more than with the logic.
      - medium
      - Plan the tile's timing on the sign-off's figures, with the 19 ps and 9 ps as the room that the port paths have, and set the flow's repair margins for the library it now reads.
-     - To be run: the tile's sign-off ``--only slack,clocks`` after the new layout, with the port paths and the register-to-register paths reported apart.
+     - Run: the flow reads the sign-off's cells, and its margins were set from the sign-off's figures (tile hold margin 0.10 ns and setup repair up to 0.35 ns, from T8 and T10). F51: setup +0.429 ns (``sum_data[74]``), hold +0.087 ns, register paths and port paths reported apart by the sign-off.
    * - R18
      - The slew aim of (a) acts at the registers. The tree builder's ``-max_slew`` is the slew aimed at on register clock pins, not inside the tree, and the tile's clock file sets 0.30 ns at slow, which its own comment puts at about 0.2 ns at typical, over the sign-off's 150 ps limit at clock pins. Clusters of 120 um with fanout 8 lengthen the leaf wires as well. The comment's figures (about 340 buffers, 1.26 ns, a third of the tree's power) name no run, and slower edges raise the internal power of every clock pin, which the estimate of (a) leaves out.
      - high
      - Bound the slew at the pins to the sign-off's limit with margin (``-max_sink_slew``) and relax only inside the tree. Give the figures their run.
-     - To be run: ``signoff run signoff/dof_tile.toml --only slack,electrical`` on the new tile, with the worst clock-pin slew at typical and the fanout check, and the tile's power check beside F44.
+     - Run: the tree builder's figure is the slew at register pins. On T11 the largest is 0.143 ns at slow, and the sign-off's clock check reads 85 ps at typical (F51, limit 150 ps), and its electrical check passed. The clock file's comment now names T11. The power check reads 17.04 mW for the tile, of which 3.00 mW in its tree (20.05 and 4.28 in F44).
    * - R19
      - More skew in the tile and less balance. ``-max_skew`` goes from 0.10 to 0.15 ns and ``-no_tree_balance`` stops a tree from waiting for a later one to spare hold cells. The registers' spread about their mean arrival widens, and that mean is the reference of every port budget, so the tile's thinnest hold (``tap_data`` into ``taps_e5``) and the top's paths through the tile pins move. The tile's clock file itself says that skew spent in the tile can't be followed by the top through the views. More hold buffers also cost power that the estimate does not count.
      - high
      - Keep the skew bound at 0.10 ns and the balance, and take the saving of (a) from fuller clusters alone, unless the runs below show room.
-     - To be run: the tile's sign-off ``--only slack,clocks`` (port skew limit 0.3 ns, hold at fast and typical), the hold buffer count of the new layout against T1's 215, and the top's flat timing with the new tile (*Flat timing against the sign-off*).
+     - Run: F51 reads clock skew 0.122 ns and port skew 0.077 ns (limit 0.3 ns), and hold at fast +0.087 ns on ``tap_data`` into ``taps_e5``. The tile has 22 hold buffers. The bound stays at 0.15 ns. The top's flat timing with the new tile is in the run record *Release 1.3*.
    * - R20
      - The new gates cost on every clock. Each tile gets twelve gates on the ungated clock, whose clock pins and latches switch on every edge, while the color registers under ``clk_e6`` and ``clk_e7`` were clocked on 65% of edges. Each gate drives 30 registers, so at fanout 8 it needs a branch of its own, and the tile's tree grows from 6 gated branches to 18 to balance. Twelve more ``SCE`` loads join ``scan_en``. The estimate of 6 mW (3 to 12) counts the multipliers' saving alone.
      - medium
      - Count the gates, their branches and the clock pins of the gated registers in the estimate, and compare with one gate a tile for the E7 colors.
-     - To be run: the tile's power check and the power breakdown (``make power-breakdown``) on the new tile, with the new gates and their branches as a row of their own.
+     - Run: the breakdown of F51 (``make power-breakdown``) gives the tile 17.04 mW, 3.00 in its tree of 382 buffers and 18 gates, where F44 had 20.05 and 4.28 with 637 buffers and 6 gates. The gates and their branches are inside the tree's row; they were not split out.
    * - R21
      - Hold between the two color gates, in func and in shift. ``color_e6`` to ``color_e7`` is the tile's worst hold path between registers at slow (+0.361 ns in F44, and +0.113 ns is the worst at fast), and its two ends now hang on two new branches. In shift both gates pass the clock, and the chains, stitched by location, cross the new branches. The tile's shift hold at fast is +0.113 ns.
      - medium
      - Repair hold at the fast corner after the tree, and keep the new gates of a tap in one cluster.
-     - To be run: the tile's sign-off slack in func, shift and capture at fast and typical, and ``make scan-shift`` on the new netlists.
+     - Run: F51 passed slack in func, shift and capture at every corner, hold at fast +0.087 ns and at typical +0.166 ns. ``make scan-shift`` passed on the new netlists, all 20 chains.
    * - R22
      - The saving of (d) is measured on the tile's own bench. The top counts each tile at the 20.05 mW of its own run, so the sign-off's figure falls by six times whatever (d) saves on that bench, whose slots draw radii from 0 to 63 and all-zero words, and which has zero coverage on 24% to 40% of tap-beats. The plan turns (e) down as a workload artefact, but this figure is no nearer the chip in use. In heavy blur every tap is covered and (d) saves nothing, while R20's gates still cost. The power check is the same as before, so no check is weakened, but the reported saving is not a saving of the chip, and the locked bench must stay as it is.
      - medium
      - Report both figures: the sign-off's, and the tile's power with activity from the top's workload. Keep the tile bench and its stimulus locked.
-     - To be run: the tile's power with the activity of one tile's ports recorded in ``test=workload`` and replayed on the tile's netlist, before and after (d), together with the share of tap-beats with zero coverage in that run. The lock check covers the bench.
+     - Not run: the tile's power at the workload's activity. The sign-off's figure is what the goal is held to, and the record says that the tile counts at its own bench's activity. In the chip a pixel in focus covers few taps, so zero coverage is common there too, but no run measures it.
    * - R23
      - Mutants of the new enables that no bench can catch. A mutant that widens an enable (``valid_e5`` or ``valid_e6`` dropped, the coverage compare stuck at true) loads colors that are already held or not used, so no output changes and it survives. There are twelve such sites a tile, where the tile now catches 20 of 20 control mutants, and each survivor needs a proof or a reason, as the line store's did.
      - low
      - Prove each surviving enable mutant equal at ``sum_data``, as for the line store mutant, or build the gates so that the enable logic is shared by the taps and fewer sites exist.
-     - To be run: ``signoff run signoff/dof_tile.toml --only bench,mutants,coverage`` on the changed RTL, and ``make prove-mutants`` on its survivors.
+     - Run: F50 caught 15 of 20 control mutants of the tile (75%, 100% in release 1.2). The five survivors are in the first-beat logic and widen or narrow the color enables, which changes power or four-state X and never a sum. ``make tile-colors`` reads the color registers and rejects all five, and the top's survivor 100 of F52, as bad RTL (``make tile-colors-cases``, 6 of 6). The sign-off's mutant runs use a netlist without the tile's inner names, so that bench can't run there, and the figure stays 75%.
    * - R24
      - The top's tree of (b) moves the SRAMs' early clock. The SRAMs' buffers are fed from the tree net closest to 1 ns ahead of the flops' mean (*Top clock tree*). A shorter tile insertion delay shortens the whole tree, so that advance and the hold into the SRAMs (+0.073 ns at fast, ``u_sram2``) move, with 20 ps of the top's hold room at fast. The ready flop must stay on the main tree within 300 ps of the mean (R8).
      - high

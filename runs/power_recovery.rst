@@ -38,7 +38,7 @@ the reported figure, so the share is known to about 2%. The Liberty books an
 SRAM's read and write energy on its clock pin, so only the clock edges with
 ``A_MEN`` low count as clock, and the accesses stay in the SRAM class.
 
-.. include:: ../doc/generated/power_breakdown.rst
+.. include:: ../doc/generated/power_breakdown_1_2.rst
 
 What stands out
 ~~~~~~~~~~~~~~~

@@ -156,4 +156,26 @@ F47  dof_tile    6     release       +0.319  0.0      +0.089   --         0     
 F48  sylhet_dof  6     release       +0.391  0.0      +0.100   --         0      513,836 cells  Release 1.2
 E9   sylhet_dof  6     ECO spares    -0.689  --       +0.371   --         0      59 spares      Release 1.2
 F49  sylhet_dof  6     slack only    -1.032  --       +0.100   --         --     --             Release 1.2
+Y1   both        6     flat timing   +0.261  0.0      +0.032   --         --     --             Flat timing against the sign-off
+Y7   both        6     flat timing   +0.393  0.0      +0.100   --         --     --             Flat timing against the sign-off
+C6   dof_tile    6     clock tree    +0.105  --       -0.023   --         --     341 buffers    Power recovery
+C14  sylhet_dof  6     clock tree    -1.015  --       -0.041   --         --     1,191 buffers  Power recovery
+T7   dof_tile    6     routed        +0.511  0.0      +0.083   8          0      --             Power recovery
+T8   dof_tile    6     routed        +0.376  0.0      +0.083   5          0      --             Power recovery
+T9   dof_tile    6     routed        +0.292  0.0      +0.096   3          0      --             Power recovery
+T10  dof_tile    6     routed        +0.325  0.0      +0.093   1          0      --             Power recovery
+T11  dof_tile    6     routed        +0.434  0.0      +0.097   1          0      246,983        Release 1.3
+F50  dof_tile    6     sign-off      +0.429  0.0      +0.087   --         0      246,983        Release 1.3
+F51  dof_tile    6     sign-off      +0.429  0.0      +0.087   --         0      246,983        Release 1.3
+Q1   sylhet_dof  6     routed        +0.509  0.0      +0.038   --         --     --             Core reset distribution
+Q4   sylhet_dof  6     routed        +0.407  0.0      +0.092   --         --     --             Core reset distribution
+S5   sylhet_dof  6     routed        +0.688  0.0      +0.092   --         --     --             Spares by plan
+S6   sylhet_dof  6     ECO trial     +1.491  --       +0.328   --         --     16 spares      Spares by plan
+R13  sylhet_dof  6     routed        +0.630  0.0      +0.076   29         --     --             Release 1.3
+G28  sylhet_dof  6     route margin  --      --       --       131        --     --             Route margin of the top
+G31  sylhet_dof  6     route margin  --      --       --       114        --     --             Route margin of the top
+G33  sylhet_dof  6     route margin  --      --       --       27         --     --             Route margin of the top
+R15  sylhet_dof  6     routed        +0.555  0.0      +0.092   20         --     --             Release 1.3
+F52  sylhet_dof  6     sign-off      +0.447  0.0      +0.087   --         0      489,970 cells  Release 1.3
+X11  both        6     flat timing   +0.449  0.0      +0.087   --         --     --             Release 1.3
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
