@@ -339,7 +339,11 @@ if {[llength $unannotated] || $partial} {
 # default when it gives the inputs (FLAT_COMPARE). A path that reaches a
 # tile's pin or port is timed here through the pin, so its slack holds the
 # top's own share in place of the view's arc or the tile's budget. Such rows
-# are shown but not held to the limit.
+# are shown but not held to the limit. So are the top's port paths: their
+# budgets count from a register's clock arrival, which the sign-off took
+# early in the hold check of an output (and late in its setup check), while
+# flat timing takes it late with a pessimism credit, 0.05 ns apart on pclk's
+# ports in release 1.3 (X12).
 proc signoff_paths {file} {
   if {![file isfile $file]} { error "flat timing: missing $file" }
   set channel [open $file]
@@ -392,6 +396,7 @@ if {$comparing} {
             set kind pin
           } elseif {$start_port} {
             set arguments [list -from [get_ports $start]]
+            set kind port
           } else {
             set arguments [list -from [get_cells $start]]
           }
@@ -400,6 +405,7 @@ if {$comparing} {
             set kind pin
           } elseif {$end_port} {
             lappend arguments -to [get_ports $end]
+            set kind port
           } else {
             lappend arguments -to [get_pins $end]
           }
