@@ -113,7 +113,8 @@ def def_vias(body, vias):
                 cut_x, cut_y = map(int, fields["CUTSIZE"])
                 space_x, space_y = map(int, fields["CUTSPACING"])
                 enclosure = list(map(int, fields["ENCLOSURE"]))
-                rows, columns = map(int, fields["ROWCOL"])
+                # DEF leaves ROWCOL out of a single-cut via
+                rows, columns = map(int, fields.get("ROWCOL", ["1", "1"]))
                 origin = list(map(int, fields.get("ORIGIN", ["0", "0"])))
                 offset = list(map(int, fields.get("OFFSET", ["0"] * 4)))
             except (KeyError, ValueError):

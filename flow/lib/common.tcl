@@ -122,17 +122,19 @@ proc read_stage_sdc {} {
 }
 
 # The top times its tiles by their views, whose arcs hold only what a tile
-# needs inside, so repair left paths into the tiles that took more than
-# their budgets (flat timing, release 1.3's first layouts). The flow alone
-# holds each data path into a tile pin to its budget less a margin, counted
-# from the launching register, since the tree balances it with the tiles.
+# needs inside, so repair left paths at the tiles that took more than their
+# budgets (flat timing, release 1.3's first layouts). The flow alone holds
+# each data path into a tile pin, from its launching register, and out of
+# one, from the pin, to the budget less a margin, since the tree balances
+# the tiles' registers with the top's.
 proc read_tile_budgets {} {
   global tile_budgets tile_budget_margin
   if {![info exists tile_budgets]} return
   foreach {pattern budget} $tile_budgets {
     set pins [get_pins -quiet $pattern]
     if {![llength $pins]} { error "tile budgets: no pin matches $pattern" }
-    set_max_delay [expr {$budget - $tile_budget_margin}] -ignore_clock_latency -to $pins
+    set side [expr {[get_property [lindex $pins 0] direction] eq "output" ? "-from" : "-to"}]
+    set_max_delay [expr {$budget - $tile_budget_margin}] -ignore_clock_latency $side $pins
   }
 }
 

@@ -71,13 +71,15 @@ set scan_chain_last_avoid {*stage1*}
 # Tiles' input budgets (ns), which the flow's repair holds with a margin of
 # 0.5 ns of room and 0.2 ns for the tree's balance between the tiles'
 # registers and the top's. Without them, center_data took 4.8 ns of 4.5 at
-# the east tiles in flat timing of R15. The core reset has a tree of its own.
+# the east tiles in flat timing of R15, and sum_data 5.26 of 5.5 at u_tile2
+# in that of R17. The core reset has a tree of its own.
 set tile_budgets {
   u_tile*/center_data* 4.5
   u_tile*/tap_data* 4.0
   u_tile*/tap_valid 4.0
   u_tile*/tile_index* 4.0
   u_tile*/tap_blur 5.2
+  u_tile*/sum_data* 5.5
 }
 set tile_budget_margin 0.7
 
