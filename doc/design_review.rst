@@ -139,4 +139,4 @@ repository that covers it. A row whose run has not happened yet says so.
      - The top's tree of (b) moves the SRAMs' early clock. The SRAMs' buffers are fed from the tree net closest to 1 ns ahead of the flops' mean (*Top clock tree*). A shorter tile insertion delay shortens the whole tree, so that advance and the hold into the SRAMs (+0.073 ns at fast, ``u_sram2``) move, with 20 ps of the top's hold room at fast. The ready flop must stay on the main tree within 300 ps of the mean (R8).
      - high
      - Rebuild the top's tree only on the tile's final views, and take the SRAM advance again from the new mean.
-     - To be run: the top's clock report (``flow/sylhet_dof/clock_report.tcl``) with the SRAM advance, the ready flop against the mean and the hold into the SRAMs at both corners, and the top's sign-off slack, clocks and port budgets.
+     - Run: the top's tree was built on the tile's final views (T11). On R18 the SRAMs are clocked 0.59 to 1.14 ns ahead of the flops' mean at slow, hold into them is +0.415 ns at slow and +0.159 at fast, and the ready flop stands 0.032 ns after the mean (``flow/sylhet_dof/clock_report.tcl``). The top's sign-off F54 passed slack (hold +0.117 ns at fast) and clocks, port skew 0.203 ns, within its limits (0.5 ns with macros).

@@ -453,6 +453,9 @@ by plan*).
 Release 1.2 ECO
 ---------------
 
+This section is the record of how release 1.2 was built. From release 1.3
+the function is in the RTL, and the layout is a new placement.
+
 Release 1.2 holds each output channel to 4..1019 (*Sylhet-DOF
 specification*, section Output). The change lands in front of the E17 data
 flops: a channel is clamped when its bits 9 to 2 are all ones, or all zeros
@@ -471,16 +474,16 @@ We first built it from the spares alone, metal only
 (``eco/legal_range_spares.eco``, ``make eco-spares``). Each channel takes
 17 gates, which needs two groups a channel, and six groups lie within reach:
 
-================  ======  ============================================  ============
-Group             Spares  Cells taken                                   Farthest load
-================  ======  ============================================  ============
-output1           12      3 NAND, 2 NOR, AOI, AO, 2 mux, XOR, 2 buffers  890 um
-prepass1          12      3 NAND, 2 NOR, AOI, AO, 2 mux, XOR, 2 buffers  1,011 um
-spread3           13      3 NAND, 2 NOR, AOI, AO, 2 mux, XOR, INV, buf   628 um
-reduce_divide2    6       NAND, NOR, AO, 2 mux, XOR                      312 um
-reduce_divide1    11      3 NAND, 2 NOR, AOI, AO, 2 mux, XOR, INV_4      864 um
-spread2           5       2 NAND, 2 NOR, AO                              249 um
-================  ======  ============================================  ============
+==============  ======  =============================================  =============
+Group           Spares  Cells taken                                    Farthest load
+==============  ======  =============================================  =============
+output1         12      3 NAND, 2 NOR, AOI, AO, 2 mux, XOR, 2 buffers  890 um
+prepass1        12      3 NAND, 2 NOR, AOI, AO, 2 mux, XOR, 2 buffers  1,011 um
+spread3         13      3 NAND, 2 NOR, AOI, AO, 2 mux, XOR, INV, buf   628 um
+reduce_divide2  6       NAND, NOR, AO, 2 mux, XOR                      312 um
+reduce_divide1  11      3 NAND, 2 NOR, AOI, AO, 2 mux, XOR, INV_4      864 um
+spread2         5       2 NAND, 2 NOR, AO                              249 um
+==============  ======  =============================================  =============
 
 Blue, in the two groups nearest its flops, met the clock, but red and green
 needed groups 300 to 1,000 um away, driven by cells of the smallest drive.
@@ -566,7 +569,7 @@ Power grid
 =============  ======  ========  =====================================  ===================================
 Layer          Width   Pitch     Place                                  Joins
 =============  ======  ========  =====================================  ===================================
-Metal1         0.44    rows      rails of the standard-cell rows        TopMetal1 by stacked vias
+Metal1         0.44    rows      rails of the standard-cell rows        TopMetal1 by stacked single cuts
 Metal5         2.00    20.00     over each SRAM only                    SRAM Metal4 pins, TopMetal1
 TopMetal1      2.20    37.80     upright over the whole core            tile Metal5 pins, TopMetal2
 TopMetal2      10.00   75.60     level over the whole core              block supply pins
@@ -579,6 +582,14 @@ on Metal4, so a macro grid crosses them with Metal5 straps, which TopMetal1
 then joins. The tiles' supply pins are level stripes on Metal5, crossed by
 the core's TopMetal1 straps. Metal5 carries no straps elsewhere, to leave it
 to the band's level wires.
+
+Each rail joins each TopMetal1 strap above it through a stack of single cuts
+(release 1.3). A stack of five cuts, 2.2 um wide on Metal2 to Metal5 every
+3.78 um along a strap, left the upright layers 13 to 15 of their 20 tracks in
+every gcell beside a strap, where the SRAM buses turn out of their channels
+(run record *Route margin of the top*). The grid generator pads the single
+cuts on the layers between with short fill shapes for their minimum area.
+The top's drop rose from 0.405% to 0.445% with it (F46, F54).
 
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um
 must be 5 um apart (rule TM2.bR). The straps are 10 um wide and 27.8 um
@@ -618,22 +629,26 @@ closest to 1 ns ahead of the flops' mean arrival.
 and gets a small tree of its own.
 
 The root buffer is placed in the middle of the band before the tree is
-built. On the routed layout of run R7 with the flow's extracted wires the
+built. The tree takes clusters of up to 120 um, buffers up to 300 um apart
+and a slew aim of 0.20 ns at the clock pins, which halved the buffers of
+release 1.2's settings (1,199 against 2,592 in F46, F54) for 9.3 mW instead of
+17.2. On the routed layout of run R18 with the flow's extracted wires the
 tree gives these arrivals (``flow/sylhet_dof/clock_report.tcl``):
 
 ==============================  ==============  ==============
 Figure                          slow            fast
 ==============================  ==============  ==============
-flops of ``clk``, mean          4.104 ns        1.747 ns
-flops of ``clk``, range         3.986 to 4.446  1.680 to 1.846
-tile clock pins                 2.327 to 2.377  0.997 to 1.011
-SRAM clock pins, ahead of mean  0.770 to 1.123  0.337 to 0.480
-hold into the SRAMs, worst      +0.151          +0.085
-ready flop against the mean     -0.042          -0.034
+flops of ``clk``, mean          3.583 ns        1.502 ns
+flops of ``clk``, range         3.402 to 3.800  1.415 to 1.573
+tile clock pins                 2.131 to 2.238  0.893 to 0.940
+SRAM clock pins, ahead of mean  0.591 to 1.143  0.238 to 0.476
+hold into the SRAMs, worst      +0.415          +0.159
+ready flop against the mean     +0.032          -0.007
 ==============================  ==============  ==============
 
-The tiles' views give about 1.6 ns of insertion delay at the slow corner,
-so a tile's flops are clocked about when the top's are. The figures of the
+The tiles' views give about 1.2 to 1.6 ns of insertion delay at the slow
+corner (1.6 to 2.0 in release 1.2), so a tile's flops are clocked about when
+the top's are. The figures of the
 long paths below were taken with ideal clocks.
 
 Core reset distribution

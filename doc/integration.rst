@@ -112,9 +112,9 @@ without cell delays, so glitch power is left out.
 ==========================================  ===========  =====
 Figure                                      Value        Run
 ==========================================  ===========  =====
-power at the workload, typical corner       219.2 mW     F17
-of which the tiles and SRAMs                169.0 mW     F17
-current into VDD and out of VSS             183 mA       F17
+power at the workload, typical corner       193.9 mW     F54
+of which the tiles and SRAMs                152.0 mW     F54
+current into VDD and out of VSS             162 mA       F54
 ==========================================  ===========  =====
 
 The requirement on the static drop is 2% of the supply on each rail, that
@@ -128,13 +128,13 @@ tile where the top's TopMetal1 straps cross its Metal5 straps
 =====  ===========  ======================  ====================  ===========  ==========
 Net    Requirement  Top, from strap ends    Tile, from crossings  Sum          Runs
 =====  ===========  ======================  ====================  ===========  ==========
-VDD    2%, 24 mV    0.403%, 4.84 mV         0.060%, 0.72 mV       0.463%       F17, F14
-VSS    2%, 24 mV    0.394%, 4.73 mV         0.060%, 0.72 mV       0.454%       F17, F14
+VDD    2%, 24 mV    0.445%, 5.34 mV         0.053%, 0.64 mV       0.498%       F54, F51
+VSS    2%, 24 mV    0.437%, 5.25 mV         0.052%, 0.63 mV       0.489%       F54, F51
 =====  ===========  ======================  ====================  ===========  ==========
 
-The worst point of the top is at ``u_tile3``, the tile of the south row
-furthest from both edges' feeds. The tile's figure is the worse of its two
-nets.
+The worst points of the top lie in the middle of the die, furthest from
+both edges' feeds, on the clock tree's buffers. The tile's figure is the
+worse of its two nets.
 
 Clocks
 ------
@@ -150,7 +150,7 @@ mean arrival of each clock at the macro's registers after its pin. The
 sign-off's figures are the ones to balance against. The flow's clock report
 (``flow/sylhet_dof/clock_report.tcl``, in
 ``build/sylhet_dof/reports/final.clock_slow.rpt`` and ``_fast.rpt``) adds the
-spread over the registers, with the flow's own extraction. R7 and F17 are
+spread over the registers, with the flow's own extraction. R18 and F54 are
 the same layout, so their means differ only by extraction. The tiles and SRAMs are
 not among the registers counted, since the tree balances the tiles' pins
 against their own views and clocks the SRAMs about 1 ns early on purpose.
@@ -158,10 +158,10 @@ against their own views and clocks the SRAMs about 1 ns early on purpose.
 ===================================  ==============  =====  ==============  =====
 Figure (ns)                          slow            typ    fast            Run
 ===================================  ==============  =====  ==============  =====
-``clk`` at the registers, mean       4.025           2.505  1.667           F17
-``pclk`` at the registers, mean      0.625           0.399  0.272           F17
-``clk`` at the registers, mean       4.104           --     1.747           R7
-``clk`` at the registers, range      3.986 to 4.446  --     1.680 to 1.846  R7
+``clk`` at the registers, mean       3.566           2.201  1.421           F54
+``pclk`` at the registers, mean      0.526           0.328  0.218           F54
+``clk`` at the registers, mean       3.583           --     1.502           R18
+``clk`` at the registers, range      3.402 to 3.800  --     1.415 to 1.573  R18
 ===================================  ==============  =====  ==============  =====
 
 The macro is timed in three modes, set by ``scan_en`` and ``scan_mode``
@@ -456,10 +456,10 @@ beat. Only fill cells made room for them, and no other cell moved
 ports, pins, outline, supply straps and scan chains are those of release
 1.1, so the chip's floorplan, grid and test setup need no change.
 
-``make handoff`` delivers the top from the ECO's layout in
+In release 1.2 ``make handoff`` delivered the top from the ECO's layout in
 ``build/eco/legal_range`` and its sign-off run in
 ``build/signoff/sylhet_dof_eco``, under the block name ``sylhet_dof`` as
-before. Each block's layout folder and sign-off run are set in
+before (commit 59622f8). Each block's layout folder and sign-off run are set in
 ``flow/handoff.mk`` (``HANDOFF_LAYOUT_DIR_BLOCK`` and ``HANDOFF_RUN_BLOCK``),
 and only the top's differ from ``build/BLOCK`` and ``BLOCK``.
 
@@ -473,9 +473,9 @@ gains the column ``state``.
 The top's views against those that the same command makes from release
 1.1's layout (``build/sylhet_dof``):
 
-==========================  ==============================================================
+==========================  =================================================================
 View                        Release 1.2
-==========================  ==============================================================
+==========================  =================================================================
 ``sylhet_dof.gds``          changed, with the new cells, their wires and the fill beside them
 ``sylhet_dof.v``            changed, with the new cells and the nets they drive
 ``sylhet_dof.lef``          the same file
@@ -484,7 +484,7 @@ View                        Release 1.2
 ``sylhet_dof.*.sdc``        the same commands and clocks, budgets changed in the last digits
 ``sylhet_dof.spares.csv``   the same spares, all free
 ``signoff/sylhet_dof/``     the report and summary of the ECO's sign-off run
-==========================  ==============================================================
+==========================  =================================================================
 
 The comparison was made by ``make handoff HANDOFF_PARASITICS=flow`` on both
 layouts, the second time with
@@ -561,23 +561,82 @@ at each group of ports, in ns, from ``parent_slow.txt``, ``flat_slow.txt``,
 ======  ================  =====  ========  ========  ===============
 Corner  Ports             Check  View      Flat      Difference (ps)
 ======  ================  =====  ========  ========  ===============
-slow    ``m_axis_tdata``  setup  -0.2859   -0.2801   -5.8
-slow    ``m_axis_tdata``  hold   6.2560    6.2593    -3.3
-slow    ``s_axis_tdata``  setup  8.1396    8.1396    0.0
-slow    ``s_axis_tdata``  hold   -1.1073   -1.1073   0.0
-slow    ``apb_prdata``    setup  16.7330   16.7338   -0.8
-slow    ``apb_prdata``    hold   3.1389    3.1389    0.0
-fast    ``m_axis_tdata``  setup  3.7556    3.7561    -0.5
-fast    ``m_axis_tdata``  hold   3.1660    3.1676    -1.6
-fast    ``s_axis_tdata``  setup  6.6042    6.6042    0.0
-fast    ``s_axis_tdata``  hold   0.6426    0.6426    0.0
-fast    ``apb_prdata``    setup  17.4640   17.4646   -0.6
-fast    ``apb_prdata``    hold   2.4885    2.4884    0.1
+slow    ``m_axis_tdata``  setup  1.4515    1.4561    -4.6
+slow    ``m_axis_tdata``  hold   5.4219    5.4244    -2.5
+slow    ``s_axis_tdata``  setup  7.7781    7.7781    0.0
+slow    ``s_axis_tdata``  hold   -0.5966   -0.5966   0.0
+slow    ``apb_prdata``    setup  16.8415   16.8423   -0.8
+slow    ``apb_prdata``    hold   3.0171    3.0171    0.0
+fast    ``m_axis_tdata``  setup  4.5032    4.5038    -0.6
+fast    ``m_axis_tdata``  hold   2.7252    2.7264    -1.2
+fast    ``s_axis_tdata``  setup  6.3184    6.3184    0.0
+fast    ``s_axis_tdata``  hold   1.0160    1.0160    0.0
+fast    ``apb_prdata``    setup  17.5281   17.5286   -0.5
+fast    ``apb_prdata``    hold   2.4194    2.4194    0.0
 ======  ================  =====  ========  ========  ===============
 
 Every difference is within the read-back's limit of 10 ps. The view is
-timed with the parasitics of the top's sign-off run after the ECO (run F40,
-``make handoff`` and ``make handoff-check`` on its outputs).
+timed with the parasitics of the top's sign-off run F54 (``make handoff``
+and ``make handoff-check`` on its outputs).
+
+Release 1.3
+-----------
+
+Release 1.3 is a new placement of both levels. The function is release
+1.2's, now in the RTL, and ``make handoff`` delivers the base layouts again
+(``build/BLOCK`` and the sign-off runs ``build/signoff/BLOCK``). For the chip:
+
+- The outline (3,156.48 x 1,750.14 um), the pins' names, edges and layers,
+  the supply straps and the scan chains' ports are those of release 1.2.
+  143 of the 208 pins moved along their edge, as the new placement put
+  them; the pin table above gives their places.
+- The workload power fell from 219.6 to 193.9 mW (F54), the current into
+  VDD from 183 to 162 mA, and the static drop from 0.465% to 0.498% of
+  the supply with the tiles' share (section Supply).
+- The macro's insertion delay fell: ``clk`` reaches the registers at
+  3.57 ns at the slow corner where it reached about 4.5, and the view's
+  ``max_clock_tree_path`` fell from 5.09 to 4.16 ns at slow and from 2.17
+  to 1.72 ns at fast. The chip's tree must be balanced again.
+- The port budgets and modes are unchanged.
+
+The timing views' arcs against release 1.2's, as the largest value of each
+arc's tables (``scripts/liberty_compare.py`` on the hand-off of release 1.2
+and that of F54; the eight largest changes at slow):
+
+==================  ==============  ===========  ===========  ===========
+Pin                 Arc             1.2 (ns)     1.3 (ns)     Change (ns)
+==================  ==============  ===========  ===========  ===========
+``scan_en``         setup           9.783        14.089       +4.306
+``scan_mode``       hold            2.998        0.507        -2.491
+``m_axis_tdata``    clock to out    8.388        6.648        -1.741
+``m_axis_tvalid``   clock to out    7.770        6.169        -1.601
+``s_axis_tready``   clock to out    7.170        6.129        -1.042
+``scan_in``         hold            3.881        2.903        -0.979
+``clk``             insertion       5.090        4.164        -0.927
+``rst_n``           setup           2.198        1.368        -0.830
+==================  ==============  ===========  ===========  ===========
+
+``scan_en`` reaches the clock gates' test pins, which the tile's 12 new
+color gates and the top's tree now see later against the clock. The tile's
+view has the same ports and outline, and its clock insertion fell from 1.77
+to 1.49 ns at the largest table value (1.45 to 1.25 ns of mean arrival).
+
+The spares of both levels are all free, and the top's groups now stand by
+the registers that a late fix would change (*Sylhet-DOF floorplan and
+clocking*, section Spare cells; ``sylhet_dof.spares.csv``):
+
+=================  ======  =====  ================================================
+Group              Cells   Free   Anchor registers
+=================  ======  =====  ================================================
+output0 to 3       4 x 16  all    ``u_output.m_axis_tdata``, ``tvalid``, ``tlast``
+pass_count0        16      all    ``u_output.pass_count``
+ingest0, 1         2 x 16  all    the stream capture flops and ``s_axis_tready``
+prepass0, 1        2 x 16  all    the cone of the tiles' ``tap_blur``
+apb0, 1            2 x 16  all    ``u_apb``
+settings_status0,  2 x 16  all    ``u_settings_rx``, ``u_status_tx``
+1
+spread0 to 6       7 x 16  all    none, at centers of all cells east of the SRAMs
+=================  ======  =====  ================================================
 
 Flat timing and the sign-off's figures
 --------------------------------------

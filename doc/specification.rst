@@ -865,14 +865,11 @@ planned 58% of its routed cell area (*Sylhet-DOF floorplan and clocking*,
 section Tile outline): a die of 683.04 x 642.60 um (438,922 um2) with a core
 of 673.44 x 627.48 um. The top's die is 3,156.48 x 1,750.14 um.
 
-Release 1.2 adds the legal range of section Output after release, as an ECO
-on the routed top of release 1.1 that places new cells and moves none. The
-files in ``rtl/``, ``model/`` and ``tb/`` stay those of release 1.1, from
-which make rebuilds the base layout. The change is held in
-``eco/legal_range.rtl.patch`` (the output register's input) and
-``eco/legal_range.bench.patch`` (reference model and testbench), which make
-applies to a copy of the sources for synthesis, simulation and sign-off
-(*Sylhet-DOF floorplan and clocking*, section Release 1.2 ECO).
+Release 1.2 added the legal range of section Output after release, as an
+ECO on the routed top of release 1.1 that placed new cells and moved none
+(*Sylhet-DOF floorplan and clocking*, section Release 1.2 ECO). From
+release 1.3 the range is in ``rtl/``, ``model/`` and ``tb/``, and the
+layout is a new placement.
 
 Verification
 ------------

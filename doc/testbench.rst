@@ -221,9 +221,9 @@ Legal range
 -----------
 
 Release 1.2 holds each output channel to 4..1019 (*Sylhet-DOF
-specification*, section Output). Its model and testbench are the released
-ones with ``eco/legal_range.bench.patch`` applied, which make does in a copy
-of the sources (``make eco-sources``). The model applies the limit after
+specification*, section Output). From release 1.3 the model and testbench
+in ``model/`` and ``tb/`` hold the range; in release 1.2 they were a patch
+on a copy of the sources. The model applies the limit after
 rounding to every output beat and keeps the mean before the limit and the
 bypass bit in force beside each expected beat.
 
@@ -262,12 +262,11 @@ bypass beats                              46, 19, 81 / 58, 67, 51
 ========================================  =================================================
 
 The figures come from ``signoff run`` of the patched bench with ``--only
-bench,coverage``. ``make eco-bench-base`` runs the patched bench's
-``test=extremes`` on the released RTL, where it fails at its first output,
-pixel (4, 4) of the first stripe, whose channels leave unlimited, and on the
-patched RTL, where it passes. ``make eco-bench-cases`` runs the bench's bad
-inputs in the copy, with two more for the bins: the bypass stripe left out,
-and no rounding edge placed.
+bench,coverage``. ``make bench-cases`` runs ``test=extremes`` on an RTL
+without the range (``tests/cases/bench_extremes_legal_range_removed.sed``),
+where it fails at its first output, pixel (4, 4) of the first stripe, whose
+channels leave unlimited, and two more bad inputs for the bins: the bypass
+stripe left out, and no rounding edge placed.
 
 Tile testbench
 --------------
@@ -405,6 +404,8 @@ dof_tile    20 of 20         30 of 30            100%           100%
 sylhet_dof  19 of 20         30 of 30            100%           99.3%
 ==========  ===============  ==================  =============  ========
 
+These are the figures up to release 1.2. Release 1.3's follow below.
+
 The top's figures come from the testbench with the busy checks after
 ``presetn`` in ``test=reset_apb``. That run covered 524 of 524 lines and 141
 of 142 branches, and its mutant check caught 19 of 20 control mutants (95%)
@@ -449,7 +450,39 @@ rejected all three cases, this one among them. The extra send carries the
 word that the core already holds, so the mutant would cost only the few
 cycles of busy, and it would not be a fault in use.
 
-One of the top's control mutants survives:
+Release 1.3's color enables of the tile brought logic that no sign-off
+bench can judge. A tap's colors now load only where its coverage is not
+zero, and in the first blurred beat after reset. A fault there changes
+which beats load a color whose weight is zero, so power or X in four-state
+simulation, and never a sum. The sign-off's mutant runs use a netlist
+without the tile's inner names, so a bench that reads the registers can't
+run there. Run F50 of the tile caught 15 of 20 control mutants and 30 of 30
+others, and F54 of the top 18 of 20 and 30 of 30. The five survivors of the
+tile and the new one of the top all lie in the first-beat logic
+(``fresh``, ``first_e5``, ``first_e6`` and their use in the enables), and
+each is a bench case of ``make tile-colors-cases``:
+
+==========================================  =============================================
+Case                                        Mutant
+==========================================  =============================================
+``colors_fresh_cleared_by_valid``           F50 number 90, ``tap_blur`` stuck at 1
+``colors_first_every_beat``                 F50 number 91, the first beat's term stuck at 1
+``colors_first_e6_inverted``                F50 number 105, ``first_e6`` inverted
+``colors_fresh_never``                      F50 number 106, ``fresh`` stuck at 0
+``colors_fresh_cleared_by_idle``            F50 number 111, the clearing condition inverted
+``colors_first_after_fresh``                F54 number 100, ``fresh`` inverted
+==========================================  =============================================
+
+``tb/dof_tile_colors_tb.sv`` keeps its own account of the first beat from
+the tile's ports, and checks ``color_e6`` and ``color_e7`` of every tap
+after each edge: loaded in the first blurred beat after reset and in beats
+where the tap's coverage is not zero, held otherwise. Over 3,000 random
+beats with three resets it checked 24 first-beat loads and 9,520 holds of
+uncovered taps, and it fails every case above. ``tb/dof_tile_uncovered_tb.sv``
+runs one blurred beat after reset with five uncovered slots and requires
+the sums to be known and exact. Both run in CI, in four states.
+
+One of the top's control mutants from before release 1.3 survives:
 
 ==========================================================  ================================================================
 Mutant                                                      Why no test within the specification shows it

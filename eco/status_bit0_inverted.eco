@@ -5,4 +5,4 @@ eco_take spare_apb0_inv_1_0
 eco_net eco_status_bit0
 eco_connect spare_apb0_inv_1_0/A u_apb.status_copy\[23\]
 eco_connect spare_apb0_inv_1_0/Y eco_status_bit0
-eco_connect _18484_/A2 eco_status_bit0
+eco_connect _18520_/A2 eco_status_bit0

@@ -137,3 +137,31 @@ and that sink and wire capacitance do not change. Nothing here was tried in a
 layout, and no RTL or flow file was changed. The clock-pin share was not
 timed again with the data pins' activity set to zero, and glitch power is
 left out, as in the power check itself.
+
+Result
+------
+
+The release took (d), (a) and (b) and signs off at 193.86 mW (run F54),
+11.7% under release 1.2 and under the goal of 208.6 mW, which
+``signoff/sylhet_dof.toml`` holds as a ``[[goal]]`` on ``power_mw``. The
+methods gave, at the top's figure:
+
+=================================================  ==========  ============
+Method                                             Estimate    Measured
+=================================================  ==========  ============
+(d) and (a), a tile: 20.05 to 17.04 mW, times six  about 15    18.05
+(b) the top's tree: 17.21 to 9.31 mW of buffers    about 3     7.90
+the top's other cells                              --          -0.17
+total                                              --          25.77
+=================================================  ==========  ============
+
+The tile's tree fell from 4.28 to 3.00 mW with 382 buffers where it had 637
+(runs F44, F51), and the colors' enables took its multipliers and channels
+from 11.65 to 10.17 mW. The top's tree fell further than estimated, because
+the tile's insertion delay fell from about 1.5 to 1.25 ns, so fewer buffers
+balance the top's flops against it, and because its own clusters are fuller
+(5.6 sinks a leaf against 2.9). The tables by unit and class are in the run
+record *Release 1.3*, section Power, and the breakdown of the release is
+``doc/generated/power_breakdown.rst``. (f) was not needed, and (c) and (e)
+were not taken.
+

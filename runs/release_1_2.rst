@@ -16,18 +16,18 @@ commit 2a0c2db, built with ``make dof_tile.finish dof_tile.abstract
 sylhet_dof.finish`` into an empty build folder, gave the same files as the
 build of the release 1.2 tree (SHA-256, first 16 digits):
 
-=============================  ================  =================
-File                           2a0c2db           release 1.2 tree
-=============================  ================  =================
-``dof_tile/final.gds``         dcfafae86ca2e66d  dcfafae86ca2e66d
-``dof_tile/final.def``         57bd25fdb3baa3ab  57bd25fdb3baa3ab
-``dof_tile/dof_tile.lef``      806d03288be6e1a4  806d03288be6e1a4
-``dof_tile/dof_tile_slow.lib`` 21529976e0842efd  21529976e0842efd
-``dof_tile/dof_tile_fast.lib`` ab98c857dbc1c3b4  ab98c857dbc1c3b4
-``sylhet_dof/final.gds``       a2584f9e1036318e  a2584f9e1036318e
-``sylhet_dof/final.def``       f329e9516a8d2a71  f329e9516a8d2a71
-``sylhet_dof/final.v``         5566d641e68ca218  5566d641e68ca218
-=============================  ================  =================
+==============================  ================  ================
+File                            2a0c2db           release 1.2 tree
+==============================  ================  ================
+``dof_tile/final.gds``          dcfafae86ca2e66d  dcfafae86ca2e66d
+``dof_tile/final.def``          57bd25fdb3baa3ab  57bd25fdb3baa3ab
+``dof_tile/dof_tile.lef``       806d03288be6e1a4  806d03288be6e1a4
+``dof_tile/dof_tile_slow.lib``  21529976e0842efd  21529976e0842efd
+``dof_tile/dof_tile_fast.lib``  ab98c857dbc1c3b4  ab98c857dbc1c3b4
+``sylhet_dof/final.gds``        a2584f9e1036318e  a2584f9e1036318e
+``sylhet_dof/final.def``        f329e9516a8d2a71  f329e9516a8d2a71
+``sylhet_dof/final.v``          5566d641e68ca218  5566d641e68ca218
+==============================  ================  ================
 
 The tile's sign-off (F34) passed 29 checks with every recorded figure equal
 to release 1.1's, and the base top's ``rtl`` check (F35, ``--only rtl``)
@@ -71,15 +71,15 @@ The released change adds cells by the flops on release 1.1's placement
 enough, removes only the fill under it, routes the changed nets, refills the
 gaps and fails if any other cell moved.
 
-=====  ====================================================  =============  ===========
-Run    Change                                                Worst new      At sign-off
-                                                             path (flow)
-=====  ====================================================  =============  ===========
+=====  =====================================================  =============  ===========
+Run    Change                                                 Worst new      At sign-off
+                                                              path (flow)
+=====  =====================================================  =============  ===========
 E5     32 cells: 4-input AND and NOR, AND3, AOI, XNOR, muxes  +0.430 ns      +0.211 ns
 E6     56 cells: NAND/NOR pairs, red's outputs misplaced      -0.196 ns      --
 E7     56 cells, red's outputs placed by bits 2 and 1         +0.427 ns      +0.239 ns
 E8     E7 with an ``sg13g2_a21oi_2`` clamp, blue first         +0.633 ns      +0.391 ns
-=====  ====================================================  =============  ===========
+=====  =====================================================  =============  ===========
 
 F36, the first whole sign-off of E5, stopped in the netlist reader: each
 output gate had the name of the net it drove. The description now gives

@@ -86,8 +86,12 @@ static drop had 0.6 percentage points in hand (run record *Release 1.3*
 gives the drop of the released layout). Spare groups other than the
 capture's stay out of the SRAM column, which the floorplan check holds.
 
-The release takes G33's settings. The 5% case still overflows by about 20
-to 30 tracks, in gcells beside the middle channel's mouth, so no overflow
-at 5% is not reached, nor 10%. The spread between G33, G35 and G36 (21 to
-34 tracks) is that of small changes of placement, and a mouth strip of
-another width is not taken for it.
+The release takes G33's settings, with the groups of the settings and
+status registers by those registers at the middle channel's west end, and
+with the tiles' budgets held by repair. Its layout R18 keeps 13, 22, 123
+and 416 tracks at 0, 5, 10 and 15% (G37), where release 1.2 kept 13, 114,
+144 and 254 and release 1.0 16, 51, 116 and 304. The 5% case still
+overflows by about 20 to 30 tracks, in gcells beside the middle channel's
+mouth, so no overflow at 5% is not reached, nor 10%. The spread between
+G33, G35 and G36 (21 to 34 tracks) is that of small changes of placement,
+and a mouth strip of another width is not taken for it.

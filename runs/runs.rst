@@ -178,4 +178,16 @@ G33  sylhet_dof  6     route margin  --      --       --       27         --    
 R15  sylhet_dof  6     routed        +0.555  0.0      +0.092   20         --     --             Release 1.3
 F52  sylhet_dof  6     sign-off      +0.447  0.0      +0.087   --         0      489,970 cells  Release 1.3
 X11  both        6     flat timing   +0.449  0.0      +0.087   --         --     --             Release 1.3
+G37  sylhet_dof  6     route margin  --      --       --       22         --     --             Route margin of the top
+R16  sylhet_dof  6     routed        +0.805  0.0      +0.059   22         --     --             Release 1.3
+R17  sylhet_dof  6     routed        +0.821  0.0      +0.086   21         --     --             Release 1.3
+F53  sylhet_dof  6     sign-off      +0.311  0.0      +0.111   --         0      493,830 cells  Release 1.3
+X12  both        6     flat timing   +0.310  0.0      +0.097   --         --     --             Release 1.3
+X13  both        6     flat timing   +0.310  0.0      +0.097   --         --     --             Release 1.3
+R18  sylhet_dof  6     routed        +0.549  0.0      +0.116   11         --     --             Release 1.3
+F54  sylhet_dof  6     sign-off      +0.475  0.0      +0.117   --         0      491,670 cells  Release 1.3
+X14  both        6     flat timing   +0.590  0.0      +0.117   --         --     --             Release 1.3
+E10  sylhet_dof  6     ECO trial     +2.095  --       +0.395   --         --     16 spares      Release 1.3
+F55  sylhet_dof  6     trial slack   +0.475  --       +0.117   --         --     --             Release 1.3
+E11  sylhet_dof  6     ECO trial     --      --       --       --         0      1 spare        Release 1.3
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================

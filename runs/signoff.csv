@@ -13,19 +13,19 @@ dof_tile,timed_endpoints,8397
 dof_tile,wire_length_um,732390
 sylhet_dof,bench_latency_cycles,18
 sylhet_dof,bench_pixels_per_clock,1
-sylhet_dof,cell_area_um2,489968
+sylhet_dof,cell_area_um2,491673
 sylhet_dof,core_area_um2,5.41787e+06
 sylhet_dof,die_area_um2,5.52428e+06
 sylhet_dof,excepted_endpoints,1126
 sylhet_dof,exceptions,38
-sylhet_dof,hold_slack_ns,0.086904
+sylhet_dof,hold_slack_ns,0.116637
 sylhet_dof,max_delays_ns,67.41
 sylhet_dof,period_ns,7.41
-sylhet_dof,power_mw,194.651
-sylhet_dof,setup_slack_ns,0.447079
+sylhet_dof,power_mw,193.864
+sylhet_dof,setup_slack_ns,0.475191
 sylhet_dof,synth_cells,20527
 sylhet_dof,timed_endpoints,32612
-sylhet_dof,wire_length_um,3.58146e+06
+sylhet_dof,wire_length_um,3.59278e+06
 sylhet_dof_eco-legal_range,bench_latency_cycles,18
 sylhet_dof_eco-legal_range,bench_pixels_per_clock,1
 sylhet_dof_eco-legal_range,cell_area_um2,513836
