@@ -41,6 +41,7 @@ power-breakdown-cases:
 	      for entry in $$source/power/*; do ln -s $$entry $$copy/$$level/power/; done; \
 	    fi; \
 	    rm $$copy/$$level/$$file; sed -f $$case $$source/$$file > $$copy/$$level/$$file; edit=$$?; \
+	    if cmp -s $$source/$$file $$copy/$$level/$$file; then echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
 	  else \
 	    python3 $$case $$copy > $$log 2>&1; edit=$$?; \
 	  fi; \

@@ -1,3 +1,3 @@
-# a clock buffer's total ten times its parts
+# a clock buffer's total far above its parts
 # expect: does not add up: clkbuf_leaf_0_clk
-/^clkbuf_leaf_0_clk	/s/	4\.896\([0-9]*\)e-5$/	4.896\1e-4/
+/^clkbuf_leaf_0_clk	/s/	[^	]*$/	1.0/

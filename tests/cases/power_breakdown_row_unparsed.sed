@@ -1,3 +1,3 @@
 # a clock buffer's internal power not a number
 # expect: not understood: clkbuf_leaf_0_clk
-s/^\(clkbuf_leaf_0_clk	sg13g2_buf_16	\)[^	]*/\1n.a./
+s/^\(clkbuf_leaf_0_clk	[^	]*	\)[^	]*/\1n.a./
