@@ -589,7 +589,7 @@ signoff:
 	signoff run signoff/dof_tile.toml -j 8 --out $(BUILD)/signoff/dof_tile
 	signoff run signoff/sylhet_dof.toml -j 8 --out $(BUILD)/signoff/sylhet_dof
 	$(MAKE) --no-print-directory scan-shift reset-state check-floorplan check-floorplan-routed check-tm2 \
-	  flat-timing reset-tree-check power-breakdown power-breakdown-cases
+	  flat-timing reset-tree-check power-breakdown power-breakdown-cases POWER_OUT=$(BUILD)/power/power_breakdown.rst
 
 # Margin of a block's global route, judged by routing it again with less
 # capacity. It reads the grt stage's database and changes nothing.

@@ -10,6 +10,7 @@ POWER_BUILD ?= $(BUILD)/power
 .PHONY: power-breakdown power-breakdown-cases
 
 power-breakdown:
+	@mkdir -p $(dir $(POWER_OUT))
 	@python3 scripts/power_breakdown.py $(POWER_TOP_RUN) $(POWER_TILE_RUN) --out $(POWER_OUT) \
 	  $(if $(POWER_RUNS),--runs "$(POWER_RUNS)")
 

@@ -1,10 +1,10 @@
 Release 1.3
 ===========
 
-Release 1.3 is a new placement of both levels. It carries release 1.2's
-function in the RTL, takes 11.7% off the workload power, plans the core
-reset and the spares by script, mends the top's route margin where it went,
-and makes flat timing agree with the sign-off. Every change keeps the
+Release 1.3 is commit 386e777, a new placement of both levels. It carries
+release 1.2's function in the RTL, takes 11.7% off the workload power,
+plans the core reset and the spares by script, mends the top's route margin
+where it went, and makes flat timing agree with the sign-off. Every change keeps the
 function bit-exact, and the locked testbench of release 1.2 is its test.
 
 Function
@@ -184,7 +184,46 @@ pclk's ports, X12). The layout flow itself now reads the sign-off's cells.
 Release runs
 ------------
 
-RELEASE_RUNS
+Release 1.3 is commit 386e777. Its sign-off was repeated from clean clones
+with empty build folders, under the project's checkout folder so that the
+lock check finds the locked files.
+
+The first clean clone, of commit bd358bf, built both levels with GDS files
+equal to those of T11 and R18 (SHA-256 7f7c503b54b728c2 and
+da8993e006ef46ad), and the sign-off command passed at both levels (F56, 29
+checks; F57, 31 checks). ``make signoff`` then stopped in the project's own
+checks: four bad inputs of the power breakdown edited release 1.2's own
+figures, so on release 1.3's runs they changed nothing and the script
+passed them. Commit 386e777 mends the cases and fails a case whose edit
+changes nothing. It touches no design, flow or constraint file.
+
+On a clean clone of 386e777 ``make signoff`` rebuilt the same two GDS files
+and passed: SIGNOFF PASS at ``dof_tile`` (F59, 29 checks) and at
+``sylhet_dof`` (F60, 31 checks), then scan shift through all 20 chains,
+the four-state reset run, the floorplan checks with the tile's routed
+utilization, TopMetal2 spacing, flat timing (X16, every budget held, least
+room 0.953 ns, the sign-off's register paths within 0.05 ns), the reset
+tree's check, the power breakdown and its 7 bad inputs. Every figure equals
+F51's and F54's. ``signoff run --release`` then passed at the tile (F61)
+and at the top (F62). ``make handoff``, ``make handoff-check`` and its 11
+bad inputs passed in the same clone. CI (``.ci/run``, 30 steps) passed on
+clean clones of bd358bf and of 386e777.
+
+===================  ==========  ==========================================
+Run                  Level       Result
+===================  ==========  ==========================================
+F59                  dof_tile    SIGNOFF PASS, 29 checks
+F60                  sylhet_dof  SIGNOFF PASS, 31 checks, 193.86 mW
+X16                  both        passed, least room 0.953 ns
+F61                  dof_tile    SIGNOFF PASS with ``--release``
+F62                  sylhet_dof  SIGNOFF PASS with ``--release``
+===================  ==========  ==========================================
+
+The check lines of F61 and F62 are in ``runs/release_1_3_signoff.txt``.
+The records written after 386e777 change ``make signoff`` to write the
+power breakdown into the build folder, since in the clean clone it rewrote
+``doc/generated/power_breakdown.rst`` with unnamed runs (the same figures),
+and add the run records.
 
 Figures of release 1.2 not kept
 -------------------------------

@@ -190,4 +190,12 @@ X14  both        6     flat timing   +0.590  0.0      +0.117   --         --    
 E10  sylhet_dof  6     ECO trial     +2.095  --       +0.395   --         --     16 spares      Release 1.3
 F55  sylhet_dof  6     trial slack   +0.475  --       +0.117   --         --     --             Release 1.3
 E11  sylhet_dof  6     ECO trial     --      --       --       --         0      1 spare        Release 1.3
+F56  dof_tile    6     sign-off      +0.429  0.0      +0.087   --         0      246,983        Release 1.3
+F57  sylhet_dof  6     sign-off      +0.475  0.0      +0.117   --         0      491,670 cells  Release 1.3
+F58  dof_tile    6     release       +0.429  0.0      +0.087   --         0      246,983        Release 1.3
+F59  dof_tile    6     sign-off      +0.429  0.0      +0.087   --         0      246,983        Release 1.3
+F60  sylhet_dof  6     sign-off      +0.475  0.0      +0.117   --         0      491,670 cells  Release 1.3
+X16  both        6     flat timing   +0.590  0.0      +0.117   --         --     --             Release 1.3
+F61  dof_tile    6     release       +0.429  0.0      +0.087   --         0      246,983        Release 1.3
+F62  sylhet_dof  6     release       +0.475  0.0      +0.117   --         0      491,670 cells  Release 1.3
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
