@@ -30,8 +30,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.41,
-      "target_ns": 7.41
+      "period_ns": 6.734,
+      "target_ns": 6.734
     },
     {
       "port": "pclk",
@@ -62,18 +62,18 @@
     "data": [],
     "seconds": 4,
     "plusargs": [
-      "+test=workload",
-      "+test=gaps +seed=1",
-      "+test=bypass",
-      "+test=settings +seed=2",
-      "+test=reset_core +seed=3",
-      "+test=reset_apb +seed=4",
-      "+test=reset_min +seed=5",
-      "+test=malformed +seed=6",
-      "+test=apb",
-      "+test=extremes +seed=7",
-      "+test=handover +seed=8",
-      "+test=reset_apb_handover +seed=9"
+      "+test=workload +period_ns=6.734",
+      "+test=gaps +seed=1 +period_ns=6.734",
+      "+test=bypass +period_ns=6.734",
+      "+test=settings +seed=2 +period_ns=6.734",
+      "+test=reset_core +seed=3 +period_ns=6.734",
+      "+test=reset_apb +seed=4 +period_ns=6.734",
+      "+test=reset_min +seed=5 +period_ns=6.734",
+      "+test=malformed +seed=6 +period_ns=6.734",
+      "+test=apb +period_ns=6.734",
+      "+test=extremes +seed=7 +period_ns=6.734",
+      "+test=handover +seed=8 +period_ns=6.734",
+      "+test=reset_apb_handover +seed=9 +period_ns=6.734"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 # dof_tile, mode func
 
 # core clock
-create_clock -name clk -period 7.41 [get_ports clk]
+create_clock -name clk -period 6.734 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

@@ -1,7 +1,7 @@
 # sylhet_dof, mode func
 
 # clocks: core and APB, asynchronous to each other
-create_clock -name clk -period 7.41 [get_ports clk]
+create_clock -name clk -period 6.734 [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.22 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk pclk}]
@@ -68,7 +68,7 @@ set_false_path -to [get_ports {scan_out[*]}]
 # Resets are asserted at any time and released through the two-flop
 # synchronizers, so their pins have no clock. Each is bounded to one period
 # of the clock that it resets and has no hold check.
-set_max_delay 7.41 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 6.734 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
@@ -81,23 +81,23 @@ set_false_path -hold -from [get_ports presetn]
 # settings request and send register, pclk to clk
 set settings_from [get_pins {u_apb.settings_request*/CLK u_apb.send_settings*/CLK u_apb.send_clear*/CLK}]
 set settings_to [get_pins {u_settings_rx.u_request_sync.stage1*/D u_settings_rx.settings_word*/D u_settings_rx.clear_error*/D}]
-set_max_delay 7.41 -ignore_clock_latency -from $settings_from -to $settings_to
+set_max_delay 6.734 -ignore_clock_latency -from $settings_from -to $settings_to
 set_false_path -hold -from $settings_from -to $settings_to
 
 # settings acknowledge and core_alive, clk to pclk
 set alive_from [get_pins {u_settings_rx.settings_ack*/CLK u_settings_rx.core_alive*/CLK}]
 set alive_to [get_pins {u_apb.u_settings_ack_sync.stage1*/D u_apb.u_core_alive_sync.stage1*/D}]
-set_max_delay 7.41 -ignore_clock_latency -from $alive_from -to $alive_to
+set_max_delay 6.734 -ignore_clock_latency -from $alive_from -to $alive_to
 set_false_path -hold -from $alive_from -to $alive_to
 
 # status request and status word, clk to pclk
 set status_from [get_pins {u_status_tx.status_request*/CLK u_status_tx.status_word*/CLK}]
 set status_to [get_pins {u_apb.u_status_request_sync.stage1*/D u_apb.status_copy*/D}]
-set_max_delay 7.41 -ignore_clock_latency -from $status_from -to $status_to
+set_max_delay 6.734 -ignore_clock_latency -from $status_from -to $status_to
 set_false_path -hold -from $status_from -to $status_to
 
 # status acknowledge, pclk to clk
 set status_ack_from [get_pins {u_apb.status_ack*/CLK}]
 set status_ack_to [get_pins {u_status_tx.u_ack_sync.stage1*/D}]
-set_max_delay 7.41 -ignore_clock_latency -from $status_ack_from -to $status_ack_to
+set_max_delay 6.734 -ignore_clock_latency -from $status_ack_from -to $status_ack_to
 set_false_path -hold -from $status_ack_from -to $status_ack_to

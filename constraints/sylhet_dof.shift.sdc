@@ -76,23 +76,23 @@ set_false_path -hold -from [get_ports presetn]
 # settings request and send register, pclk to clk
 set settings_from [get_pins {u_apb.settings_request*/CLK u_apb.send_settings*/CLK u_apb.send_clear*/CLK}]
 set settings_to [get_pins {u_settings_rx.u_request_sync.stage1*/D u_settings_rx.settings_word*/D u_settings_rx.clear_error*/D}]
-set_max_delay 7.41 -ignore_clock_latency -from $settings_from -to $settings_to
+set_max_delay 6.734 -ignore_clock_latency -from $settings_from -to $settings_to
 set_false_path -hold -from $settings_from -to $settings_to
 
 # settings acknowledge and core_alive, clk to pclk
 set alive_from [get_pins {u_settings_rx.settings_ack*/CLK u_settings_rx.core_alive*/CLK}]
 set alive_to [get_pins {u_apb.u_settings_ack_sync.stage1*/D u_apb.u_core_alive_sync.stage1*/D}]
-set_max_delay 7.41 -ignore_clock_latency -from $alive_from -to $alive_to
+set_max_delay 6.734 -ignore_clock_latency -from $alive_from -to $alive_to
 set_false_path -hold -from $alive_from -to $alive_to
 
 # status request and status word, clk to pclk
 set status_from [get_pins {u_status_tx.status_request*/CLK u_status_tx.status_word*/CLK}]
 set status_to [get_pins {u_apb.u_status_request_sync.stage1*/D u_apb.status_copy*/D}]
-set_max_delay 7.41 -ignore_clock_latency -from $status_from -to $status_to
+set_max_delay 6.734 -ignore_clock_latency -from $status_from -to $status_to
 set_false_path -hold -from $status_from -to $status_to
 
 # status acknowledge, pclk to clk
 set status_ack_from [get_pins {u_apb.status_ack*/CLK}]
 set status_ack_to [get_pins {u_status_tx.u_ack_sync.stage1*/D}]
-set_max_delay 7.41 -ignore_clock_latency -from $status_ack_from -to $status_ack_to
+set_max_delay 6.734 -ignore_clock_latency -from $status_ack_from -to $status_ack_to
 set_false_path -hold -from $status_ack_from -to $status_ack_to

@@ -15,8 +15,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.41,
-      "target_ns": 7.41
+      "period_ns": 6.734,
+      "target_ns": 6.734
     }
   ],
   "reset": {
@@ -34,8 +34,8 @@
     "data": [],
     "seconds": 1,
     "plusargs": [
-      "+seed=1",
-      "+seed=2"
+      "+seed=1 +period_ns=6.734",
+      "+seed=2 +period_ns=6.734"
     ]
   },
   "spec": "doc/specification.rst",

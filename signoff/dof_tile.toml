@@ -7,6 +7,11 @@ synth = "build/synth/dof_tile.v"
 def = "build/dof_tile/final.def"
 gds = "build/dof_tile/final.gds"
 
+# the 148.5 MHz grade: clk at the 1080p60 pixel clock
+[[goal]]
+figure = "period_ns"
+max = 6.734
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dof_tile.func.sdc"]

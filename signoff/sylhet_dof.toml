@@ -7,7 +7,13 @@ synth = "build/synth/sylhet_dof.v"
 def = "build/sylhet_dof/final.def"
 gds = "build/sylhet_dof/final.gds"
 
-# Workload power at the typical corner, 5% under release 1.2's 219.6 mW
+# the 148.5 MHz grade: clk at the 1080p60 pixel clock
+[[goal]]
+figure = "period_ns"
+max = 6.734
+
+# Workload power at the typical corner at 6.734 ns, within release 1.2's
+# 219.6 mW at 135 MHz
 [[goal]]
 figure = "power_mw"
-max = 208.6
+max = 219.6

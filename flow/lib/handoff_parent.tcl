@@ -77,7 +77,7 @@ if {$side eq "parent"} {
 # The parent's clocks are ideal at its ports, and there are no derates,
 # uncertainty or scan case, as in the view's own constraints, so the two
 # sides differ only by the view.
-create_clock -name clk -period 7.41 [get_ports clk]
+create_clock -name clk -period 6.734 [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_propagated_clock [all_clocks]
 
