@@ -534,6 +534,40 @@ flat-timing-cases:
 	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
 	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
 
+# Setup slack of every endpoint by class of path and stage, from flat timing
+# in func at the slow corner. The table is written even where slack is
+# negative, but a run that gives no endpoint table fails.
+SLACK_CLASSES_DIR ?= $(BUILD)/slack_classes
+SLACK_CLASSES_RUN ?= flat timing of the sign-off's layouts
+
+.PHONY: slack-classes slack-classes-cases
+slack-classes:
+	@mkdir -p $(SLACK_CLASSES_DIR)
+	@rm -f $(SLACK_CLASSES_DIR)/endpoints.tsv
+	@MODE=func CORNER=slow FLAT_DIR=$(SLACK_CLASSES_DIR) FLAT_INPUTS=$(FLAT_INPUTS) FLAT_SIGNOFF_DIR=$(FLAT_SIGNOFF_DIR) \
+	  FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_COMPARE=0 FLAT_ENDPOINTS=$(SLACK_CLASSES_DIR)/endpoints.tsv FLAT_ENDPOINT_SLACK=7.0 \
+	  timeout $(FLAT_TIME_LIMIT) $(PNR_CMD) flow/lib/flat_timing.tcl > $(SLACK_CLASSES_DIR)/flat.log 2>&1; \
+	if grep -q '^Error' $(SLACK_CLASSES_DIR)/flat.log || [ ! -s $(SLACK_CLASSES_DIR)/endpoints.tsv ]; then \
+	  echo "slack classes: no endpoint table, see $(SLACK_CLASSES_DIR)/flat.log"; exit 1; fi
+	python3 scripts/slack_classes.py $(SLACK_CLASSES_DIR)/endpoints.tsv --run "$(SLACK_CLASSES_RUN)" \
+	  -o $(SLACK_CLASSES_DIR)/classes.txt
+
+# Bad inputs: a case slack_classes_NAME.tsv is an endpoint table that the
+# script must refuse.
+slack-classes-cases:
+	@mkdir -p $(SLACK_CLASSES_DIR)/cases
+	@failed=0; total=0; \
+	for case in tests/cases/slack_classes_*.tsv; do \
+	  [ -e $$case ] || continue; \
+	  total=$$((total + 1)); name=$$(basename $$case .tsv); log=$(SLACK_CLASSES_DIR)/cases/$$name.log; \
+	  if python3 scripts/slack_classes.py $$case --run case > $$log 2>&1; then \
+	    echo "$$name: the table was read"; failed=$$((failed + 1)); \
+	  elif ! grep -q '^slack classes: ' $$log; then echo "$$name: failed without a message, see $$log"; failed=$$((failed + 1)); \
+	  else echo "$$name: rejected"; fi; \
+	done; \
+	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
+
 # Core reset tree of the top on a stage's database, final by default: each
 # level's buffers, cells, fanout and longest wire, and the arrival at the
 # tile pins. The check fails on a load off the tree, a buffer that is not

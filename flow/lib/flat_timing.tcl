@@ -447,6 +447,31 @@ if {$comparing} {
   }
 }
 
+# Every endpoint's setup slack, and the start of its worst path where the
+# slack is under FLAT_ENDPOINT_SLACK, for the slack table by class
+if {[info exists ::env(FLAT_ENDPOINTS)]} {
+  set near [expr {[info exists ::env(FLAT_ENDPOINT_SLACK)] ? $::env(FLAT_ENDPOINT_SLACK) : 1.0}]
+  set channel [open $::env(FLAT_ENDPOINTS) w]
+  puts $channel "endpoint\tslack\tstart"
+  foreach path [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
+      -slack_max $near -sort_by_slack] {
+    set end [get_full_name [get_property $path endpoint]]
+    set start_of($end) [get_full_name [get_property $path startpoint]]
+  }
+  set macro_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name == $sram"] -filter "direction == input"]
+  set gate_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] -filter "name == GATE"]
+  if {![llength $gate_pins]} { error "flat timing: no clock gate found for the endpoint table" }
+  foreach pin [concat [all_registers -data_pins] [all_registers -async_pins] [all_outputs] $macro_pins $gate_pins] {
+    set name [get_full_name $pin]
+    if {[info exists seen($name)]} continue
+    set seen($name) 1
+    set slack [get_property $pin slack_max]
+    if {![timed $slack]} continue
+    puts $channel [format "%s\t%.4f\t%s" $name $slack [expr {[info exists start_of($name)] ? $start_of($name) : "-"}]]
+  }
+  close $channel
+}
+
 close $detail
 close $summary
 foreach failure $failures {
