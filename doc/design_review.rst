@@ -7,7 +7,10 @@ another reading of the plan and the requirements, and rows R11 and R12 from
 the testbench work on the surviving mutants after RTL freeze. Row R13 is a
 change of function after release 1.1, made as an ECO. Rows from R14 come
 from a reading of the power recovery plan for release 1.3 (*Power
-recovery*, section Plan) and of its first RTL change. Each row gives
+recovery*, section Plan) and of its first RTL change, and rows from R25
+from a reading of the specification, the timing record and the plan of the
+148.5 MHz grade (*The 148.5 MHz grade*, sections Release 1.3 at 6.734 ns and
+The plan) with the planned RTL. Each row gives
 the failing case, its severity, what changed, and the test or run in this
 repository that covers it. A row whose run has not happened yet says so.
 
@@ -140,3 +143,53 @@ repository that covers it. A row whose run has not happened yet says so.
      - high
      - Rebuild the top's tree only on the tile's final views, and take the SRAM advance again from the new mean.
      - Run: the top's tree was built on the tile's final views (T11). On R18 the SRAMs are clocked 0.59 to 1.14 ns ahead of the flops' mean at slow, hold into them is +0.415 ns at slow and +0.159 at fast, and the ready flop stands 0.032 ns after the mean (``flow/sylhet_dof/clock_report.tcl``). The top's sign-off F54 passed slack (hold +0.117 ns at fast) and clocks, port skew 0.203 ns, within its limits (0.5 ns with macros).
+   * - R25
+     - The line store's mutant proof no longer builds. Its harness declares ``read_x`` and ``read_ring`` between the line store and the window and connects them by name, and the planned RTL renames them ``select_x`` and ``select_ring``, so ``make prove-mutants`` and its cases, both CI steps, stop with unconnected ports.
+     - high
+     - Rename the harness's signals in the same commit as the RTL.
+     - ``make prove-mutants prove-mutants-cases`` on the new RTL.
+   * - R26
+     - The reset minimum in clock periods becomes too short. The specification and the integration notes give 100 ns as 14 ``clk`` periods, which at 6.734 ns is 94.3 ns. A chip that counts 14 clocks may leave the APB side blind to the core's reset, so the settings are not sent again and ``s_axis_tready`` stays low. The testbench holds 100 ns and can't see it.
+     - medium
+     - State 100 ns, which is 15 ``clk`` periods at 6.734 ns.
+     - Documents: the specification's section Resets and the integration notes' section Resets give 100 ns and 15 periods.
+   * - R27
+     - The documents still give the old period: 135 MHz, 2.39 and 3.89 ns inside the block, the tile budgets of 5.2 and 5.5 ns, crossings bounded to 7.41 ns, and ``read_x`` and ``read_ring`` at E3.
+     - medium
+     - Update the specification, the floorplan document, the integration notes and the README with the grade.
+     - A search of doc/ and the README for 7.41 and 135 MHz finds only release 1.3's figures, named as such.
+   * - R28
+     - The power goal has little room. Release 1.3 at 6.734 ns draws 213.21 mW (F65, F66), 6.4 mW under the goal, and every change of the tile counts six times: 0.7 mW more a tile uses it up. The plan's 1 to 2 mW for resizing undercounts that.
+     - medium
+     - Close the tile first and read its power before the top, with a cap of about 19.4 mW a tile.
+     - Run: F69 reads 18.795 mW for the tile at 6.734 ns (18.745 for release 1.3's tile, F65) and F70 102.22 mW for the top's own cells, 214.99 mW in all. The release's figure is in *The 148.5 MHz grade*.
+   * - R29
+     - The top's flow must improve the blur decision before ``tap_blur`` holds. The flow holds it to 4.8 - 0.7 = 4.1 ns, and release 1.3's layout took 4.02 to 4.25 ns (X17), so repair must find 0.15 ns on a net that reaches six tiles, the center path and the output.
+     - low
+     - Check the flow's timing of ``u_tile*/tap_blur`` on the first layout, and flat timing after it.
+     - Run: on the first layouts at 6.734 ns (X18) the least room of every input budget at every tile is 0.707 ns, and the blur decision has +0.854 ns to the tiles' E5 gates.
+   * - R30
+     - A figure of the plan was wrong. The tile needs 6.734 - 5.2 + 0.126 = 1.66 ns from ``tap_blur``, not 1.41 ns. The expected gain was right.
+     - low
+     - Correct the record.
+     - *The 148.5 MHz grade*, section The plan.
+   * - R31
+     - The stream input is the thinnest path that the plan leaves as it is: +0.167 ns (X17), 31 of 44 endpoints under 0.25 ns, and the tree is rebuilt with new sinks.
+     - medium
+     - Read the capture flops' arrival against the mean after the tree, and the sign-off's slack of the first layout.
+     - Run: F68 reads +0.144 ns on ``s_axis_tvalid`` into ``u_ingest.valid_e0``, the top's worst setup. The path holds a hold delay cell of 0.62 ns at slow, since the input's early budget is 0 ns at the mean. It is the grade's limiting path, listed in the README.
+   * - R32
+     - New mutant sites that no port sees: a lost reset of a row's ``source`` register (the E2 ring and position it decodes are reset, so it holds the same value one clock later) and the E5 color rank's enable held at 1 (that rank now loads every valid beat).
+     - low
+     - Give their reason in the testbench document if the draw picks them.
+     - Run: the sign-off's mutant check of the top on the release's RTL, whose survivors are listed in the testbench document.
+   * - R33
+     - The tile's reset split is lopsided: recovery inside the tile was +0.233 ns (F63) while the top takes 1.96 of the 5.2 ns budget.
+     - low
+     - Move the reset budget to about 4.5 ns while the tile is closed again.
+     - Run: on the tile closed at 6.734 ns recovery reads +0.494 ns at slow (F67) and the top's share has 3.3 ns of room (X18), so the budget stays 5.2 ns.
+   * - R34
+     - Testbench defaults stay at 7.41 ns. The locked benches default to ``+period_ns`` 7.41 and the reset state bench to a 7.41 ns clock, so runs outside the sign-off's bench use the old period.
+     - low
+     - Pass the period to every run that has it.
+     - The sign-off's bench runs pass ``+period_ns=6.734`` (design.json, designs/dof_tile.json). The locked benches' defaults can't change, and the gate-level reset and scan benches check function, not timing, so they keep their 7.41 ns clock, as the testbench document says.

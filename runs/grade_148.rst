@@ -77,7 +77,7 @@ Class                             Cause and fix                                 
 ================================  ====================================================  ===============  ==========================
 tile budgets (tap_blur,           The split of 6.734 ns between the top and the tile     tile +0.40 and   none; the top's flow
 sum_data)                         was drawn at 7.41 ns. The top needs 4.25 and 4.03 ns,  +0.70 ns on the  holds both paths to 4.1 ns
-                                  the tile 1.41 and 1.48 ns. Both budgets become 4.8     ports; top room  (0.7 ns below the budget)
+                                  the tile 1.66 and 1.48 ns. Both budgets become 4.8     ports; top room  (0.7 ns below the budget)
                                   ns, which leaves the top 0.55 and 0.77 ns of room.     0.55, 0.77 ns
 prepass decision into the output  The prepass decision at E4 gates the clock of the     the path ends    30 flops load on blurred
 color delay                       output's E5 color rank. A clock gate's clock pin sits  at the blur_e    beats too, under 0.1 mW
