@@ -18,10 +18,10 @@ module dof_line_store
   input  logic         beat_first_stripe,
   input  logic         beat_last,
 
+  output logic [7:0]   select_x,
+  output logic [3:0]   select_ring,
   output logic [413:0] read_data,
   output logic         read_valid,
-  output logic [7:0]   read_x,
-  output logic [3:0]   read_ring,
   output logic         read_emit,
   output logic         read_first_frame,
   output logic         read_first_stripe,
@@ -57,20 +57,20 @@ module dof_line_store
     end
   end
 
+  // The window decodes its rotation from the beat's position and ring at E2.
+  assign select_x = x_e2;
+  assign select_ring = ring_e2;
+
   // beat control at E3
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
-      read_x <= 8'd0;
-      read_ring <= 4'd0;
       read_emit <= 1'b0;
       read_first_frame <= 1'b0;
       read_first_stripe <= 1'b0;
       read_last <= 1'b0;
     end else begin
       read_valid <= valid_e2;
-      read_x <= x_e2;
-      read_ring <= ring_e2;
       read_emit <= emit_e2;
       read_first_frame <= first_frame_e2;
       read_first_stripe <= first_stripe_e2;

@@ -47,19 +47,25 @@ module dof_output (
   end
 
   // center color of passed beats
-  // Each rank loads only for a valid beat that is passed, because a blurred beat takes its color
-  // from the quotients and the color of an empty beat is never used.
-  logic [16:4] pass_e;
+  // Each rank from E6 loads only for a valid beat that is passed, because a blurred beat takes its
+  // color from the quotients and the color of an empty beat is never used. The E5 rank loads every
+  // valid beat, so that the prepass decision at E4 reaches no clock gate.
+  logic [16:5] pass_e;
   logic [29:0] color_e [16:4];
 
-  assign pass_e = {valid_e & ~blur_e, window_valid & ~blur};
+  assign pass_e = valid_e & ~blur_e;
   assign color_e[4] = center_word[29:0];
 
   for (genvar k = 5; k <= 16; k++) begin : g_color
     logic        gclk;
     logic [29:0] color;
 
-    dof_clock_gate u_gate (.clk(clk), .enable(pass_e[k-1]), .scan_en(scan_en), .gclk(gclk));
+    dof_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (k == 5 ? window_valid : pass_e[k-1]),
+      .scan_en (scan_en),
+      .gclk    (gclk)
+    );
 
     always_ff @(posedge gclk) begin
       color <= color_e[k-1];

@@ -10,10 +10,10 @@ module dof_window
   input  logic                          rst_n,
   input  logic                          scan_en,
 
+  input  logic [7:0]                    select_x,
+  input  logic [3:0]                    select_ring,
   input  logic [413:0]                  read_data,
   input  logic                          read_valid,
-  input  logic [7:0]                    read_x,
-  input  logic [3:0]                    read_ring,
   input  logic                          read_emit,
   input  logic                          read_first_frame,
   input  logic                          read_first_stripe,
@@ -40,10 +40,23 @@ module dof_window
   localparam int POSITIONS = row_base(9);
   localparam int CENTER_ROW = 4;
 
-  logic [WORD_BITS-1:0] window_e4 [POSITIONS];
-  logic [8:0]           ring_select;
+  // Row dy = row - 4 reads the SRAM of age 4 - dy, which is SRAM
+  // (ring + row + 1) mod 9. In a read-ahead beat it takes the next younger
+  // SRAM, whose next line places it in this row. The select is a fixed
+  // rotation of the decoded ring.
+  function automatic logic [8:0] row_source(input int row, input int half_width,
+                                            input logic [3:0] ring, input logic [7:0] x);
+    logic [8:0] ring_select;
+    logic       ahead;
 
-  assign ring_select = 9'd1 << read_ring;
+    ring_select = 9'd1 << ring;
+    ahead = half_width >= 3 && x >= 8'(LINE_PIXELS - half_width);
+    for (int j = 0; j < 9; j++) begin
+      row_source[j] = ahead ? ring_select[(j + 16 - row) % 9] : ring_select[(j + 17 - row) % 9];
+    end
+  endfunction
+
+  logic [WORD_BITS-1:0] window_e4 [POSITIONS];
 
   // rows: rotation mux, clock gate, shift register
   for (genvar row = 0; row < 9; row++) begin : gen_row
@@ -51,29 +64,19 @@ module dof_window
     localparam int WIDTH = 2 * HALF_WIDTH + 1;
     localparam int BASE = row_base(row);
 
-    logic                 ahead;
     logic [8:0]           source;
     logic [WORD_BITS-1:0] entry;
     logic                 row_clock;
     logic [WORD_BITS-1:0] position_e4 [WIDTH];
 
-    // Row dy = row - 4 reads the SRAM of age 4 - dy, which is SRAM
-    // (ring + row + 1) mod 9. In a read-ahead beat it takes the next younger
-    // SRAM, whose next line places it in this row. The select is a fixed
-    // rotation of the decoded ring.
-    if (HALF_WIDTH >= 3) begin : gen_ahead
-      assign ahead = (read_x >= 8'(LINE_PIXELS - HALF_WIDTH));
-    end else begin : gen_plain
-      assign ahead = 1'b0;
-    end
-
-    always_comb begin
-      for (int j = 0; j < 9; j++) begin
-        if (ahead) begin
-          source[j] = ring_select[(j + 16 - row) % 9];
-        end else begin
-          source[j] = ring_select[(j + 17 - row) % 9];
-        end
+    // The select is decoded from the beat's ring and position at E2 and
+    // held at E3 beside the read data, so that the path into E4 is the
+    // rotation mux alone. Its reset value is that of ring 0 at position 0.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        source <= row_source(row, HALF_WIDTH, 4'd0, 8'd0);
+      end else begin
+        source <= row_source(row, HALF_WIDTH, select_ring, select_x);
       end
     end
 

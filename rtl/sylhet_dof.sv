@@ -151,10 +151,10 @@ module sylhet_dof
   );
 
   // line store, E2 and E3
+  logic [7:0]             select_x;
+  logic [3:0]             select_ring;
   logic [9*WORD_BITS-1:0] read_data;
   logic                   read_valid;
-  logic [7:0]             read_x;
-  logic [3:0]             read_ring;
   logic                   read_emit;
   logic                   read_first_frame;
   logic                   read_first_stripe;
@@ -174,10 +174,10 @@ module sylhet_dof
     .beat_first_frame  (beat_first_frame),
     .beat_first_stripe (beat_first_stripe),
     .beat_last         (beat_last),
+    .select_x          (select_x),
+    .select_ring       (select_ring),
     .read_data         (read_data),
     .read_valid        (read_valid),
-    .read_x            (read_x),
-    .read_ring         (read_ring),
     .read_emit         (read_emit),
     .read_first_frame  (read_first_frame),
     .read_first_stripe (read_first_stripe),
@@ -196,10 +196,10 @@ module sylhet_dof
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
+    .select_x            (select_x),
+    .select_ring         (select_ring),
     .read_data           (read_data),
     .read_valid          (read_valid),
-    .read_x              (read_x),
-    .read_ring           (read_ring),
     .read_emit           (read_emit),
     .read_first_frame    (read_first_frame),
     .read_first_stripe   (read_first_stripe),

@@ -91,8 +91,8 @@ module prove_line_store
   for (genvar copy = 0; copy < 2; copy++) begin : side
     logic [9*WORD_BITS-1:0] read_data;
     logic       read_valid, read_emit, read_first_frame, read_first_stripe, read_last;
-    logic [7:0] read_x;
-    logic [3:0] read_ring;
+    logic [7:0] select_x;
+    logic [3:0] select_ring;
     window_t    window;
 
     if (copy == 0) begin : store
