@@ -31,9 +31,9 @@ set_input_delay {*}$outside -max 4.0 $band_inputs
 set_input_delay {*}$outside -min 0.0 $band_inputs
 set_input_delay {*}$outside -max 4.5 [get_ports {center_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {center_data[*]}]
-set_input_delay {*}$outside -max 5.2 [get_ports tap_blur]
+set_input_delay {*}$outside -max 4.8 [get_ports tap_blur]
 set_input_delay {*}$outside -min 0.0 [get_ports tap_blur]
-set_output_delay {*}$outside -max 5.5 [get_ports {sum_data[*]}]
+set_output_delay {*}$outside -max 4.8 [get_ports {sum_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {sum_data[*]}]
 
 # In capture the top's scan_mode passes its rst_n port past the reset

@@ -31,20 +31,23 @@ set_input_delay {*}$outside -max 4.0 $band_inputs
 set_input_delay {*}$outside -min 0.0 $band_inputs
 
 # The top's share of each port below is its measured need at the farthest
-# tile plus about 0.45 ns, or 0.3 ns on the sums, where the tile needs the
-# rest of the period. The blur decision passes the prepass after E4, the
-# reset fans out from one synchronizer to every tile, the center word runs
-# from the window's center to all six tiles, and the sums of every tile pass
-# the reduction's carry-save tree before E11. The tile's own paths from and
-# to these pins are a port buffer and a register.
+# tile plus at least 0.5 ns, and the tile keeps the rest of the period. The
+# blur decision passes the prepass after E4, the reset fans out from one
+# synchronizer to every tile, the center word runs from the window's center
+# to all six tiles, and the sums of every tile pass the reduction's
+# carry-save tree before E11. At 6.734 ns the blur decision and the sums
+# took 4.25 and 4.03 ns at the top and left the tile too little (release
+# 1.3's layouts timed at the new period), so both are 4.8 ns. The tile's own
+# path from tap_blur ends at the E5 clock gate's enable.
 set_input_delay {*}$outside -max 4.5 [get_ports {center_data[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {center_data[*]}]
-set late_inputs [get_ports {rst_n tap_blur}]
-set_input_delay {*}$outside -max 5.2 $late_inputs
-set_input_delay {*}$outside -min 0.0 $late_inputs
+set_input_delay {*}$outside -max 5.2 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_input_delay {*}$outside -max 4.8 [get_ports tap_blur]
+set_input_delay {*}$outside -min 0.0 [get_ports tap_blur]
 
 # sums: straight from the E10 registers
-set_output_delay {*}$outside -max 5.5 [get_ports {sum_data[*]}]
+set_output_delay {*}$outside -max 4.8 [get_ports {sum_data[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {sum_data[*]}]
 
 # scan data: the chains' ends keep the band budget in func

@@ -11,7 +11,7 @@ Ports
 =========================  ===  =====  =====================================================
 Port                       Dir  Edge   Meaning
 =========================  ===  =====  =====================================================
-clk                        in   south  core clock, 135 MHz (7.41 ns)
+clk                        in   south  core clock, 148.5 MHz (6.734 ns)
 rst_n                      in   south  core reset, asynchronous, active low
 s_axis_tdata[39:0]         in   west   R [9:0], G [19:10], B [29:20], depth [39:30]
 s_axis_tvalid              in   west   a beat is offered

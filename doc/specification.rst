@@ -2,7 +2,7 @@ Sylhet-DOF specification
 ========================
 
 Sylhet-DOF is the defocus engine of a 1080p60 effects processor. It takes
-40-bit pixels (10-bit RGB and 10-bit depth) on an AXI4-Stream at 135 MHz,
+40-bit pixels (10-bit RGB and 10-bit depth) on an AXI4-Stream at 148.5 MHz,
 blurs each pixel by gathering weighted neighbours from a radius-4 disk, and
 returns 30-bit RGB at one pixel per clock with a fixed latency of 18 clocks.
 It is built as one hard macro in IHP SG13G2, with six hardened copies of one
@@ -354,7 +354,8 @@ positions, and position ``i`` holds column ``x + w - i``, so position 0 is the
 entry register (``dx = +w``) and position ``2w`` holds ``dx = -w``. The
 rotation mux gives each row's entry register the read data of the SRAM that
 serves it in this beat, and every row shifts by one position on each accepted
-beat. At E4 of beat ``x`` the window therefore holds columns ``x - w`` to
+beat. Each row's one-hot SRAM select is decoded a clock ahead, from the
+beat's column and ring at E2, and held at E3 beside the read data. At E4 of beat ``x`` the window therefore holds columns ``x - w`` to
 ``x + w`` of every row. The rows shift only on accepted beats, so gaps keep
 the window unchanged.
 
@@ -617,11 +618,13 @@ Port budgets and clock arrival
 
 Every port budget counts from the mean clock arrival at the registers of
 its clock, not from the clock pin, so the tree's insertion delay cancels for
-a register near that mean. The input budget of 4.8 ns leaves
-7.41 - 4.8 - 0.22 = 2.39 ns from the pins to the capture flops, and the same
-from the ready flop to ``s_axis_tready``, less OCV and the flops' own times.
-The output budget of 3.3 ns leaves 3.89 ns from the output register to the
-east pins. The capture flops, the ready flop and the output register are
+a register near that mean. The budgets are absolute figures, the same at
+135 and at 148.5 MHz, because the paths outside that make them are wire and
+logic elsewhere on the die. At 6.734 ns the input budget of 4.8 ns leaves
+6.734 - 4.8 - 0.22 = 1.714 ns from the pins to the capture flops, and the
+same from the ready flop to ``s_axis_tready``, less OCV and the flops' own
+times. The output budget of 3.3 ns leaves 3.214 ns from the output register
+to the east pins. The capture flops, the ready flop and the output register are
 therefore on the main tree, within 300 ps of the mean arrival, and never on
 the SRAMs' early branch. The capture and ready flops sit within about 100 um
 of the west pins, and the output register by the east pins.
@@ -639,6 +642,9 @@ Registers                       Enable
 window rows                     an accepted beat at E3
 tile arithmetic stages          valid and blur of the beat entering the stage
 center term, reduction, divide  valid and blur of the beat entering the stage
+output center color, E5         a valid beat at E4
+output center color, E6 to E16  a valid beat without blur entering the stage
+tile colors, E6 and E7          valid, and coverage of the tap or the first beat
 APB settings register           a write to it
 ==============================  ================================================
 
@@ -743,14 +749,16 @@ sram_addr[71:0]          out  E1, 8 bits an SRAM
 sram_din[47:0]           out  E1, the beat's pixel word and two zero bits
 =======================  ===  ===========================================================
 
-``dof_line_store``: the ``sram_*`` and ``beat_*`` inputs at E1, and out at E3
-``read_data[413:0]`` (46 bits an SRAM), ``read_valid``, ``read_x``,
-``read_ring``, ``read_emit``, ``read_first_frame``, ``read_first_stripe`` and
+``dof_line_store``: the ``sram_*`` and ``beat_*`` inputs at E1, out at E2
+``select_x[7:0]`` and ``select_ring[3:0]`` (the beat's column and ring), and
+out at E3 ``read_data[413:0]`` (46 bits an SRAM), ``read_valid``,
+``read_emit``, ``read_first_frame``, ``read_first_stripe`` and
 ``read_last``. The read-data registers load in beats with ``beat_valid`` at
 E2. ``dof_sram`` has ``clk``, ``men``, ``wen``, ``ren``, ``addr[7:0]``,
 ``din[47:0]`` and ``dout[47:0]``.
 
-``dof_window``: the ``read_*`` inputs at E3, ``scan_en``, and out at E4
+``dof_window``: the ``select_*`` inputs at E2, the ``read_*`` inputs at E3,
+``scan_en``, and out at E4
 ``tap_words[1655:0]`` (tap ``t`` of the tile order at ``[46t+45:46t]``),
 ``center_word[45:0]``, ``window_valid`` (the beat emits an output),
 ``window_first_frame``, ``window_first_stripe`` and ``window_last``.
@@ -784,15 +792,15 @@ Ports                                                 func (ns)   shift (ns)  ca
 ====================================================  ==========  ==========  ============
 ``tap_valid``, ``tap_data``, ``tile_index``           4.0         4.0         4.0
 ``center_data``                                       4.5         4.5         4.5
-``tap_blur``                                          5.2         5.2         5.2
+``tap_blur``                                          4.8         4.8         4.8
 ``rst_n``                                             5.2         5.2         22.0
-``sum_data``                                          5.5         5.5         5.5
+``sum_data``                                          4.8         4.8         4.8
 ``scan_en``, ``scan_in``, ``scan_out``                4.0         20.0        20.0
 ====================================================  ==========  ==========  ============
 
-The larger shares are the top's measured need at the farthest tile plus
-about 0.45 ns, or 0.3 ns on ``sum_data``, whose wires pass the reduction's
-carry-save tree before E11 and leave the tile 1.7 ns. ``tap_blur`` comes
+The larger shares are the top's measured need at the farthest tile plus at
+least 0.5 ns. ``sum_data`` passes the reduction's carry-save tree before
+E11, and the tile keeps 1.7 ns of the period from its E10 registers. ``tap_blur`` comes
 through the prepass after E4, and ``rst_n`` from one synchronizer for the
 whole core. In shift and capture the top's own scan ports take 16 ns, and
 the wire to the tile comes on top. In capture ``rst_n`` comes from the top's

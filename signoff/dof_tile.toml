@@ -25,7 +25,7 @@ name = "capture"
 sdc = ["constraints/dof_tile.capture.sdc"]
 
 # Tile port budgets: the top spends 4.0 ns outside the tile on each side, 4.5
-# ns on center_data, 5.2 ns on rst_n and tap_blur and 5.5 ns on sum_data, in
+# ns on center_data, 5.2 ns on rst_n and 4.8 ns on tap_blur and sum_data, in
 # every mode. The scan ports take 20 ns in shift and capture, the top's own
 # 16 ns and its wire to the tile. In capture the top's scan_mode passes its
 # reset port past the synchronizer, and rst_n takes 22 ns, the top's 16 ns
@@ -48,7 +48,7 @@ input_ns = [0.0, 5.2]
 
 [[timing.port]]
 name = "tap_blur"
-input_ns = [0.0, 5.2]
+input_ns = [0.0, 4.8]
 
 [[timing.port]]
 name = "center_data*"
@@ -56,7 +56,7 @@ input_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "sum_data*"
-output_ns = [0.0, 5.5]
+output_ns = [0.0, 4.8]
 
 [[timing.port]]
 name = "scan_*"

@@ -112,16 +112,17 @@ close $channel
 puts "flat timing: port budgets count from [join [lsort -unique $references] {, }]"
 
 # The tile's own budgets, from its constraints: 4.0 ns on each side, 4.5 ns
-# on center_data, 5.2 ns on rst_n and tap_blur, 5.5 ns on sum_data, and
+# on center_data, 5.2 ns on rst_n, 4.8 ns on tap_blur and sum_data, and
 # 20.0 ns on the scan ports in shift and capture, and 22.0 ns on rst_n in
 # capture.
 proc budget {port} {
   global mode
   if {$mode in {shift capture} && [regexp {^scan_(in|out|en)} $port]} { return 20.0 }
   if {$mode eq "capture" && $port eq "rst_n"} { return 22.0 }
-  if {$port in {rst_n tap_blur}} { return 5.2 }
+  if {$port eq "rst_n"} { return 5.2 }
+  if {$port eq "tap_blur"} { return 4.8 }
   if {[string match {center_data*} $port]} { return 4.5 }
-  if {[string match {sum_data*} $port]} { return 5.5 }
+  if {[string match {sum_data*} $port]} { return 4.8 }
   return 4.0
 }
 set channel [open constraints/dof_tile.$mode.sdc]

@@ -78,8 +78,8 @@ set tile_budgets {
   u_tile*/tap_data* 4.0
   u_tile*/tap_valid 4.0
   u_tile*/tile_index* 4.0
-  u_tile*/tap_blur 5.2
-  u_tile*/sum_data* 5.5
+  u_tile*/tap_blur 4.8
+  u_tile*/sum_data* 4.8
 }
 set tile_budget_margin 0.7
 
