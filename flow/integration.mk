@@ -89,3 +89,45 @@ flat-timing-table-cases:
 	done; \
 	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
 	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
+
+# The top's signal pins stay at release 1.3's places. The check writes the
+# places of a stage's DEF (3_place for CI, final by default) and compares
+# them with flow/sylhet_dof/pin_places.tcl. PIN_PLACES_DEF replaces the DEF.
+PIN_PLACES_STAGE ?= final
+PIN_PLACES_DEF ?= $(BUILD)/sylhet_dof/$(PIN_PLACES_STAGE).def
+PIN_PLACES_DIR ?= $(BUILD)/pin_places
+
+.PHONY: pin-places-check pin-places-cases pin-places-placed
+pin-places-placed: $(BUILD)/sylhet_dof/3_place.odb
+	@$(MAKE) --no-print-directory pin-places-check pin-places-cases PIN_PLACES_STAGE=3_place
+
+pin-places-check:
+	@mkdir -p $(PIN_PLACES_DIR)
+	@python3 scripts/pin_places.py $(PIN_PLACES_DEF) --source check -o $(PIN_PLACES_DIR)/places.tcl
+	@tail -n +2 flow/sylhet_dof/pin_places.tcl | sort > $(PIN_PLACES_DIR)/committed.txt
+	@tail -n +2 $(PIN_PLACES_DIR)/places.tcl | sort > $(PIN_PLACES_DIR)/found.txt
+	@if diff $(PIN_PLACES_DIR)/committed.txt $(PIN_PLACES_DIR)/found.txt > $(PIN_PLACES_DIR)/moved.txt; then echo "pin places: every pin of $(PIN_PLACES_DEF) at its place"; \
+	else echo "pin places: $$(grep -c '^>' $(PIN_PLACES_DIR)/moved.txt) pins moved, see $(PIN_PLACES_DIR)/moved.txt"; exit 1; fi
+
+# Bad inputs: each DEF case pin_places_NAME.def must be refused, and the
+# case pin_places_moved.sed, which moves one pin of the stage's DEF, must
+# fail the check.
+pin-places-cases:
+	@mkdir -p $(PIN_PLACES_DIR)/cases
+	@failed=0; total=0; \
+	for case in tests/cases/pin_places_*.def; do \
+	  total=$$((total + 1)); name=$$(basename $$case .def); log=$(PIN_PLACES_DIR)/cases/$$name.log; \
+	  if python3 scripts/pin_places.py $$case --source case -o $(PIN_PLACES_DIR)/cases/$$name.tcl > $$log 2>&1; then \
+	    echo "$$name: the DEF was read"; failed=$$((failed + 1)); \
+	  elif ! grep -q '^pin places: ' $$log; then echo "$$name: failed without a message, see $$log"; failed=$$((failed + 1)); \
+	  else echo "$$name: rejected"; fi; \
+	done; \
+	total=$$((total + 1)); edited=$(PIN_PLACES_DIR)/cases/moved.def; \
+	sed -f tests/cases/pin_places_moved.sed $(PIN_PLACES_DEF) > $$edited; \
+	if cmp -s $(PIN_PLACES_DEF) $$edited; then echo "pin_places_moved: the edit changed nothing"; failed=$$((failed + 1)); \
+	elif $(MAKE) --no-print-directory pin-places-check PIN_PLACES_DEF=$$edited PIN_PLACES_DIR=$(PIN_PLACES_DIR)/cases/moved \
+	    > $(PIN_PLACES_DIR)/cases/moved.log 2>&1; then echo "pin_places_moved: the check passed"; failed=$$((failed + 1)); \
+	elif ! grep -q '1 pins moved' $(PIN_PLACES_DIR)/cases/moved.log; then echo "pin_places_moved: failed otherwise, see $(PIN_PLACES_DIR)/cases/moved.log"; failed=$$((failed + 1)); \
+	else echo "pin_places_moved: rejected"; fi; \
+	echo "$$((total - failed)) of $$total bad inputs rejected as expected"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]

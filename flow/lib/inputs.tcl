@@ -25,6 +25,9 @@ switch $stage {
     if {[info exists pdn_extra_script]} {
       lappend files $pdn_extra_script
     }
+    if {[file exists flow/$block/pin_places.tcl]} {
+      lappend files flow/$block/pin_places.tcl
+    }
   }
   place {
     set files [concat $layout $build/2_floorplan.odb \

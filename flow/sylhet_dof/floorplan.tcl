@@ -258,6 +258,11 @@ set_io_pin_constraint -pin_names [port_names m_axis_*] \
   -region right:[expr {$band_y0 + 20.0}]-[expr {$band_y1 - 20.0}]
 place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
 
+# Every signal pin then goes back to release 1.3's place, which the regions
+# above gave, so that a parent's wiring stays as it was. The list is written
+# from that layout by scripts/pin_places.py.
+source flow/sylhet_dof/pin_places.tcl
+
 # Regions. The input capture and ready flops sit beside the s_axis pins,
 # because the 4.8 ns input delay leaves them little over 2 ns of wire. The
 # active settings and the received copy join them: the radius at E1 is
