@@ -21,9 +21,8 @@ set cts_options {-max_slew 0.30 -no_tree_balance}
 # balance against the tile's views can't follow.
 set cts_max_skew 0.15
 
-# Repair after the tree. The sign-off reads hold up to 8 ps under the flow's
-# figure (the reset's removal at the colors' registers read 0.075 ns for the
-# flow's 0.083 in T8), and its floor is 0.08 ns, so the margin is 0.10 ns
-# here and after global route.
+# Repair after the tree. The sign-off reads hold up to 14 ps under the
+# flow's figure (F67 against T12), and its floor is 0.08 ns, so the margin
+# is 0.13 ns here and after global route.
 set cts_setup_margin 0.0
-set cts_hold_margin 0.10
+set cts_hold_margin 0.13

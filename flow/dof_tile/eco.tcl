@@ -4,11 +4,13 @@
 # cells' pins, and detailed routing slows down badly when it is full.
 set route_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
 
-# Repair on the global routes works up to 0.35 ns of setup: the sign-off
-# read the tile's output sum_data[70] 27 ps under the flow's +0.325 (T10),
-# and the floor is +0.30, while hardly any other path lies under 0.35.
-set eco_setup_margin 0.35
-set eco_hold_margin 0.10
+# Repair on the global routes works up to 0.20 ns of setup, the floor of
+# +0.10 ns and about 0.1 ns for the sign-off's extraction, and hold to 0.13
+# ns: at 6.734 ns the sign-off read the tile's hold 14 ps under the flow's
+# figure (F67 against T12), on tap_data into taps_e5, and the floor is
+# 0.08 ns. Every resized cell counts six times in the top's power.
+set eco_setup_margin 0.20
+set eco_hold_margin 0.13
 
 # Antenna repair after global routing keeps a margin on the kit's ratios.
 set antenna_ratio_margin 30
