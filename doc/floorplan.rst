@@ -33,12 +33,13 @@ Regions
 ====================  ==========================================  ==============================================
 Region                Place                                       Contents
 ====================  ==========================================  ==============================================
-west channel          30.24 um along the west edge                wires around the west end of the SRAMs only
+west channel          34.56 um along the west edge                wires around the west end of the SRAMs only
 SRAM column           east of the west channel, 596.48 um wide    nine SRAMs in four facing pairs and one single
                                                                   SRAM, with read-data flops along their pins
 input channel         middle channel of the column, west edge     ``s_axis`` pins, input capture and ready flops,
-                                                                  the settings copies and the radius logic
-interface column      420 um wide, between the SRAMs and tiles    ingest, SRAM control, line store control, APB,
+                                                                  the settings copies and the radius logic, the
+                                                                  rotation mux towards the mouth
+interface column      415.68 um wide, between SRAMs and tiles     ingest, SRAM control, line store control, APB,
                                                                   crossings, APB reset synchronizer at the south
                                                                   end; its first 20.16 um are kept free of cells
 window band           440 um tall, east of the interface column   window rows, prepass, center term, reduction,
@@ -61,27 +62,54 @@ SRAM column
 The SRAMs have every pin on their bottom edge and block Metal1 to Metal4, so
 each pair faces a shared pin channel. From the bottom up the stack is:
 
-============  ===========  ======================================
-Instance      Orientation  Pins face
-============  ===========  ======================================
-``u_sram0``   MX           channel 0, above
+============  ===========  ======================================  ==================
+Instance      Orientation  Pins face                               Channel (um)
+============  ===========  ======================================  ==================
+``u_sram0``   MX           channel 0, above                        130.12 to 210.12
 ``u_sram1``   R0           channel 0, below
-``u_sram2``   MX           channel 1
+``u_sram2``   MX           channel 1                               447.68 to 527.68
 ``u_sram3``   R0           channel 1
-``u_sram4``   MX           channel 2 (the middle channel)
-``u_sram5``   MX           channel 3
-``u_sram6``   R0           channel 3
-``u_sram7``   MX           channel 4
-``u_sram8``   R0           channel 4
-============  ===========  ======================================
+``u_sram4``   MX           channel 2 (the middle channel)          765.24 to 1,103.68
+``u_sram5``   R0           channel 2
+``u_sram6``   MX           channel 3                               1,341.24 to 1,421.24
+``u_sram7``   R0           channel 3
+``u_sram8``   R0           channel 4, alone                        1,540.02 to 1,620.02
+============  ===========  ======================================  ==================
 
-The five channels share the height that the tile rows and the band leave, and
-must each be at least 80 um. The stack needs 9 x 118.78 + 5 x 80 = 1,469 um,
-and the core is 1,727.46 um tall, so every channel is 131.68 um. The middle
-channel serves one SRAM only and leaves room for the input logic.
+The channels share the height that the tile rows and the band leave, and
+must each be at least 80 um. The core is 1,727.46 um tall and the SRAMs take
+9 x 118.78 = 1,069.02 um of it. The four outer channels are held to the
+80 um floor (``sram_outer_channel``) and the middle one takes the remaining
+338.44 um, so that its mouth covers the band from 765 to 1,104 um. The
+middle channel must stay at the middle of the column, because the
+``s_axis`` pins sit in it and five SRAMs lie below it. An outer channel
+carries at most about 250 level wires through its mouth (the route of run
+G38 with 10% less capacity), which 80 um holds on Metal3 and Metal5 at about
+23 tracks a gcell, with Metal5 over the SRAMs in reserve.
+
+The rotation mux of the window takes every SRAM's 46 read-data bits into
+each of the nine rows, so all 414 read-data nets, its select trees and its
+partial words run upright through the place where it stands. With five
+equal channels of 131.68 um it stood in the west half of the interface
+column beside the middle channel's mouth, and only the 131.68 um of the
+mouth offered upright tracks west of it. The global route then overflowed
+just above and below the mouth, where the SRAMs close the column (run
+record *Route margin of the top*, runs G38 to G41). In the wide channel the
+mux stands in the mouth itself, and the channel's rows give it upright
+tracks on both sides. Because the middle channel faces both ``u_sram4``
+and ``u_sram5``, only three SRAMs send their words round the mouth's north
+corner and four round its south corner. The single SRAM, ``u_sram8``, faces
+the top channel.
+
+The east edge of the column stands at 641.12 um, 0.32 um past a boundary of
+the global route's 7.2 um gcells. At 636.80 um the column cut the gcell
+beside it, which kept 8 of about 18 upright tracks at 5% less capacity, and
+the wires that turn at the mouth's corners overflowed there (runs G39 and
+G40). The west channel took the 4.32 um that the column moved, and the
+interface column gave them up.
 
 The read-data flops of each SRAM are kept in a strip 18.9 um deep along its
-pin edge, because the read takes 5.6 ns of the 7.41 ns period at the slow
+pin edge, because the read takes 5.6 ns of the 6.734 ns period at the slow
 corner with derates. Note that the placer treats a region as a fence, which
 also keeps every other cell out of it, so the strips are no deeper than the
 flops need. The channels beyond them stay open for the ingest logic and for
@@ -90,9 +118,13 @@ the wires that leave east through the channel mouths.
 Input channel
 ~~~~~~~~~~~~~
 
-The ``s_axis`` pins are on the west edge within the middle channel. The input
-capture and ready flops are fenced in a box reaching 100 um from the edge.
-The input delay of 4.8 ns leaves 2.39 ns to the first flop, less setup, so
+The ``s_axis`` pins are on the west edge within the middle channel, from 874
+to 935 um, where release 1.3 put them. The input capture and ready flops are
+fenced in a box reaching 100 um from the edge, over the 131.68 um that the
+middle channel spanned at release 1.3 (868.60 to 1,000.28 um) rather than
+over the whole channel.
+The input delay of 4.8 ns leaves 1.714 ns to the first flop at 6.734 ns
+(2.39 ns at 7.41 ns), less setup, so
 they must stay close to the pins. The active settings of ``u_ingest`` and the
 flops of ``u_settings_rx`` share the box. The radius at E1 is computed from
 the captured depth and the settings, and without the settings in the box the
@@ -104,12 +136,12 @@ Interface column and band
 
 Every wire between a pin channel and the band turns north or south in the
 interface column, because nothing can run upright over an SRAM. That is 414
-read-data nets and about 140 SRAM input nets, so the column is 420 um wide
-rather than the 200 um first planned (see Sizes and Global route). Its first
-20.16 um along the SRAM column hold no cells, because the wires that leave
-the pin channels turn right at their mouths. Wires between the middle
+read-data nets and about 140 SRAM input nets, so the column is 415.68 um
+wide rather than the 200 um first planned (see Sizes and Global route). Its
+first 20.16 um along the SRAM column hold no cells, because the wires that
+leave the pin channels turn right at their mouths. Wires between the middle
 channel and the west ends of the other channels run around the west end of
-the SRAM column instead, through a 30.24 um channel beside each SRAM that is
+the SRAM column instead, through a 34.56 um channel beside each SRAM that is
 also kept free of cells. The APB reset synchronizer is fenced in a small box
 at the column's south end, by the APB logic. The core reset synchronizer is
 fenced in the middle of the band, at the centre of its fan-out, because its
@@ -125,7 +157,7 @@ reduction and the divider follow eastwards, and the placer finds their
 places from the tiles' pin positions. In the current placement the reduction
 settles about 650 um west of the band's middle and the divider near the
 middle, and the output register at x = 2,700 um, 700 um short of the east
-edge, where its 3.89 ns to the ``m_axis`` pins is ample. A fence that held
+edge, where its 3.214 ns to the ``m_axis`` pins is ample. A fence that held
 the output register at the east edge was tried and dropped: it drew the
 output's 13-stage delay line of center colors across the band, raised the
 global route overflow from 21,848 to 30,800 and cost 0.7 ns on the rotation
@@ -228,7 +260,7 @@ rounded up to the 0.48 um site and the 3.78 um row.
      - Terms
      - um
    * - core width
-     - 30.24 + 596.48 + 420 + 3 x 683.04 + 2 x 20.16, in whole sites
+     - 34.56 + 596.48 + 415.68 + 3 x 683.04 + 2 x 20.16, in whole sites
      - 3,136.32
    * - core height
      - 2 x 642.60 + 440, in whole rows
@@ -242,8 +274,9 @@ synthesized tile came out at 283,000 um2 of cells rather than 215,000 to
 235,000 um2, so its outline grew to 824.16 x 774.90 um, and the die with it.
 At six taps the tile was first 713.76 x 669.06 um, and at the outline frozen
 with the RTL it is 683.04 x 642.60 um. The band grew from 340 um to 440 um
-for the top's global route (section Global route), and the SRAM channels are
-131.68 um each.
+for the top's global route (section Global route). The SRAM channels were
+131.68 um each up to release 1.3, and are now 80 um with a middle channel of
+338.44 um (section SRAM column).
 The interface column and the band were first drawn at 200 um and 280 um.
 The synthesized top fits that easily by area, but global routing of that
 layout overflowed on 6% of the die, upright in the interface column and level
@@ -563,6 +596,15 @@ gives chains 12 to 18 the top's ``clk`` flops in strips from west to east,
 and each chain's pins go to the opening nearest its strip. Horizontal pins
 are on Metal3 and vertical ones on Metal2.
 
+The pin placer followed this plan up to release 1.3, but its choice within
+each stretch of edge changes with the netlist and with the macros' places,
+and after the clock period fell to 6.734 ns it moved 143 of the 206 signal
+pins (run G38). The chip's integration holds the pins where release 1.3 put
+them, so the floorplan now places every signal pin from a list of those
+places (``flow/sylhet_dof/pin_places.tcl``, written from release 1.3's layout
+by ``scripts/pin_places.py``), and the stage fails on a port that the list
+leaves out. ``make pin-places-check`` compares a stage's DEF with the list.
+
 Power grid
 ----------
 
@@ -619,7 +661,7 @@ The SRAMs are clocked about 1 ns before the flops around them
 up to 1.38 ns of hold at the slow corner on the address and 1.0 to 1.25 ns on
 the write data, which a balanced clock would leave to several hundred delay
 cells in the pin channels. The read path keeps its setup slack: with the
-clock 1 ns early, 7.41 + 1.0 - 0.22 - 5.59 leaves about 2.6 ns for the
+clock 1 ns early, 6.734 + 1.0 - 0.22 - 5.59 leaves about 1.9 ns for the
 read-data flop's setup and the short wire to it. The SRAM clock pins are
 left off the clock net while the tree is built. Each SRAM then gets a buffer
 of its own just off its pin edge, fed from the tree net whose arrival is
@@ -1018,8 +1060,9 @@ does not see.
 
 The tile's constraints give the top a share of the period outside each port
 (*Sylhet-DOF specification*, section Unit ports): 4.0 ns at most ports,
-4.5 ns on ``center_data``, 5.2 ns on ``rst_n`` and ``tap_blur``, 5.5 ns on
-``sum_data``, and 20.0 ns at the scan ports in shift, counted from the mean
+4.5 ns on ``center_data``, 5.2 ns on ``rst_n``, 4.8 ns on ``tap_blur`` and
+``sum_data`` (5.2 and 5.5 ns up to release 1.3, at 7.41 ns), and 20.0 ns at
+the scan ports in shift, counted from the mean
 clock arrival at the tile's registers. On the early side the top must take
 at least 0.0 ns. The run measures the top's share at every position at the
 tile's port buffers, which sit at its pins. At an input it is the arrival

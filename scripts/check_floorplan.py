@@ -28,7 +28,7 @@ RULES = {
         "pins": [("s_axis_*", "west"), ("m_axis_*", "east"), ("*", "south")],
         "tile_orient": {0: "N", 1: "N", 2: "N", 3: "FS", 4: "FS", 5: "FS"},
         "sram_orient": {0: "FS", 1: "N", 2: "FS", 3: "N", 4: "FS",
-                        5: "FS", 6: "N", 7: "FS", 8: "N"},
+                        5: "N", 6: "FS", 7: "N", 8: "N"},
         "tile_channel_max": 25.0,
         "sram_channel_min": 80.0,
         "spare_share": (0.01, 0.02),

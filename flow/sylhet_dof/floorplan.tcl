@@ -132,18 +132,26 @@ for {set column 0} {$column < 3} {incr column} {
   place_fixed [lindex $tiles [expr {$column + 3}]] $x $core_y0 MX
 }
 
-# SRAM column: four facing pairs and one single SRAM, bottom up. The single
-# one faces the middle channel, which also takes the pixel input. Spare
-# height widens every channel alike.
-set channel [expr {max($sram_channel, ($core_y1 - $core_y0 - 9 * $sram_height) / 5.0)}]
-set channel [snap_down $channel 0.01]
-set stack {MX gap R0 MX gap R0 MX gap MX gap R0 MX gap R0}
+# SRAM column: four facing pairs and one single SRAM, bottom up. The middle
+# channel also takes the pixel input, and the single SRAM faces the top
+# channel. The outer channels are sram_outer_channel wide and the middle one
+# takes the rest of the height, because the rotation mux stands in its mouth
+# and takes the read data of every SRAM.
+set channel_height [expr {$core_y1 - $core_y0 - 9 * $sram_height}]
+set middle_channel [snap_down [expr {$channel_height - 4 * $sram_outer_channel}] 0.01]
+if {$sram_outer_channel < $sram_channel || $middle_channel < $sram_channel} {
+  error "floorplan: SRAM channels of $sram_outer_channel and $middle_channel um, less than $sram_channel"
+}
+set channels [list $sram_outer_channel $sram_outer_channel $middle_channel \
+  $sram_outer_channel $sram_outer_channel]
+set stack {MX gap R0 MX gap R0 MX gap R0 MX gap R0 gap R0}
 set y $core_y0
 set index 0
 set channel_spans {}
 set west_channel_spans {}
 foreach slot $stack {
   if {$slot eq "gap"} {
+    set channel [lindex $channels [llength $channel_spans]]
     lappend channel_spans [list $y [expr {$y + $channel}]]
     set y [expr {$y + $channel}]
     continue
@@ -154,7 +162,12 @@ foreach slot $stack {
   set y [expr {$y + $sram_height}]
   incr index
 }
-lassign [lindex $channel_spans 2] input_y0 input_y1
+
+# The capture box keeps the span that five equal channels gave the middle
+# one (131.68 um), which holds the s_axis pins.
+set input_span [snap_down [expr {$channel_height / 5.0}] 0.01]
+set input_y0 [expr {$core_y0 + 5 * $sram_height + 2 * $input_span}]
+set input_y1 [expr {$input_y0 + $input_span}]
 
 # rows under the macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
@@ -210,58 +223,28 @@ create_blockage -region [list $sram_x1 $core_y0 [expr {$sram_x1 + $sram_mouth_ke
 create_blockage -region [list $tile_x0 $band_y0 $tile_x1 [expr {$band_y0 + $tile_pin_keepout}]]
 create_blockage -region [list $tile_x0 [expr {$band_y1 - $tile_pin_keepout}] $tile_x1 $band_y1]
 
-# Pins. APB, resets, scan controls and the pclk chain are at the south end
-# of the interface column. Every other scan pin leaves by the opening in the
-# south edge nearest its flops: the tiles' scan pins sit at their west ends,
-# and the stitch gives chains 12 to 18 the top's clk flops in strips from
-# west to east. The clock enters through the channel between the first two
-# tile columns.
-set interface_x0 [expr {$sram_x0 + $sram_width}]
-set opening_width 40.0
-proc opening_west_of {column} {
-  global tile_x0 tile_step tile_width opening_width
-  if {$column == 0} {
-    return [list [expr {$tile_x0 - $opening_width}] $tile_x0]
-  }
-  set x0 [expr {$tile_x0 + ($column - 1) * $tile_step + $tile_width}]
-  return [list $x0 [expr {$tile_x0 + $column * $tile_step}]]
-}
-
-# Openings: 0 is the east end of the interface column, 1 and 2 are the
-# channels west of the second and third tile columns.
-set chain_opening {13 0 14 0 15 1 16 2 17 2 18 2}
-for {set tile 0} {$tile < 6} {incr tile} {
-  dict set chain_opening [expr {2 * $tile}] [expr {$tile % 3}]
-  dict set chain_opening [expr {2 * $tile + 1}] [expr {$tile % 3}]
-}
-set opening_pins {1 clk}
-dict for {chain column} $chain_opening {
-  dict lappend opening_pins $column "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-set moved {}
-dict for {column names} $opening_pins {
-  lassign [opening_west_of $column] x0 x1
-  set_io_pin_constraint -pin_names $names -region bottom:[expr {$x0 + 1.0}]-[expr {$x1 - 1.0}]
-  lappend moved {*}$names
-}
-
-set south {}
-foreach name [port_names {apb_* pclk presetn rst_n scan_*}] {
-  if {$name ni $moved} {
-    lappend south $name
-  }
-}
-set_io_pin_constraint -pin_names $south -region bottom:$interface_x0-[expr {$tile_x0 - $opening_width}]
-set_io_pin_constraint -pin_names [port_names s_axis_*] \
-  -region left:[expr {$input_y0 + 5.0}]-[expr {$input_y1 - 5.0}]
-set_io_pin_constraint -pin_names [port_names m_axis_*] \
-  -region right:[expr {$band_y0 + 20.0}]-[expr {$band_y1 - 20.0}]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
-
-# Every signal pin then goes back to release 1.3's place, which the regions
-# above gave, so that a parent's wiring stays as it was. The list is written
-# from that layout by scripts/pin_places.py.
+# Pins stand at release 1.3's places, because the chip's integration holds
+# them there. The pin placer moves them whenever the netlist or the macros
+# change, so every signal pin is placed from a list written from that layout
+# by scripts/pin_places.py.
 source flow/sylhet_dof/pin_places.tcl
+
+# every port placed
+set listed {}
+set channel [open flow/sylhet_dof/pin_places.tcl]
+foreach {match name} [regexp -all -inline -- {-pin_name \{([^\}]+)\}} [read $channel]] {
+  lappend listed $name
+}
+close $channel
+set unplaced {}
+foreach name [port_names *] {
+  if {$name ni $listed} {
+    lappend unplaced $name
+  }
+}
+if {$unplaced ne ""} {
+  error "floorplan: no place for pins $unplaced"
+}
 
 # Regions. The input capture and ready flops sit beside the s_axis pins,
 # because the 4.8 ns input delay leaves them little over 2 ns of wire. The
@@ -277,7 +260,7 @@ add_region input_capture [list $core_x0 [expr {$input_y0 + $macro_halo}] \
   [concat $capture $settings]
 
 # Read-data flops sit in a strip along the pin edge of their SRAM, since
-# the read itself takes 5.6 ns of the 7.41 ns period. Placement keeps every
+# the read itself takes 5.6 ns of the 6.734 ns period. Placement keeps every
 # other cell out of a region, so the strips are no deeper than the flops
 # need and the rest of each channel stays open.
 set read_flops 0
@@ -305,6 +288,8 @@ foreach sram $srams {
 # by the APB logic that it resets. The core's sits in the middle of the band,
 # at the centre of its fan-out, because its release must reach the output
 # register at the east edge and every tile within one clock.
+set interface_x0 [expr {$sram_x0 + $sram_width}]
+set opening_width 40.0
 set reset_x [expr {($interface_x0 + $tile_x0 - $opening_width) / 2.0}]
 add_region apb_reset_sync [list [expr {$reset_x - 20.0}] $core_y0 [expr {$reset_x + 20.0}] \
   [expr {$core_y0 + 30.0}]] [cell_names [get_cells {u_apb_reset.*}]]
@@ -315,8 +300,10 @@ add_region core_reset_sync [list [expr {$reset_x - 20.0}] [expr {$reset_y - 15.0
 
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" \
   $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
-puts [format "floorplan: band %.2f to %.2f um, SRAM channels %.2f um, tiles from x = %.2f um" \
-  $band_y0 $band_y1 $channel $tile_x0]
+puts [format "floorplan: band %.2f to %.2f um, SRAM channels %s um, tiles from x = %.2f um" \
+  $band_y0 $band_y1 [join [lmap span $channel_spans {format %.2f [expr {[lindex $span 1] - [lindex $span 0]}]}] ", "] $tile_x0]
+puts [format "floorplan: middle channel %.2f to %.2f um, capture box %.2f to %.2f um" \
+  {*}[lindex $channel_spans 2] $input_y0 $input_y1]
 puts [format "floorplan: (%.0f + %.0f scan) x %.2f / %.2f = %.0f um2 of rows needed, %.0f um2 in the core" \
   $cell_area $scan_area [expr {1 + $growth}] $core_utilization $rows_needed $row_area]
 puts [format "floorplan: %d capture and %d read-data flops in regions" [llength $capture] $read_flops]

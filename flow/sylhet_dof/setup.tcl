@@ -26,9 +26,14 @@ set core_margin_y 11.34
 set pin_hor_layer Metal3
 set pin_ver_layer Metal2
 set sram_channel 80.0
-set sram_west_channel 30.24
+set sram_outer_channel 80.0
 set sram_mouth_keepout 20.16
-set interface_width 420.0
+
+# The column's east edge (641.12 um) stands just past a boundary of the
+# global route's 7.2 um gcells. At 636.80 um it cut the gcell beside it,
+# which kept 8 of its upright tracks where the mouths' wires turn (G40).
+set sram_west_channel 34.56
+set interface_width 415.68
 set band_height 440.0
 set tile_channel 20.16
 set capture_reach 100.0
