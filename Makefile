@@ -624,7 +624,8 @@ signoff:
 	signoff run signoff/dof_tile.toml -j 8 --out $(BUILD)/signoff/dof_tile
 	signoff run signoff/sylhet_dof.toml -j 8 --out $(BUILD)/signoff/sylhet_dof
 	$(MAKE) --no-print-directory scan-shift reset-state check-floorplan check-floorplan-routed check-tm2 \
-	  flat-timing reset-tree-check power-breakdown power-breakdown-cases POWER_OUT=$(BUILD)/power/power_breakdown.rst
+	  flat-timing reset-tree-check pin-places-check power-breakdown power-breakdown-cases \
+	  POWER_OUT=$(BUILD)/power/power_breakdown.rst
 
 # Margin of a block's global route, judged by routing it again with less
 # capacity. It reads the grt stage's database and changes nothing.
@@ -646,3 +647,4 @@ include flow/eco.mk
 include flow/sram_capture.mk
 include flow/base_layers.mk
 include flow/power.mk
+include flow/tile_power.mk
