@@ -193,3 +193,8 @@ repository that covers it. A row whose run has not happened yet says so.
      - low
      - Pass the period to every run that has it.
      - The sign-off's bench runs pass ``+period_ns=6.734`` (design.json, designs/dof_tile.json). The locked benches' defaults can't change, and the gate-level reset and scan benches check function, not timing, so they keep their 7.41 ns clock, as the testbench document says.
+   * - R35
+     - The six control mutants of the colors' first-beat logic (tile numbers 90, 91, 105, 106 and 111 of F50, top number 100 of F54, the same edit inside ``u_tile0``) survive the sign-off's benches, and were said to change only power or four-state X with no proof.
+     - medium
+     - Prove each one equal at the tile's ports from any start state, or give a bench that catches it.
+     - ``make prove-mutants`` proves by k-induction (depth 4, 30 to 41 s each), from the same arbitrary start and under every input sequence with ``scan_en`` at 0, that for each of the six the tile's weight sum and ``scan_out`` are equal and its color channels get the same clocks, the same weights and the same colors wherever the weight is not zero. ``make prove-mutants-cases`` shows it failing on two color gates that are not equivalent. That a color channel's sum ignores a color of zero weight is arithmetic through the Booth rows and the carry-save tree, and it is not proved (no solver finished within 600 s), so the six stay listed survivors: tile control mutants 75% (F75), as in release 1.3.

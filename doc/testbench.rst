@@ -78,7 +78,9 @@ with the table typed in from the specification.
 Timing of the testbench
 -----------------------
 
-``clk`` runs at the period given by ``+period_ns`` (7.41 ns by default), and
+``clk`` runs at the period given by ``+period_ns`` (7.41 ns by default, the
+135 MHz grade's; every run of the sign-off passes 6.734 ns, the 148.5 MHz
+grade's), and
 ``pclk`` at 20 ns with its first edge 3.3 ns later, so the two clocks drift
 against each other. Every input is driven 1 ns after a rising edge and every
 output is sampled at the falling edge. A netlist with zero-delay cells
@@ -482,6 +484,31 @@ uncovered taps, and it fails every case above. ``tb/dof_tile_uncovered_tb.sv``
 runs one blurred beat after reset with five uncovered slots and requires
 the sums to be known and exact. Both run in CI, in four states.
 
+The six are still survivors of the sign-off. ``make prove-mutants`` proves
+for each of them that the mutant tile and the original, from the same
+start, keep their weight sums and ``scan_out`` equal and feed their color
+channels the same clocks and weights and the same colors wherever the
+weight is not zero (section Proof of the first-beat mutants). The step that
+is left, that a color channel's sum does not depend on a color whose weight
+is zero, is arithmetic through the Booth rows and the carry-save tree, and
+no solver proved it within the time limit. The top's mutant 100 is the edit
+of ``tile_first_after_fresh`` inside ``u_tile0``, so the tile's proof covers it.
+
+==================  ==================================  ========================  ========  =====
+Mutant              Proof (``make prove-mutants``)      Result                    Time      Depth
+==================  ==================================  ========================  ========  =====
+F50 number 90       ``tile_fresh_cleared_by_valid``     channel inputs proved     34 s      4
+F50 number 91       ``tile_first_every_beat``           channel inputs proved     40 s      4
+F50 number 105      ``tile_first_e6_inverted``          channel inputs proved     31 s      4
+F50 number 106      ``tile_fresh_never``                channel inputs proved     30 s      4
+F50 number 111      ``tile_fresh_cleared_by_idle``      channel inputs proved     35 s      4
+F54 number 100      ``tile_first_after_fresh``          channel inputs proved     41 s      4
+==================  ==================================  ========================  ========  =====
+
+Mutant 106 is written as ``fresh`` read as 0 by ``first_e5``, its only
+reader, and mutant 105 as a parameter of ``dof_tile_tap`` that only
+``tap[3]`` sets.
+
 One of the top's control mutants from before release 1.3 survives:
 
 ==========================================================  ================================================================
@@ -509,12 +536,13 @@ read data is left free, which covers every content of the memories. The clock
 gates run as the kit's latch gate. Both copies start with every register at
 zero, as the sign-off's mutant proofs do, because the window has no reset. The
 engine is ABC's PDR, and a proof that does not end within the time limit
-(``PROVE_SECONDS``, 1,800 s) fails.
+(``PROVE_SECONDS``, 600 s) fails.
 
 =========================  ==================================================================
 Target                     What it runs
 =========================  ==================================================================
-``prove-mutants``          the proof of each listed mutant, into ``build/prove/`` (``PROVE_DIR``)
+``prove-mutants``          the proof of each listed mutant, into ``build/prove/`` (``PROVE_DIR``),
+                           the tile's at the depth ``PROVE_DEPTH`` (4)
 ``prove-mutants-cases``    the proof of each ``tests/cases/prove_*.txt``, which must fail with
                            every line of its ``# expect:`` comments
 =========================  ==================================================================
@@ -523,8 +551,62 @@ The case ``prove_line_store_valid_held`` keeps ``valid_e2`` through the
 reset instead, so a beat at E2 when the reset falls shifts the window once
 more after it. The proof must find that difference.
 
-``make prove-mutants`` proved the mutant in 178 s, and ``make
-prove-mutants-cases`` rejected the case in 42 s.
+``make prove-mutants`` proved the mutant in 140 s.
+
+Proof of the first-beat mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mutant of the tile is a list of text edits, found by their text and
+not by line numbers, and the script stops if an edit does not match its
+file exactly once. The edited files and ``rtl/dof_tile.sv`` are copied with
+their modules renamed, and a miter holds the original ``dof_tile`` and the
+mutant. Every input is free at every step, ``rst_n`` too, with ``scan_en``
+held at 0. The clock gates run as the kit's latch gate and the clock may
+change at any step, as in the line store's proof. Both tiles start from one
+arbitrary state, equal register for register and latch for latch, with the
+clock low. The script takes the registers from the original tile's netlist,
+so a register that a change of the RTL adds is held as well.
+
+The assertions, proved by k-induction (SymbiYosys with Yices, depth 4, two
+steps a clock), are these:
+
+==============================================  ============================================
+Register or signal                              Must hold in every step
+==============================================  ============================================
+``fresh``, ``first_e5``, ``first_e6``, the      nothing (free)
+latches of the color gates
+``color_e6`` of each tap                        equal, or ``coverage_e6`` is 0
+``color_e7`` of each tap                        equal, or ``weight_e7`` is 0
+inputs of ``u_red``, ``u_green``, ``u_blue``    clocks and weights equal, each tap's color
+                                                equal or its weight 0
+registers of the three color channels           nothing (left out)
+every other register                            equal
+weight sum of ``sum_data``, ``scan_out``        equal
+==============================================  ============================================
+
+The color channels' sums are left out because they need the arithmetic
+step. With a weight of 0 the Booth rows of a tap still depend on the odd
+bits of its color, so the carry-save rows at E8 and E9 of the two tiles
+differ while their sums are equal. With the sums of those rows held
+equal as invariants, the k-induction of ``tile_first_every_beat`` did not
+end within 600 s. The step alone, on one channel with one tap's color
+free under a weight of 0, did not end within 300 s in ABC's ``iprove``.
+
+``make prove-mutants-cases`` runs the proof on two tiles that are not
+equivalent, and it must fail with the lines of their ``# expect:`` comments:
+
+======================================  ===================================================
+Case                                    Edit and result
+======================================  ===================================================
+``prove_tile_color_gate_shut``          the E7 color gate never opens. A trace from the
+                                        start breaks ``color_e7`` of tap 5 and the red
+                                        channel's color of tap 5 at step 3, in 28 s
+``prove_tile_color_gate_cover_one``     the E6 color gate opens only for a coverage of 2 or
+                                        more. A trace breaks ``color_e6`` of tap 2 at step
+                                        3, in 40 s
+======================================  ===================================================
+
+It rejected both cases and ``prove_line_store_valid_held`` in 116 s in all.
 
 Gate-level runs
 ---------------
@@ -580,7 +662,8 @@ Reset state
 ~~~~~~~~~~~
 
 The run is in mode func (``scan_en`` and ``scan_mode`` at 0) with ``clk`` at
-7.41 ns and ``pclk`` at 20 ns, 3.3 ns later. Nothing in the netlist is
+7.41 ns and ``pclk`` at 20 ns, 3.3 ns later. The cells have no delay, so the
+period only sets how many clocks fit in the 100 ns of reset. Nothing in the netlist is
 initialized. Both resets are low from time 0 to 100 ns, their minimum, while
 the clocks run, and then both are released. From the third rising edge of
 each clock after its reset, the outputs are checked at both edges of that
@@ -639,4 +722,157 @@ Case                                       Edit
                                            one chain of every tile carries X
 ``reset_state_sylhet_dof_held_no_reset``   the reset of ``u_settings_rx.settings_held`` tied
                                            off, so ``s_axis_tready`` is X after ``rst_n``
+=========================================  ===================================================
+
+Tile power at the workload's activity
+-------------------------------------
+
+The sign-off counts each of the six tiles of the top at the power of the
+tile's own sign-off run, and that run takes its activity from the design's
+bench of ``dof_tile``, the random traffic of ``dof_tile_tb``. A tile of the
+top sees far less: in the workload run only 3,818 of 10,534 clocks carry a
+beat with ``tap_valid`` and ``tap_blur``. We measure the tile at the workload's activity by tracing
+each tile's ports in the top's workload run and replaying a trace on one
+tile.
+
+Trace and replay
+~~~~~~~~~~~~~~~~
+
+``tb/dof_tile_port_trace.sv`` is bound into every ``dof_tile`` of the top's
+testbench. At each falling edge of ``clk`` it writes one line with the
+tile's inputs and its sums, so a line holds the values of the whole cycle,
+because the top drives every tile input from registers at the rising edge.
+``make tile-trace`` runs ``test=workload`` of ``sylhet_dof_tb`` with it and
+writes ``build/tile_trace/6734ps/u_tileN.trace`` for each instance (about
+1.1 MB each, never committed). The workload's scene is drawn from the
+simulator's random numbers, so the trace is made in Verilator with seed 1,
+as the sign-off runs the top's bench. Our own simulator draws another scene
+from the same seed (478 passed pixels against the sign-off's 502).
+
+====================  ===================================================================
+Field of a line       Contents
+====================  ===================================================================
+1 to 3                ``rst_n``, ``tap_valid``, ``tap_blur``
+4, 5                  ``tap_data`` (69 hex digits) and ``center_data``
+6                     ``sum_data`` (24 hex digits)
+7                     1 when an input held unknown bits, 2 when the sums did (written
+                      as 0); always 0 in a two-state run
+====================  ===================================================================
+
+Comment lines give the instance and the clock period, and the last line
+gives the counts of cycles and beats, so a trace that was cut short is
+refused.
+
+``tb/dof_tile_replay_tb.sv`` drives one ``dof_tile`` with the trace of the
+instance that ``+tile=N`` names, from ``build/tile_trace/PSps`` at the
+period of ``+period_ns`` (``+trace_dir=DIR`` names another folder). It
+applies each line 1 ns after a rising edge, with ``tile_index`` at N, and
+checks at the falling edge:
+
+* every beat against the model's sums, five edges after the edge that takes
+  it, and the sums held in between,
+* the sums against the sums that the top's tile gave in the same cycle,
+  once the first beat has reached them, since the sum registers have no
+  reset,
+* the instance and period of the trace, and the counts of its last line.
+
+The replay of each instance at 6.734 ns checks 3,818 beats against the
+model and the sums in 8,462 cycles against the trace (``make
+tile-replay``).
+
+Figures
+~~~~~~~
+
+``make tile-power`` runs the sign-off's power check (``--only power``) on
+the layout in ``build/dof_tile``, once on the tile's own bench and once on
+the replay of each instance, at 6.734 ns and at 7.41 ns. Each run has a
+copy of the tile's configuration in ``build/tile_power/PERIODns/BENCH``
+whose design's bench is that bench and whose clock has that period
+(``scripts/tile_power_config.py``). The table gives ``make tile-power`` on
+the layout of release 1.3 (T11) and on release 1.4's tile (T13, run P2).
+The run at 7.41 ns on release 1.3's own bench gives exactly the figure of
+run F51, and the run at 6.734 ns on release 1.4's that of F71.
+
+================  ==============  =============  ==============  =============
+Power (mW)        1.3, 6.734 ns   1.3, 7.41 ns   1.4, 6.734 ns   1.4, 7.41 ns
+================  ==============  =============  ==============  =============
+own bench         18.745          17.041         18.893          17.176
+u_tile0           8.594           7.814          8.709           7.919
+u_tile1           8.526           7.753          8.631           7.849
+u_tile2           8.661           7.875          8.766           7.971
+u_tile3           8.634           7.851          8.750           7.956
+u_tile4           8.703           7.913          8.814           8.015
+u_tile5           8.692           7.904          8.807           8.008
+================  ==============  =============  ==============  =============
+
+The six instances differ by 2%, because their taps lie at different
+columns of the window. We take ``u_tile4``, the highest. The top counts one
+figure for all six copies, and the highest one bounds the drop of every
+tile in the static IR check, while it overstates the six tiles' sum by
+only 0.41 mW at 6.734 ns (51.81 mW). With it, release 1.3's top figure of
+193.86 mW (run F54, at 7.41 ns) would become 139.10 mW, since its tiles
+count 6 x 7.913 mW instead of 6 x 17.041 mW. At 6.734 ns the tiles' share
+falls from 112.47 mW to 52.22 mW.
+
+The sign-off's power check on the top's own bench, with the tile tested
+where it stands as ``dut.u_tile3`` (the sign-off's help on levels, section
+A hardened block) in a copy of the tile's configuration, gave 8.634 mW at 6.734 ns, within 0.005% of the
+replay of ``u_tile3``. The replay therefore carries the activity that the
+top's workload puts on a tile.
+
+Why the sign-off does not take this figure
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's configuration still takes its power from ``dof_tile_tb``. The
+power check takes its workload only from a run of the design's bench. With
+the replay as an ``[[extra_bench]]`` of the tile, it stops with::
+
+   error run: power.workload is plusargs, or one of the bench's runs: seed=1,period_ns=6.734, seed=2,period_ns=6.734
+
+Making the replay, or the top's bench with ``"instance"``, the design's
+bench moves ``dof_tile_tb`` into ``[[extra_bench]]``. An extra bench runs
+in neither the bench nor the gate-level check, and it does not count at a
+release. Four mutants fall only to ``dof_tile_tb``, to its resets in
+mid-traffic and its indices 6 and 7: ``valid_e6``, ``valid_e7`` and
+``valid_e9`` stuck at 1, and the comparison of ``tile_index_e5`` that
+selects slot 0's distance code stuck at 1. Without them the release run of either configuration catches 12 of
+20 control mutants (60%, against the bar of 70%) and 29 of 30 others, where
+release 1.3 caught 15 of 20 and 30 of 30. Lines and branches stay at 100%.
+
+Targets and bad inputs
+~~~~~~~~~~~~~~~~~~~~~~
+
+``TILE_TRACE_PERIOD`` sets the period of ``tile-trace`` and ``tile-replay``
+(the tile's clock by default), and ``TILE_POWER_PERIODS`` the periods of
+``tile-power``.
+
+=======================  ==================================================================
+Target                   What it runs
+=======================  ==================================================================
+``tile-trace``           the top's workload run with the trace bound into each tile
+``tile-replay``          the replay of each instance's trace on the tile's RTL, in four states
+``tile-replay-cases``    the replay on each ``tile_power_replay_NAME.sed`` case
+``tile-power``           the traces and the sign-off's power check of each bench and period,
+                         then ``tile-power-table``
+``tile-power-table``     the table above from the runs, which fails on a run whose power
+                         check did not pass or was taken on another run or period
+``tile-power-cases``     the table on each ``tile_power_table_NAME.sed`` case
+=======================  ==================================================================
+
+A case edits a copy of a trace, or of one run's ``report.json``, and
+passes only when the run fails with every line of its ``# expect:``
+comments:
+
+=========================================  ===================================================
+Case                                       Edit
+=========================================  ===================================================
+``tile_power_replay_sum_changed``          one recorded sum of ``u_tile3`` in cycle 6,000
+``tile_power_replay_beat_dropped``         the first beat of ``u_tile0`` after cycle 7,000
+                                           without ``tap_blur``
+``tile_power_replay_truncated``            ``u_tile5``'s trace cut after cycle 8,000
+``tile_power_replay_other_period``         ``u_tile2``'s trace claims 9.999 ns
+``tile_power_replay_other_instance``       ``u_tile4``'s trace names ``u_tile1``
+``tile_power_table_power_failed``          the power check of ``u_tile3`` failed
+``tile_power_table_other_run``             ``u_tile3``'s power taken on ``u_tile2``'s replay
+``tile_power_table_no_figure``             the own bench's run at 7.41 ns without its figure
 =========================================  ===================================================

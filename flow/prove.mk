@@ -1,14 +1,17 @@
-# Proofs that mutants which the benches cannot catch change no output.
+# Proofs for mutants that the benches cannot catch.
 # Included by the root Makefile, whose BUILD it uses.
 
 PROVE_DIR ?= $(BUILD)/prove
-PROVE_SECONDS ?= 1800
+PROVE_SECONDS ?= 600
+
+# k-induction depth of the tile's proofs, in steps of the miter (two a clock)
+PROVE_DEPTH ?= 4
 
 .PHONY: prove-mutants prove-mutants-cases
 
 prove-mutants:
 	@mkdir -p $(PROVE_DIR)
-	python3 scripts/prove_mutants.py --out $(PROVE_DIR) --seconds $(PROVE_SECONDS)
+	python3 scripts/prove_mutants.py --out $(PROVE_DIR) --seconds $(PROVE_SECONDS) --depth $(PROVE_DEPTH)
 
 # A case prove_NAME.txt is a mutant that is not equivalent. The proof must
 # fail on it with every line of its '# expect:' comments.

@@ -1,33 +1,82 @@
 #!/usr/bin/env python3
-"""Prove mutants of the line store equal to the RTL at the window's outputs."""
+"""Prove mutants of the line store and the tile against the RTL."""
 
 import argparse
+import json
+import os
 import pathlib
 import re
 import shutil
+import signal
 import subprocess
 import sys
+import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 RTL = ROOT / "rtl"
 STORE = "rtl/dof_line_store.sv"
+TILE = "rtl/dof_tile.sv"
+TAP = "rtl/dof_tile_tap.sv"
 
-# A mutant is a list of text edits to one RTL file. A lost reset, as the
-# sign-off draws it, holds the reset pin inactive, so the register takes its
-# input in every clock, reset or not.
+# A mutant is its unit and a list of text edits, each an RTL file with pairs
+# of old and new text. Every old text must match its file exactly once. A lost
+# reset, as the sign-off draws it, holds the reset pin inactive, so the
+# register takes its input in every clock, reset or not.
 MUTANTS = {
-    "valid_e2_never_reset": (STORE, [
+    "valid_e2_never_reset": ("line_store", [(STORE, [
         ("      valid_e2 <= 1'b0;\n", ""),
         ("      valid_e2 <= beat_valid;\n", ""),
         ("  // beat control at E3\n",
          "  always_ff @(posedge clk) valid_e2 <= beat_valid;\n\n  // beat control at E3\n"),
+    ])]),
+
+    # release 1.3's survivors in the first blurred beat after reset
+    "tile_fresh_cleared_by_valid": ("tile", [(TILE, [
+        ("      if (tap_valid & tap_blur) begin\n        fresh <= 1'b0;\n",
+         "      if (tap_valid & 1'b1) begin\n        fresh <= 1'b0;\n"),
+    ])]),
+    "tile_first_every_beat": ("tile", [(TILE, [
+        ("first_e5 <= fresh & tap_valid & tap_blur;", "first_e5 <= 1'b1;"),
+    ])]),
+    # Only tap[3]'s instance is mutated, so the tap module takes a parameter
+    # that the tile sets for that slot alone.
+    "tile_first_e6_inverted": ("tile", [
+        (TAP, [
+            ("module dof_tile_tap (", "module dof_tile_tap #(parameter bit MUTATED = 1'b0) ("),
+            ("(valid_e6 & (first_e6 | coverage_e6 != 3'd0))",
+             "(valid_e6 & ((MUTATED ? ~first_e6 : first_e6) | coverage_e6 != 3'd0))"),
+        ]),
+        (TILE, [
+            ("    dof_tile_tap u_tap (", "    dof_tile_tap #(.MUTATED (s == 3)) u_tap ("),
+        ]),
     ]),
+    # fresh has no other reader than first_e5
+    "tile_fresh_never": ("tile", [(TILE, [
+        ("first_e5 <= fresh & tap_valid & tap_blur;", "first_e5 <= 1'b0 & tap_valid & tap_blur;"),
+    ])]),
+    "tile_fresh_cleared_by_idle": ("tile", [(TILE, [
+        ("      if (tap_valid & tap_blur) begin\n        fresh <= 1'b0;\n",
+         "      if (!(tap_valid & tap_blur)) begin\n        fresh <= 1'b0;\n"),
+    ])]),
+    # the top's mutant in u_tile0, the same edit inside one tile
+    "tile_first_after_fresh": ("tile", [(TILE, [
+        ("first_e5 <= fresh & tap_valid & tap_blur;", "first_e5 <= ~fresh & tap_valid & tap_blur;"),
+    ])]),
 }
+
+# the kit's latch gate: the enable is taken while the clock is low
+GATE_MODEL = """\
+module sg13g2_slgcp_1 (input logic CLK, GATE, SCE, output logic GCLK);
+  logic enable;
+  always_latch if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+"""
 
 # The SRAM macro is a box. Both copies of the line store drive their SRAMs
 # from the one ingest, so their boxes have the same inputs and are merged,
 # and the merged read data is left free: any contents, the same for both.
-BOXES = """\
+STORE_BOXES = """\
 (* blackbox *)
 module RM_IHPSG13_1P_256x48_c2_bm_bist (
   input  logic        A_CLK, A_MEN, A_WEN, A_REN, A_DLY,
@@ -40,20 +89,14 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
 );
 endmodule
 
-// the kit's latch gate: the enable is taken while the clock is low
-module sg13g2_slgcp_1 (input logic CLK, GATE, SCE, output logic GCLK);
-  logic enable;
-  always_latch if (!CLK) enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule
-"""
+""" + GATE_MODEL
 
 # One ingest feeds the original line store and the mutant, each with its
 # own window, and the core's reset synchronizer drives their reset as at the
 # top. Every input is free, the reset pin too, at any time. Both copies start
 # with every register at zero, as the sign-off's own proofs do, because the
 # window's registers have no reset and an unknown start would differ.
-MITER = """\
+STORE_MITER = """\
 module prove_line_store
   import dof_pkg::*;
 (
@@ -98,7 +141,7 @@ module prove_line_store
     if (copy == 0) begin : store
       dof_line_store u_store (.*);
     end else begin : store
-      MUTANT_MODULE u_store (.*);
+      MUTANT_TOP u_store (.*);
     end
 
     dof_window u_window (
@@ -117,7 +160,7 @@ module prove_line_store
 endmodule
 """
 
-SBY = """\
+STORE_SBY = """\
 [options]
 mode prove
 multiclock on
@@ -132,7 +175,7 @@ flatten
 memory_map
 opt_clean
 opt_merge -share_all
-select -assert-count {sram_count} t:RM_IHPSG13_1P_256x48_c2_bm_bist
+select -assert-count 9 t:RM_IHPSG13_1P_256x48_c2_bm_bist
 delete t:RM_IHPSG13_1P_256x48_c2_bm_bist
 setundef -undriven -anyseq
 setundef -zero -init
@@ -142,13 +185,311 @@ opt_clean
 {file_list}
 """
 
-SOURCES = ["dof_pkg.sv", "dof_reset_sync.sv", "dof_ingest.sv", "dof_line_store.sv",
-           "dof_window.sv", "dof_clock_gate.sv", "dof_sram.sv"]
+STORE_SOURCES = ["rtl/dof_pkg.sv", "rtl/dof_reset_sync.sv", "rtl/dof_ingest.sv", STORE,
+                 "rtl/dof_window.sv", "rtl/dof_clock_gate.sv", "rtl/dof_sram.sv"]
+
+# The tile's miter: the original tile and the mutant take the same inputs,
+# every one free at every step, the reset too, with scan_en held at 0. They
+# start from one arbitrary state, the same register for register, with the
+# clock low so that no edge is seen before the first step. STATE_START and
+# INVARIANTS are written from the tile's registers. The color channels'
+# own registers are left out: what is proved is that each channel takes the
+# same clocks and weights in both tiles, and colors that differ only where
+# their weight is zero.
+TILE_MITER = """\
+(* blackbox *)
+module first_step (output logic first);
+endmodule
+
+module prove_tile
+  import dof_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               tap_valid,
+  input  logic                               tap_blur,
+  input  logic [TAPS_PER_TILE*WORD_BITS-1:0] tap_data,
+  input  logic [15:0]                        center_data,
+  input  logic [2:0]                         tile_index,
+  input  logic [1:0]                         scan_in
+);
+
+  logic [SUM_BITS-1:0] gold_sum_data;
+  logic [SUM_BITS-1:0] mutant_sum_data;
+  logic [1:0]          gold_scan_out;
+  logic [1:0]          mutant_scan_out;
+  logic                first;
+
+  localparam int COLOR_BITS = COLOR_WIDTH;
+  localparam int WEIGHT_BITS = WEIGHT_WIDTH;
+
+  first_step u_first (.first (first));
+
+  dof_tile gold (.*, .scan_en (1'b0), .sum_data (gold_sum_data), .scan_out (gold_scan_out));
+  MUTANT_TOP mutant (.*, .scan_en (1'b0), .sum_data (mutant_sum_data), .scan_out (mutant_scan_out));
+
+  // outputs outside the color channels
+  always_comb begin
+    output_weight_sum: assert (gold_sum_data[SUM_BITS-1 -: TILE_WEIGHT_BITS]
+                               == mutant_sum_data[SUM_BITS-1 -: TILE_WEIGHT_BITS]);
+    output_scan_out: assert (gold_scan_out == mutant_scan_out);
+  end
+
+  // start
+  always_comb begin
+    if (first) begin
+      assume (!clk);
+STATE_START
+    end
+  end
+
+  // registers and the channels' inputs
+  always_comb begin
+INVARIANTS
+  end
+
+endmodule
+"""
+
+TILE_SBY = """\
+[options]
+mode prove
+multiclock on
+depth {depth}
+
+[engines]
+smtbmc yices
+
+[script]
+read_verilog -formal first_step.v
+read_slang --top prove_tile {files}
+prep -top prove_tile
+flatten
+select -assert-count 1 t:$initstate
+opt_clean
+setundef -undriven -anyseq
+opt_clean
+
+[files]
+{file_list}
+"""
+
+FIRST_STEP = """\
+module first_step (output first);
+  assign first = $initstate;
+endmodule
+"""
+
+# Registers of the tile that the mutants may change. The first beat's control
+# and the color clocks' latches take any value, and a color may differ where
+# its weight is zero. Every other register is equal in the two copies, but
+# for those of the color channels.
+FREE = re.compile(r"(fresh|first_e5|first_e6|tap\[\d+\]\.u_tap\.u_color_gate_e[67]\.u_gate\.enable)$")
+COLOR_E6 = re.compile(r"tap\[(\d+)\]\.u_tap\.color_e6$")
+COLOR_E7 = re.compile(r"tap\[(\d+)\]\.u_tap\.color_e7$")
+CHANNELS = ("u_red", "u_green", "u_blue")
+CHANNEL = re.compile(rf"({'|'.join(CHANNELS)})\.")
+
+
+def tile_sources():
+    design = json.loads((ROOT / "designs" / "dof_tile.json").read_text())
+    return design["files"]
+
+
+def apply_edits(rtl_file, edits):
+    text = (ROOT / rtl_file).read_text()
+    for old, new in edits:
+        if text.count(old) != 1:
+            raise SystemExit(f"edit does not match {rtl_file} exactly once: {old!r}")
+        text = text.replace(old, new)
+    return text
+
+
+def make_mutant(name, top, sources, edits):
+    """Copies of the edited files and of the unit's top file, with their modules renamed."""
+    texts = {rtl_file: apply_edits(rtl_file, file_edits) for rtl_file, file_edits in edits}
+    top_file = next(path for path in sources if re.search(rf"^module {top}\b", (ROOT / path).read_text(), re.M))
+    texts.setdefault(top_file, (ROOT / top_file).read_text())
+
+    modules = set()
+    for rtl_file, text in texts.items():
+        found = re.findall(r"^module\s+(\w+)", text, re.M)
+        if not found:
+            raise SystemExit(f"{rtl_file}: no module")
+        modules.update(found)
+    renamed = {}
+    for rtl_file, text in texts.items():
+        for module in modules:
+            text = re.sub(rf"\b{module}\b", f"{module}_{name}", text)
+        renamed[rtl_file] = text
+    return renamed, f"{top}_{name}"
+
+
+def tile_registers(folder, sources):
+    """Name of every register and latch of the original tile, from its netlist."""
+    paths = [str(ROOT / path) for path in sources] + [str(folder / "gate_model.sv")]
+    script = (f"read_slang --top dof_tile {' '.join(paths)}; prep -top dof_tile; flatten; "
+              f"opt_clean; write_json {folder / 'tile.json'}")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"the tile's netlist was not written:\n{result.stdout}{result.stderr}")
+    module = json.loads((folder / "tile.json").read_text())["modules"]["dof_tile"]
+
+    names = {}
+    for net, info in module["netnames"].items():
+        if not info.get("hide_name"):
+            names.setdefault(tuple(info["bits"]), []).append(net)
+    registers = set()
+    for cell, info in module["cells"].items():
+        if not re.search(r"dff|latch", info["type"]):
+            continue
+        bits = tuple(info["connections"]["Q"])
+        candidates = names.get(bits, [])
+        own = cell.removeprefix("$driver$")
+        if own in candidates:
+            registers.add(own)
+        elif len(candidates) == 1:
+            registers.add(candidates[0])
+        else:
+            raise SystemExit(f"register {cell} has no single name: {candidates}")
+    if not registers:
+        raise SystemExit("the tile has no register")
+    widths = {net: len(info["bits"]) for net, info in module["netnames"].items()}
+    return sorted(registers), widths
+
+
+def label(register):
+    return re.sub(r"\W+", "_", register).strip("_")
+
+
+def tile_invariants(registers):
+    start = []
+    invariants = []
+    taps = set()
+    for register in registers:
+        start.append(f"      assume (gold.{register} == mutant.{register});")
+        if FREE.search(register) or CHANNEL.match(register):
+            continue
+        if match := COLOR_E6.search(register):
+            tap = f"tap[{match.group(1)}].u_tap"
+            invariants.append(f"    {label(register)}: assert (gold.{register} == mutant.{register}"
+                              f" || gold.{tap}.coverage_e6 == 3'd0);")
+        elif match := COLOR_E7.search(register):
+            taps.add(int(match.group(1)))
+            tap = f"tap[{match.group(1)}].u_tap"
+            invariants.append(f"    {label(register)}: assert (gold.{register} == mutant.{register}"
+                              f" || gold.{tap}.weight_e7 == '0);")
+        else:
+            invariants.append(f"    {label(register)}: assert (gold.{register} == mutant.{register});")
+    if not taps:
+        raise SystemExit("the tile has no color_e7 register")
+
+    # inputs of each color channel, the colors tap by tap
+    for channel in CHANNELS:
+        for port in ("clk_e8", "clk_e9", "clk_e10", "weights"):
+            invariants.append(f"    {channel}_{port}: assert (gold.{channel}.{port} == mutant.{channel}.{port});")
+        for tap in sorted(taps):
+            color = f"colors[{tap}*COLOR_BITS +: COLOR_BITS]"
+            weight = f"weights[{tap}*WEIGHT_BITS +: WEIGHT_BITS]"
+            invariants.append(f"    {channel}_color_{tap}: assert (gold.{channel}.{color} == mutant.{channel}.{color}"
+                              f" || gold.{channel}.{weight} == '0);")
+    return "\n".join(start), "\n".join(invariants)
+
+
+def write_line_store(folder, name, edits):
+    texts, top = make_mutant(name, "dof_line_store", STORE_SOURCES, edits)
+    paths = [ROOT / path for path in STORE_SOURCES]
+    for rtl_file, text in texts.items():
+        path = folder / ("mutant_" + pathlib.Path(rtl_file).name)
+        path.write_text(text)
+        paths.append(path)
+    (folder / "boxes.sv").write_text(STORE_BOXES)
+    (folder / "miter.sv").write_text(STORE_MITER.replace("MUTANT_TOP", top))
+    paths += [folder / "boxes.sv", folder / "miter.sv"]
+    names = " ".join(path.name for path in paths)
+    (folder / "proof.sby").write_text(
+        STORE_SBY.format(files=names, file_list="\n".join(str(path) for path in paths)))
+
+
+def write_tile(folder, name, edits, depth):
+    sources = tile_sources()
+    texts, top = make_mutant(name, "dof_tile", sources, edits)
+    (folder / "gate_model.sv").write_text(GATE_MODEL)
+    registers, widths = tile_registers(folder, sources)
+    start, invariants = tile_invariants(registers)
+
+    paths = [ROOT / path for path in sources]
+    for rtl_file, text in texts.items():
+        path = folder / ("mutant_" + pathlib.Path(rtl_file).name)
+        path.write_text(text)
+        paths.append(path)
+    miter = TILE_MITER.replace("MUTANT_TOP", top).replace("STATE_START", start).replace("INVARIANTS", invariants)
+    miter = miter.replace("COLOR_WIDTH", str(widths["tap[0].u_tap.color_e7"] // 3))
+    miter = miter.replace("WEIGHT_WIDTH", str(widths["tap[0].u_tap.weight_e7"]))
+    (folder / "miter.sv").write_text(miter)
+    (folder / "first_step.v").write_text(FIRST_STEP)
+    paths += [folder / "gate_model.sv", folder / "miter.sv"]
+    names = " ".join(path.name for path in paths)
+    file_list = "\n".join(str(path) for path in paths + [folder / "first_step.v"])
+    (folder / "proof.sby").write_text(TILE_SBY.format(depth=depth, files=names, file_list=file_list))
+
+
+def failed_properties(log):
+    """Assertions that a trace from the start breaks, and the step of that trace."""
+    found = re.findall(r"basecase: .*Assert failed in \S+: (\S+)", log)
+    steps = re.findall(r"basecase: .*Checking assertions in step (\d+)", log)
+    return sorted(set(found)), (steps[-1] if steps else "?")
+
+
+def prove(name, unit, edits, out, seconds, depth):
+    folder = out / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    if unit == "line_store":
+        write_line_store(folder, name, edits)
+        outputs = "the window's outputs"
+    else:
+        write_tile(folder, name, edits, depth)
+        outputs = "the tile's outputs"
+
+    command = ["sby", "-f", "-d", str(folder / "run"), str(folder / "proof.sby")]
+    began = time.monotonic()
+    # The solvers run in their own session, so that a time-out ends them too.
+    process = subprocess.Popen(command, cwd=folder, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                               text=True, start_new_session=True)
+    try:
+        log, _ = process.communicate(timeout=seconds)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        print(f"{name}: FAIL, no answer within {seconds} s")
+        return False
+    spent = time.monotonic() - began
+    (folder / "sby.log").write_text(log)
+    status = folder / "run" / "status"
+    verdict = status.read_text().split()[0] if status.exists() else "ERROR"
+    if process.returncode == 0 and verdict == "PASS":
+        if unit == "line_store":
+            print(f"{name}: PROVED, {outputs} are equal for every input sequence ({spent:.0f} s)")
+        else:
+            print(f"{name}: PROVED, the weight sum and scan_out are equal, and the color channels take the same"
+                  f" inputs but for colors of weight zero ({spent:.0f} s, k-induction of depth {depth})")
+        return True
+    if verdict == "FAIL":
+        properties, step = failed_properties(log)
+        if unit == "line_store":
+            print(f"{name}: FAIL, {outputs} differ (trace in {folder / 'run'})")
+        else:
+            print(f"{name}: FAIL, a trace from the start breaks {', '.join(properties) or 'no named assertion'}"
+                  f" at step {step} (trace in {folder / 'run' / 'engine_0'}, {spent:.0f} s)")
+    else:
+        print(f"{name}: FAIL, sby ended with {verdict} (exit {process.returncode}), see {folder / 'sby.log'}")
+    return False
 
 
 def read_case(path):
-    """A case file holds 'file:' once and pairs of 'old:' and 'new:' lines."""
-    rtl_file = None
+    """A case file holds 'file:' lines, each followed by pairs of 'old:' and 'new:' lines."""
     edits = []
     for line in path.read_text().splitlines():
         if not line.strip() or line.startswith("#"):
@@ -156,80 +497,43 @@ def read_case(path):
         key, _, value = line.partition(":")
         value = value.strip()
         if key == "file":
-            rtl_file = value
-        elif key == "old":
-            edits.append([value, None])
-        elif key == "new" and edits and edits[-1][1] is None:
-            edits[-1][1] = value
+            edits.append((value, []))
+        elif key == "old" and edits:
+            edits[-1][1].append([value, None])
+        elif key == "new" and edits and edits[-1][1] and edits[-1][1][-1][1] is None:
+            edits[-1][1][-1][1] = value
         else:
             raise SystemExit(f"{path}: unparsed line: {line}")
-    if rtl_file != STORE or not edits or any(new is None for _, new in edits):
-        raise SystemExit(f"{path}: needs 'file: {STORE}' and pairs of old and new lines")
-    return rtl_file, [(old, new) for old, new in edits]
-
-
-def make_mutant(rtl_file, edits, module):
-    text = (ROOT / rtl_file).read_text()
-    for old, new in edits:
-        if text.count(old) != 1:
-            raise SystemExit(f"edit does not match {rtl_file} exactly once: {old!r}")
-        text = text.replace(old, new)
-    text, count = re.subn(r"^module dof_line_store\b", f"module {module}", text, flags=re.M)
-    if count != 1:
-        raise SystemExit(f"{rtl_file}: no module dof_line_store")
-    return text
-
-
-def prove(name, rtl_file, edits, out, seconds):
-    folder = out / name
-    if folder.exists():
-        shutil.rmtree(folder)
-    folder.mkdir(parents=True)
-
-    module = "dof_line_store_" + name
-    (folder / "mutant.sv").write_text(make_mutant(rtl_file, edits, module))
-    (folder / "boxes.sv").write_text(BOXES)
-    (folder / "miter.sv").write_text(MITER.replace("MUTANT_MODULE", module))
-
-    paths = [RTL / source for source in SOURCES]
-    paths += [folder / "mutant.sv", folder / "boxes.sv", folder / "miter.sv"]
-    names = " ".join(path.name for path in paths)
-    (folder / "proof.sby").write_text(
-        SBY.format(files=names, sram_count=9, file_list="\n".join(str(path) for path in paths)))
-
-    command = ["sby", "-f", "-d", str(folder / "run"), str(folder / "proof.sby")]
-    try:
-        result = subprocess.run(command, cwd=folder, capture_output=True, text=True, timeout=seconds)
-    except subprocess.TimeoutExpired:
-        print(f"{name}: FAIL, no answer within {seconds} s")
-        return False
-    (folder / "sby.log").write_text(result.stdout + result.stderr)
-    status = (folder / "run" / "status")
-    verdict = status.read_text().split()[0] if status.exists() else "ERROR"
-    if result.returncode == 0 and verdict == "PASS":
-        print(f"{name}: PROVED, the window's outputs are equal for every input sequence")
-        return True
-    if verdict == "FAIL":
-        print(f"{name}: FAIL, the window's outputs differ (trace in {folder / 'run'})")
+    if not edits or any(not pairs or any(new is None for _, new in pairs) for _, pairs in edits):
+        raise SystemExit(f"{path}: needs 'file:' lines with pairs of old and new lines")
+    files = {rtl_file for rtl_file, _ in edits}
+    if files <= set(STORE_SOURCES) and STORE in files:
+        unit = "line_store"
+    elif files <= set(tile_sources()):
+        unit = "tile"
     else:
-        print(f"{name}: FAIL, sby ended with {verdict} (exit {result.returncode}), see {folder / 'sby.log'}")
-    return False
+        raise SystemExit(f"{path}: the files {sorted(files)} are neither the line store's nor the tile's")
+    return unit, [(rtl_file, [tuple(pair) for pair in pairs]) for rtl_file, pairs in edits]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--case", type=pathlib.Path, help="prove this mutant instead of the listed ones")
+    parser.add_argument("--only", help="prove only the listed mutants whose names contain this")
     parser.add_argument("--seconds", type=int, default=900)
+    parser.add_argument("--depth", type=int, default=4, help="depth of the tile's k-induction, in steps")
     args = parser.parse_args()
 
     if args.case:
-        rtl_file, edits = read_case(args.case)
-        jobs = {args.case.stem: (rtl_file, edits)}
+        unit, edits = read_case(args.case)
+        jobs = {args.case.stem: (unit, edits)}
     else:
-        jobs = MUTANTS
-    results = [prove(name, rtl_file, edits, args.out.resolve(), args.seconds)
-               for name, (rtl_file, edits) in jobs.items()]
+        jobs = {name: job for name, job in MUTANTS.items() if not args.only or args.only in name}
+        if not jobs:
+            raise SystemExit(f"no mutant matches {args.only}")
+    results = [prove(name, unit, edits, args.out.resolve(), args.seconds, args.depth)
+               for name, (unit, edits) in jobs.items()]
     sys.exit(0 if all(results) else 1)
 
 
