@@ -139,7 +139,7 @@ worse of its two nets.
 Clocks
 ------
 
-``clk`` (135 MHz, 7.41 ns) and ``pclk`` (50 MHz, 20.0 ns) are asynchronous
+``clk`` (148.5 MHz, 6.734 ns) and ``pclk`` (50 MHz, 20.0 ns) are asynchronous
 to each other, and both enter on the south edge (pin table above). Inside
 the macro ``clk`` runs north to a root buffer in the middle of the window
 band and ``pclk`` feeds a small tree of its own at the south end of the
@@ -170,7 +170,7 @@ through case analysis in its constraints:
 =======  =======  =========  ================  ================
 Mode     scan_en  scan_mode  ``clk``           ``pclk``
 =======  =======  =========  ================  ================
-func     0        0          7.41 ns           20.0 ns
+func     0        0          6.734 ns          20.0 ns
 shift    1        1          40.0 ns (25 MHz)  40.0 ns (25 MHz)
 capture  0        1          40.0 ns (25 MHz)  40.0 ns (25 MHz)
 =======  =======  =========  ================  ================
@@ -225,10 +225,10 @@ Both are active low and asynchronous. Assertion takes effect at once, and
 release passes a two-flop synchronizer in the domain's own clock, so each
 domain leaves reset two cycles of its own clock after its pin rises, and the
 chip need not time the release against either clock. Inside the macro the
-path from each reset pin is bounded to one period of its clock (7.41 ns and
+path from each reset pin is bounded to one period of its clock (6.734 ns and
 20.0 ns in func, 40.0 ns in shift) and has no hold check.
 
-Each reset must stay low for at least 100 ns, that is 14 ``clk`` or 5
+Each reset must stay low for at least 100 ns, that is 15 ``clk`` or 5
 ``pclk`` periods. Both minimums assume that both clocks run, since each is
 set by a synchronizer in the other domain (*Sylhet-DOF specification*,
 section Resets). What each reset does alone:

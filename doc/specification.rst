@@ -277,7 +277,7 @@ input beat ``x`` completes the window of output pixel ``x`` for
 ``4 <= x <= 243``, so beats 0 to 3 and 244 to 247 produce no output.
 
 At 1080p60, N = 1088 and a frame is 8 x 1088 x 248 = 2,158,592 beats of the
-2,250,000 clocks available. The rules for malformed lines, starts in
+2,475,000 clocks available at 148.5 MHz (2,250,000 at 135 MHz). The rules for malformed lines, starts in
 mid-line and gaps are in the interface document.
 
 Pipeline
@@ -532,7 +532,7 @@ Minimum lengths:
 ==========  =================================  ==================================
 Reset       Minimum low time                   Reason
 ==========  =================================  ==================================
-rst_n       100 ns (5 pclk or 14 clk periods)  the APB side must see core_alive
+rst_n       100 ns (5 pclk or 15 clk periods)  the APB side must see core_alive
                                                low through its two-flop
                                                synchronizer and its edge register
 presetn     100 ns (5 pclk periods)            the core's synchronizers of the
@@ -583,7 +583,7 @@ edge, its edges 1, 2 and 3 come 18.5, 38.5 and 58.5 ns later, so an ``rst_n``
 that falls 45 ns after ``presetn`` rises is in the second row.
 
 With ``presetn`` alone the reset values go out at edge 4. The core copies
-them within three ``clk`` periods (22.2 ns), and the acknowledge has passed
+them within three ``clk`` periods (20.2 ns at 148.5 MHz, 22.2 ns at 135 MHz), and the acknowledge has passed
 the APB side's synchronizer at edge 6 or 7, so the resend starts at edge 7 or
 8. Its acknowledge takes three or four edges more, so ``busy`` is 0 from edge
 10 at the earliest and from edge 12 at the latest.
@@ -593,7 +593,7 @@ rise that the APB side sees is the one after the core leaves reset, so two
 sends are made again. The reset values wait in flight for the core, which
 leaves reset at the second ``clk`` edge after ``rst_n`` rises, raises
 ``core_alive`` at the third and acknowledges the reset values at the fifth,
-at most 37.05 ns after the rise. The APB side has the acknowledge and wants
+at most 33.67 ns after the rise at 148.5 MHz (37.05 ns at 135 MHz). The APB side has the acknowledge and wants
 the resend by edge 4, so the resend starts by edge 5 and ``busy`` is 0 from
 edge 9. The acknowledge can't have crossed before edge 4, so ``busy`` reads 1
 up to edge 3.
