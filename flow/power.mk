@@ -17,8 +17,9 @@ power-breakdown:
 # Each case runs on a copy of both run folders made of links, in which only
 # the edited file is real. A case NAME.sed edits the top's instances.tsv,
 # NAME.tile.sed the tile's and NAME.report.sed the top's report.json. A case
-# NAME.py is given the copy's folder and changes it itself. The script must
-# fail with every line that the case expects.
+# NAME.py is given the copy's folder and changes it itself. A case's
+# '# options:' line is passed to the script, which must fail with every line
+# that the case expects.
 power-breakdown-cases:
 	@[ -d $(POWER_TOP_RUN) ] && [ -d $(POWER_TILE_RUN) ] || { echo "$@: $(POWER_TOP_RUN) or $(POWER_TILE_RUN) missing"; exit 1; }
 	@mkdir -p $(POWER_BUILD)/cases
@@ -47,7 +48,8 @@ power-breakdown-cases:
 	    python3 $$case $$copy > $$log 2>&1; edit=$$?; \
 	  fi; \
 	  if [ $$edit -ne 0 ]; then echo "$$name: the edit failed"; failed=$$((failed + 1)); continue; fi; \
-	  python3 scripts/power_breakdown.py $$copy/top $$copy/tile --out $$copy.rst >> $$log 2>&1; status=$$?; \
+	  python3 scripts/power_breakdown.py $$copy/top $$copy/tile --out $$copy.rst $$(sed -n 's/^# options: //p' $$case) \
+	    >> $$log 2>&1; status=$$?; \
 	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do grep -Fq -- "$$line" $$log || echo "$$line"; done); \
 	  if ! grep -q '^# expect: ' $$case; then echo "$$name: the case expects nothing"; failed=$$((failed + 1)); \
 	  elif [ $$status -eq 0 ]; then echo "$$name: the script passed a bad input"; failed=$$((failed + 1)); \

@@ -644,6 +644,8 @@ def main():
     parser.add_argument("tile", help="sign-off run folder of dof_tile")
     parser.add_argument("--out", required=True, help="RST document to write")
     parser.add_argument("--runs", default="", help="run names of top and tile, as 'F46 F44'")
+    parser.add_argument("--top-alone", action="store_true",
+                        help="the top's run is a power check alone, which counts no tile: the tiles are added here")
     options = parser.parse_args()
     top_run, tile_run = (options.runs.split() + ["", ""])[:2]
 
@@ -654,17 +656,21 @@ def main():
         tile_count = sum(1 for cell, _ in top.design.netlist.values() if cell == "dof_tile")
         counted = [float(value) for note in top.report.get("checks", {}).get("power", {}).get("notes", [])
                    for value in re.findall(r"each dof_tile counts with the ([\d.]+) mW", note)]
-        if len(counted) != 1:
+        if options.top_alone:
+            if counted:
+                raise Failure(f"{options.top}/report.json: its power counts each tile already, not a top alone")
+        elif len(counted) != 1:
             raise Failure(f"{options.top}/report.json: no note of the power each tile counts with")
-        if abs(counted[0] - tile.power_mw) > 0.01:
+        elif abs(counted[0] - tile.power_mw) > 0.01:
             raise Failure(f"the top counts each tile at {counted[0]} mW, the tile run gives {tile.power_mw:.2f} mW")
         tile_mw = tile.total_w * 1e3
         if abs(tile_mw - tile.power_mw) > TOLERANCE_MW:
             raise Failure(f"tile: the instances give {tile_mw:.2f} mW, the sign-off {tile.power_mw:.2f} mW")
         top_mw = top.total_w * 1e3 + tile_count * tile.power_mw
-        if abs(top_mw - top.power_mw) > TOLERANCE_MW:
+        top_signoff = top.power_mw + (tile_count * tile.power_mw if options.top_alone else 0.0)
+        if abs(top_mw - top_signoff) > TOLERANCE_MW:
             raise Failure(f"top: the instances and {tile_count} tiles give {top_mw:.2f} mW, "
-                          f"the sign-off {top.power_mw:.2f} mW")
+                          f"the sign-off {top_signoff:.2f} mW")
     except Failure as failure:
         print(f"power breakdown: FAIL {failure}")
         return 1
@@ -687,7 +693,8 @@ def main():
     out.append(rst_table(["Level", "mW", "Source"], [
         ["top's own cells", f"{top.total_w * 1e3:.2f}", f"instances.tsv of {top_label}"],
         [f"{tile_count} tiles", f"{tile_share:.2f}", f"{tile_count} x {tile.power_mw:.2f} mW, power_mw of {tile_label}"],
-        ["total", f"{top_mw:.2f}", f"power_mw of {top_label} is {top.power_mw:.2f}"],
+        ["total", f"{top_mw:.2f}", f"power_mw of {top_label} is {top.power_mw:.2f}"
+         + (f", without the tiles" if options.top_alone else "")],
         ["tile's own cells", f"{tile_mw:.2f}", f"instances.tsv of {tile_label}, power_mw {tile.power_mw:.2f}"],
     ]))
     out += [f"Each level reconciles to its sign-off figure within {TOLERANCE_MW} mW.", ""]
