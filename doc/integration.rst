@@ -638,6 +638,59 @@ settings_status0,  2 x 16  all    ``u_settings_rx``, ``u_status_tx``
 spread0 to 6       7 x 16  all    none, at centers of all cells east of the SRAMs
 =================  ======  =====  ================================================
 
+Release 1.4, the 148.5 MHz grade
+--------------------------------
+
+Release 1.4 runs ``clk`` at 148.5 MHz (6.734 ns) with release 1.3's
+function, ports, register map and latency (*Sylhet-DOF specification*,
+section Port budgets and clock arrival). A parent sees:
+
+- The period: ``clk`` is 6.734 ns in func. ``pclk`` stays 20 ns and both
+  scan modes 25 MHz. The port budgets keep their absolute figures, and
+  every reset and crossing inside the macro is bounded to 6.734 ns.
+- The pins: every signal pin stands where release 1.3 put it (``make
+  pin-places-check``), with the same names, edges, layers and sizes, and the
+  outline is unchanged. Inside, the SRAM column has a wider middle channel
+  (*Sylhet-DOF floorplan and clocking*, section SRAM column), which a parent
+  does not see.
+- The insertion delay fell again. ``clk`` reaches the registers at a mean of
+  2.896 ns at slow, 1.810 at typical and 1.209 at fast (run F77), where
+  release 1.3 gave 3.566, 2.201 and 1.421 (F54). The view's
+  ``max_clock_tree_path`` is 3.731 ns at slow and 1.544 at fast (4.164 and
+  1.724 in release 1.3). The chip's tree must be balanced again.
+- The workload power at the typical corner is 214.8 mW at 6.734 ns (F77),
+  where release 1.3 drew 193.9 mW at 7.41 ns and 213.2 mW at 6.734 ns. The
+  static drop is 0.504% of the supply at the top and 0.066% in a tile
+  (F77, F75).
+
+The timing views' arcs against release 1.3's, as the largest value of each
+arc's tables (``scripts/liberty_compare.py`` on the hand-off of release 1.3
+and that of F77; the eight largest changes at slow):
+
+==================  ==============  ===========  ===========  ===========
+Pin                 Arc             1.3 (ns)     1.4 (ns)     Change (ns)
+==================  ==============  ===========  ===========  ===========
+``scan_en``         setup           14.089       15.474       +1.385
+``scan_out``        clock to out    7.533        6.342        -1.191
+``s_axis_tvalid``   setup           -2.011       -1.071       +0.940
+``scan_en``         hold            3.082        2.206        -0.876
+``scan_en``         hold (pclk)     0.478        -0.375       -0.853
+``s_axis_tvalid``   hold            3.184        2.382        -0.802
+``s_axis_tready``   clock to out    6.129        5.342        -0.787
+``m_axis_tlast``    clock to out    7.466        6.773        -0.693
+==================  ==============  ===========  ===========  ===========
+
+At the ``s_axis`` pins the macro now wants its data up to 0.94 ns earlier
+against the clock pin and holds it up to 0.80 ns less, which the 4.8 ns
+budget, counted from the mean arrival, already allows for: the sign-off
+reads +0.260 ns on that path (F77). The tile's view has
+the same ports and outline; its ``tap_blur`` and ``sum_data`` budgets are
+4.8 ns, and its clock insertion is 1.48 ns of mean arrival (F75).
+
+The spares of both levels are all free, in the same groups as release
+1.3's, and a metal-only trial in the output stage signs off at 6.734 ns in
+every mode (*The 148.5 MHz grade*, section Result).
+
 Flat timing and the sign-off's figures
 --------------------------------------
 

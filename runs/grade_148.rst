@@ -106,3 +106,142 @@ Power follows the clock. Release 1.3 drew 193.86 mW at 7.41 ns (F54), and
 its dynamic part grows with the clock rate, so about 213 mW is expected at
 6.734 ns before the fixes, and 214 to 216 mW after them, within the 219.6 mW
 goal. The latency stays 18 clocks and no port, pin or register changes name.
+
+The review
+----------
+
+The plan and the planned RTL were read against the specification before
+the RTL was committed, and the findings are rows R25 to R34 of the review
+table: the line store proof's harness broken by the renamed ports, the
+reset minimum in clock periods, stale documents, the power goal's small
+room, the blur decision's flow margin, a wrong figure (the tile needs 1.66
+ns from ``tap_blur``, corrected above), the stream input as the thinnest
+path left, new mutant sites, the tile's reset split and the benches'
+default period. The reading also proved the planned line store and window,
+and the planned output stage, equal to release 1.3's at their outputs.
+
+Result
+------
+
+Both levels were laid out again at 6.734 ns (tile T12 and T13, top R19 to
+R21). The tile's budgets and the two RTL changes closed every class on the
+first layouts (F67, F68, X18). The tile's first hold figure, +0.080 ns on
+``tap_data`` into ``taps_e5``, sat on the floor, so its repair margins became
+0.13 ns for hold and 0.20 ns for setup (T13). The SRAM column was then drawn
+again for the route margin (section Route margin below), which gave R21.
+
+==========================  ==============  ==============  ==============  =========
+Figure                      Release 1.3     1.3 at 6.734    Release 1.4     Runs
+                            (7.41 ns)       ns
+==========================  ==============  ==============  ==============  =========
+tile setup at slow          +0.429          -0.247          +0.224          F63, F75
+tile hold at fast           +0.087          +0.087          +0.113          F63, F75
+top setup at slow           +0.475          -0.201          +0.260          F64, F77
+top hold at fast            +0.117          +0.117          +0.098          F64, F77
+flat, worst of all          +0.590          -0.202          +0.261          X17, X19
+least tile budget room      0.953           0.953           1.037           X14, X17, X19
+power (mW)                  193.86          213.20          214.77          F54, F66, F77
+tile power, own bench       17.04           18.74           18.89           F51, F65, F75
+tile power, workload        7.91            8.70            8.81            P1, P2
+static drop, top + tile     0.498%          --              0.570%          F54, F51, F77, F75
+==========================  ==============  ==============  ==============  =========
+
+The worst setup path of the top is the stream input, ``s_axis_tdata[30]``
+into ``u_ingest.data_e0[30]`` (+0.260 ns), and its worst hold the write data
+into ``u_sram8`` at fast (+0.098 ns). The tile's worst setup is ``tap_blur``
+into its E5 clock gate (+0.224 ns). Every mode and corner passes at both
+levels.
+
+Setup slack by class on the released layouts (X19, ``make slack-classes``):
+
+================================  =====  ======  =====  ==================================================
+Class                             Miss   Worst   Stage  Worst path
+================================  =====  ======  =====  ==================================================
+stream input                      0      +0.261  E0     ``s_axis_tdata[30]`` to ``u_ingest.data_e0[30]``
+SRAM read                         0      +0.335  E3     SRAM 4 ``A_DOUT[0]`` to ``data_e3[4][0]``
+ingest and line store             0      +0.367  --     ``u_ingest.user_e0[0]`` to ``sram_din[41]``
+divide                            0      +0.418  E14    ``weight_e13[13]`` to ``remainder_e14[0][12]``
+tile: colors and clock gates      0      +0.430  E6     ``center_e5[2]`` to a color gate's enable
+window band and rotation mux      0      +0.451  E4     ``data_e3[3][11]`` to ``gen_row[6].position_e4``
+tile: Booth and carry-save tree   0      +0.455  E8     ``weight_e7[1]`` to ``early_bit``
+reduction                         0      +0.551  E12    ``carry_e11[1][1]`` to ``total_e12[1][27]``
+center path                       0      +0.555  E9     ``area_e8[1]`` to ``high_e9[2][15]``
+stream ready                      0      +0.571  --     ``s_axis_tready`` to the pin
+tile: final adder and sums        0      +0.577  E10    ``final_bit[5]`` to ``sum_e10``
+output stage                      0      +0.590  E17    ``m_axis_tlast`` to the pin
+tile: weights                     0      +1.152  E7     ``coverage_e6[1]`` to ``weight_e7``
+prepass decision                  0      +1.191  E5     window E4 to ``u_tile5`` E5 gate
+tile: sums out to reduction       0      +1.336  E11    ``sum_e10[4]`` to ``u_reduce.sum_e11``
+band into tile                    0      +1.519  E5     window E4 to ``u_tile5/valid_e5``
+SRAM inputs                       0      +2.793  --     ``sram_din[37]`` to SRAM 2 ``A_DIN``
+reset                             0      +3.295  --     ``u_core_reset.stage2`` to ``valid_e[11]`` (recovery)
+APB and crossings                 0      +3.792  --     ``settings_held`` to ``status_word[22]``
+================================  =====  ======  =====  ==================================================
+
+The stream input limits the grade: its 1.714 ns inside the block hold a
+hold delay cell of about 0.6 ns at slow, because the input's early budget
+is 0 ns at the mean clock arrival. It is the one class left under +0.3 ns.
+
+Every tile budget holds at every position in every mode (X19). The least
+room on the late side is 1.037 ns on ``tap_data`` (``u_tile1`` in capture),
+1.070 ns on ``center_data``, 1.179 ns on ``tap_blur`` and 1.218 ns on
+``sum_data``; ``rst_n`` keeps 2.981 ns. Flat timing agrees with the
+sign-off's reported register paths within 0.05 ns.
+
+Power by unit (``make power-breakdown``; release 1.3 at 6.734 ns with
+``--top-alone``, whose top run counts no tile):
+
+==============================  ============  ============  ============
+Unit (mW)                       1.3, 7.41 ns  1.3, 6.734    1.4, 6.734
+==============================  ============  ============  ============
+six tiles (own bench)           102.25        112.47        113.36
+top clock buffers at the tiles  0.21          0.23          0.19
+nine SRAMs (line store)         56.69         62.35         62.18
+window band                     23.14         25.45         26.61
+ingest                          2.70          2.97          2.69
+prepass                         0.03          0.03          0.06
+center, reduction, divide       6.18          6.79          6.80
+output                          1.83          2.01          1.97
+APB                             0.70          0.75          0.74
+rest                            0.14          0.16          0.17
+total                           193.86        213.20        214.77
+==============================  ============  ============  ============
+
+==================  ============  ============  ============
+Top's own (mW)      1.3, 7.41 ns  1.3, 6.734    1.4, 6.734
+==================  ============  ============  ============
+clock network       22.96         25.23         25.65
+register internal   11.10         12.21         11.96
+combinational       7.75          8.53          9.02
+SRAM                49.79         54.76         54.76
+total               91.62         100.74        101.41
+==================  ============  ============  ============
+
+Runs F54 and F51, F66 and F65, F77 and F75. The window band, which now
+holds the 81 select registers, grew by 1.16 mW, and one tile by 0.15 mW
+with its larger hold margin. X17 gives the budget room of func at slow
+only. Each tile counts at its own bench's power, as
+the sign-off takes it; at the workload's activity a tile draws 8.81 mW
+(``u_tile4``, the busiest, P2), and the top would read 214.77 - 6 x (18.89 -
+8.81) = 154.3 mW (*Sylhet-DOF testbench*, section Tile power at the
+workload's activity).
+
+Route margin
+~~~~~~~~~~~~
+
+Runs G38 to G43 (run record *Route margin of the top*) found the overflow
+beside the middle channel made by the rotation mux's 414 read-data nets,
+and widened that channel to 338 um with the outer ones at 80 um. On the
+released netlist (R21, G44) the global route keeps 17 tracks of overflow
+at 5% less capacity and 25 at 10%, where release 1.3 kept 22 and 123
+(G37); with release 1.3's netlist the same floorplan kept 10 and 8 (G41).
+No overflow at 5% is not reached.
+
+Metal-only trial
+~~~~~~~~~~~~~~~~
+
+The output trial (``make eco-output-trial``, E12) takes 17 spares, metal
+only, on R21: its new logic has +0.750 ns of setup and +0.457 ns of hold,
+the base layers of both GDS are equal, and the sign-off's slack, frozen
+and rtl checks pass (F74: +0.260 ns setup, +0.098 ns hold, in func, shift
+and capture, the base's own paths).

@@ -162,6 +162,6 @@ the tile's insertion delay fell from about 1.5 to 1.25 ns, so fewer buffers
 balance the top's flops against it, and because its own clusters are fuller
 (5.6 sinks a leaf against 2.9). The tables by unit and class are in the run
 record *Release 1.3*, section Power, and the breakdown of the release is
-``doc/generated/power_breakdown.rst``. (f) was not needed, and (c) and (e)
+``doc/generated/power_breakdown_1_3.rst``. (f) was not needed, and (c) and (e)
 were not taken.
 

@@ -199,3 +199,40 @@ X16  both        6     flat timing   +0.590  0.0      +0.117   --         --    
 F61  dof_tile    6     release       +0.429  0.0      +0.087   --         0      246,983        Release 1.3
 F62  sylhet_dof  6     release       +0.475  0.0      +0.117   --         0      491,670 cells  Release 1.3
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
+
+The 148.5 MHz grade (release 1.4). Overflow of a route margin run is at 5%
+less capacity; a power run gives its figure in the last column but one.
+F73 was the first ``make signoff`` of T13, which failed only the record
+check against release 1.3's figures.
+
+===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
+F63  dof_tile    6     timing        -0.247  --       +0.087   --         --     --             The 148.5 MHz grade
+F64  sylhet_dof  6     timing        -0.201  --       +0.117   --         --     --             The 148.5 MHz grade
+X17  both        6     flat timing   -0.202  --       --       --         --     --             The 148.5 MHz grade
+F65  dof_tile    6     power         --      --       --       --         --     18.74 mW       The 148.5 MHz grade
+F66  sylhet_dof  6     power         --      --       --       --         --     100.74 mW      The 148.5 MHz grade
+P1   dof_tile    6     tile power    --      --       --       --         --     8.70 mW        The 148.5 MHz grade
+T12  dof_tile    6     routed        +0.261  0.0      +0.094   --         0      248,816        The 148.5 MHz grade
+R19  sylhet_dof  6     routed        +0.245  0.0      +0.123   4          0      --             The 148.5 MHz grade
+F67  dof_tile    6     timing        +0.243  0.0      +0.080   --         --     --             The 148.5 MHz grade
+F68  sylhet_dof  6     timing        +0.144  0.0      +0.126   --         --     --             The 148.5 MHz grade
+X18  both        6     flat timing   +0.145  0.0      +0.069   --         --     --             The 148.5 MHz grade
+F69  dof_tile    6     power         --      --       --       --         --     18.80 mW       The 148.5 MHz grade
+F70  sylhet_dof  6     power         --      --       --       --         --     102.22 mW      The 148.5 MHz grade
+T13  dof_tile    6     routed        +0.246  0.0      +0.120   --         0      248,840        The 148.5 MHz grade
+R20  sylhet_dof  6     routed        +0.214  0.0      +0.103   11         0      --             The 148.5 MHz grade
+F71  dof_tile    6     timing        +0.224  0.0      +0.113   --         --     18.89 mW       The 148.5 MHz grade
+F72  sylhet_dof  6     timing        +0.180  0.0      +0.097   --         --     --             The 148.5 MHz grade
+F73  dof_tile    6     sign-off      +0.224  0.0      +0.113   --         0      248,840        The 148.5 MHz grade
+F75  dof_tile    6     sign-off      +0.224  0.0      +0.113   --         0      248,840        The 148.5 MHz grade
+F76  sylhet_dof  6     sign-off      +0.180  0.0      +0.097   --         0      214.06 mW      The 148.5 MHz grade
+G38  sylhet_dof  6     route margin  --      --       --       13         --     --             Route margin of the top
+G41  sylhet_dof  6     route margin  --      --       --       10         --     --             Route margin of the top
+R21  sylhet_dof  6     routed        +0.297  0.0      +0.102   6          0      --             The 148.5 MHz grade
+G44  sylhet_dof  6     route margin  --      --       --       17         --     --             The 148.5 MHz grade
+F77  sylhet_dof  6     sign-off      +0.260  0.0      +0.098   --         0      492,782 cells  The 148.5 MHz grade
+X19  both        6     flat timing   +0.261  0.0      +0.099   --         --     --             The 148.5 MHz grade
+P2   dof_tile    6     tile power    --      --       --       --         --     8.81 mW        The 148.5 MHz grade
+E12  sylhet_dof  6     ECO trial     +0.750  --       +0.457   --         --     17 spares      The 148.5 MHz grade
+F74  sylhet_dof  6     trial slack   +0.260  --       +0.098   --         --     --             The 148.5 MHz grade
+===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
