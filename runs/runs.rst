@@ -235,4 +235,6 @@ X19  both        6     flat timing   +0.261  0.0      +0.099   --         --    
 P2   dof_tile    6     tile power    --      --       --       --         --     8.81 mW        The 148.5 MHz grade
 E12  sylhet_dof  6     ECO trial     +0.750  --       +0.457   --         --     17 spares      The 148.5 MHz grade
 F74  sylhet_dof  6     trial slack   +0.260  --       +0.098   --         --     --             The 148.5 MHz grade
+E13  sylhet_dof  6     ECO trial     --      --       --       --         0      1 spare        The 148.5 MHz grade
+F78  sylhet_dof  6     trial checks  --      --       --       --         0      --             The 148.5 MHz grade
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
