@@ -133,7 +133,7 @@ CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
   pin-table-cases prove-mutants prove-mutants-cases bench-cases \
   spare-list-cases spare-table-cases check-base-layers-cases sram-capture-cases \
   tile-uncovered tile-uncovered-cases tile-colors tile-colors-cases reset-tree-placed \
-  pin-places-placed slack-classes-cases
+  pin-places-placed slack-classes-cases prove-grade
 SIGNOFF_CORES := 4
 PLACE_CHECK_MODES := func shift capture
 

@@ -198,3 +198,8 @@ repository that covers it. A row whose run has not happened yet says so.
      - medium
      - Prove each one equal at the tile's ports from any start state, or give a bench that catches it.
      - ``make prove-mutants`` proves by k-induction (depth 4, 30 to 41 s each), from the same arbitrary start and under every input sequence with ``scan_en`` at 0, that for each of the six the tile's weight sum and ``scan_out`` are equal and its color channels get the same clocks, the same weights and the same colors wherever the weight is not zero. ``make prove-mutants-cases`` shows it failing on two color gates that are not equivalent. That a color channel's sum ignores a color of zero weight is arithmetic through the Booth rows and the carry-save tree, and it is not proved (no solver finished within 600 s), so the six stay listed survivors: tile control mutants 75% (F75), as in release 1.3.
+   * - R36
+     - The plan's RTL changes must leave the function bit-exact, and the locked testbench alone samples it. The review's own proofs of the changed units lay outside the project.
+     - medium
+     - Keep a proof of the changed units against release 1.3's RTL in the project and in CI.
+     - ``make prove-grade`` proves the line store and window, and the output unit, equal to release 1.3's at their outputs from a start of zeros under every input (4 minutes, in CI); ``make prove-grade-cases`` shows it failing on two edits that are not equivalent.

@@ -553,6 +553,26 @@ more after it. The proof must find that difference.
 
 ``make prove-mutants`` proved the mutant in 140 s.
 
+Proof against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changed three units of the top's RTL and none of the tile's:
+the line store hands the window its E2 column and ring, the window decodes
+each row's select from them a clock ahead, and the output's E5 color rank
+loads every valid beat. ``make prove-grade`` (``scripts/prove_grade.py``)
+takes those three files from release 1.3's commit, renames their modules and
+proves two miters with ABC's PDR, in the same form as the line store's
+mutant proof: both line stores with their windows behind one ingest, equal
+at every window output, and both output units, equal at ``m_axis_*`` and
+``pass_count``. Every input is free, the resets too, ``scan_en`` is 0, and
+both sides start with every register at zero. It proved both in 4 minutes,
+and CI runs it. ``make prove-grade-cases`` runs it on two edits that are not
+equivalent (``tests/cases/grade_proof_*.txt``): the E5 rank loading only on
+blurred beats, and a select decoded for the next ring. A trace breaks the
+output miter in the first and the window miter in the second. The top's own
+wiring in ``rtl/sylhet_dof.sv`` only follows the renamed ports, and the
+locked testbench passes on the whole design.
+
 Proof of the first-beat mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -859,9 +879,10 @@ Target                   What it runs
 ``tile-power-cases``     the table on each ``tile_power_table_NAME.sed`` case
 =======================  ==================================================================
 
-A case edits a copy of a trace, or of one run's ``report.json``, and
-passes only when the run fails with every line of its ``# expect:``
-comments:
+None of these targets is in CI, because the traces need the top's whole
+workload run and the table fourteen power checks. A case edits a copy of a
+trace, or of one run's ``report.json``, and passes only when the run fails
+with every line of its ``# expect:`` comments:
 
 =========================================  ===================================================
 Case                                       Edit

@@ -32,3 +32,29 @@ prove-mutants-cases:
 	done; \
 	[ $$total -gt 0 ] || { echo "$@: no case found"; exit 1; }; \
 	[ $$failed -eq 0 ] || { echo "$@: $$failed of $$total cases failed"; exit 1; }
+
+# The units that the 148.5 MHz grade changed (line store, window, output)
+# against release 1.3's, taken from its commit. A case grade_proof_NAME.txt
+# is an edit of this release's RTL that must break a proof.
+.PHONY: prove-grade prove-grade-cases
+prove-grade:
+	@mkdir -p $(PROVE_DIR)
+	python3 scripts/prove_grade.py --out $(PROVE_DIR)/grade --seconds $(PROVE_SECONDS)
+
+prove-grade-cases:
+	@mkdir -p $(PROVE_DIR)/grade_cases
+	@failed=0; total=0; \
+	for case in tests/cases/grade_proof_*.txt; do \
+	  [ -e $$case ] || continue; \
+	  total=$$((total + 1)); name=$$(basename $$case .txt); log=$(PROVE_DIR)/grade_cases/$$name.log; \
+	  if python3 scripts/prove_grade.py --out $(PROVE_DIR)/grade_cases/$$name --seconds $(PROVE_SECONDS) \
+	      --case $$case > $$log 2>&1; then \
+	    echo "$$name: proved, but the case is not equivalent"; failed=$$((failed + 1)); continue; fi; \
+	  missing=$$(sed -n 's/^# expect: //p' $$case | while read -r line; do \
+	    grep -qF "$$line" $$log || echo "$$line"; done); \
+	  if [ -n "$$missing" ] || ! grep -q '^# expect: ' $$case; then \
+	    echo "$$name: failed without '$$missing', see $$log"; failed=$$((failed + 1)); \
+	  else echo "$$name: rejected as expected"; fi; \
+	done; \
+	[ $$total -gt 0 ] || { echo "$@: no case found"; exit 1; }; \
+	[ $$failed -eq 0 ] || { echo "$@: $$failed of $$total cases failed"; exit 1; }
