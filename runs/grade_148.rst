@@ -244,4 +244,6 @@ The output trial (``make eco-output-trial``, E12) takes 17 spares, metal
 only, on R21: its new logic has +0.750 ns of setup and +0.457 ns of hold,
 the base layers of both GDS are equal, and the sign-off's slack, frozen
 and rtl checks pass (F74: +0.260 ns setup, +0.098 ns hold, in func, shift
-and capture, the base's own paths).
+and capture, the base's own paths). The STATUS trial (``make eco-trial``,
+E13) takes one spare, metal only, and passes drc, lvs, rtl and frozen
+(F78); ``make eco-cases`` refuses both changes that move a cell.

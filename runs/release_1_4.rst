@@ -24,3 +24,35 @@ and the sums of 8,462 cycles against the top's tiles.
 The output trial (``make eco-output-trial``, E12) took 17 spares, metal
 only; its sign-off of slack, frozen and rtl passed (F74), and the base
 layers of the two GDS files were equal.
+
+Release runs
+------------
+
+Release 1.4 is commit fc830a1. Its design files are those of 754fd3f, on
+which the candidate runs above were made, and the commit after it changes a
+bad input of the reset tree check whose expected count had followed release
+1.3's netlist. In a clean clone of fc830a1 (``build`` a link to an empty
+folder), ``make signoff`` rebuilt both levels and gave:
+
+=====  ==========  =============  ==================================================
+Run    Level       Verdict        Figures
+=====  ==========  =============  ==================================================
+F79    dof_tile    SIGNOFF PASS   29 checks; setup +0.224 ns, hold +0.113 ns, 18.893 mW
+F80    sylhet_dof  SIGNOFF PASS   31 checks; setup +0.260 ns, hold +0.098 ns, 214.77 mW
+X20    both        passed         flat timing, every budget held, equal to X19
+=====  ==========  =============  ==================================================
+
+The layouts were the same files as T13 and R21 (equal DEF digests), every
+figure equalled F75's and F77's, and the record check passed against
+``runs/signoff.csv``. The project's checks of ``make signoff`` passed:
+scan shift (20 chains), reset state, both floorplan checks, TopMetal2
+spacing, flat timing, the reset tree, the pin places, and the power
+breakdown with its 8 bad inputs. ``signoff run --release`` then passed at
+the tile (F81, 29 checks) and at the top (F82, 31 checks), with nothing
+open in ``signoff/pending``.
+
+CI (``.ci/run`` with an empty ``HOME``) passed 32 of 32 steps in 1,212 s
+on a clean clone of fc830a1, and 33 of 33 steps in 1,546 s on one of
+c5c702a, which adds ``make prove-grade`` to CI.
+
+``runs/release_1_4_signoff.txt`` holds the check lines of F79 to F82.

@@ -237,4 +237,9 @@ E12  sylhet_dof  6     ECO trial     +0.750  --       +0.457   --         --    
 F74  sylhet_dof  6     trial slack   +0.260  --       +0.098   --         --     --             The 148.5 MHz grade
 E13  sylhet_dof  6     ECO trial     --      --       --       --         0      1 spare        The 148.5 MHz grade
 F78  sylhet_dof  6     trial checks  --      --       --       --         0      --             The 148.5 MHz grade
+F79  dof_tile    6     sign-off      +0.224  0.0      +0.113   --         0      248,840        Release 1.4
+F80  sylhet_dof  6     sign-off      +0.260  0.0      +0.098   --         0      492,782 cells  Release 1.4
+X20  both        6     flat timing   +0.261  0.0      +0.099   --         --     --             Release 1.4
+F81  dof_tile    6     release       +0.224  0.0      +0.113   --         0      248,840        Release 1.4
+F82  sylhet_dof  6     release       +0.260  0.0      +0.098   --         0      492,782 cells  Release 1.4
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
