@@ -46,7 +46,8 @@ Pixel input
 A beat is accepted at a rising edge of ``clk`` where ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. ``s_axis_tready`` is low while ``rst_n`` is
 asserted and until the core holds its first copy of the settings after each
-``rst_n``. After that it stays high, and the engine never stalls the source.
+``rst_n``. After that it stays high, and the engine never stalls the source,
+except while a memory self-test run is active (section APB registers).
 
 A stripe is a sequence of lines of exactly 248 beats. The first beat of a
 stripe has ``s_axis_tuser[1] = 1``, the first beat of a frame has both user
@@ -116,16 +117,35 @@ APB registers
 The APB slave has no wait states once it is out of reset. Addresses are byte
 addresses, and registers are 32 bits at word-aligned offsets:
 
-=======  ===========  ======  ==============================================================
-Offset   Register     Access  Fields
-=======  ===========  ======  ==============================================================
-0x000    SETTINGS     RW      focus [9:0], aperture [23:16], bypass [31]; other bits read 0
-0x004    STATUS       RW1C    stream_error [0] (write 1 to clear), settings_held [1] (RO),
-                              busy [2] (RO)
-0x008    PASS_COUNT   RO      passed pixels of the last completed frame [21:0]
-=======  ===========  ======  ==============================================================
+=======  ===================  ======  ==============================================================
+Offset   Register             Access  Fields
+=======  ===================  ======  ==============================================================
+0x000    SETTINGS             RW      focus [9:0], aperture [23:16], bypass [31]; other bits read 0
+0x004    STATUS               RW1C    stream_error [0] (write 1 to clear), settings_held [1] (RO),
+                                      busy [2] (RO)
+0x008    PASS_COUNT           RO      passed pixels of the last completed frame [21:0]
+0x020    MBIST_CONTROL        RW      start [0] (write 1 to start a run, reads 0),
+                                      backgrounds [10:8] (reset 7)
+0x024    MBIST_INJECT         RW      enable [0], sram [7:4], element [10:8], background [14:12],
+                                      bit [21:16]
+0x028    MBIST_INJECT_RANGE   RW      first address [7:0], last address [23:16]
+0x02C    MBIST_STATUS         RO      busy [0], done [1], aborted [2], pass [3],
+                                      fail [24:16] (one bit for each SRAM)
+0x030    MBIST_FAIL           RO      first failure: address [7:0], element [10:8],
+                                      background [14:12], sram [19:16]
+0x034    MBIST_SYNDROME_LOW   RO      syndrome of the first failure [31:0]
+0x038    MBIST_SYNDROME_HIGH  RO      syndrome of the first failure [47:32] in bits [15:0]
+0x03C    MBIST_READ_LOW       RO      read word of the first failure [31:0]
+0x040    MBIST_READ_HIGH      RO      read word of the first failure [47:32] in bits [15:0]
+=======  ===================  ======  ==============================================================
 
-All three reset to 0. PASS_COUNT counts the output beats whose pixel was
+Every register resets to 0, except ``backgrounds`` of MBIST_CONTROL, which
+resets to 7. The self-test registers at 0x020 to 0x040 are described in the
+specification (*Sylhet-DOF specification*, section Memory self-test), with
+the cases in which a run meets the pixel stream, a reset or a write. A
+write to MBIST_CONTROL, MBIST_INJECT or MBIST_INJECT_RANGE while
+``MBIST_STATUS.busy`` is 1 completes with ``apb_pslverr = 1`` and changes
+nothing. PASS_COUNT counts the output beats whose pixel was
 passed through, from one output beat with ``m_axis_tuser[0] = 1`` up to the
 beat before the next one, and changes at that next beat. The counter wraps at
 2^22, above the largest frame. ``rst_n`` clears the count and the counter.
@@ -140,9 +160,9 @@ returns 0 in ``stream_error`` and ``settings_held``, and a read of
 PASS_COUNT then returns 0, because the first status transfer after the reset
 has not yet arrived.
 
-A write to PASS_COUNT, an access with ``apb_paddr[1:0]`` not zero, and any
-access to another address completes with ``apb_pslverr = 1`` and changes
-nothing. A
+A write to PASS_COUNT or to a read-only self-test register, an access with
+``apb_paddr[1:0]`` not zero, and any access to another address (0x044 to
+0x07C included) completes with ``apb_pslverr = 1`` and changes nothing. A
 read of another address returns 0. Writes to STATUS bits other than bit 0 are
 ignored. The write strobe signal of APB4 is not used, and every write writes
 all 32 bits.
@@ -222,6 +242,9 @@ and the settings (all zero) are sent as soon as both have left reset.
 Integration notes
 -----------------
 
-Memory test is not part of this macro: the SRAMs' BIST ports are tied off and
-``A_DLY`` is tied to 1. The scan chains are described in the specification
+The SRAMs are tested by the engine's own at-speed self-test over APB
+(*Sylhet-DOF specification*, section Memory self-test). Their BIST ports
+stay tied off and ``A_DLY`` is tied to 1. While a run is active
+``s_axis_tready`` is low, and after it the engine drops beats until the next
+frame start. The scan chains are described in the specification
 (section Clock gating and scan).

@@ -656,8 +656,9 @@ The RTL declares the scan ports and ties the top's own ``scan_out`` bits low.
 Scan flops are swapped in and stitched by location in the layout flow. No
 chain ends on a synchronizer's first stage.
 
-The SRAMs' BIST ports are tied inactive and ``A_DLY`` is tied to 1, so memory
-test is not part of this macro.
+The SRAMs' BIST ports are tied inactive and ``A_DLY`` is tied to 1. The
+memories are tested by the engine's own self-test (section Memory self-test),
+not by scan.
 
 Scan capture
 ~~~~~~~~~~~~
@@ -689,6 +690,255 @@ Ports                                                 Against         Budget (ns
 The stream and APB ports keep their func budgets because their paths inside
 the macro are those of func. The resets are timed for recovery and removal
 against their own clock, since a capture cycle may release them.
+
+Memory self-test
+----------------
+
+From release 1.6 the engine tests its nine line SRAMs itself, at speed,
+under control of APB alone. The test checks the arrays, the SRAMs' own logic
+and the nets between them and the flops around them, so that the chip's
+test program can test every memory on the die through a register
+interface. A run takes the SRAMs from the line store, so it is a test
+operation: the pixel stream stops while it runs, and video resumes at the
+next frame start after it.
+
+The controller ``dof_mbist`` runs in the ``clk`` domain. It drives the D
+inputs of the SRAM address, enable and write-data registers of the ingest
+through a multiplexer, and it reads through the read-data registers beside
+the SRAM pins, whose load enables it also drives. The SRAM pins are
+therefore still driven from flops, and the whole path from those registers
+through the macro and back is tested. The macros' own BIST ports stay tied,
+with ``A_BIST_EN`` at 0 and the bit mask at all ones. The nine SRAMs are
+tested in parallel, each with its own comparator ``dof_mbist_channel`` in
+its pin channel.
+
+All 48 bits of every word are tested. In function bits 47:46 of the write
+data are 0 and are never read, so the release adds two write-data flops for
+them, shared by the nine SRAMs as the other write-data bits are, and two
+read-data flops for each SRAM, 20 flops in all. The write-data flops hold 0
+whenever no run is active. The new read-data flops load only during a run,
+and nothing in the pixel path reads them.
+
+Algorithm
+~~~~~~~~~
+
+Each run applies March C- to every word of every SRAM, once for each data
+background. Its six elements are numbered as the fail registers report
+them:
+
+=======  =========  ==========  ======================================
+Element  Direction  Operations  Clocks per background (256 words)
+=======  =========  ==========  ======================================
+0        up         w0          256
+1        up         r0, w1      512
+2        up         r1, w0      512
+3        down       r0, w1      512
+4        down       r1, w0      512
+5        up         r0          256
+=======  =========  ==========  ======================================
+
+Up runs the addresses from 0 to 255 and down from 255 to 0. The two
+operations of an element are made at one address in consecutive clocks
+before the next address. ``w0`` writes the background ``D_b`` and ``w1`` its
+complement, and ``r0`` and ``r1`` read and compare against ``D_b`` and its
+complement. One background takes 2,560 clocks, one access of each SRAM per
+clock.
+
+Background ``b`` gives bit ``i`` of the 48-bit word the value 0 for
+``b = 0`` (solid) and bit ``b - 1`` of the number ``i`` for ``b = 1`` to 6
+(stripes of 1, 2, 4, 8, 16 and 32 bits). For example ``D_1`` is
+``0xAAAA_AAAA_AAAA`` and ``D_6`` is ``0xFFFF_0000_0000``. Any two bits of a
+word differ in at least one of the seven backgrounds, because their numbers
+differ in at least one of six bits. Backgrounds are run in the order 0, 1,
+2 and so on, and a run takes the first ``N`` of them, with ``N`` from
+MBIST_CONTROL (7 after reset).
+
+March C- finds stuck-at, transition and address-decoder faults and
+inversion, idempotent and state coupling between any two words. The
+backgrounds add coupling between two bits of one word. The run does not
+find data retention faults, since it has no pause, nor faults of the bit
+mask, which stays at all ones, nor faults of the macros' BIST multiplexers
+in their test position, which is never selected.
+
+Run length
+~~~~~~~~~~
+
+A run of ``N`` backgrounds holds ``s_axis_tready`` low for exactly
+2,560 N + 8 clocks when no SRAM fails, and 2,560 N + 104 clocks when one
+does, because the controller then reads the first failure out of its SRAM's
+channel in 96 clocks. A full run of seven backgrounds is 17,928 clocks,
+120.7 us at 148.5 MHz (132.8 us at 135 MHz). The APB side sees the result
+about four ``pclk`` periods after the run ends.
+
+Registers
+~~~~~~~~~
+
+The self-test registers lie at 0x020 to 0x040 of the APB map. Each resets to
+0, except ``backgrounds``, which resets to 7:
+
+==========  ====================  ======  ==========================================================
+Offset      Register              Access  Fields
+==========  ====================  ======  ==========================================================
+0x020       MBIST_CONTROL         RW      start [0] (write 1 to start, reads 0), backgrounds [10:8]
+0x024       MBIST_INJECT          RW      enable [0], sram [7:4], element [10:8], background [14:12],
+                                          bit [21:16]
+0x028       MBIST_INJECT_RANGE    RW      first address [7:0], last address [23:16]
+0x02C       MBIST_STATUS          RO      busy [0], done [1], aborted [2], pass [3], fail [24:16]
+                                          (one bit for each SRAM)
+0x030       MBIST_FAIL            RO      address [7:0], element [10:8], background [14:12],
+                                          sram [19:16]
+0x034       MBIST_SYNDROME_LOW    RO      syndrome [31:0]
+0x038       MBIST_SYNDROME_HIGH   RO      syndrome [47:32] in bits [15:0]
+0x03C       MBIST_READ_LOW        RO      read word [31:0]
+0x040       MBIST_READ_HIGH       RO      read word [47:32] in bits [15:0]
+==========  ====================  ======  ==========================================================
+
+Bits that no field names read 0. ``backgrounds`` takes 1 to 7, and 0 runs
+all seven like 7 (it reads back as written). A write to a read-only
+register, and a write to MBIST_CONTROL, MBIST_INJECT or MBIST_INJECT_RANGE
+while ``busy`` is 1, completes with ``apb_pslverr = 1`` and changes nothing.
+Addresses 0x044 to 0x07C stay unmapped, like every address that was unmapped
+before.
+
+``busy`` is 1 from the write that starts a run until its result arrives or
+the run is aborted. ``done`` is 1 when the last run that was started has
+completed, and ``pass`` is 1 when it completed with no SRAM failing.
+``aborted`` is 1 when the last run was ended by ``rst_n``. ``fail`` has a bit
+for each SRAM that failed at least one compare. MBIST_FAIL, the syndrome and
+the read word describe the first failure in time, and are 0 when no SRAM
+failed. When several SRAMs fail first in the same clock, the lowest SRAM
+number is reported. The syndrome is the read word XOR the expected word, so
+each 1 marks a failing bit. The read word is the word that the SRAM
+returned, exactly as the read-data flops took it.
+
+The write that starts a run sets ``busy`` and clears ``done``, ``aborted``,
+``pass``, ``fail``, MBIST_FAIL, the syndrome and the read word in that same
+``pclk`` cycle, so a poll right after a start never reads an earlier run's
+result. A write of 0 to ``start`` only writes ``backgrounds``.
+
+Fail injection
+~~~~~~~~~~~~~~
+
+Fail injection lets a good chip, and a testbench that cannot reach inside
+the macros, see every part of the diagnosis work. With ``enable`` set, the
+expected word of SRAM ``sram`` has bit ``bit`` inverted in every compare of
+element ``element`` and background ``background`` at an address from
+``first address`` to ``last address``. A good SRAM then fails exactly
+there. The first failure in time is at ``first address`` in an up element
+and at ``last address`` in a down one, and its syndrome has the one bit set.
+Nothing is injected when ``sram`` is above 8, ``bit`` is above 47,
+``element`` is 0 (it has no read) or above 5, ``background`` is not below
+the run's ``N``, or ``first address`` is above ``last address``. The
+injection registers are copied by the core at the start of a run, with
+MBIST_CONTROL, and a run without injection needs ``enable`` at 0.
+
+Sequence
+~~~~~~~~
+
+The chip's test program runs the self-test as follows:
+
+1. Release ``presetn`` and ``rst_n``, with ``scan_mode`` and ``scan_en`` at 0.
+   ``clk`` must run at its functional rate for an at-speed test.
+2. Write MBIST_INJECT with 0 (after reset it is 0 already).
+3. Write MBIST_CONTROL with 0x701: seven backgrounds and start.
+4. Read MBIST_STATUS until ``busy`` reads 0. This takes at least 121 us at
+   148.5 MHz, and a run that has not ended after 2 ms has failed to start.
+5. The memories are good when ``done`` and ``pass`` read 1 and ``aborted``
+   reads 0. Otherwise ``fail`` names each failing SRAM, and MBIST_FAIL, the
+   syndrome and the read word describe the first failure.
+6. Resume video with a frame start. The first frame after a run is bit-exact
+   as long as it begins with a frame start (``s_axis_tuser[0] = 1``), because
+   the settings that the core holds are not touched by a run.
+
+Starting a run and its crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start is a command and does not cross like the settings. The APB side
+raises a request level ``mbist_request`` and holds it until the run's result
+is taken, and the core starts a run only on a rising edge of its
+synchronized copy. The core's edge register is reset to 1, so a request that
+is already high when the core leaves reset does not start a run, and a
+reset of either domain alone never starts one. The core answers with a level
+``mbist_done`` that it raises at the end of the run and lowers when the
+request falls. The APB side raises the request only while the synchronized
+``mbist_done`` is low and the synchronized ``core_alive`` is high, so the
+``mbist_done`` that it sees next belongs to this request. It then copies the
+result, clears ``busy``, sets ``done`` and lowers the request.
+
+The configuration (MBIST_CONTROL, MBIST_INJECT and MBIST_INJECT_RANGE) is
+held stable on the APB side while ``busy`` is 1, and the core copies it at
+the rising edge of the request. The result (the fail flags, the first
+failure, its syndrome and read word) is held stable in the core from the
+rise of ``mbist_done`` until the next run starts, and the APB side copies it
+when the synchronized ``mbist_done`` rises. Each crossing passes a two-flop
+synchronizer or is qualified by one, and is bounded to one core period.
+
+Runs and the pixel stream
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  =====================================================
+Case                                           Outcome
+=============================================  =====================================================
+a start while a stripe is streaming            ``s_axis_tready`` falls within two clocks of the
+                                               core taking the start. Beats accepted before it falls
+                                               either leave as normal output beats, bit-exact, or
+                                               are dropped without setting ``stream_error``. After
+                                               the run the engine accepts and drops beats until the
+                                               next frame start, because the line store no longer
+                                               holds the stripe. PASS_COUNT of the frame that was
+                                               cut counts only the beats that left.
+a start while ``busy`` is 1                    completes with ``apb_pslverr = 1`` and changes
+                                               nothing; the run in progress goes on
+``rst_n`` during a run                         the run ends at once and its result is lost;
+                                               ``busy`` falls and ``aborted`` reads 1 once the fall
+                                               of ``core_alive`` has crossed (within 4 ``pclk``
+                                               periods of ``rst_n`` falling)
+``presetn`` during a run                       every APB register returns to its reset value and the
+                                               request falls, so the core ends the run within four
+                                               ``clk`` periods of ``presetn`` falling and returns
+                                               no result; MBIST_STATUS reads 0
+a reset of either domain alone after a run     no run starts; the result registers keep the last
+                                               result unless their own domain was reset
+a settings write during a run                  the handover completes as usual; the core holds the
+                                               new copy and the first frame after the run uses it
+``scan_mode`` high                             no run starts; in shift and capture the controller's
+                                               flops shift and capture like every other flop, so
+                                               both resets must be applied after scan test
+a start while ``rst_n`` is asserted            ``busy`` reads 1 and the request waits; the run
+                                               starts once the core has left reset
+=============================================  =====================================================
+
+While a run is active, ``s_axis_tready`` is low whatever the settings, and
+the stream checks are held, so beats offered then are neither accepted nor
+counted as errors. ``rst_n`` clears the controller, its channels' flags and
+the bits 47:46 write-data flops, and the request's edge register to 1.
+``presetn`` clears the APB side. The minimum reset lengths of section Resets
+hold unchanged, because the request and ``mbist_done`` cross through the
+same kind of synchronizer as the settings handshake.
+
+Diagnosis of the controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On good SRAMs a controller that runs an element in the wrong direction,
+skips an element or writes a background with a stuck bit still passes,
+because it also expects what it wrote. The diagnosis shows each of them.
+Fail injection in a later element and background reports that element and
+background, or nothing when it was skipped. Injection over a range of
+addresses reports the lowest address of the range in an up element and the
+highest in a down one. The read word of the first failure is the word that
+the SRAM returned, not the expected word, so it shows a wrong background.
+
+Channels
+~~~~~~~~
+
+Each SRAM's channel ``dof_mbist_channel`` sits in its pin channel beside the
+read-data flops. It builds the expected word from a few control wires of the
+controller (compare, polarity, background and injection), compares it with
+the 48 read-data flops, and keeps a sticky fail flag. At its first failure
+it stops the read-data flops and its control register, so that they keep
+the failing read word and the expected word that gives its syndrome. The
+controller reads both out through a one-bit read-out, bit by bit over 96
+clocks, so no 48-bit bus leaves a pin channel.
 
 Units
 -----
