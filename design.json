@@ -12,6 +12,10 @@
     "rtl/dof_divide.sv",
     "rtl/dof_ingest.sv",
     "rtl/dof_line_store.sv",
+    "rtl/dof_mbist.sv",
+    "rtl/dof_mbist_apb.sv",
+    "rtl/dof_mbist_channel.sv",
+    "rtl/dof_mbist_pattern.sv",
     "rtl/dof_output.sv",
     "rtl/dof_prepass.sv",
     "rtl/dof_reduce.sv",

@@ -96,3 +96,22 @@ set status_ack_from [get_pins {u_apb.status_ack*/CLK}]
 set status_ack_to [get_pins {u_status_tx.u_ack_sync.stage1*/D}]
 set_max_delay 6.734 -ignore_clock_latency -from $status_ack_from -to $status_ack_to
 set_false_path -hold -from $status_ack_from -to $status_ack_to
+
+# The self-test's request and mbist_done are levels, each into a two-flop
+# synchronizer. The configuration is held on the APB side while busy and the
+# core copies it as the synchronized request rises. The result is held in
+# the core from the rise of mbist_done and copied when its synchronized copy
+# rises. Every such crossing is bounded to one core period and has no hold
+# check.
+
+# self-test request and configuration, pclk to clk
+set mbist_from [get_pins {u_apb.u_mbist_apb.mbist_request*/CLK u_apb.u_mbist_apb.control_backgrounds*/CLK u_apb.u_mbist_apb.inject_*/CLK}]
+set mbist_to [get_pins {u_mbist.u_request_sync.stage1*/D u_mbist.config_*/D}]
+set_max_delay 6.734 -ignore_clock_latency -from $mbist_from -to $mbist_to
+set_false_path -hold -from $mbist_from -to $mbist_to
+
+# self-test done and result, clk to pclk
+set result_from [get_pins {u_mbist.mbist_done*/CLK u_mbist.result_*/CLK u_mbist.capture*/CLK}]
+set result_to [get_pins {u_apb.u_mbist_apb.u_done_sync.stage1*/D u_apb.u_mbist_apb.copy_*/D}]
+set_max_delay 6.734 -ignore_clock_latency -from $result_from -to $result_to
+set_false_path -hold -from $result_from -to $result_to

@@ -555,8 +555,9 @@ third rising ``pclk`` edge after ``presetn`` rises, the first edge at which
 the APB logic runs. The level before that sample counts as low, so a running
 core always gives a rise there, and the resend is wanted from the fifth edge.
 Every later rise of ``core_alive`` wants one more send, but a rise that comes
-while a send is still waiting to start adds none. The synchronizer feeds
-nothing else, and a resend carries the word that the core already holds, so
+while a send is still waiting to start adds none. Besides the sends, the
+synchronizer feeds only the self-test's abort and request (section Memory
+self-test), and a resend carries the word that the core already holds, so
 ``busy`` is the only field that shows how many sends are made.
 
 Below, edge n after a reset is the n-th rising ``pclk`` edge after that reset
@@ -646,6 +647,16 @@ output center color, E5         a valid beat at E4
 output center color, E6 to E16  a valid beat without blur entering the stage
 tile colors, E6 and E7          valid, and coverage of the tap or the first beat
 APB settings register           a write to it
+APB self-test registers         a write to each (MBIST_CONTROL, MBIST_INJECT,
+                                MBIST_INJECT_RANGE)
+APB self-test result copy       the result being taken (synchronized
+                                ``mbist_done`` while a run is requested)
+self-test controller            a run in progress, or a start being taken
+self-test configuration copy    a start being taken
+self-test first failure         the first failing compare of a run
+self-test fail flags            the end of the flush (the result copy)
+self-test read-out              the read-out phase
+self-test channel (each SRAM)   a run in progress, or a start being taken
 ==============================  ================================================
 
 Chains stay within one clock domain and hold at most 1,000 flops, so a full
@@ -951,8 +962,10 @@ Module             Contents
 =================  ==================================================================
 sylhet_dof         top level: units, six tiles with ``tile_index`` tied 0 to 5, scan ports
 dof_pkg            generated tables: tap pattern, distance codes, area table, sizes
-dof_ingest         E0 and E1: capture, ready, radius, position, stream checks, SRAM control
-dof_line_store     E2 and E3: nine SRAM wrappers and their read-data registers
+dof_ingest         E0 and E1: capture, ready, radius, position, stream checks, SRAM control,
+                   self-test multiplexer into the SRAM registers
+dof_line_store     E2 and E3: nine SRAM wrappers, their read-data registers and the
+                   self-test channels
 dof_sram           wrapper of RM_IHPSG13_1P_256x48_c2_bm_bist
 dof_window         E4: rotation mux, read-ahead mapping and the 49 window positions
 dof_prepass        combinational blur decision from the window's taps
@@ -963,6 +976,12 @@ dof_output         E5 to E17: control and center-color delay, output mux and reg
                    pass counter
 dof_tile           E5 to E10: one arithmetic tile
 dof_apb            pclk domain: APB slave, registers, settings send, status receive
+dof_mbist_apb      pclk domain, inside dof_apb: self-test registers, request, result copy
+dof_mbist          clk domain: self-test controller, March C- sequence, first failure,
+                   read-out
+dof_mbist_channel  self-test comparator and fail flag of one SRAM, beside its read-data
+                   registers
+dof_mbist_pattern  combinational data background as column and row terms
 dof_settings_rx    clk domain: settings receive, received copy, core_alive
 dof_status_tx      clk domain: sticky stream error, status send
 dof_sync           two-flop synchronizer
@@ -982,9 +1001,16 @@ several SRAMs or taps are packed with index 0 in the lowest bits.
 Port                     Dir  Meaning
 =======================  ===  ===========================================================
 s_axis_*                 in   the stream input, as at the top
-s_axis_tready            out  flop, ``settings_held`` delayed by one clock
+s_axis_tready            out  flop, ``settings_held`` and not ``test_hold``, delayed by
+                              one clock
 settings_held            in   the core holds a copy of the settings
 settings_word[18:0]      in   received copy: focus [9:0], aperture [17:10], bypass [18]
+test_hold                in   a self-test run holds the stream: the beat at E0 is dropped
+                              and the position tracker waits for a frame start
+test_op                  in   E0: a self-test operation for the SRAM registers
+test_write               in   E0: the operation writes
+test_address[7:0]        in   E0: the operation's address, the same in every SRAM
+test_data[47:0]          in   E0: the operation's write word
 stream_error_set         out  E1 pulse: a malformed beat
 beat_valid               out  E1: an accepted beat in step with the stream (writes, shifts)
 beat_x[7:0]              out  E1: column 0 to 247
@@ -996,7 +1022,8 @@ beat_last                out  E1: last output of a line (x = 243)
 sram_men[8:0]            out  E1
 sram_wen[8:0]            out  E1
 sram_addr[71:0]          out  E1, 8 bits an SRAM
-sram_din[47:0]           out  E1, the beat's pixel word and two zero bits
+sram_din[47:0]           out  E1, the beat's pixel word and two bits that are 0 outside a
+                              run, or the self-test's write word
 =======================  ===  ===========================================================
 
 ``dof_line_store``: the ``sram_*`` and ``beat_*`` inputs at E1, out at E2
@@ -1004,8 +1031,62 @@ sram_din[47:0]           out  E1, the beat's pixel word and two zero bits
 out at E3 ``read_data[413:0]`` (46 bits an SRAM), ``read_valid``,
 ``read_emit``, ``read_first_frame``, ``read_first_stripe`` and
 ``read_last``. The read-data registers load in beats with ``beat_valid`` at
-E2. ``dof_sram`` has ``clk``, ``men``, ``wen``, ``ren``, ``addr[7:0]``,
-``din[47:0]`` and ``dout[47:0]``.
+E2. They hold all 48 bits of each SRAM, and ``read_data`` carries the low 46.
+A self-test read at E2 loads them too, except in an SRAM whose channel has
+failed, and only then the top two bits. The self-test ports of the line
+store are ``scan_en`` and the controller's wires of the table below
+(``channel_enable`` to ``report``). ``dof_sram`` has ``clk``, ``men``,
+``wen``, ``ren``, ``addr[7:0]``, ``din[47:0]`` and ``dout[47:0]``.
+
+``dof_mbist`` (``clk``, ``rst_n`` from the core's reset synchronizer) has
+``scan_en`` and ``scan_mode``, drives ``test_*`` of the ingest and takes
+from and gives to the APB side:
+
+=======================  ===  ===========================================================
+Port                     Dir  Meaning
+=======================  ===  ===========================================================
+mbist_request            in   request level from the APB side, into a two-flop synchronizer
+mbist_done               out  flop: the run has ended and its result is held
+control_backgrounds,     in   configuration from the APB registers, copied as a run
+inject_*                      starts (``inject_first`` and ``inject_last`` are the range)
+result_fail[8:0]         out  the fail flags of the run, one for each SRAM
+result_address[7:0],     out  the first failure; held from the rise of ``mbist_done``
+result_element[2:0],          until the next run starts
+result_background[2:0],
+result_sram[3:0]
+result_syndrome[47:0],   out  the read-out of the first failing channel, held likewise
+result_word[47:0]
+test_hold                out  flop: a run holds the stream
+channel_enable           out  a run in progress or a start being taken (channel clock gates)
+channel_clear            out  a start being taken: the channels clear their flags
+test_read                out  E2: the operation is a read
+test_polarity            out  E2: the read expects the complement (``r1``)
+test_background[2:0]     out  E2: background of the operation
+test_inject[8:0]         out  E2: inject into the compare of each SRAM
+readout_index[6:0]       out  in a run the injected bit; in the read-out the bit read,
+                              [6] choosing the read word over the syndrome
+readout_flip             out  in the read-out: the bit read is the injected one
+readout_mode             out  the read-out phase: the channels report their read-out bit
+report[8:0]              in   each channel's one wire: its compare fails (after E3), or in
+                              the read-out its read-out bit
+=======================  ===  ===========================================================
+
+``dof_mbist_channel`` has ``clk``, ``rst_n``, ``scan_en``, the controller's
+wires ``run_active`` (``channel_enable``), ``clear``, ``compare``
+(``test_read``), ``polarity``, ``background[2:0]`` and ``inject`` at E2,
+``index[6:0]`` and ``flip``, the read word ``read_word[47:0]`` from its
+read-data registers and ``readout_mode``, and out ``report`` to the controller
+and ``fail_now`` and ``fail_flag`` to the line store, which stop the
+read-data registers. The controller keeps its own flags from the reports, so
+each channel sends one wire back through its pin channel's mouth.
+``dof_mbist_pattern`` turns ``background[2:0]`` and ``polarity`` into
+``column[7:0]`` and ``row[5:0]``, and bit 8m + j of the word is
+``column[j] ^ row[m]``.
+
+``dof_mbist_apb`` sits in ``dof_apb`` and shares its address decode, write
+strobes and registered ``apb_pslverr``. It takes ``core_alive`` from the
+APB side's existing synchronizer and drives ``mbist_request`` and the
+configuration, and it copies the ``result_*`` buses.
 
 ``dof_window``: the ``select_*`` inputs at E2, the ``read_*`` inputs at E3,
 ``scan_en``, and out at E4

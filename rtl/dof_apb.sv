@@ -1,5 +1,6 @@
 // APB slave in the pclk domain with the SETTINGS, STATUS and PASS_COUNT
-// registers, the settings send and the status receive. A settings send is
+// registers, the settings send and the status receive, and the self-test
+// registers in u_mbist_apb. A settings send is
 // wanted after a SETTINGS write, a STATUS clear, the release of presetn and
 // each rise of core_alive, and it starts once the core has acknowledged the
 // previous one. Read data and the error response are registered in the setup
@@ -29,7 +30,25 @@ module dof_apb (
   input  logic [23:0] status_word,
   output logic        status_ack,
 
-  input  logic        core_alive
+  input  logic        core_alive,
+
+  output logic        mbist_request,
+  input  logic        mbist_done,
+  output logic [2:0]  control_backgrounds,
+  output logic        inject_enable,
+  output logic [3:0]  inject_sram,
+  output logic [2:0]  inject_element,
+  output logic [2:0]  inject_background,
+  output logic [5:0]  inject_bit,
+  output logic [7:0]  inject_first,
+  output logic [7:0]  inject_last,
+  input  logic [8:0]  result_fail,
+  input  logic [7:0]  result_address,
+  input  logic [2:0]  result_element,
+  input  logic [2:0]  result_background,
+  input  logic [3:0]  result_sram,
+  input  logic [47:0] result_syndrome,
+  input  logic [47:0] result_word
 );
 
   localparam logic [11:0] SETTINGS_ADDRESS = 12'h000;
@@ -40,12 +59,15 @@ module dof_apb (
   logic settings_hit;
   logic status_hit;
   logic pass_count_hit;
+  logic mbist_hit;
+  logic mbist_error;
   logic address_error;
 
   assign settings_hit = (apb_paddr == SETTINGS_ADDRESS);
   assign status_hit = (apb_paddr == STATUS_ADDRESS);
   assign pass_count_hit = (apb_paddr == PASS_COUNT_ADDRESS);
-  assign address_error = !(settings_hit || status_hit || (pass_count_hit && !apb_pwrite));
+  assign address_error = !(settings_hit || status_hit || (pass_count_hit && !apb_pwrite) || mbist_hit)
+                         || mbist_error;
 
   // transfer completion
   logic ready;
@@ -129,6 +151,7 @@ module dof_apb (
   // core_alive edge
   logic core_alive_previous;
   logic core_alive_rise;
+  logic core_alive_fall;
 
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
@@ -139,6 +162,7 @@ module dof_apb (
   end
 
   assign core_alive_rise = core_alive_sync && !core_alive_previous;
+  assign core_alive_fall = !core_alive_sync && core_alive_previous;
 
   // settings send
   logic send_wanted;
@@ -211,16 +235,52 @@ module dof_apb (
     end
   end
 
-  // read data, without register bits [30:24], which always read 0
-  logic [24:0] read_value;
-  logic [24:0] read_data;
+  // self-test registers
+  logic [31:0] mbist_read_value;
+
+  dof_mbist_apb u_mbist_apb (
+    .pclk                (pclk),
+    .presetn             (presetn),
+    .scan_en             (scan_en),
+    .apb_paddr           (apb_paddr),
+    .apb_pwrite          (apb_pwrite),
+    .apb_pwdata          (apb_pwdata),
+    .access_done         (access_done),
+    .access_error        (apb_pslverr),
+    .register_hit        (mbist_hit),
+    .register_error      (mbist_error),
+    .read_value          (mbist_read_value),
+    .core_alive_sync     (core_alive_sync),
+    .core_alive_fall     (core_alive_fall),
+    .mbist_request       (mbist_request),
+    .mbist_done          (mbist_done),
+    .control_backgrounds (control_backgrounds),
+    .inject_enable       (inject_enable),
+    .inject_sram         (inject_sram),
+    .inject_element      (inject_element),
+    .inject_background   (inject_background),
+    .inject_bit          (inject_bit),
+    .inject_first        (inject_first),
+    .inject_last         (inject_last),
+    .result_fail         (result_fail),
+    .result_address      (result_address),
+    .result_element      (result_element),
+    .result_background   (result_background),
+    .result_sram         (result_sram),
+    .result_syndrome     (result_syndrome),
+    .result_word         (result_word)
+  );
+
+  // read data
+  logic [31:0] read_value;
+  logic [31:0] read_data;
 
   always_comb begin
-    read_value = '0;
+    read_value = mbist_read_value;
     if (settings_hit) begin
       read_value[9:0] = focus;
       read_value[23:16] = aperture;
-      read_value[24] = bypass;
+      read_value[31] = bypass;
     end
     if (status_hit) begin
       read_value[0] = status_copy[23];
@@ -248,6 +308,6 @@ module dof_apb (
     end
   end
 
-  assign apb_prdata = {read_data[24], 7'd0, read_data[23:0]};
+  assign apb_prdata = read_data;
 
 endmodule

@@ -3,6 +3,8 @@
 // SRAM. The position tracker checks line lengths and user bits, drops
 // malformed beats and hunts for the next stripe start after an error. The
 // active settings are loaded on every frame start taken into the stream.
+// While the memory self-test holds the stream, ready is low, beats are
+// dropped and the SRAM registers take the controller's operations.
 module dof_ingest
   import dof_pkg::*;
 (
@@ -17,6 +19,12 @@ module dof_ingest
 
   input  logic         settings_held,
   input  logic [18:0]  settings_word,
+
+  input  logic         test_hold,
+  input  logic         test_op,
+  input  logic         test_write,
+  input  logic [7:0]   test_address,
+  input  logic [47:0]  test_data,
 
   output logic         stream_error_set,
   output logic         beat_valid,
@@ -76,7 +84,7 @@ module dof_ingest
       last_e0 <= 1'b0;
       user_e0 <= 2'b00;
     end else begin
-      s_axis_tready <= settings_held;
+      s_axis_tready <= settings_held & !test_hold;
       valid_e0 <= s_axis_tvalid & s_axis_tready;
       last_e0 <= s_axis_tlast;
       user_e0 <= s_axis_tuser;
@@ -129,6 +137,7 @@ module dof_ingest
   logic [3:0]  ring;
   logic        frame_stripe;
 
+  logic        offered;
   logic        user_start;
   logic        stripe_start;
   logic        in_stream;
@@ -144,9 +153,12 @@ module dof_ingest
   logic        output_column;
   logic        first_output;
 
+  // A self-test run drops every beat at E0 and leaves the tracker waiting
+  // for a frame start, because the line store no longer holds the stripe.
+  assign offered = valid_e0 & !test_hold;
   assign user_start = (sync_state == WAIT_FRAME) ? user_e0[0] : (user_e0 != 2'b00);
-  assign stripe_start = valid_e0 & user_start;
-  assign in_stream = stripe_start | (valid_e0 & (sync_state == RUN));
+  assign stripe_start = offered & user_start;
+  assign in_stream = stripe_start | (offered & (sync_state == RUN));
   assign mid_line_start = stripe_start & (sync_state == RUN) & (next_column != 8'd0);
 
   assign column = stripe_start ? 8'd0 : next_column;
@@ -171,7 +183,9 @@ module dof_ingest
       frame_stripe <= 1'b0;
       active_settings <= '0;
     end else begin
-      if (length_fault) begin
+      if (test_hold) begin
+        sync_state <= WAIT_FRAME;
+      end else if (length_fault) begin
         sync_state <= HUNT;
       end else if (beat_used) begin
         sync_state <= RUN;
@@ -257,24 +271,34 @@ module dof_ingest
 
   assign write_select = stripe_start ? 9'd1 : ring_select;
 
+  // A self-test operation takes all nine SRAMs at one address. The top
+  // write-data bits are 0 outside a run, as the pixel word has no such bits.
+  logic [1:0] din_top;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_men <= '0;
       sram_wen <= '0;
+      din_top <= 2'b00;
+    end else if (test_op) begin
+      sram_men <= '1;
+      sram_wen <= {9{test_write}};
+      din_top <= test_data[47:46];
     end else begin
       sram_men <= {9{beat_used}};
       sram_wen <= write_select & {9{beat_used}};
+      din_top <= 2'b00;
     end
   end
 
   // address and write data carry no reset, since MEN qualifies them
   always_ff @(posedge clk) begin
     for (int j = 0; j < 9; j++) begin
-      sram_addr[8*j +: 8] <= access_address[j];
+      sram_addr[8*j +: 8] <= test_op ? test_address : access_address[j];
     end
-    sram_din[45:0] <= {radius, data_e0};
+    sram_din[45:0] <= test_op ? test_data[45:0] : {radius, data_e0};
   end
 
-  assign sram_din[47:46] = 2'b00;
+  assign sram_din[47:46] = din_top;
 
 endmodule

@@ -1,9 +1,11 @@
-// Line store: nine line SRAMs and their read-data registers
+// Line store: nine line SRAMs, their read-data registers and the self-test
+// channels beside them
 module dof_line_store
   import dof_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [8:0]   sram_men,
   input  logic [8:0]   sram_wen,
@@ -25,7 +27,18 @@ module dof_line_store
   output logic         read_emit,
   output logic         read_first_frame,
   output logic         read_first_stripe,
-  output logic         read_last
+  output logic         read_last,
+
+  input  logic         channel_enable,
+  input  logic         channel_clear,
+  input  logic         test_read,
+  input  logic         test_polarity,
+  input  logic [2:0]   test_background,
+  input  logic [8:0]   test_inject,
+  input  logic [6:0]   readout_index,
+  input  logic         readout_flip,
+  input  logic         readout_mode,
+  output logic [8:0]   report
 );
 
   // beat control at E2
@@ -79,10 +92,7 @@ module dof_line_store
   end
 
   // SRAMs
-  // The top two bits of every word are written as zero and never read back.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0] sram_dout [9];
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // Every access reads, so the written SRAM returns the incoming word
   // (write-through).
@@ -176,21 +186,208 @@ module dof_line_store
     .dout (sram_dout[8])
   );
 
-  // read data at E3, beside the pins
-  logic [WORD_BITS-1:0] data_e3 [9];
+  // Read data at E3, beside the pins. A self-test read loads them too,
+  // unless the SRAM's channel has failed, in its first failing clock as
+  // well, so that they keep the failing word. The top two bits are read by
+  // the self-test alone.
+  logic [47:0] data_e3 [9];
+  logic [8:0]  test_load;
+  logic [8:0]  fail_now;
+  logic [8:0]  fail_flag;
+
+  always_comb begin
+    for (int j = 0; j < 9; j++) begin
+      test_load[j] = test_read & !(fail_flag[j] | fail_now[j]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (valid_e2) begin
-      for (int j = 0; j < 9; j++) begin
-        data_e3[j] <= sram_dout[j][WORD_BITS-1:0];
+    for (int j = 0; j < 9; j++) begin
+      if (valid_e2 | test_load[j]) begin
+        data_e3[j][WORD_BITS-1:0] <= sram_dout[j][WORD_BITS-1:0];
+      end
+      if (test_load[j]) begin
+        data_e3[j][47:WORD_BITS] <= sram_dout[j][47:WORD_BITS];
       end
     end
   end
 
   always_comb begin
     for (int j = 0; j < 9; j++) begin
-      read_data[WORD_BITS*j +: WORD_BITS] = data_e3[j];
+      read_data[WORD_BITS*j +: WORD_BITS] = data_e3[j][WORD_BITS-1:0];
     end
   end
+
+  // self-test channels
+  dof_mbist_channel u_channel0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .run_active (channel_enable),
+    .clear      (channel_clear),
+    .compare    (test_read),
+    .polarity   (test_polarity),
+    .background (test_background),
+    .inject     (test_inject[0]),
+    .read_word  (data_e3[0]),
+    .index      (readout_index),
+    .flip       (readout_flip),
+    .readout_mode (readout_mode),
+    .fail_now   (fail_now[0]),
+    .fail_flag  (fail_flag[0]),
+    .report     (report[0])
+  );
+
+  dof_mbist_channel u_channel1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .run_active (channel_enable),
+    .clear      (channel_clear),
+    .compare    (test_read),
+    .polarity   (test_polarity),
+    .background (test_background),
+    .inject     (test_inject[1]),
+    .read_word  (data_e3[1]),
+    .index      (readout_index),
+    .flip       (readout_flip),
+    .readout_mode (readout_mode),
+    .fail_now   (fail_now[1]),
+    .fail_flag  (fail_flag[1]),
+    .report     (report[1])
+  );
+
+  dof_mbist_channel u_channel2 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .run_active (channel_enable),
+    .clear      (channel_clear),
+    .compare    (test_read),
+    .polarity   (test_polarity),
+    .background (test_background),
+    .inject     (test_inject[2]),
+    .read_word  (data_e3[2]),
+    .index      (readout_index),
+    .flip       (readout_flip),
+    .readout_mode (readout_mode),
+    .fail_now   (fail_now[2]),
+    .fail_flag  (fail_flag[2]),
+    .report     (report[2])
+  );
+
+  dof_mbist_channel u_channel3 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .run_active (channel_enable),
+    .clear      (channel_clear),
+    .compare    (test_read),
+    .polarity   (test_polarity),
+    .background (test_background),
+    .inject     (test_inject[3]),
+    .read_word  (data_e3[3]),
+    .index      (readout_index),
+    .flip       (readout_flip),
+    .readout_mode (readout_mode),
+    .fail_now   (fail_now[3]),
+    .fail_flag  (fail_flag[3]),
+    .report     (report[3])
+  );
+
+  dof_mbist_channel u_channel4 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .run_active (channel_enable),
+    .clear      (channel_clear),
+    .compare    (test_read),
+    .polarity   (test_polarity),
+    .background (test_background),
+    .inject     (test_inject[4]),
+    .read_word  (data_e3[4]),
+    .index      (readout_index),
+    .flip       (readout_flip),
+    .readout_mode (readout_mode),
+    .fail_now   (fail_now[4]),
+    .fail_flag  (fail_flag[4]),
+    .report     (report[4])
+  );
+
+  dof_mbist_channel u_channel5 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .run_active (channel_enable),
+    .clear      (channel_clear),
+    .compare    (test_read),
+    .polarity   (test_polarity),
+    .background (test_background),
+    .inject     (test_inject[5]),
+    .read_word  (data_e3[5]),
+    .index      (readout_index),
+    .flip       (readout_flip),
+    .readout_mode (readout_mode),
+    .fail_now   (fail_now[5]),
+    .fail_flag  (fail_flag[5]),
+    .report     (report[5])
+  );
+
+  dof_mbist_channel u_channel6 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .run_active (channel_enable),
+    .clear      (channel_clear),
+    .compare    (test_read),
+    .polarity   (test_polarity),
+    .background (test_background),
+    .inject     (test_inject[6]),
+    .read_word  (data_e3[6]),
+    .index      (readout_index),
+    .flip       (readout_flip),
+    .readout_mode (readout_mode),
+    .fail_now   (fail_now[6]),
+    .fail_flag  (fail_flag[6]),
+    .report     (report[6])
+  );
+
+  dof_mbist_channel u_channel7 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .run_active (channel_enable),
+    .clear      (channel_clear),
+    .compare    (test_read),
+    .polarity   (test_polarity),
+    .background (test_background),
+    .inject     (test_inject[7]),
+    .read_word  (data_e3[7]),
+    .index      (readout_index),
+    .flip       (readout_flip),
+    .readout_mode (readout_mode),
+    .fail_now   (fail_now[7]),
+    .fail_flag  (fail_flag[7]),
+    .report     (report[7])
+  );
+
+  dof_mbist_channel u_channel8 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .run_active (channel_enable),
+    .clear      (channel_clear),
+    .compare    (test_read),
+    .polarity   (test_polarity),
+    .background (test_background),
+    .inject     (test_inject[8]),
+    .read_word  (data_e3[8]),
+    .index      (readout_index),
+    .flip       (readout_flip),
+    .readout_mode (readout_mode),
+    .fail_now   (fail_now[8]),
+    .fail_flag  (fail_flag[8]),
+    .report     (report[8])
+  );
 
 endmodule

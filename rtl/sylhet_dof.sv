@@ -68,25 +68,61 @@ module sylhet_dof
   logic        stream_error_set;
   logic [21:0] pass_count;
 
+  // self-test crossing
+  logic        mbist_request;
+  logic        mbist_done;
+  logic [2:0]  control_backgrounds;
+  logic        inject_enable;
+  logic [3:0]  inject_sram;
+  logic [2:0]  inject_element;
+  logic [2:0]  inject_background;
+  logic [5:0]  inject_bit;
+  logic [7:0]  inject_first;
+  logic [7:0]  inject_last;
+  logic [8:0]  result_fail;
+  logic [7:0]  result_address;
+  logic [2:0]  result_element;
+  logic [2:0]  result_background;
+  logic [3:0]  result_sram;
+  logic [47:0] result_syndrome;
+  logic [47:0] result_word;
+
   dof_apb u_apb (
-    .pclk               (pclk),
-    .presetn            (apb_rst_n),
-    .scan_en            (scan_en),
-    .apb_paddr          (apb_paddr),
-    .apb_psel           (apb_psel),
-    .apb_penable        (apb_penable),
-    .apb_pwrite         (apb_pwrite),
-    .apb_pwdata         (apb_pwdata),
-    .apb_prdata         (apb_prdata),
-    .apb_pready         (apb_pready),
-    .apb_pslverr        (apb_pslverr),
-    .settings_request   (settings_request),
-    .settings_send_word (settings_send_word),
-    .settings_ack       (settings_ack),
-    .status_request     (status_request),
-    .status_word        (status_word),
-    .status_ack         (status_ack),
-    .core_alive         (core_alive)
+    .pclk                (pclk),
+    .presetn             (apb_rst_n),
+    .scan_en             (scan_en),
+    .apb_paddr           (apb_paddr),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr),
+    .settings_request    (settings_request),
+    .settings_send_word  (settings_send_word),
+    .settings_ack        (settings_ack),
+    .status_request      (status_request),
+    .status_word         (status_word),
+    .status_ack          (status_ack),
+    .core_alive          (core_alive),
+    .mbist_request       (mbist_request),
+    .mbist_done          (mbist_done),
+    .control_backgrounds (control_backgrounds),
+    .inject_enable       (inject_enable),
+    .inject_sram         (inject_sram),
+    .inject_element      (inject_element),
+    .inject_background   (inject_background),
+    .inject_bit          (inject_bit),
+    .inject_first        (inject_first),
+    .inject_last         (inject_last),
+    .result_fail         (result_fail),
+    .result_address      (result_address),
+    .result_element      (result_element),
+    .result_background   (result_background),
+    .result_sram         (result_sram),
+    .result_syndrome     (result_syndrome),
+    .result_word         (result_word)
   );
 
   dof_settings_rx u_settings_rx (
@@ -113,6 +149,62 @@ module sylhet_dof
     .status_ack       (status_ack)
   );
 
+  // self-test controller
+  logic        test_hold;
+  logic        test_op;
+  logic        test_write;
+  logic [7:0]  test_address;
+  logic [47:0] test_data;
+  logic        channel_enable;
+  logic        channel_clear;
+  logic        test_read;
+  logic        test_polarity;
+  logic [2:0]  test_background;
+  logic [8:0]  test_inject;
+  logic [6:0]  readout_index;
+  logic        readout_flip;
+  logic        readout_mode;
+  logic [8:0]  report;
+
+  dof_mbist u_mbist (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .scan_mode           (scan_mode),
+    .mbist_request       (mbist_request),
+    .mbist_done          (mbist_done),
+    .control_backgrounds (control_backgrounds),
+    .inject_enable       (inject_enable),
+    .inject_sram         (inject_sram),
+    .inject_element      (inject_element),
+    .inject_background   (inject_background),
+    .inject_bit          (inject_bit),
+    .inject_first        (inject_first),
+    .inject_last         (inject_last),
+    .result_fail         (result_fail),
+    .result_address      (result_address),
+    .result_element      (result_element),
+    .result_background   (result_background),
+    .result_sram         (result_sram),
+    .result_syndrome     (result_syndrome),
+    .result_word         (result_word),
+    .test_hold           (test_hold),
+    .test_op             (test_op),
+    .test_write          (test_write),
+    .test_address        (test_address),
+    .test_data           (test_data),
+    .channel_enable      (channel_enable),
+    .channel_clear       (channel_clear),
+    .test_read           (test_read),
+    .test_polarity       (test_polarity),
+    .test_background     (test_background),
+    .test_inject         (test_inject),
+    .readout_index       (readout_index),
+    .readout_flip        (readout_flip),
+    .readout_mode        (readout_mode),
+    .report              (report)
+  );
+
   // ingest, E0 and E1
   logic        beat_valid;
   logic [7:0]  beat_x;
@@ -136,6 +228,11 @@ module sylhet_dof
     .s_axis_tready     (s_axis_tready),
     .settings_held     (settings_held),
     .settings_word     (settings_word),
+    .test_hold         (test_hold),
+    .test_op           (test_op),
+    .test_write        (test_write),
+    .test_address      (test_address),
+    .test_data         (test_data),
     .stream_error_set  (stream_error_set),
     .beat_valid        (beat_valid),
     .beat_x            (beat_x),
@@ -163,6 +260,7 @@ module sylhet_dof
   dof_line_store u_line_store (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .sram_men          (sram_men),
     .sram_wen          (sram_wen),
     .sram_addr         (sram_addr),
@@ -181,7 +279,17 @@ module sylhet_dof
     .read_emit         (read_emit),
     .read_first_frame  (read_first_frame),
     .read_first_stripe (read_first_stripe),
-    .read_last         (read_last)
+    .read_last         (read_last),
+    .channel_enable    (channel_enable),
+    .channel_clear     (channel_clear),
+    .test_read         (test_read),
+    .test_polarity     (test_polarity),
+    .test_background   (test_background),
+    .test_inject       (test_inject),
+    .readout_index     (readout_index),
+    .readout_flip      (readout_flip),
+    .readout_mode      (readout_mode),
+    .report            (report)
   );
 
   // window, E4

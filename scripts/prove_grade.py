@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Prove the units that release 1.4 changed equal to release 1.3's at their outputs."""
+"""Prove the units that release 1.4 changed equal to release 1.3's at their outputs, the self-test idle."""
 
 import argparse
 import pathlib
@@ -58,6 +58,13 @@ module prove_store_window
   logic [71:0] sram_addr;
   logic [47:0] sram_din;
 
+  // the self-test stays idle
+  wire         test_hold = 1'b0;
+  wire         test_op = 1'b0;
+  wire         test_write = 1'b0;
+  wire [7:0]   test_address = 8'd0;
+  wire [47:0]  test_data = 48'd0;
+
   dof_reset_sync u_core_reset (.clk (clk), .rst_in_n (rst_in_n), .scan_mode (1'b0), .rst_out_n (rst_n));
   dof_ingest u_ingest (.*);
 
@@ -101,7 +108,10 @@ module prove_store_window
     .beat_valid, .beat_x, .beat_ring, .beat_emit, .beat_first_frame, .beat_first_stripe, .beat_last,
     .select_x, .select_ring,
     .read_data (new_data), .read_valid (new_valid), .read_emit (new_emit),
-    .read_first_frame (new_first_frame), .read_first_stripe (new_first_stripe), .read_last (new_last));
+    .read_first_frame (new_first_frame), .read_first_stripe (new_first_stripe), .read_last (new_last),
+    .scan_en (1'b0), .channel_enable (1'b0), .channel_clear (1'b0), .test_read (1'b0),
+    .test_polarity (1'b0), .test_background (3'd0), .test_inject (9'd0), .readout_index (7'd0),
+    .readout_flip (1'b0), .readout_mode (1'b0), .report ());
   dof_window u_new_window (
     .clk, .rst_n, .scan_en (1'b0), .select_x, .select_ring,
     .read_data (new_data), .read_valid (new_valid), .read_emit (new_emit),
@@ -146,7 +156,8 @@ endmodule
 PROOFS = {
     "store_window": ("prove_store_window", STORE_WINDOW,
                      ["dof_pkg.sv", "dof_reset_sync.sv", "dof_ingest.sv", "dof_sram.sv", "dof_clock_gate.sv",
-                      "old_dof_line_store.sv", "old_dof_window.sv", "dof_line_store.sv", "dof_window.sv"],
+                      "old_dof_line_store.sv", "old_dof_window.sv", "dof_line_store.sv", "dof_window.sv",
+                      "dof_mbist_channel.sv", "dof_mbist_pattern.sv"],
                      "select -assert-count 9 t:RM_IHPSG13_1P_256x48_c2_bm_bist\n"
                      "delete t:RM_IHPSG13_1P_256x48_c2_bm_bist\n"),
     "output": ("prove_output", OUTPUT, ["dof_clock_gate.sv", "old_dof_output.sv", "dof_output.sv"], ""),

@@ -119,6 +119,23 @@ module prove_line_store
   logic [71:0] sram_addr;
   logic [47:0] sram_din;
 
+  // the self-test stays idle
+  wire         test_hold = 1'b0;
+  wire         test_op = 1'b0;
+  wire         test_write = 1'b0;
+  wire [7:0]   test_address = 8'd0;
+  wire [47:0]  test_data = 48'd0;
+  wire         scan_en = 1'b0;
+  wire         channel_enable = 1'b0;
+  wire         channel_clear = 1'b0;
+  wire         test_read = 1'b0;
+  wire         test_polarity = 1'b0;
+  wire [2:0]   test_background = 3'd0;
+  wire [8:0]   test_inject = 9'd0;
+  wire [6:0]   readout_index = 7'd0;
+  wire         readout_flip = 1'b0;
+  wire         readout_mode = 1'b0;
+
   dof_reset_sync u_core_reset (.clk (clk), .rst_in_n (rst_in_n), .scan_mode (1'b0), .rst_out_n (rst_n));
 
   dof_ingest u_ingest (.*);
@@ -137,6 +154,7 @@ module prove_line_store
     logic [7:0] select_x;
     logic [3:0] select_ring;
     window_t    window;
+    logic [8:0] report;
 
     if (copy == 0) begin : store
       dof_line_store u_store (.*);
@@ -186,7 +204,8 @@ opt_clean
 """
 
 STORE_SOURCES = ["rtl/dof_pkg.sv", "rtl/dof_reset_sync.sv", "rtl/dof_ingest.sv", STORE,
-                 "rtl/dof_window.sv", "rtl/dof_clock_gate.sv", "rtl/dof_sram.sv"]
+                 "rtl/dof_window.sv", "rtl/dof_clock_gate.sv", "rtl/dof_sram.sv",
+                 "rtl/dof_mbist_channel.sv", "rtl/dof_mbist_pattern.sv"]
 
 # The tile's miter: the original tile and the mutant take the same inputs,
 # every one free at every step, the reset too, with scan_en held at 0. They

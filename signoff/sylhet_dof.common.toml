@@ -71,7 +71,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow"
 
-# clock-domain crossings: only the settings and status handshakes
+# clock-domain crossings: the settings and status handshakes and the
+# self-test's request and result
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.settings_request", "u_apb.status_ack", "u_settings_rx.settings_ack", "u_status_tx.status_request", "u_settings_rx.core_alive"]
@@ -88,6 +89,23 @@ scheme = "qualified"
 from = ["u_status_tx.status_word"]
 to = ["u_apb.status_copy"]
 reason = "the status word is held from its request toggle to the acknowledge, and the APB side copies it when the synchronized request changes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_mbist_apb.mbist_request", "u_mbist.mbist_done"]
+reason = "the self-test's request and done levels, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_mbist_apb.control_backgrounds", "u_apb.u_mbist_apb.inject_*"]
+to = ["u_mbist.config_*"]
+reason = "the self-test configuration is held while busy, and the core copies it through a clock gate that the rise of the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.result_*", "u_mbist.capture"]
+to = ["u_apb.u_mbist_apb.copy_*"]
+reason = "the self-test result is held from the rise of mbist_done until the next run starts, and the APB side copies it through a clock gate that the synchronized mbist_done opens"
 
 [[crossing]]
 scheme = "reset"
@@ -113,15 +131,11 @@ modes = ["func", "capture"]
 from = ["scan_in"]
 reason = "scan data is never taken in func or capture, where scan_en holds every scan mux on its functional input"
 
-# structure: register bits that no field uses
-[[allow]]
-what = "constant_output"
-names = ["apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]"]
-reason = "bits 30 to 24 belong to no register field and always read 0"
-
+# structure: write data bits that no field uses (every read data bit is
+# used, since the self-test's syndrome and read word fill all 32)
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+names = ["apb_pwdata[11]", "apb_pwdata[15]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
 reason = "write data bits of no register field"
 
 # The reduction's carry rows are declared from bit 1, and synthesis numbers

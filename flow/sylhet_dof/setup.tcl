@@ -6,7 +6,8 @@ set thread_count 4
 # synthesis
 set rtl_files [concat \
   rtl/dof_pkg.sv rtl/dof_clock_gate.sv rtl/dof_sync.sv rtl/dof_reset_sync.sv \
-  rtl/dof_apb.sv rtl/dof_settings_rx.sv rtl/dof_status_tx.sv \
+  rtl/dof_mbist_apb.sv rtl/dof_apb.sv rtl/dof_settings_rx.sv rtl/dof_status_tx.sv \
+  rtl/dof_mbist_pattern.sv rtl/dof_mbist.sv rtl/dof_mbist_channel.sv \
   rtl/dof_ingest.sv rtl/dof_sram.sv rtl/dof_line_store.sv rtl/dof_window.sv \
   rtl/dof_prepass.sv rtl/dof_center.sv rtl/dof_reduce.sv rtl/dof_divide.sv \
   rtl/dof_output.sv rtl/dof_tile.sv rtl/sylhet_dof.sv]
