@@ -133,7 +133,8 @@ CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
   pin-table-cases prove-mutants prove-mutants-cases bench-cases \
   spare-list-cases spare-table-cases check-base-layers-cases sram-capture-cases \
   tile-uncovered tile-uncovered-cases tile-colors tile-colors-cases reset-tree-placed \
-  pin-places-placed slack-classes-cases prove-grade integration-check integration-check-cases
+  pin-places-placed slack-classes-cases prove-grade prove-selftest prove-selftest-cases \
+  mbist-faults mbist-faults-cases integration-check integration-check-cases
 SIGNOFF_CORES := 4
 PLACE_CHECK_MODES := func shift capture
 
@@ -650,3 +651,4 @@ include flow/base_layers.mk
 include flow/power.mk
 include flow/tile_power.mk
 include flow/halo.mk
+include flow/mbist_faults.mk

@@ -978,3 +978,220 @@ Case                                       Edit
 ``tile_power_table_other_run``             ``u_tile3``'s power taken on ``u_tile2``'s replay
 ``tile_power_table_no_figure``             the own bench's run at 7.41 ns without its figure
 =========================================  ===================================================
+
+Faulty SRAM model
+-----------------
+
+The sign-off's testbench sees the memory self-test only through APB and
+fail injection, and the kit's SRAM model never fails. We check the test
+against real faults with a model of ``RM_IHPSG13_1P_256x48_c2_bm_bist`` of
+our own, ``tb/dof_sram_fault_model.sv``, which takes the place of the kit's
+two model files. It is a good SRAM in every position but one, where it
+applies one fault. The testbench ``tb/mbist_fault_tb.sv`` resets the top,
+starts one run of seven backgrounds (MBIST_INJECT 0, MBIST_CONTROL 0x701)
+with the pixel stream idle, polls MBIST_STATUS until ``busy`` reads 0, and
+compares the result registers with the first failure that March C- must
+report for the fault.
+
+The model
+~~~~~~~~~
+
+The good behaviour is that of the kit's functional model. There is one
+access per rising edge of ``A_CLK``, the read data are registered there, a
+write is masked by ``A_BM``, and a write with ``A_REN`` also puts the word
+written on ``A_DOUT``. Words start unknown, and an unknown address reads
+unknown. ``A_DLY`` is ignored and the BIST ports are not modelled, so
+``A_BIST_EN`` at 1 stops the run. Over 200,000 random accesses to 16 words,
+with random masks, the good model gave the kit's ``A_DOUT`` at every clock.
+
+The fault goes into the instance whose path contains ``.u_sramS.``, which is
+``u_line_store.u_sramS.u_macro`` for ``+fault_sram=S``. The other plusargs
+choose it:
+
+=======================  ==================================================================
+Plusarg                  Meaning
+=======================  ==================================================================
+``+fault=CLASS``         class from the table below (none by default)
+``+fault_sram=S``        position 0 to 8
+``+fault_address=A``     word of the faulty cell, the aggressor, or the address that
+                         reaches another word
+``+fault_victim=V``      victim word of a coupling, or the word that address A reaches
+``+fault_bit=K``         faulty column or cell bit, or the aggressor bit of ``bits``
+``+fault_victim_bit=J``  victim bit of ``bits``
+``+fault_rise=R``        1 when the aggressor's rising transition acts, 0 for falling
+                         (default 1)
+``+fault_state=P``       aggressor value that holds the victim (``state``, ``bits``)
+``+fault_value=X``       value forced into the victim, or that a leaky cell decays to
+                         (default 0)
+``+fault_clocks=N``      retention time in clocks (default 2,000)
+``+fault_off``           the model stays good whatever the other plusargs say
+=======================  ==================================================================
+
+A coupling acts on the same bit K of the victim word. A class name that the
+model does not know stops the run, so a typing error cannot pass as a good
+SRAM.
+
+Faults and what they predict
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In background 0 every bit of the background is 0, so every cell follows
+March C-'s own 0 and 1, and every fault between words that March C- covers
+is found there. The up elements reach the lower of two addresses first and
+the down elements the higher. The victim of a coupling is always reported,
+never the aggressor, because the aggressor's own reads return what was
+written to it and the victim's next read is the first to differ. For
+example, with a rising inversion from the word below, element 1 writes 1
+into the aggressor, which inverts the victim's 0, and the r0 of element 1
+then reaches the victim. With the aggressor above, element 1 reaches the
+victim first (r0 passes and w1 writes 1), the aggressor's w1 inverts it
+back to 0, and the r1 of element 2 fails at the victim.
+
+==============  ===========================================  ==========================================
+Class           Fault                                        First failure (element, background,
+                                                             address)
+==============  ===========================================  ==========================================
+``stuck0``      bit K of every word reads 0                  2, 0, address 0
+``stuck1``      bit K of every word reads 1                  1, 0, address 0
+``rise``        cell (A, K) does not rise from 0 to 1        2, 0, A
+``fall``        cell (A, K) does not fall from 1 to 0        3, 0, A
+``alias``       address A reaches word V, and word A is      1, 0, the higher of A and V, all 48 bits
+                never reached
+``no_word``     address A reaches no word: writes are        1, 0, A, all 48 bits
+                lost and every bit reads 1, as from
+                precharged bit lines
+``invert``      a transition R of (A, K) inverts (V, K)      table below, 0, V
+``idempotent``  a transition R of (A, K) sets (V, K) to X    table below, 0, V
+``state``       while (A, K) holds P, (V, K) holds X         table below, 0, V
+``bits``        while bit K of word A holds P, bit J         1 or 2, see below, A
+                of word A holds X
+``retention``   cell (A, K) decays to X after N clocks       not covered
+                without an access to word A
+==============  ===========================================  ==========================================
+
+The syndrome has bit K set (bit J for ``bits``) unless the table says
+otherwise, and the read word is the expected word with the syndrome's bits
+inverted. The element of a coupling between words is:
+
+=============================  ===============  ===============
+Coupling                       Aggressor below  Aggressor above
+=============================  ===============  ===============
+inversion, rising              1                2
+inversion, falling             2                3
+idempotent, rising, X = 0      4                2
+idempotent, rising, X = 1      1                3
+idempotent, falling, X = 0     2                4
+idempotent, falling, X = 1     5                3
+state P = 0, X = 0             2                2
+state P = 0, X = 1             1                1
+state P = 1, X = 0             2                2
+state P = 1, X = 1             1                3
+=============================  ===============  ===============
+
+The two bits of ``bits`` are written together, so the coupling shows only
+after a write that puts the aggressor at P and the victim at the other
+value than X. With P = X, as in the runs, that needs a background in which
+the two bits differ. This is background ``j + 1`` for the lowest bit ``j``
+in which the numbers K and J differ, and it is what the backgrounds are
+for. In that background, w0 of element 0 does it when the background's bit
+K equals P, and the r0 of element 1 fails. Otherwise w1 of element 1 does,
+and the r1 of element 2 fails.
+
+March C- reaches every word at least every 1,030 clocks or so. The longest
+gap is at address 0, which element 2 visits first and element 3 last. The
+leaky cell of the runs keeps its value for 2,000 clocks (13.5 us at
+148.5 MHz), so a run cannot find it. A trial with the cell at address 0,
+bit 3, of SRAM 2 found a retention time of 500 and 1,000 clocks (element 2
+of background 0, and element 3 of background 1), and not one of 1,030 or
+1,100 clocks.
+
+Runs
+~~~~
+
+``make mbist-faults`` (``flow/mbist_faults.mk``) runs the good model, the
+switched-off fault (stuck-at 1 at bit 47 of SRAM 4 with ``+fault_off``) and
+18 faults in each of the nine positions, 164 runs in all, two at a time. The
+fault parameters change with the position:
+
+==========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Position    0       1       2       3       4       5       6       7       8
+==========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+cell A      0       37      70      101     128     159     190     223     255
+victim V    1       37      70      101     128     159     190     223     254
+bit K       0       7       13      22      29      35      41      46      47
+alias of A  1       39      66      109     144     191     254     95      254
+bits K, J   0, 1    5, 7    9, 13   16, 24  20, 36  47, 15  46, 47  30, 28  33, 37
+==========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Each position runs ``stuck0`` and ``stuck1`` at bits 46 and 47, ``stuck0``
+at bit K and ``stuck1`` at bit (K + 17) mod 46, ``rise`` at (A, K),
+``fall`` at (A, 47 - K), ``alias`` and ``no_word`` at A, ``retention`` at
+(A, K), and ``bits`` in word A with P = X = position mod 2. The couplings
+run with the aggressor at V - 1 and at V + 1. R and the ``state`` value X
+are the position mod 2, and the ``idempotent`` value X and the ``state``
+value P are bit 1 of the position, so every row of the coupling table is
+run at least twice. Each run's log is ``build/mbist_faults/runs/NAME.log``
+and the verdicts are in ``build/mbist_faults/report.txt``. The target fails
+when a run ends without a result line or without ``MBIST FAULT PASS``. A
+``retention`` run passes whether the fault is found or not, and is listed
+as not covered.
+
+``make mbist-faults`` on the RTL of
+release 1.6 took 46 s with two runs of two threads at a time, and every run
+was as predicted:
+
+================================  ====  ==========  =============================  ===============  ==========
+Class                             Runs  Result      Address reported               Element          Background
+================================  ====  ==========  =============================  ===============  ==========
+``stuck0`` (bits 46, 47, K)       27    found       0                              2                0
+``stuck1`` (bits 46, 47, other)   27    found       0                              1                0
+``rise``                          9     found       A                              2                0
+``fall``                          9     found       A                              3                0
+``alias``                         9     found       1, 39, 70, 109, 144, 191,      1                0
+                                                    254, 223, 255
+``no_word``                       9     found       A                              1                0
+``invert``, aggressor below       9     found       V                              2, 1 in turn     0
+``invert``, aggressor above       9     found       V                              3, 2 in turn     0
+``idempotent``, aggressor below   9     found       V                              2, 4, 5, 1       0
+``idempotent``, aggressor above   9     found       V                              4, 2, 3, 3       0
+``state``, aggressor below        9     found       V                              2, 1 in turn     0
+``state``, aggressor above        9     found       V                              2, 1, 2, 3       0
+``bits``                          9     found       A                              1, 2, 1, 2, 2,   1 to 6,
+                                                                                   1, 1, 1, 1       1 to 3
+``retention``                     9     not found   none (not covered)
+good model                        1     pass        none
+fault switched off                1     pass        none
+================================  ====  ==========  =============================  ===============  ==========
+
+The element lists repeat over the positions 0 to 8. In every run with a
+fault found, MBIST_FAIL named the faulty SRAM, exactly its fail flag was
+set, and the element, background, syndrome and read word were those
+predicted. The ``bits`` runs needed backgrounds 1, 2, 3, 4, 5, 6, 1, 2 and
+3 in positions 0 to 8.
+Every run with a fault found held ``s_axis_tready`` low for 18,024 clocks
+and the others for 17,928, as section Run length of the specification says.
+
+Bad inputs
+~~~~~~~~~~
+
+``make mbist-faults-cases`` runs the testbench on each case
+``tests/cases/mbist_fault_NAME.sed``, which edits a copy of the bench or the
+model named by its ``# file:`` line and is run with the plusargs of its
+``# run:`` line. A case passes only when the run fails with every line of
+its ``# expect:`` comments, and the verdict of ``mbist-faults`` is added to
+the log so that a case can expect it:
+
+====================================  =======================================================
+Case                                  Edit
+====================================  =======================================================
+``mbist_fault_other_sram``            the model puts the fault into SRAM 2 when the bench
+                                      expects it in SRAM 3
+``mbist_fault_address_off``           the bench expects a transition fault one address
+                                      above its cell
+``mbist_fault_aggressor_expected``    the bench expects the aggressor of an inversion
+                                      coupling to be reported
+``mbist_fault_off_ignored``           the model keeps its fault under ``+fault_off``
+``mbist_fault_retention_stopped``     the retention run stops at the first access to its
+                                      word, so it gives no result
+====================================  =======================================================
+
+All five were rejected.
