@@ -33,6 +33,7 @@ RULES = {
         "sram_channel_min": 80.0,
         "spare_share": (0.01, 0.02),
         "spare_reach": True,
+        "selftest": True,
     },
 }
 CHAIN_LIMIT = 1000
@@ -988,6 +989,7 @@ class Check:
         self.check_tile_channels(tiles)
         self.check_sram_channels(srams, macros)
         self.check_keepout(macros)
+        self.check_selftest(srams, tiles)
 
     def check_tile_channels(self, tiles):
         limit = self.rules["tile_channel_max"]
@@ -1061,6 +1063,63 @@ class Check:
                 self.fault(f"{sram.name}: pin channel {gap:.2f} um to {facing.name}, less than {limit} um")
         if widths:
             info(self.block, f"SRAM pin channels {min(widths):.2f} to {max(widths):.2f} um (limit {limit} um)")
+
+    def channel_span(self, sram, macros):
+        """The pin channel that a placed SRAM faces, as (y0, y1)."""
+        side = self.pin_side(sram)
+        box = self.box(sram)
+        core = self.core_box()
+        if side == "north":
+            edges = [self.box(other)[1] for other in macros if other is not sram
+                     and self.box(other)[1] >= box[3] - 1e-6
+                     and not (self.box(other)[0] >= box[2] or self.box(other)[2] <= box[0])]
+            return (box[3], min(edges, default=core[3]))
+        if side == "south":
+            edges = [self.box(other)[3] for other in macros if other is not sram
+                     and self.box(other)[3] <= box[1] + 1e-6
+                     and not (self.box(other)[0] >= box[2] or self.box(other)[2] <= box[0])]
+            return (max(edges, default=core[1]), box[1])
+        return None
+
+    def check_selftest(self, srams, tiles):
+        """The self-test controller in the interface column, each channel in its SRAM's pin channel."""
+        if not self.rules.get("selftest"):
+            return
+        if not srams or not tiles:
+            self.fault("no SRAMs or tiles, so no interface column to hold the self-test")
+            return
+        cells = [component for component in self.design.components.values() if self.is_cell(component)]
+        column_east = max(self.box(sram)[2] for sram in srams.values())
+        tiles_west = min(self.box(tile)[0] for tile in tiles.values())
+        controller = [component for component in cells if component.name.startswith("u_mbist.")]
+        if not controller:
+            self.fault("no cell of the self-test controller u_mbist")
+        outside = [component.name for component in controller
+                   if self.box(component)[0] < column_east - 1e-6 or self.box(component)[2] > tiles_west + 1e-6]
+        self.fault.many(outside, f"self-test controller cell outside the interface column "
+                                 f"(x {column_east:.2f} to {tiles_west:.2f} um)")
+        macros = list(srams.values())
+        placed = 0
+        for index, sram in sorted(srams.items()):
+            members = [component for component in cells
+                       if component.name.startswith(f"u_line_store.u_channel{index}.")]
+            if not members:
+                self.fault(f"no cell of the self-test channel u_line_store.u_channel{index}")
+                continue
+            span = self.channel_span(sram, macros)
+            if span is None:
+                self.fault(f"{sram.name}: no pin channel found for u_line_store.u_channel{index}")
+                continue
+            box = self.box(sram)
+            outside = [component.name for component in members
+                       if not (box[0] - 1e-6 <= self.box(component)[0] and self.box(component)[2] <= box[2] + 1e-6
+                               and span[0] - 1e-6 <= self.box(component)[1]
+                               and self.box(component)[3] <= span[1] + 1e-6)]
+            self.fault.many(outside, f"cell of u_line_store.u_channel{index} outside the pin channel of "
+                                     f"{sram.name} (y {span[0]:.2f} to {span[1]:.2f} um)")
+            placed += len(members)
+        info(self.block, f"self-test: {len(controller)} controller cells in the interface column, "
+                         f"{placed} channel cells in their SRAMs' pin channels")
 
     def core_box(self):
         boxes = []

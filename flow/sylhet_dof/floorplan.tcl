@@ -282,13 +282,46 @@ foreach sram $srams {
     set x0 [expr {$x0 + $capture_reach}]
   }
   add_region read_[$sram getName] [list $x0 $y0 $x1 $y1] $flops
+
+  # The SRAM's self-test channel stands in a box beside the strip, on the
+  # channel's side, so that its compare of the 48 read-data flops stays in
+  # this pin channel and only its few control wires and one report wire
+  # leave it. The box sits towards the channel's west end, away from the
+  # mouth, where the SRAM buses and the rotation mux already take the room.
+  regexp {u_sram(\d+)} [$sram getName] -> index
+  set members [cell_names [get_cells u_line_store.u_channel${index}.*]]
+  if {![llength $members]} {
+    error "floorplan: no cells of u_line_store.u_channel$index"
+  }
+  lassign $channel_box width height along
+  set x_min [ord::dbu_to_microns [$box xMin]]
+  set x_max [ord::dbu_to_microns [$box xMax]]
+  set middle [expr {$x_min + $along * ($x_max - $x_min)}]
+  if {[$sram getOrient] eq "MX"} {
+    set box_y0 $y1
+    set box_y1 [expr {$y1 + $height}]
+  } else {
+    set box_y0 [expr {$y0 - $height}]
+    set box_y1 $y0
+  }
+  add_region channel_$index [list [expr {$middle - $width / 2.0}] $box_y0 \
+    [expr {$middle + $width / 2.0}] $box_y1] $members
 }
+
+# The self-test controller stands in the east half of the interface column,
+# between the mouths of channels 1 and 2. Its wires to the nine channels and
+# to the ingest's SRAM registers then run upright east of the column's edge,
+# where the gcells beside the middle channel's south corner have no room
+# left at 5% less capacity.
+set interface_x0 [expr {$sram_x0 + $sram_width}]
+lassign $controller_box dx0 y0 dx1 y1
+add_region mbist_controller [list [expr {$interface_x0 + $dx0}] $y0 [expr {$interface_x0 + $dx1}] $y1] \
+  [cell_names [get_cells u_mbist.*]]
 
 # The APB reset synchronizer stays at the south end of the interface column,
 # by the APB logic that it resets. The core's sits in the middle of the band,
 # at the centre of its fan-out, because its release must reach the output
 # register at the east edge and every tile within one clock.
-set interface_x0 [expr {$sram_x0 + $sram_width}]
 set opening_width 40.0
 set reset_x [expr {($interface_x0 + $tile_x0 - $opening_width) / 2.0}]
 add_region apb_reset_sync [list [expr {$reset_x - 20.0}] $core_y0 [expr {$reset_x + 20.0}] \

@@ -39,6 +39,12 @@ set band_height 440.0
 set tile_channel 20.16
 set capture_reach 100.0
 set read_strip 18.90
+
+# Self-test boxes: the controller's as x from the interface column's west
+# edge and y (um), each channel's as width, height and its place along the
+# SRAM from the west end (0 to 1).
+set controller_box {240 450 390 650}
+set channel_box {60.0 15.12 0.15}
 set macro_halo 2.88
 set tile_pin_keepout 4.80
 
