@@ -47,7 +47,8 @@ A beat is accepted at a rising edge of ``clk`` where ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. ``s_axis_tready`` is low while ``rst_n`` is
 asserted and until the core holds its first copy of the settings after each
 ``rst_n``. After that it stays high, and the engine never stalls the source,
-except while a memory self-test run is active (section APB registers).
+except while a memory self-test run is active (*Sylhet-DOF specification*,
+section Memory self-test).
 
 A stripe is a sequence of lines of exactly 248 beats. The first beat of a
 stripe has ``s_axis_tuser[1] = 1``, the first beat of a frame has both user

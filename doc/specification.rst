@@ -762,24 +762,32 @@ Background ``b`` gives bit ``i`` of the 48-bit word the value 0 for
 word differ in at least one of the seven backgrounds, because their numbers
 differ in at least one of six bits. Backgrounds are run in the order 0, 1,
 2 and so on, and a run takes the first ``N`` of them, with ``N`` from
-MBIST_CONTROL (7 after reset).
+``backgrounds`` of MBIST_CONTROL (7 after reset). A ``backgrounds`` of 0
+gives ``N = 7`` in every respect, run length and fail injection included.
 
 March C- finds stuck-at, transition and address-decoder faults and
 inversion, idempotent and state coupling between any two words. The
 backgrounds add coupling between two bits of one word. The run does not
 find data retention faults, since it has no pause, nor faults of the bit
 mask, which stays at all ones, nor faults of the macros' BIST multiplexers
-in their test position, which is never selected.
+in their test position, which is never selected. Every access reads,
+writes included (``A_REN`` is tied to 1), but only the reads of ``r0`` and
+``r1`` are compared, so the read data returned during a write (the line
+store's write-through) is not checked.
 
 Run length
 ~~~~~~~~~~
 
 A run of ``N`` backgrounds holds ``s_axis_tready`` low for exactly
-2,560 N + 8 clocks when no SRAM fails, and 2,560 N + 104 clocks when one
-does, because the controller then reads the first failure out of its SRAM's
-channel in 96 clocks. A full run of seven backgrounds is 17,928 clocks,
-120.7 us at 148.5 MHz (132.8 us at 135 MHz). The APB side sees the result
-about four ``pclk`` periods after the run ends.
+2,560 N + 8 clocks when no SRAM fails, and 2,560 N + 104 clocks when one or
+more do, because the controller then reads the first failure out of its
+SRAM's channel in 96 clocks. A full run of seven backgrounds is 17,928
+clocks, 120.7 us at 148.5 MHz (132.8 us at 135 MHz). The start takes up to
+three ``pclk`` and three ``clk`` periods to reach the core, and the result
+up to four ``pclk`` periods to reach APB, so ``busy`` reads 1 for the run
+plus at most 0.2 us. The test runs at the rate of ``clk``. The macro is
+timed at 6.734 ns (148.5 MHz), so that is the fastest rate at which a run
+is at speed, and a ``clk`` above it is not supported.
 
 Registers
 ~~~~~~~~~
@@ -811,11 +819,13 @@ while ``busy`` is 1, completes with ``apb_pslverr = 1`` and changes nothing.
 Addresses 0x044 to 0x07C stay unmapped, like every address that was unmapped
 before.
 
-``busy`` is 1 from the write that starts a run until its result arrives or
+``busy`` (bit 0 of MBIST_STATUS, not the settings handover's ``busy`` of
+STATUS) is 1 from the write that starts a run until its result arrives or
 the run is aborted. ``done`` is 1 when the last run that was started has
 completed, and ``pass`` is 1 when it completed with no SRAM failing.
 ``aborted`` is 1 when the last run was ended by ``rst_n``. ``fail`` has a bit
-for each SRAM that failed at least one compare. MBIST_FAIL, the syndrome and
+for each SRAM that failed at least one compare: bit 16 + j is SRAM j
+(instance ``u_line_store.u_sramj``). MBIST_FAIL, the syndrome and
 the read word describe the first failure in time, and are 0 when no SRAM
 failed. When several SRAMs fail first in the same clock, the lowest SRAM
 number is reported. The syndrome is the read word XOR the expected word, so
@@ -831,7 +841,10 @@ Fail injection
 ~~~~~~~~~~~~~~
 
 Fail injection lets a good chip, and a testbench that cannot reach inside
-the macros, see every part of the diagnosis work. With ``enable`` set, the
+the macros, see every part of the diagnosis work. It injects into one SRAM
+at a time, so the rule for failures of several SRAMs in one clock cannot
+be shown by injection. Only the first failure is captured, and no SRAM,
+element or background can be chosen for a run beyond ``N``. With ``enable`` set, the
 expected word of SRAM ``sram`` has bit ``bit`` inverted in every compare of
 element ``element`` and background ``background`` at an address from
 ``first address`` to ``last address``. A good SRAM then fails exactly
@@ -848,18 +861,35 @@ Sequence
 
 The chip's test program runs the self-test as follows:
 
-1. Release ``presetn`` and ``rst_n``, with ``scan_mode`` and ``scan_en`` at 0.
-   ``clk`` must run at its functional rate for an at-speed test.
+1. Release ``presetn`` and ``rst_n`` (after scan test both must be
+   applied), with ``scan_mode`` and ``scan_en`` at 0. ``clk`` must run at
+   148.5 MHz for an at-speed test.
 2. Write MBIST_INJECT with 0 (after reset it is 0 already).
 3. Write MBIST_CONTROL with 0x701: seven backgrounds and start.
-4. Read MBIST_STATUS until ``busy`` reads 0. This takes at least 121 us at
-   148.5 MHz, and a run that has not ended after 2 ms has failed to start.
-5. The memories are good when ``done`` and ``pass`` read 1 and ``aborted``
-   reads 0. Otherwise ``fail`` names each failing SRAM, and MBIST_FAIL, the
-   syndrome and the read word describe the first failure.
+4. Read MBIST_STATUS until ``busy`` reads 0. At 148.5 MHz this takes
+   120.7 to 121.0 us from the write (132.8 to 133.1 us at 135 MHz). A run
+   that has not ended after 2 ms has not started (with ``clk`` at 10 MHz or
+   faster). ``presetn`` then clears ``busy``, since no APB write can cancel
+   a start.
+5. Decide from MBIST_STATUS as in the table below.
 6. Resume video with a frame start. The first frame after a run is bit-exact
    as long as it begins with a frame start (``s_axis_tuser[0] = 1``), because
    the settings that the core holds are not touched by a run.
+
+===========================================  =================  ===========================================
+MBIST_STATUS after ``busy`` falls            Value              Meaning
+===========================================  =================  ===========================================
+``done`` 1, ``pass`` 1                       0x0000_000A        every SRAM passed
+``done`` 1, ``pass`` 0, ``fail`` not 0       0x01FF_0002 at     the SRAMs of ``fail`` failed, and
+                                             most               MBIST_FAIL to MBIST_READ_HIGH give the
+                                                                first failure
+``aborted`` 1                                0x0000_0004        ``rst_n`` ended the run; run it again
+all 0                                        0x0000_0000        no run: ``presetn`` came during it, or no
+                                                                start was written
+===========================================  =================  ===========================================
+
+``done`` 1 with ``pass`` 0 and ``fail`` 0 cannot occur, because ``pass`` is
+``done`` with no fail flag.
 
 Starting a run and its crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -895,12 +925,15 @@ a start while a stripe is streaming            ``s_axis_tready`` falls within tw
                                                either leave as normal output beats, bit-exact, or
                                                are dropped without setting ``stream_error``. After
                                                the run the engine accepts and drops beats until the
-                                               next frame start, because the line store no longer
-                                               holds the stripe. PASS_COUNT of the frame that was
+                                               next frame start (``s_axis_tuser[0] = 1``; a stripe
+                                               start alone does not end the wait, as after
+                                               ``rst_n``), because the line store no longer holds
+                                               the stripe. PASS_COUNT of the frame that was
                                                cut counts only the beats that left.
 a start while ``busy`` is 1                    completes with ``apb_pslverr = 1`` and changes
                                                nothing; the run in progress goes on
-``rst_n`` during a run                         the run ends at once and its result is lost;
+``rst_n`` while ``busy`` is 1                  the run ends at once, or never starts if the core
+                                               had not yet taken the request, and its result is lost;
                                                ``busy`` falls and ``aborted`` reads 1 once the fall
                                                of ``core_alive`` has crossed (within 4 ``pclk``
                                                periods of ``rst_n`` falling)
@@ -912,9 +945,12 @@ a reset of either domain alone after a run     no run starts; the result registe
                                                result unless their own domain was reset
 a settings write during a run                  the handover completes as usual; the core holds the
                                                new copy and the first frame after the run uses it
-``scan_mode`` high                             no run starts; in shift and capture the controller's
-                                               flops shift and capture like every other flop, so
-                                               both resets must be applied after scan test
+``scan_mode`` high                             no run starts, and a start taken while it is high is
+                                               lost, so ``busy`` stays 1 until ``presetn``; in shift
+                                               and capture the controller's flops shift and capture
+                                               like every other flop, so both resets must be applied
+                                               after scan test, and a run that ``scan_mode`` meets
+                                               has no valid result
 a start while ``rst_n`` is asserted            ``busy`` reads 1 and the request waits; the run
                                                starts once the core has left reset
 =============================================  =====================================================

@@ -15,6 +15,7 @@ CLASS_TITLES = ["Clock", "Register", "Comb.", "SRAM", "Leakage"]
 
 TOP_UNITS = [
     (r"u_tile\d+$", "six tiles"),
+    (r"(u_mbist\.|u_line_store\.u_channel\d+\.|u_apb\.u_mbist_apb\.)", "memory self-test"),
     (r"u_line_store\.", "nine SRAMs (line store)"),
     (r"u_window\.", "window band"),
     (r"u_ingest\.", "ingest"),
@@ -31,7 +32,7 @@ TOP_UNITS = [
     (r"(input|output)\d+$", "rest"),
 ]
 TOP_ORDER = ["six tiles", "nine SRAMs (line store)", "window band", "ingest", "prepass",
-             "center, reduction, divide", "output", "APB", "rest"]
+             "center, reduction, divide", "output", "APB", "memory self-test", "rest"]
 
 TILE_UNITS = [
     (r"tap\[\d+\]\.", "tap multipliers tap[*]"),
