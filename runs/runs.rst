@@ -256,4 +256,15 @@ F87  dof_tile    6     release       +0.224  0.0      +0.113   --         0     
 F88  sylhet_dof  6     release       +0.260  0.0      +0.098   --         0      492,782 cells  Release 1.5
 V3   both        6     hand-off      --      --       --       --         --     --             Release 1.5
 H3   sylhet_dof  6     halo, 5 um    --      --       --       --         0      --             Release 1.5
+S4   sylhet_dof  6     synthesis     --      --       --       --         --     24,342 cells   Memory self-test
+G45  sylhet_dof  6     route margin  --      --       --       18         --     --             Memory self-test
+G46  sylhet_dof  6     route margin  --      --       --       111        --     --             Memory self-test
+G47  sylhet_dof  6     route margin  --      --       --       108        --     --             Memory self-test
+G48  sylhet_dof  6     route margin  --      --       --       58         --     --             Memory self-test
+G49  sylhet_dof  6     route margin  --      --       --       53         --     --             Memory self-test
+G50  sylhet_dof  6     route margin  --      --       --       13         --     --             Memory self-test
+R22  sylhet_dof  6     routed        +0.132  0.0      +0.131   8          0      --             Memory self-test
+F89  sylhet_dof  6     timing        +0.141  0.0      +0.103   --         --     --             Memory self-test
+F90  sylhet_dof  6     sign-off      +0.141  0.0      +0.103   --         0      215.43 mW      Memory self-test
+X23  both        6     flat timing   +0.142  0.0      +0.083   --         --     --             Memory self-test
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
