@@ -652,3 +652,4 @@ include flow/power.mk
 include flow/tile_power.mk
 include flow/halo.mk
 include flow/mbist_faults.mk
+include flow/activity_power.mk

@@ -267,4 +267,15 @@ R22  sylhet_dof  6     routed        +0.132  0.0      +0.131   8          0     
 F89  sylhet_dof  6     timing        +0.141  0.0      +0.103   --         --     --             Memory self-test
 F90  sylhet_dof  6     sign-off      +0.141  0.0      +0.103   --         0      215.43 mW      Memory self-test
 X23  both        6     flat timing   +0.142  0.0      +0.083   --         --     --             Memory self-test
+W1   both        6     power, flat   --      --       --       --         --     216.17 mW      Power of the test modes
+W2   both        6     power, flat   --      --       --       --         --     215.61 mW      Power of the test modes
+W3   both        6     power, flat   --      --       --       --         --     155.46 mW      Power of the test modes
+W4   both        6     scan shift    --      --       --       --         --     59.73 mW       Power of the test modes
+W5   both        6     scan shift    --      --       --       --         --     60.08 mW       Power of the test modes
+W6   both        6     self-test     --      --       --       --         --     89.07 mW       Power of the test modes
+W7   both        6     self-test     --      --       --       --         --     89.13 mW       Power of the test modes
+W8   both        6     scan shift    --      --       --       --         --     61.67 mW       Power of the test modes
+W9   both        6     scan shift    --      --       --       --         --     61.98 mW       Power of the test modes
+W10  both        6     scan shift    --      --       --       --         --     84.48 mW       Power of the test modes
+W11  both        6     power, flat   --      --       --       --         --     216.82 mW      Power of the test modes
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
