@@ -7,11 +7,14 @@ INTEGRATION_CHECK_DIR ?= $(HANDOFF_CHECK_OUT)
 INTEGRATION_TILE_POWER_DIR ?= $(BUILD)/tile_power
 INTEGRATION_HALO_DIR ?= $(BUILD)/halo
 INTEGRATION_FLAT_REPORT ?= $(FLAT_DIR)/report.txt
+INTEGRATION_POWER_MODES_DIR ?= $(POWER_MODES_DIR)
 INTEGRATION_SOURCES = --handoff $(INTEGRATION_HANDOFF_DIR) --handoff-check $(INTEGRATION_CHECK_DIR) \
-  --tile-power $(INTEGRATION_TILE_POWER_DIR) --halo $(INTEGRATION_HALO_DIR) --flat-report $(INTEGRATION_FLAT_REPORT)
+  --tile-power $(INTEGRATION_TILE_POWER_DIR) --halo $(INTEGRATION_HALO_DIR) --flat-report $(INTEGRATION_FLAT_REPORT) \
+  --power-modes $(INTEGRATION_POWER_MODES_DIR)
 
 # The reports carry no run names, so each is given, for example
-# make integration-extract INTEGRATION_RUNS="dof_tile=F75 sylhet_dof=F77 flat=X19 tile_power=P2 handoff=V1 halo=H1"
+# make integration-extract INTEGRATION_RUNS="dof_tile=F75 sylhet_dof=F77 flat=X19 tile_power=P2 handoff=V1 halo=H1
+#   selftest_power=W7 shift_power=W8"
 INTEGRATION_RUNS ?=
 
 # With INTEGRATION_FROM_BUILD=1 the check also extracts from the build and

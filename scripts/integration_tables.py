@@ -16,7 +16,7 @@ CORNERS = ["slow", "typ", "fast"]
 CORNER_NAMES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 # the supply of each corner, by the names of the kit's libraries
 CORNER_VOLTS = {"slow": 1.08, "typ": 1.20, "fast": 1.32}
-RUN_ROLES = ["dof_tile", "sylhet_dof", "flat", "tile_power", "handoff", "halo"]
+RUN_ROLES = ["dof_tile", "sylhet_dof", "flat", "tile_power", "handoff", "halo", "selftest_power", "shift_power"]
 TILE_INSTANCES = [f"u_tile{index}" for index in range(6)]
 ORIENTATIONS = ["R0", "MX", "MY", "R180"]
 
@@ -397,6 +397,21 @@ def extract_flat(record, flat_report):
     record.add("flat.report_sha256", sha256(flat_report)[:12], "", record.runs["flat"], flat_report)
 
 
+def extract_power_modes(record, power_modes):
+    """Power of a self-test run and of scan shift, from the tables of make power-selftest and power-scan-shift"""
+    for role, name in (("selftest_power", "selftest"), ("shift_power", "scan_shift")):
+        path = Path(power_modes) / f"{name}.rst"
+        found = re.search(r"^Total ([\d.]+) mW, ([\d.]+) mA at ([\d.]+) V\. (\d+) of (\d+) connected pins have activity\.",
+                          read_text(path), re.M)
+        if not found:
+            raise Unusable(f"{path}: no line 'Total ... mW, ... mA at ... V. ... of ... connected pins have activity.'")
+        total, current, volts, annotated, pins = found.groups()
+        if int(annotated) != int(pins):
+            raise Unusable(f"{path}: {int(pins) - int(annotated)} of {pins} pins have no activity")
+        record.add(f"power_modes.{name}.power_mw", number(total, path), "mW", record.runs[role], path)
+        record.add(f"power_modes.{name}.current_ma", number(current, path), "mA", record.runs[role], path)
+
+
 def extract(arguments, runs):
     record = Record(runs)
     extract_signoff(record, TILE, arguments.handoff)
@@ -409,12 +424,14 @@ def extract(arguments, runs):
     extract_spares(record, arguments.handoff)
     extract_manifest(record, arguments.handoff)
     extract_flat(record, arguments.flat_report)
+    extract_power_modes(record, arguments.power_modes)
     return record
 
 
 def source_options(arguments):
     return (f"--handoff {arguments.handoff} --handoff-check {arguments.handoff_check} --tile-power "
-            f"{arguments.tile_power} --halo {arguments.halo} --flat-report {arguments.flat_report}")
+            f"{arguments.tile_power} --halo {arguments.halo} --flat-report {arguments.flat_report} "
+            f"--power-modes {arguments.power_modes}")
 
 
 def command_extract(arguments):
@@ -800,6 +817,12 @@ def substitutions(figures):
     add("tile_workload_instance", f"``{busiest}``", *[f"tile_power.{name}_mw" for name in TILE_INSTANCES])
     bound, bound_names = (signoff, top_names) if signoff >= workload else (workload, workload_names)
     add("power_bound", f"{bound:.1f} mW", *bound_names)
+    add("run_selftest_power", runs["selftest_power"])
+    add("run_shift_power", runs["shift_power"])
+    for name, short in (("selftest", "selftest"), ("scan_shift", "shift")):
+        add(f"power_{short}", f"{figures[f'power_modes.{name}.power_mw']:.1f} mW", f"power_modes.{name}.power_mw")
+        add(f"current_{short}", f"{figures[f'power_modes.{name}.current_ma']:.0f} mA",
+            f"power_modes.{name}.current_ma")
     add("current_bound", f"{bound / volts:.0f} mA", *bound_names)
     add("power_bound_basis", "the sign-off's figure, each tile at its own bench" if signoff >= workload
         else "the tiles at the workload's activity", *workload_names)
@@ -1035,6 +1058,7 @@ def add_sources(command):
     command.add_argument("--tile-power", default="build/tile_power")
     command.add_argument("--halo", default="build/halo")
     command.add_argument("--flat-report", default="build/flat_timing/report.txt")
+    command.add_argument("--power-modes", default="build/power_modes")
 
 
 def main():
