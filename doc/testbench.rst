@@ -105,7 +105,8 @@ These checks are made in every run of the top level:
   ``m_axis_tvalid`` is 0.
 * ``s_axis_tready`` is low while ``rst_n`` is low and for at least three clocks
   after it rises, and once it has risen it stays high until the next
-  ``rst_n``, across ``presetn`` too.
+  ``rst_n``, across ``presetn`` too. Only a memory self-test run may hold it
+  low in between (section Memory self-test).
 * On ``rst_n`` the expected beats are discarded, so any output beat for a beat
   accepted before the reset fails the run.
 * ``apb_pready`` is low while ``presetn`` is low.
@@ -269,6 +270,295 @@ without the range (``tests/cases/bench_extremes_legal_range_removed.sed``),
 where it fails at its first output, pixel (4, 4) of the first stripe, whose
 channels leave unlimited, and two more bad inputs for the bins: the bypass
 stripe left out, and no rounding edge placed.
+
+Memory self-test
+----------------
+
+Release 1.6 adds the at-speed self-test of the nine line SRAMs
+(*Sylhet-DOF specification*, section Memory self-test). There can be no
+thirteenth run, so its cases ride in the existing runs, mostly at their
+ends, after the checks that those runs made before. The
+testbench sees a run only at the ports: the low time of ``s_axis_tready``,
+the self-test registers and the frames that follow. It cannot reach into the
+macros, so every failure that it checks is made by fail injection.
+
+A run and its checks
+~~~~~~~~~~~~~~~~~~~~
+
+Each run follows the chip's test sequence:
+
+1. MBIST_INJECT and MBIST_INJECT_RANGE are written, and then MBIST_CONTROL
+   with ``start`` and the number of backgrounds.
+2. MBIST_STATUS is read back to back with the start, so that its setup phase
+   ends at the pclk edge after the write. It must read ``busy`` alone
+   (0x00000001), even right after a passed or a failed run, and MBIST_FAIL,
+   the syndrome and the read word must read 0.
+3. The testbench counts the falling ``clk`` edges at which ``s_axis_tready``
+   is low. The count must be 2,560 N + 8 clocks, or 2,560 N + 104 when the
+   injection acts, with N from 1 to 7 and 7 for a field of 0.
+4. The read whose setup phase ends at the eighth pclk edge after
+   ``s_axis_tready`` returns must give the whole result, and MBIST_CONTROL
+   must read the backgrounds as written.
+5. A frame that begins with a frame start follows, and every beat of it is
+   compared with the model.
+
+The expected result is computed from the specification. An injection acts
+unless one of the specification's exceptions applies (``sram`` above 8,
+``bit`` above 47, ``element`` 0 or above 5, ``background`` not below N, or
+the first address above the last). When it acts, MBIST_STATUS reads ``done``
+and the fail bit of the one SRAM, MBIST_FAIL gives the SRAM, element,
+background and address, and the syndrome has the one bit set. The address is
+the first of the range in an up element (1, 2 and 5) and the last in a down
+one (3 and 4). The read word is the background word ``D_b`` for a read r0
+(elements 1, 3 and 5) and its complement for r1 (elements 2 and 4). Bit ``i``
+of ``D_b`` is 0 for ``b = 0`` and bit ``b - 1`` of ``i`` otherwise, so
+``D_1`` is 0xAAAA_AAAA_AAAA and ``D_6`` is 0xFFFF_0000_0000. Without an
+injection that acts, MBIST_STATUS reads ``done`` and ``pass`` (0x0000000A)
+and the other five registers read 0. Every register is compared in all 32
+bits, so a bit that no field names must read 0. At the start of every run
+the testbench checks ``D_1``, ``D_6`` and the 17,928 clocks of a full run
+against the figures of the specification.
+
+The model knows nothing of the self-test, and the testbench does not change
+it. At the first clock at which a run holds ``s_axis_tready`` low, the
+testbench sets the model to wait for a frame start, as it does after
+``rst_n``, because the run has overwritten the stripe in the line store.
+Beats offered during the run are simply held by the source.
+
+Two checks of every run are changed for the self-test (see below): the
+check that ``s_axis_tready`` never falls outside ``rst_n`` is not made while
+a run may hold it low, which is from the write that starts the run until the
+result has been read, and in that window an output that the model expects
+may be missing. An output that does leave is still compared and must leave
+18 clocks after its input beat.
+
+As with the APB transfers, one process makes every self-test register check
+and one every start and end of a run, so that Verilator builds each of them
+once (section Running). Without this the testbench's C++ grew from 7.6 MB
+to 16.3 MB and took five minutes to compile.
+
+Cases in each run
+~~~~~~~~~~~~~~~~~
+
+==========================  ====================================================================
+Run                         Self-test cases
+==========================  ====================================================================
+``test=apb``                reset values of the nine registers (MBIST_CONTROL 0x00000700);
+                            a walking one through MBIST_CONTROL (bits 1 to 31),
+                            MBIST_INJECT and MBIST_INJECT_RANGE, and all ones; a write of 0
+                            to ``start``, after which no run may start; writes to the six
+                            read-only registers; 0x044 to 0x07C, 0x01C and 0x420, 0x82C and
+                            0xC40 read 0 with ``pslverr``; three unaligned writes with
+                            ``start`` set; a run with the injection fields set but
+                            ``enable`` 0, during which a start, writes to the three
+                            configuration registers and to the read-only ones give
+                            ``pslverr`` and change nothing; three injections, the first of
+                            them right after a passed run and followed by writes to the
+                            read-only registers; nine injections that must not act; a frame
+``test=settings``           a run of seven backgrounds (17,928 clocks) that passes, with a
+                            SETTINGS write during it; STATUS must read 0x2 (handover done)
+                            while the run still holds the stream, and the first frame after
+                            the run uses the new value
+``test=gaps``               a backgrounds field of 0 with an injection in background 6,
+                            which only a run of seven reaches; two stripes with random gaps
+``test=bypass``             an injection in a down element over all 256 addresses; a bypass
+                            frame
+``test=extremes``           an injection in a down element over addresses 17 to 200; a
+                            stripe of the depth ramp
+``test=malformed``          two starts while a frame of two stripes streams, with
+                            ``stream_error`` cleared first: one during line 9 of the first
+                            stripe without gaps (a failing run), one near the end of line 8
+                            of the second stripe with random gaps. The rest of the frame,
+                            the second stripe's start included, must give no output and no
+                            ``stream_error``, the next frame is compared beat by beat, and
+                            PASS_COUNT must then give the passed outputs of the cut frame
+                            that left
+``test=reset_core``         ``rst_n`` 1,000 clocks into a run of two backgrounds:
+                            MBIST_STATUS reads ``aborted`` alone (0x00000004) in the read
+                            whose setup phase ends at the fifth pclk edge after ``rst_n``
+                            falls and still after the next frame; ``rst_n`` alone after one
+                            passed run and after a passed and a failed run, with no run
+                            starting (``s_axis_tready`` stays up), the result unchanged and
+                            a frame
+``test=reset_apb``          ``presetn`` 500 clocks into a run with an injection:
+                            ``s_axis_tready`` high by the sixth falling ``clk`` edge after
+                            ``presetn`` falls, every self-test register and SETTINGS at
+                            its reset value, a frame with the zero settings and one with a
+                            new value; ``presetn`` alone after one run and after two, with
+                            the same checks and ``s_axis_tready`` held up throughout
+``test=handover``           a start 300 ns into ``rst_n``, before any run and again after a
+                            passed one: MBIST_STATUS reads 0x00000001 during the reset, the
+                            run passes after it, ``s_axis_tready`` comes back 2,568 to
+                            2,868 clocks after ``rst_n`` rises, and a frame follows
+``test=reset_min``          ``scan_mode`` high for 400 clocks with a start written, during
+                            which ``s_axis_tready`` must stay up; both resets, asserted
+                            while ``scan_mode`` is high and released after it falls; reset
+                            values, no run within 400 clocks, a frame, a run and a frame
+==========================  ====================================================================
+
+``test=workload`` and ``test=reset_apb_handover`` are unchanged. The
+injections cover every SRAM, every element with a read and every
+background:
+
+==============  ====  =======  ===  ==========  ===  =========  =======  ==============  ======
+Run             SRAM  Element  N    Background  Bit  Addresses  Address  Read word       Clocks
+==============  ====  =======  ===  ==========  ===  =========  =======  ==============  ======
+``apb``         1     1 up     2    1           33   40-45      40       AAAA_AAAA_AAAA  5,224
+``apb``         0     5 up     1    0           0    0          0        0000_0000_0000  2,664
+``apb``         4     4 down   5    4           31   250-255    255      00FF_00FF_00FF  12,904
+``gaps``        8     2 up     0    6           47   255        255      0000_FFFF_FFFF  18,024
+``bypass``      7     3 down   7    6           3    0-255      255      FFFF_0000_0000  18,024
+``extremes``    2     4 down   6    5           45   17-200     200      FFFF_0000_FFFF  15,464
+``malformed``   3     5 up     4    3           16   128-130    128      F0F0_F0F0_F0F0  10,344
+``reset_core``  6     2 up     1    0           20   3-250      3        FFFF_FFFF_FFFF  2,664
+``reset_apb``   5     3 down   3    2           40   100-120    120      CCCC_CCCC_CCCC  7,784
+==============  ====  =======  ===  ==========  ===  =========  =======  ==============  ======
+
+The first injection of ``test=reset_apb`` is cut by ``presetn``, and the
+second, after a passed run, completes. The nine injections of ``test=apb``
+that must not act each have one field out of range, in runs of one
+background: ``sram`` 9 and 15, ``bit`` 48 and 63, ``element`` 0, 6 and 7,
+``background`` 1, and the range 101 to 100.
+
+Readings of the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The APB side sees the result "about four pclk periods" after the run. The
+  testbench needs it in the read whose setup phase ends at the eighth pclk
+  edge after ``s_axis_tready`` rises.
+* ``aborted`` reads 1 within four pclk periods of ``rst_n`` falling. The
+  testbench reads it where the setup phase ends at the fifth pclk edge after
+  the fall, the first edge that lies more than four periods after it.
+* After ``presetn`` the core ends the run within four clk periods, and the
+  ready register adds one, so ``s_axis_tready`` must be high at the sixth
+  falling ``clk`` edge after ``presetn`` falls.
+* A start during ``rst_n`` is written 300 ns after the fall, once the APB
+  side has seen ``core_alive`` fall. Written in the first pclk cycles of the
+  reset, the request can rise before that, and the fall of ``core_alive``
+  then aborts the start, as it aborts a run. The interface gives SETTINGS the
+  same window. ``s_axis_tready`` must come back after the whole run, and the
+  300 clocks beyond 2,568 allow for ``core_alive``, the request and the
+  settings to cross.
+* The specification asks for both resets after scan test. The testbench
+  asserts them while ``scan_mode`` is still high and releases them after it
+  falls, because a start written in scan mode could otherwise begin a run
+  as soon as ``scan_mode`` falls.
+* ``s_axis_tready`` falls within two clocks of the core taking the start,
+  but the testbench can't see that moment. It needs only that a run ends
+  within 2,000 clocks more than its length after the start.
+* A start while a frame streams may drop any beat taken before
+  ``s_axis_tready`` falls, so the testbench accepts a missing output for
+  every beat taken from the start write on. In the two cases of
+  ``test=malformed`` the engine dropped two outputs in the first and none in
+  the second.
+* The rule that the lowest SRAM is reported when several fail first in the
+  same clock is not checked, because an injection acts in one SRAM only.
+
+Changed lines of the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The self-test changes two lines of ``tb/sylhet_dof_tb.sv`` from release
+1.5. Every other change adds lines.
+
+===============================================  ===================================================
+Line                                             Reason
+===============================================  ===================================================
+``end else if (ready_seen) begin``, before       the interface now lets a self-test run hold
+``fail("s_axis_tready fell outside rst_n")``,    ``s_axis_tready`` low, so a fall is allowed while
+is now ``end else if (ready_seen &&              a run may be active. Every other fall still fails,
+!run_window) begin``                             and each fall in a run is timed instead
+``.scan_mode (1'b0),`` of the instance is now    ``test=reset_min`` raises ``scan_mode`` for the
+``.scan_mode (scan_mode),``                      case ``scan_mode`` high. The signal is 0 in every
+                                                 other run and step
+===============================================  ===================================================
+
+The gate-level reset run (``tb/reset_state_tb.sv``) also reads the nine
+self-test registers, so their reset values are checked for unknown bits in
+the placed netlist.
+
+Time, coverage and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the self-test the twelve runs simulate about 5.6 ms and take 9.7 s of
+CPU time in Verilator (``signoff run signoff/sylhet_dof.toml --only
+design,bench``), against 4.1 ms and 5.0 s for release 1.5's testbench and
+RTL in the same check. ``test=reset_apb_handover`` is still the longest run
+(1.7 s), followed by ``test=reset_min`` (828 us, 1.3 s). The top's coverage
+and mutants with the self-test in the draw:
+
+==============  ===========================  ==========================
+Figure          Result                       Bar
+==============  ===========================  ==========================
+lines           814 of 814 (100%)            90%
+branches        272 of 273 (99.6%)           90%
+all mutants     29 of 30 (3 proved equal)    26 of 30
+control         15 of 20 (1 proved equal)    14 of 20
+==============  ===========================  ==========================
+
+One control mutant, ``state == FLUSH`` stuck at 1 where ``dof_mbist``
+collects the run's fail flags, was set aside by the sign-off's rule for
+faults that change only a RAM's idle pins or unused reads, and drawn again.
+
+The one branch not reached is the ``else`` of ``if (start)`` in the idle
+state of ``dof_mbist``. That block runs on a clock that is gated off in the
+idle state unless a start or ``rst_n`` opens it, so the branch is only taken
+with ``scan_en`` high. The scan side of the reset synchronizers' select,
+the one branch missed up to release 1.5, is now reached by ``scan_mode`` in
+``test=reset_min``.
+
+No input within the specification shows the survivors:
+
+==============================================================  ================================================================
+Mutant                                                          Why no test shows it
+==============================================================  ================================================================
+``u_ingest.test_write`` stuck at 1 (number 32, all)             every read of a run becomes a write. The macros write through,
+                                                                so the read-data flops take the word being written, which is
+                                                                the expected word, and a good SRAM passes. Fail injection
+                                                                changes only the expected word, so the read word of an
+                                                                injected failure is the same as with a real read
+``other_fail`` of a channel stuck at 0, or one row's term in    the compare of the rows that do not hold the injected bit can
+it (numbers 93, 101, 105 and 106, control)                      only fail on a faulty SRAM. The channel compares the injected
+                                                                row bit by bit on a path of its own, so an injection never
+                                                                reaches this OR
+``u_line_store.valid_e2`` never reset (number 98, control)      the survivor of earlier releases, proved equal at the window's
+                                                                outputs (section Proof of the line store mutant)
+==============================================================  ================================================================
+
+The first two kinds are also blind spots of the self-test on silicon: a
+controller that never reads, or a comparator that misses failures outside
+the injected row, passes every fault-free run and every injection.
+
+Bad inputs
+~~~~~~~~~~
+
+``make bench-cases`` runs each case below on RTL with one edit, and the run
+must fail with the lines of its ``# expect:`` comments. It rejected these
+eleven and the six cases of earlier releases, 17 of 17.
+
+================================================  =====================================================
+Case (``tests/cases/bench_NAME.sed``)             Edit and failure
+================================================  =====================================================
+``apb_mbist_done_kept_at_start``                  a start leaves ``done`` set; the poll right after
+                                                  the start that follows a passed run reads 0x0000000B
+``apb_mbist_range_end_left_out``                  the range leaves out its last address; the injection
+                                                  at address 0 alone acts nowhere
+``bypass_mbist_element_3_up``                     element 3 runs up; MBIST_FAIL gives address 0 instead
+                                                  of 255
+``extremes_mbist_background_bit_stuck``           bits 16 to 23 of background 5 stuck; only the read
+                                                  word shows it
+``gaps_mbist_zero_backgrounds_one``               a backgrounds field of 0 runs one background; the run
+                                                  is 2,568 clocks and background 6 is never reached
+``settings_mbist_flush_longer``                   one more flush clock; the full run is 17,929 clocks
+``malformed_mbist_stream_kept``                   after a run the ingest goes on with the overwritten
+                                                  stripe and outputs beats the model does not expect
+``reset_core_mbist_abort_lost``                   ``rst_n`` during a run leaves ``aborted`` at 0
+``reset_apb_mbist_run_outlives_request``          the run goes on after the request falls, so
+                                                  ``presetn`` leaves the stream held
+``handover_mbist_start_aborted_in_core_reset``    a start during ``rst_n`` is aborted at once, because
+                                                  the abort follows the level of ``core_alive``
+``reset_min_mbist_start_in_scan_mode``            a start is taken in scan mode; ``s_axis_tready``
+                                                  falls outside a run
+================================================  =====================================================
 
 Tile testbench
 --------------

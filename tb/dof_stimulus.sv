@@ -166,6 +166,111 @@ package dof_stimulus;
     return {10'(depth), blue, green, red};
   endfunction
 
+  // Memory self-test: register words of a run and the results that a run
+  // on good SRAMs gives
+  localparam int MBIST_BACKGROUND_CLOCKS = 2560;
+  localparam int MBIST_RUN_EXTRA = 8;
+  localparam int MBIST_READOUT = 96;
+
+  typedef struct {
+    int backgrounds;
+    bit enable;
+    int sram;
+    int element;
+    int background;
+    int bit_index;
+    int first;
+    int last;
+  } mbist_t;
+
+  function automatic mbist_t mbist_run(int backgrounds);
+    mbist_t run;
+    run = '{backgrounds: backgrounds, default: 0};
+    return run;
+  endfunction
+
+  function automatic mbist_t mbist_fault(int backgrounds, int sram, int element, int background, int bit_index, int first,
+                                         int last);
+    mbist_t run;
+    run = '{backgrounds: backgrounds, enable: 1, sram: sram, element: element, background: background,
+            bit_index: bit_index, first: first, last: last};
+    return run;
+  endfunction
+
+  function automatic logic [31:0] mbist_control(mbist_t run, bit start);
+    return {21'd0, 3'(run.backgrounds), 7'd0, start};
+  endfunction
+
+  function automatic logic [31:0] mbist_inject(mbist_t run);
+    return {10'd0, 6'(run.bit_index), 1'b0, 3'(run.background), 1'b0, 3'(run.element), 4'(run.sram), 3'd0, run.enable};
+  endfunction
+
+  function automatic logic [31:0] mbist_range(mbist_t run);
+    return {8'd0, 8'(run.last), 8'd0, 8'(run.first)};
+  endfunction
+
+  // a backgrounds field of 0 runs all seven
+  function automatic int mbist_count(mbist_t run);
+    return (run.backgrounds % 8 == 0) ? 7 : run.backgrounds % 8;
+  endfunction
+
+  function automatic bit mbist_injects(mbist_t run);
+    return run.enable && run.sram <= 8 && run.bit_index <= 47 && run.element >= 1 && run.element <= 5 &&
+           run.background < mbist_count(run) && run.first <= run.last;
+  endfunction
+
+  // bit i of background b is 0 for b = 0, else bit b - 1 of i
+  function automatic logic [47:0] background_word(int background);
+    logic [47:0] word;
+    for (int i = 0; i < 48; i++) word[i] = (background == 0) ? 1'b0 : 1'((i >> (background - 1)) & 1);
+    return word;
+  endfunction
+
+  function automatic bit element_down(int element);
+    return element == 3 || element == 4;
+  endfunction
+
+  // r1 in elements 2 and 4, r0 in the others
+  function automatic bit element_reads_complement(int element);
+    return element == 2 || element == 4;
+  endfunction
+
+  function automatic int mbist_clocks(mbist_t run);
+    return MBIST_BACKGROUND_CLOCKS * mbist_count(run) + MBIST_RUN_EXTRA + (mbist_injects(run) ? MBIST_READOUT : 0);
+  endfunction
+
+  function automatic logic [31:0] mbist_status(mbist_t run);
+    return mbist_injects(run) ? (32'h2 | (32'h1 << (16 + run.sram))) : 32'hA;
+  endfunction
+
+  // A good SRAM fails only at the injected compares, first at the first
+  // address that its element visits in the range
+  function automatic logic [31:0] mbist_fail(mbist_t run);
+    if (!mbist_injects(run)) return 32'h0;
+    return {12'd0, 4'(run.sram), 1'b0, 3'(run.background), 1'b0, 3'(run.element),
+            8'(element_down(run.element) ? run.last : run.first)};
+  endfunction
+
+  function automatic logic [47:0] mbist_syndrome(mbist_t run);
+    return mbist_injects(run) ? 48'd1 << run.bit_index : 48'd0;
+  endfunction
+
+  function automatic logic [47:0] mbist_read_word(mbist_t run);
+    if (!mbist_injects(run)) return 48'd0;
+    return element_reads_complement(run.element) ? ~background_word(run.background) : background_word(run.background);
+  endfunction
+
+  // the specification's examples of backgrounds and run length
+  function automatic int mbist_self_check();
+    int errors;
+    errors = 0;
+    if (background_word(1) != 48'hAAAA_AAAA_AAAA) errors++;
+    if (background_word(6) != 48'hFFFF_0000_0000) errors++;
+    if (mbist_clocks(mbist_run(7)) != 17928) errors++;
+    if (mbist_clocks(mbist_run(0)) != 17928) errors++;
+    return errors;
+  endfunction
+
   // Stripes are built by static functions, so that the simulator compiles
   // them once rather than into every caller.
   class dof_scene;

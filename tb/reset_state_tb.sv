@@ -21,6 +21,8 @@ module reset_state_tb;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] PASS_COUNT = 12'h008;
   localparam logic [11:0] UNMAPPED = 12'h010;
+  localparam logic [11:0] MBIST_FIRST = 12'h020;
+  localparam logic [11:0] MBIST_LAST = 12'h040;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -199,6 +201,8 @@ module reset_state_tb;
     apb_transfer(1'b0, SETTINGS, '0, data);
     apb_transfer(1'b0, PASS_COUNT, '0, data);
     apb_transfer(1'b0, UNMAPPED, '0, data);
+    for (logic [11:0] address = MBIST_FIRST; address <= MBIST_LAST; address += 4)
+      apb_transfer(1'b0, address, '0, data);
     apb_transfer(1'b1, SETTINGS, {1'b0, 7'd0, 8'd40, 6'd0, 10'd300}, data);
     apb_transfer(1'b0, SETTINGS, '0, data);
 

@@ -14,6 +14,15 @@ module sylhet_dof_tb;
   localparam logic [11:0] SETTINGS = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
   localparam logic [11:0] PASS_COUNT = 12'h008;
+  localparam logic [11:0] MBIST_CONTROL = 12'h020;
+  localparam logic [11:0] MBIST_INJECT = 12'h024;
+  localparam logic [11:0] MBIST_INJECT_RANGE = 12'h028;
+  localparam logic [11:0] MBIST_STATUS = 12'h02C;
+  localparam logic [11:0] MBIST_FAIL = 12'h030;
+  localparam logic [11:0] MBIST_SYNDROME_LOW = 12'h034;
+  localparam logic [11:0] MBIST_SYNDROME_HIGH = 12'h038;
+  localparam logic [11:0] MBIST_READ_LOW = 12'h03C;
+  localparam logic [11:0] MBIST_READ_HIGH = 12'h040;
 
   // clocks and resets
   real clk_period = 7.41;
@@ -51,6 +60,7 @@ module sylhet_dof_tb;
   logic apb_pready;
   logic apb_pslverr;
   logic [19:0] scan_out;
+  logic scan_mode = 0;
 
   sylhet_dof dut (
     .clk           (clk),
@@ -75,7 +85,7 @@ module sylhet_dof_tb;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (20'd0),
     .scan_out      (scan_out)
   );
@@ -116,6 +126,8 @@ module sylhet_dof_tb;
   bit measuring = 0;
   longint measured_valid = 0;
   longint measured_taken = 0;
+  bit run_window = 0;
+  int outputs_dropped = 0;
 
   // Output beats whose rounded mean lay outside the legal range, by kind of
   // beat, channel (R, G, B) and end (low, high)
@@ -157,7 +169,7 @@ module sylhet_dof_tb;
         if (s_axis_tready === 1'b1) begin
           if (clocks_since_reset <= 3) fail($sformatf("s_axis_tready rose %0d clocks after rst_n", clocks_since_reset));
           ready_seen = 1;
-        end else if (ready_seen) begin
+        end else if (ready_seen && !run_window) begin
           fail("s_axis_tready fell outside rst_n");
           ready_seen = 0;
         end
@@ -174,6 +186,13 @@ module sylhet_dof_tb;
       beats_taken++;
       if (result.emit) expected.push_back('{beat: result, accepted: cycle, stripe: model.stripe});
     end
+
+    // beats taken as a self-test run starts may never leave
+    if (run_window)
+      while (expected.size() > 0 && cycle - expected[0].accepted > LATENCY) begin
+        void'(expected.pop_front());
+        outputs_dropped++;
+      end
 
     // output beats
     if (checking) begin
@@ -447,6 +466,11 @@ module sylhet_dof_tb;
     send_stripe(make_scene(MIXED, 300), 13, 2'b10, RANDOM_GAPS);
     wait_drained();
     expect_frame_outputs(0, 4 * 240 * 3 + 5 * 240, "gaps");
+
+    // a backgrounds field of 0 runs all seven
+    run_mbist(mbist_fault(0, 8, 2, 6, 47, 255, 255), "backgrounds 0, injection in SRAM 8, element 2, background 6");
+    send_frame(2, 10, MIXED, RANDOM_GAPS, 300);
+    wait_drained();
   endtask
 
   task automatic run_bypass();
@@ -475,6 +499,11 @@ module sylhet_dof_tb;
     wait_drained();
     wait_status_fresh();
     expect_register(PASS_COUNT, frame_count);
+
+    run_mbist(mbist_fault(7, 7, 3, 6, 3, 0, 255), "injection in SRAM 7, element 3, background 6");
+    write_settings(make_settings(300, 200, 1));
+    send_frame(1, 10, MIXED, LIGHT_GAPS, 300);
+    wait_drained();
   endtask
 
   task automatic run_settings();
@@ -514,6 +543,8 @@ module sylhet_dof_tb;
 
     wait_status_fresh();
     expect_register(STATUS, 32'h2);
+
+    mbist_settings_during_run();
   endtask
 
   // rst_n alone in mid-traffic, after 1, 2 and 4 writes in all
@@ -550,6 +581,8 @@ module sylhet_dof_tb;
       wait_status_fresh();
       expect_register(STATUS, 32'h2);
     end
+
+    mbist_core_resets();
   endtask
 
   // presetn alone in mid-traffic, after odd and even writes
@@ -579,6 +612,7 @@ module sylhet_dof_tb;
     end
 
     resets_around_presetn();
+    mbist_apb_resets();
   endtask
 
   // STATUS and PASS_COUNT read 0 in their core fields until the first status
@@ -736,6 +770,8 @@ module sylhet_dof_tb;
     end
     send_frame(1, 9, MIXED, LIGHT_GAPS, model.received.focus);
     wait_drained();
+
+    mbist_in_scan_mode();
   endtask
 
   task automatic check_error(bit value, string what);
@@ -836,6 +872,13 @@ module sylhet_dof_tb;
     send_stripe(make_scene(MIXED, 600), 10, 2'b01, NO_GAPS);
     wait_drained();
     check_error(1, "frame start with user[0] in mid-line");
+
+    // self-test runs that cut a frame, in an output line and near a line end
+    clear_error();
+    for (int cut = 0; cut < 2; cut++)
+      mbist_during_stream(cut ? mbist_run(1) : mbist_fault(4, 3, 5, 3, 16, 128, 130), cut ? RANDOM_GAPS : NO_GAPS,
+                          cut ? 2 * LINE_PIXELS - 215 : 11 * LINE_PIXELS - 60,
+                          cut ? "a run while a frame streams" : "injection in SRAM 3 while a frame streams");
   endtask
 
   task automatic run_apb();
@@ -850,6 +893,7 @@ module sylhet_dof_tb;
     expect_register(SETTINGS, 32'h0);
     expect_register(STATUS, 32'h0, 32'hFFFF_FFF9);
     expect_register(PASS_COUNT, 32'h0);
+    expect_mbist_reset("after the resets");
     wait_not_busy();
     wait_status_fresh();
     expect_register(STATUS, 32'h2);
@@ -904,6 +948,8 @@ module sylhet_dof_tb;
     wait_status_fresh();
     expect_register(PASS_COUNT, count_second);
     $display("apb: passed pixels %0d and %0d", count_first, count_second);
+
+    mbist_registers();
 
     // an access begun during presetn waits in its access phase
     at_reset_time();
@@ -1017,6 +1063,10 @@ module sylhet_dof_tb;
     send_rounding_edges(make_settings(512, 255), 3);
 
     check_limited();
+
+    run_mbist(mbist_fault(6, 2, 4, 5, 45, 17, 200), "injection in SRAM 2, element 4, background 5");
+    send_stripe(make_scene(RAMP), 10, 2'b11, NO_GAPS);
+    wait_drained();
   endtask
 
   // Transfers driven straight from the test, back to back with no idle
@@ -1180,6 +1230,11 @@ module sylhet_dof_tb;
         writes_in_core_reset(writes, round >= 2);
       end
     $display("handover: %0d of 6 writes cut by rst_n read busy 0", early_idle);
+
+    for (int runs = 0; runs < 2; runs++) begin
+      if (runs) run_mbist(mbist_run(1), "a run before rst_n");
+      mbist_start_in_core_reset(runs ? "a start during rst_n after a run" : "a start during rst_n");
+    end
   endtask
 
   // presetn while a SETTINGS handover is in flight, offset from the pclk
@@ -1395,6 +1450,511 @@ module sylhet_dof_tb;
     wait_drained();
   endtask
 
+  // Memory self-test
+
+  // Low periods of s_axis_tready outside rst_n, in clocks. At the first low
+  // clock of a self-test run the model waits for a frame start, because the
+  // run has overwritten the stripe in the line store.
+  bit ready_high = 0;
+  int ready_low = 0;
+  int ready_lows = 0;
+  int ready_low_clocks = 0;
+  longint ready_rose_at = 0;
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      ready_high = 0;
+      ready_low = 0;
+    end else if (s_axis_tready === 1'b1) begin
+      if (!ready_high) ready_rose_at = cycle;
+      if (ready_low > 0) begin
+        ready_low_clocks = ready_low;
+        ready_lows++;
+      end
+      ready_high = 1;
+      ready_low = 0;
+    end else if (ready_high || ready_low > 0) begin
+      if (ready_high && run_window) model.waiting_for_frame = 1;
+      ready_high = 0;
+      ready_low++;
+    end
+  end
+
+  function automatic string mbist_name(logic [11:0] address);
+    case (address)
+      MBIST_CONTROL:       return "MBIST_CONTROL";
+      MBIST_INJECT:        return "MBIST_INJECT";
+      MBIST_INJECT_RANGE:  return "MBIST_INJECT_RANGE";
+      MBIST_STATUS:        return "MBIST_STATUS";
+      MBIST_FAIL:          return "MBIST_FAIL";
+      MBIST_SYNDROME_LOW:  return "MBIST_SYNDROME_LOW";
+      MBIST_SYNDROME_HIGH: return "MBIST_SYNDROME_HIGH";
+      MBIST_READ_LOW:      return "MBIST_READ_LOW";
+      MBIST_READ_HIGH:     return "MBIST_READ_HIGH";
+      default:             return $sformatf("%h", address);
+    endcase
+  endfunction
+
+  // Register checks and runs are each made by one process, as the APB
+  // transfers are, so that the simulator builds them once.
+  logic [11:0] check_address [9];
+  logic [31:0] check_value [9];
+  int check_count = 0;
+  string check_what;
+  bit check_requested = 0;
+
+  initial begin
+    forever begin
+      logic [31:0] data;
+      wait (check_requested);
+      for (int i = 0; i < check_count; i++) begin
+        apb_read(check_address[i], data);
+        if (data !== check_value[i])
+          fail($sformatf("%s: %s reads %h, expected %h", check_what, mbist_name(check_address[i]), data, check_value[i]));
+      end
+      check_requested = 0;
+    end
+  end
+
+  task automatic request_checks(int count, string what);
+    check_count = count;
+    check_what = what;
+    check_requested = 1;
+    wait (!check_requested);
+  endtask
+
+  task automatic expect_mbist(logic [11:0] address, logic [31:0] value, string what);
+    check_address[0] = address;
+    check_value[0] = value;
+    request_checks(1, what);
+  endtask
+
+  task automatic expect_mbist_registers(logic [31:0] status, logic [31:0] failure, logic [47:0] syndrome,
+                                        logic [47:0] read_word, string what);
+    check_address[0] = MBIST_STATUS;
+    check_address[1] = MBIST_FAIL;
+    check_address[2] = MBIST_SYNDROME_LOW;
+    check_address[3] = MBIST_SYNDROME_HIGH;
+    check_address[4] = MBIST_READ_LOW;
+    check_address[5] = MBIST_READ_HIGH;
+    check_value[0] = status;
+    check_value[1] = failure;
+    check_value[2] = syndrome[31:0];
+    check_value[3] = {16'd0, syndrome[47:32]};
+    check_value[4] = read_word[31:0];
+    check_value[5] = {16'd0, read_word[47:32]};
+    request_checks(6, what);
+  endtask
+
+  task automatic expect_mbist_result(mbist_t run, string what);
+    expect_mbist_registers(mbist_status(run), mbist_fail(run), mbist_syndrome(run), mbist_read_word(run), what);
+  endtask
+
+  task automatic expect_mbist_reset(string what);
+    check_address = '{MBIST_CONTROL, MBIST_INJECT, MBIST_INJECT_RANGE, MBIST_STATUS, MBIST_FAIL, MBIST_SYNDROME_LOW,
+                      MBIST_SYNDROME_HIGH, MBIST_READ_LOW, MBIST_READ_HIGH};
+    check_value = '{32'h700, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    request_checks(9, what);
+  endtask
+
+  mbist_t job;
+  string job_what;
+  int job_step = 0;
+  int lows_at_start = 0;
+
+  localparam int JOB_START = 1;
+  localparam int JOB_FINISH = 2;
+
+  initial begin
+    forever begin
+      wait (job_step != 0);
+      if (job_step == JOB_START) start_job(job, job_what);
+      else finish_job(job, job_what);
+      job_step = 0;
+    end
+  end
+
+  task automatic run_job(int step, mbist_t run, string what);
+    job = run;
+    job_what = what;
+    job_step = step;
+    wait (job_step == 0);
+  endtask
+
+  task automatic start_mbist(mbist_t run, string what);
+    run_job(JOB_START, run, what);
+  endtask
+
+  task automatic finish_mbist(mbist_t run, string what);
+    run_job(JOB_FINISH, run, what);
+  endtask
+
+  task automatic run_mbist(mbist_t run, string what);
+    run_job(JOB_START, run, what);
+    run_job(JOB_FINISH, run, what);
+  endtask
+
+  // Writes the injection and starts the run. MBIST_STATUS is read back to
+  // back with the start, and must already have dropped the last result.
+  task automatic start_job(mbist_t run, string what);
+    logic [31:0] data;
+    apb_write(MBIST_INJECT, mbist_inject(run));
+    apb_write(MBIST_INJECT_RANGE, mbist_range(run));
+    run_window = 1;
+    lows_at_start = ready_lows;
+    apb_setup_phase(1, MBIST_CONTROL, mbist_control(run, 1));
+    apb_access_phase(data);
+    apb_setup_phase(0, MBIST_STATUS, 32'd0);
+    apb_access_phase(data);
+    apb_idle_cycles(1);
+    if (data !== 32'h1) fail($sformatf("%s: MBIST_STATUS reads %h right after the start, expected 00000001", what, data));
+    expect_mbist_registers(32'h1, 32'h0, 48'h0, 48'h0, $sformatf("%s, just after the start", what));
+  endtask
+
+  task automatic wait_run_active(string what);
+    int clocks = 0;
+    while (s_axis_tready !== 1'b0) begin
+      @(negedge clk);
+      if (++clocks > 2000) begin
+        fail($sformatf("%s: no self-test run started", what));
+        break;
+      end
+    end
+  endtask
+
+  // Waits for s_axis_tready to come back and checks its low time. The APB
+  // side must hold the result by the read whose setup phase ends at the
+  // eighth pclk edge after that.
+  task automatic finish_job(mbist_t run, string what);
+    int clocks = 0;
+    while (ready_lows == lows_at_start) begin
+      @(negedge clk);
+      if (++clocks > mbist_clocks(run) + 2000) begin
+        fail($sformatf("%s: s_axis_tready did not return within %0d clocks of the start", what, clocks));
+        break;
+      end
+    end
+    if (ready_low_clocks != mbist_clocks(run))
+      fail($sformatf("%s: s_axis_tready low for %0d clocks in a run of %0d backgrounds, expected %0d", what, ready_low_clocks,
+                     mbist_count(run), mbist_clocks(run)));
+    repeat (6) @(posedge pclk);
+    expect_mbist_result(run, what);
+    expect_mbist(MBIST_CONTROL, mbist_control(run, 0), what);
+    run_window = 0;
+    $display("%s: %s, %0d backgrounds, s_axis_tready low for %0d clocks", test, what, mbist_count(run), ready_low_clocks);
+  endtask
+
+  // register fields, read-only and unmapped addresses, and runs whose
+  // injection must not act
+  task automatic mbist_registers();
+    logic [31:0] data;
+    logic [11:0] read_only [6] = '{MBIST_STATUS, MBIST_FAIL, MBIST_SYNDROME_LOW, MBIST_SYNDROME_HIGH, MBIST_READ_LOW,
+                                   MBIST_READ_HIGH};
+    logic [11:0] others [4] = '{12'h01C, 12'h420, 12'h82C, 12'hC40};
+    logic [11:0] unaligned [3] = '{12'h021, 12'h026, 12'h02B};
+    mbist_t quiet [9];
+    mbist_t run;
+
+    // fields; a write without start only writes backgrounds
+    for (int bit_index = 1; bit_index < 32; bit_index++) begin
+      apb_write(MBIST_CONTROL, 32'h1 << bit_index);
+      expect_mbist(MBIST_CONTROL, (32'h1 << bit_index) & 32'h700, "walking one");
+    end
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      apb_write(MBIST_INJECT, 32'h1 << bit_index);
+      expect_mbist(MBIST_INJECT, (32'h1 << bit_index) & 32'h003F_77F1, "walking one");
+      apb_write(MBIST_INJECT_RANGE, 32'h1 << bit_index);
+      expect_mbist(MBIST_INJECT_RANGE, (32'h1 << bit_index) & 32'h00FF_00FF, "walking one");
+    end
+    apb_write(MBIST_CONTROL, 32'hFFFF_FFFE);
+    apb_write(MBIST_INJECT, 32'hFFFF_FFFF);
+    apb_write(MBIST_INJECT_RANGE, 32'hFFFF_FFFF);
+    expect_mbist(MBIST_CONTROL, 32'h0000_0700, "all ones");
+    expect_mbist(MBIST_INJECT, 32'h003F_77F1, "all ones");
+    expect_mbist(MBIST_INJECT_RANGE, 32'h00FF_00FF, "all ones");
+    apb_write(MBIST_CONTROL, 32'h300);
+    clock_wait(300);
+    expect_mbist(MBIST_STATUS, 32'h0, "a write of 0 to start");
+
+    // errors change nothing
+    foreach (read_only[i]) begin
+      apb_write(read_only[i], 32'hFFFF_FFFF, 1);
+      expect_mbist(read_only[i], 32'h0, "a write to a read-only register");
+    end
+    for (logic [11:0] address = 12'h044; address <= 12'h07C; address += 4) begin
+      apb_read(address, data, 1);
+      if (data !== 32'h0) fail($sformatf("read of unmapped %h gives %h", address, data));
+      apb_write(address, 32'hFFFF_FFFF, 1);
+    end
+    foreach (others[i]) begin
+      apb_read(others[i], data, 1);
+      if (data !== 32'h0) fail($sformatf("read of unmapped %h gives %h", others[i], data));
+      apb_write(others[i], 32'h0000_0501, 1);
+    end
+    foreach (unaligned[i]) apb_write(unaligned[i], 32'h0000_0501, 1);
+    clock_wait(300);
+    expect_mbist(MBIST_CONTROL, 32'h300, "after writes that fail");
+    expect_mbist(MBIST_INJECT, 32'h003F_77F1, "after writes that fail");
+    expect_mbist(MBIST_INJECT_RANGE, 32'h00FF_00FF, "after writes that fail");
+    expect_mbist_registers(32'h0, 32'h0, 48'h0, 48'h0, "after writes that fail");
+
+    // writes while busy, a start among them, change nothing
+    run = mbist_run(1);
+    run.sram = 3;
+    run.element = 3;
+    run.bit_index = 5;
+    run.last = 255;
+    start_mbist(run, "injection not enabled");
+    apb_write(MBIST_CONTROL, mbist_control(mbist_run(3), 1), 1);
+    apb_write(MBIST_CONTROL, 32'h0000_0200, 1);
+    apb_write(MBIST_INJECT, 32'h0001_0011, 1);
+    apb_write(MBIST_INJECT_RANGE, 32'h0001_0000, 1);
+    foreach (read_only[i]) apb_write(read_only[i], 32'hFFFF_FFFF, 1);
+    expect_mbist(MBIST_CONTROL, mbist_control(run, 0), "writes while busy");
+    expect_mbist(MBIST_INJECT, mbist_inject(run), "writes while busy");
+    expect_mbist(MBIST_INJECT_RANGE, mbist_range(run), "writes while busy");
+    expect_mbist_registers(32'h1, 32'h0, 48'h0, 48'h0, "writes while busy");
+    finish_mbist(run, "injection not enabled");
+
+    // an injection in SRAM 1, then a start right after a failed run
+    run = mbist_fault(2, 1, 1, 1, 33, 40, 45);
+    run_mbist(run, "injection in SRAM 1, element 1, background 1");
+    foreach (read_only[i]) apb_write(read_only[i], 32'h0, 1);
+    expect_mbist_result(run, "a write to a read-only register after a failed run");
+    run_mbist(mbist_fault(1, 0, 5, 0, 0, 0, 0), "injection in SRAM 0, element 5, address 0");
+    run_mbist(mbist_fault(5, 4, 4, 4, 31, 250, 255), "injection in SRAM 4, element 4, background 4");
+
+    // injections that must not act
+    quiet[0] = mbist_fault(1, 9, 1, 0, 0, 0, 255);
+    quiet[1] = mbist_fault(1, 15, 1, 0, 0, 0, 255);
+    quiet[2] = mbist_fault(1, 6, 1, 0, 48, 0, 255);
+    quiet[3] = mbist_fault(1, 6, 1, 0, 63, 0, 255);
+    quiet[4] = mbist_fault(1, 6, 0, 0, 7, 0, 255);
+    quiet[5] = mbist_fault(1, 6, 6, 0, 7, 0, 255);
+    quiet[6] = mbist_fault(1, 6, 7, 0, 7, 0, 255);
+    quiet[7] = mbist_fault(1, 6, 1, 1, 7, 0, 255);
+    quiet[8] = mbist_fault(1, 6, 1, 0, 7, 101, 100);
+    foreach (quiet[i]) run_mbist(quiet[i], $sformatf("injection %h, range %h, that must not act", mbist_inject(quiet[i]),
+                                                     mbist_range(quiet[i])));
+    apb_write(MBIST_INJECT, 32'h0);
+    apb_write(MBIST_INJECT_RANGE, 32'h0);
+    apb_write(MBIST_CONTROL, 32'h700);
+
+    send_frame(1, 10, MIXED, LIGHT_GAPS, model.received.focus);
+    wait_drained();
+  endtask
+
+  // A full run with a SETTINGS write during it, whose handover completes
+  // while the run goes on. The first frame after the run uses the new value.
+  task automatic mbist_settings_during_run();
+    mbist_t run;
+    settings_t settings;
+    run = mbist_run(7);
+    settings = random_blur();
+    start_mbist(run, "seven backgrounds");
+    wait_run_active("seven backgrounds");
+    clock_wait(200);
+    apb_write(SETTINGS, settings_register(settings));
+    wait_not_busy();
+    wait_status_fresh();
+    expect_register(STATUS, 32'h2);
+    if (s_axis_tready !== 1'b0) fail("the run ended before the settings handover and the status had crossed");
+    model.receive(settings);
+    finish_mbist(run, "seven backgrounds");
+    expect_register(SETTINGS, settings_register(settings));
+    send_frame(1, 10, MIXED, LIGHT_GAPS, settings.focus);
+    wait_drained();
+  endtask
+
+  // A start while a frame streams. Outputs that still leave are compared
+  // with the model, the rest of the frame is dropped, stripe start
+  // included, and PASS_COUNT of the cut frame counts only what left.
+  task automatic mbist_during_stream(mbist_t run, int mode, int beats_left, string what);
+    int passes_before;
+    int dropped_before;
+    int outputs_before;
+    int cut_passes;
+    passes_before = passes_seen;
+    dropped_before = outputs_dropped;
+    outputs_before = outputs_seen;
+    send_frame(2, 10, MIXED, mode, model.received.focus);
+    wait_pending_below(beats_left);
+    run_mbist(run, what);
+    if (pending.size() == 0) fail($sformatf("%s: the frame had ended before the run", what));
+    wait_sent();
+    clock_wait(LATENCY + 4);
+    if (expected.size() != 0) fail($sformatf("%s: outputs expected for beats after the run", what));
+    cut_passes = passes_seen - passes_before;
+    $display("%s: %s, %0d outputs of the cut frame left, %0d passed, %0d dropped", test, what, outputs_seen - outputs_before,
+             cut_passes, outputs_dropped - dropped_before);
+    check_error(0, what);
+    send_frame(1, 9, MIXED, mode, model.received.focus);
+    wait_drained();
+    wait_status_fresh();
+    expect_register(PASS_COUNT, cut_passes);
+  endtask
+
+  // rst_n during a run, and rst_n alone after one and after two runs
+  task automatic mbist_core_resets();
+    mbist_t run;
+    settings_t settings;
+    settings = model.received;
+
+    run = mbist_run(2);
+    start_mbist(run, "rst_n during a run");
+    wait_run_active("rst_n during a run");
+    clock_wait(1000);
+    at_reset_time();
+    rst_n = 0;
+    run_window = 0;
+    repeat (3) @(posedge pclk);
+    expect_mbist_registers(32'h4, 32'h0, 48'h0, 48'h0, "rst_n during a run");
+    #(200.0);
+    at_reset_time();
+    rst_n = 1;
+    wait_ready(2000);
+    wait_not_busy();
+    send_frame(1, 9, MIXED, LIGHT_GAPS, settings.focus);
+    wait_drained();
+    expect_mbist_registers(32'h4, 32'h0, 48'h0, 48'h0, "after rst_n ended a run");
+
+    for (int runs = 1; runs <= 2; runs++) begin
+      run = mbist_run(1);
+      if (runs == 2) begin
+        run_mbist(run, "first of two runs before rst_n");
+        run = mbist_fault(1, 6, 2, 0, 20, 3, 250);
+      end
+      run_mbist(run, $sformatf("run %0d before rst_n", runs));
+      at_reset_time();
+      pulse_reset(1, 0, 200.0);
+      wait_ready(2000);
+      wait_not_busy();
+      clock_wait(200);
+      expect_mbist_result(run, $sformatf("rst_n alone after %0d runs", runs));
+      send_frame(1, 9, MIXED, LIGHT_GAPS, settings.focus);
+      wait_drained();
+    end
+  endtask
+
+  // presetn during a run, and presetn alone after one and after two runs
+  task automatic mbist_apb_resets();
+    mbist_t run;
+    int clocks;
+
+    run = mbist_fault(3, 5, 3, 2, 40, 100, 120);
+    start_mbist(run, "presetn during a run");
+    wait_run_active("presetn during a run");
+    clock_wait(500);
+    at_reset_time();
+    presetn = 0;
+    clocks = 0;
+    while (s_axis_tready !== 1'b1 && clocks < 6) begin
+      @(negedge clk);
+      clocks++;
+    end
+    if (s_axis_tready !== 1'b1) fail("presetn during a run: s_axis_tready still low at the sixth falling clk edge after presetn fell");
+    #(RESET_MINIMUM + 100.0);
+    presetn = 1;
+    model.receive('0);
+    wait_ready(2000);
+    run_window = 0;
+    repeat (5) @(posedge pclk);
+    expect_mbist_reset("presetn during a run");
+    expect_register(SETTINGS, 32'h0);
+    wait_not_busy();
+    send_frame(1, 9, MIXED, LIGHT_GAPS);
+    wait_drained();
+    write_settings(random_blur());
+    send_frame(1, 9, MIXED, LIGHT_GAPS, model.received.focus);
+    wait_drained();
+
+    for (int runs = 1; runs <= 2; runs++) begin
+      run = mbist_run(1);
+      if (runs == 2) begin
+        run_mbist(run, "first of two runs before presetn");
+        run = mbist_fault(3, 5, 3, 2, 40, 100, 120);
+      end
+      run_mbist(run, $sformatf("run %0d before presetn", runs));
+      at_reset_time();
+      pulse_reset(0, 1, 200.0);
+      model.receive('0);
+      repeat (5) @(posedge pclk);
+      expect_mbist_reset($sformatf("presetn alone after %0d runs", runs));
+      wait_not_busy();
+      clock_wait(200);
+      send_frame(1, 9, MIXED, LIGHT_GAPS);
+      wait_drained();
+      write_settings(random_blur());
+      send_frame(1, 9, MIXED, LIGHT_GAPS, model.received.focus);
+      wait_drained();
+    end
+  endtask
+
+  // A start 300 ns into rst_n, once the APB side has seen core_alive fall.
+  // The run must start after the reset and end 2,568 clocks later, give or
+  // take the crossing of core_alive and of the request.
+  task automatic mbist_start_in_core_reset(string what);
+    logic [31:0] data;
+    longint rise;
+    int polls;
+    mbist_t run;
+    run = mbist_run(1);
+    at_reset_time();
+    rst_n = 0;
+    #(300.0);
+    start_mbist(run, what);
+    #(300.0);
+    expect_mbist(MBIST_STATUS, 32'h1, $sformatf("%s, during rst_n", what));
+    at_reset_time();
+    rst_n = 1;
+    rise = cycle;
+    polls = 0;
+    do begin
+      apb_read(MBIST_STATUS, data);
+      if (++polls > 1000) begin
+        fail($sformatf("%s: MBIST_STATUS.busy still 1", what));
+        break;
+      end
+    end while (data[0]);
+    expect_mbist_result(run, what);
+    if (s_axis_tready !== 1'b1 || ready_rose_at - rise < mbist_clocks(run) || ready_rose_at - rise > mbist_clocks(run) + 300)
+      fail($sformatf("%s: s_axis_tready rose %0d clocks after rst_n, expected %0d to %0d", what, ready_rose_at - rise,
+                     mbist_clocks(run), mbist_clocks(run) + 300));
+    run_window = 0;
+    wait_not_busy();
+    send_frame(1, 9, MIXED, LIGHT_GAPS, model.received.focus);
+    wait_drained();
+  endtask
+
+  // scan_mode high: a start must not begin a run, and both resets follow
+  task automatic mbist_in_scan_mode();
+    scan_mode = 1;
+    clock_wait(4);
+    apb_write(MBIST_INJECT, 32'h0);
+    apb_write(MBIST_CONTROL, mbist_control(mbist_run(1), 1));
+    clock_wait(400);
+    at_reset_time();
+    rst_n = 0;
+    presetn = 0;
+    #(RESET_MINIMUM);
+    scan_mode = 0;
+    #(RESET_MINIMUM);
+    rst_n = 1;
+    presetn = 1;
+    model.receive('0);
+    wait_ready(2000);
+    repeat (5) @(posedge pclk);
+    expect_mbist_reset("after scan_mode and both resets");
+    wait_not_busy();
+    clock_wait(400);
+    write_settings(random_blur());
+    send_frame(1, 9, MIXED, NO_GAPS, model.received.focus);
+    wait_drained();
+    run_mbist(mbist_run(1), "after scan_mode");
+    send_frame(1, 9, MIXED, NO_GAPS, model.received.focus);
+    wait_drained();
+  endtask
+
   // sequence
   initial begin
     int seed;
@@ -1412,6 +1972,7 @@ module sylhet_dof_tb;
     join_none
 
     if (self_check() != 0) fail("the reference model disagrees with the specification's figures");
+    if (mbist_self_check() != 0) fail("the self-test's backgrounds or run length disagree with the specification");
 
     // both resets from time 0; zero settings reach the core afterwards
     #(200.0);
