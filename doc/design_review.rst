@@ -12,7 +12,11 @@ from a reading of the specification, the timing record and the plan of the
 148.5 MHz grade (*The 148.5 MHz grade*, sections Release 1.3 at 6.734 ns and
 The plan) with the planned RTL. Rows from R37 come from a reading of the
 integration notes, the README and the hand-off folder of release 1.5 as a
-chip integrator would, with nothing else. Each row gives
+chip integrator would, with nothing else. Rows B1 to B5 come from the
+review of the memory self-test's plan for release 1.6, and rows from R49
+from a reading of the specification's self-test section and the
+integration notes as the chip's test engineer would, trying to write the
+test program from them alone, and from the self-test's testbench work. Each row gives
 the failing case, its severity, what changed, and the test or run in this
 repository that covers it. A row whose run has not happened yet says so.
 
@@ -218,8 +222,8 @@ repository that covers it. A row whose run has not happened yet says so.
    * - R39
      - The SRAMs can't be tested from outside: their BIST pins are tied inside, and the coverage through the pixel stream was not measured.
      - high
-     - No change. Memory test is not part of this macro's requirements, and the notes say what stuck-at scan does not reach and that the coverage through the stream is not measured.
-     - Listed open in README.
+     - Release 1.5: no change. Release 1.6 adds the at-speed memory self-test over APB (*Sylhet-DOF specification*, section Memory self-test; integration notes, section SRAM test).
+     - ``make mbist-faults`` finds every covered fault class in all nine positions with the right SRAM and address (164 of 164 runs as predicted); the testbench's self-test cases in the twelve runs.
    * - R40
      - The notes didn't say which mode the views hold, why ``scan_en`` has a setup arc longer than the period, or why the resets have arcs that the notes say are not timed.
      - medium
@@ -265,3 +269,113 @@ repository that covers it. A row whose run has not happened yet says so.
      - low
      - A 1.5 row is added with the release; the notes no longer claim versions; the views' area is the die's; the example is the released trial file; reserved bits, the ``sdf_cond`` form and the scaling are said; 143 of 206 signal pins. The summary's path stays, as the sign-off's report gives it.
      - ``make integration-check``; ``make handoff-check``.
+   * - B1
+     - A reset of one domain alone started a run. With the start sent as a toggle like the settings, ``presetn`` after one run, or ``rst_n`` after an odd number of starts, left the toggles apart and started a 121 us run in mid-frame.
+     - high
+     - The start crosses as a request level that the core takes only on its rising edge. ``presetn`` clears the request, and the APB side lowers it when the fall of ``core_alive`` has crossed, within four ``pclk`` periods, so no request outlives a reset of the minimum length.
+     - ``test=reset_core`` and ``test=reset_apb``: each reset alone after one run and after two, with ``s_axis_tready`` held up throughout, the result kept and a frame compared with the model; ``tests/cases/bench_reset_apb_mbist_run_outlives_request.sed``; ``make prove-selftest`` proves the controller idle while its request is low.
+   * - B2
+     - Bits 47:46 had no write or read register, so a 48-bit compare failed every good chip and a 46-bit one left 512 cells of each SRAM untested.
+     - high
+     - Two write-data flops, shared by the nine SRAMs as the other write-data bits are, and two read-data flops for each SRAM, 20 in all, 0 outside a run. All 48 bits are tested.
+     - ``make mbist-faults``: stuck-at 0 and 1 in bits 46 and 47 of every SRAM found; ``test=settings``: a run of seven backgrounds that passes on good SRAMs.
+   * - B3
+     - A copy of the core's status lagged: a poll right after a start read the previous run's done and pass, and ``rst_n`` during a run left nothing to say aborted.
+     - high
+     - ``busy``, ``done`` and ``aborted`` are kept on the APB side. The start write sets ``busy`` and clears the result at once; only the ``mbist_done`` that answers this request clears ``busy``; a fall of ``core_alive`` while busy sets ``aborted``.
+     - Every run of the testbench polls right after its start (``busy`` alone, also right after a passed and a failed run); ``test=reset_core`` reads ``aborted`` by the fifth ``pclk`` edge after ``rst_n``; ``tests/cases/bench_apb_mbist_done_kept_at_start.sed`` and ``bench_reset_core_mbist_abort_lost.sed``.
+   * - B4
+     - With good SRAMs a down element run upwards, a skipped element or a stuck background bit passed every run, and the sign-off's bench had no free run.
+     - high
+     - The cases ride in existing runs. Injection chooses the SRAM, element, background, bit and an address range, whose first failure in time is its lowest address in an up element and its highest in a down one, and the first failure keeps the word read beside the syndrome.
+     - Sign-off mutants of the top with the self-test in the draw: 29 of 30 and 15 of 20 (F91); ``tests/cases/bench_bypass_mbist_element_3_up.sed``, ``bench_extremes_mbist_background_bit_stuck.sed``, ``bench_apb_mbist_range_end_left_out.sed``. Two survivors are blind spots of the self-test itself (row R65).
+   * - B5
+     - The outer pin channels could not take 48 expected-data wires and 48-bit syndromes to a central capture.
+     - medium
+     - Each channel makes its expected word from a few control wires, keeps its own flag and first failure, and sends one report wire back; its flops are boxed by its SRAM's read strip and the controller in the interface column's east half.
+     - Global route G50: 13 tracks of overflow at 5% less capacity against G44's 17 (53 against 25 at 10%), pictures in the run record *Memory self-test*; the floorplan check holds the boxes (two bad inputs).
+   * - R49
+     - The sequence gave "at least 121 us" for a run, but 17,928 clocks are 120.73 us at 148.5 MHz, so a good die could be failed by a lower bound.
+     - medium
+     - The sequence gives 120.7 to 121.0 us from the write at 148.5 MHz and 132.8 to 133.1 us at 135 MHz.
+     - ``test=settings`` counts 17,928 clocks of a seven-background run.
+   * - R50
+     - No table told a test program what each MBIST_STATUS value means; aborted, no run and failing memory fell into one branch.
+     - medium
+     - The specification's table of values (0x0000_000A pass, ``fail`` bits, 0x0000_0004 aborted, 0 no run) and that ``done`` with neither ``pass`` nor ``fail`` cannot occur.
+     - Each value is read by the testbench (``test=apb``, ``test=reset_core``, ``test=reset_apb``).
+   * - R51
+     - A start that never completes leaves ``busy`` at 1, and no APB write can cancel it.
+     - medium
+     - The sequence says that only ``presetn`` clears it, and that the 2 ms bound holds with ``clk`` at 10 MHz or faster.
+     - ``test=reset_apb`` (``presetn`` during a run); ``test=reset_min`` (a start in scan mode is lost).
+   * - R52
+     - The order of the fail bits was not given.
+     - medium
+     - Bit 16 + j is SRAM j (``u_line_store.u_sramj``).
+     - Injections into all nine SRAMs in the testbench check the one bit.
+   * - R53
+     - Whether ``backgrounds`` of 0 gives N of 0 or 7 for the run length and injection was unclear.
+     - medium
+     - 0 gives N = 7 in every respect.
+     - ``test=gaps``: a field of 0 with an injection in background 6; ``tests/cases/bench_gaps_mbist_zero_backgrounds_one.sed``.
+   * - R54
+     - The read data of a write (the line store's write-through) was listed as covered, though only reads are compared.
+     - medium
+     - Listed as not covered in the specification and the notes.
+     - Reading.
+   * - R55
+     - The run length with several failing SRAMs was not given.
+     - low
+     - The read-out runs once, so it is 2,560 N + 104 when one or more fail.
+     - Not run with two SRAMs failing at once; the faulty-SRAM runs fail one SRAM each.
+   * - R56
+     - An ``rst_n`` after the start write but before the core takes the request was not covered.
+     - low
+     - Any ``rst_n`` while busy aborts the run or its start.
+     - ``test=handover`` (a start during ``rst_n``); ``tests/cases/bench_handover_mbist_start_aborted_in_core_reset.sed``.
+   * - R57
+     - What ``busy`` does with a start in scan mode, or when ``scan_mode`` rises in a run, was not said.
+     - low
+     - A start taken in scan mode is lost and ``busy`` stays 1 until ``presetn``; a run that ``scan_mode`` meets has no valid result, and both resets follow scan test.
+     - ``test=reset_min``; ``tests/cases/bench_reset_min_mbist_start_in_scan_mode.sed``.
+   * - R58
+     - Whether a stripe start alone ends the wait after a run was not clear.
+     - low
+     - Only a frame start ends it, as after ``rst_n``.
+     - ``test=malformed``: the second stripe's start after a run gives no output.
+   * - R59
+     - Two fields named ``busy`` (STATUS and MBIST_STATUS) could be mixed up.
+     - low
+     - The specification names MBIST_STATUS bit 0 where it defines it.
+     - Reading.
+   * - R60
+     - Two cross-references pointed at sections of other names.
+     - low
+     - Corrected.
+     - Reading.
+   * - R61
+     - Whether the run may be clocked above 148.5 MHz for margin was not said.
+     - low
+     - The macro is timed at 6.734 ns, and a faster ``clk`` is not supported.
+     - Reading.
+   * - R62
+     - Only the first failure is captured, and the rule for several SRAMs failing in one clock cannot be shown by injection.
+     - low
+     - Said in the specification as limits of the diagnosis.
+     - Not run (see R55).
+   * - R63
+     - A start written in the first ``pclk`` cycles of ``rst_n``, before the fall of ``core_alive`` has crossed, is aborted, where the specification said it waits for the core.
+     - medium
+     - The specification's table gives the window in which a start is aborted instead.
+     - ``test=handover`` writes its start 300 ns into ``rst_n``; the early case was seen aborted in one trial run that is not kept.
+   * - R64
+     - The specification credited the core's edge register, reset to 1, with ignoring an old request. The request's synchronizer is cleared by ``rst_n`` too, so the register gives no such protection.
+     - medium
+     - The specification names the actual protection: the APB side lowers the request within four ``pclk`` periods of ``rst_n`` falling, inside the minimum reset length.
+     - ``test=reset_core`` and ``test=reset_apb`` (no run after either reset alone).
+   * - R65
+     - A controller whose reads become writes (the macros write through, so the expected word returns) or a comparator that misses failures outside the injected row passes every run on good SRAMs and every injection.
+     - high
+     - No change: the design is not changed to remove a mutant. Both blind spots are listed in the testbench document and the README.
+     - ``make mbist-faults`` finds none of the covered faults with either edit (trials on edited copies, not kept as cases); the sign-off counts them as survivors (mutants 32, 93, 101, 105 and 106).

@@ -897,9 +897,14 @@ Starting a run and its crossing
 The start is a command and does not cross like the settings. The APB side
 raises a request level ``mbist_request`` and holds it until the run's result
 is taken, and the core starts a run only on a rising edge of its
-synchronized copy. The core's edge register is reset to 1, so a request that
-is already high when the core leaves reset does not start a run, and a
-reset of either domain alone never starts one. The core answers with a level
+synchronized copy. ``presetn`` clears the request. ``rst_n`` drops
+``core_alive``, and the APB side lowers the request as soon as that fall has
+crossed, within four ``pclk`` periods, which is before a reset of the
+minimum length ends. The core therefore never finds a request left over from
+before its reset, and a reset of either domain alone never starts a run.
+(The core's edge register is reset to 1, but its synchronizer is cleared by
+``rst_n`` too, so it is the request's fall that makes this hold, not the
+edge register.) The core answers with a level
 ``mbist_done`` that it raises at the end of the run and lowers when the
 request falls. The APB side raises the request only while the synchronized
 ``mbist_done`` is low and the synchronized ``core_alive`` is high, so the
@@ -952,7 +957,11 @@ a settings write during a run                  the handover completes as usual; 
                                                after scan test, and a run that ``scan_mode`` meets
                                                has no valid result
 a start while ``rst_n`` is asserted            ``busy`` reads 1 and the request waits; the run
-                                               starts once the core has left reset
+                                               starts once the core has left reset. A start
+                                               written before the fall of ``core_alive`` has
+                                               crossed (up to four ``pclk`` periods after
+                                               ``rst_n`` falls) is aborted instead, as a run
+                                               that ``rst_n`` meets
 =============================================  =====================================================
 
 While a run is active, ``s_axis_tready`` is low whatever the settings, and

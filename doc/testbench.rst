@@ -526,7 +526,12 @@ it (numbers 93, 101, 105 and 106, control)                      only fail on a f
 
 The first two kinds are also blind spots of the self-test on silicon: a
 controller that never reads, or a comparator that misses failures outside
-the injected row, passes every fault-free run and every injection.
+the injected row, passes every fault-free run and every injection. The
+faulty-SRAM test (section Faulty SRAM model) does see both: with
+``test_write`` held at 1 in ``dof_ingest``, or with ``other_fail`` left at
+0 in ``dof_mbist_channel``, ``make mbist-faults`` found none of the covered
+faults (11 of 164 runs as predicted, the fault-free and switched-off ones).
+These two trials were run once on edited copies and are not kept as cases.
 
 Bad inputs
 ~~~~~~~~~~
