@@ -115,6 +115,24 @@ also keeps every other cell out of it, so the strips are no deeper than the
 flops need. The channels beyond them stay open for the ingest logic and for
 the wires that leave east through the channel mouths.
 
+Memory self-test
+~~~~~~~~~~~~~~~~
+
+Each SRAM's self-test channel (``u_line_store.u_channelj``) compares the 48
+read-data flops of its strip, so its flops and clock gate stand in a box of
+60 x 15.12 um beside the strip, on the channel's side, 15% of the SRAM's
+width from its west end (``channel_box``). The compare then stays inside
+the pin channel, and only its control wires and one report wire pass the
+channel's mouth. The box keeps away from the mouth, where the SRAM buses
+and the rotation mux turn. The controller ``u_mbist`` stands in a box in
+the east half of the interface column, 240 to 390 um from the column's
+west edge and from y = 450 to 650 um (``controller_box``), between the
+mouths of channels 1 and 2. Its upright wires to the nine channels then run
+east of the gcells beside the middle channel's south corner, which had no
+room at 5% less capacity (run record *Memory self-test*, G45 to G50). The
+floorplan check fails when a controller cell leaves the interface column
+or a channel cell leaves its SRAM's pin channel.
+
 Input channel
 ~~~~~~~~~~~~~
 

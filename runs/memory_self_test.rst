@@ -135,3 +135,10 @@ the reset tree (87 buffers, 404 loads), all 206 pins at their places and
 flat timing X23. X23 gives the top +0.142 ns and +0.083 ns flat, within
 0.05 ns of F89, and holds the tile's budgets in every mode at every
 position.
+
+With the self-test's cases in the top's twelve runs, the full sign-off of
+the same layout (F91) passed every check but the record, whose figures it
+set: coverage 814 of 814 lines and 272 of 273 branches, mutants 29 of 30
+and 15 of 20 with the self-test in the draw, and the figures above. The
+tile's sign-off F92 on release 1.4's tile layout gave release 1.5's
+figures, and flat timing on both (X24) repeated X23.

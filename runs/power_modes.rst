@@ -220,3 +220,8 @@ Left out and unchecked
 - W3's workload run and the layout tool's runs are one-off runs and not
   targets. The workload's check compares totals only, and no independent
   figure exists for the self-test or shift.
+
+``make power-selftest`` and ``make power-scan-shift`` were run again from
+the committed files on the same layout in the project's build (W12 and W13)
+and gave the same figures, 89.130 and 61.666 mW, which the integration
+notes and the README take.

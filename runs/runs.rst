@@ -278,4 +278,9 @@ W8   both        6     scan shift    --      --       --       --         --    
 W9   both        6     scan shift    --      --       --       --         --     61.98 mW       Power of the test modes
 W10  both        6     scan shift    --      --       --       --         --     84.48 mW       Power of the test modes
 W11  both        6     power, flat   --      --       --       --         --     216.82 mW      Power of the test modes
+F91  sylhet_dof  6     sign-off      +0.141  0.0      +0.103   --         0      215.43 mW      Memory self-test
+F92  dof_tile    6     sign-off      +0.224  0.0      +0.113   --         0      248,840        Memory self-test
+X24  both        6     flat timing   +0.142  0.0      +0.083   --         --     --             Memory self-test
+W12  both        6     self-test     --      --       --       --         --     89.13 mW       Power of the test modes
+W13  both        6     scan shift    --      --       --       --         --     61.67 mW       Power of the test modes
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================

@@ -750,7 +750,10 @@ def read_releases(root):
     path = Path(root) / RELEASES
     rows = read_csv(path, RELEASE_COLUMNS)
     for line, row in enumerate(rows, 2):
-        if not re.fullmatch(r"\d+\.\d+", row["release"]) or not re.fullmatch(r"[0-9a-f]{7}", row["commit"]):
+        # The release being made has no commit yet; its row says "this" until
+        # the record of the release gives the commit.
+        latest = line == len(rows) + 1 and row["commit"] == "this"
+        if not re.fullmatch(r"\d+\.\d+", row["release"]) or not (latest or re.fullmatch(r"[0-9a-f]{7}", row["commit"])):
             raise Unusable(f"{path}:{line}: release or commit unreadable")
         for column in ("period_ns", "power_mw"):
             number(row[column], f"{path}:{line}, {column}")
@@ -771,7 +774,8 @@ def table_releases(root):
     for row in read_releases(root):
         key = f"release {row['release']}"
         insertion = " / ".join(row[column] or "--" for column in ("clk_slow_ns", "clk_typ_ns", "clk_fast_ns"))
-        rows.append([cell(row["release"]), cell(row["commit"]), cell(row["period_ns"]), cell(row["pins_moved"]),
+        commit = "this release's" if row["commit"] == "this" else row["commit"]
+        rows.append([cell(row["release"]), cell(commit), cell(row["period_ns"]), cell(row["pins_moved"]),
                      cell(insertion, f"{key} clk insertion"), cell(row["clk_run"] or "--"),
                      cell(f"{float(row['power_mw']):.1f}", f"{key} power_mw"), cell(row["power_run"]),
                      cell(row["note"] or "--")])
