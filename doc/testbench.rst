@@ -465,8 +465,8 @@ Line                                             Reason
 ===============================================  ===================================================
 ``end else if (ready_seen) begin``, before       the interface now lets a self-test run hold
 ``fail("s_axis_tready fell outside rst_n")``,    ``s_axis_tready`` low, so a fall is allowed while
-is now ``end else if (ready_seen &&              a run may be active. Every other fall still fails,
-!run_window) begin``                             and each fall in a run is timed instead
+now with ``&& !run_window`` added to the         a run may be active. Every other fall still fails,
+condition                                        and each fall in a run is timed instead
 ``.scan_mode (1'b0),`` of the instance is now    ``test=reset_min`` raises ``scan_mode`` for the
 ``.scan_mode (scan_mode),``                      case ``scan_mode`` high. The signal is 0 in every
                                                  other run and step
