@@ -283,4 +283,13 @@ F92  dof_tile    6     sign-off      +0.224  0.0      +0.113   --         0     
 X24  both        6     flat timing   +0.142  0.0      +0.083   --         --     --             Memory self-test
 W12  both        6     self-test     --      --       --       --         --     89.13 mW       Power of the test modes
 W13  both        6     scan shift    --      --       --       --         --     61.67 mW       Power of the test modes
+V4   both        6     hand-off      --      --       --       --         --     --             Release 1.6
+H4   sylhet_dof  6     halo, 5 um    --      --       --       --         0      --             Release 1.6
+F93  dof_tile    6     sign-off      +0.224  0.0      +0.113   --         0      248,840        Release 1.6
+F94  sylhet_dof  6     sign-off      +0.141  0.0      +0.103   --         0      215.43 mW      Release 1.6
+X25  both        6     flat timing   +0.142  0.0      +0.083   --         --     --             Release 1.6
+W14  both        6     self-test     --      --       --       --         --     89.13 mW       Release 1.6
+W15  both        6     scan shift    --      --       --       --         --     61.67 mW       Release 1.6
+V5   both        6     hand-off      --      --       --       --         --     --             Release 1.6
+H5   sylhet_dof  6     halo, 5 um    --      --       --       --         0      --             Release 1.6
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
