@@ -7,6 +7,9 @@ read_db $build_dir/3_place.odb
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set sdc [set sdc_$mode]
 set faults {}
+if {![info exists selftest_capture_off]} {
+  set selftest_capture_off {}
+}
 
 # The check's own bad cases damage the design or swap the SDC here.
 if {[info exists ::env(PLACE_CHECKS_CASE)]} {
@@ -51,12 +54,33 @@ foreach line [split [read $in] \n] {
 
   # A spare flop's clock is tied low until a fix takes it.
   if {[string match "unclocked*" $section] && [string match spare_* $name]} continue
+
+  # The self-test's configuration copy is clocked only as a run starts, and
+  # scan_mode blocks a start, so in capture its clock gate stays shut. The
+  # copy shifts in shift, where scan_en opens the gate, and capture cannot
+  # load it. Its own scan inputs, and those that follow it in a chain, have
+  # no clock at one end.
+  if {$mode eq "capture" && [string match "unclocked*" $section] && [string match $selftest_capture_off $name]} continue
   if {[string match "unconstrained endpoint*" $section]} {
     set object [get_pins -quiet $name]
     if {![llength $object]} {
       set object [get_ports -quiet $name]
     }
     if {[llength $object] && [llength [find_timing_paths -to $object -path_delay max]]} continue
+    if {$mode eq "capture" && [llength $object]} {
+      set starts [get_fanin -to $object -startpoints_only]
+      set off [llength $starts]
+      if {[string match $selftest_capture_off [get_full_name $object]]} {
+        set off 1
+        set starts {}
+      }
+      foreach start $starts {
+        if {![string match $selftest_capture_off [get_full_name $start]]} {
+          set off 0
+        }
+      }
+      if {$off} continue
+    }
 
     # In func the constraints cut the scan data ports, so the chains' first
     # scan inputs are excepted endpoints, not unconstrained ones.

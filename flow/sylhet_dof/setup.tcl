@@ -45,6 +45,9 @@ set read_strip 18.90
 # SRAM from the west end (0 to 1).
 set controller_box {240 450 390 650}
 set channel_box {60.0 15.12 0.15}
+
+# registers that capture cannot clock: the self-test's configuration copy
+set selftest_capture_off {u_mbist.config_*}
 set macro_halo 2.88
 set tile_pin_keepout 4.80
 
