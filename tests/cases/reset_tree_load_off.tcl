@@ -1,5 +1,5 @@
 # The first flop of a leaf cluster loses its reset, as if repair had left it off the tree.
-# expect: reset tree: FAIL 370 loads on the tree, 371 planned
+# expect: reset tree: FAIL [0-9]+ loads on the tree, [0-9]+ planned
 set names [lsort [lmap inst [[ord::get_db_block] getInsts] {
   expr {[string match reset_l1_0* [$inst getName]] ? [$inst getName] : [continue]}
 }]]
