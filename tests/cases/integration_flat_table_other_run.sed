@@ -1,3 +1,3 @@
 # file: doc/generated/flat_timing.rst
-# expect: flat_timing.rst is of run X18, the record's flat timing run is X19
-1s/, run X19;/, run X18;/
+# expect: flat_timing.rst is of run X1, the record's flat timing run is X[0-9]+
+1s/, run X[0-9]*;/, run X1;/
