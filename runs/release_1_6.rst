@@ -40,3 +40,47 @@ clone's sign-off runs passed every part: layout, liberty, sdc, budgets
 against flat timing within 3.7 ps at slow, typ and fast), signoff, manifest,
 power (within 0.00%) and halo (no violation in 16 windows). The integration
 notes' figures are extracted from F93, F94, X25, P2, V5, H5, W14 and W15.
+
+The release
+-----------
+
+Release 1.6 is commit 3f42a66. A clean clone of 2ebf610 ran the release's
+sign-off; the two commits after it change only bad inputs of CI's checks
+(``tests/cases``), whose expected lines named release 1.5's figures, so its
+design, flow and sign-off files are the release's. From that clone:
+
+=================================================  ======  ==========================================
+Step                                               Run     Result
+=================================================  ======  ==========================================
+``make signoff``, ``dof_tile``                     F95     SIGNOFF PASS, 29 checks
+``make signoff``, ``sylhet_dof``                   F96     SIGNOFF PASS, 31 checks, every mode, the
+                                                           period and power goals met
+``make signoff``, flat timing                      X26     the figures of X24, budgets held
+``make signoff``, the project's checks             --      all passed (scan shift, reset state,
+                                                           floorplan, TopMetal2, reset tree, pins,
+                                                           power breakdown and its bad inputs)
+``signoff run --release``, ``dof_tile``            F97     SIGNOFF PASS
+``signoff run --release``, ``sylhet_dof``          F98     SIGNOFF PASS
+``make handoff`` and ``make handoff-check``        V6, H6  every part passed
+=================================================  ======  ==========================================
+
+``make signoff`` took 31 minutes, and the top's final DEF is again R22's
+(sha256 c4c673b962df). ``runs/release_1_6_signoff.txt`` holds the check
+lines of F95 to F98. CI of 2ebf610 stopped at the reset tree's bad input,
+and the run of the remaining steps stopped at the integration's bad inputs,
+both for expected lines that named release 1.5's load count and figures;
+5f87e4d and 3f42a66 mend them. CI on a clean clone of 3f42a66 with an empty
+HOME is given in the README.
+
+===============================  ==============  ==============
+Figure                           Release 1.5     Release 1.6
+===============================  ==============  ==============
+setup at slow, top               +0.260 ns       +0.141 ns
+hold, top (fast)                 +0.098 ns       +0.103 ns
+workload power, typical          214.77 mW       215.43 mW
+self-test run, typical           --              89.13 mW
+scan shift at 25 MHz, typical    not computed    61.67 mW
+route margin at 5% / 10%         17 / 25         13 / 53
+top's synthesized cells          20,840          24,327
+logic cells, all levels          111,054         114,646
+===============================  ==============  ==============

@@ -292,4 +292,11 @@ W14  both        6     self-test     --      --       --       --         --    
 W15  both        6     scan shift    --      --       --       --         --     61.67 mW       Release 1.6
 V5   both        6     hand-off      --      --       --       --         --     --             Release 1.6
 H5   sylhet_dof  6     halo, 5 um    --      --       --       --         0      --             Release 1.6
+F95  dof_tile    6     sign-off      +0.224  0.0      +0.113   --         0      248,840        Release 1.6
+F96  sylhet_dof  6     sign-off      +0.141  0.0      +0.103   --         0      215.43 mW      Release 1.6
+X26  both        6     flat timing   +0.142  0.0      +0.083   --         --     --             Release 1.6
+F97  dof_tile    6     release       +0.224  0.0      +0.113   --         0      248,840        Release 1.6
+F98  sylhet_dof  6     release       +0.141  0.0      +0.103   --         0      215.43 mW      Release 1.6
+V6   both        6     hand-off      --      --       --       --         --     --             Release 1.6
+H6   sylhet_dof  6     halo, 5 um    --      --       --       --         0      --             Release 1.6
 ===  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
