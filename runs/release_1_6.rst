@@ -69,8 +69,8 @@ Step                                               Run     Result
 lines of F95 to F98. CI of 2ebf610 stopped at the reset tree's bad input,
 and the run of the remaining steps stopped at the integration's bad inputs,
 both for expected lines that named release 1.5's load count and figures;
-5f87e4d and 3f42a66 mend them. CI on a clean clone of 3f42a66 with an empty
-HOME is given in the README.
+5f87e4d and 3f42a66 mend them. CI (``.ci/run``, 39 steps) then passed
+every step with an empty HOME on a clean clone of 3f42a66, in 38 minutes.
 
 ===============================  ==============  ==============
 Figure                           Release 1.5     Release 1.6
