@@ -346,6 +346,10 @@ reset-state-cases: $(wildcard $(PLACED_FILES))
 BENCH_CASE_DIR ?= $(BUILD)/bench_cases
 BENCH_CASE_TIME_LIMIT := 600
 
+# The top's bench runs on the line SRAM model of its own, as in the sign-off.
+BENCH_MODELS = $(filter-out %/RM_IHPSG13_1P_256x48_c2_bm_bist.v %/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(KIT_MODELS)) \
+  tb/dof_sram_model.sv
+
 .PHONY: bench-cases
 bench-cases:
 	@mkdir -p $(BENCH_CASE_DIR)
@@ -357,7 +361,7 @@ bench-cases:
 	  mkdir -p $$dir; edited=$$dir/$$(basename $$file); \
 	  sed -f $$case $$file > $$edited || { echo "$$name: the edit failed"; failed=$$((failed + 1)); continue; }; \
 	  if cmp -s $$file $$edited; then echo "$$name: the edit changed nothing"; failed=$$((failed + 1)); continue; fi; \
-	  { printf '%s\n' $(KIT_MODELS); \
+	  { printf '%s\n' $(BENCH_MODELS); \
 	    python3 -c 'import json; design = json.load(open("design.json")); print("\n".join(design["files"] + design["bench"]["files"]))' \
 	      | sed "s|^$$file$$|$$edited|"; } > $$dir/files.f; \
 	  timeout $(BENCH_CASE_TIME_LIMIT) $(call RTL_SIM,$$dir/files.f,sylhet_dof_tb,1,$$plusargs) > $$dir/run.log 2>&1; status=$$?; \

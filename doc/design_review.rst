@@ -377,5 +377,5 @@ repository that covers it. A row whose run has not happened yet says so.
    * - R65
      - A controller whose reads become writes (the macros write through, so the expected word returns) or a comparator that misses failures outside the injected row passes every run on good SRAMs and every injection.
      - high
-     - No change: the design is not changed to remove a mutant. Both blind spots are listed in the testbench document and the README.
-     - ``make mbist-faults`` finds none of the covered faults with either edit (trials on edited copies, not kept as cases); the sign-off counts them as survivors (mutants 32, 93, 101, 105 and 106).
+     - The design is not changed. From release 1.7 the line SRAMs run in the sign-off on a model of our own with the kit's function, and ten testbench cases change a stored bit between two elements of a run and check the first failure that the specification gives (*Sylhet-DOF testbench*, section Stored-bit cases). On silicon both remain blind spots of the self-test, since nothing changes a stored bit there on purpose.
+     - Sign-off mutants of release 1.7 (``signoff run signoff/sylhet_dof.toml --only mutants``): 30 of 30 and 19 of 20, with mutants 32, 93, 101, 105 and 106 caught. The one survivor is 98, ``valid_e2`` never reset, proved equal at the window's outputs. Bad inputs ``tests/cases/bench_apb_mbist_reads_as_writes.sed``, ``bench_bypass_mbist_top_row_left_out.sed`` and ``bench_reset_min_mbist_rows_lost_under_injection.sed``. ``make mbist-faults`` finds none of the covered faults with either edit (trials on edited copies, not kept as cases).

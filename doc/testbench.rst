@@ -17,8 +17,11 @@ File                     Contents
 =======================  ==================================================================
 model/dof_model.sv       package ``dof_model``: radius, taps, coverage, weights, rounding,
                          tile sums and the stream model ``dof_stream``
-tb/dof_stimulus.sv       package ``dof_stimulus``: stripe images, TVALID gaps, settings
+tb/dof_stimulus.sv       package ``dof_stimulus``: stripe images, TVALID gaps, settings,
+                         self-test words and results; package ``dof_stored_bit``
 tb/sylhet_dof_tb.sv      testbench of the top level, one run per ``+test=NAME``
+tb/dof_sram_model.sv     model of the line SRAM in the sign-off's runs, with the kit's
+                         function and a stored bit that the testbench can change
 tb/dof_tile_tb.sv        testbench of ``dof_tile``
 design.json              top level, its files, clocks, resets and the twelve runs
 designs/dof_tile.json    the tile and its two runs
@@ -279,8 +282,11 @@ Release 1.6 adds the at-speed self-test of the nine line SRAMs
 thirteenth run, so its cases ride in the existing runs, mostly at their
 ends, after the checks that those runs made before. The
 testbench sees a run only at the ports: the low time of ``s_axis_tready``,
-the self-test registers and the frames that follow. It cannot reach into the
-macros, so every failure that it checks is made by fail injection.
+the self-test registers and the frames that follow. It does not reach into
+the design. In release 1.6 every failure that it checked was made by fail
+injection. From release 1.7 the line SRAMs run on a model of our own, in
+which the testbench can also change a stored bit (section Stored-bit
+cases).
 
 A run and its checks
 ~~~~~~~~~~~~~~~~~~~~
@@ -396,7 +402,8 @@ Run                         Self-test cases
                             values, no run within 400 clocks, a frame, a run and a frame
 ==========================  ====================================================================
 
-``test=workload`` and ``test=reset_apb_handover`` are unchanged. The
+``test=workload`` and ``test=reset_apb_handover`` are unchanged. From
+release 1.7 each run of the table ends with a stored-bit case as well. The
 injections cover every SRAM, every element with a read and every
 background:
 
@@ -419,6 +426,159 @@ second, after a passed run, completes. The nine injections of ``test=apb``
 that must not act each have one field out of range, in runs of one
 background: ``sram`` 9 and 15, ``bit`` 48 and 63, ``element`` 0, 6 and 7,
 ``background`` 1, and the range 101 to 100.
+
+Stored-bit cases
+~~~~~~~~~~~~~~~~
+
+Fail injection inverts a bit of the expected word, so the read word of an
+injected failure is always the word that a good SRAM returns. Two faults of
+the self-test itself therefore pass every run on good SRAMs and every
+injection. One is a controller whose reads become writes, because the
+macros write through and the read-data flops then take the expected word.
+The other is a channel that misses failures in the rows that hold no
+injected bit. From release 1.7 the testbench also changes the data that an
+SRAM holds, between two elements of a run, with no port or pin of the
+design touched.
+
+The SRAM model
+^^^^^^^^^^^^^^
+
+The sign-off simulates a macro on the model that its configuration names
+under ``[[macro]]``, and it does so in the testbench, gate-level and mutant
+runs alike. ``signoff/sylhet_dof.common.toml`` names our model for the
+kit's SRAM:
+
+.. code-block:: toml
+
+   [[macro]]
+   name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+   model = ["tb/dof_sram_model.sv"]
+
+The model has the kit's function at every pin. There is one access per
+rising edge of the selected clock, a write is masked by ``A_BM``, a write
+with ``A_REN`` also puts the word written on ``A_DOUT``, and ``A_DLY`` is
+ignored. The BIST port takes over every pin while ``A_BIST_EN`` is 1, as in
+the kit's model, although the design ties it to 0. Each instance takes its
+position 0 to 8 from its name (``u_sramN``, which the netlists keep).
+
+The testbench asks for a change through the package ``dof_stored_bit`` of
+``tb/dof_stimulus.sv``, with a position, a word and a bit. At its next
+rising clock edge, before that edge's access, the model in that position
+inverts the bit, counts the change, keeps the bit's old value and clears
+the request. The testbench reads the count and the old value back from the
+package, so it names nothing inside the design, calls no DPI and writes no
+file. A request that no model takes fails the case, and that is what the
+kit's model gives.
+
+We compared the model's function with the kit's in three ways:
+
+* With the model in the configuration and no stored-bit case yet, the
+  twelve runs of ``signoff run signoff/sylhet_dof.toml --only
+  design,bench`` passed and printed the same lines as with the kit's
+  model, the simulator's times aside.
+* A random testbench drove both models with the same 200,000 clocks of
+  accesses to 16 words and a few above them, with random enables and
+  masks, and the BIST port in one block of 5,000 clocks in four. In
+  Verilator, from all zeros and from all ones with two seeds each,
+  ``A_DOUT`` was the same at every clock. In four states in the simulator,
+  over 50,000 clocks with unknown addresses, enables and ``A_BIST_EN`` now
+  and then, it was the same as well, with 220 of those clocks reading
+  unknown. A copy of our model without write-through differed at the first
+  clock. This trial ran outside the repository and is not kept.
+* ``signoff run signoff/sylhet_dof.toml --only gatesim``, with the
+  stored-bit cases in, passed every run on release 1.6's final netlist and
+  on a synthesis of the same RTL (``make sylhet_dof.synth``) from three
+  random starts and from all ones, 96 runs in 24 items. The model in the final netlist found
+  its position and made every change.
+
+``make mbist-faults`` keeps its own faulty model, which is unchanged, and
+still gave 164 of 164 runs as predicted.
+
+Which element sees the change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A case names an SRAM, a word, a bit, a background ``b`` and an element
+``e``, and the bit is inverted just before the first operation of ``e`` in
+``b``. Every element after element 0 reads a word before it writes it, so
+the read of ``e`` at the case's word is the first access that sees the
+change. The word then holds what element ``e - 1`` wrote, which is exactly
+what the read of ``e`` expects: ``D_b`` before elements 1, 3 and 5 and its
+complement before elements 2 and 4. The first failure is therefore element
+``e`` of background ``b`` at the case's word. Its syndrome has the changed
+bit, and its read word is the expected word with that bit inverted. A
+change before element 0 of a later background is written over by ``w0``
+before any read, so that run passes. The bit's old value is the expected
+word's bit, or for element 0 the bit of ``D_(b-1)`` that element 4 of the
+background before wrote, so a case chooses its polarity with the
+background and the element.
+
+The testbench counts clocks from the falling ``clk`` edge at which
+``s_axis_tready`` is first seen low. It takes the first operation of ``e``
+as clock 2,560 ``b`` plus 0, 256, 768, 1,280, 1,792 or 2,304 for ``e`` = 0
+to 5, and asks for the change at that count. The specification places the
+2,560 N operations of a run inside its 2,560 N + 8 clocks of low
+``s_axis_tready``, but not to the clock. A case therefore keeps at least 16
+operations between the change and the word's accesses in the element
+before and in ``e``, and the testbench fails a case that keeps fewer. The
+closest of the ten cases keeps 50 (``test=reset_apb``). A trial that
+printed the address at the edge of each change saw the element's first
+operation in every case (address 0 in an up element, 255 in a down one),
+and the second bit of ``test=reset_min`` two operations later.
+
+Each case runs the test sequence of section A run and its checks, and
+checks that:
+
+* the model made the change, and the bit held the value given above before
+  it
+* ``s_axis_tready`` is low for 2,560 N + 104 clocks, or 2,560 N + 8 where
+  no read sees the change
+* MBIST_STATUS, MBIST_FAIL, the syndrome and the read word give the first
+  failure above in all 32 bits, and MBIST_CONTROL reads as written
+* the frame after the run matches the model beat by beat
+
+The cases
+^^^^^^^^^
+
+=================  ====  ====  ========  ======  ===  ==========  =========  ==============  ======
+Run                SRAM  Word  Bit       Change  N    Background  Element    Read word       Clocks
+=================  ====  ====  ========  ======  ===  ==========  =========  ==============  ======
+``apb``            2     100   5         0 to 1  1    0           1 up       0000_0000_0020  2,664
+``gaps``           5     37    46        1 to 0  2    1           2 up       1555_5555_5555  5,224
+``bypass``         8     60    41        0 to 1  3    2           3 down     CECC_CCCC_CCCC  7,784
+``extremes``       0     200   2         1 to 0  4    3           4 down     0F0F_0F0F_0F0B  10,344
+``settings``       6     150   38        0 to 1  5    4           5 up       FF40_FF00_FF00  12,904
+``reset_apb``      7     230   27        1 to 0  1    0           4 down     FFFF_F7FF_FFFF  2,664
+``malformed``      4     128   47        0 to 1  2    1           0, unseen  (passes)        5,128
+``handover``       1     17    20        0 to 1  7    6           3 down     FFFF_0010_0000  18,024
+``reset_core``     3     90    12        1 to 0  6    5           2 up       FFFF_0000_EFFF  15,464
+``reset_min``      0     66    45 and 3  1 to 0  1    0           2 up       DFFF_FFFF_FFF7  2,664
+=================  ====  ====  ========  ======  ===  ==========  =========  ==============  ======
+
+Element is the one that sees the change first, so MBIST_FAIL gives the
+SRAM, that element, the background and the word. The syndrome is the
+changed bit, except in the three cases that also inject at the same
+compare:
+
+* In ``test=handover`` the changed bit of SRAM 1 and an injection in SRAM 7
+  (bit 2, address 17 alone) fail first in the same clock. MBIST_STATUS
+  gives both fail bits (0x00820002), and MBIST_FAIL, the syndrome
+  (0x0000_0010_0000) and the read word describe SRAM 1, the lower of the
+  two. Fail injection alone acts in one SRAM and could not show this rule.
+* In ``test=reset_core`` the changed bit 12 (row 1) and the injected bit 44
+  (row 5) fail in one compare of SRAM 3, and the syndrome has both bits
+  (0x1000_0000_1000). The changed row is compared by the rows' compare
+  while the channel compares the injected row bit by bit.
+* In ``test=reset_min`` two bits of word 66 of SRAM 0 are changed, two
+  clocks apart, and one of them is the injected bit 45. There the read word
+  and the inverted expected bit agree, so the injected row compares equal,
+  and the compare fails through bit 3 in row 0 alone (syndrome 0x8). This
+  is the one case with two bits. It was added for mutant 106 (section
+  Time, coverage and mutants).
+
+Together the cases change a bit in all nine SRAMs and in every row of eight
+bits, from 0 to 1 in five cases and from 1 to 0 in five, with bits 46 and 47
+among them. They come before each of the elements 1 to 5 and before an
+element 0, and in every background.
 
 Readings of the specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -451,8 +611,19 @@ Readings of the specification
   every beat taken from the start write on. In the two cases of
   ``test=malformed`` the engine dropped two outputs in the first and none in
   the second.
-* The rule that the lowest SRAM is reported when several fail first in the
-  same clock is not checked, because an injection acts in one SRAM only.
+* When several SRAMs fail first in the same clock, the lowest is reported.
+  An injection acts in one SRAM only, so release 1.6 left this rule
+  unchecked. From release 1.7 the stored-bit case of ``test=handover``
+  checks it, with SRAM 1 and SRAM 7 failing in one compare.
+* The specification places the 2,560 N operations of a run inside its low
+  ``s_axis_tready`` but not to the clock. The testbench counts a run's
+  operations from the first low clock and keeps each stored-bit change 16
+  operations or more from the changed word's accesses, so every placement
+  of the 8 other clocks gives the same first failure.
+* The syndrome is the read word XOR the expected word, and under an
+  injection the expected word carries the inverted bit. A stored bit
+  changed at the injected bit therefore compares equal in that compare,
+  which the two-bit case of ``test=reset_min`` relies on.
 
 Changed lines of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -476,6 +647,22 @@ The gate-level reset run (``tb/reset_state_tb.sv``) also reads the nine
 self-test registers, so their reset values are checked for unknown bits in
 the placed netlist.
 
+Release 1.7's stored-bit cases only add lines to the testbench, and the
+file ``tb/dof_sram_model.sv``. ``git diff 3f42a66 -- tb/`` removes and
+changes none. Two lines of one bad input change, because the stored-bit
+case of ``test=settings`` runs on the same edited RTL and its run is one
+clock longer as well:
+
+===============================================  ===================================================
+Line of ``bench_settings_mbist_flush_longer``    Reason
+===============================================  ===================================================
+``# expect: BENCH FAIL: 1 errors in settings``   the run of five backgrounds of the stored-bit case
+now expects ``2 errors``                         takes 12,905 clocks instead of 12,904, a second
+                                                 error, which a new ``# expect:`` line names
+the comment line that ends ``17,929 clocks.``    the comment names the second run's 12,905 clocks
+now goes on to the stored-bit case's run         too
+===============================================  ===================================================
+
 Time, coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -483,21 +670,29 @@ With the self-test the twelve runs simulate about 5.6 ms and take 9.7 s of
 CPU time in Verilator (``signoff run signoff/sylhet_dof.toml --only
 design,bench``), against 4.1 ms and 5.0 s for release 1.5's testbench and
 RTL in the same check. ``test=reset_apb_handover`` is still the longest run
-(1.7 s), followed by ``test=reset_min`` (828 us, 1.3 s). The top's coverage
-and mutants with the self-test in the draw:
+(1.7 s), followed by ``test=reset_min`` (828 us, 1.3 s).
 
-==============  ===========================  ==========================
-Figure          Result                       Bar
-==============  ===========================  ==========================
-lines           814 of 814 (100%)            90%
-branches        272 of 273 (99.6%)           90%
-all mutants     29 of 30 (3 proved equal)    26 of 30
-control         15 of 20 (1 proved equal)    14 of 20
-==============  ===========================  ==========================
+Release 1.7's stored-bit cases add 0.7 ms. In the same check the twelve
+runs simulated 6.18 ms against 5.45 ms for release 1.6's testbench on the
+same day, and took 10.5 s of CPU time, far below the sign-off's 40 s.
+``test=reset_apb_handover`` (1.7 s) and ``test=reset_min`` (863 us, 1.4 s)
+are still the longest runs. The top's coverage and mutants with the
+self-test in the draw, from ``signoff run signoff/sylhet_dof.toml`` with
+``--only coverage`` and ``--only mutants``:
 
-One control mutant, ``state == FLUSH`` stuck at 1 where ``dof_mbist``
-collects the run's fail flags, was set aside by the sign-off's rule for
-faults that change only a RAM's idle pins or unused reads, and drawn again.
+==============  ===========================  ===========================  ==========
+Figure          Release 1.6                  Release 1.7                  Bar
+==============  ===========================  ===========================  ==========
+lines           814 of 814 (100%)            814 of 814 (100%)            90%
+branches        272 of 273 (99.6%)           272 of 273 (99.6%)           90%
+all mutants     29 of 30 (3 proved equal)    30 of 30 (3 proved equal)    26 of 30
+control         15 of 20 (1 proved equal)    19 of 20 (1 proved equal)    14 of 20
+==============  ===========================  ===========================  ==========
+
+In both releases one control mutant, ``state == FLUSH`` stuck at 1 where
+``dof_mbist`` collects the run's fail flags, was set aside by the
+sign-off's rule for faults that change only a RAM's idle pins or unused
+reads, and drawn again. The draw is the same in both, because the RTL is.
 
 The one branch not reached is the ``else`` of ``if (start)`` in the idle
 state of ``dof_mbist``. That block runs on a clock that is gated off in the
@@ -506,30 +701,47 @@ with ``scan_en`` high. The scan side of the reset synchronizers' select,
 the one branch missed up to release 1.5, is now reached by ``scan_mode`` in
 ``test=reset_min``.
 
-No input within the specification shows the survivors:
+Release 1.6 left six survivors. Five of them fall to the stored-bit cases
+of release 1.7, each first in the run below in the mutant check:
+
+==============================================================  ================================================================
+Mutant                                                          Caught by
+==============================================================  ================================================================
+``u_ingest.test_write`` stuck at 1 (number 32, all)             every case whose change a read sees, first ``test=bypass``: the
+                                                                read becomes a write of the expected word, so the changed bit
+                                                                is written over and the run passes where it must fail
+``other_fail`` of rows 0 to 4 stuck at 0, ``u_channel0``        ``test=extremes``, a changed bit in row 0 of SRAM 0
+(number 93, control)
+the OR of one row into ``other_fail`` stuck at 0,               ``test=apb``, a changed bit in row 0 of SRAM 2
+``u_channel2`` (number 101, control)
+``row_fail[5]`` stuck at 0 in ``other_fail``, ``u_channel8``    ``test=bypass``, a changed bit in row 5 of SRAM 8
+(number 105, control)
+``other_fail`` of rows 0 to 4 stuck at 0 while row 5 holds      ``test=reset_min``, two changed bits in SRAM 0, one of them at
+the injected bit, ``u_channel0`` (number 106, control)          the injected bit 45, so that only row 0 fails
+==============================================================  ================================================================
+
+Mutant 106 passed the first version of the cases, which changed one bit
+alone. It loses the other rows' compare only while row 5 of SRAM 0 holds
+the injected bit, and there the injected row fails on its own unless a
+stored bit cancels the injection. So it needed the case with two bits.
+
+One survivor remains, and no input within the specification shows it:
 
 ==============================================================  ================================================================
 Mutant                                                          Why no test shows it
 ==============================================================  ================================================================
-``u_ingest.test_write`` stuck at 1 (number 32, all)             every read of a run becomes a write. The macros write through,
-                                                                so the read-data flops take the word being written, which is
-                                                                the expected word, and a good SRAM passes. Fail injection
-                                                                changes only the expected word, so the read word of an
-                                                                injected failure is the same as with a real read
-``other_fail`` of a channel stuck at 0, or one row's term in    the compare of the rows that do not hold the injected bit can
-it (numbers 93, 101, 105 and 106, control)                      only fail on a faulty SRAM. The channel compares the injected
-                                                                row bit by bit on a path of its own, so an injection never
-                                                                reaches this OR
 ``u_line_store.valid_e2`` never reset (number 98, control)      the survivor of earlier releases, proved equal at the window's
                                                                 outputs (section Proof of the line store mutant)
 ==============================================================  ================================================================
 
-The first two kinds are also blind spots of the self-test on silicon: a
+The first two kinds of release 1.6's survivors remain blind spots of the
+self-test on silicon, where no stored bit is changed on purpose: a
 controller that never reads, or a comparator that misses failures outside
 the injected row, passes every fault-free run and every injection. The
-faulty-SRAM test (section Faulty SRAM model) does see both: with
-``test_write`` held at 1 in ``dof_ingest``, or with ``other_fail`` left at
-0 in ``dof_mbist_channel``, ``make mbist-faults`` found none of the covered
+testbench now sees both in the RTL, and the faulty-SRAM test (section
+Faulty SRAM model) sees them with real faults: with ``test_write`` held at
+1 in ``dof_ingest``, or with ``other_fail`` left at 0 in
+``dof_mbist_channel``, ``make mbist-faults`` found none of the covered
 faults (11 of 164 runs as predicted, the fault-free and switched-off ones).
 These two trials were run once on edited copies and are not kept as cases.
 
@@ -539,6 +751,32 @@ Bad inputs
 ``make bench-cases`` runs each case below on RTL with one edit, and the run
 must fail with the lines of its ``# expect:`` comments. It rejected these
 eleven and the six cases of earlier releases, 17 of 17.
+
+Release 1.7 adds six bad inputs for the stored-bit cases. ``make bench-cases``
+runs the testbench on our SRAM model, as the sign-off does, and a case that
+needs the change expects the model's line that reports it, so it fails on
+the kit's model. With the changed case of section Changed lines of the
+testbench it rejected all 23.
+
+================================================  =====================================================
+Case (``tests/cases/bench_NAME.sed``)             Edit and failure
+================================================  =====================================================
+``apb_mbist_reads_as_writes``                     every read of a run becomes a write (release 1.6's
+                                                  survivor 32); the changed bit is written over and
+                                                  MBIST_STATUS reads 0x0000000A
+``bypass_mbist_top_row_left_out``                 the rows' compare leaves out row 5; the changed
+                                                  bit 41 of SRAM 8 is not seen
+``reset_min_mbist_rows_lost_under_injection``     the rows' compare is lost while row 5 holds the
+                                                  injected bit; the two-bit case passes
+``handover_mbist_tie_to_higher_sram``             the highest of the SRAMs that fail in one clock is
+                                                  reported; MBIST_FAIL names SRAM 7
+``bypass_mbist_background_2_column_stuck``        bit 1 of every row is 1 in background 2; the
+                                                  changed bit 41 already held 1, and the read word
+                                                  differs
+``apb_mbist_sram_renamed``                        SRAM 2 is instantiated under another name; no model
+                                                  takes the request, and the case fails instead of
+                                                  passing unseen
+================================================  =====================================================
 
 ================================================  =====================================================
 Case (``tests/cases/bench_NAME.sed``)             Edit and failure
@@ -1277,11 +1515,13 @@ Case                                       Edit
 Faulty SRAM model
 -----------------
 
-The sign-off's testbench sees the memory self-test only through APB and
-fail injection, and the kit's SRAM model never fails. We check the test
-against real faults with a model of ``RM_IHPSG13_1P_256x48_c2_bm_bist`` of
-our own, ``tb/dof_sram_fault_model.sv``, which takes the place of the kit's
-two model files. It is a good SRAM in every position but one, where it
+The sign-off's testbench sees the memory self-test through APB, fail
+injection and the few stored bits that it changes (section Stored-bit
+cases), and its SRAM model never fails of itself. We check the test
+against real faults with a second model of
+``RM_IHPSG13_1P_256x48_c2_bm_bist`` of our own,
+``tb/dof_sram_fault_model.sv``, which takes the place of the kit's two
+model files. It is a good SRAM in every position but one, where it
 applies one fault. The testbench ``tb/mbist_fault_tb.sv`` resets the top,
 starts one run of seven backgrounds (MBIST_INJECT 0, MBIST_CONTROL 0x701)
 with the pixel stream idle, polls MBIST_STATUS until ``busy`` reads 0, and

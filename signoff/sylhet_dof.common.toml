@@ -144,3 +144,9 @@ reason = "write data bits of no register field"
 [[retimed]]
 registers = ["u_reduce.*"]
 reason = "register bits renumbered by synthesis (carry rows declared from bit 1); proved equal to the RTL by the equivalence check of the placed netlist"
+
+# The line SRAMs run on a model of our own with the kit's function, in
+# which the testbench can change a stored bit (self-test cases).
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/dof_sram_model.sv"]

@@ -271,6 +271,147 @@ package dof_stimulus;
     return errors;
   endfunction
 
+  // Stored-bit cases: bits of one word of one SRAM's array inverted just
+  // before an element of a background starts. Element 0 of a later
+  // background writes the word before reading it, so a change there is
+  // never seen.
+  typedef struct {
+    int sram;
+    int background;
+    int element;
+    int address;
+    logic [47:0] bits;
+  } stored_bit_t;
+
+  typedef struct {
+    logic [31:0] status;
+    logic [31:0] failure;
+    logic [47:0] syndrome;
+    logic [47:0] read_word;
+    int clocks;
+  } mbist_result_t;
+
+  localparam int ELEMENT_START [6] = '{0, 256, 768, 1280, 1792, 2304};
+
+  function automatic stored_bit_t stored_bits(int sram, int background, int element, int address, logic [47:0] bits);
+    stored_bit_t change;
+    change = '{sram: sram, background: background, element: element, address: address, bits: bits};
+    return change;
+  endfunction
+
+  function automatic stored_bit_t stored_bit(int sram, int background, int element, int address, int bit_index);
+    return stored_bits(sram, background, element, address, 48'd1 << bit_index);
+  endfunction
+
+  function automatic int element_operations(int element);
+    return (element == 0 || element == 5) ? 1 : 2;
+  endfunction
+
+  // operation of a run, counted from its first, at which an element reaches an address
+  function automatic int operation_at(int background, int element, int address);
+    int position;
+    position = element_down(element) ? 255 - address : address;
+    return MBIST_BACKGROUND_CLOCKS * background + ELEMENT_START[element] + element_operations(element) * position;
+  endfunction
+
+  // the operation before which the bit is changed: the element's first
+  function automatic int stored_bit_operation(stored_bit_t change);
+    return MBIST_BACKGROUND_CLOCKS * change.background + ELEMENT_START[change.element];
+  endfunction
+
+  // operations between the change and the address's accesses before and after it
+  function automatic int stored_bit_margin(stored_bit_t change);
+    int previous_element;
+    int previous_background;
+    int gap_before;
+    int gap_after;
+    previous_element = (change.element == 0) ? 5 : change.element - 1;
+    previous_background = (change.element == 0) ? change.background - 1 : change.background;
+    gap_before = stored_bit_operation(change) - operation_at(previous_background, previous_element, change.address)
+                 - element_operations(previous_element);
+    gap_after = operation_at(change.background, change.element, change.address) - stored_bit_operation(change);
+    return (gap_before < gap_after) ? gap_before : gap_after;
+  endfunction
+
+  // word that an element's read expects, D_b for r0 and its complement for r1
+  function automatic logic [47:0] element_word(int element, int background);
+    return element_reads_complement(element) ? ~background_word(background) : background_word(background);
+  endfunction
+
+  // The word before the change holds what the next read expects, or for
+  // element 0 what element 4 of the background before wrote.
+  function automatic logic [47:0] stored_word_before(stored_bit_t change);
+    return (change.element == 0) ? background_word(change.background - 1) : element_word(change.element, change.background);
+  endfunction
+
+  function automatic bit stored_bit_seen(mbist_t run, stored_bit_t change);
+    return change.element >= 1 && change.background < mbist_count(run);
+  endfunction
+
+  // the change lies in the first compare of the injection, in its SRAM
+  function automatic bit stored_bit_injected(mbist_t run, stored_bit_t change);
+    return mbist_injects(run) && stored_bit_seen(run, change) && run.sram == change.sram && run.element == change.element
+           && run.background == change.background
+           && change.address == (element_down(run.element) ? run.last : run.first);
+  endfunction
+
+  // bits of the changed word that its compare finds wrong
+  function automatic logic [47:0] stored_bit_syndrome(mbist_t run, stored_bit_t change);
+    return change.bits ^ (stored_bit_injected(run, change) ? 48'd1 << run.bit_index : 48'd0);
+  endfunction
+
+  // Where a change cancels the injection in the compare, the injection's
+  // next compare decides: no case is built that way. Nor is a change at a
+  // later compare of the injection's range in its SRAM.
+  function automatic bit stored_bit_valid(mbist_t run, stored_bit_t change);
+    bit in_range;
+    in_range = mbist_injects(run) && stored_bit_seen(run, change) && run.sram == change.sram
+               && run.element == change.element && run.background == change.background
+               && change.address >= run.first && change.address <= run.last;
+    return change.sram >= 0 && change.sram <= 8 && change.bits != '0 && change.address >= 0 && change.address <= 255
+           && change.element >= 0 && change.element <= 5 && change.background >= (change.element == 0 ? 1 : 0)
+           && change.background <= 6 && (!in_range || (stored_bit_injected(run, change) && stored_bit_syndrome(run, change) != '0));
+  endfunction
+
+  // Result of a run with an injection and a stored-bit change. The first
+  // failure in time is reported, the lower SRAM when two fail in one
+  // compare, and every SRAM that fails sets its flag.
+  function automatic mbist_result_t stored_bit_result(mbist_t run, stored_bit_t change);
+    mbist_result_t result;
+    bit injected;
+    bit seen;
+    bit change_first;
+    int injected_at;
+    int changed_at;
+    logic [8:0] flags;
+
+    injected = mbist_injects(run);
+    seen = stored_bit_seen(run, change);
+    injected_at = injected ? operation_at(run.background, run.element, element_down(run.element) ? run.last : run.first) : 0;
+    changed_at = seen ? operation_at(change.background, change.element, change.address) : 0;
+    flags = '0;
+    if (injected) flags[run.sram] = 1'b1;
+    if (seen) flags[change.sram] = 1'b1;
+    result.clocks = MBIST_BACKGROUND_CLOCKS * mbist_count(run) + MBIST_RUN_EXTRA + ((flags != '0) ? MBIST_READOUT : 0);
+    if (flags == '0) begin
+      result = '{status: 32'hA, failure: 32'h0, syndrome: 48'h0, read_word: 48'h0, clocks: result.clocks};
+      return result;
+    end
+
+    result.status = 32'h2 | {7'd0, flags, 16'd0};
+    change_first = seen && (!injected || changed_at < injected_at || (changed_at == injected_at && change.sram <= run.sram));
+    if (change_first) begin
+      result.failure = {12'd0, 4'(change.sram), 1'b0, 3'(change.background), 1'b0, 3'(change.element), 8'(change.address)};
+      result.syndrome = stored_bit_syndrome(run, change);
+      result.read_word = element_word(change.element, change.background) ^ change.bits;
+    end else begin
+      result.failure = mbist_fail(run);
+      result.syndrome = mbist_syndrome(run);
+      result.read_word = mbist_read_word(run);
+    end
+    return result;
+  endfunction
+
   // Stripes are built by static functions, so that the simulator compiles
   // them once rather than into every caller.
   class dof_scene;
@@ -370,4 +511,13 @@ package dof_stimulus;
 
   endclass
 
+endpackage
+
+// A stored bit for the line SRAM model to change, and the value it found there
+package dof_stored_bit;
+  int sram = -1;
+  int address = 0;
+  int bit_index = 0;
+  int changes = 0;
+  logic old_value = 1'b0;
 endpackage

@@ -471,6 +471,9 @@ module sylhet_dof_tb;
     run_mbist(mbist_fault(0, 8, 2, 6, 47, 255, 255), "backgrounds 0, injection in SRAM 8, element 2, background 6");
     send_frame(2, 10, MIXED, RANDOM_GAPS, 300);
     wait_drained();
+
+    // a stored 1 in bit 46, which element 2 reads first
+    run_stored_bit(mbist_run(2), stored_bit(5, 1, 2, 37, 46), "stored bit in SRAM 5, element 2, background 1");
   endtask
 
   task automatic run_bypass();
@@ -504,6 +507,9 @@ module sylhet_dof_tb;
     write_settings(make_settings(300, 200, 1));
     send_frame(1, 10, MIXED, LIGHT_GAPS, 300);
     wait_drained();
+
+    // a stored 0 in the top row that the down element 3 reads first
+    run_stored_bit(mbist_run(3), stored_bit(8, 2, 3, 60, 41), "stored bit in SRAM 8, element 3, background 2");
   endtask
 
   task automatic run_settings();
@@ -545,6 +551,9 @@ module sylhet_dof_tb;
     expect_register(STATUS, 32'h2);
 
     mbist_settings_during_run();
+
+    // a stored 0 that only the last element reads
+    run_stored_bit(mbist_run(5), stored_bit(6, 4, 5, 150, 38), "stored bit in SRAM 6, element 5, background 4");
   endtask
 
   // rst_n alone in mid-traffic, after 1, 2 and 4 writes in all
@@ -583,6 +592,10 @@ module sylhet_dof_tb;
     end
 
     mbist_core_resets();
+
+    // a stored 1 in bit 12 and an injection in bit 44, in one compare
+    run_stored_bit(mbist_fault(6, 3, 2, 5, 44, 90, 90), stored_bit(3, 5, 2, 90, 12),
+                   "stored bit and injection in SRAM 3, element 2, background 5");
   endtask
 
   // presetn alone in mid-traffic, after odd and even writes
@@ -613,6 +626,9 @@ module sylhet_dof_tb;
 
     resets_around_presetn();
     mbist_apb_resets();
+
+    // a stored 1 that the down element 4 reads first
+    run_stored_bit(mbist_run(1), stored_bit(7, 0, 4, 230, 27), "stored bit in SRAM 7, element 4, background 0");
   endtask
 
   // STATUS and PASS_COUNT read 0 in their core fields until the first status
@@ -772,6 +788,11 @@ module sylhet_dof_tb;
     wait_drained();
 
     mbist_in_scan_mode();
+
+    // Two stored 1s in one word, one at the bit injected in row 5, which
+    // cancel there, so only the rows outside the injected one fail.
+    run_stored_bit(mbist_fault(1, 0, 2, 0, 45, 66, 66), stored_bits(0, 0, 2, 66, (48'd1 << 45) | (48'd1 << 3)),
+                   "stored bits 45 and 3 and injection in bit 45 of SRAM 0, element 2, background 0");
   endtask
 
   task automatic check_error(bit value, string what);
@@ -879,6 +900,9 @@ module sylhet_dof_tb;
       mbist_during_stream(cut ? mbist_run(1) : mbist_fault(4, 3, 5, 3, 16, 128, 130), cut ? RANDOM_GAPS : NO_GAPS,
                           cut ? 2 * LINE_PIXELS - 215 : 11 * LINE_PIXELS - 60,
                           cut ? "a run while a frame streams" : "injection in SRAM 3 while a frame streams");
+
+    // a change that element 0 of the next background writes over
+    run_stored_bit(mbist_run(2), stored_bit(4, 1, 0, 128, 47), "stored bit in SRAM 4 before element 0 of background 1");
   endtask
 
   task automatic run_apb();
@@ -972,6 +996,9 @@ module sylhet_dof_tb;
     wait_not_busy();
     send_frame(1, 9, MIXED, NO_GAPS);
     wait_drained();
+
+    // a stored 0 after element 0 has written it
+    run_stored_bit(mbist_run(1), stored_bit(2, 0, 1, 100, 5), "stored bit in SRAM 2, element 1, background 0");
   endtask
 
   // Rounding edges: stripes of random pixels whose blurred means lie at a
@@ -1067,6 +1094,9 @@ module sylhet_dof_tb;
     run_mbist(mbist_fault(6, 2, 4, 5, 45, 17, 200), "injection in SRAM 2, element 4, background 5");
     send_stripe(make_scene(RAMP), 10, 2'b11, NO_GAPS);
     wait_drained();
+
+    // a stored 1 in the bottom row that the down element 4 reads first
+    run_stored_bit(mbist_run(4), stored_bit(0, 3, 4, 200, 2), "stored bit in SRAM 0, element 4, background 3");
   endtask
 
   // Transfers driven straight from the test, back to back with no idle
@@ -1235,6 +1265,10 @@ module sylhet_dof_tb;
       if (runs) run_mbist(mbist_run(1), "a run before rst_n");
       mbist_start_in_core_reset(runs ? "a start during rst_n after a run" : "a start during rst_n");
     end
+
+    // SRAMs 1 and 7 fail first in one compare, the first by a stored bit
+    run_stored_bit(mbist_fault(7, 7, 3, 6, 2, 17, 17), stored_bit(1, 6, 3, 17, 20),
+                   "stored bit in SRAM 1 and injection in SRAM 7, element 3, background 6");
   endtask
 
   // presetn while a SETTINGS handover is in flight, offset from the pclk
@@ -1953,6 +1987,121 @@ module sylhet_dof_tb;
     run_mbist(mbist_run(1), "after scan_mode");
     send_frame(1, 9, MIXED, NO_GAPS, model.received.focus);
     wait_drained();
+  endtask
+
+  // Stored-bit cases. The SRAM model inverts a bit when the testbench asks
+  // through the package dof_stored_bit, so no name inside the design is
+  // reached. The first request is made at the clock at which the element
+  // starts, counted from the fall of s_axis_tready, each is taken at the
+  // next rising edge, and a second bit follows two clocks later. The
+  // specification does not place the 8 clocks of a run around its 2,560 N
+  // operations, so a case keeps at least 16 operations between the changes
+  // and the address's accesses on either side.
+  localparam int STORED_BIT_MARGIN = 16;
+
+  longint ready_fell_at = 0;
+  int ready_falls = 0;
+  logic ready_before = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n && ready_before === 1'b1 && s_axis_tready === 1'b0) begin
+      ready_fell_at = cycle;
+      ready_falls++;
+    end
+    ready_before = s_axis_tready;
+  end
+
+  mbist_t change_run;
+  stored_bit_t change_bit;
+  string change_what;
+  bit change_requested = 0;
+
+  initial begin
+    forever begin
+      wait (change_requested);
+      stored_bit_job(change_run, change_bit, change_what);
+      change_requested = 0;
+    end
+  end
+
+  task automatic run_stored_bit(mbist_t run, stored_bit_t change, string what);
+    change_run = run;
+    change_bit = change;
+    change_what = what;
+    change_requested = 1;
+    wait (!change_requested);
+    send_frame(1, 9, MIXED, LIGHT_GAPS, model.received.focus);
+    wait_drained();
+  endtask
+
+  task automatic stored_bit_job(mbist_t run, stored_bit_t change, string what);
+    mbist_result_t result;
+    longint due;
+    int falls_before;
+    int changes_before;
+    int clocks;
+    logic [47:0] word_before;
+
+    if (!stored_bit_valid(run, change) || stored_bit_margin(change) < STORED_BIT_MARGIN + 2 * $countones(change.bits)) begin
+      fail($sformatf("%s: the case is outside what the testbench predicts (margin %0d operations)", what,
+                     stored_bit_margin(change)));
+      return;
+    end
+    result = stored_bit_result(run, change);
+
+    // the run, and the change at the start of the element
+    falls_before = ready_falls;
+    start_mbist(run, what);
+    clocks = 0;
+    while (ready_falls == falls_before) begin
+      @(negedge clk);
+      if (++clocks > 2000) begin
+        fail($sformatf("%s: no self-test run started", what));
+        break;
+      end
+    end
+    due = ready_fell_at + stored_bit_operation(change);
+    if (cycle > due) fail($sformatf("%s: the change is due at clock %0d and it is already %0d", what, due, cycle));
+    while (cycle < due) @(negedge clk);
+    word_before = stored_word_before(change);
+    for (int index = 0; index < 48; index++) begin
+      if (!change.bits[index]) continue;
+      changes_before = dof_stored_bit::changes;
+      dof_stored_bit::address = change.address;
+      dof_stored_bit::bit_index = index;
+      dof_stored_bit::sram = change.sram;
+      @(negedge clk);
+      @(negedge clk);
+      if (dof_stored_bit::changes != changes_before + 1 || dof_stored_bit::sram != -1) begin
+        fail($sformatf("%s: no SRAM model changed bit %0d of word %0d in SRAM %0d (the kit's model takes no requests)",
+                       what, index, change.address, change.sram));
+        dof_stored_bit::sram = -1;
+      end else begin
+        $display("%s: %s, SRAM %0d word %0d bit %0d changed from %b before element %0d of background %0d", test, what,
+                 change.sram, change.address, index, dof_stored_bit::old_value, change.element, change.background);
+        if (dof_stored_bit::old_value !== word_before[index])
+          fail($sformatf("%s: bit %0d held %b before the change, expected %b", what, index, dof_stored_bit::old_value,
+                         word_before[index]));
+      end
+    end
+
+    // the result, as finish_job reads it
+    clocks = 0;
+    while (ready_lows == lows_at_start) begin
+      @(negedge clk);
+      if (++clocks > result.clocks + 2000) begin
+        fail($sformatf("%s: s_axis_tready did not return within %0d clocks of the change", what, clocks));
+        break;
+      end
+    end
+    if (ready_low_clocks != result.clocks)
+      fail($sformatf("%s: s_axis_tready low for %0d clocks in a run of %0d backgrounds, expected %0d", what, ready_low_clocks,
+                     mbist_count(run), result.clocks));
+    repeat (6) @(posedge pclk);
+    expect_mbist_registers(result.status, result.failure, result.syndrome, result.read_word, what);
+    expect_mbist(MBIST_CONTROL, mbist_control(run, 0), what);
+    run_window = 0;
+    $display("%s: %s, %0d backgrounds, s_axis_tready low for %0d clocks", test, what, mbist_count(run), ready_low_clocks);
   endtask
 
   // sequence
