@@ -134,7 +134,7 @@ CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
   spare-list-cases spare-table-cases check-base-layers-cases sram-capture-cases \
   tile-uncovered tile-uncovered-cases tile-colors tile-colors-cases reset-tree-placed \
   pin-places-placed slack-classes-cases prove-grade prove-selftest prove-selftest-cases \
-  mbist-faults mbist-faults-cases integration-check integration-check-cases
+  mbist-faults mbist-faults-cases integration-check integration-check-cases em-cases
 SIGNOFF_CORES := 4
 PLACE_CHECK_MODES := func shift capture
 
@@ -631,6 +631,8 @@ signoff:
 	$(MAKE) --no-print-directory scan-shift reset-state check-floorplan check-floorplan-routed check-tm2 \
 	  flat-timing reset-tree-check pin-places-check power-breakdown power-breakdown-cases \
 	  POWER_OUT=$(BUILD)/power/power_breakdown.rst
+	$(MAKE) --no-print-directory power-selftest power-scan-shift
+	$(MAKE) --no-print-directory em
 
 # Margin of a block's global route, judged by routing it again with less
 # capacity. It reads the grt stage's database and changes nothing.
@@ -657,3 +659,4 @@ include flow/tile_power.mk
 include flow/halo.mk
 include flow/mbist_faults.mk
 include flow/activity_power.mk
+include flow/em.mk

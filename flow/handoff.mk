@@ -212,6 +212,7 @@ endef
 
 handoff-check:
 	@$(call handoff_check_run,$(HANDOFF_CHECK_DIR),$(HANDOFF_CHECK_OUT),$(HANDOFF_CHECK_PARTS))
+	@$(MAKE) --no-print-directory em
 
 # Bad inputs. A case handoff_NAME.sed or .py edits a copy of the hand-off file
 # that its '# file:' line names, in a folder that links every other file, and
