@@ -271,7 +271,8 @@ class Component:
 class Design:
     HEADER = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA",
               "ROW", "TRACKS", "GCELLGRID", "TECHNOLOGY", "HISTORY"}
-    SKIPPED = {"VIAS", "REGIONS", "NONDEFAULTRULES", "GROUPS", "STYLES", "PROPERTYDEFINITIONS"}
+    # Fill shapes are left to the sign-off's DRC.
+    SKIPPED = {"VIAS", "REGIONS", "NONDEFAULTRULES", "GROUPS", "STYLES", "PROPERTYDEFINITIONS", "FILLS"}
     READ = {"COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"}
 
     def __init__(self, path, fault):

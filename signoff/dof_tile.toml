@@ -73,3 +73,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location in the layout flow"
+
+# the tile is delivered filled, so its GDS is held to the kit's density rules
+[decks]
+density = true

@@ -17,3 +17,7 @@ max = 6.734
 [[goal]]
 figure = "power_mw"
 max = 219.6
+
+# the macro is delivered filled, so its GDS is held to the kit's density rules
+[decks]
+density = true

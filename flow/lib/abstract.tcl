@@ -26,4 +26,46 @@ if {$routed} {
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }
+
+# Layers that the level above runs its straps over: their obstruction is the
+# fill itself, not the whole block.
+source flow/$block_name/fill.tcl
+if {$corner eq "slow" && [info exists fill_obstruction_layers]} {
+  set in [open $build_dir/fill.txt]
+  set pieces {}
+  while {[gets $in line] >= 0} {
+    lassign $line name x1 y1 x2 y2
+    if {$name in $fill_obstruction_layers} {
+      dict lappend pieces $name [format "     RECT  %s %s %s %s ;" {*}[lmap value [list $x1 $y1 $x2 $y2] \
+        {ord::dbu_to_microns $value}]]
+    }
+  }
+  close $in
+
+  set in [open $build_dir/$design.lef]
+  set lines [split [read $in] \n]
+  close $in
+  set out [open $build_dir/$design.lef w]
+  set section ""
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^  OBS\s*$} $line]} { set section obs }
+    if {$section eq "obs" && [regexp {^    LAYER (\S+) ;} $line -> layer]} {
+      if {$layer in $fill_obstruction_layers} continue
+    }
+    if {$section eq "obs" && [regexp {^     RECT} $line] && $layer in $fill_obstruction_layers} continue
+    if {$section eq "obs" && [regexp {^  END\s*$} $line]} {
+      foreach name $fill_obstruction_layers {
+        if {![dict exists $pieces $name]} {
+          error "abstract: no fill on $name to obstruct"
+        }
+        puts $out "    LAYER $name ;"
+        puts $out [join [dict get $pieces $name] \n]
+      }
+      set section ""
+    }
+    puts $out $line
+  }
+  close $out
+}
 write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib

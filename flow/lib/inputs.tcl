@@ -51,15 +51,15 @@ switch $stage {
   }
   finish {
     set files [concat $layout $build/5_route.odb flow/lib/finish.tcl flow/lib/report.tcl \
-      flow/lib/merge_gds.py]
+      flow/lib/merge_gds.py flow/lib/fill.py flow/lib/add_fill.py flow/$block/fill.tcl]
     foreach view $block_views {
       lappend files build/$view/final.gds
     }
   }
   abstract {
-    set files [concat $layout $build/$abstract_source.odb flow/lib/abstract.tcl]
+    set files [concat $layout $build/$abstract_source.odb flow/lib/abstract.tcl flow/$block/fill.tcl]
     if {$abstract_source eq "final"} {
-      lappend files $build/final.spef
+      lappend files $build/final.spef $build/fill.txt
     }
   }
   default {

@@ -21,9 +21,12 @@ layout.read(def_file, options)
 top = layout.cell(top_name)
 
 # The LEF views of the cells and macros are cleared, and their own layouts
-# read in their place. Vias made from the DEF keep their shapes.
+# read in their place. Vias made from the DEF keep their shapes, and so does
+# the cell that the reader makes for the DEF's fill.
+fill_name = f"{top_name}_DEF_FILL"
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.lower().startswith("via"):
+    own = cell.cell_index() == top.cell_index() or cell.name == fill_name
+    if not own and not cell.name.lower().startswith("via"):
         cell.clear()
 
 # A hardened block's GDS holds vias of the same names with other plates
@@ -32,6 +35,15 @@ for cell in layout.each_cell():
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and cell.name.lower().startswith("via"):
         cell.name = f"{top_name}_{cell.name}"
+
+# Fill shapes go into the top cell itself, where the sign-off's holding of
+# the GDS to the database takes extra shapes.
+fill_cell = layout.cell(fill_name)
+if fill_cell is not None:
+    for instance in list(top.each_inst()):
+        if instance.cell_index == fill_cell.cell_index():
+            instance.flatten()
+    layout.delete_cell(fill_cell.cell_index())
 
 merge = db.LoadLayoutOptions()
 merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell

@@ -13,6 +13,14 @@ if {![regexp {^overflow (\d+) tracks} [read $summary] -> overflow] || $overflow 
 }
 close $summary
 
+# Decaps in the free rows, where the block needs their Activ for the kit's
+# density rule. They go in ahead of the router, which then keeps its Metal1
+# clear of theirs (rule M1.b).
+if {[info exists route_decap_cells]} {
+  filler_placement $route_decap_cells
+  global_connect
+}
+
 detailed_route -output_drc $report_dir/5_route.drc.rpt -verbose 1
 check_antennas -report_file $report_dir/5_route.antenna.rpt
 

@@ -22,3 +22,9 @@ set antenna_ratio_margin 30
 # gcells at blockage edges (the capture fence, the SRAM channel mouths and
 # the south tile row's corner), where the layers still have free tracks.
 set route_overflow_limit 40
+
+# Decaps take the free rows before detailed routing. With fill cells alone
+# the top's Activ stood at 32.95% of the die, under the kit's 35%, and
+# decap_8 holds more Activ than fill_8 over the same row length. The
+# smallest fill cells take the gaps narrower than a decap.
+set route_decap_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}

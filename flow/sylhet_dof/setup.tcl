@@ -60,8 +60,12 @@ set clock_layers Metal3-Metal5
 # TopMetal2 straps are the block's supply pins.
 set pdn_pin_layers {TopMetal2}
 set pdn_rail_width 0.44
+# The TopMetal1 pitch divides the tile step (703.2 um) 16 times, so that the
+# straps cross every tile column at the same place, in the lanes that the
+# tile's own fill leaves free (strap centres 10.99 um plus whole half
+# pitches from each tile's west edge).
 set pdn_straps {
-  {TopMetal1 2.20 37.80 9.45}
+  {TopMetal1 2.20 43.95 3.07}
   {TopMetal2 10.00 75.60 32.80}
 }
 # The stacks from the rails up to each TopMetal1 strap took five cuts a
