@@ -660,3 +660,4 @@ include flow/halo.mk
 include flow/mbist_faults.mk
 include flow/activity_power.mk
 include flow/em.mk
+include flow/peak_current.mk

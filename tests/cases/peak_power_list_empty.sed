@@ -1,0 +1,4 @@
+# The window list holds only a comment.
+# edit: LIST
+# expect: window power: .* names no window
+s/^/# /

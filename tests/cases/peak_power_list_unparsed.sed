@@ -1,0 +1,4 @@
+# The window list is written with spaces in place of tabs.
+# edit: LIST
+# expect: window power: unparsed line in
+s/	/ /g

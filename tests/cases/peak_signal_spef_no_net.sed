@@ -1,0 +1,4 @@
+# The SPEF holds no net.
+# edit: SPEF
+# expect: holds no net
+/^\*D_NET/d

@@ -1,0 +1,4 @@
+# The timing table lacks the clock input's net.
+# edit: TIMING
+# expect: clk is not in
+/^clk	/d

@@ -1,0 +1,4 @@
+# A line of the timing table lost a column.
+# edit: TIMING
+# expect: signal current: .*: unparsed line
+2s/	[^	]*$//
