@@ -22,6 +22,7 @@ set fill_options {
   --pattern Metal3:5.0:0.42:0.42
 }
 
-# The abstract obstructs those two layers only where the fill stands, so
-# that the top's straps can pass in the lanes.
-set fill_obstruction_layers {TopMetal1 TopMetal2}
+# The abstract leaves those two layers unobstructed, so that the top's
+# straps pass over the tile. With the fill pieces as obstructions the top's
+# grid generator cut every TopMetal2 strap at each tile (R23 to R29).
+set abstract_open_layers {TopMetal1 TopMetal2}

@@ -27,21 +27,11 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 }
 
-# Layers that the level above runs its straps over: their obstruction is the
-# fill itself, not the whole block.
+# Layers that the level above runs its straps over carry no obstruction.
+# The block's fill leaves lanes for those straps, and the grid generator
+# would cut a strap over the whole block at any obstruction on its layer.
 source flow/$block_name/fill.tcl
-if {$corner eq "slow" && [info exists fill_obstruction_layers]} {
-  set in [open $build_dir/fill.txt]
-  set pieces {}
-  while {[gets $in line] >= 0} {
-    lassign $line name x1 y1 x2 y2
-    if {$name in $fill_obstruction_layers} {
-      dict lappend pieces $name [format "     RECT  %s %s %s %s ;" {*}[lmap value [list $x1 $y1 $x2 $y2] \
-        {ord::dbu_to_microns $value}]]
-    }
-  }
-  close $in
-
+if {$corner eq "slow" && [info exists abstract_open_layers]} {
   set in [open $build_dir/$design.lef]
   set lines [split [read $in] \n]
   close $in
@@ -50,20 +40,9 @@ if {$corner eq "slow" && [info exists fill_obstruction_layers]} {
   set layer ""
   foreach line $lines {
     if {[regexp {^  OBS\s*$} $line]} { set section obs }
-    if {$section eq "obs" && [regexp {^    LAYER (\S+) ;} $line -> layer]} {
-      if {$layer in $fill_obstruction_layers} continue
-    }
-    if {$section eq "obs" && [regexp {^     RECT} $line] && $layer in $fill_obstruction_layers} continue
-    if {$section eq "obs" && [regexp {^  END\s*$} $line]} {
-      foreach name $fill_obstruction_layers {
-        if {![dict exists $pieces $name]} {
-          error "abstract: no fill on $name to obstruct"
-        }
-        puts $out "    LAYER $name ;"
-        puts $out [join [dict get $pieces $name] \n]
-      }
-      set section ""
-    }
+    if {$section eq "obs" && [regexp {^  END\s*$} $line]} { set section "" }
+    if {$section eq "obs" && [regexp {^    LAYER (\S+) ;} $line -> layer] && $layer in $abstract_open_layers} continue
+    if {$section eq "obs" && [regexp {^     RECT} $line] && $layer in $abstract_open_layers} continue
     puts $out $line
   }
   close $out

@@ -41,11 +41,30 @@ estimate_parasitics -global_routing
 report_stage 5_1_grt_first
 report_overflow 5_1_grt_first
 
+# Mode shift beside the others, for a block whose scan inputs count from
+# the mean clock arrival of shift, which lies below that of func, so that
+# hold repair sees them as the sign-off does.
+if {[info exists eco_shift_hold] && $eco_shift_hold} {
+  read_sdc -mode shift $sdc_shift
+  foreach name $stage_corners {
+    define_scene shift_$name -mode shift -liberty $::corner_lib_files($name)
+  }
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
 # repair on the global routes
 global_route -start_incremental
 unset_dont_use $hold_cells
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+# A block may keep its setup margin through hold repair too, so that no
+# delay cell lands on a path that the sign-off reads slower.
+if {[info exists eco_hold_keeps_setup] && $eco_hold_keeps_setup} {
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+} else {
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
 set_dont_use $dont_use_cells
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -59,7 +59,7 @@ switch $stage {
   abstract {
     set files [concat $layout $build/$abstract_source.odb flow/lib/abstract.tcl flow/$block/fill.tcl]
     if {$abstract_source eq "final"} {
-      lappend files $build/final.spef $build/fill.txt
+      lappend files $build/final.spef
     }
   }
   default {

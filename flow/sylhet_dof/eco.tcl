@@ -14,6 +14,18 @@ set eco_setup_margin 0.3
 # line store's paths at fast (R16: +0.059 ns after a margin of 0.11).
 set eco_hold_margin 0.16
 
+# Hold repair times mode shift too. The scan inputs count from the mean
+# clock arrival, which at fast lies 0.054 ns lower in shift than in func,
+# and the first sign-off of release 1.7 (F102) read 0.064 ns of hold from
+# scan_in[17] into the window in shift, where the flow read 0.12 ns. Hold
+# repair keeps the setup margin, since without it a delay cell on a line
+# store path into the window left that path at -0.0002 ns in the sign-off
+# (R30). Taking only the scan inputs' arrival 0.06 ns earlier left 0.075 ns
+# of hold on SRAM inputs (R31, R33), and a setup margin of 0.42 ns took
+# the flow's own setup to -0.093 ns (R34).
+set eco_shift_hold 1
+set eco_hold_keeps_setup 1
+
 # Antenna repair after global routing keeps a margin on the kit's ratios.
 set antenna_ratio_margin 30
 
