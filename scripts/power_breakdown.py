@@ -32,7 +32,10 @@ TOP_UNITS = [
     (r"(input|output)\d+$", "rest"),
 ]
 TOP_ORDER = ["six tiles", "nine SRAMs (line store)", "window band", "ingest", "prepass",
-             "center, reduction, divide", "output", "APB", "memory self-test", "rest"]
+             "center, reduction, divide", "output", "APB", "memory self-test", "decap cells", "rest"]
+
+# cells of the layout alone, which the netlist leaves out
+PHYSICAL = ("sg13g2_fill", "sg13g2_decap")
 
 TILE_UNITS = [
     (r"tap\[\d+\]\.", "tap multipliers tap[*]"),
@@ -470,7 +473,7 @@ class Level:
             if self.rows[name][0] != cell:
                 raise Failure(f"{self.folder}: row {name} is a {self.rows[name][0]}, the layout has a {cell}")
         for name, row in self.rows.items():
-            if name not in self.design.netlist and (not row[0].startswith("sg13g2_fill") or row[4] != 0.0):
+            if name not in self.design.netlist and not row[0].startswith(PHYSICAL):
                 raise Failure(f"{self.folder}: row {name} is not in the layout's netlist")
 
     def pin_activity(self, name, pin):
@@ -509,6 +512,11 @@ class Level:
             cell = self.cells.get(cell_name)
             dynamic = internal + switching
             if name not in design.netlist:
+                # decaps leak, and fill cells draw nothing
+                if total:
+                    self.kinds["decap cells"] += 1
+                    self.table["decap cells"]["combinational"] += dynamic
+                    self.table["decap cells"]["leakage"] += leakage
                 continue
             if name in self.network and not cell.gate:
                 self.kinds["clock buffers"] += 1
