@@ -242,8 +242,8 @@ repository that covers it. A row whose run has not happened yet says so.
    * - R43
      - Current was given at typical only, with no peak or electromigration figure, no share of the drop for the chip, and a feed place of 5 um inside the edges where the straps end 10.08 um inside.
      - medium
-     - The views' power table gives the current at each corner; the notes say no peak or EM figure exists, that the chip's grid up to the strap ends is outside the 2%, and that the sign-off fed 5 um in from each strap end.
-     - ``make integration-check``; peak and EM listed open.
+     - The views' power table gives the current at each corner; the notes say that the chip's grid up to the strap ends is outside the 2%, and that the sign-off fed 5 um in from each strap end. From release 1.7 the notes' section Power integrity gives the DC current limits, the worst use of each layer and via type at each level at the fast corner, the signal nets' current and the peak supply current over windows of 8 clocks.
+     - ``make em`` in ``make signoff`` and ``make handoff-check`` (run record *Electromigration of the supply grids*); ``make signal-current`` and ``make peak-current`` (run record *Peak current and signal nets*).
    * - R44
      - Scan-shift power is not given.
      - medium
@@ -252,8 +252,8 @@ repository that covers it. A row whose run has not happened yet says so.
    * - R45
      - The macro has no metal fill and its sign-off doesn't check density; the notes didn't say what the chip may fill.
      - medium
-     - Section Layers and routing over the macro: no fill inside, the chip's fill stays outside the obstructions. Density over the macro is listed open.
-     - Listed open in README.
+     - From release 1.7 both levels are filled on every judged layer and their sign-off checks density (``decks.density``). Section Layers and routing over the macro: the chip's fill keeps out of the outline, drawn as ``prBoundary.boundary``.
+     - Sign-off DRC with the density rules at both levels (run record *Metal fill and density*).
    * - R46
      - The LEF had no ``SYMMETRY`` and the notes gave no origin grid.
      - medium
@@ -379,3 +379,28 @@ repository that covers it. A row whose run has not happened yet says so.
      - high
      - The design is not changed. From release 1.7 the line SRAMs run in the sign-off on a model of our own with the kit's function, and ten testbench cases change a stored bit between two elements of a run and check the first failure that the specification gives (*Sylhet-DOF testbench*, section Stored-bit cases). On silicon both remain blind spots of the self-test, since nothing changes a stored bit there on purpose.
      - Sign-off mutants of release 1.7 (``signoff run signoff/sylhet_dof.toml --only mutants``): 30 of 30 and 19 of 20, with mutants 32, 93, 101, 105 and 106 caught. The one survivor is 98, ``valid_e2`` never reset, proved equal at the window's outputs. Bad inputs ``tests/cases/bench_apb_mbist_reads_as_writes.sed``, ``bench_bypass_mbist_top_row_left_out.sed`` and ``bench_reset_min_mbist_rows_lost_under_injection.sed``. ``make mbist-faults`` finds none of the covered faults with either edit (trials on edited copies, not kept as cases).
+   * - R66
+     - The sign-off's extraction leaves the DEF's fill out, so its slack is that of the layout without fill.
+     - high
+     - The flow's extraction counts the fill as grounded metal, and the tiles' timing views come from it. The tile keeps about +0.20 ns with the fill. At the top the line store's path into the window loses 0.27 ns to the fill in the flow's extraction, and would miss setup by about 0.26 ns on the sign-off's +0.012 ns. Not fixed in this release; listed open in README.
+     - F101 against F92 (same slack to the picosecond); the flow's timing of R32 before and after fill (run record *Metal fill and density*).
+   * - R67
+     - The tile's TopMetal fill must leave lanes for the top's straps at all six positions, so the tile's fill depends on the top's grid.
+     - high
+     - The top's TopMetal1 pitch is a sixteenth of the tile step, and the lanes are settings of the tile's fill beside a comment that derives them. The tile's abstract obstructs TopMetal1 and TopMetal2 only where its fill stands.
+     - The top's sign-off DRC (TM1Fil.c, TM2Fil.c with the tiles' fill merged) and routing shorts against the tile's obstructions.
+   * - R68
+     - Decaps placed after detailed routing break rule M1.b, and the top needs their Activ.
+     - medium
+     - The route stage places them before detailed routing; fill cells take the rest after it.
+     - The top's sign-off DRC.
+   * - R69
+     - The top's route margin at 5% less capacity rose to 21 tracks, over release 1.6's 13, and its setup at slow fell to +0.012 ns, under the floor of +0.10 ns.
+     - high
+     - Not fixed in this release. The overflow sits at the middle channel's mouth and moved between 12 and 21 tracks with changes elsewhere; the worst setup path runs from the line store into the window through weak drivers of long wires. Listed open in README.
+     - G51 to G58, F102 and F104 to F107 (run record *Metal fill and density*).
+   * - R70
+     - The sign-off now simulates the line SRAMs on a model of the project's own, so a difference from the kit's model would go unseen by every run.
+     - medium
+     - The model was compared with the kit's at every clock over 200,000 random clocks in one simulator and 50,000 in another, and the twelve bench runs printed the same lines with either model. That trial is not kept in the repository. ``make mbist-faults`` still runs on the kit's model.
+     - ``make mbist-faults`` (164 of 164); the comparison trial is not repeatable from the repository.

@@ -631,7 +631,7 @@ Layer          Width   Pitch     Place                                  Joins
 =============  ======  ========  =====================================  ===================================
 Metal1         0.44    rows      rails of the standard-cell rows        TopMetal1 by stacked single cuts
 Metal5         2.00    20.00     over each SRAM only                    SRAM Metal4 pins, TopMetal1
-TopMetal1      2.20    37.80     upright over the whole core            tile Metal5 pins, TopMetal2
+TopMetal1      2.20    43.95     upright over the whole core            tile Metal5 pins, TopMetal2
 TopMetal2      10.00   75.60     level over the whole core              block supply pins
 =============  ======  ========  =====================================  ===================================
 
@@ -651,6 +651,12 @@ every gcell beside a strap, where the SRAM buses turn out of their channels
 cuts on the layers between with short fill shapes for their minimum area.
 The top's drop rose from 0.405% to 0.445% with it (F46, F54).
 
+Since release 1.7 the TopMetal1 pitch is 43.95 um, where it was 37.8 um.
+The tile step of 703.2 um is 32 half pitches, so the straps cross all six
+tiles at the same places, 10.99 um from a tile's west edge plus whole half
+pitches. The tile's own fill leaves lanes free there (section Metal fill
+and density). The straps' via stacks to the rails fell by 14% with it.
+
 TopMetal2 lines wider than 5 um that run side by side for more than 50 um
 must be 5 um apart (rule TM2.bR). The straps are 10 um wide and 27.8 um
 apart, and there is no ring. The static drop allowed in the top is 1.0% of
@@ -664,6 +670,77 @@ tile takes at the place of ``u_tile0``. The other tiles see the same straps
 shifted by less than one pitch. ``scripts/feed_points.py`` writes both sets
 of points from the final DEFs into ``signoff/sylhet_dof.feed.toml`` and
 ``signoff/dof_tile.feed.toml``, which the sign-off configurations include.
+
+Metal fill and density
+----------------------
+
+Both levels are delivered filled, and their sign-off holds the filled GDS to
+the kit's density rules (*SG13G2 Layout Rules*, sections 5.6 Activ:filler,
+5.9 GatPoly:filler, 5.18 Metal(n):filler, 5.23 TopMetal1:filler and 5.26
+TopMetal2:filler, and the global and 800 um window densities of each
+layer). Every metal layer must cover 35% to 60% of the die (TopMetal1 and
+TopMetal2 25% to 70%) and Activ 35% to 55%.
+
+The finish stage of each level draws the fill with ``flow/lib/fill.py``
+on the layout with its rows full. The free area of a layer is the die less
+every shape bloated by the rule's spacing, and it is cut on a grid of the
+rule's largest piece (5 um, 10 um on the top metals) with a gap of 0.5 um
+(0.6 um on Activ, 3.2 um on the top metals). Each part of a grid cell gives
+rectangles, largest first, at least the rule's least width. A second grid,
+shifted by half a cell, takes what the first one left. The metal fill goes
+into the database as fill shapes, so the flow's extraction, the timing views
+and the DEF carry it. The database has no Activ layer, so the Activ and
+GatPoly fill is added to the GDS alone (``flow/lib/add_fill.py``), only
+where no cell stands. Their effect on wires is left out, since they lie
+under Metal1.
+
+The tile fills every layer. The top's TopMetal1 and TopMetal2 straps cross
+it, so the tile's fill on those two layers leaves lanes for them, and its
+abstract obstructs those layers only where its fill stands:
+
+=========  =======================  ========  ==========================================
+Layer      Lane centre from the     Pitch     Lane width
+           tile's edge (um)         (um)
+=========  =======================  ========  ==========================================
+TopMetal1  10.99 (west)             21.975    11.98, the 2.2 um strap and 4.89 um aside
+TopMetal2  5.67 (south)             37.8      17.74, the straps of both rows and 3.2 um
+=========  =======================  ========  ==========================================
+
+The top fills around the tiles and over the SRAMs from Metal5 up, and keeps
+every layer clear of the tiles' outlines. With fill cells alone the top's
+Activ stood at 32.95%, under the rule's 35%. Before detailed routing the
+top therefore places decap cells in the free rows (``decap_8`` holds more
+Activ than ``fill_8`` over the same length), which the router then works
+around, and fill cells take what is left after it.
+
+Tile Metal2 and Metal3 keep only the rule's 0.42 um from the wires, because
+with 0.5 um they stayed at 34% and 36%. The tile's Metal5 takes 3 um pieces
+with 1.5 um gaps in one pass, because the densest fill would pass 60%.
+
+Density in percent of the die, from the finish stage's report
+(``build/BLOCK/reports/density.rpt``) and, for release 1.6, from the
+release's GDS (``scripts/layer_density.py``). The top's figures count the
+tiles' and SRAMs' shapes, and before its own fill they hold the filled
+tiles and the decaps.
+
+=========  ===========  ==========  ===========  ===================  ==========
+Layer      Tile, 1.6    Tile, 1.7   Top, 1.6     Top, 1.7 before its  Top, 1.7
+           (T13)        (T16)       (R22)        own fill (R32)       (R32)
+=========  ===========  ==========  ===========  ===================  ==========
+Activ      35.63        37.44       32.95        37.16                39.95
+GatPoly    22.27        22.27       23.58        24.55                24.55
+Metal1     27.82        45.84       25.21        42.24                45.16
+Metal2     9.45         36.45       11.33        24.27                41.83
+Metal3     16.05        37.42       16.70        26.88                42.31
+Metal4     22.12        45.55       18.96        30.13                48.41
+Metal5     11.14        47.73       11.80        29.33                51.70
+TopMetal1  0.00         32.79       11.29        25.34                40.38
+TopMetal2  0.00         33.30       25.55        41.42                56.83
+=========  ===========  ==========  ===========  ===================  ==========
+
+GatPoly needs no fill on either level, and the few pieces that fit where no
+cell stands change it by less than 0.01%. The sign-off's density check
+passed at both levels (runs F108 and F109).
 
 Clocking
 --------

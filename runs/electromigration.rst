@@ -305,3 +305,37 @@ Left out and unchecked
   left out, as in the sign-off.
 - The chip's grid up to the feed points is outside the macro and was not
   checked.
+
+Release 1.7
+-----------
+
+``make em`` on release 1.7's layouts (run E1, in the clean clone's ``make
+signoff``, on the sign-off runs F108 and F109) passed at both levels in
+164 s, with no element over its limit and every segment and via matched to
+a shape. The top's currents are its typical solution at 216.77 mW
+(180.64 mA), scaled by 1.1529 to the fast corner. The worst use at fast:
+
+====================================  =======  ===============
+Element                               Use      Self-test bound
+====================================  =======  ===============
+top Metal1, a cell's supply pin       36.44%   50.15%
+top single-cut stacks, Via1 to Via4   11.40%   50.29%
+top Metal4, an SRAM's supply pin      8.11%    10.36%
+top Via4 arrays onto the SRAMs        2.03%    2.59%
+top Metal5                            16.16%   20.64%
+top TopVia1 arrays onto the tiles     13.35%   17.04%
+top TopMetal1                         2.82%    3.61%
+top TopVia2 arrays                    2.38%    3.03%
+top TopMetal2                         3.70%    4.72%
+tile Metal1                           10.68%   9.63% (shift)
+tile Via1 to Via3 stacks              2.38%    3.73% (shift)
+tile Via4 arrays                      2.05%    0.70% (shift)
+tile Metal4 and Metal5                2.83%    0.96% (shift)
+====================================  =======  ===============
+
+Against release 1.6 the top's Metal1 rose from 24.75% to 36.44%: the
+worst element is now a cell's pin of 0.28 um on a rail in the band, where
+the decaps and the new placement moved the currents. The cell rails
+between straps reach 33.4%, and their bound for the self-test 53.5%. Each
+tile position takes 18.2 to 20.1 mA a net, each SRAM 7.5 to 9.9 mA, and
+each feed point at most 5.9 mA.

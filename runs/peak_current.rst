@@ -324,3 +324,30 @@ Left out and unchecked
   twice the workload's, and the top's take the workload's. The self-test
   and scan shift were not checked for signal current beyond the still
   clock nets held at clk's rate.
+
+Release 1.7
+-----------
+
+On release 1.7's layouts (the clean clone's F108 and F109, R32 at the top),
+``make signal-current`` (J6) gives the top's most used clock net
+``clknet_8_4_0_clk_band10771`` at 0.483 mA, 80.5% of 0.6 mA, the 84 still
+clock nets at most 39.3%, and the ten busiest nets at most 8.6%. The
+tile's worst clock net and busiest net stay at 52.8% and 3.6%, as in J1,
+since its routing is release 1.6's. The top's band tree drives longer wires than release 1.6's,
+whose worst clock net was at 57.0%.
+
+``make peak-current`` (J7) on the same layouts:
+
+====================================  =======  ========  =========
+Case, 8-clock windows                 mA       Before    After
+====================================  =======  ========  =========
+largest window (w394)                 253.68   141.82    234.34
+a frame's first beats (w5)            50.74    11.78     74.67
+start of stripe 2 (w439)              160.96   212.27    96.64
+start of a self-test run (w1316)      21.69    11.87     74.81
+====================================  =======  ========  =========
+
+The largest step between adjacent windows is +111.86 mA (w393 to w394),
+where the six tiles go from light to full work. Changes track power with
+r = 0.974 over the 21 windows computed. The figures differ from release
+1.6's J3 by under 5 mA.
