@@ -333,4 +333,32 @@ F106  sylhet_dof  6     slack only    +0.012  0.0      +0.121   --         --   
 R33   sylhet_dof  6     routed        +0.012  0.0      +0.077   --         0      --             Metal fill and density
 F107  sylhet_dof  6     slack only    +0.017  0.0      +0.075   --         --     --             Metal fill and density
 R34   sylhet_dof  6     routed        -0.093  -0.286   +0.052   --         0      --             Metal fill and density
+J1    both        6     signal nets   --      --       --       --         --     57.0% top      Signal-net current and
+                                                                                                 peak supply current
+J3    both        6     peak current  --      --       --       --         --     248.9 mA       Signal-net current and
+                                                                                                 peak supply current
+J4    both        6     peak current  --      --       --       --         --     260.2 mA       Signal-net current and
+                                                                                                 peak supply current
+J5    both        6     power, mean   --      --       --       --         --     151.66 mW      Signal-net current and
+                                                                                                 peak supply current
+F108  dof_tile    6     sign-off      +0.224  0.0      +0.113   --         0      248,840        Release 1.7
+F109  sylhet_dof  6     sign-off      +0.012  0.0      +0.121   --         0      216.77 mW      Release 1.7
+X27   both        6     flat timing   +0.013  0.0      +0.111   --         --     --             Release 1.7
+W16   both        6     self-test     --      --       --       --         --     90.55 mW       Release 1.7
+W17   both        6     scan shift    --      --       --       --         --     63.04 mW       Release 1.7
+E1    both        6     current, EM   --      --       --       --         --     36.4% worst    Release 1.7
+J6    both        6     signal nets   --      --       --       --         --     80.5% top      Release 1.7
+J7    both        6     peak current  --      --       --       --         --     253.7 mA       Release 1.7
+F110  dof_tile    6     release       +0.224  0.0      +0.113   --         0      248,840        Release 1.7
+F111  sylhet_dof  6     release       +0.012  0.0      +0.121   --         0      216.77 mW      Release 1.7
+V7    both        6     hand-off      --      --       --       --         --     --             Release 1.7
+H7    sylhet_dof  6     read-back     --      --       --       --         --     --             Release 1.7
+V8    both        6     hand-off      --      --       --       --         --     --             Release 1.7
+H8    sylhet_dof  6     halo, 5 um    --      --       --       --         0      --             Release 1.7
+F112  dof_tile    6     sign-off      +0.224  0.0      +0.113   --         0      248,840        Release 1.7
+F113  sylhet_dof  6     sign-off      +0.012  0.0      +0.121   --         0      216.77 mW      Release 1.7
+X28   both        6     flat timing   +0.013  0.0      +0.111   --         --     --             Release 1.7
+W18   both        6     self-test     --      --       --       --         --     90.55 mW       Release 1.7
+W19   both        6     scan shift    --      --       --       --         --     63.04 mW       Release 1.7
+E2    both        6     current, EM   --      --       --       --         --     36.4% worst    Release 1.7
 ====  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
