@@ -13,6 +13,10 @@ and peak supply current*.
 The release
 -----------
 
+Release 1.7 is commit 0fcceee. Its design, flow and sign-off files are
+those of fe49b70; the commits after fe49b70 change documents, records and
+generated tables only.
+
 A clean clone of 8fdc7f2, whose design, flow and sign-off files are the
 release's, ran ``make signoff`` in 41 minutes. The tile signed off (F108).
 The top passed every check but the record (F109), whose figures it set for
