@@ -13,9 +13,10 @@ Fill pieces
 -----------
 
 The router's own density fill (``density_fill`` with rules of the kit's
-values) was tried first on the tile's routed database. It places pieces of
-fixed sizes on one grid and reached 25.9% on Metal2 and 28.6% on Metal3
-even at the rules' least spacing, while putting Metal5 at 67.5%, over the
+values) was tried first on the tile's routed database, in probes outside
+the flow. It places pieces of fixed sizes on one grid and reached 25.9% on
+Metal2 and 28.6% on Metal3 with 0.6 um of spacing, and 33.4% and 32.0% at
+the rules' least, while its largest pieces put Metal5 at 67.5%, over the
 60% limit. We therefore draw the fill ourselves (``flow/lib/fill.py``) from
 the free area of each layer, and the database takes it as fill shapes.
 
