@@ -62,7 +62,7 @@ minutes under the load of the other runs.
 The tile's final DEF is T16's and the top's is R32's (sha256 237bd22b6ae4,
 without its header lines), in both clones. ``runs/release_1_7_signoff.txt``
 holds the check lines of F108 to F113. CI (``.ci/run``, 40 steps) passed
-every step with an empty HOME on a clean clone of 8fdc7f2.
+every step with an empty HOME on clean clones of 8fdc7f2 and of 0fcceee.
 
 ===============================  ==============  ==============
 Figure                           Release 1.6     Release 1.7
