@@ -66,3 +66,8 @@ set spare_spread 8
 # a diode at each data input, stated in the abstract
 set port_diodes 1
 set abstract_source final
+
+# The tile keeps release 1.4's layout with fill (T16), so its placement and
+# repairs keep the wire values that made it. Its extraction and views take
+# the kit's vias and the sign-off's corner scales like the top's.
+set estimate_wire_values platform

@@ -15,10 +15,10 @@ set routed [expr {$abstract_source eq "final"}]
 set ::clock_tree_built $routed
 read_sdc [write_sdc_without [flow_sdc] $build_dir/abstract.sdc \
   {^\s*(set_driving_cell|set_timing_derate|set_clock_uncertainty)}]
-source $rc_script
+set_wire_values [list $corner]
 if {$routed} {
   set_propagated_clock [all_clocks]
-  read_spef $build_dir/final.spef
+  read_spef $build_dir/final.$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -139,14 +139,48 @@ proc read_tile_budgets {} {
 }
 
 proc load_stage {name} {
-  global build_dir stage_corners rc_script signal_layers clock_layers dont_use_cells
+  global build_dir stage_corners signal_layers clock_layers dont_use_cells
 
   read_libraries $stage_corners
   read_db $build_dir/$name.odb
   read_stage_sdc
-  source $rc_script
+  set_wire_values $stage_corners
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $dont_use_cells
+}
+
+# Wire values of the estimates before extraction, fitted to the sign-off's
+# extraction of a routed top (flow/lib/wire_rc.tcl). The kit platform's own
+# script is not sourced, because it sets every via to a tenth of the kit's
+# resistance in the database, which the extraction then reads and every
+# saved stage keeps. The cuts get the kit's values again here.
+#
+# A block that keeps an earlier layout sets estimate_wire_values to
+# platform, which sources that script again, so that its stages repeat the
+# layout exactly. Extraction still takes the kit's cuts (extract_stage).
+proc set_wire_values {corners} {
+  global via_resistance platform_rc_script estimate_wire_values
+  if {[info exists estimate_wire_values] && $estimate_wire_values eq "platform"} {
+    source $platform_rc_script
+    return
+  }
+  source flow/lib/wire_rc.tcl
+  set_kit_vias
+  set several [expr {[llength $corners] > 1}]
+  foreach corner $corners {
+    set option [expr {$several ? [list -corner $corner] : {}}]
+    dict for {layer values} [dict get $wire_rc $corner] {
+      lassign $values resistance capacitance
+      if {$layer in {signal clock}} {
+        set_wire_rc {*}$option -$layer -resistance $resistance -capacitance $capacitance
+      } else {
+        set_layer_rc {*}$option -layer $layer -resistance $resistance -capacitance $capacitance
+      }
+    }
+    dict for {via ohms} $via_resistance {
+      set_layer_rc {*}$option -via $via -resistance [expr {$ohms / 1000.0}]
+    }
+  }
 }
 
 proc save_stage {name} {
@@ -156,13 +190,59 @@ proc save_stage {name} {
   write_verilog $build_dir/$name.v
 }
 
-# Extracted wires of a routed stage, which the timer reads back from SPEF
+# Extracted wires of a routed stage, which the timer reads back from SPEF.
+# The rules are nominal, and the sign-off scales every capacitance by 1.12
+# at slow and by 0.88 at fast. Each corner reads a copy of the SPEF whose
+# capacitance unit carries that scale, as the sign-off's files do.
+set extraction_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc set_kit_vias {} {
+  global via_resistance
+  dict for {via ohms} $via_resistance {
+    [[ord::get_db_tech] findLayer $via] setResistance $ohms
+  }
+}
+
 proc extract_stage {name} {
-  global build_dir rcx_rules
-  global stage_corners
+  global build_dir rcx_rules extraction_scale
+  set_kit_vias
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $build_dir/$name.spef
-  read_spef $build_dir/$name.spef
+  foreach {corner scale} $extraction_scale {
+    scale_spef $build_dir/$name.spef $build_dir/$name.$corner.spef $scale
+  }
+  read_stage_parasitics $name
+}
+
+proc scale_spef {source target scale} {
+  set in [open $source]
+  set out [open $target w]
+  set found 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      puts $out "*C_UNIT [expr {$value * $scale}] $unit"
+      set found 1
+      break
+    }
+    puts $out $line
+  }
+  if {!$found} { error "extraction: no capacitance unit in $source" }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
+# Each scene reads the file of its corner; capture_slow that of slow.
+proc read_stage_parasitics {name} {
+  global build_dir stage_corners stage_scenes
+  if {[llength $stage_corners] == 1} {
+    read_spef $build_dir/$name.[lindex $stage_corners 0].spef
+    return
+  }
+  foreach scene $stage_scenes {
+    regsub {^\w+_(slow|fast)$} $scene {\1} corner
+    read_spef -corner $scene $build_dir/$name.$corner.spef
+  }
 }
 
 # GDS: the layouts of the cells, kit macros and hardened blocks under the

@@ -6,7 +6,7 @@ read_libraries $corner
 read_verilog $synth_netlist
 link_design $design
 read_sdc [flow_sdc]
-source $rc_script
+set_wire_values [list $corner]
 
 # outline, tracks and pins of the block
 source flow/$block_name/floorplan.tcl

@@ -10,7 +10,7 @@ foreach name {macro_cells block_views} {
 
 set build build/$block
 set setup [list flow/lib/platform.tcl flow/$block/setup.tcl]
-set layout [concat $setup flow/lib/common.tcl $sdc_func $sdc_capture $rc_script]
+set layout [concat $setup flow/lib/common.tcl $sdc_func $sdc_capture $rc_script $platform_rc_script]
 foreach view $block_views {
   lappend layout build/$view/$view.lef build/$view/${view}_slow.lib build/$view/${view}_fast.lib
 }

@@ -37,7 +37,7 @@ foreach query $queries {
   rename $query {}
   rename quiet_$query $query
 }
-source $rc_script
+set_wire_values [list $corner]
 
 # Untimed endpoints and unclocked registers. The unconstrained list also
 # names macro pins that only a set_max_delay times (the tiles' rst_n in

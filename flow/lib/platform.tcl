@@ -58,9 +58,14 @@ set track_pitch_y 0.42
 # GDS layer numbers of the LEF layers
 set gds_layer_map $::env(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
-# wire values of the kit's layout flow
-set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# extraction rules of the kit's layout flow, which the sign-off reads too,
+# and the wire values of the estimates, fitted to the sign-off's extraction
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set rc_script flow/lib/wire_rc.tcl
+set platform_rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# resistance of one cut (ohm), as the kit's technology LEF gives it
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # Spare cell mix of one group: the gates of the usual fixes, a scan flop with
 # reset and buffers. Their inputs are tied low, eight to a tie cell.

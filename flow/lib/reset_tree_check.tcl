@@ -256,7 +256,7 @@ if {[info exists ::env(RESET_TREE_STAGE)]} {
   load_stage $stage
   if {$stage ne "3_place"} { set_propagated_clock [all_clocks] }
   if {[file exists $build_dir/$stage.spef]} {
-    read_spef $build_dir/$stage.spef
+    read_stage_parasitics $stage
   } else {
     estimate_parasitics -placement
   }

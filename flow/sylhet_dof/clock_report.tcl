@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 load_stage $stage
 set_propagated_clock [all_clocks]
 if {[file exists $build_dir/$stage.spef]} {
-  read_spef $build_dir/$stage.spef
+  read_stage_parasitics $stage
 } else {
   estimate_parasitics -placement
 }
