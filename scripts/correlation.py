@@ -46,6 +46,8 @@ def compare(args):
             sys.exit(f"correlation: {args.flow} holds no {check} slack")
         differences = []
         for endpoint, value in flow[check].items():
+            if args.no_ports and "/" not in endpoint:
+                continue
             if endpoint not in slack[check]:
                 sys.exit(f"correlation: {endpoint} has no {check} slack in {args.signoff}")
             differences.append(value - slack[check][endpoint])
@@ -72,6 +74,7 @@ table.add_argument("signoff")
 table.add_argument("flow")
 table.add_argument("--label", default="")
 table.add_argument("--limit", type=float)
+table.add_argument("--no-ports", action="store_true", help="leave out endpoints at ports")
 table.set_defaults(run=compare)
 arguments = parser.parse_args()
 arguments.run(arguments)

@@ -144,12 +144,13 @@ proc load_stage {name} {
   read_libraries $stage_corners
   read_db $build_dir/$name.odb
   read_stage_sdc
-  set_wire_values $stage_corners
+  set_wire_values $stage_scenes
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $dont_use_cells
 }
 
-# Wire values of the estimates before extraction, fitted to the sign-off's
+# Wire values of the estimates before extraction, for every scene by its
+# corner (capture_slow takes slow's), fitted to the sign-off's
 # extraction of a routed top (flow/lib/wire_rc.tcl). The kit platform's own
 # script is not sourced, because it sets every via to a tenth of the kit's
 # resistance in the database, which the extraction then reads and every
@@ -167,8 +168,9 @@ proc set_wire_values {corners} {
   source flow/lib/wire_rc.tcl
   set_kit_vias
   set several [expr {[llength $corners] > 1}]
-  foreach corner $corners {
-    set option [expr {$several ? [list -corner $corner] : {}}]
+  foreach scene $corners {
+    set option [expr {$several ? [list -corner $scene] : {}}]
+    regsub {^\w+_(slow|fast)$} $scene {\1} corner
     dict for {layer values} [dict get $wire_rc $corner] {
       lassign $values resistance capacitance
       if {$layer in {signal clock}} {

@@ -49,6 +49,7 @@ if {[info exists eco_shift_hold] && $eco_shift_hold} {
   foreach name $stage_corners {
     define_scene shift_$name -mode shift -liberty $::corner_lib_files($name)
   }
+  set_wire_values [concat $stage_scenes [lmap name $stage_corners { string cat shift_ $name }]]
   set_mode shift
   set_propagated_clock [all_clocks]
   set_mode func
