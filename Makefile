@@ -232,15 +232,21 @@ check-floorplan-cases: $(BUILD)/dof_tile/3_place.odb $(BUILD)/sylhet_dof/3_place
 	  > $(BUILD)/$$block/$$stage.picture.log 2>&1 || { tail -20 $(BUILD)/$$block/$$stage.picture.log; exit 1; }; \
 	echo "$(BUILD)/$$block/$$stage.png"
 
-# the README's picture, redrawn from the top's latest placed or routed DEF
-.PHONY: readme-picture
-readme-picture:
+# The README's picture of the top, redrawn from its latest placed or routed
+# DEF with the fill and the fill cells hidden, and the floorplan document's
+# picture with them.
+.PHONY: readme-picture readme-picture-filled
+readme-picture: README_VIEW = floorplan
+readme-picture: README_PICTURE = doc/images/sylhet_dof.png
+readme-picture-filled: README_VIEW = filled
+readme-picture-filled: README_PICTURE = doc/images/sylhet_dof_filled.png
+readme-picture readme-picture-filled:
 	@mkdir -p doc/images
 	@stage=$$(for s in final 5_route 4_cts 3_place; do [ -f $(BUILD)/sylhet_dof/$$s.def ] && { echo $$s; break; }; done); \
-	BLOCK=sylhet_dof STAGE=$$stage WIDTH=800 PICTURE=doc/images/sylhet_dof.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/readme_picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/readme_picture.log; exit 1; }; \
-	echo "doc/images/sylhet_dof.png from $$stage"
+	BLOCK=sylhet_dof STAGE=$$stage PICTURE_VIEW=$(README_VIEW) WIDTH=800 PICTURE=$(README_PICTURE) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$@.log 2>&1 \
+	  || { tail -20 $(BUILD)/$@.log; exit 1; }; \
+	echo "$(README_PICTURE) from $$stage"
 
 # Gate-level runs of the placed netlists: every scan chain shifts with its
 # length from the layout, and no output that matters is X after the resets.
