@@ -139,7 +139,7 @@ proc read_tile_budgets {} {
 }
 
 proc load_stage {name} {
-  global build_dir stage_corners signal_layers clock_layers dont_use_cells
+  global build_dir stage_corners stage_scenes signal_layers clock_layers dont_use_cells
 
   read_libraries $stage_corners
   read_db $build_dir/$name.odb
