@@ -115,12 +115,12 @@ repository that covers it. A row whose run has not happened yet says so.
      - Plan the tile's timing on the sign-off's figures, with the 19 ps and 9 ps as the room that the port paths have, and set the flow's repair margins for the library it now reads.
      - Run: the flow reads the sign-off's cells, and its margins were set from the sign-off's figures (tile hold margin 0.10 ns and setup repair up to 0.35 ns, from T8 and T10). F51: setup +0.429 ns (``sum_data[74]``), hold +0.087 ns, register paths and port paths reported apart by the sign-off.
    * - R18
-     - The slew aim of (a) acts at the registers. The tree builder's ``-max_slew`` is the slew aimed at on register clock pins, not inside the tree, and the tile's clock file sets 0.30 ns at slow, which its own comment puts at about 0.2 ns at typical, over the sign-off's 150 ps limit at clock pins. Clusters of 120 um with fanout 8 lengthen the leaf wires as well. The comment's figures (about 340 buffers, 1.26 ns, a third of the tree's power) name no run, and slower edges raise the internal power of every clock pin, which the estimate of (a) leaves out.
+     - The slew aim of (a) acts at the registers. The tree builder's slew aim (``cts_slew_aim``) is the slew aimed at on register clock pins, not inside the tree, and the tile's clock file sets 0.30 ns at slow, which its own comment puts at about 0.2 ns at typical, over the sign-off's 150 ps limit at clock pins. Clusters of 120 um with fanout 8 lengthen the leaf wires as well. The comment's figures (about 340 buffers, 1.26 ns, a third of the tree's power) name no run, and slower edges raise the internal power of every clock pin, which the estimate of (a) leaves out.
      - high
-     - Bound the slew at the pins to the sign-off's limit with margin (``-max_sink_slew``) and relax only inside the tree. Give the figures their run.
+     - Bound the slew at the pins to the sign-off's limit with margin (the tree builder's limit on slew at register pins, ``tools/README.rst``) and relax only inside the tree. Give the figures their run.
      - Run: the tree builder's figure is the slew at register pins. On T11 the largest is 0.143 ns at slow, and the sign-off's clock check reads 85 ps at typical (F51, limit 150 ps), and its electrical check passed. The clock file's comment now names T11. The power check reads 17.04 mW for the tile, of which 3.00 mW in its tree (20.05 and 4.28 in F44).
    * - R19
-     - More skew in the tile and less balance. ``-max_skew`` goes from 0.10 to 0.15 ns and ``-no_tree_balance`` stops a tree from waiting for a later one to spare hold cells. The registers' spread about their mean arrival widens, and that mean is the reference of every port budget, so the tile's thinnest hold (``tap_data`` into ``taps_e5``) and the top's paths through the tile pins move. The tile's clock file itself says that skew spent in the tile can't be followed by the top through the views. More hold buffers also cost power that the estimate does not count.
+     - More skew in the tile and less balance. The skew bound (``cts_max_skew``) goes from 0.10 to 0.15 ns, and with tree balance off (``cts_tree_balance``) no tree waits for a later one to spare hold cells. The registers' spread about their mean arrival widens, and that mean is the reference of every port budget, so the tile's thinnest hold (``tap_data`` into ``taps_e5``) and the top's paths through the tile pins move. The tile's clock file itself says that skew spent in the tile can't be followed by the top through the views. More hold buffers also cost power that the estimate does not count.
      - high
      - Keep the skew bound at 0.10 ns and the balance, and take the saving of (a) from fuller clusters alone, unless the runs below show room.
      - Run: F51 reads clock skew 0.122 ns and port skew 0.077 ns (limit 0.3 ns), and hold at fast +0.087 ns on ``tap_data`` into ``taps_e5``. The tile has 22 hold buffers. The bound stays at 0.15 ns. The top's flat timing with the new tile is in the run record *Release 1.3*.

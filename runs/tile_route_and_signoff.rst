@@ -12,8 +12,8 @@ The tree has 641 buffers on 12 levels for 1,337 sinks. Leaf clusters are held
 to 8 sinks by the kit's fanout limit, and that makes the tree deep, with an
 insertion delay of 1.60 to 1.64 ns at the slow corner and 40 ps of skew as
 the tree builder measures it. On the routed layout the registers lie 1.43 to
-1.68 ns from the clock pin, and the clock gates earlier. With -max_skew
-unbounded the builder would have spent skew on timing, which the top can't
+1.68 ns from the clock pin, and the clock gates earlier. With no bound on
+skew (``cts_max_skew``) the builder would have spent skew on timing, which the top can't
 see through the tile's views, so it is bounded at 0.10 ns. Hold repair added
 14 buffers after the tree and 201 on the global routes.
 

@@ -11,10 +11,10 @@ The root buffer is placed in the middle of the window band before the tree
 is built. C1 then built the tree with ``-clk_nets`` naming the root's output
 net and ``pclk``, as for a trunk of our own. The tree builder took that net
 as the whole clock and came back with 100 levels, 9.56 to 14.80 ns of latency
-and slews of 18 ns at registers::
+and slews of 18 ns at registers (the tree builder's summary is in
+``tools/README.rst``, section Log excerpts)::
 
    [INFO CTS-0017]     Max level of the clock tree: 100.
-   [INFO CTS-0901]  Latency 9560.4 - 14799.4 ps, skew 5239.0 ps, largest slew at a register 18474.0 ps
 
 Without ``-clk_nets`` (C2) the builder keeps the placed root and builds
 from the clock port, 26 to 29 levels deep with 2,852 buffers. It balances

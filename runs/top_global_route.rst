@@ -54,9 +54,9 @@ figures, so the steps after G7 are within that noise. What is left after G10
 (``top_global_route_congestion_final.png``) is 24 tracks in 22 gcells, 1 or
 2 tracks each: along the east edge of the capture fence at x = 108 um, at the
 mouths of the channels next to the middle one, and at the corner of the south
-tile row. The router reports free tracks at all of them::
-
-   [INFO GRT-9010] 23 gcell edges exceed the adjusted capacity by 23 tracks; all have free tracks.
+tile row. The router reports 23 gcell edges over the adjusted capacity by
+23 tracks in all, every one with free tracks (its log line is in
+``tools/README.rst``, section Log excerpts).
 
 So the top lets detailed routing start at up to 40 tracks. With the diodes at
 the tiles' inputs (run R1) the same spots sum to 31. The die grew from

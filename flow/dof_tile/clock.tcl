@@ -15,7 +15,8 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 120
 set cts_buffer_distance 300
-set cts_options {-max_slew 0.30 -no_tree_balance}
+set cts_slew_aim 0.30
+set cts_tree_balance 0
 
 # Without a bound the tree builder spends skew on timing, which the top's
 # balance against the tile's views can't follow.

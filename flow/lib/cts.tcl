@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/$block_name/clock.tcl
+source tools/cts_options.tcl
 load_stage 3_place
 estimate_parasitics -placement
 
@@ -17,7 +18,7 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
-  -max_skew $cts_max_skew {*}$cts_options
+  {*}[tree_builder_options]
 repair_clock_nets
 
 if {[info exists cts_tree_script]} {

@@ -37,7 +37,7 @@ switch $stage {
   cts {
     source flow/$block/clock.tcl
     set files [concat $layout $build/3_place.odb flow/$block/clock.tcl \
-      flow/lib/cts.tcl flow/lib/report.tcl]
+      flow/lib/cts.tcl flow/lib/report.tcl tools/cts_options.tcl]
     if {[info exists cts_tree_script]} {
       lappend files $cts_tree_script
     }

@@ -13,7 +13,7 @@ set cts_cluster_size 8
 set cts_cluster_diameter 120
 set cts_buffer_distance 300
 set cts_max_skew 0.15
-set cts_options {-max_slew 0.20}
+set cts_slew_aim 0.20
 
 # The root sits in the middle of the band, and the SRAMs join the tree after
 # it is built, on an early branch.
