@@ -667,3 +667,4 @@ include flow/mbist_faults.mk
 include flow/activity_power.mk
 include flow/em.mk
 include flow/peak_current.mk
+include flow/sram_model.mk

@@ -1512,6 +1512,27 @@ Case                                       Edit
 ``tile_power_table_no_figure``             the own bench's run at 7.41 ns without its figure
 =========================================  ===================================================
 
+SRAM models
+-----------
+
+We use three models of the line SRAM. The kit's model
+(``RM_IHPSG13_1P_256x48_c2_bm_bist.v`` with
+``RM_IHPSG13_1P_core_behavioral_bm_bist.v``, ``KIT_MODELS`` in the Makefile)
+is the reference. The gate-level runs of the Makefile use it with
+``FUNCTIONAL`` defined (scan shift, reset state, the self-test power and
+peak-current runs), as does the Verilator build of ``make tile-trace``. Our
+model, ``tb/dof_sram_model.sv``, has the same function and also lets the
+testbench change a stored bit. The sign-off names it under ``[[macro]]`` and
+runs the testbench, the gate-level run and the mutants on it, and ``make
+bench-cases`` uses it through ``BENCH_MODELS``. ``make sram-model-check``
+compares the two models at every access over 800,000 random accesses, in
+four states on the kit's timing branch and in Verilator on its functional
+branch, and ``make bench-kit-sram`` runs the two testbench runs that hold no
+stored-bit case on both models and requires the same lines (run record
+*Line SRAM model against the kit's*). The faulty model,
+``tb/dof_sram_fault_model.sv``, is a good SRAM in every position but one and
+serves only ``make mbist-faults`` (section Faulty SRAM model).
+
 Faulty SRAM model
 -----------------
 
