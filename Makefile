@@ -639,6 +639,7 @@ signoff:
 	  POWER_OUT=$(BUILD)/power/power_breakdown.rst
 	$(MAKE) --no-print-directory power-selftest power-scan-shift
 	$(MAKE) --no-print-directory em
+	$(MAKE) --no-print-directory fill-timing sram-model-check
 
 # Margin of a block's global route, judged by routing it again with less
 # capacity. It reads the grt stage's database and changes nothing.
@@ -668,3 +669,4 @@ include flow/activity_power.mk
 include flow/em.mk
 include flow/peak_current.mk
 include flow/sram_model.mk
+include flow/fill_timing.mk
