@@ -114,11 +114,14 @@ check-pattern:
 	@python3 scripts/gen_dof_pkg.py --compare --taps-per-tile $(TAPS_PER_TILE)
 	@if python3 scripts/gen_dof_pkg.py --check-only --taps-per-tile $(TAPS_PER_TILE) \
 	    --extra-file tests/cases/pattern_offcenter_row4.txt > $(BUILD)/check_pattern_bad.log; then \
-	  echo "pattern check passed a pattern with a tap off the center column of row +4"; exit 1; \
-	else echo "pattern check rejects tests/cases/pattern_offcenter_row4.txt"; fi
+	  echo "pattern check passed a pattern with a tap off the center column of row +4"; exit 1; fi
+	@grep -q 'PATTERN FAIL: (3, 4) is in row 4 but off the center column' $(BUILD)/check_pattern_bad.log \
+	  || { echo "pattern check failed without the off-center fault, see $(BUILD)/check_pattern_bad.log"; exit 1; }
+	@echo "pattern check rejects tests/cases/pattern_offcenter_row4.txt"
 
-# Continuous integration: make ci runs each step below in order, prints its
-# time and stops at the first failure.
+# Continuous integration: make ci runs the lanes below side by side, and the
+# steps of each lane in order. A step's output goes to $(CI)/logs/STEP.log,
+# whose last lines are printed when the step fails.
 
 # A fresh clone has no build folder, so a plain one is made.
 ifeq ($(wildcard $(BUILD)/.),)
@@ -126,28 +129,43 @@ $(shell mkdir -p $(BUILD))
 endif
 
 CI := $(BUILD)/ci
-CI_STEPS := check-pattern design-sylhet_dof design-dof_tile place place-checks \
-  early-dof_tile early-sylhet_dof equiv-dof_tile equiv-sylhet_dof \
-  check-floorplan check-floorplan-cases check-tm2 check-tm2-cases \
-  scan-shift scan-shift-cases reset-state reset-state-cases \
-  pin-table-cases prove-mutants prove-mutants-cases bench-cases \
-  spare-list-cases spare-table-cases check-base-layers-cases sram-capture-cases \
-  tile-uncovered tile-uncovered-cases tile-colors tile-colors-cases reset-tree-placed \
-  pin-places-placed slack-classes-cases prove-grade prove-selftest prove-selftest-cases \
-  mbist-faults mbist-faults-cases integration-check integration-check-cases em-cases
+
+# Every call of make hashes the layout stages' inputs again and rewrites
+# their stamps, so a step that reads the layout must go into the layout
+# lane, after place, and never run beside another such step.
+CI_LANES := rtl mutants layout checks
+# the sign-off's RTL groups at both levels, the longest steps
+CI_LANE_rtl := design-sylhet_dof design-dof_tile
+# the mutant proofs, the next longest step, on two threads
+CI_LANE_mutants := prove-mutants
+# both levels' layout and every check that reads it
+CI_LANE_layout := place place-checks early-dof_tile early-sylhet_dof equiv-dof_tile equiv-sylhet_dof \
+  check-floorplan check-floorplan-cases check-tm2 check-tm2-cases scan-shift scan-shift-cases \
+  reset-state reset-state-cases pin-table-cases spare-list-cases spare-table-cases \
+  check-base-layers-cases reset-tree-placed pin-places-placed
+# the other proofs, benches and checks, which read only committed files
+CI_LANE_checks := check-pattern prove-mutants-cases prove-grade prove-selftest prove-selftest-cases \
+  bench-cases sram-capture-cases tile-uncovered tile-uncovered-cases tile-colors tile-colors-cases \
+  slack-classes-cases mbist-faults mbist-faults-cases integration-check integration-check-cases em-cases \
+  sram-model-check sram-model-check-cases
+
+# A failure of one of these leaves the rest of its lane not run.
+CI_GATES := place
+
+# Threads of each step. The sign-off's -j, THREADS of the layout and of the
+# self-test proof's equivalence, and two fault runs of two simulator threads
+# keep a lane within 4, and the mutant proofs' base case and induction step
+# take 2, so that CI takes at most 14 of the 15 cores.
+CI_THREADS := THREADS=4 SIGNOFF_CORES=4 MBIST_FAULT_JOBS=2
+
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 SIGNOFF_CORES := 4
 PLACE_CHECK_MODES := func shift capture
 
 .PHONY: ci $(CI_STEPS)
 ci:
-	@mkdir -p $(CI)
-	@stopped=; for step in $(CI_STEPS); do \
-	  if [ -n "$$stopped" ]; then echo "ci: $$step not run"; continue; fi; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then verdict=passed; else verdict=failed; stopped=$$step; fi; \
-	  echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
-	done; \
-	[ -z "$$stopped" ]
+	@python3 scripts/ci_lanes.py --make "$(MAKE) --no-print-directory $(CI_THREADS)" --logs $(CI)/logs \
+	  --gates "$(CI_GATES)" $(foreach lane,$(CI_LANES),--lane $(lane) "$(CI_LANE_$(lane))")
 
 # RTL, bench, mutants, coverage and lock of each level, each into a folder of its own
 $(addprefix design-,$(BLOCKS)): design-%:
