@@ -271,12 +271,16 @@ foreach sram $srams {
   set box [$sram getBBox]
   set x0 [ord::dbu_to_microns [$box xMin]]
   set x1 [ord::dbu_to_microns [$box xMax]]
+  set depth $read_strip
+  if {[info exists read_strip_middle] && [$sram getName] in {u_line_store.u_sram4.u_macro u_line_store.u_sram5.u_macro}} {
+    set depth $read_strip_middle
+  }
   if {[$sram getOrient] eq "MX"} {
     set y0 [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]
-    set y1 [expr {$y0 + $read_strip}]
+    set y1 [expr {$y0 + $depth}]
   } else {
     set y1 [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}]
-    set y0 [expr {$y1 - $read_strip}]
+    set y0 [expr {$y1 - $depth}]
   }
   if {$y0 < $input_y1 && $y1 > $input_y0} {
     set x0 [expr {$x0 + $capture_reach}]

@@ -40,6 +40,12 @@ set tile_channel 20.16
 set capture_reach 100.0
 set read_strip 18.90
 
+# The middle channel's SRAMs send their read data out through its south and
+# north corners, where the global route's margin sat in every run (G50,
+# G58). Their strips are twice as deep, so that the flops and the wires
+# that leave them spread over more level tracks at the mouth.
+set read_strip_middle 37.80
+
 # Self-test boxes: the controller's as x from the interface column's west
 # edge and y (um), each channel's as width, height and its place along the
 # SRAM from the west end (0 to 1).
