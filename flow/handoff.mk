@@ -4,7 +4,12 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff_work
 HANDOFF_SIGNOFF_DIR ?= $(BUILD)/signoff
-HANDOFF_PARASITICS ?= signoff
+
+# The views and SPEF files carry the metal fill as make fill-timing extracts
+# it, as grounded metal with the sign-off's extractor and corner scales,
+# since the sign-off's own parasitics leave the fill out. signoff takes
+# those instead, flow the layout flow's extraction.
+HANDOFF_PARASITICS ?= fill
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SPEF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift capture
@@ -49,9 +54,11 @@ SPARE_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdc
 ifeq ($(HANDOFF_PARASITICS),signoff)
 handoff_spef = $(call handoff_run,$(1))/parasitics/$(call handoff_corner_name,$(2)).spef
 else ifeq ($(HANDOFF_PARASITICS),flow)
-handoff_spef = $(call handoff_layout,$(1))/final.spef
+handoff_spef = $(call handoff_layout,$(1))/final.$(2).spef
+else ifeq ($(HANDOFF_PARASITICS),fill)
+handoff_spef = $(FILL_DIR)/$(1)/filled/$(2).spef
 else
-$(error HANDOFF_PARASITICS must be signoff or flow)
+$(error HANDOFF_PARASITICS must be signoff, flow or fill)
 endif
 
 # $(call handoff_power_figures,BLOCK,CORNER): the typical views take the
@@ -112,7 +119,7 @@ handoff:
 	  python3 scripts/handoff_files.py summary --report $(call handoff_run,$(block))/report.json \
 	    --out $(HANDOFF_DIR)/signoff/$(block)/summary.txt || exit 1;)
 	@python3 scripts/handoff_files.py manifest --dir $(HANDOFF_DIR) --build $(BUILD) \
-	  $(HANDOFF_BLOCK_OPTIONS) --parasitics $(HANDOFF_PARASITICS) \
+	  $(HANDOFF_BLOCK_OPTIONS) --parasitics $(HANDOFF_PARASITICS) --fill-dir $(FILL_DIR) \
 	  --power $(HANDOFF_WORK) $(foreach block,$(BLOCKS),$(if $(HANDOFF_RUN_NAME_$(block)),--run-name $(block)=$(HANDOFF_RUN_NAME_$(block)))) \
 	  --layout-version "$$($(PNR_VERSION))" --synth-version "$$($(SYNTH_VERSION))" \
 	  $(addprefix --corner-name ,$(HANDOFF_CORNER_NAMES)) --rules $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -136,7 +136,10 @@ def manifest(arguments):
     def parasitics_origin(block, corner):
         if arguments.parasitics == "signoff":
             return f"{run_label(block)}, parasitics/{arguments.corner_names[corner]}.spef"
-        return f"{block} layout, {arguments.layout[block]}/final.spef; one nominal extraction for every corner"
+        if arguments.parasitics == "fill":
+            return (f"make fill-timing, {arguments.fill_dir}/{block}/filled/{corner}.spef; the sign-off's"
+                    f" extraction with the metal fill as grounded metal, scaled to the corner")
+        return f"{block} layout, {arguments.layout[block]}/final.{corner}.spef; the flow's extraction scaled to the corner"
 
     # The record that scripts/liberty_power.py left for each view
     def power_origin(block, corner):
@@ -237,7 +240,8 @@ def main():
     command.add_argument("--dir", required=True)
     command.add_argument("--build", required=True)
     add_block_options(command)
-    command.add_argument("--parasitics", choices=["signoff", "flow"], required=True)
+    command.add_argument("--parasitics", choices=["signoff", "flow", "fill"], required=True)
+    command.add_argument("--fill-dir", default="build/fill_timing")
     command.add_argument("--layout-version", required=True)
     command.add_argument("--synth-version", required=True)
     command.add_argument("--corner-name", action="append", default=[], metavar="CORNER=NAME")

@@ -108,15 +108,16 @@ if {$step eq "extract"} {
   write_spef $out_dir/extracted.spef
   puts "fill timing: extraction took [expr {([clock milliseconds] - $start) / 1000.0}] s"
 
-  # One extraction serves both corners, with all capacitance scaled by 1.12
+  # One extraction serves every corner, with all capacitance scaled by 1.12
   # at slow and 0.88 at fast and resistance as extracted, as in the
-  # sign-off. The scale goes into the SPEF's capacitance unit.
+  # sign-off. The scale goes into the SPEF's capacitance unit. The hand-off
+  # takes these files, the typical one too.
   set channel [open $out_dir/extracted.spef]
   set text [read $channel]
   close $channel
   set unit {^\*C_UNIT 1 PF$}
   if {![regexp -line $unit $text]} { error "fill timing: no capacitance unit of 1 PF in $out_dir/extracted.spef" }
-  foreach {corner scale} {slow 1.12 fast 0.88} {
+  foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
     set channel [open $out_dir/$corner.spef w]
     puts -nonewline $channel [regsub -line $unit $text "*C_UNIT $scale PF"]
     close $channel
