@@ -361,4 +361,66 @@ X28   both        6     flat timing   +0.013  0.0      +0.111   --         --   
 W18   both        6     self-test     --      --       --       --         --     90.55 mW       Release 1.7
 W19   both        6     scan shift    --      --       --       --         --     63.04 mW       Release 1.7
 E2    both        6     current, EM   --      --       --       --         --     36.4% worst    Release 1.7
+N1    both        6     correlation   --      --       --       --         --     0.494 apart    Flow timing against the
+                                                                                                 sign-off
+N2    both        6     correlation   --      --       --       --         --     0.276 apart    Flow timing against the
+                                                                                                 sign-off
+N3    both        6     correlation   --      --       --       --         --     0.266 apart    Flow timing against the
+                                                                                                 sign-off
+T17   dof_tile    6     routed        +0.169  0.0      +0.123   --         0      248,840        Flow timing against the
+                                                                                                 sign-off
+R35   sylhet_dof  6     global route  -0.319  -4.405   +0.028   711        --     3,878,525      Flow timing against the
+                                                                                                 sign-off
+R36   sylhet_dof  6     global route  -9.857  -866.3   +0.066   15,123     --     3,875,368      Flow timing against the
+                                                                                                 sign-off
+R37   sylhet_dof  6     routed        +0.272  0.0      +0.140   12         0      3,873,278      Flow timing against the
+                                                                                                 sign-off
+G59   sylhet_dof  6     route margin  --      --       --       18         --     --             Flow timing against the
+                                                                                                 sign-off
+F114  sylhet_dof  6     sign-off      +0.259  0.0      +0.152   --         --     --             Flow timing against the
+                                                                                                 sign-off
+F115  sylhet_dof  6     power         --      --       --       --         --     103.55 mW top  Flow timing against the
+                                                                                                 sign-off
+R38   sylhet_dof  6     routed        +0.219  0.0      +0.107   10         0      3,839,270      Flow timing against the
+                                                                                                 sign-off
+G62   sylhet_dof  6     route margin  --      --       --       18         --     --             Flow timing against the
+                                                                                                 sign-off
+F116  sylhet_dof  6     sign-off      +0.220  0.0      +0.107   --         --     --             Flow timing against the
+                                                                                                 sign-off
+F117  sylhet_dof  6     power         --      --       --       --         --     102.57 mW top  Flow timing against the
+                                                                                                 sign-off
+R39   sylhet_dof  6     routed        +0.310  0.0      +0.151   5          0      3,862,391      Flow timing against the
+                                                                                                 sign-off
+G60   sylhet_dof  6     route margin  --      --       --       9          --     --             Flow timing against the
+                                                                                                 sign-off
+F118  sylhet_dof  6     sign-off      +0.300  0.0      +0.140   --         --     104.04 mW top  Flow timing against the
+                                                                                                 sign-off
+R40   sylhet_dof  6     global route  +0.229  0.0      +0.135   7          --     3,863,217      Flow timing against the
+                                                                                                 sign-off
+G61   sylhet_dof  6     route margin  --      --       --       5          --     --             Flow timing against the
+                                                                                                 sign-off
+K1    dof_tile    6     fill probe    --      --       --       --         --     133.703 pF     Timing with the metal
+                                                                                                 fill
+K2    both        6     fill timing   -0.425  --       --       --         --     --             Timing with the metal
+                                                                                                 fill
+K3    both        6     fill timing   -0.412  --       +0.102   --         --     674.4 pF top   Timing with the metal
+                                                                                                 fill
+K4    dof_tile    6     fill cases    --      --       --       --         --     13 of 13       Timing with the metal
+                                                                                                 fill
+K5    both        6     fill timing   -0.412  --       +0.102   --         --     --             Timing with the metal
+                                                                                                 fill
+K6    both        6     fill timing   +0.185  --       +0.120   --         --     --             Timing with the metal
+                                                                                                 fill
+K7    both        6     fill timing   +0.185  --       +0.120   --         --     668.5 pF top   Timing with the metal
+                                                                                                 fill
+L1    sylhet_dof  6     SRAM model    --      --       --       --         --     478,978 words  Line SRAM model against
+                                                                                                 the kit's
+L2    sylhet_dof  6     SRAM cases    --      --       --       --         --     7 of 7         Line SRAM model against
+                                                                                                 the kit's
+L3    sylhet_dof  6     SRAM model    --      --       --       --         --     8 of 8 fail    Line SRAM model against
+                                                                                                 the kit's
+L4    sylhet_dof  6     bench, kit    --      --       --       --         --     4 runs pass    Line SRAM model against
+                                                                                                 the kit's
+L5    sylhet_dof  6     bench cases   --      --       --       --         --     1 of 1         Line SRAM model against
+                                                                                                 the kit's
 ====  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
