@@ -16,7 +16,9 @@ chip integrator would, with nothing else. Rows B1 to B5 come from the
 review of the memory self-test's plan for release 1.6, and rows from R49
 from a reading of the specification's self-test section and the
 integration notes as the chip's test engineer would, trying to write the
-test program from them alone, and from the self-test's testbench work. Each row gives
+test program from them alone, and from the self-test's testbench work.
+Rows from R71 come from the correlation of the flow's timing with the
+sign-off's, the fill timing and the CI work of release 1.8. Each row gives
 the failing case, its severity, what changed, and the test or run in this
 repository that covers it. A row whose run has not happened yet says so.
 
@@ -382,8 +384,8 @@ repository that covers it. A row whose run has not happened yet says so.
    * - R66
      - The sign-off's extraction leaves the DEF's fill out, so its slack is that of the layout without fill.
      - high
-     - The flow's extraction counts the fill as grounded metal, and the tiles' timing views come from it. The tile keeps about +0.20 ns with the fill. At the top the line store's path into the window loses 0.27 ns to the fill in the flow's extraction, and would miss setup by about 0.26 ns on the sign-off's +0.012 ns. Not fixed in this release; listed open in README.
-     - F101 against F92 (same slack to the picosecond); the flow's timing of R32 before and after fill (run record *Metal fill and density*).
+     - Release 1.7 left it open. From release 1.8 ``make fill-timing``, run by ``make signoff``, extracts both levels' final layouts with the sign-off's extractor and the fill as a grounded net, which bounds the floating fill from above, times every mode at slow and fast, and fails under +0.05 ns of setup at slow or hold at fast. Without fill the same reading gives the sign-off's figures within 0.02 ns, or it fails. The hand-off's views and SPEF files carry the fill as it extracts it. The flow's own extraction counted the fill at about 63% of a grounded net, not as grounded metal as release 1.7's documents said (R72).
+     - K3: release 1.7's top at -0.412 ns with fill. K7: this release's top at +0.268 ns of setup and +0.137 ns of hold with fill, the tile at +0.185 and +0.120 (run record *Timing with the metal fill*); 13 bad inputs (K4).
    * - R67
      - The tile's TopMetal fill must leave lanes for the top's straps at all six positions, so the tile's fill depends on the top's grid.
      - high
@@ -397,10 +399,40 @@ repository that covers it. A row whose run has not happened yet says so.
    * - R69
      - The top's route margin at 5% less capacity rose to 21 tracks, over release 1.6's 13, and its setup at slow fell to +0.012 ns, under the floor of +0.10 ns.
      - high
-     - Not fixed in this release. The overflow sits at the middle channel's mouth and moved between 12 and 21 tracks with changes elsewhere; the worst setup path runs from the line store into the window through weak drivers of long wires. Listed open in README.
-     - G51 to G58, F102 and F104 to F107 (run record *Metal fill and density*).
+     - Release 1.7 left both open. Release 1.8 finds the flow's parasitics 0.49 ns kinder than the sign-off's on that path (R71) and repairs on correlated ones, and gives the middle channel's two SRAMs read strips of 37.8 um, so that their read data leave the channel's corners over more level tracks.
+     - G51 to G58, F102 and F104 to F107 (run record *Metal fill and density*). Release 1.8: setup +0.300 ns and hold +0.140 ns in F118 on R39, where the old worst path has +1.64 ns; route margin 9 and 42 tracks (G60), and 5 and 44 with other repair margins (G61), against G50's 13 and 53 (run record *Flow timing against the sign-off*).
    * - R70
      - The sign-off now simulates the line SRAMs on a model of the project's own, so a difference from the kit's model would go unseen by every run.
      - medium
-     - The model was compared with the kit's at every clock over 200,000 random clocks in one simulator and 50,000 in another, and the twelve bench runs printed the same lines with either model. That trial is not kept in the repository. ``make mbist-faults`` still runs on the kit's model.
-     - ``make mbist-faults`` (164 of 164); the comparison trial is not repeatable from the repository.
+     - From release 1.8 ``make sram-model-check`` drives both models with the same 800,000 random accesses (both ports, the BIST port's takeover, every mask class, reads during writes, pins changed around the clock edge, unknown pins in four states) and compares every read word; it runs in ``make signoff`` and CI. ``make bench-kit-sram`` runs the two bench runs without stored-bit cases on both models and requires the same lines. ``make mbist-faults`` still runs on the kit's model.
+     - L1 (478,978 read words the same, 20 s), L2 (seven changed models rejected), L4 (both runs pass with the same lines on the kit's model); run record *Line SRAM model against the kit's*.
+   * - R71
+     - The flow's extraction took every via at a tenth of the kit's resistance, because the kit platform's wire script sets it so in the database and every saved stage kept it, and read one nominal extraction at both corners where the sign-off scales capacitance by 1.12 and 0.88. The flow read release 1.7's worst top path 0.49 ns better than the sign-off, and its repair left x1 drivers on wires of 69 to 149 fF.
+     - high
+     - The top no longer sources the platform script: the cuts take the kit's resistance before each extraction, each corner reads its own scaled copy of the extraction, and the estimates before routing take per-layer values fitted to the sign-off's extraction, for every scene (``flow/lib/wire_rc.tcl``). The tile keeps its layout and the platform's estimates.
+     - N1 to N3 on release 1.7's layouts: register endpoints from +0.494 ns optimistic to 0.124 ns pessimistic at slow, hold within 0.021 ns; N4 on R39 (run record *Flow timing against the sign-off*). R35 shows the fault of wire values by corner alone (461 hold buffers, 20,026 tracks over).
+   * - R72
+     - The sign-off's extractor ignores the database's fill shapes, and the layout tool's counts them at about 63% of a grounded net's load, so release 1.7's statement that the flow counted the fill as grounded metal understated the bound.
+     - high
+     - The fill timing turns the fill into a grounded net before it extracts (R66). The run record *Metal fill and density* keeps its figures, and *Timing with the metal fill* corrects them.
+     - K1 (tile: 123.513, 134.110 and 138.356 pF in the layout tool's extractor, 123.513 and 133.703 pF in the sign-off's).
+   * - R73
+     - The port budgets count from a register near the mean clock arrival, which the sign-off's SDC helper picks. It takes another branch in the layout tool and picks a register 0.28 ns earlier at the top, so the flow reads output ports up to 0.27 ns worse than the sign-off, and its hold at those ports correspondingly better.
+     - medium
+     - Not changed, since the helper is the sign-off's. The flow is pessimistic on output setup, the sign-off's hold at the outputs is the figure that counts, and the fill timing runs in the sign-off's own timer. The route stage's output hold at fast is one of the flow's worst hold paths, so a layout's hold margin is read from the sign-off, not from the flow.
+     - N2 (``m_axis_tlast``: +0.224 ns in the flow, +0.500 ns in the sign-off, with the same SPEF), K2.
+   * - R74
+     - The top's global-route margin sat at the middle channel's south corner in every run, where the read data of its SRAMs leave the column.
+     - medium
+     - The middle channel's two SRAMs take read strips of 37.8 um instead of 18.9 um, so their read flops and wires spread over more level tracks at the corners. A partial placement blockage at the mouth (R36) was tried first, together with the fault of R35, and made the global route far worse.
+     - G59 (18 and 103 tracks at 5% and 10%) against G60 (9 and 42) and G61 (5 and 44, with repair margins of 0.2 ns).
+   * - R75
+     - CI's tap pattern check counted a crash of its generator as the rejection of its bad input, so a missing case file passed.
+     - medium
+     - The check now requires the off-center fault's line in the generator's output.
+     - ``make check-pattern`` with ``tests/cases/pattern_offcenter_row4.txt`` removed fails (trial, not kept as a case).
+   * - R76
+     - The clock files and the clock stage named the tree builder's own options, and two run records quoted the layout tool's log lines, outside ``tools/``.
+     - low
+     - The clock files set a slew aim and the tree balance, ``tools/cts_options.tcl`` turns them into the tree builder's options, and the log lines stand in ``tools/README.rst``. The tile's layout stays, since the same commands reach the tree builder.
+     - T17 (the tile's DEF of every stage equal to release 1.7's).
