@@ -8,6 +8,7 @@ set db [expr {[info exists ::env(PATHS_DB)] ? $::env(PATHS_DB) : "$build_dir/fin
 set spef [expr {[info exists ::env(PATHS_SPEF)] ? $::env(PATHS_SPEF) : "$build_dir/final.$corner.spef"}]
 set count [expr {[info exists ::env(PATHS_COUNT)] ? $::env(PATHS_COUNT) : 10}]
 set out_file $::env(PATHS_OUT)
+file mkdir [file dirname $out_file]
 foreach file [list $db $spef] {
   if {![file isfile $file]} { error "path table: missing $file" }
 }
