@@ -13,19 +13,19 @@ dof_tile,timed_endpoints,8397
 dof_tile,wire_length_um,752144
 sylhet_dof,bench_latency_cycles,18
 sylhet_dof,bench_pixels_per_clock,1
-sylhet_dof,cell_area_um2,578124
+sylhet_dof,cell_area_um2,591213
 sylhet_dof,core_area_um2,5.41787e+06
 sylhet_dof,die_area_um2,5.52428e+06
 sylhet_dof,excepted_endpoints,2270
 sylhet_dof,exceptions,50
-sylhet_dof,hold_slack_ns,0.120606
+sylhet_dof,hold_slack_ns,0.140149
 sylhet_dof,max_delays_ns,66.734
 sylhet_dof,period_ns,6.734
-sylhet_dof,power_mw,216.773
-sylhet_dof,setup_slack_ns,0.012233
+sylhet_dof,power_mw,217.398
+sylhet_dof,setup_slack_ns,0.300085
 sylhet_dof,synth_cells,24327
 sylhet_dof,timed_endpoints,36411
-sylhet_dof,wire_length_um,3.79584e+06
+sylhet_dof,wire_length_um,3.79564e+06
 sylhet_dof_eco-legal_range,bench_latency_cycles,18
 sylhet_dof_eco-legal_range,bench_pixels_per_clock,1
 sylhet_dof_eco-legal_range,cell_area_um2,513836
