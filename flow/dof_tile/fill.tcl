@@ -22,6 +22,9 @@ set fill_options {
   --pattern Metal3:5.0:0.42:0.42
 }
 
+# The tile's fill keeps no clearance from its critical wires, because its
+# Metal2 and Metal3 stand close to the 35% floor.
+
 # The abstract leaves those two layers unobstructed, so that the top's
 # straps pass over the tile. With the fill pieces as obstructions the top's
 # grid generator cut every TopMetal2 strap at each tile (R23 to R29).

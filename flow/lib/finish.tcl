@@ -13,6 +13,9 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# wires that the block's fill keeps clear of (fill_clear_slack)
+source flow/lib/critical_wires.tcl
+
 # Fill shapes are drawn on the layout with its rows full. The metal fill
 # joins the database, so that extraction, timing and the views see it. The
 # database has no Activ layer, so the device fill goes into the GDS alone.

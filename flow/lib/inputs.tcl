@@ -51,7 +51,8 @@ switch $stage {
   }
   finish {
     set files [concat $layout $build/5_route.odb flow/lib/finish.tcl flow/lib/report.tcl \
-      flow/lib/merge_gds.py flow/lib/fill.py flow/lib/add_fill.py flow/$block/fill.tcl]
+      flow/lib/merge_gds.py flow/lib/fill.py flow/lib/add_fill.py flow/$block/fill.tcl \
+      flow/lib/critical_wires.tcl]
     foreach view $block_views {
       lappend files build/$view/final.gds
     }
