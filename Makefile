@@ -147,7 +147,7 @@ CI_LANE_layout := place place-checks early-dof_tile early-sylhet_dof equiv-dof_t
 CI_LANE_checks := check-pattern prove-mutants-cases prove-grade prove-selftest prove-selftest-cases \
   bench-cases sram-capture-cases tile-uncovered tile-uncovered-cases tile-colors tile-colors-cases \
   slack-classes-cases mbist-faults mbist-faults-cases integration-check integration-check-cases em-cases \
-  sram-model-check sram-model-check-cases
+  sram-model-check sram-model-check-cases check-fill-cases
 
 # A failure of one of these leaves the rest of its lane not run.
 CI_GATES := place
@@ -688,3 +688,4 @@ include flow/em.mk
 include flow/peak_current.mk
 include flow/sram_model.mk
 include flow/fill_timing.mk
+include flow/fill_cases.mk
