@@ -679,7 +679,9 @@ the kit's density rules (*SG13G2 Layout Rules*, sections 5.6 Activ:filler,
 5.9 GatPoly:filler, 5.18 Metal(n):filler, 5.23 TopMetal1:filler and 5.26
 TopMetal2:filler, and the global and 800 um window densities of each
 layer). Every metal layer must cover 35% to 60% of the die (TopMetal1 and
-TopMetal2 25% to 70%) and Activ 35% to 55%.
+TopMetal2 25% to 70%) and Activ 35% to 55%, and every window of 800 um,
+stepped by 400 um, 25% to 75% on the metals and 25% to 65% on Activ. The
+fill generator checks these ranges itself and fails where one is missed.
 
 The finish stage of each level draws the fill with ``flow/lib/fill.py``
 on the layout with its rows full. The free area of a layer is the die less
@@ -723,24 +725,102 @@ release's GDS (``scripts/layer_density.py``). The top's figures count the
 tiles' and SRAMs' shapes, and before its own fill they hold the filled
 tiles and the decaps.
 
-=========  ===========  ==========  ===========  ===================  ==========
-Layer      Tile, 1.6    Tile, 1.7   Top, 1.6     Top, 1.7 before its  Top, 1.7
-           (T13)        (T16)       (R22)        own fill (R32)       (R32)
-=========  ===========  ==========  ===========  ===================  ==========
-Activ      35.63        37.44       32.95        37.16                39.95
-GatPoly    22.27        22.27       23.58        24.55                24.55
-Metal1     27.82        45.84       25.21        42.24                45.16
-Metal2     9.45         36.45       11.33        24.27                41.83
-Metal3     16.05        37.42       16.70        26.88                42.31
-Metal4     22.12        45.55       18.96        30.13                48.41
-Metal5     11.14        47.73       11.80        29.33                51.70
-TopMetal1  0.00         32.79       11.29        25.34                40.38
-TopMetal2  0.00         33.30       25.55        41.42                56.83
-=========  ===========  ==========  ===========  ===================  ==========
+=========  =========  =========  =========  ===================  =========  ==============  =========
+Layer      Tile, 1.6  Tile, 1.7  Top, 1.6   Top, 1.7 before its  Top, 1.7   Top, 1.7 with   Top, 1.8
+           (T13)      (T16)      (R22)      own fill (R32)       (R32)      clearance (M2)  (R41)
+=========  =========  =========  =========  ===================  =========  ==============  =========
+Activ      35.63      37.44      32.95      37.16                39.95      39.95           39.98
+GatPoly    22.27      22.27      23.58      24.55                24.55      24.55           24.50
+Metal1     27.82      45.84      25.21      42.24                45.16      45.13           45.16
+Metal2     9.45       36.45      11.33      24.27                41.83      41.38           41.83
+Metal3     16.05      37.42      16.70      26.88                42.31      41.73           41.97
+Metal4     22.12      45.55      18.96      30.13                48.41      47.07           48.08
+Metal5     11.14      47.73      11.80      29.33                51.70      50.88           51.57
+TopMetal1  0.00       32.79      11.29      25.34                40.38      39.21           40.30
+TopMetal2  0.00       33.30      25.55      41.42                56.83      56.83           56.83
+=========  =========  =========  =========  ===================  =========  ==============  =========
 
 GatPoly needs no fill on either level, and the few pieces that fit where no
 cell stands change it by less than 0.01%. The sign-off's density check
 passed at both levels (runs F108 and F109).
+
+Clearance from critical wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fill adds capacitance to the wires beside, above and below it. With
+R32's fill the top's line store path into the window
+(``u_line_store.data_e3[2][2]`` to ``u_window.gen_row[4].position_e4[0][2]``)
+loses 0.30 ns of setup slack at slow, timed with the func constraints, the
+tiles by their views and the flow's extraction with the capacitance times
+1.12, as the sign-off reads the slow corner. The top's fill therefore keeps
+a wider space from the wires of the paths with little setup slack. Before
+it fills, the finish stage writes those wires to a file
+(``flow/lib/critical_wires.tcl``). They are the signal nets whose driver has
+a setup path under ``fill_clear_slack`` at slow, and the clock nets from
+each register that launches such a path back to the root. The capturing
+registers' branches keep their fill, which delays the capture and gives
+setup back. The generator keeps its
+fill 2 um from these wires on their own layer and 1 um from their outline
+on the layers above and below. Where a window would miss its density, the
+fill comes back to 1 um and 0.5 um there, and the density report gives
+the fill area that the clearance cost on each layer. The tile's fill keeps
+no such clearance, since its setup fell by only 0.023 ns with the fill (T13
+to T16) and its Metal2 and Metal3 stand close to 35%.
+
+We chose the distances by cutting R32's fill back around the wires of the
+100 worst setup endpoints (439 signal and 141 clock nets) and extracting
+each variant (run M1). The table gives the capacitance that the fill still
+adds to those nets, in percent of what R32's fill adds (277 fF to the
+signal nets, 521 fF to the clock nets), and the setup slack that the 100
+endpoints lose against the layout without fill.
+
+=========================  ======  ======  =========  ==========  ==========
+Clearance (um) on own /    Signal  Clock   Mean loss  Worst loss  Fill taken
+adjacent layers            nets    nets    (ns)       (ns)        (um2)
+=========================  ======  ======  =========  ==========  ==========
+rules' 0.5 / none (R32)    100     100     0.080      0.322       0
+2.0 / none                 75      67      0.065      0.251       30,947
+0.5 / outline only         92      95      0.067      0.300       5,538
+0.5 / 1.0                  28      42      0.023      0.087       58,686
+1.0 / 1.0                  18      26      0.017      0.068       65,228
+2.0 / 1.0                  7       5       0.009      0.062       84,911
+2.0 / 2.0                  6       5       0.008      0.058       129,582
+=========================  ======  ======  =========  ==========  ==========
+
+Most of the capacitance comes from fill on the adjacent layers within 1 um
+beside the wire's outline, not from the fill straight over it. Together with
+2 um on the wire's own layer, 1 um on the adjacent layers cuts the mean loss
+to a ninth, and a wider space there takes half as much fill again for a
+thousandth of a nanosecond. The clock nets must be kept clear too. With the
+signal nets alone, even a space of 10 um left 0.12 ns of loss on the line
+store path, because the fill slowed the long clock branch to its launching
+register by 0.19 ns and the capturing one by only 0.09 ns.
+
+With R32's fill the 100 endpoints lose 0.080 ns on average and 0.322 ns at
+most. Of the 4,146 endpoints timed, every one with 0.5 ns or more before
+fill kept at least 0.21 ns with R32's fill, above the top's floor of 0.10
+ns, so ``fill_clear_slack`` is 0.5 ns. The slack is taken on the route
+stage's extraction, whose slow corner carries the sign-off's capacitance
+scale of 1.12 (run record *Flow timing against the sign-off*); the probes
+above used release 1.7's flow extraction with that factor applied by hand.
+On release 1.7's routed top (run M2)
+this selects 2,213 nets (296 of the clock) of paths to 176 endpoints, and
+the clearance takes 0.03% (Metal1) to 1.35% (Metal4) of the die, with no
+window under 31.9%. The 100 worst endpoints of the layout without fill then
+lose 0.005 ns on average and 0.024 ns at most, against 0.060 ns and 0.295 ns
+with R32's fill, and the flow's final setup at slow is +0.095 ns, its figure
+before fill, against +0.044 ns for R32.
+
+On this release's top (R41, the fill of R39) the finish stage selects 158
+nets (19 of the clock) of paths to 45 endpoints, and the clearance takes
+0.03% to 0.11% of the die on Metal2 to TopMetal1, the window minimum
+staying at 32.7% (Metal3). Timed with the fill as grounded metal in the
+sign-off's extractor (run record *Timing with the metal fill*, K7 and K9),
+the 100 worst setup endpoints with fill lose 0.039 ns on average and 0.210
+ns at most, against 0.017 and 0.389 ns with release 1.7's fill on the same
+routed layout. The worst setup with fill, at a stream input whose budget
+counts from a clock arrival that the fill also moves, is +0.231 ns against
++0.268 ns.
 
 Clocking
 --------
