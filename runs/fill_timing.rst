@@ -90,6 +90,22 @@ endpoints went negative and 32 fell under +0.05 ns. On R39 the top keeps
 endpoints are the stream inputs, whose budgets count from a clock arrival
 that the fill delays as well, so R37's worst setup rose with the fill.
 
+K8 and K9 take the top's fill with the clearance from critical wires
+(*Sylhet-DOF floorplan and clocking*, section Metal fill and density) on
+R39's routed layout: K8 clears the clock branches of every register on a
+critical path, K9 only those of the launching registers, which is the
+release's fill (R41). Both keep the tile's figures:
+
+==========  =======  ======  =====  ===============  ===============
+Level       Mode     Corner  Check  K8               K9, R41
+==========  =======  ======  =====  ===============  ===============
+sylhet_dof  func     slow    setup  +0.235 (-0.065)  +0.231 (-0.069)
+sylhet_dof  func     fast    hold   +0.131 (-0.009)  +0.131 (-0.009)
+sylhet_dof  shift    slow    setup  +4.403 (-0.130)  +4.403 (-0.130)
+sylhet_dof  shift    fast    hold   +0.131 (-0.009)  +0.131 (-0.009)
+sylhet_dof  capture  fast    hold   +0.131 (-0.009)  +0.131 (-0.009)
+==========  =======  ======  =====  ===============  ===============
+
 The 100 worst setup endpoints of func at slow with fill:
 
 =====  ==============  =============  ==========
@@ -99,7 +115,20 @@ K3     dof_tile        0.086 ns       0.161 ns
 K3     sylhet_dof      0.135 ns       0.471 ns
 K6     sylhet_dof      0.007 ns       0.134 ns
 K7     sylhet_dof      0.017 ns       0.389 ns
+K8     sylhet_dof      0.040 ns       0.210 ns
+K9     sylhet_dof      0.039 ns       0.210 ns
 =====  ==============  =============  ==========
+
+On the same 100 endpoints, the worst without fill, release 1.7's fill
+(K7) and the clearance (K9) both lose at most 0.154 ns, and 0.007 ns less
+and 0.023 ns more on average than none. The clearance takes the worst loss
+among the endpoints that the fill makes the worst from 0.389 to 0.210 ns,
+but the worst slack with fill falls from +0.268 to +0.231 ns, at the
+stream input ``s_axis_tvalid`` into ``u_ingest.valid_e0``. That path is
+not slowed by the fill: its budget counts from the clock arrival of a
+register near the mean, which moves with the fill on the clock nets, so
+its slack moves by a few hundredths with any change of the fill. K8 and K9
+differ by 0.004 ns.
 
 ``make fill-timing-cases`` (K4, 35 s) rejects 13 bad inputs, each with its
 own message: a DEF without its fill, func constraints that fail to source,

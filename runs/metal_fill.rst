@@ -190,3 +190,41 @@ Not run
 - A fill that keeps clear of the tracks above and below the top's paths
   under +0.5 ns, or repair of those paths with the fill in the flow's
   extraction.
+
+Release 1.8: clearance from critical wires
+------------------------------------------
+
+The fill generator now keeps 2 um from the wires of the top's paths under
+0.5 ns of setup at slow on their own layer and 1 um from their outline on
+the layers above and below, and keeps the clock branches of their
+launching registers clear as well (*Sylhet-DOF floorplan and clocking*,
+section Metal fill and density, which gives the derivation). The runs on
+release 1.7's routed top, with the flow's extraction of that release and
+its capacitance times 1.12:
+
+=====  ====================================================================
+Run    What it showed
+=====  ====================================================================
+M1     50 variants of R32's fill cut back around the wires of the 100 worst
+       setup endpoints: fill within 1 um beside a wire's outline on the
+       adjacent layers adds 72% of the fill's capacitance, the fill
+       straight over it 8%; 2 and 1 um leave 7% on the signal nets and 5%
+       on the clock nets, and the mean loss falls from 0.080 to 0.009 ns
+M2     the finish with the clearance: 2,213 nets (296 of the clock) of
+       paths to 176 endpoints, 0.03% (Metal1) to 1.35% (Metal4) of the die
+       taken, the least window at 31.9%; the line store path into the
+       window loses 0.012 ns instead of 0.295 ns
+M3     the sign-off's DRC with the density rules on M2's GDS: clean (51 min)
+M4     one path a endpoint instead of each pin's worst slack: dropped,
+       since the ingest path then lost 0.055 ns through a second path to
+       the same endpoint
+M5     the generator without clearance: R32's fill, shape for shape
+M6     the tile's finish with the new generator: T16's fill, shape for
+       shape
+=====  ====================================================================
+
+The flow's extraction with fill counted it at about 63% of a grounded
+net's load (run record *Timing with the metal fill*, K1), so the figures of
+this record's section Fill and timing understate the grounded bound that
+they claimed: the 0.27 ns loss of the line store path is 0.42 ns in the
+sign-off's extractor with the fill as a grounded net (K3).

@@ -423,4 +423,17 @@ L4    sylhet_dof  6     bench, kit    --      --       --       --         --   
                                                                                                  the kit's
 L5    sylhet_dof  6     bench cases   --      --       --       --         --     1 of 1         Line SRAM model against
                                                                                                  the kit's
+N4    sylhet_dof  6     correlation   --      --       --       --         --     0.391 apart    Flow timing against the
+                                                                                                 sign-off
+M1    sylhet_dof  6     fill probes   --      --       --       --         --     50 variants    Metal fill and density
+M2    sylhet_dof  6     fill, clear   --      --       --       --         --     2,213 nets     Metal fill and density
+M3    sylhet_dof  6     DRC           --      --       --       --         0      --             Metal fill and density
+M4    sylhet_dof  6     fill probes   --      --       --       --         --     dropped        Metal fill and density
+M5    sylhet_dof  6     fill          --      --       --       --         --     R32's fill     Metal fill and density
+M6    dof_tile    6     fill          --      --       --       --         --     T16's fill     Metal fill and density
+R41   sylhet_dof  6     routed        +0.267  0.0      +0.147   5          0      3,862,391      Metal fill and density
+K8    both        6     fill timing   +0.185  --       +0.120   --         --     --             Timing with the metal
+                                                                                                 fill
+K9    both        6     fill timing   +0.185  --       +0.120   --         --     667.9 pF top   Timing with the metal
+                                                                                                 fill
 ====  ==========  ====  ============  ======  =======  =======  =========  =====  =============  ========================
