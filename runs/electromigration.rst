@@ -339,3 +339,13 @@ the decaps and the new placement moved the currents. The cell rails
 between straps reach 33.4%, and their bound for the self-test 53.5%. Each
 tile position takes 18.2 to 20.1 mA a net, each SRAM 7.5 to 9.9 mA, and
 each feed point at most 5.9 mA.
+
+Release 1.8
+-----------
+
+On release 1.8's layouts (E3, ``make em`` in the clean clone's ``make
+signoff``) no element is over its limit. The top's worst use at fast is
+35.6% on a cell's Metal1 supply pin (36.4% in release 1.7), the self-test's
+bound 46.2% on the same layer and 45.9% on the single-cut stacks from the
+rails, and the worst cell rail between two straps carries 30.1% of its
+limit. The tile's figures are release 1.7's, since its layout is.

@@ -351,3 +351,15 @@ The largest step between adjacent windows is +111.86 mA (w393 to w394),
 where the six tiles go from light to full work. Changes track power with
 r = 0.974 over the 21 windows computed. The figures differ from release
 1.6's J3 by under 5 mA.
+
+Release 1.8
+-----------
+
+On the first clean clone of release 1.8 (d69f9cb), whose netlists and wires
+are the release's (the later fill's clearance changes no wire, and neither
+check reads the fill), ``make signal-current`` (J8) reads the top's worst
+clock net at 63.0% of its wire's limit (release 1.7: 80.5%), the tile's at
+52.8%, and the busiest data net at 8.3%. ``make peak-current`` (J9) reads
+254.5 mA in the busiest window of 8 clocks (253.7 mA), a largest step of
++112.3 mA between windows (+111.9 mA), 50.9 mA at a frame's first beats,
+161.6 mA at a stripe's start and 21.7 mA at a self-test run's start.
