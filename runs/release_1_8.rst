@@ -15,9 +15,9 @@ against the kit's*.
 The release
 -----------
 
-Release 1.8's design, flow and sign-off files are those of e8cca86; the
-commits after it change documents, records, pictures and generated tables
-only.
+Release 1.8 is commit 80c7305. Its design, flow and sign-off files are
+those of e8cca86; the commits after e8cca86 change documents, records,
+pictures and generated tables only.
 
 A first clean clone, of d69f9cb (before the fill's clearance), ran ``make
 signoff``: the tile signed off (F119) and the top passed every check but the
@@ -64,7 +64,8 @@ sign-off's 217.4 mW without fill (section Metal fill in timing of the
 integration notes).
 ``runs/release_1_8_signoff.txt`` holds the check lines of F121 to F124. CI
 (``.ci/run``, 43 steps in four lanes) passed every step with an empty HOME
-on a clean clone of fd0efbe in 668 s of wall time.
+on clean clones of fd0efbe (668 s of wall time) and of the
+release commit 80c7305 (773 s).
 
 ===============================  ==============  ==============
 Figure                           Release 1.7     Release 1.8

@@ -7,4 +7,4 @@ release,commit,period_ns,pins_moved,clk_slow_ns,clk_typ_ns,clk_fast_ns,clk_run,p
 1.5,9706e98,6.734,none (206 signal pins),2.896,1.810,1.209,F86,214.77,F86,"hand-off of release 1.4's layouts, signed off again",runs/release_1_5.rst; runs/signoff.csv
 1.6,3f42a66,6.734,none (206 signal pins),3.714,2.290,1.489,F94,215.43,F94,memory self-test; the top laid out again,runs/release_1_6.rst; runs/signoff.csv
 1.7,0fcceee,6.734,none (206 signal pins),3.323,2.070,1.378,F111,216.77,F111,metal fill and decaps; the top laid out again,runs/release_1_7.rst; runs/signoff.csv
-1.8,this,6.734,none (206 signal pins),3.112,1.934,1.270,F122,217.40,F122,"correlated parasitics, fill clear of critical wires; the top laid out again",runs/release_1_8.rst; runs/signoff.csv
+1.8,80c7305,6.734,none (206 signal pins),3.112,1.934,1.270,F122,217.40,F122,"correlated parasitics, fill clear of critical wires; the top laid out again",runs/release_1_8.rst; runs/signoff.csv
