@@ -3,7 +3,10 @@ Sylhet-DOF interface
 
 This is what the block shows at its ports and registers. The arithmetic that
 turns input pixels into output pixels is in the specification
-(*Sylhet-DOF specification*, section Function).
+(*Sylhet-DOF specification*, section Function). The times given here and in
+the specification hold with ``clk`` at 135 MHz or faster. With a slower
+``clk`` each reset must last at least 15 ``clk`` periods, and the times that
+count ``clk`` periods grow with them.
 
 Ports
 -----
@@ -153,7 +156,9 @@ beat before the next one, and changes at that next beat. The counter wraps at
 ``busy`` is 1 while a settings handover is waiting or in
 flight. ``settings_held`` is 1 while the core holds a copy of the settings.
 STATUS and PASS_COUNT are copies of the core's status, refreshed continuously
-through the crossing, so they lag the core by at most 1 us. While ``rst_n``
+through the crossing, so they lag the core by at most 1 us, not counting
+time in which ``presetn`` is low. The first status transfer after ``presetn``
+can carry the core's status from when ``presetn`` fell. While ``rst_n``
 is low the core sends no status, so both keep their values from before the
 reset until the core has left it. After ``presetn``, a read of STATUS whose
 setup phase ends by the second ``pclk`` edge after ``apb_pready`` rises
@@ -164,9 +169,10 @@ has not yet arrived.
 A write to PASS_COUNT or to a read-only self-test register, an access with
 ``apb_paddr[1:0]`` not zero, and any access to another address (0x044 to
 0x07C included) completes with ``apb_pslverr = 1`` and changes nothing. A
-read of another address returns 0. Writes to STATUS bits other than bit 0 are
-ignored. The write strobe signal of APB4 is not used, and every write writes
-all 32 bits.
+read that completes with ``apb_pslverr = 1`` returns 0. Writes to STATUS bits
+other than bit 0 are ignored. A write to STATUS with bit 0 at 0 changes
+nothing and starts no handover. The write strobe signal of APB4 is not
+used, and every write writes all 32 bits.
 
 ``apb_pready`` is low while ``presetn`` is asserted and for three ``pclk``
 cycles after it is released (two while the reset synchronizer still holds the
@@ -209,8 +215,8 @@ two writes to SETTINGS in quick succession          the core receives the second
 a write to STATUS bit 0 and a stream error in the   the order is free: stream_error may read 1 or 0
 same period                                         afterwards
 a write to STATUS bit 0 while a settings handover   the clear is sent with the next handover, and
-is in flight                                        stream_error reads 0 within about 1 us after
-                                                    busy reads 0
+is in flight                                        stream_error reads 0 at most 1 us after busy
+                                                    reads 0
 ==================================================  ================================================
 
 Clearing ``stream_error`` sends the current settings word again, with a clear

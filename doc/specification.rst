@@ -491,10 +491,10 @@ runs with one consistent set of focus, aperture and bypass.
 The core returns a status word (the sticky stream error, whether it holds a
 copy of the settings, and the pass count of the last frame) by the same kind
 of handshake, the other way. It starts a new status transfer as soon as the
-previous one is acknowledged, so the APB copy is never more than about
-1 us old. No status transfer starts while ``rst_n`` is low, so the
-status word holds under the reset, and the APB side keeps the values from
-before it.
+previous one is acknowledged, so the APB copy lags the core by no more
+than the bound of *Sylhet-DOF interface*, section APB registers. No status
+transfer starts while ``rst_n`` is low, so the status word holds under the
+reset, and the APB side keeps the values from before it.
 
 Resets
 ------
@@ -941,7 +941,11 @@ a start while ``busy`` is 1                    completes with ``apb_pslverr = 1`
                                                had not yet taken the request, and its result is lost;
                                                ``busy`` falls and ``aborted`` reads 1 once the fall
                                                of ``core_alive`` has crossed (within 4 ``pclk``
-                                               periods of ``rst_n`` falling)
+                                               periods of ``rst_n`` falling). When ``rst_n`` falls
+                                               after the run has ended in the core (from about two
+                                               ``clk`` periods before ``s_axis_tready`` rises) and
+                                               before ``busy`` reads 0, MBIST_STATUS shows either
+                                               the run's result or ``aborted``
 ``presetn`` during a run                       every APB register returns to its reset value and the
                                                request falls, so the core ends the run within four
                                                ``clk`` periods of ``presetn`` falling and returns

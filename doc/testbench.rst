@@ -873,7 +873,8 @@ Where the documents leave a choice, the testbench takes these readings:
   taken at the first input beat or the first output beat of the next frame
   then makes no difference.
 * Reads at unaligned addresses are not checked. The interface gives
-  ``pslverr`` for unaligned writes only.
+  ``pslverr`` for every access with ``apb_paddr[1:0]`` not zero, reads
+  included.
 * The two pclk cycles in which ``apb_pready`` stays low after ``presetn``
   end at the second rising edge after the release, when the reset
   synchronizer lets the APB logic go. A transfer in its access phase at the
