@@ -25,8 +25,9 @@ lef = "build/dof_tile/dof_tile.lef"
 gds = "build/dof_tile/final.gds"
 lib = { slow = "build/dof_tile/dof_tile_slow.lib", typical = "build/dof_tile/dof_tile_typ.lib", fast = "build/dof_tile/dof_tile_fast.lib" }
 
-# scan data ports in func keep the stream budget, and are cut there by a
-# false path because no flop takes scan data in func
+# scan ports in func: the scan data keep the stream budget and are cut there
+# by a false path because no flop takes scan data in func; scan_en and
+# scan_mode are held at 0 by case analysis and have no path
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -138,11 +139,16 @@ what = "unread_input"
 names = ["apb_pwdata[11]", "apb_pwdata[15]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
 reason = "write data bits of no register field"
 
-# The reduction's carry rows are declared from bit 1, and synthesis numbers
-# their flops from 0, so the rtl check pairs them one bit apart. The placed
-# netlist is proved equal to the RTL by the equivalence step of CI.
+# The reduction's two carry rows, carry_e11 and weight_carry_e11, are
+# declared from bit 1. The rtl check's reading of the RTL numbers the bits of
+# carry_e11, an array of three rows, from 0, while the netlist keeps bits 1
+# to 27, so the check pairs them one bit apart and bit 27 has no partner.
+# weight_carry_e11, a single row, pairs without the entry (run record *The
+# rtl check's retimed rows*). What the listed rows feed rests on the check's
+# random cycles; the placed netlist is proved equal to the RTL by the
+# equivalence step of CI.
 [[retimed]]
-registers = ["u_reduce.*"]
+registers = ["u_reduce.carry_e11*", "u_reduce.weight_carry_e11*"]
 reason = "register bits renumbered by synthesis (carry rows declared from bit 1); proved equal to the RTL by the equivalence check of the placed netlist"
 
 # The line SRAMs run on a model of our own with the kit's function, in
