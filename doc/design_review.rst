@@ -18,7 +18,8 @@ from a reading of the specification's self-test section and the
 integration notes as the chip's test engineer would, trying to write the
 test program from them alone, and from the self-test's testbench work.
 Rows from R71 come from the correlation of the flow's timing with the
-sign-off's, the fill timing and the CI work of release 1.8. Each row gives
+sign-off's, the fill timing and the CI work of release 1.8, and row R77
+from a reading of the top's sign-off settings against their reasons. Each row gives
 the failing case, its severity, what changed, and the test or run in this
 repository that covers it. A row whose run has not happened yet says so.
 
@@ -436,3 +437,8 @@ repository that covers it. A row whose run has not happened yet says so.
      - low
      - The clock files set a slew aim and the tree balance, ``tools/cts_options.tcl`` turns them into the tree builder's options, and the log lines stand in ``tools/README.rst``. The tile's layout stays, since the same commands reach the tree builder.
      - T17 (the tile's DEF of every stage equal to release 1.7's).
+   * - R77
+     - The rtl check's ``[[retimed]]`` entry named every register of the reduction (``u_reduce.*``), while its reason covers the two carry rows declared from bit 1. A listed register is not paired, and what it feeds rests on random cycles, so the entry allowed more unproved logic than its reason claims.
+     - medium
+     - The entry names ``u_reduce.carry_e11*`` and ``u_reduce.weight_carry_e11*`` alone, with the same reason. Without any entry the check pairs ``carry_e11`` one bit apart and fails; ``weight_carry_e11`` pairs without it. The other waivers, exceptions and budgets were matched against the final DEF's flops and ports, and each covers only what its reason names.
+     - F125 to F129 (``--only rtl``: 18 of 17,695 points on random cycles, none unpaired, against 20 with the old entry; F127 without the entry fails) and F131, the top's whole sign-off with the new entry (run record *The rtl check's retimed rows*).
